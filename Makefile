@@ -1,0 +1,121 @@
+# ============================================================================
+# Makefile : PCP flow from RTL to hand-off views
+# ============================================================================
+
+SHELL        := /bin/bash
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR      ?= build/kit
+SYNTH_DIR    ?= build/synth
+NETLIST      ?= $(SYNTH_DIR)/pcp.v
+PNR_DIR      ?= build/pnr
+SIGNOFF      ?= signoff
+
+include flow/settings.mk
+include flow/pnr.mk
+
+export THREADS PLATFORM_DIR KIT_DIR SYNTH_DIR
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.PHONY: kit synth cts route finish views model ci check-cells early early-synth signoff clean FORCE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp lists the hashes of a step's inputs and the values of its settings,
+# and is rewritten only when they change. A step that depends on its stamp is
+# therefore redone when the content of an input changes, never for a date.
+define stamp
+@mkdir -p $(@D)
+@{ $(foreach name,$(1),echo '$(name) = $($(name))';) sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+KIT_FILES := $(addprefix $(KIT_DIR)/,layers.tcl libs.tcl cells.tcl dont_use.txt rc.tcl)
+
+kit: $(KIT_FILES)
+
+$(KIT_DIR)/kit.sha: flow/kit/kit.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl FORCE
+	$(call stamp,PLATFORM_DIR)
+
+# The builder leaves a file's date alone when its content is unchanged.
+$(KIT_DIR)/kit.done: $(KIT_DIR)/kit.sha
+	tclsh flow/kit/kit.tcl $(PLATFORM_DIR) $(KIT_DIR)
+	@touch $@
+
+$(KIT_FILES): $(KIT_DIR)/kit.done ;
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_SOURCES := $(sort $(wildcard rtl/*.v)) flow/yosys/pcp_icg.v flow/synth.tcl
+
+synth: $(NETLIST) $(SYNTH_DIR)/timing.rpt
+
+$(SYNTH_DIR)/synth.sha: $(SYNTH_SOURCES) $(KIT_DIR)/dont_use.txt FORCE
+	$(call stamp,PLATFORM_DIR PREFETCH_DEPTH SYNTH_DELAY_TARGET)
+
+$(NETLIST) $(SYNTH_DIR)/area.rpt &: $(SYNTH_DIR)/synth.sha
+	@echo "synth: yosys, log in $(SYNTH_DIR)/synth.log"
+	@/usr/bin/time -f "synth: %e s, %M kB" yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+$(SYNTH_DIR)/report.sha: $(NETLIST) constraints/pcp_func.sdc flow/synth_report.tcl $(KIT_DIR)/libs.tcl FORCE
+	$(call stamp)
+
+$(SYNTH_DIR)/timing.rpt $(SYNTH_DIR)/cells.rpt &: $(SYNTH_DIR)/report.sha
+	sta -no_init -no_splash -exit flow/synth_report.tcl > $(SYNTH_DIR)/report.log 2>&1 || { tail -20 $(SYNTH_DIR)/report.log; exit 1; }
+	@grep "^synth:" $(SYNTH_DIR)/report.log
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Floorplan, power grid and placement rules are in flow/pnr.mk.
+cts route finish:
+	@echo "$@: not built yet"
+	@exit 1
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of the finished block.
+views: finish
+	@echo "views: not built yet"
+	@exit 1
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-cells: $(PNR_DIR)/3_place.odb $(KIT_FILES)
+	CHECK_INPUT=$< openroad -no_init -no_splash -exit flow/kit/check_cells.tcl
+
+early: $(PNR_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --early $< --out build/signoff-early
+
+early-synth: $(NETLIST)
+	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --early $< --out build/signoff-early-synth
+
+# What CI runs after the bench.
+ci: synth place check-floorplan check-cells early
+
+signoff: views
+	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS)
+
+# ============================================================================
+# Other
+# ============================================================================
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(KIT_DIR) build/synth* $(PNR_DIR) build/signoff*

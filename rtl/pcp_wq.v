@@ -1,0 +1,180 @@
+// ============================================================================
+// pcp_wq.v : in-order write queue to the link write port
+// ============================================================================
+
+module pcp_wq (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        push,
+  input  wire [63:0] push_word,
+  input  wire [6:0]  push_queue,
+  output wire [5:0]  free,
+  output wire        lmw_valid,
+  input  wire        lmw_ready,
+  output wire [15:0] lmw_addr,
+  output wire [63:0] lmw_word,
+  output wire        done_valid,
+  output wire [6:0]  done_queue
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // Entries are {queue, word}. The oldest ones sit in the head register
+  // (driving the port) and the skid register, the rest in the macros.
+  reg  [4:0]  write_index;
+  reg  [4:0]  read_index;
+  reg  [5:0]  stored;
+  reg         fetched;
+  reg         head_valid;
+  reg  [70:0] head_entry;
+  reg         skid_valid;
+  reg  [70:0] skid_entry;
+  reg  [5:0]  free_count;
+  reg         done_pulse;
+  reg  [6:0]  done_number;
+
+  wire [91:0] macro_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [91:0] macro_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ==========================================================================
+  // Flow control
+  // ==========================================================================
+
+  // A read is issued only if its data finds a register free when it lands
+  // one cycle later, counting the read still in flight. A push bypasses the
+  // macros only while they and the read path are empty, to keep the order.
+  wire       transfer = head_valid & lmw_ready;
+  wire [1:0] held     = {1'b0, head_valid} + {1'b0, skid_valid};
+  wire [1:0] reserved = held + {1'b0, fetched} - {1'b0, transfer};
+  wire       issue    = (stored != 6'd0) & (reserved != 2'd2);
+  wire       bypass   = push & (stored == 6'd0) & ~fetched & (reserved != 2'd2);
+  wire       store    = push & ~bypass;
+
+  wire        arrive       = fetched | bypass;
+  wire [70:0] arrive_entry = fetched ? macro_rdata[70:0] : {push_queue, push_word};
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  assign macro_wdata = {21'd0, push_queue, push_word};
+
+  pcp_rf2p #(
+    .DEPTH (32),
+    .WIDTH (46),
+    .ABITS (5)
+  ) u_low (
+    .clk   (clk),
+    .ren   (issue),
+    .raddr (read_index),
+    .rdata (macro_rdata[45:0]),
+    .wen   (store),
+    .waddr (write_index),
+    .wdata (macro_wdata[45:0])
+  );
+
+  pcp_rf2p #(
+    .DEPTH (32),
+    .WIDTH (46),
+    .ABITS (5)
+  ) u_high (
+    .clk   (clk),
+    .ren   (issue),
+    .raddr (read_index),
+    .rdata (macro_rdata[91:46]),
+    .wen   (store),
+    .waddr (write_index),
+    .wdata (macro_wdata[91:46])
+  );
+
+  // ==========================================================================
+  // Macro pointers and count
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_index <= 5'd0;
+      read_index  <= 5'd0;
+      stored      <= 6'd0;
+      fetched     <= 1'b0;
+    end else begin
+      if (store) begin
+        write_index <= write_index + 5'd1;
+      end
+      if (issue) begin
+        read_index <= read_index + 5'd1;
+      end
+      stored  <= stored + {5'd0, store} - {5'd0, issue};
+      fetched <= issue;
+    end
+  end
+
+  // ==========================================================================
+  // Head and skid registers
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (transfer | ~head_valid) begin
+      if (skid_valid) begin
+        head_valid <= 1'b1;
+        skid_valid <= arrive;
+      end else begin
+        head_valid <= arrive;
+      end
+    end else if (arrive) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (transfer | ~head_valid) begin
+      if (skid_valid) begin
+        head_entry <= skid_entry;
+        skid_entry <= arrive_entry;
+      end else begin
+        head_entry <= arrive_entry;
+      end
+    end else if (arrive) begin
+      skid_entry <= arrive_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Free count and completion
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_count <= 6'd32;
+      done_pulse <= 1'b0;
+    end else begin
+      free_count <= free_count - {5'd0, push} + {5'd0, transfer};
+      done_pulse <= transfer;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (transfer) begin
+      done_number <= head_entry[70:64];
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign free       = free_count;
+  assign lmw_valid  = head_valid;
+  assign lmw_addr   = head_entry[15:0];
+  assign lmw_word   = head_entry[63:0];
+  assign done_valid = done_pulse;
+  assign done_queue = done_number;
+
+endmodule
