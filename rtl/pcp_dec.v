@@ -1,0 +1,615 @@
+// ============================================================================
+// pcp_dec.v : decoder, refill, prefetch queues and answers
+// ============================================================================
+
+module pcp_dec #(
+  parameter PIPE           = 0,
+  parameter PREFETCH_DEPTH = 4
+) (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         hold,
+
+  input  wire         deq_valid,
+  output reg          deq_ready,
+  input  wire [7:0]   deq_queue,
+  output reg          deq_rsp_valid,
+  output reg  [15:0]  deq_rsp_ptr,
+  output reg          deq_rsp_empty,
+  output reg          deq_rsp_error,
+
+  output reg          ev_deq,
+  output reg          ev_deq_error,
+  output reg          ev_deq_empty,
+  output reg          ev_lmr,
+
+  output wire         d0_valid,
+  output wire [6:0]   d0_queue,
+  output wire         d1_valid,
+  output wire [6:0]   d1_queue,
+  input  wire         d1_claim,
+
+  input  wire [6:0]   snap_held,
+  output reg  [3:0]   snap_pending,
+  input  wire         snap_force,
+
+  output wire         op_open_read,
+  output wire [6:0]   op_open_queue,
+  input  wire         open_free,
+  output reg  [6:0]   r1_queue,
+  input  wire [46:0]  open_word_r1,
+
+  input  wire [127:0] elig_slot,
+  input  wire [127:0] elig_open,
+  input  wire [127:0] rd_useful,
+  output reg  [127:0] pq_full,
+
+  output reg          op_valid,
+  output reg  [6:0]   op_queue,
+  output reg          op_reqdrv,
+  output wire         op_uses_bus,
+  input  wire         st_hk,
+  input  wire         st_nk,
+  input  wire         st_hs,
+  input  wire [3:0]   st_exp,
+  input  wire         st_av0,
+  input  wire         st_av1,
+  input  wire         st_nfar0,
+  input  wire         st_nlink_nz,
+  output reg          op_new_hk,
+  output reg          op_new_nk,
+  output reg          op_new_hs,
+  output reg          op_new_hx,
+  output reg  [3:0]   op_new_exp,
+  output wire         op_retire,
+  output wire         op_fetch,
+  input  wire         op_cancel,
+
+  input  wire         e1_valid,
+  input  wire [6:0]   e1_queue,
+  input  wire         e2_valid,
+  input  wire [6:0]   e2_queue,
+  input  wire [15:0]  e2_ptr,
+  input  wire         e2_close,
+  input  wire [46:0]  e2_word,
+  output wire         e2_room,
+  input  wire         ct_go,
+
+  output wire         rd_valid,
+  output wire [6:0]   rd_queue,
+  input  wire [62:0]  word_a,
+  input  wire [62:0]  word_b,
+
+  output reg          lmr_valid,
+  output reg  [15:0]  lmr_addr,
+  // The closed bit of a returned word is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [63:0]  lmr_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire         ret_valid,
+  output wire [6:0]   ret_queue,
+  output wire         ret_slot,
+  output reg  [62:0]  ret_word
+);
+
+  localparam       DEPTH    = PREFETCH_DEPTH;
+  localparam [0:0] PIPE_BIT = PIPE;
+  localparam       FIFO     = 8;
+
+  localparam [1:0] KIND_PTR   = 2'd0;
+  localparam [1:0] KIND_EMPTY = 2'd1;
+  localparam [1:0] KIND_ERROR = 2'd2;
+
+  // ==========================================================================
+  // Request path
+  // ==========================================================================
+
+  // D0 port register
+  reg       dq_valid;
+  reg [7:0] dq_queue;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      dq_valid <= 1'b0;
+    end else begin
+      dq_valid <= deq_valid & deq_ready;
+    end
+    dq_queue <= deq_queue;
+  end
+
+  wire d0_own = (dq_queue[7] == PIPE_BIT);
+
+  assign d0_valid = dq_valid & d0_own;
+  assign d0_queue = dq_queue[6:0];
+
+  // D1 claim
+  reg       d1_any;
+  reg       d1_error;
+  reg [6:0] d1_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      d1_any <= 1'b0;
+    end else begin
+      d1_any <= dq_valid;
+    end
+    d1_error <= ~d0_own;
+    d1_q     <= dq_queue[6:0];
+  end
+
+  assign d1_valid = d1_any & ~d1_error;
+  assign d1_queue = d1_q;
+
+  wire [1:0] d1_kind = d1_error ? KIND_ERROR : (d1_claim ? KIND_PTR : KIND_EMPTY);
+
+  // D2
+  reg       d2_valid;
+  reg [6:0] d2_queue;
+  reg [1:0] d2_kind;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      d2_valid <= 1'b0;
+    end else begin
+      d2_valid <= d1_any;
+    end
+    d2_queue <= d1_q;
+    d2_kind  <= d1_kind;
+  end
+
+  // Answer order queue, head at entry 0
+  reg [6:0] fifo_queue [0:FIFO-1];
+  reg [1:0] fifo_kind  [0:FIFO-1];
+  reg [3:0] fifo_count;
+
+  wire       p_valid = (fifo_count != 4'd0);
+  wire [6:0] p_queue = fifo_queue[0];
+  wire [1:0] p_kind  = fifo_kind[0];
+
+  reg  [2:0]  occ_q [0:127];
+  wire [2047:0] heads;
+
+  wire p_has    = (occ_q[p_queue] != 3'd0);
+  wire p_ptr    = p_valid & (p_kind == KIND_PTR);
+  wire p_pop    = p_ptr & p_has;
+  wire p_wait   = p_ptr & ~p_has;
+  wire p_answer = p_valid & ~p_wait;
+
+  wire [3:0] fifo_push_index = fifo_count - {3'd0, p_answer};
+
+  always @(posedge clk) begin : fifo_update
+    integer i;
+    if (reset) begin
+      fifo_count <= 4'd0;
+    end else begin
+      fifo_count <= fifo_count + {3'd0, d2_valid} - {3'd0, p_answer};
+    end
+    for (i = 0; i < FIFO; i = i + 1) begin
+      if (d2_valid & (fifo_push_index == i[3:0])) begin
+        fifo_queue[i] <= d2_queue;
+        fifo_kind[i]  <= d2_kind;
+      end else if (p_answer & (i < FIFO - 1)) begin
+        fifo_queue[i] <= fifo_queue[i+1];
+        fifo_kind[i]  <= fifo_kind[i+1];
+      end
+    end
+  end
+
+  // Answer register
+  always @(posedge clk) begin
+    if (reset) begin
+      deq_rsp_valid <= 1'b0;
+      deq_rsp_ptr   <= 16'd0;
+      deq_rsp_empty <= 1'b0;
+      deq_rsp_error <= 1'b0;
+      ev_deq        <= 1'b0;
+      ev_deq_empty  <= 1'b0;
+      ev_deq_error  <= 1'b0;
+    end else begin
+      deq_rsp_valid <= p_answer;
+      deq_rsp_ptr   <= p_pop ? heads[16*p_queue +: 16] : 16'd0;
+      deq_rsp_empty <= p_answer & (p_kind == KIND_EMPTY);
+      deq_rsp_error <= p_answer & (p_kind == KIND_ERROR);
+      ev_deq        <= p_pop;
+      ev_deq_empty  <= p_answer & (p_kind == KIND_EMPTY);
+      ev_deq_error  <= p_answer & (p_kind == KIND_ERROR);
+    end
+  end
+
+  // Ready
+  // Ready falls while the head waits for a pointer still on its way from the
+  // link memory; the requests already in flight fit in the answer queue.
+  wire [3:0] in_flight = fifo_count + {3'd0, dq_valid} + {3'd0, d1_any} + {3'd0, d2_valid};
+
+  always @(posedge clk) begin
+    if (hold) begin
+      deq_ready <= 1'b0;
+    end else begin
+      deq_ready <= ~p_wait & ~snap_force & (in_flight <= FIFO - 2);
+    end
+  end
+
+  // Claims not yet answered, for the count snapshot
+  always @(*) begin : pending_count
+    integer i;
+    snap_pending = {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == snap_held)};
+    for (i = 0; i < FIFO; i = i + 1) begin
+      if ((i < fifo_count) & (fifo_kind[i] == KIND_PTR) & (fifo_queue[i] == snap_held)) begin
+        snap_pending = snap_pending + 4'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Refill select (R0)
+  // ==========================================================================
+
+  reg        r1_valid;
+  reg        r1_reqdrv;
+  reg        r1_open;
+  reg  [6:0] rr_last;
+
+  // A request drives the refill only when the prefetch queue cannot cover it
+  // after the claims ahead of it
+  reg [3:0] ahead;
+
+  always @(*) begin : ahead_count
+    integer i;
+    ahead = {3'd0, d1_valid & (d1_q == d0_queue)};
+    ahead = ahead + {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == d0_queue)};
+    for (i = 0; i < FIFO; i = i + 1) begin
+      if ((i < fifo_count) & (fifo_kind[i] == KIND_PTR) & (fifo_queue[i] == d0_queue)) begin
+        ahead = ahead + 4'd1;
+      end
+    end
+  end
+
+  // An append still in E1 or E2 counts as refill work: its cut-through can
+  // lose the write bus, and then only a refill that reads the enqueue-state
+  // table reaches it, which background refills cannot do under full traffic.
+  wire in_encoder = (e1_valid & (e1_queue == d0_queue)) | (e2_valid & (e2_queue == d0_queue));
+  wire driven     = d0_valid & (rd_useful[d0_queue] | in_encoder) & ({1'b0, occ_q[d0_queue]} <= ahead);
+
+  reg [127:0] busy;
+
+  always @(*) begin : busy_queues
+    integer q;
+    for (q = 0; q < 128; q = q + 1) begin
+      busy[q] = (r1_valid & (r1_queue == q[6:0])) | (op_valid & (op_queue == q[6:0]));
+    end
+  end
+
+  wire [127:0] candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy;
+  wire         bg_found;
+  wire [6:0]   bg_queue;
+
+  pcp_pick u_pick (
+    .request (candidates),
+    .last    (rr_last),
+    .found   (bg_found),
+    .index   (bg_queue)
+  );
+
+  // The queue of a waiting answer goes ahead of the round robin
+  wire       urgent    = p_wait & candidates[p_queue];
+  wire       any_found = urgent | bg_found;
+  wire [6:0] any_queue = urgent ? p_queue : bg_queue;
+
+  wire       r0_valid = driven | any_found;
+  wire [6:0] r0_queue = driven ? d0_queue : any_queue;
+  wire       r0_open  = driven | open_free;
+
+  assign op_open_read  = ~driven & any_found;
+  assign op_open_queue = any_queue;
+  assign rd_valid      = r0_valid;
+  assign rd_queue      = r0_queue;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rr_last <= 7'd0;
+    end else if (~driven & ~urgent & bg_found) begin
+      rr_last <= bg_queue;
+    end
+  end
+
+  // ==========================================================================
+  // Refill read (R1)
+  // ==========================================================================
+
+  reg [62:0] r2_word_a;
+  reg [62:0] r2_word_b;
+  reg [46:0] r2_open;
+  reg        r2_open_ok;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      r1_valid <= 1'b0;
+      op_valid <= 1'b0;
+    end else begin
+      r1_valid <= r0_valid;
+      op_valid <= r1_valid;
+    end
+    r1_queue   <= r0_queue;
+    r1_reqdrv  <= driven;
+    r1_open    <= r0_open;
+    op_queue   <= r1_queue;
+    op_reqdrv  <= r1_reqdrv;
+    r2_open_ok <= r1_open;
+    r2_word_a  <= word_a;
+    r2_word_b  <= word_b;
+    r2_open    <= open_word_r1;
+  end
+
+  // ==========================================================================
+  // Expansion (R2)
+  // ==========================================================================
+
+  function [15:0] run_pointer;
+    input [15:0] base;
+    input [27:0] offsets;
+    input [3:0]  index;
+    reg   [3:0]  offset;
+    begin
+      case (index)
+        4'd1:    offset = offsets[3:0];
+        4'd2:    offset = offsets[7:4];
+        4'd3:    offset = offsets[11:8];
+        4'd4:    offset = offsets[15:12];
+        4'd5:    offset = offsets[19:16];
+        4'd6:    offset = offsets[23:20];
+        4'd7:    offset = offsets[27:24];
+        default: offset = 4'd0;
+      endcase
+      run_pointer = base + {{12{offset[3]}}, offset};
+    end
+  endfunction
+
+  function [3:0] smaller;
+    input [3:0] a;
+    input [3:0] b;
+    begin
+      smaller = (a < b) ? a : b;
+    end
+  endfunction
+
+  wire [62:0] head_word = st_hs ? r2_word_b : r2_word_a;
+  wire [62:0] next_word = st_hs ? r2_word_a : r2_word_b;
+  wire        head_av   = st_hs ? st_av1 : st_av0;
+  wire        next_av   = st_hs ? st_av0 : st_av1;
+
+  // Open word, newest copy first
+  wire        e2_same   = e2_valid & (e2_queue == op_queue);
+  wire        e2_append = e2_same & ~e2_close;
+  wire [46:0] open_word = e2_append ? e2_word : r2_open;
+  wire        open_ok   = r2_open_ok | e2_append;
+
+  // Room after this cycle's answer
+  wire [2:0] occ_r  = occ_q[op_queue];
+  wire       pop_r  = p_pop & (p_queue == op_queue);
+  wire [3:0] room   = DEPTH[3:0] - ({1'b0, occ_r} - {3'd0, pop_r});
+
+  // First word: the head
+  wire [46:0] first_word  = st_hk ? head_word[46:0] : open_word;
+  wire        first_ok    = st_hk ? head_av : open_ok;
+  wire [3:0]  first_count = {1'b0, first_word[18:16]} + 4'd1;
+  wire [3:0]  first_left  = (first_ok & (first_count > st_exp)) ? (first_count - st_exp) : 4'd0;
+  wire [3:0]  first_take  = smaller(room, first_left);
+  wire        first_full  = st_hk & first_ok & ((st_exp + first_take) == first_count);
+
+  wire        fetch_first = st_hk & first_ok & ~st_nk & st_nlink_nz;
+  wire        retire      = first_full & (st_nk | st_nfar0 | fetch_first);
+
+  // Second word: the next word, or the open word when nothing lies between
+  wire        second_next  = retire & st_nk;
+  wire        second_open  = retire & ~st_nk & ~fetch_first;
+  wire [46:0] second_word  = second_next ? next_word[46:0] : open_word;
+  wire        second_ok    = (second_next & next_av) | (second_open & open_ok);
+  wire [3:0]  second_count = {1'b0, second_word[18:16]} + 4'd1;
+  wire [3:0]  second_take  = second_ok ? smaller(room - first_take, second_count) : 4'd0;
+
+  wire        fetch_second = second_next & next_av & st_nlink_nz;
+  wire        fetch        = fetch_first | fetch_second;
+  wire [15:0] fetch_addr   = fetch_first ? head_word[62:47] : next_word[62:47];
+  wire        fetch_slot   = fetch_first ? ~st_hs : st_hs;
+
+  wire [3:0]  take = first_take + second_take;
+
+  assign op_uses_bus = (take != 4'd0);
+  assign op_retire   = retire;
+  assign op_fetch    = fetch;
+
+  always @(*) begin
+    if (~retire) begin
+      op_new_hk  = st_hk;
+      op_new_hs  = st_hs;
+      op_new_nk  = st_nk | fetch_first;
+      op_new_exp = st_exp + first_take;
+      op_new_hx  = first_full;
+    end else if (second_next) begin
+      op_new_hk  = 1'b1;
+      op_new_hs  = ~st_hs;
+      op_new_nk  = fetch_second;
+      op_new_exp = second_take;
+      op_new_hx  = next_av & (second_take == second_count);
+    end else if (fetch_first) begin
+      op_new_hk  = 1'b1;
+      op_new_hs  = ~st_hs;
+      op_new_nk  = 1'b0;
+      op_new_exp = 4'd0;
+      op_new_hx  = 1'b0;
+    end else begin
+      op_new_hk  = 1'b0;
+      op_new_hs  = st_hs;
+      op_new_nk  = 1'b0;
+      op_new_exp = second_take;
+      op_new_hx  = 1'b0;
+    end
+  end
+
+  // Expanded pointers, oldest first
+  reg [16*DEPTH-1:0] expanded;
+  reg [3:0]          slot_index;
+
+  always @(*) begin : expansion
+    integer i;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (i < first_take) begin
+        slot_index = st_exp + i[3:0];
+        expanded[16*i +: 16] = run_pointer(first_word[15:0], first_word[46:19], slot_index);
+      end else begin
+        slot_index = i[3:0] - first_take;
+        expanded[16*i +: 16] = run_pointer(second_word[15:0], second_word[46:19], slot_index);
+      end
+    end
+  end
+
+  wire op_eff = op_valid & ~op_cancel;
+
+  // ==========================================================================
+  // Prefetch queue write
+  // ==========================================================================
+
+  // One write a cycle in each bank: a refill or one cut-through pointer
+  wire [2:0] occ_e = occ_q[e2_queue];
+  wire       pop_e = p_pop & (p_queue == e2_queue);
+
+  assign e2_room = ({1'b0, occ_e} - {3'd0, pop_e}) < DEPTH[3:0];
+
+  wire       bus_refill = op_eff & op_uses_bus;
+  wire [3:0] base_r     = {1'b0, occ_r} - {3'd0, pop_r};
+  wire [3:0] base_e     = {1'b0, occ_e} - {3'd0, pop_e};
+
+  wire [16*DEPTH-1:0] ct_list = {{(16*DEPTH-16){1'b0}}, e2_ptr};
+
+  reg  [1:0]          bus_valid;
+  reg  [6:0]          bus_queue [0:1];
+  reg  [3:0]          bus_count [0:1];
+  reg  [3:0]          bus_base  [0:1];
+  reg  [16*DEPTH-1:0] bus_list  [0:1];
+  reg  [16*DEPTH-1:0] bus_data  [0:1];
+  reg  [DEPTH-1:0]    bus_write [0:1];
+  reg  [3:0]          bus_index;
+
+  always @(*) begin : bus_select
+    integer b;
+    integer i;
+    for (b = 0; b < 2; b = b + 1) begin
+      if (bus_refill & (op_queue[6] == b[0])) begin
+        bus_valid[b] = 1'b1;
+        bus_queue[b] = op_queue;
+        bus_count[b] = take;
+        bus_base[b]  = base_r;
+        bus_list[b]  = expanded;
+      end else begin
+        bus_valid[b] = ct_go & (e2_queue[6] == b[0]);
+        bus_queue[b] = e2_queue;
+        bus_count[b] = 4'd1;
+        bus_base[b]  = base_e;
+        bus_list[b]  = ct_list;
+      end
+      for (i = 0; i < DEPTH; i = i + 1) begin
+        bus_index = i[3:0] - bus_base[b];
+        bus_write[b][i] = bus_valid[b] & (i[3:0] >= bus_base[b]) & (bus_index < bus_count[b]);
+        bus_data[b][16*i +: 16] = bus_list[b][16*bus_index[2:0] +: 16];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Prefetch queues
+  // ==========================================================================
+
+  always @(posedge clk) begin : occupancy
+    integer q;
+    for (q = 0; q < 128; q = q + 1) begin
+      if (reset) begin
+        occ_q[q] <= 3'd0;
+      end else begin
+        occ_q[q] <= occ_q[q]
+                    - {2'd0, p_pop & (p_queue == q[6:0])}
+                    + ((bus_valid[q[6]] & (bus_queue[q[6]] == q[6:0])) ? bus_count[q[6]][2:0] : 3'd0);
+      end
+    end
+  end
+
+  always @(*) begin : full_flags
+    integer q;
+    for (q = 0; q < 128; q = q + 1) begin
+      pq_full[q] = (occ_q[q] == DEPTH[2:0]);
+    end
+  end
+
+  genvar gq;
+  genvar gi;
+  generate
+    for (gq = 0; gq < 128; gq = gq + 1) begin : g_queue
+      wire                hit   = bus_valid[gq/64] & (bus_queue[gq/64] == gq);
+      wire                shift = p_pop & (p_queue == gq);
+      wire [16*DEPTH-1:0] entries;
+
+      for (gi = 0; gi < DEPTH; gi = gi + 1) begin : g_entry
+        wire        load = hit & bus_write[gq/64][gi];
+        wire        gclk;
+        wire [15:0] behind;
+        reg  [15:0] value;
+
+        if (gi < DEPTH - 1) begin : g_inner
+          assign behind = entries[16*(gi+1) +: 16];
+        end else begin : g_last
+          assign behind = bus_data[gq/64][16*gi +: 16];
+        end
+
+        pcp_icg u_icg (
+          .clk     (clk),
+          .en      (load | shift),
+          .test_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        always @(posedge gclk) begin
+          value <= load ? bus_data[gq/64][16*gi +: 16] : behind;
+        end
+
+        assign entries[16*gi +: 16] = value;
+      end
+
+      assign heads[16*gq +: 16] = entries[15:0];
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Link reads
+  // ==========================================================================
+
+  // The word is sampled four edges after the request edge, which is one
+  // edge after the request register loads, so the tag line is six deep.
+  reg [5:0] tag_valid;
+  reg [6:0] tag_queue [0:5];
+  reg [5:0] tag_slot;
+
+  always @(posedge clk) begin : link_tags
+    integer i;
+    if (reset) begin
+      lmr_valid <= 1'b0;
+      ev_lmr    <= 1'b0;
+      tag_valid <= 6'd0;
+    end else begin
+      lmr_valid <= op_eff & fetch;
+      ev_lmr    <= op_eff & fetch;
+      tag_valid <= {tag_valid[4:0], op_eff & fetch};
+    end
+    lmr_addr     <= fetch_addr;
+    tag_slot     <= {tag_slot[4:0], fetch_slot};
+    tag_queue[0] <= op_queue;
+    for (i = 1; i < 6; i = i + 1) begin
+      tag_queue[i] <= tag_queue[i-1];
+    end
+    ret_word <= lmr_word[62:0];
+  end
+
+  assign ret_valid = tag_valid[5];
+  assign ret_queue = tag_queue[5];
+  assign ret_slot  = tag_slot[5];
+
+endmodule

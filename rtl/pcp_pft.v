@@ -1,0 +1,209 @@
+// ============================================================================
+// pcp_pft.v : prefetch slot tables and slot write buffer
+// ============================================================================
+
+module pcp_pft #(
+  parameter BUFFER = 8
+) (
+  input  wire         clk,
+  input  wire         reset,
+
+  input  wire         ret_valid,
+  input  wire [6:0]   ret_queue,
+  input  wire         ret_slot,
+  input  wire [62:0]  ret_word,
+
+  input  wire         sw_valid,
+  input  wire [6:0]   sw_queue,
+  input  wire         sw_slot,
+  input  wire [62:0]  sw_word,
+
+  input  wire         inv_valid,
+  input  wire [6:0]   inv_queue,
+  input  wire         inv_slot,
+
+  input  wire         rd_valid,
+  input  wire [6:0]   rd_queue,
+  input  wire [6:0]   r1_queue,
+  output wire [62:0]  word_a,
+  output wire [62:0]  word_b,
+
+  output wire [3:0]   buffer_used
+);
+
+
+  // ==========================================================================
+  // Slot write buffer
+  // ==========================================================================
+
+  // Macro index is {slot, bank}: 0 A0, 1 A1, 2 B0, 3 B1
+  reg        buf_live  [0:BUFFER-1];
+  reg [1:0]  buf_macro [0:BUFFER-1];
+  reg [5:0]  buf_addr  [0:BUFFER-1];
+  reg [62:0] buf_word  [0:BUFFER-1];
+  reg [3:0]  buf_count;
+
+  wire       head_here = (buf_count != 4'd0);
+  wire       head_live = head_here & buf_live[0];
+  wire [1:0] ret_macro = {ret_slot, ret_queue[6]};
+  wire [1:0] sw_macro  = {sw_slot, sw_queue[6]};
+  wire [1:0] inv_macro = {inv_slot, inv_queue[6]};
+
+  // Write port order: link return, buffer head, close from E2
+  wire head_drain = head_live & ~(ret_valid & (ret_macro == buf_macro[0]));
+  wire sw_blocked = (ret_valid & (ret_macro == sw_macro)) |
+                    (head_drain & (buf_macro[0] == sw_macro));
+  wire sw_direct  = sw_valid & ~sw_blocked;
+  wire buf_push   = sw_valid & sw_blocked;
+  wire buf_pop    = head_here & (head_drain | ~buf_live[0]);
+
+  wire [3:0] push_index = buf_count - {3'd0, buf_pop};
+
+  always @(posedge clk) begin : buffer_update
+    integer i;
+    if (reset) begin
+      buf_count <= 4'd0;
+      for (i = 0; i < BUFFER; i = i + 1) begin
+        buf_live[i] <= 1'b0;
+      end
+    end else begin
+      buf_count <= buf_count + {3'd0, buf_push} - {3'd0, buf_pop};
+      for (i = 0; i < BUFFER; i = i + 1) begin
+        if (buf_push & (push_index == i[3:0])) begin
+          buf_live[i]  <= 1'b1;
+          buf_macro[i] <= sw_macro;
+          buf_addr[i]  <= sw_queue[5:0];
+          buf_word[i]  <= sw_word;
+        end else if (buf_pop & (i < BUFFER - 1)) begin
+          buf_live[i]  <= buf_live[i+1] &
+                          ~(inv_valid & (buf_macro[i+1] == inv_macro) &
+                            (buf_addr[i+1] == inv_queue[5:0]));
+          buf_macro[i] <= buf_macro[i+1];
+          buf_addr[i]  <= buf_addr[i+1];
+          buf_word[i]  <= buf_word[i+1];
+        end else if (inv_valid & (buf_macro[i] == inv_macro) &
+                     (buf_addr[i] == inv_queue[5:0])) begin
+          buf_live[i]  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign buffer_used = buf_count;
+
+  // ==========================================================================
+  // Slot macros
+  // ==========================================================================
+
+  reg  [3:0]  wen;
+  reg  [5:0]  waddr [0:3];
+  reg  [62:0] wdata [0:3];
+
+  // The closed bit is stored with the word but never read back
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [63:0] rdata [0:3];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(*) begin : write_ports
+    integer m;
+    for (m = 0; m < 4; m = m + 1) begin
+      if (ret_valid & (ret_macro == m[1:0])) begin
+        wen[m]   = 1'b1;
+        waddr[m] = ret_queue[5:0];
+        wdata[m] = ret_word;
+      end else if (head_drain & (buf_macro[0] == m[1:0])) begin
+        wen[m]   = 1'b1;
+        waddr[m] = buf_addr[0];
+        wdata[m] = buf_word[0];
+      end else begin
+        wen[m]   = sw_direct & (sw_macro == m[1:0]);
+        waddr[m] = sw_queue[5:0];
+        wdata[m] = sw_word;
+      end
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_slot
+      localparam BANK = g % 2;
+
+      pcp_rf2p #(
+        .DEPTH (64),
+        .WIDTH (64),
+        .ABITS (6)
+      ) u_slot (
+        .clk   (clk),
+        .ren   (rd_valid & (rd_queue[6] == BANK[0])),
+        .raddr (rd_queue[5:0]),
+        .rdata (rdata[g]),
+        .wen   (wen[g]),
+        .waddr (waddr[g]),
+        .wdata ({1'b1, wdata[g]})
+      );
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Refill read with forwarding
+  // ==========================================================================
+
+  // A slot word still in the buffer, or written at the edge of the read,
+  // is taken from its source because the macro has not got it yet.
+  reg        early_hit_a;
+  reg        early_hit_b;
+  reg [62:0] early_word_a;
+  reg [62:0] early_word_b;
+  reg        buf_hit_a;
+  reg        buf_hit_b;
+  reg [62:0] buf_found_a;
+  reg [62:0] buf_found_b;
+
+  always @(*) begin : buffer_search
+    integer i;
+    buf_hit_a   = 1'b0;
+    buf_hit_b   = 1'b0;
+    buf_found_a = 63'd0;
+    buf_found_b = 63'd0;
+    for (i = 0; i < BUFFER; i = i + 1) begin
+      if ((i < buf_count) & buf_live[i] & (buf_addr[i] == rd_queue[5:0])) begin
+        if (buf_macro[i] == {1'b0, rd_queue[6]}) begin
+          buf_hit_a   = 1'b1;
+          buf_found_a = buf_found_a | buf_word[i];
+        end
+        if (buf_macro[i] == {1'b1, rd_queue[6]}) begin
+          buf_hit_b   = 1'b1;
+          buf_found_b = buf_found_b | buf_word[i];
+        end
+      end
+    end
+  end
+
+  wire ret_hit_a = ret_valid & (ret_queue == rd_queue) & ~ret_slot;
+  wire ret_hit_b = ret_valid & (ret_queue == rd_queue) & ret_slot;
+  wire sw_hit_a  = sw_valid & (sw_queue == rd_queue) & ~sw_slot;
+  wire sw_hit_b  = sw_valid & (sw_queue == rd_queue) & sw_slot;
+
+  always @(posedge clk) begin
+    early_hit_a  <= ret_hit_a | sw_hit_a | buf_hit_a;
+    early_hit_b  <= ret_hit_b | sw_hit_b | buf_hit_b;
+    early_word_a <= ret_hit_a ? ret_word : (sw_hit_a ? sw_word : buf_found_a);
+    early_word_b <= ret_hit_b ? ret_word : (sw_hit_b ? sw_word : buf_found_b);
+  end
+
+  wire [62:0] read_a = r1_queue[6] ? rdata[1][62:0] : rdata[0][62:0];
+  wire [62:0] read_b = r1_queue[6] ? rdata[3][62:0] : rdata[2][62:0];
+
+  wire late_ret_a = ret_valid & (ret_queue == r1_queue) & ~ret_slot;
+  wire late_ret_b = ret_valid & (ret_queue == r1_queue) & ret_slot;
+  wire late_sw_a  = sw_valid & (sw_queue == r1_queue) & ~sw_slot;
+  wire late_sw_b  = sw_valid & (sw_queue == r1_queue) & sw_slot;
+
+  assign word_a = late_ret_a ? ret_word :
+                  late_sw_a ? sw_word :
+                  early_hit_a ? early_word_a : read_a;
+  assign word_b = late_ret_b ? ret_word :
+                  late_sw_b ? sw_word :
+                  early_hit_b ? early_word_b : read_b;
+
+endmodule

@@ -1,0 +1,426 @@
+// ============================================================================
+// pcp_qst.v : per-queue state, enqueue and dequeue tables
+// ============================================================================
+
+module pcp_qst (
+  input  wire         clk,
+  input  wire         reset,
+
+  input  wire         init_active,
+  input  wire [6:0]   init_addr,
+
+  input  wire         e1_valid,
+  input  wire [6:0]   e1_queue,
+  input  wire         e2_valid,
+  input  wire [6:0]   e2_queue,
+  input  wire [15:0]  e2_ptr,
+  input  wire         e2_close,
+  input  wire [63:0]  e2_word,
+  input  wire [46:0]  e2_old,
+  output wire [127:0] open_queues,
+
+  input  wire         d0_valid,
+  input  wire [6:0]   d0_queue,
+  input  wire         d1_valid,
+  input  wire [6:0]   d1_queue,
+  output wire         d1_claim,
+
+  input  wire         op_open_read,
+  input  wire [6:0]   op_open_queue,
+  output wire         open_free,
+  input  wire [6:0]   r1_queue,
+  output wire [46:0]  open_word_r1,
+
+  input  wire [127:0] pq_full,
+  output reg  [127:0] elig_slot,
+  output reg  [127:0] elig_open,
+  output reg  [127:0] rd_useful,
+
+  input  wire         op_valid,
+  input  wire [6:0]   op_queue,
+  input  wire         op_reqdrv,
+  input  wire         op_uses_bus,
+  output wire         st_hk,
+  output wire         st_nk,
+  output wire         st_hs,
+  output wire [3:0]   st_exp,
+  output wire         st_av0,
+  output wire         st_av1,
+  output wire         st_nfar0,
+  output wire         st_nlink_nz,
+  input  wire         op_new_hk,
+  input  wire         op_new_nk,
+  input  wire         op_new_hs,
+  input  wire         op_new_hx,
+  input  wire [3:0]   op_new_exp,
+  input  wire         op_retire,
+  input  wire         op_fetch,
+  output wire         op_cancel,
+
+  input  wire         e2_room,
+  output wire         ct_go,
+
+  output wire         sw_valid,
+  output wire         sw_slot,
+  output wire         wq_push,
+  output wire [63:0]  closed_word,
+
+  input  wire         ret_valid,
+  input  wire [6:0]   ret_queue,
+  input  wire         ret_slot,
+  input  wire         done_valid,
+  input  wire [6:0]   done_queue,
+
+  input  wire         snap_req,
+  input  wire [6:0]   snap_queue,
+  output reg  [6:0]   snap_held,
+  input  wire [3:0]   snap_pending,
+  output reg          snap_done,
+  output reg  [16:0]  snap_enq,
+  output reg  [16:0]  snap_deq,
+  output wire         snap_force
+);
+
+
+  // ==========================================================================
+  // Per-queue flops
+  // ==========================================================================
+
+  reg [3:0]   exp_q   [0:127];
+  reg [3:0]   otot_q  [0:127];
+  reg [5:0]   nwq_q   [0:127];
+  reg [15:0]  nlink_q [0:127];
+  reg [127:0] hk_v;
+  reg [127:0] nk_v;
+  reg [127:0] hs_v;
+  reg [127:0] hx_v;
+  reg [127:0] av0_v;
+  reg [127:0] av1_v;
+
+  reg [127:0] nfar0_v;
+  reg [127:0] nlink_nz_v;
+  reg [127:0] open_v;
+
+  always @(*) begin : queue_flags
+    integer q;
+    for (q = 0; q < 128; q = q + 1) begin
+      nlink_nz_v[q] = (nlink_q[q] != 16'd0);
+      nfar0_v[q]    = (nwq_q[q] == 6'd0) & ~nlink_nz_v[q];
+      open_v[q]     = (otot_q[q] != 4'd0);
+    end
+  end
+
+  assign open_queues = open_v;
+
+  // ==========================================================================
+  // Refill eligibility
+  // ==========================================================================
+
+  reg head_avail;
+  reg head_left;
+
+  always @(*) begin : eligibility
+    integer q;
+    for (q = 0; q < 128; q = q + 1) begin
+      head_avail   = hs_v[q] ? av1_v[q] : av0_v[q];
+      head_left    = ~hk_v[q] & (exp_q[q] < otot_q[q]);
+      elig_open[q] = head_left & ~pq_full[q];
+      elig_slot[q] = hk_v[q] & head_avail &
+                     ((~hx_v[q] & ~pq_full[q]) |
+                      (hx_v[q] & (nk_v[q] | nfar0_v[q] | nlink_nz_v[q])) |
+                      (~nk_v[q] & nlink_nz_v[q]));
+      rd_useful[q] = head_left |
+                     (hk_v[q] & head_avail &
+                      (~hx_v[q] | nk_v[q] | nfar0_v[q] | nlink_nz_v[q]));
+    end
+  end
+
+  // ==========================================================================
+  // Refill state read
+  // ==========================================================================
+
+  assign st_hk       = hk_v[op_queue];
+  assign st_nk       = nk_v[op_queue];
+  assign st_hs       = hs_v[op_queue];
+  assign st_exp      = exp_q[op_queue];
+  assign st_av0      = av0_v[op_queue];
+  assign st_av1      = av1_v[op_queue];
+  assign st_nfar0    = nfar0_v[op_queue];
+  assign st_nlink_nz = nlink_nz_v[op_queue];
+
+  // ==========================================================================
+  // Append and close
+  // ==========================================================================
+
+  wire       e_hk    = hk_v[e2_queue];
+  wire       e_nk    = nk_v[e2_queue];
+  wire       e_hs    = hs_v[e2_queue];
+  wire       e_hx    = hx_v[e2_queue];
+  wire [3:0] e_exp   = exp_q[e2_queue];
+  wire [3:0] e_otot  = otot_q[e2_queue];
+  wire       e_nfar0 = nfar0_v[e2_queue];
+
+  wire e_caught = (e_exp == e_otot);
+  wire e_drop   = e2_valid & e2_close & ~e_hk & e_caught;
+  wire e_head   = e2_valid & e2_close & ~e_hk & ~e_caught;
+  wire e_next   = e2_valid & e2_close & e_hk & ~e_nk & e_nfar0;
+  wire e_far    = e2_valid & e2_close & e_hk & (e_nk | ~e_nfar0);
+
+  assign closed_word = {1'b1, e2_ptr, e2_old};
+  assign sw_valid    = e_head | e_next;
+  assign sw_slot     = e_head ? e_hs : ~e_hs;
+  assign wq_push     = e_far;
+
+  // Cut-through
+  // A refill of the same queue in this cycle already carries the new pointer
+  // (it reads the E2 word), so the cut-through stands aside for it.
+  wire same      = op_valid & e2_valid & (op_queue == e2_queue);
+  wire ct_append = ~e2_close & ~e_hk & e_caught;
+  wire ct_want   = e2_valid & ~same & e2_room & (ct_append | e_drop);
+  wire op_bus    = op_valid & op_uses_bus & (op_queue[6] == e2_queue[6]);
+
+  assign op_cancel = op_bus & ~op_reqdrv & ct_want;
+  assign ct_go     = ct_want & ~(op_bus & op_reqdrv);
+
+  wire op_eff = op_valid & ~op_cancel;
+
+  // Fields after the append alone
+  wire       a_hk  = e_head | (e_hk & ~e_drop);
+  wire       a_nk  = e_next | e_nk;
+  wire       a_hx  = e_hx & ~e_drop & ~e_head;
+  wire [3:0] a_exp = e_drop ? {3'd0, ct_go} : (e_exp + {3'd0, ct_go});
+
+  // Fields after the append merged with a refill of the same queue
+  reg       m_hk;
+  reg       m_nk;
+  reg       m_hs;
+  reg       m_hx;
+  reg [3:0] m_exp;
+
+  always @(*) begin
+    m_hk  = a_hk;
+    m_nk  = a_nk;
+    m_hs  = e_hs;
+    m_hx  = a_hx;
+    m_exp = a_exp;
+    if (same & ~e_drop) begin
+      if (e_head) begin
+        m_hk  = 1'b1;
+        m_nk  = 1'b0;
+        m_hs  = e_hs;
+        m_exp = op_new_exp;
+        m_hx  = (op_new_exp == e_otot);
+      end else if (e_next & ~op_new_hk) begin
+        m_hk  = 1'b1;
+        m_nk  = 1'b0;
+        m_hs  = ~e_hs;
+        m_exp = op_new_exp;
+        m_hx  = (op_new_exp == e_otot);
+      end else begin
+        m_hk  = op_new_hk;
+        m_nk  = op_new_nk | e_next;
+        m_hs  = op_new_hs;
+        m_exp = op_new_exp;
+        m_hx  = op_new_hx;
+      end
+    end
+  end
+
+  wire [3:0] otot_next = {1'b0, e2_word[18:16]} + 4'd1;
+
+  // ==========================================================================
+  // Per-queue update
+  // ==========================================================================
+
+  wire set_slot_e = e_head ? e_hs : ~e_hs;
+  wire clr_slot_r = st_hs;
+
+  always @(posedge clk) begin : queue_update
+    integer q;
+    for (q = 0; q < 128; q = q + 1) begin
+      if (reset) begin
+        exp_q[q]   <= 4'd0;
+        otot_q[q]  <= 4'd0;
+        nwq_q[q]   <= 6'd0;
+        nlink_q[q] <= 16'd0;
+        hk_v[q]    <= 1'b0;
+        nk_v[q]    <= 1'b0;
+        hs_v[q]    <= 1'b0;
+        hx_v[q]    <= 1'b0;
+        av0_v[q]   <= 1'b0;
+        av1_v[q]   <= 1'b0;
+      end else begin
+        if (e2_valid & (e2_queue == q[6:0])) begin
+          otot_q[q] <= otot_next;
+          exp_q[q]  <= m_exp;
+          hk_v[q]   <= m_hk;
+          nk_v[q]   <= m_nk;
+          hs_v[q]   <= m_hs;
+          hx_v[q]   <= m_hx;
+        end else if (op_eff & (op_queue == q[6:0])) begin
+          exp_q[q]  <= op_new_exp;
+          hk_v[q]   <= op_new_hk;
+          nk_v[q]   <= op_new_nk;
+          hs_v[q]   <= op_new_hs;
+          hx_v[q]   <= op_new_hx;
+        end
+
+        // Slot words present
+        if ((sw_valid & (e2_queue == q[6:0]) & ~set_slot_e) |
+            (ret_valid & (ret_queue == q[6:0]) & ~ret_slot)) begin
+          av0_v[q] <= 1'b1;
+        end else if (op_eff & op_retire & (op_queue == q[6:0]) & ~clr_slot_r) begin
+          av0_v[q] <= 1'b0;
+        end
+        if ((sw_valid & (e2_queue == q[6:0]) & set_slot_e) |
+            (ret_valid & (ret_queue == q[6:0]) & ret_slot)) begin
+          av1_v[q] <= 1'b1;
+        end else if (op_eff & op_retire & (op_queue == q[6:0]) & clr_slot_r) begin
+          av1_v[q] <= 1'b0;
+        end
+
+        // Far words
+        nwq_q[q] <= nwq_q[q]
+                    + {5'd0, e_far & (e2_queue == q[6:0])}
+                    - {5'd0, done_valid & (done_queue == q[6:0])};
+        nlink_q[q] <= nlink_q[q]
+                      + {15'd0, done_valid & (done_queue == q[6:0])}
+                      - {15'd0, op_eff & op_fetch & (op_queue == q[6:0])};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Enqueue-state table
+  // ==========================================================================
+
+  // Read port order: request claim, snapshot, refill of an open head
+  reg        snap_wait;
+  wire       snap_go = snap_wait & ~d0_valid;
+
+  assign open_free = ~d0_valid & ~snap_wait;
+
+  wire       es_ren   = d0_valid | snap_go | (op_open_read & open_free);
+  wire [6:0] es_raddr = d0_valid ? d0_queue : (snap_go ? snap_held : op_open_queue);
+  wire [63:0] es_rdata;
+
+  wire        es_wen   = init_active | e2_valid;
+  wire [6:0]  es_waddr = init_active ? init_addr : e2_queue;
+  wire [63:0] es_wdata = init_active ? 64'd0 : e2_word;
+
+  pcp_rf2p #(
+    .DEPTH (128),
+    .WIDTH (64),
+    .ABITS (7)
+  ) u_enq_state (
+    .clk   (clk),
+    .ren   (es_ren),
+    .raddr (es_raddr),
+    .rdata (es_rdata),
+    .wen   (es_wen),
+    .waddr (es_waddr),
+    .wdata (es_wdata)
+  );
+
+  // Same-edge write forwarding
+  reg        es_fwd;
+  reg [63:0] es_fwd_word;
+  reg        es_inc;
+
+  always @(posedge clk) begin
+    es_fwd      <= e2_valid & (e2_queue == es_raddr);
+    es_fwd_word <= e2_word;
+    es_inc      <= e1_valid & (e1_queue == d0_queue);
+  end
+
+  wire [63:0] es_word = es_fwd ? es_fwd_word : es_rdata;
+
+  assign open_word_r1 = (e2_valid & (e2_queue == r1_queue)) ? e2_word[46:0] : es_word[46:0];
+
+  // ==========================================================================
+  // Dequeue-state table
+  // ==========================================================================
+
+  wire        ds_ren   = d0_valid | snap_go;
+  wire [6:0]  ds_raddr = d0_valid ? d0_queue : snap_held;
+
+  // Only the 17-bit claim count is kept in each entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [63:0] ds_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  reg         ds_fwd;
+  reg  [16:0] ds_fwd_count;
+
+  // Claim check
+  // The enqueue count seen by a request counts every append accepted at an
+  // earlier edge; the E1 append is added here, the E0 one is not.
+  wire [16:0] enq_seen   = es_word[63:47] + {16'd0, es_inc};
+  wire [16:0] claimed    = ds_fwd ? ds_fwd_count : ds_rdata[16:0];
+  wire [16:0] claim_next = claimed + 17'd1;
+
+  assign d1_claim = d1_valid & (enq_seen != claimed);
+
+  wire        ds_wen   = init_active | d1_claim;
+  wire [6:0]  ds_waddr = init_active ? init_addr : d1_queue;
+  wire [63:0] ds_wdata = init_active ? 64'd0 : {47'd0, claim_next};
+
+  pcp_rf2p #(
+    .DEPTH (128),
+    .WIDTH (64),
+    .ABITS (7)
+  ) u_deq_state (
+    .clk   (clk),
+    .ren   (ds_ren),
+    .raddr (ds_raddr),
+    .rdata (ds_rdata),
+    .wen   (ds_wen),
+    .waddr (ds_waddr),
+    .wdata (ds_wdata)
+  );
+
+  always @(posedge clk) begin
+    ds_fwd       <= d1_claim & (d1_queue == ds_raddr);
+    ds_fwd_count <= claim_next;
+  end
+
+  // ==========================================================================
+  // Count snapshot
+  // ==========================================================================
+
+  reg       snap_read;
+  reg [4:0] snap_age;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      snap_wait <= 1'b0;
+      snap_read <= 1'b0;
+      snap_done <= 1'b0;
+      snap_age  <= 5'd0;
+      snap_enq  <= 17'd0;
+      snap_deq  <= 17'd0;
+      snap_held <= 7'd0;
+    end else begin
+      snap_read <= snap_go;
+      snap_done <= snap_read;
+      if (snap_req) begin
+        snap_wait <= 1'b1;
+        snap_held <= snap_queue;
+        snap_age  <= 5'd0;
+      end else if (snap_go) begin
+        snap_wait <= 1'b0;
+      end else if (snap_wait & ~snap_age[4]) begin
+        snap_age  <= snap_age + 5'd1;
+      end
+      if (snap_read) begin
+        snap_enq <= es_word[63:47];
+        snap_deq <= claimed - {13'd0, snap_pending};
+      end
+    end
+  end
+
+  // Under back-to-back requests the read ports never idle, so after 16
+  // cycles the dequeue port is held off for one request to free a cycle.
+  assign snap_force = snap_wait & snap_age[4];
+
+endmodule
