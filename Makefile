@@ -28,9 +28,9 @@ export THREADS PLATFORM_DIR KIT_DIR SYNTH_DIR
 # and is rewritten only when they change. A step that depends on its stamp is
 # therefore redone when the content of an input changes, never for a date.
 define stamp
-@mkdir -p $(@D)
-@{ $(foreach name,$(1),echo '$(name) = $($(name))';) sha256sum $(filter-out FORCE,$^); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
+{ $(foreach name,$(1),echo '$(name) = $($(name))';) sha256sum $(filter-out FORCE,$^); } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ============================================================================
@@ -41,7 +41,8 @@ KIT_FILES := $(addprefix $(KIT_DIR)/,layers.tcl libs.tcl cells.tcl dont_use.txt 
 
 kit: $(KIT_FILES)
 
-$(KIT_DIR)/kit.sha: flow/kit/kit.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl FORCE
+$(KIT_DIR)/kit.sha: flow/kit/kit.tcl $(wildcard flow/kit/rc_factors.tcl) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/setRC.tcl FORCE
 	$(call stamp,PLATFORM_DIR)
 
 # The builder leaves a file's date alone when its content is unchanged.
@@ -49,7 +50,8 @@ $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.sha
 	tclsh flow/kit/kit.tcl $(PLATFORM_DIR) $(KIT_DIR)
 	@touch $@
 
-$(KIT_FILES): $(KIT_DIR)/kit.done ;
+$(KIT_FILES): $(KIT_DIR)/kit.done
+	@test -f $@ || tclsh flow/kit/kit.tcl $(PLATFORM_DIR) $(KIT_DIR)
 
 # ============================================================================
 # Synthesis
@@ -74,22 +76,21 @@ $(SYNTH_DIR)/timing.rpt $(SYNTH_DIR)/cells.rpt &: $(SYNTH_DIR)/report.sha
 	@grep "^synth:" $(SYNTH_DIR)/report.log
 
 # ============================================================================
-# Layout
+# Layout and hand-off views
 # ============================================================================
 
-# Floorplan, power grid and placement rules are in flow/pnr.mk.
-cts route finish:
+# Floorplan, power grid and placement rules are in flow/pnr.mk. The later
+# stages and the views (GDS, LEF, Liberty, netlist, SPEF and SDC) come from
+# flow/backend.mk, which names them in BACKEND_TARGETS; until then each of
+# them stops here.
+-include flow/backend.mk
+NOT_BUILT := $(filter-out $(BACKEND_TARGETS),cts route finish views)
+
+ifneq ($(NOT_BUILT),)
+$(NOT_BUILT):
 	@echo "$@: not built yet"
 	@exit 1
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-# GDS, LEF, Liberty, netlist, SPEF and SDC of the finished block.
-views: finish
-	@echo "views: not built yet"
-	@exit 1
+endif
 
 # ============================================================================
 # Checks

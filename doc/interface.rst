@@ -13,7 +13,8 @@ The PCP is clocked by ``clk`` (core, 1.1 GHz) and ``axi_clk`` (AXI4-Lite,
 550 MHz). ``axi_clk`` is the chip's divide-by-two of ``clk``, with rising
 edges aligned at the ports. Every port is sampled and driven on the rising
 edge of its clock. Every output is driven straight from a register, except
-that the ready outputs are also forced low by their domain's reset (section 6).
+that the ready outputs are also forced low by their own domain's reset
+(section 6).
 
 A queue number is ``{port[4:0], class[2:0]}``. Pipe ``P`` owns the 128 queues
 whose bit 7 equals ``P``. Enqueue input ``P``, dequeue port ``P``, link write
@@ -329,10 +330,11 @@ a response, and leaves queues, traffic, counters and registers untouched. A
 write whose address and data were taken before the AXI reset is still applied
 to its register.
 
-The AXI port accepts nothing while either domain is in reset. A transfer that
-the AXI port has taken and that a core reset interrupts is answered SLVERR,
-and both sides of the crossing return to idle before the next transfer is
-taken.
+The AXI port accepts nothing while either domain is in reset, except that a
+handshake completing in the first ``axi_clk`` cycle of a core reset is taken
+and answered SLVERR without effect. A transfer that the AXI port has taken and
+that a core reset interrupts is answered SLVERR, and both sides of the
+crossing return to idle before the next transfer is taken.
 
 7 Scan
 ======

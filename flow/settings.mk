@@ -14,8 +14,10 @@
 # Empty takes the RTL's default, which is the depth that the size rule chose.
 PREFETCH_DEPTH ?=
 
-# ABC maps for the core period.
-SYNTH_DELAY_TARGET ?= 909
+# ABC's target for logic between registers: the period less the uncertainty
+# (27), an LVT flop's clock-to-output (70) and setup (20), and the floorplan
+# margin below for the wires that synthesis does not see (180).
+SYNTH_DELAY_TARGET ?= 610
 
 # ============================================================================
 # Floorplan

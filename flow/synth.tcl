@@ -2,8 +2,9 @@
 # synth.tcl : flat Yosys synthesis of pcp
 # ============================================================================
 
-# Run by yosys -c from the project's root, with PLATFORM_DIR, KIT_DIR and
-# SYNTH_DIR set, and PREFETCH_DEPTH set or empty for the RTL's default.
+# Run by yosys -c from the project's root, with PLATFORM_DIR, KIT_DIR,
+# SYNTH_DIR and SYNTH_DELAY_TARGET set, and PREFETCH_DEPTH set or empty for
+# the RTL's default.
 yosys -import
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM

@@ -71,9 +71,11 @@ module pcp_axi (
   wire take_write    = may_take & s_axi_awvalid & s_axi_wvalid;
   wire take_read     = may_take & s_axi_arvalid & ~s_axi_awvalid;
 
-  // The readies are also forced low by either reset, so that no handshake
-  // completes at an edge at which the logic behind the port is cleared.
-  wire port_open   = ~core_rst & ~axi_rst;
+  // The readies are also forced low by the AXI reset, so that no handshake
+  // completes at an edge at which this logic is cleared. The core reset is
+  // too late in the axi_clk cycle to gate a port, so a handshake in the first
+  // axi_clk cycle of a core reset is answered SLVERR instead.
+  wire port_open   = ~axi_rst;
   wire write_taken = s_axi_awvalid & s_axi_wvalid & port_open;
   wire read_taken  = s_axi_arvalid & port_open;
   wire answered    = (write_response & s_axi_bready) | (read_response & s_axi_rready);

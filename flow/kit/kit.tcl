@@ -36,7 +36,7 @@ proc write_text {path text} {
 # Routing layers
 # ============================================================================
 
-# The layers are taken in the technology LEF's order; signals stop at the
+# The layers are taken in the technology LEF's order. Signals stop at the
 # seventh routing layer, and everything above it is left to the power grid.
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set routing {}
@@ -68,7 +68,7 @@ set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$sign
 # Liberty files by corner
 # ============================================================================
 
-# Only LVT, RVT and SLVT are read; the SRAM-flavour and the multi-bit flop
+# Only LVT, RVT and SLVT are read. The SRAM-flavour and the multi-bit flop
 # libraries are not used.
 set corner_names {slow SS fast FF typical TT}
 set families     {AO_ 211120 INVBUF_ 220122 OA_ 211120 SIMPLE_ 211120 SEQ_ 220123}
@@ -169,12 +169,19 @@ set_dont_use \[get_lib_cells -quiet \$kit_dont_use\]
 
 # First estimate: the platform's own fit of OpenRCX extraction on other
 # designs, read from its setRC.tcl. Clock wires take M5's values, because the
-# trunk and the upper tree run on M5 and M6. Each layer's factor scales the
-# estimate once it has been fitted to extraction of this block.
-set fit {
+# trunk and the upper tree run on M5 and M6. Each layer's pair of factors
+# scales its resistance and capacitance. They stay at 1 until
+# scripts/rc_fit.py has fitted them to extraction of this block's routed
+# database and written flow/kit/rc_factors.tcl.
+set rc_factors {
   M1 {1.00 1.00}  M2 {1.00 1.00}  M3 {1.00 1.00}  M4 {1.00 1.00}
   M5 {1.00 1.00}  M6 {1.00 1.00}  M7 {1.00 1.00}
 }
+set factors_file [file join [file dirname [info script]] rc_factors.tcl]
+if {[file exists $factors_file]} {
+  source $factors_file
+}
+set fit $rc_factors
 
 set set_rc $platform/setRC.tcl
 foreach line [split [read_text $set_rc] \n] {
@@ -209,11 +216,20 @@ foreach via {V1 V2 V3 V4 V5 V6} {
   append rc_text [format "set_layer_rc -via %-3s -resistance %.5e\n" $via $via_rc($via)]
 }
 
+# Signal wires on Steiner trees take the mean factor of the signal layers.
+set r_mean 0.0
+set c_mean 0.0
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  lassign [dict get $fit $layer] r_factor c_factor
+  set r_mean [expr {$r_mean + $r_factor / 6.0}]
+  set c_mean [expr {$c_mean + $c_factor / 6.0}]
+}
 lassign $signal_rc r c
 lassign $layer_rc(M5) clock_r clock_c
 lassign [dict get $fit M5] r_factor c_factor
 append rc_text \n
-append rc_text [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e\n" $r $c]
+append rc_text [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e\n" \
+  [expr {$r * $r_mean}] [expr {$c * $c_mean}]]
 append rc_text [format "set_wire_rc -clock  -resistance %.5e -capacitance %.5e\n" \
   [expr {$clock_r * $r_factor}] [expr {$clock_c * $c_factor}]]
 write_text $out/rc.tcl $rc_text
