@@ -292,6 +292,8 @@ end;
 -- ============================================================================
 
 ruleset q : queue_t do
+  -- Expanded pointers are undefined in the word, because they are never read
+  -- again and a stale copy of a reused pointer would multiply the states.
   rule "expand closed head"
     !state[q].fill & state[q].hk &
     state[q].slot[state[q].hs].present &
@@ -300,6 +302,7 @@ ruleset q : queue_t do
   begin
     state[q].fill  := true;
     state[q].entry := state[q].slot[state[q].hs].word.ptr[state[q].exp];
+    undefine state[q].slot[state[q].hs].word.ptr[state[q].exp];
     state[q].exp   := state[q].exp + 1;
   end;
 
@@ -310,6 +313,7 @@ ruleset q : queue_t do
   begin
     state[q].fill  := true;
     state[q].entry := state[q].tail.ptr[state[q].exp];
+    undefine state[q].tail.ptr[state[q].exp];
     state[q].exp   := state[q].exp + 1;
   end;
 
@@ -329,6 +333,7 @@ ruleset q : queue_t do
     read_slot[q]        := 1 - state[q].hs;
     live[a] := false;
     undefine link[a];
+    undefine state[q].slot[state[q].hs].word.next;
     state[q].nk    := true;
     state[q].nlink := state[q].nlink - 1;
   end;
