@@ -187,8 +187,10 @@ queues (the sustained workload), it stays high.
 A request is transferred at a rising edge of ``clk`` at which ``deqP_valid``
 and ``deqP_ready`` are both high, and ``deqP_queue`` is sampled there.
 ``deqP_ready`` is driven from a register. It falls while the port's request
-queue is full of requests that wait for their pointers, and during a core
-reset and table initialization. Under the sustained workload it stays high.
+queue is full of requests that wait for their pointers, for up to 3 cycles
+after a write of QSEL while the snapshot reads the pipe's tables, and during a
+core reset and table initialization. Under the sustained workload it stays
+high.
 
 Every accepted request is answered exactly once, by one cycle with
 ``deqP_rsp_valid`` high. Answers leave each port in the order of its requests.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pcp #(
-  parameter PREFETCH_DEPTH = 4
+  parameter PREFETCH_DEPTH = 2
 ) (
   input  wire        clk,
   input  wire        axi_clk,

@@ -4,12 +4,14 @@
 
 module pcp_dec #(
   parameter PIPE           = 0,
-  parameter PREFETCH_DEPTH = 4
+  parameter PREFETCH_DEPTH = 2
 ) (
   input  wire         clk,
   input  wire         reset,
   input  wire         scan_en,
   input  wire         hold,
+  input  wire         init_active,
+  input  wire [6:0]   init_addr,
 
   input  wire         deq_valid,
   output reg          deq_ready,
@@ -43,7 +45,7 @@ module pcp_dec #(
   input  wire [127:0] elig_slot,
   input  wire [127:0] elig_open,
   input  wire [127:0] rd_useful,
-  output reg  [127:0] pq_full,
+  output wire [127:0] pq_full,
 
   output reg          op_valid,
   output reg  [6:0]   op_queue,
@@ -53,17 +55,23 @@ module pcp_dec #(
   input  wire         st_nk,
   input  wire         st_hs,
   input  wire [3:0]   st_exp,
-  input  wire         st_av0,
-  input  wire         st_av1,
-  input  wire         st_nfar0,
-  input  wire         st_nlink_nz,
+  input  wire         st_flight,
+  input  wire         st_flight_slot,
+  input  wire         st_far,
+  input  wire         st_hl,
+  input  wire [15:0]  st_newest,
   output reg          op_new_hk,
   output reg          op_new_nk,
   output reg          op_new_hs,
   output reg          op_new_hx,
   output reg  [3:0]   op_new_exp,
+  output reg          op_new_far,
+  output reg          op_new_hl,
   output wire         op_retire,
   output wire         op_fetch,
+  output wire         op_fetch_slot,
+  output wire [15:0]  look_addr,
+  input  wire         look_hit,
   input  wire         op_cancel,
 
   input  wire         e1_valid,
@@ -167,16 +175,58 @@ module pcp_dec #(
   wire [6:0] p_queue = fifo_queue[0];
   wire [1:0] p_kind  = fifo_kind[0];
 
-  reg  [2:0]  occ_q [0:127];
-  wire [2047:0] heads;
+  // Prefetch queue pointers: {wrap, index}
+  localparam PW = (DEPTH <= 2) ? 1 : ((DEPTH <= 4) ? 2 : 3);
 
-  wire p_has    = (occ_q[p_queue] != 3'd0);
+  wire [PW:0]   read_ptr  [0:127];
+  wire [PW:0]   write_ptr [0:127];
+  wire [127:0]  pq_empty;
+  wire [16*DEPTH-1:0] entries_of [0:127];
+
+  function [3:0] occupancy;
+    input [PW:0] rp;
+    input [PW:0] wp;
+    reg   [3:0]  rp_index;
+    reg   [3:0]  wp_index;
+    begin
+      rp_index = {{(4-PW){1'b0}}, rp[PW-1:0]};
+      wp_index = {{(4-PW){1'b0}}, wp[PW-1:0]};
+      if (rp[PW] == wp[PW]) begin
+        occupancy = wp_index - rp_index;
+      end else begin
+        occupancy = DEPTH[3:0] + wp_index - rp_index;
+      end
+    end
+  endfunction
+
+  function [PW:0] advance;
+    input [PW:0] ptr;
+    input [3:0]  step;
+    reg   [3:0]  sum;
+    begin
+      sum = {{(4-PW){1'b0}}, ptr[PW-1:0]} + step;
+      if (sum >= DEPTH[3:0]) begin
+        advance = {~ptr[PW], sum[PW-1:0] - DEPTH[PW-1:0]};
+      end else begin
+        advance = {ptr[PW], sum[PW-1:0]};
+      end
+    end
+  endfunction
+
+  wire [127:0] candidates;
+
+  wire p_has    = ~pq_empty[p_queue];
   wire p_ptr    = p_valid & (p_kind == KIND_PTR);
   wire p_pop    = p_ptr & p_has;
   wire p_wait   = p_ptr & ~p_has;
   wire p_answer = p_valid & ~p_wait;
 
   wire [3:0] fifo_push_index = fifo_count - {3'd0, p_answer};
+
+  // Answer read: the queue's entries first, then the oldest of them
+  wire [16*DEPTH-1:0] p_entries = entries_of[p_queue];
+  wire [PW:0]         p_read    = read_ptr[p_queue];
+  wire [15:0]         p_head    = p_entries[16*p_read[PW-1:0] +: 16];
 
   always @(posedge clk) begin : fifo_update
     integer i;
@@ -208,7 +258,7 @@ module pcp_dec #(
       ev_deq_error  <= 1'b0;
     end else begin
       deq_rsp_valid <= p_answer;
-      deq_rsp_ptr   <= p_pop ? heads[16*p_queue +: 16] : 16'd0;
+      deq_rsp_ptr   <= p_pop ? p_head : 16'd0;
       deq_rsp_empty <= p_answer & (p_kind == KIND_EMPTY);
       deq_rsp_error <= p_answer & (p_kind == KIND_ERROR);
       ev_deq        <= p_pop;
@@ -269,7 +319,11 @@ module pcp_dec #(
   // lose the write bus, and then only a refill that reads the enqueue-state
   // table reaches it, which background refills cannot do under full traffic.
   wire in_encoder = (e1_valid & (e1_queue == d0_queue)) | (e2_valid & (e2_queue == d0_queue));
-  wire driven     = d0_valid & (rd_useful[d0_queue] | in_encoder) & ({1'b0, occ_q[d0_queue]} <= ahead);
+  // Occupancy from the empty and full flags, exact up to a depth of two and
+  // rounded down above, which only lets a request drive its refill sooner
+  wire [3:0] occ_d = pq_empty[d0_queue] ? 4'd0 : (pq_full[d0_queue] ? DEPTH[3:0] : 4'd1);
+
+  wire driven     = d0_valid & (rd_useful[d0_queue] | in_encoder) & (occ_d <= ahead);
 
   reg [127:0] busy;
 
@@ -280,7 +334,7 @@ module pcp_dec #(
     end
   end
 
-  wire [127:0] candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy;
+  assign candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy & {128{~init_active}};
   wire         bg_found;
   wire [6:0]   bg_queue;
 
@@ -296,7 +350,7 @@ module pcp_dec #(
   wire       any_found = urgent | bg_found;
   wire [6:0] any_queue = urgent ? p_queue : bg_queue;
 
-  wire       r0_valid = driven | any_found;
+  wire       r0_valid = ~init_active & (driven | any_found);
   wire [6:0] r0_queue = driven ? d0_queue : any_queue;
   wire       r0_open  = driven | open_free;
 
@@ -375,8 +429,10 @@ module pcp_dec #(
 
   wire [62:0] head_word = st_hs ? r2_word_b : r2_word_a;
   wire [62:0] next_word = st_hs ? r2_word_a : r2_word_b;
-  wire        head_av   = st_hs ? st_av1 : st_av0;
-  wire        next_av   = st_hs ? st_av0 : st_av1;
+  // A slot word is present unless it is the one still on its way from the
+  // link memory
+  wire        head_av   = ~(st_flight & (st_flight_slot == st_hs));
+  wire        next_av   = ~(st_flight & (st_flight_slot != st_hs));
 
   // Open word, newest copy first
   wire        e2_same   = e2_valid & (e2_queue == op_queue);
@@ -385,9 +441,11 @@ module pcp_dec #(
   wire        open_ok   = r2_open_ok | e2_append;
 
   // Room after this cycle's answer
-  wire [2:0] occ_r  = occ_q[op_queue];
-  wire       pop_r  = p_pop & (p_queue == op_queue);
-  wire [3:0] room   = DEPTH[3:0] - ({1'b0, occ_r} - {3'd0, pop_r});
+  wire [PW:0] read_r  = read_ptr[op_queue];
+  wire [PW:0] write_r = write_ptr[op_queue];
+  wire [3:0]  occ_r   = occupancy(read_r, write_r);
+  wire        pop_r   = p_pop & (p_queue == op_queue);
+  wire [3:0]  room    = DEPTH[3:0] - (occ_r - {3'd0, pop_r});
 
   // First word: the head
   wire [46:0] first_word  = st_hk ? head_word[46:0] : open_word;
@@ -395,10 +453,18 @@ module pcp_dec #(
   wire [3:0]  first_count = {1'b0, first_word[18:16]} + 4'd1;
   wire [3:0]  first_left  = (first_ok & (first_count > st_exp)) ? (first_count - st_exp) : 4'd0;
   wire [3:0]  first_take  = smaller(room, first_left);
-  wire        first_full  = st_hk & first_ok & ((st_exp + first_take) == first_count);
+  wire [3:0]  first_done  = st_exp + first_take;
+  wire        first_full  = st_hk & first_ok & (first_done == first_count);
 
-  wire        fetch_first = st_hk & first_ok & ~st_nk & st_nlink_nz;
-  wire        retire      = first_full & (st_nk | st_nfar0 | fetch_first);
+  // Far words
+  // The word after a fetched one is the open word exactly when the fetched
+  // word is the newest closed word sent to the link memory.
+  wire [15:0] look        = st_nk ? next_word[62:47] : head_word[62:47];
+  wire        more_far    = (look != st_newest);
+
+  wire        want_first  = st_hk & head_av & ~st_nk & st_far;
+  wire        fetch_first = want_first & ~look_hit;
+  wire        retire      = first_full & (st_nk | ~st_far | fetch_first);
 
   // Second word: the next word, or the open word when nothing lies between
   wire        second_next  = retire & st_nk;
@@ -408,42 +474,53 @@ module pcp_dec #(
   wire [3:0]  second_count = {1'b0, second_word[18:16]} + 4'd1;
   wire [3:0]  second_take  = second_ok ? smaller(room - first_take, second_count) : 4'd0;
 
-  wire        fetch_second = second_next & next_av & st_nlink_nz;
+  wire        want_second  = second_next & next_av & st_far;
+  wire        fetch_second = want_second & ~look_hit;
   wire        fetch        = fetch_first | fetch_second;
-  wire [15:0] fetch_addr   = fetch_first ? head_word[62:47] : next_word[62:47];
+  wire [15:0] fetch_addr   = look;
   wire        fetch_slot   = fetch_first ? ~st_hs : st_hs;
 
   wire [3:0]  take = first_take + second_take;
 
-  assign op_uses_bus = (take != 4'd0);
-  assign op_retire   = retire;
-  assign op_fetch    = fetch;
+  assign look_addr     = look;
+  assign op_uses_bus   = (take != 4'd0);
+  assign op_retire     = retire;
+  assign op_fetch      = fetch;
+  assign op_fetch_slot = fetch_slot;
 
   always @(*) begin
     if (~retire) begin
       op_new_hk  = st_hk;
       op_new_hs  = st_hs;
       op_new_nk  = st_nk | fetch_first;
-      op_new_exp = st_exp + first_take;
+      op_new_exp = first_done;
       op_new_hx  = first_full;
+      op_new_far = fetch_first ? more_far : st_far;
+      op_new_hl  = (~st_hk & open_ok) ? (first_done < first_count) : st_hl;
     end else if (second_next) begin
       op_new_hk  = 1'b1;
       op_new_hs  = ~st_hs;
       op_new_nk  = fetch_second;
       op_new_exp = second_take;
       op_new_hx  = next_av & (second_take == second_count);
+      op_new_far = fetch_second ? more_far : st_far;
+      op_new_hl  = st_hl;
     end else if (fetch_first) begin
       op_new_hk  = 1'b1;
       op_new_hs  = ~st_hs;
       op_new_nk  = 1'b0;
       op_new_exp = 4'd0;
       op_new_hx  = 1'b0;
+      op_new_far = more_far;
+      op_new_hl  = st_hl;
     end else begin
       op_new_hk  = 1'b0;
       op_new_hs  = st_hs;
       op_new_nk  = 1'b0;
       op_new_exp = second_take;
       op_new_hx  = 1'b0;
+      op_new_far = 1'b0;
+      op_new_hl  = open_ok ? (second_take < second_count) : 1'b1;
     end
   end
 
@@ -471,25 +548,26 @@ module pcp_dec #(
   // ==========================================================================
 
   // One write a cycle in each bank: a refill or one cut-through pointer
-  wire [2:0] occ_e = occ_q[e2_queue];
-  wire       pop_e = p_pop & (p_queue == e2_queue);
+  wire [PW:0] write_e = write_ptr[e2_queue];
+  wire        pop_e   = p_pop & (p_queue == e2_queue);
 
-  assign e2_room = ({1'b0, occ_e} - {3'd0, pop_e}) < DEPTH[3:0];
+  assign e2_room = ~pq_full[e2_queue] | pop_e;
 
-  wire       bus_refill = op_eff & op_uses_bus;
-  wire [3:0] base_r     = {1'b0, occ_r} - {3'd0, pop_r};
-  wire [3:0] base_e     = {1'b0, occ_e} - {3'd0, pop_e};
+  wire bus_refill = op_eff & op_uses_bus;
 
   wire [16*DEPTH-1:0] ct_list = {{(16*DEPTH-16){1'b0}}, e2_ptr};
 
+  // Each bus word is already rotated to the entry it lands in, so that an
+  // entry loads straight from the bus.
   reg  [1:0]          bus_valid;
   reg  [6:0]          bus_queue [0:1];
   reg  [3:0]          bus_count [0:1];
-  reg  [3:0]          bus_base  [0:1];
+  reg  [PW:0]         bus_start [0:1];
   reg  [16*DEPTH-1:0] bus_list  [0:1];
   reg  [16*DEPTH-1:0] bus_data  [0:1];
   reg  [DEPTH-1:0]    bus_write [0:1];
   reg  [3:0]          bus_index;
+  reg  [3:0]          bus_offset;
 
   always @(*) begin : bus_select
     integer b;
@@ -499,18 +577,23 @@ module pcp_dec #(
         bus_valid[b] = 1'b1;
         bus_queue[b] = op_queue;
         bus_count[b] = take;
-        bus_base[b]  = base_r;
+        bus_start[b] = write_r;
         bus_list[b]  = expanded;
       end else begin
         bus_valid[b] = ct_go & (e2_queue[6] == b[0]);
         bus_queue[b] = e2_queue;
         bus_count[b] = 4'd1;
-        bus_base[b]  = base_e;
+        bus_start[b] = write_e;
         bus_list[b]  = ct_list;
       end
       for (i = 0; i < DEPTH; i = i + 1) begin
-        bus_index = i[3:0] - bus_base[b];
-        bus_write[b][i] = bus_valid[b] & (i[3:0] >= bus_base[b]) & (bus_index < bus_count[b]);
+        bus_offset = {{(4-PW){1'b0}}, bus_start[b][PW-1:0]};
+        if (i[3:0] >= bus_offset) begin
+          bus_index = i[3:0] - bus_offset;
+        end else begin
+          bus_index = i[3:0] + DEPTH[3:0] - bus_offset;
+        end
+        bus_write[b][i] = bus_valid[b] & (bus_index < bus_count[b]);
         bus_data[b][16*i +: 16] = bus_list[b][16*bus_index[2:0] +: 16];
       end
     end
@@ -520,61 +603,76 @@ module pcp_dec #(
   // Prefetch queues
   // ==========================================================================
 
-  always @(posedge clk) begin : occupancy
-    integer q;
-    for (q = 0; q < 128; q = q + 1) begin
-      if (reset) begin
-        occ_q[q] <= 3'd0;
-      end else begin
-        occ_q[q] <= occ_q[q]
-                    - {2'd0, p_pop & (p_queue == q[6:0])}
-                    + ((bus_valid[q[6]] & (bus_queue[q[6]] == q[6:0])) ? bus_count[q[6]][2:0] : 3'd0);
-      end
-    end
-  end
+  // New pointers for the answered queue and for each bank's written queue
+  wire [PW:0] read_load = init_active ? {(PW+1){1'b0}} : advance(p_read, 4'd1);
+  wire [PW:0] write_load [0:1];
 
-  always @(*) begin : full_flags
-    integer q;
-    for (q = 0; q < 128; q = q + 1) begin
-      pq_full[q] = (occ_q[q] == DEPTH[2:0]);
-    end
-  end
+  assign write_load[0] = init_active ? {(PW+1){1'b0}} : advance(bus_start[0], bus_count[0]);
+  assign write_load[1] = init_active ? {(PW+1){1'b0}} : advance(bus_start[1], bus_count[1]);
 
+  // Pointers and entries carry no reset. Initialization writes both pointers
+  // of every queue with zero, and an entry is read only after it is written.
   genvar gq;
   genvar gi;
   generate
     for (gq = 0; gq < 128; gq = gq + 1) begin : g_queue
-      wire                hit   = bus_valid[gq/64] & (bus_queue[gq/64] == gq);
-      wire                shift = p_pop & (p_queue == gq);
+      wire                init_hit = init_active & (init_addr == gq);
+      wire                hit      = bus_valid[gq/64] & (bus_queue[gq/64] == gq);
+      wire                pop      = p_pop & (p_queue == gq);
+      reg  [PW:0]         read_index;
+      reg  [PW:0]         write_index;
       wire [16*DEPTH-1:0] entries;
 
-      for (gi = 0; gi < DEPTH; gi = gi + 1) begin : g_entry
-        wire        load = hit & bus_write[gq/64][gi];
-        wire        gclk;
-        wire [15:0] behind;
-        reg  [15:0] value;
+      wire        read_clk;
+      wire        write_clk;
 
-        if (gi < DEPTH - 1) begin : g_inner
-          assign behind = entries[16*(gi+1) +: 16];
-        end else begin : g_last
-          assign behind = bus_data[gq/64][16*gi +: 16];
-        end
+      pcp_icg u_read_icg (
+        .clk     (clk),
+        .en      (init_hit | pop),
+        .test_en (scan_en),
+        .gclk    (read_clk)
+      );
+
+      pcp_icg u_write_icg (
+        .clk     (clk),
+        .en      (init_hit | hit),
+        .test_en (scan_en),
+        .gclk    (write_clk)
+      );
+
+      always @(posedge read_clk) begin
+        read_index <= read_load;
+      end
+
+      always @(posedge write_clk) begin
+        write_index <= write_load[gq/64];
+      end
+
+      assign pq_empty[gq] = (read_index == write_index);
+      assign pq_full[gq]  = (read_index[PW] != write_index[PW]) &
+                            (read_index[PW-1:0] == write_index[PW-1:0]);
+
+      for (gi = 0; gi < DEPTH; gi = gi + 1) begin : g_entry
+        wire        gclk;
+        reg  [15:0] value;
 
         pcp_icg u_icg (
           .clk     (clk),
-          .en      (load | shift),
+          .en      (hit & bus_write[gq/64][gi]),
           .test_en (scan_en),
           .gclk    (gclk)
         );
 
         always @(posedge gclk) begin
-          value <= load ? bus_data[gq/64][16*gi +: 16] : behind;
+          value <= bus_data[gq/64][16*gi +: 16];
         end
 
         assign entries[16*gi +: 16] = value;
       end
 
-      assign heads[16*gq +: 16] = entries[15:0];
+      assign read_ptr[gq]   = read_index;
+      assign write_ptr[gq]  = write_index;
+      assign entries_of[gq] = entries;
     end
   endgenerate
 

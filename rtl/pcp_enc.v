@@ -6,6 +6,7 @@ module pcp_enc #(
   parameter PIPE = 0
 ) (
   input  wire         clk,
+  input  wire         rst,
   input  wire         reset,
 
   input  wire         init_active,
@@ -28,6 +29,7 @@ module pcp_enc #(
   output reg  [6:0]   e2_queue,
   output reg  [15:0]  e2_ptr,
   output reg          e2_close,
+  output reg          e2_open,
   output reg  [63:0]  e2_word,
   output reg  [46:0]  e2_old
 );
@@ -39,30 +41,30 @@ module pcp_enc #(
   // ==========================================================================
 
   reg        e0_valid;
-  reg        e0_drop;
+  reg        e0_taken;
+  reg        e0_refused;
   reg [6:0]  e0_queue;
   reg [15:0] e0_ptr;
 
   always @(posedge clk) begin
     if (reset) begin
       e0_valid <= 1'b0;
-      e0_drop  <= 1'b0;
     end else begin
       e0_valid <= enq_valid & enq_ready & (enq_queue[7] == PIPE_BIT);
-      e0_drop  <= enq_valid & enq_ready & (enq_queue[7] != PIPE_BIT);
     end
     e0_queue <= enq_queue[6:0];
     e0_ptr   <= enq_ptr;
   end
 
+  // Event counts
+  // A transfer is counted even when CTRL.INIT clears the pipe behind it, so
+  // only the core reset stops these flops. The port's ready is already forced
+  // low in the first cycle of that reset, while this copy of it is not.
   always @(posedge clk) begin
-    if (reset) begin
-      ev_enq      <= 1'b0;
-      ev_enq_drop <= 1'b0;
-    end else begin
-      ev_enq      <= e0_valid;
-      ev_enq_drop <= e0_drop;
-    end
+    e0_taken    <= enq_valid & enq_ready & ~rst & (enq_queue[7] == PIPE_BIT);
+    e0_refused  <= enq_valid & enq_ready & ~rst & (enq_queue[7] != PIPE_BIT);
+    ev_enq      <= e0_taken;
+    ev_enq_drop <= e0_refused;
   end
 
   // Forwarding selects
@@ -184,6 +186,7 @@ module pcp_enc #(
     e2_queue     <= e1_queue;
     e2_ptr       <= e1_ptr;
     e2_close     <= e1_open & ~fits;
+    e2_open      <= e1_open;
     e2_word      <= {enq_next, open_next};
     e2_old       <= tail_word[46:0];
     written_word <= e2_word;

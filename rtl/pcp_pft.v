@@ -7,6 +7,7 @@ module pcp_pft #(
 ) (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
 
   input  wire         ret_valid,
   input  wire [6:0]   ret_queue,
@@ -36,64 +37,98 @@ module pcp_pft #(
   // Slot write buffer
   // ==========================================================================
 
-  // Macro index is {slot, bank}: 0 A0, 1 A1, 2 B0, 3 B1
-  reg        buf_live  [0:BUFFER-1];
-  reg [1:0]  buf_macro [0:BUFFER-1];
-  reg [5:0]  buf_addr  [0:BUFFER-1];
-  reg [62:0] buf_word  [0:BUFFER-1];
-  reg [3:0]  buf_count;
+  // A ring of entries that never move: each is written once from the E2
+  // close and read at the head. Macro index is {slot, bank}: 0 A0, 1 A1,
+  // 2 B0, 3 B1.
+  localparam IW = 3;
 
-  wire       head_here = (buf_count != 4'd0);
-  wire       head_live = head_here & buf_live[0];
+  reg  [BUFFER-1:0] buf_live;
+  wire [1:0]        buf_macro [0:BUFFER-1];
+  wire [5:0]        buf_addr  [0:BUFFER-1];
+  wire [62:0]       buf_word  [0:BUFFER-1];
+  reg  [IW-1:0]     buf_head;
+  reg  [IW-1:0]     buf_tail;
+  reg  [3:0]        buf_count;
+
+  wire       head_here  = (buf_count != 4'd0);
+  wire       head_alive = head_here & buf_live[buf_head];
+  wire [1:0] head_macro = buf_macro[buf_head];
+  wire [5:0] head_addr  = buf_addr[buf_head];
+  wire [62:0] head_word = buf_word[buf_head];
+
   wire [1:0] ret_macro = {ret_slot, ret_queue[6]};
   wire [1:0] sw_macro  = {sw_slot, sw_queue[6]};
   wire [1:0] inv_macro = {inv_slot, inv_queue[6]};
 
-  // Write port order: link return, buffer head, close from E2
-  wire head_drain = head_live & ~(ret_valid & (ret_macro == buf_macro[0]));
-  wire sw_blocked = (ret_valid & (ret_macro == sw_macro)) |
-                    (head_drain & (buf_macro[0] == sw_macro));
+  // Write port order: link return, then one of buffer head and E2 close.
+  // The close goes to the buffer while the head drains, to keep one data
+  // path for both.
+  wire head_drain = head_alive & ~(ret_valid & (ret_macro == head_macro));
+  wire sw_blocked = (ret_valid & (ret_macro == sw_macro)) | head_drain;
   wire sw_direct  = sw_valid & ~sw_blocked;
   wire buf_push   = sw_valid & sw_blocked;
-  wire buf_pop    = head_here & (head_drain | ~buf_live[0]);
-
-  wire [3:0] push_index = buf_count - {3'd0, buf_pop};
+  wire buf_pop    = head_here & (head_drain | ~head_alive);
 
   always @(posedge clk) begin : buffer_update
     integer i;
     if (reset) begin
       buf_count <= 4'd0;
-      for (i = 0; i < BUFFER; i = i + 1) begin
-        buf_live[i] <= 1'b0;
-      end
+      buf_head  <= {IW{1'b0}};
+      buf_tail  <= {IW{1'b0}};
+      buf_live  <= {BUFFER{1'b0}};
     end else begin
       buf_count <= buf_count + {3'd0, buf_push} - {3'd0, buf_pop};
+      if (buf_pop) begin
+        buf_head <= buf_head + 1'b1;
+      end
+      if (buf_push) begin
+        buf_tail <= buf_tail + 1'b1;
+      end
       for (i = 0; i < BUFFER; i = i + 1) begin
-        if (buf_push & (push_index == i[3:0])) begin
-          buf_live[i]  <= 1'b1;
-          buf_macro[i] <= sw_macro;
-          buf_addr[i]  <= sw_queue[5:0];
-          buf_word[i]  <= sw_word;
-        end else if (buf_pop & (i < BUFFER - 1)) begin
-          buf_live[i]  <= buf_live[i+1] &
-                          ~(inv_valid & (buf_macro[i+1] == inv_macro) &
-                            (buf_addr[i+1] == inv_queue[5:0]));
-          buf_macro[i] <= buf_macro[i+1];
-          buf_addr[i]  <= buf_addr[i+1];
-          buf_word[i]  <= buf_word[i+1];
-        end else if (inv_valid & (buf_macro[i] == inv_macro) &
-                     (buf_addr[i] == inv_queue[5:0])) begin
-          buf_live[i]  <= 1'b0;
+        if (buf_push & (buf_tail == i[IW-1:0])) begin
+          buf_live[i] <= 1'b1;
+        end else if (buf_pop & (buf_head == i[IW-1:0])) begin
+          buf_live[i] <= 1'b0;
+        end else if (inv_valid & (buf_macro[i] == inv_macro) & (buf_addr[i] == inv_queue[5:0])) begin
+          buf_live[i] <= 1'b0;
         end
       end
     end
   end
+
+  genvar e;
+  generate
+    for (e = 0; e < BUFFER; e = e + 1) begin : g_entry
+      wire       gclk;
+      reg [70:0] entry;
+
+      pcp_icg u_icg (
+        .clk     (clk),
+        .en      (buf_push & (buf_tail == e)),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        entry <= {sw_macro, sw_queue[5:0], sw_word};
+      end
+
+      assign buf_macro[e] = entry[70:69];
+      assign buf_addr[e]  = entry[68:63];
+      assign buf_word[e]  = entry[62:0];
+    end
+  endgenerate
 
   assign buffer_used = buf_count;
 
   // ==========================================================================
   // Slot macros
   // ==========================================================================
+
+  wire [1:0]  other_macro = head_drain ? head_macro : sw_macro;
+  wire [5:0]  other_addr  = head_drain ? head_addr : sw_queue[5:0];
+  wire [62:0] other_word  = head_drain ? head_word : sw_word;
+  wire        other_valid = head_drain | sw_direct;
 
   reg  [3:0]  wen;
   reg  [5:0]  waddr [0:3];
@@ -111,14 +146,10 @@ module pcp_pft #(
         wen[m]   = 1'b1;
         waddr[m] = ret_queue[5:0];
         wdata[m] = ret_word;
-      end else if (head_drain & (buf_macro[0] == m[1:0])) begin
-        wen[m]   = 1'b1;
-        waddr[m] = buf_addr[0];
-        wdata[m] = buf_word[0];
       end else begin
-        wen[m]   = sw_direct & (sw_macro == m[1:0]);
-        waddr[m] = sw_queue[5:0];
-        wdata[m] = sw_word;
+        wen[m]   = other_valid & (other_macro == m[1:0]);
+        waddr[m] = other_addr;
+        wdata[m] = other_word;
       end
     end
   end
@@ -166,7 +197,7 @@ module pcp_pft #(
     buf_found_a = 63'd0;
     buf_found_b = 63'd0;
     for (i = 0; i < BUFFER; i = i + 1) begin
-      if ((i < buf_count) & buf_live[i] & (buf_addr[i] == rd_queue[5:0])) begin
+      if (buf_live[i] & (buf_addr[i] == rd_queue[5:0])) begin
         if (buf_macro[i] == {1'b0, rd_queue[6]}) begin
           buf_hit_a   = 1'b1;
           buf_found_a = buf_found_a | buf_word[i];

@@ -4,7 +4,7 @@
 
 module pcp_pipe #(
   parameter PIPE           = 0,
-  parameter PREFETCH_DEPTH = 4
+  parameter PREFETCH_DEPTH = 2
 ) (
   input  wire        clk,
   input  wire        rst,
@@ -87,6 +87,7 @@ module pcp_pipe #(
   wire [6:0]   e2_queue;
   wire [15:0]  e2_ptr;
   wire         e2_close;
+  wire         e2_open;
   wire [63:0]  e2_word;
   wire [46:0]  e2_old;
   wire [127:0] open_queues;
@@ -116,18 +117,24 @@ module pcp_pipe #(
   wire         st_nk;
   wire         st_hs;
   wire [3:0]   st_exp;
-  wire         st_av0;
-  wire         st_av1;
-  wire         st_nfar0;
-  wire         st_nlink_nz;
+  wire         st_flight;
+  wire         st_flight_slot;
+  wire         st_far;
+  wire [15:0]  st_newest;
+  wire         st_hl;
   wire         op_new_hk;
   wire         op_new_nk;
   wire         op_new_hs;
   wire         op_new_hx;
   wire [3:0]   op_new_exp;
+  wire         op_new_far;
+  wire         op_new_hl;
   wire         op_retire;
   wire         op_fetch;
+  wire         op_fetch_slot;
   wire         op_cancel;
+  wire [15:0]  look_addr;
+  wire         look_hit;
 
   wire         e2_room;
   wire         ct_go;
@@ -146,8 +153,6 @@ module pcp_pipe #(
   wire         ret_slot;
   wire [62:0]  ret_word;
 
-  wire         done_valid;
-  wire [6:0]   done_queue;
   wire [5:0]   wq_free;
   wire [3:0]   buffer_used;
 
@@ -159,6 +164,7 @@ module pcp_pipe #(
     .PIPE (PIPE)
   ) u_enc (
     .clk         (clk),
+    .rst         (rst),
     .reset       (reset),
     .init_active (init_active),
     .init_addr   (init_addr[5:0]),
@@ -175,6 +181,7 @@ module pcp_pipe #(
     .e2_queue    (e2_queue),
     .e2_ptr      (e2_ptr),
     .e2_close    (e2_close),
+    .e2_open     (e2_open),
     .e2_word     (e2_word),
     .e2_old      (e2_old)
   );
@@ -182,6 +189,7 @@ module pcp_pipe #(
   pcp_qst u_qst (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .init_active   (init_active),
     .init_addr     (init_addr),
     .e1_valid      (e1_valid),
@@ -190,6 +198,7 @@ module pcp_pipe #(
     .e2_queue      (e2_queue),
     .e2_ptr        (e2_ptr),
     .e2_close      (e2_close),
+    .e2_open       (e2_open),
     .e2_word       (e2_word),
     .e2_old        (e2_old),
     .open_queues   (open_queues),
@@ -215,17 +224,20 @@ module pcp_pipe #(
     .st_nk         (st_nk),
     .st_hs         (st_hs),
     .st_exp        (st_exp),
-    .st_av0        (st_av0),
-    .st_av1        (st_av1),
-    .st_nfar0      (st_nfar0),
-    .st_nlink_nz   (st_nlink_nz),
+    .st_flight         (st_flight),
+    .st_flight_slot         (st_flight_slot),
+    .st_far        (st_far),
+    .st_newest     (st_newest),
+    .st_hl         (st_hl),
     .op_new_hk     (op_new_hk),
     .op_new_nk     (op_new_nk),
     .op_new_hs     (op_new_hs),
     .op_new_hx     (op_new_hx),
     .op_new_exp    (op_new_exp),
-    .op_retire     (op_retire),
+    .op_new_far    (op_new_far),
+    .op_new_hl     (op_new_hl),
     .op_fetch      (op_fetch),
+    .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
     .e2_room       (e2_room),
     .ct_go         (ct_go),
@@ -235,9 +247,6 @@ module pcp_pipe #(
     .closed_word   (closed_word),
     .ret_valid     (ret_valid),
     .ret_queue     (ret_queue),
-    .ret_slot      (ret_slot),
-    .done_valid    (done_valid),
-    .done_queue    (done_queue),
     .snap_req      (snap_req),
     .snap_queue    (snap_queue),
     .snap_held     (snap_held),
@@ -253,6 +262,7 @@ module pcp_pipe #(
   ) u_pft (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .ret_valid   (ret_valid),
     .ret_queue   (ret_queue),
     .ret_slot    (ret_slot),
@@ -280,6 +290,8 @@ module pcp_pipe #(
     .reset         (reset),
     .scan_en       (scan_en),
     .hold          (hold),
+    .init_active   (init_active),
+    .init_addr     (init_addr),
     .deq_valid     (deq_valid),
     .deq_ready     (deq_ready),
     .deq_queue     (deq_queue),
@@ -316,18 +328,24 @@ module pcp_pipe #(
     .st_nk         (st_nk),
     .st_hs         (st_hs),
     .st_exp        (st_exp),
-    .st_av0        (st_av0),
-    .st_av1        (st_av1),
-    .st_nfar0      (st_nfar0),
-    .st_nlink_nz   (st_nlink_nz),
+    .st_flight         (st_flight),
+    .st_flight_slot         (st_flight_slot),
+    .st_far        (st_far),
+    .st_newest     (st_newest),
+    .st_hl         (st_hl),
     .op_new_hk     (op_new_hk),
     .op_new_nk     (op_new_nk),
     .op_new_hs     (op_new_hs),
     .op_new_hx     (op_new_hx),
     .op_new_exp    (op_new_exp),
+    .op_new_far    (op_new_far),
+    .op_new_hl     (op_new_hl),
     .op_retire     (op_retire),
     .op_fetch      (op_fetch),
+    .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
+    .look_addr     (look_addr),
+    .look_hit      (look_hit),
     .e1_valid      (e1_valid),
     .e1_queue      (e1_queue),
     .e2_valid      (e2_valid),
@@ -353,16 +371,16 @@ module pcp_pipe #(
   pcp_wq u_wq (
     .clk        (clk),
     .rst        (reset),
+    .scan_en    (scan_en),
     .push       (wq_push),
     .push_word  (closed_word),
-    .push_queue (e2_queue),
     .free       (wq_free),
     .lmw_valid  (lmw_valid),
     .lmw_ready  (lmw_ready),
     .lmw_addr   (lmw_addr),
     .lmw_word   (lmw_word),
-    .done_valid (done_valid),
-    .done_queue (done_queue)
+    .look_addr  (look_addr),
+    .look_hit   (look_hit)
   );
 
   // ==========================================================================
@@ -379,8 +397,9 @@ module pcp_pipe #(
     end
   end
 
+  // A link transfer at the edge of a CTRL.INIT still counts
   always @(posedge clk) begin
-    if (reset) begin
+    if (rst) begin
       ev_lmw <= 1'b0;
     end else begin
       ev_lmw <= lmw_valid & lmw_ready;

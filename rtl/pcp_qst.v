@@ -5,6 +5,7 @@
 module pcp_qst (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
 
   input  wire         init_active,
   input  wire [6:0]   init_addr,
@@ -15,6 +16,7 @@ module pcp_qst (
   input  wire [6:0]   e2_queue,
   input  wire [15:0]  e2_ptr,
   input  wire         e2_close,
+  input  wire         e2_open,
   input  wire [63:0]  e2_word,
   input  wire [46:0]  e2_old,
   output wire [127:0] open_queues,
@@ -44,17 +46,20 @@ module pcp_qst (
   output wire         st_nk,
   output wire         st_hs,
   output wire [3:0]   st_exp,
-  output wire         st_av0,
-  output wire         st_av1,
-  output wire         st_nfar0,
-  output wire         st_nlink_nz,
+  output wire         st_flight,
+  output wire         st_flight_slot,
+  output wire         st_far,
+  output wire         st_hl,
+  output wire [15:0]  st_newest,
   input  wire         op_new_hk,
   input  wire         op_new_nk,
   input  wire         op_new_hs,
   input  wire         op_new_hx,
   input  wire [3:0]   op_new_exp,
-  input  wire         op_retire,
+  input  wire         op_new_far,
+  input  wire         op_new_hl,
   input  wire         op_fetch,
+  input  wire         op_fetch_slot,
   output wire         op_cancel,
 
   input  wire         e2_room,
@@ -67,9 +72,6 @@ module pcp_qst (
 
   input  wire         ret_valid,
   input  wire [6:0]   ret_queue,
-  input  wire         ret_slot,
-  input  wire         done_valid,
-  input  wire [6:0]   done_queue,
 
   input  wire         snap_req,
   input  wire [6:0]   snap_queue,
@@ -81,36 +83,29 @@ module pcp_qst (
   output wire         snap_force
 );
 
-
   // ==========================================================================
-  // Per-queue flops
+  // Per-queue state
   // ==========================================================================
 
-  reg [3:0]   exp_q   [0:127];
-  reg [3:0]   otot_q  [0:127];
-  reg [5:0]   nwq_q   [0:127];
-  reg [15:0]  nlink_q [0:127];
-  reg [127:0] hk_v;
-  reg [127:0] nk_v;
-  reg [127:0] hs_v;
-  reg [127:0] hx_v;
-  reg [127:0] av0_v;
-  reg [127:0] av1_v;
+  // Field positions in each queue's state word
+  localparam HK   = 0;
+  localparam NK   = 1;
+  localparam HS   = 2;
+  localparam HX   = 3;
+  localparam EXP  = 4;
+  localparam OPEN = 8;
+  localparam HL   = 9;
+  localparam FAR  = 10;
+  localparam WIDTH = 11;
 
-  reg [127:0] nfar0_v;
-  reg [127:0] nlink_nz_v;
-  reg [127:0] open_v;
+  // The words carry no reset. Table initialization writes every one of them
+  // with zero before any reader looks at them.
+  wire [WIDTH-1:0] state [0:127];
+  reg  [127:0]     flight_v;
+  reg  [127:0]     flight_slot_v;
 
-  always @(*) begin : queue_flags
-    integer q;
-    for (q = 0; q < 128; q = q + 1) begin
-      nlink_nz_v[q] = (nlink_q[q] != 16'd0);
-      nfar0_v[q]    = (nwq_q[q] == 6'd0) & ~nlink_nz_v[q];
-      open_v[q]     = (otot_q[q] != 4'd0);
-    end
-  end
-
-  assign open_queues = open_v;
+  wire [WIDTH-1:0] op_state = state[op_queue];
+  wire [WIDTH-1:0] e_state  = state[e2_queue];
 
   // ==========================================================================
   // Refill eligibility
@@ -122,16 +117,14 @@ module pcp_qst (
   always @(*) begin : eligibility
     integer q;
     for (q = 0; q < 128; q = q + 1) begin
-      head_avail   = hs_v[q] ? av1_v[q] : av0_v[q];
-      head_left    = ~hk_v[q] & (exp_q[q] < otot_q[q]);
+      head_avail   = ~(flight_v[q] & (flight_slot_v[q] == state[q][HS]));
+      head_left    = ~state[q][HK] & state[q][HL];
       elig_open[q] = head_left & ~pq_full[q];
-      elig_slot[q] = hk_v[q] & head_avail &
-                     ((~hx_v[q] & ~pq_full[q]) |
-                      (hx_v[q] & (nk_v[q] | nfar0_v[q] | nlink_nz_v[q])) |
-                      (~nk_v[q] & nlink_nz_v[q]));
-      rd_useful[q] = head_left |
-                     (hk_v[q] & head_avail &
-                      (~hx_v[q] | nk_v[q] | nfar0_v[q] | nlink_nz_v[q]));
+      elig_slot[q] = state[q][HK] & head_avail &
+                     ((~state[q][HX] & ~pq_full[q]) |
+                      (state[q][HX] & (state[q][NK] | ~state[q][FAR])) |
+                      (~state[q][NK] & state[q][FAR]));
+      rd_useful[q] = head_left | (state[q][HK] & head_avail);
     end
   end
 
@@ -139,32 +132,32 @@ module pcp_qst (
   // Refill state read
   // ==========================================================================
 
-  assign st_hk       = hk_v[op_queue];
-  assign st_nk       = nk_v[op_queue];
-  assign st_hs       = hs_v[op_queue];
-  assign st_exp      = exp_q[op_queue];
-  assign st_av0      = av0_v[op_queue];
-  assign st_av1      = av1_v[op_queue];
-  assign st_nfar0    = nfar0_v[op_queue];
-  assign st_nlink_nz = nlink_nz_v[op_queue];
+  assign st_hk          = op_state[HK];
+  assign st_nk          = op_state[NK];
+  assign st_hs          = op_state[HS];
+  assign st_exp         = op_state[EXP +: 4];
+  assign st_far         = op_state[FAR];
+  assign st_hl          = op_state[HL];
+  assign st_flight      = flight_v[op_queue];
+  assign st_flight_slot = flight_slot_v[op_queue];
 
   // ==========================================================================
   // Append and close
   // ==========================================================================
 
-  wire       e_hk    = hk_v[e2_queue];
-  wire       e_nk    = nk_v[e2_queue];
-  wire       e_hs    = hs_v[e2_queue];
-  wire       e_hx    = hx_v[e2_queue];
-  wire [3:0] e_exp   = exp_q[e2_queue];
-  wire [3:0] e_otot  = otot_q[e2_queue];
-  wire       e_nfar0 = nfar0_v[e2_queue];
+  wire       e_hk   = e_state[HK];
+  wire       e_nk   = e_state[NK];
+  wire       e_hs   = e_state[HS];
+  wire       e_hx   = e_state[HX];
+  wire [3:0] e_exp  = e_state[EXP +: 4];
+  wire       e_far0 = e_state[FAR];
+  wire [3:0] e_otot = e2_open ? ({1'b0, e2_old[18:16]} + 4'd1) : 4'd0;
 
   wire e_caught = (e_exp == e_otot);
   wire e_drop   = e2_valid & e2_close & ~e_hk & e_caught;
   wire e_head   = e2_valid & e2_close & ~e_hk & ~e_caught;
-  wire e_next   = e2_valid & e2_close & e_hk & ~e_nk & e_nfar0;
-  wire e_far    = e2_valid & e2_close & e_hk & (e_nk | ~e_nfar0);
+  wire e_next   = e2_valid & e2_close & e_hk & ~e_nk & ~e_far0;
+  wire e_far    = e2_valid & e2_close & e_hk & (e_nk | e_far0);
 
   assign closed_word = {1'b1, e2_ptr, e2_old};
   assign sw_valid    = e_head | e_next;
@@ -184,6 +177,8 @@ module pcp_qst (
 
   wire op_eff = op_valid & ~op_cancel;
 
+  wire [3:0] otot_next = {1'b0, e2_word[18:16]} + 4'd1;
+
   // Fields after the append alone
   wire       a_hk  = e_head | (e_hk & ~e_drop);
   wire       a_nk  = e_next | e_nk;
@@ -196,6 +191,8 @@ module pcp_qst (
   reg       m_hs;
   reg       m_hx;
   reg [3:0] m_exp;
+  reg       m_far;
+  reg       m_hl;
 
   always @(*) begin
     m_hk  = a_hk;
@@ -203,6 +200,8 @@ module pcp_qst (
     m_hs  = e_hs;
     m_hx  = a_hx;
     m_exp = a_exp;
+    m_far = e_far0 | e_far;
+    m_hl  = (a_exp < otot_next);
     if (same & ~e_drop) begin
       if (e_head) begin
         m_hk  = 1'b1;
@@ -210,82 +209,113 @@ module pcp_qst (
         m_hs  = e_hs;
         m_exp = op_new_exp;
         m_hx  = (op_new_exp == e_otot);
+        m_far = 1'b0;
       end else if (e_next & ~op_new_hk) begin
         m_hk  = 1'b1;
         m_nk  = 1'b0;
         m_hs  = ~e_hs;
         m_exp = op_new_exp;
         m_hx  = (op_new_exp == e_otot);
+        m_far = 1'b0;
       end else begin
         m_hk  = op_new_hk;
         m_nk  = op_new_nk | e_next;
         m_hs  = op_new_hs;
         m_exp = op_new_exp;
         m_hx  = op_new_hx;
+        m_far = op_new_far | e_far;
+        m_hl  = op_new_hl;
       end
     end
   end
 
-  wire [3:0] otot_next = {1'b0, e2_word[18:16]} + 4'd1;
-
   // ==========================================================================
-  // Per-queue update
+  // State write buses
   // ==========================================================================
 
-  wire set_slot_e = e_head ? e_hs : ~e_hs;
-  wire clr_slot_r = st_hs;
+  // One bus carries the encoder's word (merged with a same-queue refill, or
+  // zero during initialization), the other the refill engine's word.
+  wire             enc_write = init_active | e2_valid;
+  wire [6:0]       enc_queue = init_active ? init_addr : e2_queue;
+  wire [WIDTH-1:0] enc_word  = init_active ? {WIDTH{1'b0}} :
+                               {m_far, m_hl, 1'b1, m_exp, m_hx, m_hs, m_nk, m_hk};
 
-  always @(posedge clk) begin : queue_update
+  wire             ref_write = op_eff & ~same;
+  wire [WIDTH-1:0] ref_word  = {op_new_far, op_new_hl, 1'b1, op_new_exp,
+                                op_new_hx, op_new_hs, op_new_nk, op_new_hk};
+
+  genvar g;
+  generate
+    for (g = 0; g < 128; g = g + 1) begin : g_state
+      wire             enc_hit = enc_write & (enc_queue == g);
+      wire             ref_hit = ref_write & (op_queue == g);
+      wire             gclk;
+      reg  [WIDTH-1:0] word;
+
+      pcp_icg u_icg (
+        .clk     (clk),
+        .en      (enc_hit | ref_hit),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        word <= enc_hit ? enc_word : ref_word;
+      end
+
+      assign state[g]       = word;
+      assign open_queues[g] = word[OPEN];
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Newest word sent to the link memory
+  // ==========================================================================
+
+  // Written at every push, and read only while the queue has far words, so
+  // it needs no initialization.
+  wire [15:0] newest [0:127];
+
+  generate
+    for (g = 0; g < 128; g = g + 1) begin : g_newest
+      wire       gclk;
+      reg [15:0] base;
+
+      pcp_icg u_icg (
+        .clk     (clk),
+        .en      (e_far & (e2_queue == g)),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        base <= e2_old[15:0];
+      end
+
+      assign newest[g] = base;
+    end
+  endgenerate
+
+  assign st_newest = newest[op_queue];
+
+  // ==========================================================================
+  // Link fetches in flight
+  // ==========================================================================
+
+  wire fetch_issue = ~op_cancel & op_fetch;
+
+  always @(posedge clk) begin : flight
     integer q;
     for (q = 0; q < 128; q = q + 1) begin
-      if (reset) begin
-        exp_q[q]   <= 4'd0;
-        otot_q[q]  <= 4'd0;
-        nwq_q[q]   <= 6'd0;
-        nlink_q[q] <= 16'd0;
-        hk_v[q]    <= 1'b0;
-        nk_v[q]    <= 1'b0;
-        hs_v[q]    <= 1'b0;
-        hx_v[q]    <= 1'b0;
-        av0_v[q]   <= 1'b0;
-        av1_v[q]   <= 1'b0;
+      if (init_active & (init_addr == q[6:0])) begin
+        flight_v[q] <= 1'b0;
       end else begin
-        if (e2_valid & (e2_queue == q[6:0])) begin
-          otot_q[q] <= otot_next;
-          exp_q[q]  <= m_exp;
-          hk_v[q]   <= m_hk;
-          nk_v[q]   <= m_nk;
-          hs_v[q]   <= m_hs;
-          hx_v[q]   <= m_hx;
-        end else if (op_eff & (op_queue == q[6:0])) begin
-          exp_q[q]  <= op_new_exp;
-          hk_v[q]   <= op_new_hk;
-          nk_v[q]   <= op_new_nk;
-          hs_v[q]   <= op_new_hs;
-          hx_v[q]   <= op_new_hx;
+        if (ret_valid & (ret_queue == q[6:0])) begin
+          flight_v[q] <= 1'b0;
+        end else if (op_valid & fetch_issue & (op_queue == q[6:0])) begin
+          flight_v[q]      <= 1'b1;
+          flight_slot_v[q] <= op_fetch_slot;
         end
-
-        // Slot words present
-        if ((sw_valid & (e2_queue == q[6:0]) & ~set_slot_e) |
-            (ret_valid & (ret_queue == q[6:0]) & ~ret_slot)) begin
-          av0_v[q] <= 1'b1;
-        end else if (op_eff & op_retire & (op_queue == q[6:0]) & ~clr_slot_r) begin
-          av0_v[q] <= 1'b0;
-        end
-        if ((sw_valid & (e2_queue == q[6:0]) & set_slot_e) |
-            (ret_valid & (ret_queue == q[6:0]) & ret_slot)) begin
-          av1_v[q] <= 1'b1;
-        end else if (op_eff & op_retire & (op_queue == q[6:0]) & clr_slot_r) begin
-          av1_v[q] <= 1'b0;
-        end
-
-        // Far words
-        nwq_q[q] <= nwq_q[q]
-                    + {5'd0, e_far & (e2_queue == q[6:0])}
-                    - {5'd0, done_valid & (done_queue == q[6:0])};
-        nlink_q[q] <= nlink_q[q]
-                      + {15'd0, done_valid & (done_queue == q[6:0])}
-                      - {15'd0, op_eff & op_fetch & (op_queue == q[6:0])};
       end
     end
   end

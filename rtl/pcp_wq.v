@@ -5,35 +5,33 @@
 module pcp_wq (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
   input  wire        push,
   input  wire [63:0] push_word,
-  input  wire [6:0]  push_queue,
   output wire [5:0]  free,
   output wire        lmw_valid,
   input  wire        lmw_ready,
   output wire [15:0] lmw_addr,
   output wire [63:0] lmw_word,
-  output wire        done_valid,
-  output wire [6:0]  done_queue
+  input  wire [15:0] look_addr,
+  output wire        look_hit
 );
 
   // ==========================================================================
   // State
   // ==========================================================================
 
-  // Entries are {queue, word}. The oldest ones sit in the head register
-  // (driving the port) and the skid register, the rest in the macros.
+  // The oldest words sit in the head register (driving the port) and the
+  // skid register, the rest in the macros.
   reg  [4:0]  write_index;
   reg  [4:0]  read_index;
   reg  [5:0]  stored;
   reg         fetched;
   reg         head_valid;
-  reg  [70:0] head_entry;
+  reg  [63:0] head_entry;
   reg         skid_valid;
-  reg  [70:0] skid_entry;
+  reg  [63:0] skid_entry;
   reg  [5:0]  free_count;
-  reg         done_pulse;
-  reg  [6:0]  done_number;
 
   wire [91:0] macro_wdata;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -55,13 +53,13 @@ module pcp_wq (
   wire       store    = push & ~bypass;
 
   wire        arrive       = fetched | bypass;
-  wire [70:0] arrive_entry = fetched ? macro_rdata[70:0] : {push_queue, push_word};
+  wire [63:0] arrive_entry = fetched ? macro_rdata[63:0] : push_word;
 
   // ==========================================================================
   // Macros
   // ==========================================================================
 
-  assign macro_wdata = {21'd0, push_queue, push_word};
+  assign macro_wdata = {28'd0, push_word};
 
   pcp_rf2p #(
     .DEPTH (32),
@@ -147,34 +145,80 @@ module pcp_wq (
   end
 
   // ==========================================================================
-  // Free count and completion
+  // Free count
   // ==========================================================================
 
   always @(posedge clk) begin
     if (rst) begin
       free_count <= 6'd32;
-      done_pulse <= 1'b0;
     end else begin
       free_count <= free_count - {5'd0, push} + {5'd0, transfer};
-      done_pulse <= transfer;
     end
   end
 
-  always @(posedge clk) begin
-    if (transfer) begin
-      done_number <= head_entry[70:64];
+  // ==========================================================================
+  // Address copy
+  // ==========================================================================
+
+  // Every word between push and link transfer keeps its address here, in
+  // push order, so that a link read can be held until its word is accepted.
+  reg  [4:0]  copy_write;
+  reg  [4:0]  copy_read;
+  reg  [31:0] copy_valid;
+  wire [31:0] copy_hits;
+
+  always @(posedge clk) begin : copy_update
+    integer i;
+    if (rst) begin
+      copy_write <= 5'd0;
+      copy_read  <= 5'd0;
+      copy_valid <= 32'd0;
+    end else begin
+      if (push) begin
+        copy_write <= copy_write + 5'd1;
+      end
+      if (transfer) begin
+        copy_read <= copy_read + 5'd1;
+      end
+      for (i = 0; i < 32; i = i + 1) begin
+        if (push & (copy_write == i[4:0])) begin
+          copy_valid[i] <= 1'b1;
+        end else if (transfer & (copy_read == i[4:0])) begin
+          copy_valid[i] <= 1'b0;
+        end
+      end
     end
   end
+
+  genvar g;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_copy
+      wire       gclk;
+      reg [15:0] address;
+
+      pcp_icg u_icg (
+        .clk     (clk),
+        .en      (push & (copy_write == g)),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        address <= push_word[15:0];
+      end
+
+      assign copy_hits[g] = copy_valid[g] & (address == look_addr);
+    end
+  endgenerate
 
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
-  assign free       = free_count;
-  assign lmw_valid  = head_valid;
-  assign lmw_addr   = head_entry[15:0];
-  assign lmw_word   = head_entry[63:0];
-  assign done_valid = done_pulse;
-  assign done_queue = done_number;
+  assign free      = free_count;
+  assign lmw_valid = head_valid;
+  assign lmw_addr  = head_entry[15:0];
+  assign lmw_word  = head_entry;
+  assign look_hit  = |copy_hits;
 
 endmodule
