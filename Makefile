@@ -84,6 +84,7 @@ $(SYNTH_DIR)/timing.rpt $(SYNTH_DIR)/cells.rpt &: $(SYNTH_DIR)/report.sha
 # flow/backend.mk, which names them in BACKEND_TARGETS; until then each of
 # them stops here.
 -include flow/backend.mk
+include flow/checks.mk
 NOT_BUILT := $(filter-out $(BACKEND_TARGETS),cts route finish views)
 
 ifneq ($(NOT_BUILT),)

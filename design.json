@@ -4,12 +4,15 @@
     "rtl/pcp_rf2p.v",
     "rtl/pcp_icg.v",
     "rtl/pcp_sync.v",
+    "rtl/pcp_first.v",
+    "rtl/pcp_pick.v",
     "rtl/pcp_wq.v",
     "rtl/pcp_enc.v",
     "rtl/pcp_pft.v",
     "rtl/pcp_qst.v",
     "rtl/pcp_dec.v",
     "rtl/pcp_pipe.v",
+    "rtl/pcp_axi.v",
     "rtl/pcp_csr.v",
     "rtl/pcp.v"
   ],
