@@ -86,6 +86,7 @@ module pcp_dec #(
 
   output wire         rd_valid,
   output wire [6:0]   rd_queue,
+  output wire         rd_driven,
   input  wire [62:0]  word_a,
   input  wire [62:0]  word_b,
 
@@ -181,6 +182,7 @@ module pcp_dec #(
   wire [PW:0]   read_ptr  [0:127];
   wire [PW:0]   write_ptr [0:127];
   wire [127:0]  pq_empty;
+  wire [127:0]  pops;
   wire [16*DEPTH-1:0] entries_of [0:127];
 
   function [3:0] occupancy;
@@ -213,9 +215,23 @@ module pcp_dec #(
     end
   endfunction
 
+  // Prefetch-queue write stage, one per bank
+  reg [1:0]          w_live;
+  reg [1:0]          w_init;
+  reg [5:0]          w_queue  [0:1];
+  reg [63:0]         w_select [0:1];
+  reg [DEPTH-1:0]    w_write  [0:1];
+  reg [16*DEPTH-1:0] w_data   [0:1];
+  reg [PW:0]         w_load   [0:1];
+
   wire [127:0] candidates;
 
-  wire p_has    = ~pq_empty[p_queue];
+  // A prefetch-queue write still in the write stage counts as held, and its
+  // pointer is answered straight from that stage.
+  wire        p_wlive = w_live[p_queue[6]] & (w_queue[p_queue[6]] == p_queue[5:0]);
+  wire        p_empty = pq_empty[p_queue];
+
+  wire p_has    = ~p_empty | p_wlive;
   wire p_ptr    = p_valid & (p_kind == KIND_PTR);
   wire p_pop    = p_ptr & p_has;
   wire p_wait   = p_ptr & ~p_has;
@@ -225,8 +241,11 @@ module pcp_dec #(
 
   // Answer read: the queue's entries first, then the oldest of them
   wire [16*DEPTH-1:0] p_entries = entries_of[p_queue];
-  wire [PW:0]         p_read    = read_ptr[p_queue];
-  wire [15:0]         p_head    = p_entries[16*p_read[PW-1:0] +: 16];
+  wire [16*DEPTH-1:0] p_written = w_data[p_queue[6]];
+  wire [PW-1:0]       p_read    = read_ptr[p_queue][PW-1:0];
+  wire [15:0]         p_stored  = p_entries[16*p_read +: 16];
+  wire [15:0]         p_passed  = p_written[16*p_read +: 16];
+  wire [15:0]         p_head    = p_empty ? p_passed : p_stored;
 
   always @(posedge clk) begin : fifo_update
     integer i;
@@ -243,6 +262,32 @@ module pcp_dec #(
         fifo_queue[i] <= fifo_queue[i+1];
         fifo_kind[i]  <= fifo_kind[i+1];
       end
+    end
+  end
+
+  // Head queue, decoded
+  // Each queue pops on its own bit, so no decode of the head queue lies on
+  // the path to the 128 read pointers.
+  reg  [127:0] head_hot;
+  wire [127:0] hot_second;
+  wire [127:0] hot_pushed;
+  wire         fifo_drains = (fifo_count == {3'd0, p_answer});
+
+  genvar gh;
+  generate
+    for (gh = 0; gh < 128; gh = gh + 1) begin : g_hot
+      assign hot_second[gh] = (fifo_queue[1] == gh) & (fifo_kind[1] == KIND_PTR);
+      assign hot_pushed[gh] = d2_valid & (d2_queue == gh) & (d2_kind == KIND_PTR);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head_hot <= 128'd0;
+    end else if (fifo_drains) begin
+      head_hot <= hot_pushed;
+    end else if (p_answer) begin
+      head_hot <= hot_second;
     end
   end
 
@@ -298,7 +343,6 @@ module pcp_dec #(
   reg        r1_valid;
   reg        r1_reqdrv;
   reg        r1_open;
-  reg  [6:0] rr_last;
 
   // A request drives the refill only when the prefetch queue cannot cover it
   // after the claims ahead of it
@@ -325,51 +369,80 @@ module pcp_dec #(
 
   wire driven     = d0_valid & (rd_useful[d0_queue] | in_encoder) & (occ_d <= ahead);
 
+  // Refill pick
+  // The round robin picks one cycle ahead of the read. A queue that a
+  // request, the pick or a read may be refilling is left out, so that the
+  // picked queue is never refilled twice at once, and so is the queue in
+  // R2, whose state is not yet written.
+  reg         pk_valid;
+  reg         pk_turn;
+  reg  [6:0]  pk_queue;
   reg [127:0] busy;
 
   always @(*) begin : busy_queues
     integer q;
     for (q = 0; q < 128; q = q + 1) begin
-      busy[q] = (r1_valid & (r1_queue == q[6:0])) | (op_valid & (op_queue == q[6:0]));
+      busy[q] = (d0_valid & (d0_queue == q[6:0])) |
+                (pk_valid & (pk_queue == q[6:0])) |
+                (r1_valid & (r1_queue == q[6:0])) |
+                (op_valid & (op_queue == q[6:0]));
     end
   end
 
   assign candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy & {128{~init_active}};
+
+  // The queue of a waiting answer goes ahead of the round robin
+  wire urgent = p_wait & candidates[p_queue];
   wire         bg_found;
   wire [6:0]   bg_queue;
 
   pcp_pick u_pick (
-    .request (candidates),
-    .last    (rr_last),
-    .found   (bg_found),
-    .index   (bg_queue)
+    .clk      (clk),
+    .reset    (reset),
+    .request  (candidates),
+    .grant    (~driven & pk_valid & pk_turn),
+    .granted  (pk_queue),
+    .found    (bg_found),
+    .index    (bg_queue)
   );
 
-  // The queue of a waiting answer goes ahead of the round robin
-  wire       urgent    = p_wait & candidates[p_queue];
-  wire       any_found = urgent | bg_found;
-  wire [6:0] any_queue = urgent ? p_queue : bg_queue;
-
-  wire       r0_valid = ~init_active & (driven | any_found);
-  wire [6:0] r0_queue = driven ? d0_queue : any_queue;
-  wire       r0_open  = driven | open_free;
-
-  assign op_open_read  = ~driven & any_found;
-  assign op_open_queue = any_queue;
-  assign rd_valid      = r0_valid;
-  assign rd_queue      = r0_queue;
 
   always @(posedge clk) begin
     if (reset) begin
-      rr_last <= 7'd0;
-    end else if (~driven & ~urgent & bg_found) begin
-      rr_last <= bg_queue;
+      pk_valid <= 1'b0;
+    end else begin
+      pk_valid <= ~init_active & (urgent | bg_found);
     end
+    pk_turn  <= ~urgent;
+    pk_queue <= urgent ? p_queue : bg_queue;
   end
+
+  // Read (R0)
+  wire       r0_valid = ~init_active & (driven | pk_valid);
+  wire [6:0] r0_queue = driven ? d0_queue : pk_queue;
+  wire       r0_open  = driven | open_free;
+
+  assign op_open_read  = pk_valid;
+  assign op_open_queue = pk_queue;
+  assign rd_valid      = r0_valid;
+  assign rd_queue      = r0_queue;
+  assign rd_driven     = driven;
 
   // ==========================================================================
   // Refill read (R1)
   // ==========================================================================
+
+  // Prefetch-queue pointers of the R1 queue as they stand after this edge
+  reg  [PW:0] op_read;
+  reg  [PW:0] op_write;
+  wire [PW:0] r1_read  = read_ptr[r1_queue];
+  wire        r1_pop   = pops[r1_queue];
+  wire        r1_wsel  = w_select[r1_queue[6]][r1_queue[5:0]];
+
+  always @(posedge clk) begin
+    op_read  <= r1_pop ? advance(r1_read, 4'd1) : r1_read;
+    op_write <= r1_wsel ? w_load[r1_queue[6]] : write_ptr[r1_queue];
+  end
 
   reg [62:0] r2_word_a;
   reg [62:0] r2_word_b;
@@ -441,8 +514,10 @@ module pcp_dec #(
   wire        open_ok   = r2_open_ok | e2_append;
 
   // Room after this cycle's answer
-  wire [PW:0] read_r  = read_ptr[op_queue];
-  wire [PW:0] write_r = write_ptr[op_queue];
+  // A write still in the write stage is counted by taking its new pointer.
+  wire        wlive_r = w_live[op_queue[6]] & (w_queue[op_queue[6]] == op_queue[5:0]);
+  wire [PW:0] read_r  = op_read;
+  wire [PW:0] write_r = wlive_r ? w_load[op_queue[6]] : op_write;
   wire [3:0]  occ_r   = occupancy(read_r, write_r);
   wire        pop_r   = p_pop & (p_queue == op_queue);
   wire [3:0]  room    = DEPTH[3:0] - (occ_r - {3'd0, pop_r});
@@ -548,10 +623,25 @@ module pcp_dec #(
   // ==========================================================================
 
   // One write a cycle in each bank: a refill or one cut-through pointer
-  wire [PW:0] write_e = write_ptr[e2_queue];
-  wire        pop_e   = p_pop & (p_queue == e2_queue);
+  wire        wlive_e = w_live[e2_queue[6]] & (w_queue[e2_queue[6]] == e2_queue[5:0]);
+  // Pointers of the E1 queue as they stand after this edge
+  reg  [PW:0] e_read;
+  reg  [PW:0] e_write;
+  wire [PW:0] e1_read = read_ptr[e1_queue];
+  wire        e1_pop  = pops[e1_queue];
+  wire        e1_wsel = w_select[e1_queue[6]][e1_queue[5:0]];
 
-  assign e2_room = ~pq_full[e2_queue] | pop_e;
+  always @(posedge clk) begin
+    e_read  <= e1_pop ? advance(e1_read, 4'd1) : e1_read;
+    e_write <= e1_wsel ? w_load[e1_queue[6]] : write_ptr[e1_queue];
+  end
+
+  wire [PW:0] read_e  = e_read;
+  wire [PW:0] write_e = wlive_e ? w_load[e2_queue[6]] : e_write;
+  wire        pop_e   = p_pop & (p_queue == e2_queue);
+  wire        full_e  = (read_e[PW] != write_e[PW]) & (read_e[PW-1:0] == write_e[PW-1:0]);
+
+  assign e2_room = ~full_e | pop_e;
 
   wire bus_refill = op_eff & op_uses_bus;
 
@@ -600,15 +690,42 @@ module pcp_dec #(
   end
 
   // ==========================================================================
-  // Prefetch queues
+  // Prefetch-queue write stage
   // ==========================================================================
 
-  // New pointers for the answered queue and for each bank's written queue
-  wire [PW:0] read_load = init_active ? {(PW+1){1'b0}} : advance(p_read, 4'd1);
-  wire [PW:0] write_load [0:1];
+  // Each bank's write is registered with its queue already decoded, so that
+  // the 64 queues of a bank load from flops. Initialization zeroes both
+  // pointers of one queue a cycle through the same stage.
 
-  assign write_load[0] = init_active ? {(PW+1){1'b0}} : advance(bus_start[0], bus_count[0]);
-  assign write_load[1] = init_active ? {(PW+1){1'b0}} : advance(bus_start[1], bus_count[1]);
+  always @(posedge clk) begin : write_stage
+    integer b;
+    integer q;
+    for (b = 0; b < 2; b = b + 1) begin
+      if (reset) begin
+        w_live[b]   <= 1'b0;
+        w_init[b]   <= 1'b0;
+        w_select[b] <= 64'd0;
+      end else begin
+        w_live[b] <= bus_valid[b];
+        w_init[b] <= init_active & (init_addr[6] == b[0]);
+        for (q = 0; q < 64; q = q + 1) begin
+          if (init_active) begin
+            w_select[b][q] <= (init_addr == {b[0], q[5:0]});
+          end else begin
+            w_select[b][q] <= bus_valid[b] & (bus_queue[b][5:0] == q[5:0]);
+          end
+        end
+      end
+      w_queue[b] <= bus_queue[b][5:0];
+      w_write[b] <= init_active ? {DEPTH{1'b0}} : bus_write[b];
+      w_data[b]  <= bus_data[b];
+      w_load[b]  <= init_active ? {(PW+1){1'b0}} : advance(bus_start[b], bus_count[b]);
+    end
+  end
+
+  // ==========================================================================
+  // Prefetch queues
+  // ==========================================================================
 
   // Pointers and entries carry no reset. Initialization writes both pointers
   // of every queue with zero, and an entry is read only after it is written.
@@ -616,9 +733,10 @@ module pcp_dec #(
   genvar gi;
   generate
     for (gq = 0; gq < 128; gq = gq + 1) begin : g_queue
-      wire                init_hit = init_active & (init_addr == gq);
-      wire                hit      = bus_valid[gq/64] & (bus_queue[gq/64] == gq);
-      wire                pop      = p_pop & (p_queue == gq);
+      wire                select = w_select[gq/64][gq%64];
+      wire                pop    = head_hot[gq] & (~pq_empty[gq] | select);
+
+      assign pops[gq] = pop;
       reg  [PW:0]         read_index;
       reg  [PW:0]         write_index;
       wire [16*DEPTH-1:0] entries;
@@ -628,24 +746,24 @@ module pcp_dec #(
 
       pcp_icg u_read_icg (
         .clk     (clk),
-        .en      (init_hit | pop),
+        .en      (pop | (w_init[gq/64] & select)),
         .test_en (scan_en),
         .gclk    (read_clk)
       );
 
       pcp_icg u_write_icg (
         .clk     (clk),
-        .en      (init_hit | hit),
+        .en      (select),
         .test_en (scan_en),
         .gclk    (write_clk)
       );
 
       always @(posedge read_clk) begin
-        read_index <= read_load;
+        read_index <= w_init[gq/64] ? {(PW+1){1'b0}} : advance(read_index, 4'd1);
       end
 
       always @(posedge write_clk) begin
-        write_index <= write_load[gq/64];
+        write_index <= w_load[gq/64];
       end
 
       assign pq_empty[gq] = (read_index == write_index);
@@ -658,13 +776,13 @@ module pcp_dec #(
 
         pcp_icg u_icg (
           .clk     (clk),
-          .en      (hit & bus_write[gq/64][gi]),
+          .en      (select & w_write[gq/64][gi]),
           .test_en (scan_en),
           .gclk    (gclk)
         );
 
         always @(posedge gclk) begin
-          value <= bus_data[gq/64][16*gi +: 16];
+          value <= w_data[gq/64][16*gi +: 16];
         end
 
         assign entries[16*gi +: 16] = value;

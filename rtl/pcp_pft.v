@@ -25,6 +25,9 @@ module pcp_pft #(
 
   input  wire         rd_valid,
   input  wire [6:0]   rd_queue,
+  input  wire         rd_driven,
+  input  wire [6:0]   rd_request,
+  input  wire [6:0]   rd_pick,
   input  wire [6:0]   r1_queue,
   output wire [62:0]  word_a,
   output wire [62:0]  word_b,
@@ -180,46 +183,61 @@ module pcp_pft #(
   // ==========================================================================
 
   // A slot word still in the buffer, or written at the edge of the read,
-  // is taken from its source because the macro has not got it yet.
+  // is taken from its source because the macro has not got it yet. The
+  // search runs for both queues that the read can take, a request's and the
+  // round robin's, so that the late choice between them only selects.
   reg        early_hit_a;
   reg        early_hit_b;
   reg [62:0] early_word_a;
   reg [62:0] early_word_b;
-  reg        buf_hit_a;
-  reg        buf_hit_b;
-  reg [62:0] buf_found_a;
-  reg [62:0] buf_found_b;
+
+  reg        find_hit   [0:1][0:1];
+  reg [62:0] find_word  [0:1][0:1];
 
   always @(*) begin : buffer_search
+    integer c;
     integer i;
-    buf_hit_a   = 1'b0;
-    buf_hit_b   = 1'b0;
-    buf_found_a = 63'd0;
-    buf_found_b = 63'd0;
-    for (i = 0; i < BUFFER; i = i + 1) begin
-      if (buf_live[i] & (buf_addr[i] == rd_queue[5:0])) begin
-        if (buf_macro[i] == {1'b0, rd_queue[6]}) begin
-          buf_hit_a   = 1'b1;
-          buf_found_a = buf_found_a | buf_word[i];
+    reg [6:0] queue;
+    for (c = 0; c < 2; c = c + 1) begin
+      queue = (c == 0) ? rd_request : rd_pick;
+      find_hit[c][0]  = ret_valid & (ret_queue == queue) & ~ret_slot;
+      find_hit[c][1]  = ret_valid & (ret_queue == queue) & ret_slot;
+      find_word[c][0] = ret_word;
+      find_word[c][1] = ret_word;
+      if (~find_hit[c][0] & sw_valid & (sw_queue == queue) & ~sw_slot) begin
+        find_hit[c][0]  = 1'b1;
+        find_word[c][0] = sw_word;
+      end
+      if (~find_hit[c][1] & sw_valid & (sw_queue == queue) & sw_slot) begin
+        find_hit[c][1]  = 1'b1;
+        find_word[c][1] = sw_word;
+      end
+      if (~find_hit[c][0]) begin
+        find_word[c][0] = 63'd0;
+        for (i = 0; i < BUFFER; i = i + 1) begin
+          if (buf_live[i] & (buf_addr[i] == queue[5:0]) & (buf_macro[i] == {1'b0, queue[6]})) begin
+            find_hit[c][0]  = 1'b1;
+            find_word[c][0] = find_word[c][0] | buf_word[i];
+          end
         end
-        if (buf_macro[i] == {1'b1, rd_queue[6]}) begin
-          buf_hit_b   = 1'b1;
-          buf_found_b = buf_found_b | buf_word[i];
+      end
+      if (~find_hit[c][1]) begin
+        find_word[c][1] = 63'd0;
+        for (i = 0; i < BUFFER; i = i + 1) begin
+          if (buf_live[i] & (buf_addr[i] == queue[5:0]) & (buf_macro[i] == {1'b1, queue[6]})) begin
+            find_hit[c][1]  = 1'b1;
+            find_word[c][1] = find_word[c][1] | buf_word[i];
+          end
         end
       end
     end
   end
 
-  wire ret_hit_a = ret_valid & (ret_queue == rd_queue) & ~ret_slot;
-  wire ret_hit_b = ret_valid & (ret_queue == rd_queue) & ret_slot;
-  wire sw_hit_a  = sw_valid & (sw_queue == rd_queue) & ~sw_slot;
-  wire sw_hit_b  = sw_valid & (sw_queue == rd_queue) & sw_slot;
-
   always @(posedge clk) begin
-    early_hit_a  <= ret_hit_a | sw_hit_a | buf_hit_a;
-    early_hit_b  <= ret_hit_b | sw_hit_b | buf_hit_b;
-    early_word_a <= ret_hit_a ? ret_word : (sw_hit_a ? sw_word : buf_found_a);
-    early_word_b <= ret_hit_b ? ret_word : (sw_hit_b ? sw_word : buf_found_b);
+    early_hit_a  <= rd_driven ? find_hit[0][0]  : find_hit[1][0];
+    early_hit_b  <= rd_driven ? find_hit[0][1]  : find_hit[1][1];
+    early_word_a <= rd_driven ? find_word[0][0] : find_word[1][0];
+    early_word_b <= rd_driven ? find_word[0][1] : find_word[1][1];
   end
 
   wire [62:0] read_a = r1_queue[6] ? rdata[1][62:0] : rdata[0][62:0];

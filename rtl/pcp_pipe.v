@@ -145,6 +145,7 @@ module pcp_pipe #(
 
   wire         rd_valid;
   wire [6:0]   rd_queue;
+  wire         rd_driven;
   wire [62:0]  word_a;
   wire [62:0]  word_b;
 
@@ -276,6 +277,9 @@ module pcp_pipe #(
     .inv_slot    (st_hs),
     .rd_valid    (rd_valid),
     .rd_queue    (rd_queue),
+    .rd_driven   (rd_driven),
+    .rd_request  (d0_queue),
+    .rd_pick     (op_open_queue),
     .r1_queue    (r1_queue),
     .word_a      (word_a),
     .word_b      (word_b),
@@ -357,6 +361,7 @@ module pcp_pipe #(
     .ct_go         (ct_go),
     .rd_valid      (rd_valid),
     .rd_queue      (rd_queue),
+    .rd_driven     (rd_driven),
     .word_a        (word_a),
     .word_b        (word_b),
     .lmr_valid     (lmr_valid),

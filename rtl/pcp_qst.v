@@ -104,8 +104,7 @@ module pcp_qst (
   reg  [127:0]     flight_v;
   reg  [127:0]     flight_slot_v;
 
-  wire [WIDTH-1:0] op_state = state[op_queue];
-  wire [WIDTH-1:0] e_state  = state[e2_queue];
+  reg  [WIDTH-1:0] e_state;
 
   // ==========================================================================
   // Refill eligibility
@@ -132,14 +131,22 @@ module pcp_qst (
   // Refill state read
   // ==========================================================================
 
+  // The refill's state is read in R1 and registered, taking any write that
+  // lands at the same edge, so that R2 starts from flops.
+  reg [WIDTH-1:0] op_state;
+  reg             op_flight;
+  reg             op_flight_slot;
+  reg [15:0]      op_newest;
+
   assign st_hk          = op_state[HK];
   assign st_nk          = op_state[NK];
   assign st_hs          = op_state[HS];
   assign st_exp         = op_state[EXP +: 4];
   assign st_far         = op_state[FAR];
   assign st_hl          = op_state[HL];
-  assign st_flight      = flight_v[op_queue];
-  assign st_flight_slot = flight_slot_v[op_queue];
+  assign st_flight      = op_flight;
+  assign st_flight_slot = op_flight_slot;
+  assign st_newest      = op_newest;
 
   // ==========================================================================
   // Append and close
@@ -296,7 +303,6 @@ module pcp_qst (
     end
   endgenerate
 
-  assign st_newest = newest[op_queue];
 
   // ==========================================================================
   // Link fetches in flight
@@ -318,6 +324,53 @@ module pcp_qst (
         end
       end
     end
+  end
+
+  // Append state register, read in E1 like the refill's
+  wire e1_enc = enc_write & (enc_queue == e1_queue);
+  wire e1_ref = ref_write & (op_queue == e1_queue);
+
+  always @(posedge clk) begin
+    if (e1_enc) begin
+      e_state <= enc_word;
+    end else if (e1_ref) begin
+      e_state <= ref_word;
+    end else begin
+      e_state <= state[e1_queue];
+    end
+  end
+
+  // Refill state register
+  wire r1_enc = enc_write & (enc_queue == r1_queue);
+  wire r1_ref = ref_write & (op_queue == r1_queue);
+  wire r1_far = e_far & (e2_queue == r1_queue);
+  wire r1_ret = ret_valid & (ret_queue == r1_queue);
+  wire r1_set = op_valid & fetch_issue & (op_queue == r1_queue);
+
+  always @(posedge clk) begin
+    if (r1_enc) begin
+      op_state <= enc_word;
+    end else if (r1_ref) begin
+      op_state <= ref_word;
+    end else begin
+      op_state <= state[r1_queue];
+    end
+
+    if (r1_ret) begin
+      op_flight <= 1'b0;
+    end else if (r1_set) begin
+      op_flight <= 1'b1;
+    end else begin
+      op_flight <= flight_v[r1_queue];
+    end
+
+    if (~r1_ret & r1_set) begin
+      op_flight_slot <= op_fetch_slot;
+    end else begin
+      op_flight_slot <= flight_slot_v[r1_queue];
+    end
+
+    op_newest <= r1_far ? e2_old[15:0] : newest[r1_queue];
   end
 
   // ==========================================================================
@@ -418,13 +471,18 @@ module pcp_qst (
   // Count snapshot
   // ==========================================================================
 
-  reg       snap_read;
-  reg [4:0] snap_age;
+  reg        snap_read;
+  reg        snap_sum;
+  reg [4:0]  snap_age;
+  reg [16:0] snap_claimed;
+  reg [16:0] snap_enqueued;
+  reg [3:0]  snap_open;
 
   always @(posedge clk) begin
     if (reset) begin
       snap_wait <= 1'b0;
       snap_read <= 1'b0;
+      snap_sum  <= 1'b0;
       snap_done <= 1'b0;
       snap_age  <= 5'd0;
       snap_enq  <= 17'd0;
@@ -432,7 +490,8 @@ module pcp_qst (
       snap_held <= 7'd0;
     end else begin
       snap_read <= snap_go;
-      snap_done <= snap_read;
+      snap_sum  <= snap_read;
+      snap_done <= snap_sum;
       if (snap_req) begin
         snap_wait <= 1'b1;
         snap_held <= snap_queue;
@@ -442,10 +501,19 @@ module pcp_qst (
       end else if (snap_wait & ~snap_age[4]) begin
         snap_age  <= snap_age + 5'd1;
       end
-      if (snap_read) begin
-        snap_enq <= es_word[63:47];
-        snap_deq <= claimed - {13'd0, snap_pending};
+      if (snap_sum) begin
+        snap_enq <= snap_enqueued;
+        snap_deq <= snap_claimed - {13'd0, snap_open};
       end
+    end
+  end
+
+  // The counts are taken in one cycle and subtracted in the next
+  always @(posedge clk) begin
+    if (snap_read) begin
+      snap_enqueued <= es_word[63:47];
+      snap_claimed  <= claimed;
+      snap_open     <= snap_pending;
     end
   end
 

@@ -45,12 +45,25 @@ module pcp_wq (
   // A read is issued only if its data finds a register free when it lands
   // one cycle later, counting the read still in flight. A push bypasses the
   // macros only while they and the read path are empty, to keep the order.
+  // lmw_ready arrives late, so both outcomes are formed first and it only
+  // selects between them.
   wire       transfer = head_valid & lmw_ready;
   wire [1:0] held     = {1'b0, head_valid} + {1'b0, skid_valid};
-  wire [1:0] reserved = held + {1'b0, fetched} - {1'b0, transfer};
-  wire       issue    = (stored != 6'd0) & (reserved != 2'd2);
-  wire       bypass   = push & (stored == 6'd0) & ~fetched & (reserved != 2'd2);
+  wire [1:0] kept     = held + {1'b0, fetched};
+  wire [1:0] left     = kept - {1'b0, head_valid};
+  wire       room_go  = (left != 2'd2);
+  wire       room_no  = (kept != 2'd2);
+  wire       drained  = (stored == 6'd0);
+  wire       issue_go = ~drained & room_go;
+  wire       issue_no = ~drained & room_no;
+  wire       pass_go  = push & drained & ~fetched & room_go;
+  wire       pass_no  = push & drained & ~fetched & room_no;
+  wire       issue    = lmw_ready ? issue_go : issue_no;
+  wire       bypass   = lmw_ready ? pass_go : pass_no;
   wire       store    = push & ~bypass;
+
+  wire [5:0] stored_go = stored + {5'd0, push & ~pass_go} - {5'd0, issue_go};
+  wire [5:0] stored_no = stored + {5'd0, push & ~pass_no} - {5'd0, issue_no};
 
   wire        arrive       = fetched | bypass;
   wire [63:0] arrive_entry = fetched ? macro_rdata[63:0] : push_word;
@@ -106,7 +119,7 @@ module pcp_wq (
       if (issue) begin
         read_index <= read_index + 5'd1;
       end
-      stored  <= stored + {5'd0, store} - {5'd0, issue};
+      stored  <= lmw_ready ? stored_go : stored_no;
       fetched <= issue;
     end
   end
