@@ -313,15 +313,17 @@ module pcp_dec #(
   end
 
   // Ready
-  // Ready falls while the head waits for a pointer still on its way from the
-  // link memory; the requests already in flight fit in the answer queue.
+  // A waiting head leaves ready high, because its pointer can stay in the
+  // write queue for as long as lmw_ready is low. Ready falls only when the
+  // two transfers still possible after this edge could overflow the answer
+  // queue.
   wire [3:0] in_flight = fifo_count + {3'd0, dq_valid} + {3'd0, d1_any} + {3'd0, d2_valid};
 
   always @(posedge clk) begin
     if (hold) begin
       deq_ready <= 1'b0;
     end else begin
-      deq_ready <= ~p_wait & ~snap_force & (in_flight <= FIFO - 2);
+      deq_ready <= ~snap_force & (in_flight <= FIFO - 2);
     end
   end
 
@@ -449,6 +451,9 @@ module pcp_dec #(
   reg [46:0] r2_open;
   reg        r2_open_ok;
 
+  // A refill for a waiting answer keeps the prefetch-queue bus against a
+  // cut-through, as a request's own refill does, so that appends to other
+  // queues of its bank cannot cancel it again and again.
   always @(posedge clk) begin
     if (reset) begin
       r1_valid <= 1'b0;
@@ -458,7 +463,7 @@ module pcp_dec #(
       op_valid <= r1_valid;
     end
     r1_queue   <= r0_queue;
-    r1_reqdrv  <= driven;
+    r1_reqdrv  <= driven | ~pk_turn;
     r1_open    <= r0_open;
     op_queue   <= r1_queue;
     op_reqdrv  <= r1_reqdrv;
