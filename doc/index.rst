@@ -17,3 +17,5 @@ are the following.
    interface
    integration
    design_review
+   model
+   verification

@@ -76,14 +76,13 @@ from the oldest pointer to the newest.
      - the encoder, and the refill engine while it is the head
 
 The head word or the next word can be the open word itself. Each queue has
-two prefetch slots, A and B, used as a ring, and a flag says which holds the
-head.
+two prefetch slots, A and B, used as a ring, and a state bit says which holds
+the head.
 
-The refill engine reads an open head word only from the enqueue-state copy. No
-open word is ever copied into a slot, and a word enters a slot only when it
-closes as the head or next word or when it returns from the link memory. The
-tail table's read port therefore serves the encoder alone, and no refresh of a
-slot from the tail table exists (PCP design review, S1).
+The refill engine reads an open head word only from the enqueue-state copy.
+No open word is ever copied into a slot, and a word enters a slot only when
+it closes as the head or next word or when it returns from the link memory.
+The tail table's read port therefore serves the encoder alone.
 
 1.4 Link-memory writes and reads
 --------------------------------
@@ -91,16 +90,19 @@ slot from the tail table exists (PCP design review, S1).
 A word that closes while it is its queue's head or next word stays in its slot
 and is never written to the link memory. Its base can already have been
 answered from the open word, freed and reused by another queue, whose own word
-may then sit at that link address. Only a word that closes with two closed
-words of its queue ahead of it, a far word, is pushed into the write queue and
+may then sit at that link address. Only a word that closes behind two closed
+words of its queue, or while older words of the queue are still on their way
+through the link memory, is a far word. It is pushed into the write queue and
 written to the link memory at address ``base``.
 
 A far word's base is its run's first pointer and is answered only after the
-word has been read back. The PCP issues that read only after the link memory
-has accepted the write. Between the two the address belongs to that word
-alone, because a pointer is not enqueued again until a dequeue answer has
-returned it. No live link entry is overwritten, and each written word is read
-exactly once.
+word has been read back. The write queue keeps a copy of the address of every
+word between its push and its link transfer, and a link read is issued only
+when its address is not in that copy. A word is therefore read only after the
+link memory has accepted its write, and between the two the address belongs
+to that word alone, because a pointer is not enqueued again until a dequeue
+answer has returned it. No live link entry is overwritten, and each written
+word is read exactly once.
 
 The link memory is assumed to apply writes in the order in which it accepts
 them, over both write ports, and to return a written word to any read issued
@@ -124,22 +126,26 @@ level ``pcp`` adds the register block and one reset synchronizer per domain.
      - Function
    * - encoder
      - ``pcp_enc``
-     - tail-word read-modify-write, one append per cycle, close and its
-       destination, cut-through
+     - port register, tail table, one append per cycle
+   * - queue state
+     - ``pcp_qst``
+     - per-queue state words, close destination, cut-through decision,
+       enqueue-state copy, dequeue-state table, claim check, snapshot
    * - prefetch tables
      - ``pcp_pft``
-     - slots A and B of every queue, slot-write buffer, present bits
+     - slots A and B of every queue, slot-write buffer, slot read forwarding
    * - decoder
      - ``pcp_dec``
-     - request path, refill engine, link reads, dequeue answers
-   * - queue-state tables
-     - ``pcp_qst``
-     - enqueue-state copy of the open words, dequeue-state table, snapshot
+     - request path, answer FIFO, refill engine, prefetch queues and their
+       write stage, link reads
    * - write queue
      - ``pcp_wq``
-     - in-order queue of far words to the link write port
+     - in-order queue of far words to the link write port, address copy
+   * - refill pick
+     - ``pcp_pick``, ``pcp_first``
+     - round-robin choice of one queue in 128
    * - register block
-     - ``pcp_csr``
+     - ``pcp_csr``, ``pcp_axi``
      - AXI4-Lite slave, control, table initialization, counters, errors
 
 Register files, clock gates and synchronizers are instantiated only inside the
@@ -179,71 +185,77 @@ gives one pipe's ten macros. The block holds twenty.
    * - dequeue state
      - fakeregfile_128x64
      - 1
-     - 17-bit dequeue count and last answered pointer of each queue
+     - 17-bit claim count of each queue in bits 16:0
    * - write queue
      - fakeregfile_32x46
      - 2
-     - 32 entries of 92 bits side by side (word 64, queue 7, spare 21)
+     - 32 entries of 92 bits side by side (word 64, spare 28)
 
-E3 writes the tail table and the enqueue-state copy together on every append.
-The enqueue-state copy is read by the refill engine for an open head word and
-by the snapshot. The dequeue-state table is read and written for every
-answered pointer, and read by the snapshot.
+E2 writes the tail table and the enqueue-state copy together on every append.
+The enqueue-state copy is read by the request path for the enqueue count, by
+the refill engine for an open head word and by the snapshot. The
+dequeue-state table is read by every request and the snapshot, and written
+for every claimed pointer.
 
-2.3 Per-queue flops
+2.3 Per-queue state
 -------------------
 
-State that the encoder and the decoder both need in one cycle is held in flops
-for each queue. The following table lists it.
+State that the encoder and the refill engine both use is held in flops for
+each queue. The following table lists it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 24 12 64
 
    * - State
      - Bits
      - Meaning
-   * - prefetch queue
-     - 16 x depth
-     - decoded pointers, oldest in entry 0, behind a clock gate enabled by a
-       push or pop
-   * - occupancy
-     - 3
-     - pointers in the prefetch queue
-   * - open, open count
-     - 1 + 4
-     - the queue has an open word, and the pointers it holds (1 to 8)
-   * - head closed, next closed
+   * - state word
+     - 11
+     - head closed, next closed, head slot, head fully expanded, pointers of
+       the head already expanded (4 bits), open word exists, open head has
+       pointers left, far words exist
+   * - fetch in flight, fetch slot
      - 1 + 1
-     - the head word, and the next word, is a closed word in a slot
-   * - head slot, present A, present B
-     - 1 + 2
-     - which slot holds the head, and which slots hold their word
-   * - expanded
-     - 4
-     - pointers of the head word already moved into the prefetch queue
-   * - far in write queue
-     - 6
-     - far words still in the write queue (0 to 32)
-   * - far in link memory
+     - a link read of the queue is in flight, and the slot it will fill
+   * - newest base
      - 16
-     - far words accepted by the link memory and not yet fetched
-   * - fetch
-     - 1
-     - a link read for the queue is in flight
+     - base of the newest far word that the queue pushed into the write queue
+   * - prefetch-queue pointers
+     - 2 x (ceil(log2 depth) + 1)
+     - read and write pointer of the ring, each with a wrap bit
+   * - prefetch-queue entries
+     - 16 x depth
+     - decoded pointers
 
-The link-memory count needs 16 bits because all 65,536 pointers can sit in one
-queue as runs of one. At depth 4 the control state comes to about 37 bits per
-queue, 9,500 flops for the block.
+The state word of a queue has no reset and one clock gate. It is written
+centrally by two buses, one from the encoder in E2 and one from the refill
+engine in R2, so the new field values are formed once per pipe and not once
+per queue. An append and a refill of one queue in the same cycle are merged
+onto the encoder's bus. During table initialization the encoder's bus writes
+zero into every word. Each side reads the words it needs one stage ahead and
+registers them, taking any write that lands at the same edge.
+
+The far-words bit replaces a count of far words. At a push the queue's newest
+base takes the pushed word's base. After a fetch more far words exist exactly
+when the fetched word's next base differs from the newest base. This is exact
+because a pointer is unique while it is queued. The newest base is read only
+while the far-words bit is set, so it needs no initialization.
+
+The write queue holds the only other per-word record, an address copy of 32
+entries with a valid bit each, written at a push and cleared at the link
+transfer. No per-queue count of words in the write queue or in the link
+memory exists.
 
 2.4 Prefetch depth
 ------------------
 
 ``PREFETCH_DEPTH`` is a parameter of ``pcp``, passed to both pipes, in the
-range 2 to 6 and planned at 4. It moves the size most, because the prefetch
-queues are flops, and it is set by the trial synthesis to the value whose cell
-count comes nearest 48,000. Throughput does not depend on it. Only the link
-latency that the prefetch hides changes. ``STATUS`` reports the value.
+range 2 to 6. It is set to the value whose synthesized cell count comes
+nearest 48,000, and that rule gives 2, the default of the RTL. Throughput
+does not depend on it. Only the link latency that the prefetch hides changes.
+``STATUS`` reports the value. The block is still far above the planned size
+at depth 2 (section 9.3).
 
 3 Pipelines
 ===========
@@ -251,28 +263,29 @@ latency that the prefetch hides changes. ``STATUS`` reports the value.
 3.1 Encoder
 -----------
 
-The encoder takes one allocation per cycle through four stages, given in the
+The encoder takes one allocation per cycle through three stages, given in the
 following table.
 
 ====== ======================================================================
 Stage  Work
 ====== ======================================================================
-E0     port register, other-pipe check
-E1     tail-table read in bank ``q[6]``, forwarding selects from the
-       registered queue numbers
-E2     append or close, with forwarding from the last two results
-E3     tail-table and enqueue-state writes, per-queue state update, close to
-       its destination, cut-through
+E0     port register, other-pipe check, tail-table read in bank ``q[6]``,
+       forwarding selects from the queue numbers in E1 and E2
+E1     append or close, the one-cycle loop, with forwarding from the E2
+       register and from the word written one cycle earlier
+E2     result register, tail-table and enqueue-state writes, state word
+       write, close destination, cut-through
 ====== ======================================================================
 
 An allocation for the other pipe's queue is accepted, counted and dropped in
-E0. The E2 result register feeds E2 again in the next cycle, which makes the
-append a one-cycle loop and the block's critical path. The tail table returns
-a word that can be up to two appends old, so E2 compares the queue number with
-its last two results and takes the newer word. The loop covers that compare,
-the 16-bit subtract, the range check and the offset insertion. A tail-table
-read of the entry that E3 writes in the same cycle returns X, and the
-forwarding always replaces it.
+E0. The E2 register feeds E1 again in the next cycle, which makes the append
+a one-cycle loop and the block's critical path. The tail table misses two
+appends of the queue: the one in E2, and the one written at the edge of the
+read, whose read returns X. E1 therefore takes the E2 register when the
+previous append was to the same queue, and otherwise the word written one
+cycle earlier when the append before that was. Both selects are formed in E0,
+and the macro data enters last, through one multiplexer, ahead of the 16-bit
+subtract, the range check and the offset insertion.
 
 The loop's budget at the slow corner is derived in the following table, with
 27 ps of uncertainty, about 22 ps of setup and a 5% derate on cells and nets
@@ -287,14 +300,14 @@ logic left, after the 5% derate (ps)       749              590
 ========================================== ================ ================
 
 The tail-table path is the tighter one. E2 and its forwarding registers use
-LVT flops, and the read data enters the loop as late as possible.
+LVT flops.
 
 3.2 Close destination
 ---------------------
 
-E3 sends a closing word to one of four places, chosen from the per-queue state
-including the decoder's update in the same cycle. The following table gives
-the rule.
+E2 sends a closing word to one of four places, chosen from the queue's state
+word read in E1 and merged with a refill of the same queue in R2. The
+following table gives the rule.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +318,10 @@ the rule.
    * - head is the open word, fully expanded
      - dropped, and the new open word becomes the head with nothing expanded
    * - head is the open word, not fully expanded
-     - head slot, through the slot-write buffer
-   * - head closed, next is the open word
-     - next slot, through the slot-write buffer
-   * - head and next closed
+     - head slot
+   * - head closed, next is the open word and no far word exists
+     - next slot
+   * - head closed, and the next word closed or far words existing
      - write queue (a far word)
 
 A close therefore makes at most one slot write.
@@ -317,198 +330,241 @@ A close therefore makes at most one slot write.
 ---------------------
 
 Link returns cannot wait and have first claim on a slot macro's write port.
-Closes into a slot go through a buffer of eight entries per pipe, each holding
-the queue, the slot and the word. In every cycle the buffer writes its oldest
-entry whose macro takes no link return in that cycle. A slot's present bit is
-set when its write lands in the macro, and the decoder reads a slot only while
-its present bit is set. No slot read meets a write at one address.
+A close into a slot is written into the macro in its own cycle unless a link
+return takes that macro or the buffer's oldest entry is draining, and it then
+goes into the slot-write buffer. The buffer and the close share one write
+path into the macros.
 
-A slot is written again only after its word has been read and retired, which
-needs its present bit. At most one write per queue and slot can therefore
-wait, and entries never merge.
+The buffer is a ring of eight entries that never shift, each holding the
+macro, the queue and the word. In every cycle its oldest entry is written
+unless a link return takes the same macro. An entry is cleared when the word
+of its slot retires, and a cleared entry leaves the ring without a write. A
+refill read of a slot takes the word from a same-cycle link return, from the
+close of that cycle or from a live buffer entry before the macro's data, so
+no read depends on a write that has not landed.
 
-An append can close into a slot until it reaches E3, and the enqueue ready
-rule keeps a buffer entry free for every such append (section 4.1). Six
-entries cover a full encoder and the two allocations that can still be
-accepted, and two absorb collisions with link returns without lowering
-``enqP_ready`` (PCP design review, S3).
+At most five appends can still close after ``enqP_ready`` is decided (those in
+E0 to E2 and two transfers taken before a falling ready reaches the port), and
+``enqP_ready`` is high only while the buffer holds at most two entries, so the
+buffer never overflows (PCP design review, S3).
 
 3.4 Write queue
 ---------------
 
-E3 pushes each far word into the pipe's write queue, 32 entries in order. The
-queue offers its oldest word on ``lmwP_valid`` with ``lmwP_addr`` equal to
-the word's base, and holds it until the link memory accepts it. A push can
-happen in the cycle of a transfer. In the cycle after each transfer the queue
-reports the word's queue number, which moves one far word from the queue's
-write-queue count to its link-memory count.
+E2 pushes each far word into the pipe's write queue, 32 entries in order. The
+oldest words sit in a head register, which drives ``lmwP_*``, and a skid
+register, and the rest in the two macros. The head is held until the link
+memory accepts it. A push can happen in the cycle of a transfer. The address
+copy of section 2.3 is written at the push and cleared at the transfer, and
+the refill engine looks up the address of every link read in it.
 
-3.5 Decoder request path
-------------------------
+3.5 Request path
+----------------
 
-A request passes the port register D0 and a small request FIFO. At the head
-of the FIFO one request per cycle is processed in one of four ways:
+A request passes the stages of the following table. Answers leave in request
+order.
 
-- a request for the other pipe's queue is answered with ``error``;
-- a request for a queue that holds no pointer is answered with ``empty``;
-- a request whose queue has a pointer in its prefetch queue pops it;
-- a request whose queue holds pointers but has an empty prefetch queue waits,
-  and the requests behind it wait too.
+====== ======================================================================
+Stage  Work
+====== ======================================================================
+D0     port register, other-pipe check, reads of the enqueue-state copy and
+       the dequeue-state table
+D1     claim check, write-back of the claim count
+D2     register
+FIFO   answer FIFO of 8 entries, whose head is answered 3 cycles after
+       acceptance when its pointer is held
+answer answer register driving ``deqP_rsp_*``
+====== ======================================================================
 
-The answer register drives ``deqP_rsp_*``, and answers leave in request
-order. For each answered pointer the dequeue-state entry of the queue is read
-and written back with the count incremented and the pointer recorded. An
-answer for the queue answered in the previous cycle takes the count from that
-answer instead of the macro.
+Each queue has a 17-bit enqueue count, carried in bits 63:47 of its
+enqueue-state entry, and a 17-bit claim count in its dequeue-state entry. In
+D1 a request claims a pointer exactly when the enqueue count that it sees
+differs from the claim count, and the claim count is then written back one
+higher. A claim of the same queue in the previous cycle is taken from D1
+instead of the macro. The enqueue count seen is the entry read in D0, with
+the E2 write of the same edge forwarded, plus one for an append of the queue
+in E1. It counts every append accepted at an earlier edge than the request,
+and not the one in E0, which was accepted at the same edge and is taken after
+the request (PCP interface, section 4.2). A request that does not claim is
+answered ``empty``.
+
+At the head of the FIFO a claiming request pops the oldest pointer of its
+prefetch queue, or takes it from the write stage when it is still there
+(section 3.7). When neither holds a pointer, the request waits, and the
+requests behind it wait too. The FIFO head is kept as a registered one-hot
+flag per queue, so that each queue advances its own read pointer.
 
 3.6 Refill engine
 -----------------
 
 The refill engine serves one queue per cycle in three stages:
 
-- R0 selects a queue, round robin, giving priority to the queue that the
-  waiting request needs;
-- R1 reads the head slot, or the enqueue-state copy for an open head;
-- R2 expands up to the free room of the prefetch queue, writes the pointers
-  and updates the expanded count.
+- R0 selects a queue and addresses both slot macros of its bank and the
+  enqueue-state copy;
+- R1 takes the read data, with the slot forwarding of section 3.3, and
+  registers the queue's state word and prefetch-queue pointers;
+- R2 expands up to the free room of the prefetch queue from up to two words,
+  writes the prefetch-queue bus of its bank, retires a fully expanded head
+  and issues at most one link read.
 
-A queue is eligible when its prefetch queue has room and its head holds
-unexpanded pointers in a readable place (a closed head with its present bit
-set, or an open head with more pointers than are expanded), or when a link
-read is due. A queue is not selected again while its refill is in flight. A
-read of the enqueue-state entry that E3 writes in the same cycle takes E3's
-word.
+R0 takes, in this order of priority:
 
-A closed head that is fully expanded retires in R2, and the next word becomes
-the head. When the next word was closed, the head slot flag flips, and the
-freed slot awaits a link read if far words remain. Otherwise the open word
-becomes the next word. When the next word was the open word, it becomes the
-head.
+#. a request in D0 whose queue has a readable head or an append in E1 or E2,
+   and whose prefetch queue does not hold more pointers than the claims
+   ahead of it in D1, D2 and the FIFO;
+#. the queue picked in the previous cycle, which is the queue of the request
+   waiting at the FIFO head when that queue is eligible, and otherwise the
+   next eligible queue in round-robin order.
 
-3.7 Link reads
+The pick leaves out every queue that a refill may already be serving (the
+queue in D0, the pick itself, R1 and R2), so no queue is refilled twice at
+once. A queue is eligible when its head is the open word with pointers left
+and the prefetch queue has room, or when its head is a closed word that is
+not awaiting its own link read and the head has pointers to expand with
+room, the head is fully expanded and can retire, or a link read is due. The
+enqueue-state port serves the request path first, then the snapshot, then
+the pick. A request-driven refill uses the open word read by its own request
+in D0.
+
+In R2 the head word is expanded first. A closed head that is fully expanded
+retires when its next word is closed or no far word exists, or when the link
+read of the next word issues in the same step. The next word, or the open
+word when no closed word lies between, then becomes the head, and its
+pointers fill any room left in the same step. An open head is taken from the
+E2 register when an append to the queue is in E2 and does not close.
+
+3.7 Prefetch queues and write stage
+-----------------------------------
+
+Each prefetch queue is a ring of ``PREFETCH_DEPTH`` entries with a read and a
+write pointer. Each bank of 64 queues has one write bus, which carries either
+a refill or one cut-through pointer. The bus data is rotated to the entries
+it lands in, so every entry loads from the bus without a multiplexer of its
+own.
+
+The bus is registered in the write stage W, one per bank, which holds the
+queue decoded to 64 selects, the per-entry write mask, the data and the new
+write pointer. The entries and the write pointer load from W at the end of
+its cycle. A pointer still in W counts as held, and a request at the FIFO
+head takes it from W (bypass), so the latency of section 3.10 is not
+lengthened. The room check of R2 and of the cut-through counts a write in W.
+Table initialization zeroes the pointers of one queue a cycle through W.
+
+3.8 Link reads
 --------------
 
-A link read is due when the queue's next word is a far word, its link-memory
-count is above zero, the head is present and no read of the queue is in
-flight. R2 issues it on ``lmrP_valid`` with ``lmrP_addr`` equal to the head
-word's next base, fixes the free slot as its target and decrements the
-link-memory count. The write queue is in order, so a queue's
-far words that are still in it are its newest ones, and a positive
-link-memory count means that the oldest far word has been accepted.
+A link read is due when the queue's head is closed and not awaiting its own
+read, the next word is not in a slot, and far words exist. A retiring head
+whose next word is closed can also start the read of the word after it. R2
+issues the read on ``lmrP_valid`` with ``lmrP_addr`` equal to the next base
+of the word before it, fixes the other slot as its target and sets the
+queue's fetch-in-flight bit. The read is held back while its address is in
+the write queue's address copy. Each queue has at most one read in flight.
 
-The word is sampled four cycles later and written into the target slot, with
-first claim on the macro's write port, and the slot's present bit is then
-set. A read issued before a core reset or an initialization is forgotten, and
-its return is ignored.
+The word is sampled four edges after the read is issued, and a six-deep tag
+line routes it into its slot, with first claim on the macro's write port. The
+fetch-in-flight bit clears when it lands. A read issued before a core reset
+or an initialization is forgotten, and its return is ignored.
 
-3.8 Cut-through
+3.9 Cut-through
 ---------------
 
-While a queue's head is the open word, fully expanded, and its prefetch queue
-has room, E3 also writes each appended pointer straight into the prefetch
-queue and counts it as expanded. Each pipe makes one prefetch-queue write per
-cycle, and the refill engine has priority. A cut-through that loses stays in
-the open word for the refill engine.
+While a queue's head is the open word and fully expanded, E2 also writes the
+appended pointer straight into the prefetch queue and counts it as expanded.
+The same holds for the base of a new open word when its close drops a fully
+expanded head. The cut-through needs room in the prefetch queue, counting a
+write in W and a pop in the same cycle. It stands aside when a refill of the
+same queue is in R2, because that refill carries the new pointer. It also
+stands aside for a refill that drives the bus of the bank on behalf of a
+request in D0 or a waiting answer, and a background refill on that bus is
+cancelled in its favour and selected again later. A cut-through that does not
+go stays in the open word for the refill engine.
 
-Cut-through is needed for the latency bound. Without it a pointer enqueued one
-cycle before its request would reach the prefetch queue only through the
-enqueue-state copy and the three refill stages, after E3, and the answer would
-come later than six cycles.
-
-3.9 Dequeue latency
--------------------
+3.10 Dequeue latency
+--------------------
 
 A request is answered within 6 cycles when no earlier request of its port is
 unanswered, the answered pointer's run was never queued for the link memory,
-and the pipe's traffic in between goes to this queue only, at up to one
-enqueue and one request a cycle (PCP interface, section 4.3). An ``empty`` or
-``error`` answer with no earlier request outstanding also comes within 6
-cycles.
+the pipe's traffic in between goes to this queue only, at up to one enqueue
+and one request a cycle, and no snapshot waits for the pipe's tables (PCP
+interface, section 4.3). An ``empty`` or ``error`` answer with no earlier
+request outstanding also comes within 6 cycles.
 
 The following table gives the latency of each case, from the acceptance edge
-to the edge at which the answer is sampled. Its measured column is filled from
-the testbench's runs on the RTL and reads "not measured" until then.
+to the edge at which the answer is sampled. Every on-block case takes 5
+cycles, because a refill driven from D0 writes W in the cycle in which the
+request reaches the FIFO head.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 30 10 18
+   :widths: 42 34 12 12
 
    * - Case
      - Path
-     - Bound
-     - Measured
+     - Cycles
+     - Limit
    * - pointer in the prefetch queue
-     - D0, processing, answer register
+     - D0, D1, D2, FIFO head, answer register
+     - 5
      - 6
-     - not measured
    * - pointer in a closed head word in its slot
-     - R0 to R2, then the request path
+     - R0 in D0, R1, R2, bypass from W at the FIFO head
+     - 5
      - 6
-     - not measured
-   * - pointer in the open head word
-     - R0, R1 from the enqueue-state copy, R2, request path
-     - 6
-     - not measured
    * - pointer in the next word, head fully answered
-     - head retires, then as the head word
+     - head retires and the next word expands in one R2 step
+     - 5
      - 6
-     - not measured
-   * - request one cycle after its pointer's enqueue, queue empty before
-     - E0 to E3, cut-through, request path
+   * - pointer in the open head word
+     - R0 in D0, R1 from the enqueue-state copy, R2, bypass from W
+     - 5
      - 6
-     - not measured
-   * - hot queue at one enqueue and one request per cycle, runs of one and
-       of eight
-     - cut-through and refill
+   * - request one cycle after its pointer's enqueue
+     - cut-through from E2, or a refill with the open word from the E2
+       register
+     - 5
      - 6
-     - not measured
    * - ``empty`` answer
-     - D0, processing, answer register
+     - D0, D1, D2, FIFO head, answer register
+     - 5
      - 6
-     - not measured
    * - ``error`` answer
-     - D0, processing, answer register
+     - D0, D1, D2, FIFO head, answer register
+     - 5
      - 6
-     - not measured
    * - pointer in a far word in the link memory
-     - link read, slot write, R0 to R2, request path
+     - link read, return, refill, request path
+     - about 14 or more
      - none
-     - not measured
    * - pointer in a far word in the write queue
-     - link write, then as above
+     - link write accepted, then as above
+     - link round trip after the write
      - none
-     - not measured
 
-The last row does not meet the requirement as written (section 9.1).
+The testbench checks the limit of 6 cycles on every request that meets the
+conditions above. The last row does not meet the requirement as written
+(section 9.1).
 
-3.10 Single-queue rates
+3.11 Single-queue rates
 -----------------------
 
 The sustained rate of two enqueues and two dequeues per cycle holds for
 traffic spread over many queues. A single queue is limited by the chain of
 link reads, because the address of each far word is found in the word before
-it. The following table gives the single-queue rates, with a measured column
-filled from the RTL.
+it and each queue has one read in flight. The following table gives the
+single-queue rates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 55 45
 
    * - Traffic on one queue
      - Rate
-     - Measured
-   * - backlogged, runs of one pointer
-     - one pointer per link round trip, about 7 cycles
-     - not measured
-   * - backlogged, runs of eight pointers
-     - one pointer per cycle
-     - not measured
+   * - backlogged, far words in the link memory
+     - about one far word every 10 cycles, so one pointer per 10 cycles with
+       runs of one
    * - one enqueue and one request per cycle, caught up
-     - one pointer per cycle
-     - not measured
-
-The link round trip is the four cycles of link latency plus the slot write and
-the refill stages that find the next address.
+     - one pointer per cycle, through cut-through
 
 4 Ready rules and answers
 =========================
@@ -517,25 +573,26 @@ the refill stages that find the next address.
 -----------------
 
 ``enqP_ready`` is a register. It is low during a core reset and table
-initialization. Otherwise it is loaded high only when the write queue and the
-slot-write buffer each have at least as many free entries as there are appends
-in E0 to E3, plus two for the allocation that the current value can still
-admit and the one that the new value admits. With the encoder full this is
-six entries. No push into the write queue or the buffer then finds it full.
+initialization. Otherwise it is loaded high only when the write queue has at
+least 6 free entries and the slot-write buffer holds at most 2 of its 8.
+Five appends can still close after the decision, those in E0 to E2 and the
+two that the current and the new value can admit, so no push into the write
+queue or the buffer finds it full.
 
 With ``lmwP_ready`` held high the write queue never lowers ``enqP_ready``. The
 buffer lowers it when link returns hold one slot macro's write port while
-three closes wait for that macro (section 9.2).
+closes wait for that macro (section 9.2).
 
 4.2 Dequeue ready
 -----------------
 
 ``deqP_ready`` is a register. It is low during a core reset and table
-initialization, and otherwise only when the request FIFO has fewer free
-entries than the requests that can arrive before a change of ready shows. A
-request waits at the head of the FIFO during a refill, which takes a few
-cycles, or during a link read. The FIFO is deep enough that a refill does not
-fill it at one request per cycle.
+initialization. Otherwise it falls only at the in-flight limit, when more
+than 6 requests are in D0, D1, D2 and the answer FIFO of 8 entries together,
+so the two requests that can still be accepted always find room. A request
+waiting for its pointer does not lower it, because that pointer may stay in
+the write queue for as long as ``lmwP_ready`` is low. It also falls for up to
+three cycles when a snapshot has waited 16 cycles (section 4.4).
 
 4.3 Answers
 -----------
@@ -550,30 +607,33 @@ The following table gives the three kinds of answer and what they count.
      - Condition
      - Counted in
    * - pointer
-     - the queue holds a pointer not claimed by an earlier request
-     - ``DEQP_COUNT``, queue's dequeue count
+     - the enqueue count seen in D1 differs from the claim count
+     - ``DEQP_COUNT``, queue's claim count
    * - ``empty``
-     - prefetch queue empty, head not closed, open word absent or fully
-       expanded, and no append to the queue still in E0 to E3
+     - the two counts are equal
      - ``DEQP_EMPTY``, ``ERROR`` bit
    * - ``error``
      - ``deqP_queue[7]`` differs from ``P``
      - ``DEQP_ERROR``, ``ERROR`` bit
 
 An allocation on ``enqP`` for the other pipe's queue is counted in
-``ENQP_DROP`` and sets its ``ERROR`` bit. The empty test looks at appends
-still in the encoder, so a request one cycle after its pointer's enqueue is
-not answered ``empty``.
+``ENQP_DROP`` and sets its ``ERROR`` bit. Because the enqueue count covers
+every append accepted before the request, wherever it is in the encoder, a
+request one cycle after its pointer's enqueue is never answered ``empty``.
+A request that finds its queue empty is always answered ``empty``, even when
+a pointer arrives before the answer.
 
 4.4 Snapshot
 ------------
 
 A write of ``QSEL`` starts a snapshot in the pipe that owns the queue. It
-reads the enqueue count from the enqueue-state copy and the dequeue count from
-the dequeue-state table, each in the first cycle in which that table's read
-port is free. A read that has waited 31 cycles takes the next cycle, and the
-refill or the answer of that cycle waits one cycle. ``VALID`` is set when both
-counts are in, within the 32 cycles that the PCP interface allows (section 5).
+reads the enqueue-state copy and the dequeue-state table together in the
+first cycle without a request in D0. The queue count ``QENQ`` is the
+enqueue count, and ``QDEQ`` is the claim count less the claims still in D2
+and the answer FIFO, which is the number of answered pointers. The
+subtraction takes its own cycle. A snapshot that has waited 16 cycles lowers
+``deqP_ready`` for up to 3 cycles to free a read cycle, so ``VALID`` is set
+well within the 32 cycles that the PCP interface allows (section 5).
 
 5 Initialization and resets
 ===========================
@@ -601,12 +661,15 @@ S4).
 ------------------------
 
 After a core reset, and after a write of ``CTRL.INIT``, each pipe writes zero
-into every entry of its tail banks, its enqueue-state copy and its
-dequeue-state table. This takes 128 cycles, the depth of the larger tables,
-with ``STATUS.INIT_BUSY`` high and ``enqP_ready`` and ``deqP_ready`` low. The
-per-queue flops, the write queue, the slot-write buffer, the request FIFO and
-the link-read tracking are cleared at once. The prefetch slots need no
-initialization, because their present bits are cleared.
+into one queue a cycle: its tail-bank entry, its enqueue-state and
+dequeue-state entries, its state word, its fetch-in-flight bit and, through
+the write stage, its prefetch-queue pointers. This takes 128 cycles, the
+depth of the larger tables, with ``STATUS.INIT_BUSY`` high and ``enqP_ready``
+and ``deqP_ready`` low. The write queue, the slot-write buffer, the request
+stages, the answer FIFO, the write stage and the link-read tag line are
+cleared at once. The prefetch slots, the prefetch-queue entries and the
+newest bases need no initialization, because none is read before the state
+word says that it holds a word.
 
 5.3 What each reset does
 ------------------------
@@ -729,13 +792,29 @@ sizes.
      -
      - 29,540
 
-A 4:1 core of that area is about 86 um tall and 344 um wide, and the plan
-takes a core near 342 by 86 um. Utilization is the scan netlist's cell area plus the
-macro area over the core area. Hold buffers (about five on each of the
-macros' 1,488 switching inputs and several thousand on scan paths), the clock
-tree and timing repair add 8 to 24%, so the final figure, reported beside the
-52%, is expected near 60%. The outline is set from the trial synthesis and
-fixed at RTL freeze.
+A 4:1 core of that area is about 86 um tall and 344 um wide. Utilization is
+the scan netlist's cell area plus the macro area over the core area. Hold
+buffers (about five on each of the macros' 1,488 switching inputs and several
+thousand on scan paths), the clock tree and timing repair add 8 to 24%, so
+the final figure, reported beside the 52%, is expected near 60%.
+
+The floorplan derives the outline from the synthesized scan netlist at 52%
+and 4:1, so the outline follows the netlist until it is fixed at RTL freeze,
+which has not been declared. The following table gives the outline of the
+latest floorplan, for a netlist of 87,866 instances and 22,800 flops.
+
+=========================== ===============================
+Figure                      Value
+=========================== ===============================
+scan netlist cell area      13,888.8 um2
+macro area                  4,341.1 um2
+core                        374.760 x 93.690 um (347 rows)
+die                         383.400 x 95.850 um
+utilization at floorplan    51.92%
+=========================== ===============================
+
+The cell area is 13,889 um2 against the planned 11,020 um2, because the
+netlist is far above the planned 48,000 cells (section 9.3).
 
 7.2 Macro row and bands
 -----------------------
@@ -744,17 +823,18 @@ The macros form one row whose top edge lies 14 um below the north edge. The
 north band above it holds the link port registers. Each pipe's ten macros fill
 its own half, and the east half mirrors the west about the centre line. The
 two write-queue macros of a pipe stack into one column 33.6 um tall, the
-height of the 128x64 macros, so a half's macros take 72.96 um of its 171 um
-(eight 8.36 um columns and one 6.08 um column).
+height of the 128x64 macros, so a half's macros take 72.96 um (eight 8.36 um
+columns and one 6.08 um column). In the latest floorplan each half of 187.4 um
+holds them with six logic channels of 17.63 um.
 
 The macro pins all lie on one side edge, on M4, and the macros are placed in
 face-to-face pairs around a channel of the logic that uses them. The
 tail-table pair faces the encoder channel, and the slot macros face the
-refill channel. The southern band, 86 - 14 - 33.6 = 38.4 um tall and
-13,130 um2, holds the prefetch queues, the dequeue answer logic and the
-enqueue port registers. The prefetch queues at depth 4 take about 7,030 um2
-of it (54%), and the band is planned at about 60%. The register block sits at
-the west end.
+refill channel. The southern band, 93.69 - 14 - 33.6 = 46.1 um tall and
+about 17,270 um2 in the latest floorplan, holds the prefetch queues, the
+dequeue answer logic and the enqueue port registers. The prefetch queues at
+depth 2 hold 9,216 flops, about 3,360 um2 as scan flops. The register block
+sits at the west end.
 
 7.3 Pins
 --------
@@ -772,8 +852,8 @@ west   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``,       127
        ``s_axi_*``
 ====== ================================================================= =====
 
-Each pipe's 163 link pins spread over its 171 um half, about one micron
-apart.
+Each pipe's 163 link pins spread over its half of about 187 um, a little
+over one micron apart.
 
 7.4 Power grid
 --------------
@@ -787,8 +867,8 @@ drop on each rail stays within 2.5% of the supply, computed with 2.0 mW per
 ----------------------
 
 The clock enters at the west edge and runs as an untapped trunk on M6 above
-the macro row to the centre of the strip, 171 um. There it splits into two
-equal branches to the roots of the local trees, one in the middle of each
+the macro row to the centre of the strip, about 187 um in. There it splits
+into two equal branches to the roots of the local trees, one in the middle of each
 half, so both halves and the port registers of both pipes are clocked at the
 same delay. A trunk tapped from the west alone would clock the east half 60
 to 73 ps late. The port registers are held within 30 ps of their mean
@@ -889,11 +969,11 @@ A dequeue whose head run is on-block should be answered within 6 cycles. A
 run that waits in the write queue is on-block but is not met. Take a queue of
 one-pointer runs whose word holding ``p7`` waits in the write queue while
 ``lmw0_ready`` is low, after ``p1`` to ``p6`` have been answered. When
-``lmw0_ready`` rises and ``p7`` is requested, the write is accepted, the read
-follows, the word returns four cycles later and is expanded and answered,
-about 9 cycles after the request. The bound of 6 cycles applies to runs in
-the prefetch queue, the slots and the open word, and a run in the write queue
-waits for the link round trip after ``lmwP_ready``. Loading the slot from the
+``lmw0_ready`` rises and ``p7`` is requested, the link read waits until the
+write is accepted and its address leaves the write queue's copy. The word
+then takes the link round trip of section 3.10 (about 14 cycles or more)
+before it is expanded and answered. The bound of 6 cycles applies to runs in
+the prefetch queue, the slots and the open word. Loading the slot from the
 write queue would need a search of its 32 queued bases and a second read of
 its macros, whose one read port feeds the link write port (PCP design
 review, S2).
@@ -902,7 +982,56 @@ review, S2).
 -----------------------------------------------
 
 The PCP interface (section 4.1) states that ``enqP_ready`` stays high while
-``lmwP_ready`` is held high. Link returns that hold one slot macro's write
-port for several cycles in a row while closes wait for it fill the buffer's
-two spare entries and lower ``enqP_ready`` for those cycles. No slot write is
-lost, but the statement does not hold in that case.
+``lmwP_ready`` is held high under spread traffic. Link returns that hold one
+slot macro's write port for several cycles in a row while closes wait for it
+can put more than two entries into the slot-write buffer and lower
+``enqP_ready`` for those cycles. No slot write is lost, but the statement does
+not hold in that case. The buffer drains only its oldest entry, so a wait on
+one macro also holds entries for the others.
+
+9.3 Size
+--------
+
+The block is far above the planned 48,000 cells. The following table gives
+the trial synthesis at each depth, recorded in "Trial synthesis at each
+depth", on the RTL before the per-queue state was written centrally.
+
+===== ======= ======= ====== =========
+Depth Cells   Logic   Flops  Area um2
+===== ======= ======= ====== =========
+2     136,211 127,028 22,154 15,758
+3     151,605 141,115 26,250 17,759
+4     167,091 155,030 30,346 19,824
+===== ======= ======= ====== =========
+
+Depth 2 came nearest 48,000 and became the default. With the per-queue state
+written centrally and the prefetch queues as rings the block fell to 80,291
+cells at depth 2, and the registered write stage, the early pick and the
+registered state reads raised it to 88,019 cells in the latest synthesis at
+depth 2. That is 1.8 times the plan. The sweep over depths 2 to 6 is to be
+repeated on the RTL at its freeze.
+
+9.4 Timing
+----------
+
+The latest synthesis at depth 2 misses the 909 ps period by 834 ps at the
+slow corner, without wires. The worst paths are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Slack
+   * - refill decision in R2 and close decision in E2, into the 128 state
+       words and the write stage (about 1.0 ns of logic)
+     - -834 ps, the worst
+   * - append loop from the tail-table data, through the 16-bit borrow chain
+     - -262 ps
+   * - request-driven refill read into the slot-macro address
+     - -26 ps
+
+The append loop needs its read data to enter after the borrow chain, which a
+parallel-prefix compare or a precomputed base difference would give.
+
