@@ -46,8 +46,8 @@
     "files": [
       "tb/pcp_tb_pkg.sv",
       "tb/pcp_tb_link.sv",
-      "tb/pcp_tb_axi.sv",
       "tb/pcp_tb_score.sv",
+      "tb/pcp_tb_axi.sv",
       "tb/pcp_tb.sv"
     ],
     "inc": [],
@@ -55,15 +55,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
       "+test=queue",
       "+test=link",
       "+test=slots",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=init",
-      "+test=regs"
+      "+test=regs",
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

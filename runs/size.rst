@@ -41,3 +41,22 @@ and its access logic, not in the prefetch queues, as the record "Trial
 synthesis of the whole block" of the same date shows. Because that logic
 sets most of the size, the sweep is repeated on the RTL at its freeze, and
 the depth it then gives becomes the RTL's default, which is still 4.
+
+3 Later runs at depth 2
+=======================
+
+The pipe was then reworked twice, for area and for timing, and the default
+depth set to 2. The following table gives the synthesis of each, by
+``make synth`` with its own ``SYNTH_DIR`` on 2026-12-22. Area is the
+standard-cell area, with the register files' 4,182 um2 taken off Yosys's
+chip area.
+
+=============== ====== ====== ====== ======== ========= ==========
+RTL             Cells  Logic  Flops  Area um2 WNS ps    TNS ns
+=============== ====== ====== ====== ======== ========= ==========
+area rework     80,291 74,144 21,702 11,418   -1,412    -14,120
+timing rework   88,019 81,099 22,800 12,207   -834      -2,380
+=============== ====== ====== ====== ======== ========= ==========
+
+The slack is that of ``flow/synth_report.tcl`` at SS without wires. The
+block is still 1.8 times the planned 48,000 cells.

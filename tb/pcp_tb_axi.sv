@@ -253,11 +253,27 @@ module pcp_tb_axi
     end
   endfunction
 
+  bit trace;
+  initial begin
+    int value;
+    trace = $value$plusargs("trace=%d", value);
+  end
+
+  always @(posedge axi_clk) begin
+    if (trace) begin
+      if (s_axi_awvalid && s_axi_awready) $display("TRACE %0d aw %03h %08h strb %h", cycle, s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
+      if (s_axi_arvalid && s_axi_arready) $display("TRACE %0d ar %03h", cycle, s_axi_araddr);
+      if (s_axi_bvalid && s_axi_bready) $display("TRACE %0d b %0d", cycle, s_axi_bresp);
+      if (s_axi_rvalid && s_axi_rready) $display("TRACE %0d r %08h %0d", cycle, s_axi_rdata, s_axi_rresp);
+    end
+  end
+
   always @(posedge axi_clk) begin
     int  axi_acted;
     int  axi_end;
     int  core_acted;
     int  core_end;
+    bit  axi_ready_off;
     bit  axi_blocked;
     bit  core_blocked;
     bit  aw_take;
@@ -267,8 +283,9 @@ module pcp_tb_axi
     axi_end      = axi_rise > axi_fall ? axi_edge_after(axi_rise) + 2 : 32'h3FFF_FFFF;
     core_acted   = core_fall + 2;
     core_end     = core_rise > core_fall ? core_rise + 2 : 32'h3FFF_FFFF;
+    axi_ready_off = cycle >= axi_acted + 2 && cycle <= axi_end + 2;
     axi_blocked  = cycle >= axi_acted + 4 && cycle <= axi_end + 2;
-    core_blocked = cycle >= core_acted + 4 && cycle <= core_end;
+    core_blocked = cycle >= axi_edge_after(core_acted) + 2 && cycle <= core_end;
     aw_take      = s_axi_awvalid && s_axi_awready;
     ar_take      = s_axi_arvalid && s_axi_arready;
 
@@ -284,9 +301,12 @@ module pcp_tb_axi
         r_hold     = 1'b0;
       end
 
-      if (axi_blocked && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
-        fail($sformatf("AXI outputs active during the AXI reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
-                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      if (axi_ready_off && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail($sformatf("AXI readies high during the AXI reset (awready %0d wready %0d arready %0d)",
+                       s_axi_awready, s_axi_wready, s_axi_arready));
+      end
+      if (axi_blocked && (s_axi_bvalid || s_axi_rvalid)) begin
+        fail($sformatf("AXI responses during the AXI reset (bvalid %0d rvalid %0d)", s_axi_bvalid, s_axi_rvalid));
       end
       if (core_blocked && (aw_take || ar_take)) begin
         fail("AXI transfer taken while the core is in reset");

@@ -51,19 +51,20 @@ package pcp_tb_pkg;
   // ==========================================================================
 
   int errors      = 0;
+  int cycle_now   = 0;
   int error_limit = 25;
   bit stop_now    = 1'b0;
 
   function automatic void fail(input string text);
     errors++;
-    $display("ERROR %0t ns: %s", $realtime, text);
+    $display("ERROR cycle %0d: %s", cycle_now, text);
     if (errors >= error_limit) begin
       stop_now = 1'b1;
     end
   endfunction
 
   function automatic void note(input string text);
-    $display("NOTE  %0t ns: %s", $realtime, text);
+    $display("NOTE  cycle %0d: %s", cycle_now, text);
   endfunction
 
   // ==========================================================================

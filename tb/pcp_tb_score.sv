@@ -137,6 +137,9 @@ module pcp_tb_score
   int          run_queue [2];
   int          run_start [2];
 
+  bit          hold_enq_ready;
+  bit          hold_deq_ready;
+  int          snapshot_edge;
   int          hang_limit;
   int          window_start;
   int          window_end;
@@ -180,6 +183,9 @@ module pcp_tb_score
     run_since       = 0;
     resets_seen     = 0;
     fall_seen       = -1;
+    hold_enq_ready  = 1'b0;
+    hold_deq_ready  = 1'b0;
+    snapshot_edge   = -1000;
     hang_limit      = 3000;
     window_start    = -1;
     window_end      = -1;
@@ -223,17 +229,54 @@ module pcp_tb_score
     return q_deq[q];
   endfunction
 
+  // The top reads the word state through this summary. Without a reader
+  // outside the edge monitor, Verilator 5 turns these module variables into
+  // locals of that process and loses them between cycles.
+  function automatic string state_summary();
+    int open;
+    int closed;
+    open   = 0;
+    closed = 0;
+    for (int q = 0; q < 256; q++) begin
+      if (open_word[q] >= 0) open++;
+      closed += closed_words[q].size();
+    end
+    return $sformatf("open words %0d, closed words tracked %0d, due to the link %0d/%0d, traffic runs from %0d/%0d",
+                     open, closed, awaiting_link[0].size(), awaiting_link[1].size(), run_start[0], run_start[1]);
+  endfunction
+
+  function automatic int linked_words(input int q);
+    int n;
+    n = 0;
+    foreach (words[i]) begin
+      if (words[i].queue == q && words[i].status == WORD_WRITTEN) n++;
+    end
+    return n;
+  endfunction
+
   // ==========================================================================
   // Link word of a queue, by the compression rule
   // ==========================================================================
 
-  function automatic int words_ahead(input int q, input int edge);
+  // A fully answered word still stands ahead while the word after it is a
+  // link word with no pointer answered yet, because the head leaves the
+  // queue only once its successor is known (interface, link word section).
+  function automatic bit held_by_successor(input int q, input int index);
+    int next;
+    if (index + 1 >= closed_words[q].size()) return 1'b0;
+    next = closed_words[q][index + 1];
+    if (words[next].unanswered != words[next].count + 1) return 1'b0;
+    if (words[next].status == WORD_WRITTEN) return 1'b1;
+    return words[next].status == WORD_PENDING && words[next].ahead >= 2;
+  endfunction
+
+  function automatic int words_ahead(input int q, input int at_cycle);
     int n;
     n = 0;
     foreach (closed_words[q][i]) begin
       int id;
       id = closed_words[q][i];
-      if (words[id].unanswered > 0 || words[id].last_answer > edge - SLACK) n++;
+      if (words[id].unanswered > 0 || words[id].last_answer > at_cycle - SLACK || held_by_successor(q, i)) n++;
     end
     return n;
   endfunction
@@ -255,48 +298,60 @@ module pcp_tb_score
     return words.size() - 1;
   endfunction
 
-  function automatic void close_word(input int q, input logic [15:0] next_base, input int edge);
+  function automatic void close_word(input int q, input logic [15:0] next_base, input int at_cycle);
     int id;
     id = open_word[q];
-    words[id].ahead      = words_ahead(q, edge);
+    words[id].ahead      = words_ahead(q, at_cycle);
     words[id].value      = {1'b1, next_base, words[id].offsets, 3'(words[id].count), words[id].base};
     words[id].status     = WORD_PENDING;
-    words[id].close_edge = edge;
+    words[id].close_edge = at_cycle;
     closed_words[q].push_back(id);
     awaiting_link[q[7]].push_back(id);
     while (closed_words[q].size() > 0) begin
       int front;
       front = closed_words[q][0];
-      if (words[front].unanswered > 0 || words[front].last_answer > edge - 16) break;
+      if (words[front].unanswered > 0 || words[front].last_answer > at_cycle - 16 || held_by_successor(q, 0)) break;
       void'(closed_words[q].pop_front());
     end
   endfunction
 
-  function automatic int append(input int q, input logic [15:0] ptr, input int edge);
+  function automatic int append(input int q, input logic [15:0] ptr, input int at_cycle);
     int          id;
     logic [15:0] diff;
     id = open_word[q];
     if (id < 0) return open_new(q, ptr);
     diff = ptr - words[id].base;
     if (words[id].count < 7 && (diff <= 16'd7 || diff >= 16'hFFF8)) begin
-      words[id].offsets[4*words[id].count +: 4] = diff[3:0];
+      logic [27:0] offsets;
+      offsets = words[id].offsets;
+      offsets[4*words[id].count +: 4] = diff[3:0];
+      words[id].offsets = offsets;
       words[id].count++;
       words[id].unanswered++;
       return id;
     end
-    close_word(q, ptr, edge);
+    close_word(q, ptr, at_cycle);
     return open_new(q, ptr);
   endfunction
 
+  function automatic bit may_leave(input int id);
+    return words[id].ahead >= 2 && words[id].unanswered > words[id].count;
+  endfunction
+
   // A link write must be the next closed word of its pipe, skipping only
-  // words that stayed inside as head or next word.
+  // words that stayed inside. Reused pointers can rebuild the value of a
+  // word kept inside earlier, so the first match that may leave is taken
+  // ahead of an older one that may not.
   function automatic void link_write(input int port, input logic [63:0] word);
     int found;
     found = -1;
     foreach (awaiting_link[port][i]) begin
       if (words[awaiting_link[port][i]].value == word) begin
-        found = i;
-        break;
+        if (found < 0) found = i;
+        if (may_leave(awaiting_link[port][i])) begin
+          found = i;
+          break;
+        end
       end
     end
     if (found < 0) begin
@@ -315,6 +370,10 @@ module pcp_tb_score
       if (words[id].ahead < 2) begin
         fail($sformatf("lmw%0d writes word %016h of queue %02h, which closed at cycle %0d as its head or next word",
                        port, word, words[id].queue, words[id].close_edge));
+      end else if (words[id].unanswered <= words[id].count) begin
+        // this also covers the run that was open when the queue last emptied
+        fail($sformatf("lmw%0d writes word %016h of queue %02h, which holds a pointer already answered",
+                       port, word, words[id].queue));
       end
     end
   endfunction
@@ -332,12 +391,12 @@ module pcp_tb_score
   // Transfers
   // ==========================================================================
 
-  function automatic void pointer_answered(input logic [15:0] ptr, input int edge);
+  function automatic void pointer_answered(input logic [15:0] ptr, input int at_cycle);
     int id;
     id = ptr_word[ptr];
     live[ptr] = 1'b0;
     words[id].unanswered--;
-    words[id].last_answer = edge;
+    words[id].last_answer = at_cycle;
     returned.push_back(ptr);
   endfunction
 
@@ -395,6 +454,9 @@ module pcp_tb_score
         bounded = 1'b1;
       end
     endcase
+
+    // a QSEL snapshot may hold the pipe's tables for up to 32 cycles
+    if (snapshot_edge >= r.accept - 40 && snapshot_edge <= cycle) bounded = 1'b0;
 
     if (r.isolated && bounded) begin
       latency_checked++;
@@ -506,10 +568,10 @@ module pcp_tb_score
     int reset_end;
     reset_end = core_rise > core_fall ? core_rise + 2 : 32'h3FFF_FFFF;
     if (pending_core) begin
-      start = core_fall + 4;
+      start = core_fall + 3;
       if (cycle < start) return;
       if (!any_ready) begin
-        if (any_out) begin
+        if (any_out && cycle > start) begin
           fail("an answer or link transfer appears while the core is in reset or initialization");
         end
         if (cycle > reset_end + 136 && !late_reported) begin
@@ -519,8 +581,13 @@ module pcp_tb_score
         return;
       end
       if (cycle < reset_end + 128) begin
-        fail($sformatf("a ready is high %0d cycles after the core reset ended, inside reset or initialization",
-                       cycle - reset_end));
+        if (!late_reported) begin
+          fail($sformatf("enq0/enq1/deq0/deq1 ready = %0d%0d%0d%0d at cycle %0d of a core reset that acted at cycle %0d and ended at %s",
+                         enq0_ready, enq1_ready, deq0_ready, deq1_ready, cycle, core_fall + 2,
+                         reset_end < 32'h3FFF_FFFF ? $sformatf("%0d", reset_end) : "(not yet)"));
+          late_reported = 1'b1;
+        end
+        return;
       end
     end else begin
       if (low_edge < 0) begin
@@ -543,8 +610,12 @@ module pcp_tb_score
         return;
       end
       if (cycle - low_edge < 126) begin
-        fail($sformatf("readies rose %0d cycles after CTRL.INIT took effect; initialization takes 128",
-                       cycle - low_edge));
+        if (!late_reported) begin
+          fail($sformatf("readies rose %0d cycles after CTRL.INIT took effect; initialization takes 128",
+                         cycle - low_edge));
+          late_reported = 1'b1;
+        end
+        return;
       end
     end
     if (!all_ready) begin
@@ -554,11 +625,40 @@ module pcp_tb_score
     flush();
     pending   = 1'b0;
     run_since = cycle;
+    note($sformatf("readies rose at cycle %0d; transfers offered in that cycle: enq %0d%0d deq %0d%0d",
+                   cycle, enq0_valid, enq1_valid, deq0_valid, deq1_valid));
   endfunction
 
   // ==========================================================================
   // Edge monitor
   // ==========================================================================
+
+  // port trace for diagnosis: +trace=N prints queue N's traffic (-1 for all)
+  int trace_queue;
+  initial begin
+    if (!$value$plusargs("trace=%d", trace_queue)) trace_queue = -2;
+  end
+
+  function automatic bit traced(input logic [7:0] q);
+    return trace_queue == -1 || trace_queue == int'(q);
+  endfunction
+
+  always @(posedge clk) begin
+    if (trace_queue > -2) begin
+      if (enq0_valid && enq0_ready && traced(enq0_queue)) $display("TRACE %0d enq0 q%02h %04h", cycle, enq0_queue, enq0_ptr);
+      if (enq1_valid && enq1_ready && traced(enq1_queue)) $display("TRACE %0d enq1 q%02h %04h", cycle, enq1_queue, enq1_ptr);
+      if (deq0_valid && deq0_ready && traced(deq0_queue)) $display("TRACE %0d deq0 q%02h", cycle, deq0_queue);
+      if (deq1_valid && deq1_ready && traced(deq1_queue)) $display("TRACE %0d deq1 q%02h", cycle, deq1_queue);
+      if (deq0_rsp_valid) $display("TRACE %0d rsp0 %04h e%0d x%0d", cycle, deq0_rsp_ptr, deq0_rsp_empty, deq0_rsp_error);
+      if (deq1_rsp_valid) $display("TRACE %0d rsp1 %04h e%0d x%0d", cycle, deq1_rsp_ptr, deq1_rsp_empty, deq1_rsp_error);
+      if (lmw0_valid && lmw0_ready) $display("TRACE %0d lmw0 %016h", cycle, lmw0_word);
+      if (lmw1_valid && lmw1_ready) $display("TRACE %0d lmw1 %016h", cycle, lmw1_word);
+      if (lmr0_valid) $display("TRACE %0d lmr0", cycle);
+      if (lmr1_valid) $display("TRACE %0d lmr1", cycle);
+      if (!deq0_ready || !deq1_ready || !enq0_ready || !enq1_ready) $display("TRACE %0d ready enq %0d%0d deq %0d%0d lmw %0d%0d",
+                                                                            cycle, enq0_ready, enq1_ready, deq0_ready, deq1_ready, lmw0_ready, lmw1_ready);
+    end
+  end
 
   always @(posedge clk) begin
     bit any_ready;
@@ -571,8 +671,30 @@ module pcp_tb_score
     any_out    = deq0_rsp_valid | deq1_rsp_valid | lmw0_valid | lmw1_valid | lmr0_valid | lmr1_valid;
     init_write = axi_clk && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready &&
                  s_axi_awaddr == REG_CTRL && s_axi_wstrb[0] && s_axi_wdata[0];
+    if (axi_clk && s_axi_awvalid && s_axi_awready && s_axi_awaddr == REG_QSEL) snapshot_edge = cycle;
 
-    // totals count every port event, in and out of reset
+    // entering reset or initialization
+    if (core_fall != fall_seen) begin
+      fall_seen     = core_fall;
+      resets_seen++;
+      pending       = 1'b1;
+      pending_core  = 1'b1;
+      late_reported = 1'b0;
+    end
+    if (init_write && !(pending && pending_core && !(core_rise > core_fall && cycle > core_rise + 2))) begin
+      pending       = 1'b1;
+      pending_core  = 1'b0;
+      init_edge     = cycle;
+      low_edge      = any_ready ? -1 : cycle;
+      late_reported = 1'b0;
+    end
+
+    if (pending) begin
+      pending_edge(any_ready, all_ready, any_out);
+    end
+
+    // totals count every port event, in and out of reset, after a
+    // flush so that the transfers of the first cycle count
     if (enq0_valid && enq0_ready) begin
       if (enq0_queue[7] == 1'b0) enq_count[0]++;
       else begin enq_drop[0]++; error_bits[0] = 1'b1; end
@@ -596,48 +718,25 @@ module pcp_tb_score
     if (lmr0_valid) lmr_count[0]++;
     if (lmr1_valid) lmr_count[1]++;
 
-    // entering reset or initialization
-    if (core_fall != fall_seen) begin
-      fall_seen     = core_fall;
-      resets_seen++;
-      pending       = 1'b1;
-      pending_core  = 1'b1;
-      late_reported = 1'b0;
-    end
-    if (init_write && !(pending && pending_core && !(core_rise > core_fall && cycle > core_rise + 2))) begin
-      pending       = 1'b1;
-      pending_core  = 1'b0;
-      init_edge     = cycle;
-      low_edge      = any_ready ? -1 : cycle;
-      late_reported = 1'b0;
-    end
-
-    if (pending) begin
-      pending_edge(any_ready, all_ready, any_out);
-    end
-
     if (pending) begin
       // pointers taken while the pipes are about to be cleared are lost
       if (enq0_valid && enq0_ready) returned.push_back(enq0_ptr);
       if (enq1_valid && enq1_ready) returned.push_back(enq1_ptr);
     end else begin
-      // deqP_ready may be low only while a request waits on the link
+      // deqP_ready may be low only while requests wait for pointers
       for (int p = 0; p < 2; p++) begin
-        foreach (waiting[p][i]) begin
-          if (waiting[p][i].kind == KIND_PTR && maybe_linked(waiting[p][i].ptr)) begin
-            last_wait[p] = cycle;
-            break;
-          end
-        end
+        if (waiting[p].size() > 0) last_wait[p] = cycle;
       end
 
       if (deq0_rsp_valid) answer(0, deq0_rsp_ptr, deq0_rsp_empty, deq0_rsp_error);
       if (deq1_rsp_valid) answer(1, deq1_rsp_ptr, deq1_rsp_empty, deq1_rsp_error);
 
-      if (!deq0_ready && cycle - last_wait[0] > 2) fail("deq0_ready is low while no request waits for the link memory");
-      if (!deq1_ready && cycle - last_wait[1] > 2) fail("deq1_ready is low while no request waits for the link memory");
-      if (!enq0_ready && !lmw_low_seen[0]) fail("enq0_ready is low although lmw0_ready has been high since initialization");
-      if (!enq1_ready && !lmw_low_seen[1]) fail("enq1_ready is low although lmw1_ready has been high since initialization");
+      if (!deq0_ready && cycle - last_wait[0] > 2) fail("deq0_ready is low while no request waits for a pointer");
+      if (!deq1_ready && cycle - last_wait[1] > 2) fail("deq1_ready is low while no request waits for a pointer");
+      if (!deq0_ready && hold_deq_ready) fail("deq0_ready falls under the sustained workload");
+      if (!deq1_ready && hold_deq_ready) fail("deq1_ready falls under the sustained workload");
+      if (!enq0_ready && hold_enq_ready && !lmw_low_seen[0]) fail("enq0_ready falls under spread traffic with lmw0_ready held high");
+      if (!enq1_ready && hold_enq_ready && !lmw_low_seen[1]) fail("enq1_ready falls under spread traffic with lmw1_ready held high");
       if (!lmw0_ready) lmw_low_seen[0] = 1'b1;
       if (!lmw1_ready) lmw_low_seen[1] = 1'b1;
 

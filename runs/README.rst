@@ -1,0 +1,42 @@
+.. ==========================================================================
+.. README.rst : table of PCP runs
+.. ==========================================================================
+
+==========
+PCP runs
+==========
+
+1 Table of runs
+===============
+
+The following table gives every run that decided something, failed ones
+too, in the order they ran. Slack is at the slow corner (SS) with the func
+SDC: without wires after synthesis, with placement parasitics and ideal
+clocks after placement, and with propagated clocks after the tree. Area is
+the standard-cell area without the register files. A dash means that the
+stage did not produce the figure. Each run has a record, named in the last
+column.
+
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
+Run   Netlist                   Cells    Stage reached WNS ps    TNS ns      Hold ps   Overflow  DRC   Area um2  Record
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
+S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     --        --        --    19,824    2026-12-21-synth-trial
+S2    first RTL, depth 3        151,605  synthesis     -1,611    -22,730     --        --        --    17,759    size
+S3    first RTL, depth 2        136,211  synthesis     -1,475    -17,048     --        --        --    15,758    size
+C1    first RTL, depth 4        167,091  clock tree    -3,067    --          -84       --        --    --        2026-12-22-cts-first-tree
+S4    area rework, depth 2      80,291   synthesis     -1,412    -14,120     --        --        --    11,418    size
+P1    area rework, depth 2      80,291   placement     -2,970    -34,253     --        --        --    --        2026-12-22-place-first
+S5    timing rework, depth 2    88,019   synthesis     -834      -2,380      --        --        --    12,207    size
+P2    timing rework, depth 2    88,019   placement     -1,320    -4,726      --        0         --    --        2026-12-22-place-first
+P3    as P2, no routability     88,019   placement     -1,716    -5,213      --        --        --    --        2026-12-22-place-first
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
+
+P2's overflow comes from a trial global route of its placed database. No run
+has reached detailed routing, so no DRC count exists yet.
+
+2 Records
+=========
+
+Each record gives the tool's own lines, the diagnosis, the fix that followed
+and the figures before and after. ``size.rst`` holds the cell counts of the
+synthesis runs at each prefetch depth.
