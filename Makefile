@@ -18,7 +18,7 @@ export THREADS PLATFORM_DIR KIT_DIR SYNTH_DIR
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: kit synth cts route finish views model ci check-cells early early-synth signoff clean FORCE
+.PHONY: kit synth cts route finish views model function test ci check-cells early early-synth signoff clean FORCE
 
 # ============================================================================
 # Content stamps
@@ -105,6 +105,13 @@ early: $(PNR_DIR)/3_place.odb
 
 early-synth: $(NETLIST)
 	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --early $< --out build/signoff-early-synth
+
+# The sign-off command's checks of the sources, then the flow through
+# placement. This is the test command that CI runs.
+function:
+	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function
+
+test: function ci
 
 # What CI runs after the bench.
 ci: synth place check-floorplan check-cells early

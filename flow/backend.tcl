@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] lib pnr.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -11,41 +12,45 @@ source [file join [file dirname [info script]] lib pnr.tcl]
 # Repair and hold fixing see the slow and the fast corner in one session. The
 # register files have only a typical view, so both corners read that file.
 proc read_corner_libs {} {
+  global kit_libs_slow kit_libs_fast kit_macro_libs_slow kit_macro_libs_fast
+  uplevel #0 [list source [need_file [file join [setting KIT_DIR] libs.tcl]]]
   suppress_message STA 1212
   define_corners ss ff
-  foreach lib [concat [setting LIB_SS] [setting MACRO_LIBS]] {
+  foreach lib [concat $kit_libs_slow $kit_macro_libs_slow] {
     read_liberty -corner ss [need_file $lib]
   }
-  foreach lib [concat [setting LIB_FF] [setting MACRO_LIBS]] {
+  foreach lib [concat $kit_libs_fast $kit_macro_libs_fast] {
     read_liberty -corner ff [need_file $lib]
   }
 }
 
-# Timing reports and the endpoint table are made at one corner alone, as
-# sign-off makes them.
-proc read_slow_libs {} {
+# Timing reports, views and the endpoint table are made at one corner alone,
+# as sign-off makes them.
+proc read_corner_lib {corner} {
+  uplevel #0 [list source [need_file [file join [setting KIT_DIR] libs.tcl]]]
   suppress_message STA 1212
-  foreach lib [concat [setting LIB_SS] [setting MACRO_LIBS]] {
+  foreach lib [concat [set ::kit_libs_$corner] [set ::kit_macro_libs_$corner]] {
     read_liberty [need_file $lib]
   }
+}
+
+proc read_slow_libs {} {
+  read_corner_lib slow
+}
+
+# The kit's cell list, and the SLVT cap that goes with it.
+proc apply_cell_list {} {
+  uplevel #0 [list source [need_file [file join [setting KIT_DIR] cells.tcl]]]
+  uplevel #0 [list source [need_file [file join $::flow_dir kit slvt.tcl]]]
+  apply_dont_use
 }
 
 proc load_corners {stage} {
   read_db [need_file [stage_path $stage]]
   read_corner_libs
-  apply_dont_use
+  apply_cell_list
   read_constraints [setting SDC_FUNC]
   set_kit_rc
-}
-
-# SLVT is capped by instance count; the kit's procedure puts back the cells
-# with most slack after each repair that may have swapped some in.
-proc hold_slvt_cap {} {
-  if {[llength [info commands kit_hold_slvt_cap]] == 0} {
-    source [need_file [file join [file dirname [setting RC_TCL]] cells.tcl]]
-    source [need_file flow/kit/slvt.tcl]
-  }
-  kit_hold_slvt_cap
 }
 
 # ----------------------------------------------------------------------------
@@ -111,5 +116,64 @@ proc write_endpoint_slack {path} {
   puts "endpoint slack of $count endpoints written to $path"
   if {$count == 0} {
     fail "no timed endpoint for $path"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Clock pins of the registers on paths from and to the ports, macros among
+# them, by full name.
+proc port_register_clock_pins {} {
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_pins [get_full_name $pin] $pin
+  }
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_property $path startpoint]
+  }
+  set clock_pins {}
+  foreach pin $ends {
+    # Ports among the ends have no cell.
+    if {[catch {get_cells -of_objects $pin} cell]} continue
+    foreach other [get_pins -of_objects $cell] {
+      if {[dict exists $register_pins [get_full_name $other]]} {
+        dict set clock_pins [get_full_name $other] $other
+      }
+    }
+  }
+  return $clock_pins
+}
+
+# Clock arrival at the port registers against their mean, for each clock.
+# Sign-off allows 30 ps at every corner. Needs a session with one corner.
+proc report_port_registers {stage} {
+  set clock_pins [port_register_clock_pins]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [dict values $clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && abs($arrival) < 1e6 && $name in [get_name [get_property $pin clocks]]} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} continue
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set arrivals [lsort -real $arrivals]
+    set spread [expr {max($mean - [lindex $arrivals 0], [lindex $arrivals end] - $mean)}]
+    puts [format "figure %-20s %d registers, %.1f to %.1f ps, mean %.1f, farthest %.1f ps from it" \
+      port_registers_$name [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean $spread]
   }
 }

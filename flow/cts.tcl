@@ -34,9 +34,10 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # Trunk
 # ----------------------------------------------------------------------------
 
-# The trunk runs from the west pin along the band above the macro row to the
-# middle of the strip, untapped. There it splits into two branches of equal
-# length that end at the roots of the west and east trees.
+# The trunk rises from the west pin to the band above the macro row and runs
+# along it to the middle of the strip, untapped. There it splits into two
+# branches of equal length that end at the roots of the west and east trees,
+# a quarter of the strip from either end.
 set macro_top [$core yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -53,50 +54,66 @@ set port_box [$clock_port getBBox]
 set port_x   [expr {max([$port_box xMax], [$core xMin])}]
 set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-# Buffers at most one step apart on the way from (x0,y0) to (x1,y1), the
-# first at the start; returns the net that the last one drives. The tool adds
-# a number to each name.
-proc buffer_chain {net name x0 y0 x1 y1 loads} {
+# Buffers evenly spaced along a path of points, at most one step apart, with
+# the last at its end. A buffer sits at the start only where the path starts
+# at a pin. The first drives the given loads, and each later one all loads of
+# the net before it. Returns the net that the last buffer drives. The tool
+# adds a number to each name.
+proc buffer_chain {net name points loads with_start} {
   global dbu step trunk_buffer
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count  [expr {max(1, int(ceil(double($length) / $step)))}]
-  for {set i 0} {$i < $count} {incr i} {
-    set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
-    set y [expr {$y0 + ($y1 - $y0) * $i / $count}]
-    set options [list -buffer_cell $trunk_buffer -location [list [expr {$x / double($dbu)}] \
-      [expr {$y / double($dbu)}]] -buffer_name ${name}_$i -net_name ${name}_$i]
-    if {$i == 0 && [llength $loads] > 0} {
+  set length 0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  for {set i [expr {$with_start ? 0 : 1}]} {$i <= $count} {incr i} {
+    set distance [expr {double($length) * $i / $count}]
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $segment} break
+      set distance [expr {$distance - $segment}]
+    }
+    set share [expr {$segment > 0 ? $distance / $segment : 0.0}]
+    set x [expr {($x0 + ($x1 - $x0) * $share) / double($dbu)}]
+    set y [expr {($y0 + ($y1 - $y0) * $share) / double($dbu)}]
+    set options [list -buffer_cell $trunk_buffer -location [list $x $y] \
+      -buffer_name ${name}_$i -net_name ${name}_$i]
+    if {$loads ne "all"} {
       lappend options -load_pins $loads
+      set loads all
     } else {
       lappend options -net $net
     }
     set buffer [sta::sta_to_db_inst [insert_buffer {*}$options]]
-    set net [[$buffer getFirstOutput] getNet]
-    set net [$net getName]
+    set net [[[$buffer getFirstOutput] getNet] getName]
   }
   return $net
 }
 
-set trunk_end [buffer_chain clk clk_trunk $port_x $port_y $x_mid $trunk_y {}]
+set trunk_end [buffer_chain clk clk_trunk \
+  [list $port_x $port_y $port_x $trunk_y $x_mid $trunk_y] all 1]
 
 set west_loads {}
 set east_loads {}
 foreach iterm [[$block findNet $trunk_end] getITerms] {
   if {[$iterm getIoType] ne "INPUT"} continue
   set inst [$iterm getInst]
-  set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
+  set pin  [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
   if {[lindex [$inst getLocation] 0] < $x_mid} {
-    lappend west_loads [get_pins $pin]
+    lappend west_loads $pin
   } else {
-    lappend east_loads [get_pins $pin]
+    lappend east_loads $pin
   }
 }
+if {[llength $west_loads] == 0 || [llength $east_loads] == 0} {
+  fail "a half of the strip has no clock sink"
+}
 
-set west_root [buffer_chain $trunk_end clk_west $x_mid $trunk_y \
-  [expr {$x_mid - $quarter}] $trunk_y $west_loads]
-set east_root [buffer_chain $trunk_end clk_east $x_mid $trunk_y \
-  [expr {$x_mid + $quarter}] $trunk_y $east_loads]
-puts "cts: trunk to $trunk_end, [llength $west_loads] sinks west, [llength $east_loads] east"
+set west_root [buffer_chain $trunk_end clk_west \
+  [list $x_mid $trunk_y [expr {$x_mid - $quarter}] $trunk_y] $west_loads 0]
+set east_root [buffer_chain $trunk_end clk_east \
+  [list $x_mid $trunk_y [expr {$x_mid + $quarter}] $trunk_y] $east_loads 0]
+puts "cts: trunk to $trunk_end, roots $west_root with [llength $west_loads] sinks and $east_root with [llength $east_loads]"
 
 # The trunk is placed where it was drawn, then held.
 set trunk_cells [get_cells {clk_trunk_* clk_west_* clk_east_*}]
@@ -104,31 +121,34 @@ detailed_placement
 foreach cell $trunk_cells {
   [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
-set_dont_touch $trunk_cells
 
 # ----------------------------------------------------------------------------
 # Local trees
 # ----------------------------------------------------------------------------
 
-# Clock wires are estimated on M5, where the upper tree runs, and not with
-# the kit's mean of all layers.
+# Clock wires are estimated on M5, where the upper tree runs. The builder
+# chooses its own clusters: fixed ones of 20 sinks within 30 um spread the
+# arrivals over 66 ps on the full-size trial, against 45 ps. Dummy loads are
+# off because the builder finds no master for them with two corners loaded
+# (CTS-0118).
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
   -root_buf  [setting CTS_ROOT_BUFFER] \
   -buf_list  [setting CTS_BUFFERS] \
   -sink_clustering_enable \
-  -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
-  -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER] \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each register file clock pin joins the nearest leaf net that reaches the
-# root through buffers alone, so that the macro is clocked with the free
-# registers beside it and never behind a clock gate.
+# Each register file gets a buffer of its own beside its clock pins, because
+# a clock pin of 25 fF on a leaf net would slow its registers. The buffer
+# hangs on the tree above the nearest free leaf buffer, one that reaches the
+# root through buffers alone, so that the macro is never behind a clock
+# gate. It starts on the net that feeds that leaf buffer.
 proc ungated {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -147,7 +167,11 @@ proc ungated {net} {
   }
 }
 
-set leaf_drivers {}
+set trunk_names {}
+foreach cell $trunk_cells {
+  lappend trunk_names [get_name $cell]
+}
+set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -160,34 +184,66 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$has_register && [ungated $net]} {
-    lappend leaf_drivers [list $net {*}[[$driver getInst] getLocation]]
+  if {!$has_register || ![ungated $net]} continue
+  set leaf [$driver getInst]
+  if {[[$leaf getMaster] isSequential] || [$leaf getFirstInput] eq "NULL"} continue
+
+  # The nets above the leaf, up to the branch root.
+  set ancestors {}
+  set parent [[$leaf getFirstInput] getNet]
+  while {1} {
+    lappend ancestors $parent
+    set upper [$parent getFirstOutput]
+    if {$upper eq "NULL" || [[[$upper getInst] getMaster] isSequential]} break
+    if {[[$upper getInst] getName] in $trunk_names} break
+    set parent [[[$upper getInst] getFirstInput] getNet]
   }
+  lappend leaf_buffers [list $ancestors {*}[$leaf getLocation]]
 }
+
+set macro_buffer [setting CTS_MACRO_BUFFER]
+set macros {}
 foreach pin $macro_clock_pins {
   lassign $pin inst mterm
-  set box [[$inst findITerm [$mterm getName]] getBBox]
+  dict lappend macros $inst [$mterm getName]
+}
+set macro_buffers {}
+dict for {inst pins} $macros {
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
+  set ancestors ""
   set best_distance 0
-  foreach candidate $leaf_drivers {
-    lassign $candidate net cx cy
+  foreach candidate $leaf_buffers {
+    lassign $candidate nets cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
+    if {$ancestors eq "" || $distance < $best_distance} {
+      set ancestors $nets
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    fail "no register leaf net for [$inst getName]/[$mterm getName]"
+  if {$ancestors eq ""} {
+    fail "no free leaf buffer for [$inst getName]"
   }
-  [$inst findITerm [$mterm getName]] connect $best
+  set net [odb::dbNet_create $block clk_macro_[$inst getId]]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] clk_macro_[$inst getId]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer getFirstInput] connect [lindex $ancestors 0]
+  [$buffer getFirstOutput] connect $net
+  foreach name $pins {
+    [$inst findITerm $name] connect $net
+  }
+  lappend macro_buffers [list $buffer $ancestors "[$inst getName]/[lindex $pins 0]"]
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins joined [llength $leaf_drivers] leaf nets"
+global_connect
+set_dont_touch $trunk_cells
+puts "cts: [dict size $macros] register files clocked beside [llength $leaf_buffers] free leaf buffers"
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Repair after the tree
+# Clock arrival at the register files
 # ----------------------------------------------------------------------------
 
 # Port delays refer to the mean clock arrival, so the constraints are read
@@ -196,17 +252,208 @@ set ::clock_tree_built 1
 read_constraints [setting SDC_FUNC]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# With both corners loaded the arrival read is the slow corner's, the larger
+# of the two.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+# Each macro buffer moves up to the level of the tree whose arrival, plus
+# the buffer's own delay, comes nearest to its target, and delay buffers go
+# in front of it while it is still early. Deep trees with many clock gates
+# carry delay buffers below their upper levels, so a fixed level can clock a
+# macro 150 ps early. The target is CTS_MACRO_LEAD ps ahead of the mean
+# register arrival, which helps the read paths and the 50 ps hold at the
+# macro inputs. A macro that a port reaches without a register, such as a
+# write queue whose enables follow lmwP_ready, is a port register and takes
+# the port registers' mean, within which sign-off allows 30 ps.
+set port_pins [port_register_clock_pins]
+set sum 0.0
+set count 0
+dict for {name pin} $port_pins {
+  if {"clk" in [get_name [get_property $pin clocks]] \
+        && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set port_target [expr {$count > 0 ? $sum / $count : [mean_arrival clk]}]
+set core_target [expr {[mean_arrival clk] - [setting CTS_MACRO_LEAD]}]
+set tolerance   [setting CTS_TOLERANCE]
+set targets {}
+foreach entry $macro_buffers {
+  set pin [lindex $entry 2]
+  set macro [file dirname [get_full_name [get_pins $pin]]]
+  set target $core_target
+  foreach name {rclk wclk} {
+    if {[dict exists $port_pins $macro/$name]} {
+      set target $port_target
+    }
+  }
+  dict set targets $pin $target
+}
+
+set moved 0
+foreach entry $macro_buffers {
+  lassign $entry buffer ancestors pin
+  set target [dict get $targets $pin]
+  set own [expr {[get_property [get_pins $pin] arrival_max_rise] - [net_arrival [lindex $ancestors 0]]}]
+  set best 0
+  set best_error 1e9
+  for {set level 0} {$level < [llength $ancestors]} {incr level} {
+    set error [expr {abs([net_arrival [lindex $ancestors $level]] + $own - $target)}]
+    if {$error < $best_error} {
+      set best $level
+      set best_error $error
+    }
+  }
+  if {$best > 0} {
+    [$buffer getFirstInput] disconnect
+    [$buffer getFirstInput] connect [lindex $ancestors $best]
+    incr moved
+  }
+}
+
+set delayed 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set early 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer ancestors pin
+    if {[get_property [get_pins $pin] arrival_max_rise] < [dict get $targets $pin] - $tolerance} {
+      set name [$buffer getName]
+      insert_buffer -buffer_cell [setting CTS_DELAY_BUFFER] -load_pins [get_pins $name/A] \
+        -location [lmap value [$buffer getLocation] {expr {$value / double($dbu)}}] \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+      incr early
+    }
+  }
+  incr delayed $early
+  if {$early == 0} break
+}
+foreach entry $macro_buffers {
+  set pin [lindex $entry 2]
+  puts [format "cts: %-50s clocked at %6.1f ps, target %6.1f" $pin \
+    [get_property [get_pins $pin] arrival_max_rise] [dict get $targets $pin]]
+}
+puts "cts: $moved macro buffers moved up, $delayed delay buffers added"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# AXI clock
+# ----------------------------------------------------------------------------
+
+# axi_clk has a small tree of its own at the west end, far shorter than the
+# core clock's trunk and trees. Buffers between its pin and its tree bring
+# its mean register arrival up to the core clock's, so that the crossings
+# need no hold padding.
+set axi_port [$block findBTerm axi_clk]
+if {$axi_port ne "NULL"} {
+  set target [mean_arrival clk]
+  set axi_box [$axi_port getBBox]
+  set axi_x [expr {max([$axi_box xMax], [$core xMin]) / double($dbu)}]
+  set axi_y [expr {([$axi_box yMin] + [$axi_box yMax]) / 2.0 / $dbu}]
+  set added 0
+  while {1} {
+    set arrival [mean_arrival axi_clk]
+    puts [format "cts: axi_clk mean arrival %.1f ps against %.1f for clk" $arrival $target]
+    if {$arrival >= $target - $tolerance || $added >= 40} break
+    insert_buffer -buffer_cell [setting CTS_DELAY_BUFFER] -net [[$axi_port getNet] getName] \
+      -location [list $axi_x $axi_y] -buffer_name clk_axi_delay -net_name clk_axi_delay
+    incr added
+    estimate_parasitics -placement
+  }
+  puts "cts: $added delay buffers ahead of the axi_clk tree"
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The local trees spread the port registers of both pipes over about 60 ps,
+# and sign-off allows 30 ps around their mean. The early ones on each leaf
+# net get a delay buffer of their own in front of their clock pins, round by
+# round, until none is more than CTS_PORT_WINDOW ps ahead of the mean. The
+# tree builder ignores clock latencies set on pins, so this is done here.
+set window [setting CTS_PORT_WINDOW]
+set port_pins [port_register_clock_pins]
+set delayed 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals {}
+  dict for {name pin} $port_pins {
+    if {"clk" in [get_name [get_property $pin clocks]]} {
+      dict set arrivals $name [get_property $pin arrival_max_rise]
+    }
+  }
+  set sum 0.0
+  foreach arrival [dict values $arrivals] {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set early {}
+  dict for {name arrival} $arrivals {
+    if {$arrival < $mean - $window} {
+      set net [get_name [get_nets -of_objects [dict get $port_pins $name]]]
+      dict lappend early $net [dict get $port_pins $name]
+    }
+  }
+  puts [format "cts: port registers round %d, mean %.1f ps, %d early on %d leaf nets" \
+    $round $mean [llength [concat {*}[dict values $early]]] [dict size $early]]
+  if {[dict size $early] == 0} break
+  dict for {net pins} $early {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px / double($dbu) / [llength $pins]}]
+      set y [expr {$y + $py / double($dbu) / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell [setting CTS_DELAY_BUFFER] -load_pins $pins -location [list $x $y] \
+      -buffer_name clk_port_delay -net_name clk_port_delay
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $delayed delay buffers in front of early port registers"
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
 stage_figures 4_cts_tree
 
 repair_design
 repair_timing -setup -hold \
   -setup_margin [setting CTS_SETUP_MARGIN] \
   -hold_margin  [setting HOLD_MARGIN] \
-  -repair_tns 100 \
-  -verbose
-hold_slvt_cap
+  -repair_tns 100
+kit_hold_slvt_cap
 detailed_placement
 check_placement
+global_connect
 
 estimate_parasitics -placement
 report_clock_latency -clocks clk

@@ -24,6 +24,7 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Utilization is the scan netlist's cell area plus the macro area over the
 # core area. The core is a 4:1 strip a whole number of rows tall, and the
 # die margins keep the same ratio (4 um at the sides for each um at the top).
+# The row count follows the netlist until CORE_ROWS fixes it at RTL freeze.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set site       ""
@@ -53,7 +54,10 @@ foreach inst [$block getInsts] {
 
 set utilization [setting CORE_UTILIZATION]
 set aspect      [setting CORE_ASPECT]
-set rows        [expr {round(sqrt(($cell_area + $macro_area) / $utilization / $aspect) / $row_height)}]
+set rows        [setting CORE_ROWS ""]
+if {$rows eq ""} {
+  set rows [expr {round(sqrt(($cell_area + $macro_area) / $utilization / $aspect) / $row_height)}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$aspect * $core_height}]
 set margin_y    [expr {[setting CORE_MARGIN_ROWS] * $row_height}]
@@ -68,6 +72,10 @@ puts [format "  core                     %9.3f x %7.3f um (%d rows)" $core_width
 puts [format "  die                      %9.3f x %7.3f um" $die_width $die_height]
 puts [format "  utilization              %9.2f %%" \
         [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The figures behind the outline travel with the database for the checks.
+odb::dbDoubleProperty_create $block floorplan_cell_area  $cell_area
+odb::dbDoubleProperty_create $block floorplan_macro_area $macro_area
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -315,7 +323,12 @@ foreach pipe {0 1} {
 # West edge, south to north: AXI4-Lite over the southern band beside the
 # register block, then resets, scan and the clocks level with the macro row,
 # where the clock trunk starts.
-set macro_bottom [expr {$row_top - 33.6}]
+set macro_bottom $row_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
 set axi   [port_bits s_axi_*]
 set scan  [concat [port_bits scan_in*] [port_bits scan_out*]]
 set clock [list axi_rst_n rst_n scan_en axi_clk clk]

@@ -20,8 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails on M1 and M2 under every row, M5 straps into the rails, then M6 and
-# M7 up to a coarse M8 and M9 mesh whose M9 straps are the block's pins.
-# M6 and M7 also carry signals, so their straps are kept narrow and sparse.
+# M7 up to an M8 and M9 mesh whose M9 straps are the block's pins. A static
+# analysis of the placed block (10% activity, the specification's macro
+# power) dropped 9.2% at the write-queue macros with M6 and M7 every 10.8 um
+# and M8 and M9 every 21.6 um; at the pitches below it dropped 2.4%. Denser
+# M5 straps changed little.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -30,10 +33,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 #              layer  width  spacing  pitch   offset
 foreach {layer width spacing pitch offset} {
                M5     0.120  0.072    5.400   1.000
-               M6     0.288  0.096    10.800  2.000
-               M7     0.544  0.096    10.800  3.000
-               M8     1.600  1.000    21.600  4.000
-               M9     1.600  1.000    21.600  5.000
+               M6     0.288  0.096    5.400   2.000
+               M7     0.544  0.096    5.400   3.000
+               M8     1.600  1.000    10.800  4.000
+               M9     1.600  1.000    10.800  5.000
 } {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset -extend_to_core_ring

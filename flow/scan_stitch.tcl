@@ -5,8 +5,9 @@
 # Chains are bands of the strip, counted from the south, each holding an
 # equal share of the flops. A chain leaves its scan_in on the west edge, runs
 # east through the southern half of its band and returns west through the
-# northern half to its scan_out. The axi_clk flops open the chain whose band
-# holds most of them and hand over to the clk flops through a lock-up latch.
+# northern half to its scan_out. The axi_clk flops open the chain of the band
+# that holds their median flop, and hand over to the clk flops through a
+# lock-up latch.
 # Scan flops have only QN, so every stage inverts.
 
 set block  [ord::get_db_block]
@@ -111,7 +112,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Columns 3 um wide, read upwards and downwards in turn.
 proc serpentine {flops direction} {
-  set column_width 3000
+  set column_width [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
   foreach flop $flops {
     set column [expr {[lindex $flop 2] / $column_width}]
@@ -165,22 +166,41 @@ proc port_net {name} {
   return $net
 }
 
-# A scan output tied low in the RTL loses its tie cell and joins the last QN.
+# The RTL ties each scan output low, through buffers or straight from the
+# tie cell. A net left without loads goes with its driver, back to the tie.
+proc release_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} {
+    return
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $driver
+  } elseif {[string match BUF* $master]} {
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    release_net $upstream
+  } else {
+    fail "a scan output is driven by $master, not by a tie"
+  }
+}
+
 proc drive_port {name net} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
+  set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      } else {
-        fail "$name already drives [$inst getName]"
-      }
-    }
     $bterm disconnect
-    odb::dbNet_destroy $old
+    release_net $old
   }
   $bterm connect $net
 }
@@ -232,3 +252,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 puts "scan chains: [llength $sizes] chains of [join $sizes {, }] flops, axi_clk flops open chain $axi_chain"
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+buffer_tree scan_en [setting SCAN_ENABLE_BUFFER] [setting SCAN_ENABLE_FANOUT] scan_en_waiting

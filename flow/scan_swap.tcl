@@ -5,7 +5,7 @@
 # The kit's scan flops have the same drive and edge as the plain ones but no
 # Q output and no asynchronous reset, so only QN flops have a twin. SE goes to
 # scan_en. SI joins the D net until the chains are stitched after global
-# placement, which keeps a 27,000-pin constant net out of the placer.
+# placement, which keeps a constant net on every flop out of the placer.
 
 set block    [ord::get_db_block]
 set db       [ord::get_db]

@@ -40,26 +40,38 @@ proc read_kit_lefs {} {
   }
 }
 
+# Kit pieces built into KIT_DIR: Liberty lists, cell list, layers and RC.
+proc source_kit {piece} {
+  uplevel #0 [list source [need_file [file join [setting KIT_DIR] $piece]]]
+}
+
 proc read_kit_libs {} {
   # Timing arcs from output pins in the kit's SIMPLE Liberty are harmless.
   suppress_message STA 1212
-  foreach lib [concat [setting LIB_SS] [setting MACRO_LIBS]] {
+  source_kit libs.tcl
+  foreach lib [concat $::kit_libs_slow $::kit_macro_libs_slow] {
     read_liberty [need_file $lib]
   }
 }
 
 # Cells left out by the kit's cell list; needs a linked design.
 proc apply_dont_use {} {
-  foreach pattern [setting DONT_USE ""] {
-    set cells [get_lib_cells -quiet */$pattern]
-    if {[llength $cells] > 0} {
-      set_dont_use $cells
-    }
+  source_kit cells.tcl
+  set cells {}
+  foreach name $::kit_dont_use {
+    lappend cells {*}[get_lib_cells -quiet */$name]
+  }
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
   }
 }
 
 proc set_kit_rc {} {
   source [need_file [setting RC_TCL]]
+}
+
+proc set_kit_layers {} {
+  source_kit layers.tcl
 }
 
 # ----------------------------------------------------------------------------
@@ -78,10 +90,12 @@ proc load_stage {name} {
   set_kit_rc
 }
 
+set ::stage_start [clock seconds]
+
 proc save_stage {name} {
   file mkdir [setting PNR_DIR]
   write_db [stage_path $name]
-  puts "checkpoint [stage_path $name]"
+  puts [format "checkpoint %s after %d s" [stage_path $name] [expr {[clock seconds] - $::stage_start}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -98,9 +112,9 @@ proc read_constraints {sdc} {
   if {$status} {
     fail "read_sdc $sdc: $message"
   }
-  set misses [regexp -all -inline -line {^.*(not found|matches no|no matching|Error|ERROR).*$} $log]
+  set misses [regexp -all -inline -line {^.*(WARNING|Warning|ERROR|Error).*$} $log]
   if {[llength $misses] > 0} {
-    fail "constraint that matches nothing in $sdc: [lindex $misses 0]"
+    fail "$sdc: [llength $misses] warnings, first: [lindex $misses 0]"
   }
 }
 
@@ -155,8 +169,9 @@ proc check_macros {} {
 }
 
 # Every supply pin of every instance must sit on VDD or VSS, and both nets
-# must pass the grid check.
-proc check_supplies {} {
+# must pass the grid check, which takes about a minute a net and is left out
+# where the grid has not changed since it last passed.
+proc check_supplies {{grid true}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -177,6 +192,9 @@ proc check_supplies {} {
   }
   if {$open > 0} {
     fail "$open supply pins are not on their net"
+  }
+  if {!$grid} {
+    return
   }
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
@@ -203,4 +221,115 @@ proc report_stage {name} {
   report_design_area
   report_wns
   report_tns
+}
+
+# ----------------------------------------------------------------------------
+# Fan-out trees
+# ----------------------------------------------------------------------------
+
+# Buffers a placed net of many loads as a tree of clusters by location, a
+# level at a time, so that the resizer never has to estimate the whole net.
+# The loads may wait on a net of their own, which the tree then replaces.
+proc buffer_tree {net_name master_name group_size {load_net_name ""}} {
+  set block  [ord::get_db_block]
+  set net    [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$net eq "NULL" || $master eq "NULL"} {
+    fail "buffer_tree: no net $net_name or no cell $master_name"
+  }
+  set load_net $net
+  if {$load_net_name ne ""} {
+    set load_net [$block findNet $load_net_name]
+    if {$load_net eq "NULL"} {
+      fail "buffer_tree: no net $load_net_name"
+    }
+  }
+
+  set loads {}
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+
+  set level   0
+  set buffers 0
+  while {[llength $loads] > $group_size} {
+    set count   [llength $loads]
+    set groups  [expr {($count + $group_size - 1) / $group_size}]
+    set columns [expr {max(1, int(ceil(sqrt($groups * [setting CORE_ASPECT]))))}]
+    set per_column [expr {($count + $columns - 1) / $columns}]
+    set per_column [expr {(($per_column + $group_size - 1) / $group_size) * $group_size}]
+
+    set next {}
+    set by_x [lsort -integer -index 1 $loads]
+    for {set start 0} {$start < $count} {incr start $per_column} {
+      set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
+      for {set first 0} {$first < [llength $column]} {incr first $group_size} {
+        set members [lrange $column $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+          incr sum_x [lindex $member 1]
+          incr sum_y [lindex $member 2]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+
+        set name   "${net_name}_tree_${level}_$buffers"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $output
+        foreach member $members {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr buffers
+      }
+    }
+    set loads $next
+    incr level
+  }
+
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  if {$load_net ne $net} {
+    odb::dbNet_destroy $load_net
+  }
+  puts "buffer tree: $net_name through $buffers buffers in $level levels"
+}
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The grid's wires and pins would hide the cells, so they are dropped first. Call this
+# last: the session's database is no longer whole afterwards.
+proc save_picture {path} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+  file mkdir [file dirname $path]
+  save_image -width 2400 $path
+  puts "picture $path"
 }

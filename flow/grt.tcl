@@ -1,0 +1,75 @@
+# ============================================================================
+# grt.tcl : global route, repair on routed wires and antennas
+# ============================================================================
+
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 1
+load_corners 4_cts
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# The clock nets above the leaves, the trunk among them, stay on M5 and M6.
+# Leaf nets take the signal layers.
+set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LAYERS]
+set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting GRT_ADJUSTMENT]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# global_route stops with an error while any overflow is left, so detailed
+# routing never starts on a congested route.
+set reports [file join [setting PNR_DIR] reports]
+file mkdir $reports
+pin_access
+global_route -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose
+
+estimate_parasitics -global_routing
+stage_figures 5_grt_route
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports 5_grt_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold \
+  -setup_margin [setting GRT_SETUP_MARGIN] \
+  -hold_margin  [setting HOLD_MARGIN] \
+  -repair_tns 100
+kit_hold_slvt_cap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports 5_grt_timing.rpt]
+check_placement
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF states no antenna rule, so this finds nothing on
+# ASAP7. It stays in the flow for a kit that does.
+set antenna_nets [check_antennas -report_file [file join $reports 5_grt_antenna.rpt]]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only -iterations 3
+  check_placement
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+global_connect
+estimate_parasitics -global_routing
+report_clock_latency -clocks clk
+stage_figures 5_grt
+report_stage 5_grt
+save_stage 5_grt
