@@ -117,8 +117,8 @@ $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/lib/pnr.t
 $(PNR_DIR)/2_pdn.odb: flow/pdn.tcl flow/lib/pnr.tcl $(PNR_DIR)/1_floorplan.odb
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/2_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/lib/pnr.tcl flow/settings.mk $(PNR_KIT) \
-    $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/lib/pnr.tcl flow/kit/slvt.tcl flow/settings.mk \
+    $(PNR_KIT) $(PNR_DIR)/2_pdn.odb
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/3_place.log flow/place.tcl
 
 # ----------------------------------------------------------------------------

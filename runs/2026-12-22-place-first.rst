@@ -60,9 +60,10 @@ at most 50 passes), which takes under a minute. It is the default, so that
 the stage stays inside the time CI allows for it, and ``PLACE_REPAIR_TNS =
 100`` gives run 3's repair.
 
-In runs 1 to 4 the E2 result registers (``e2_word``) spread from 44 to
-117 um across the west half, pulled from the encoder channel towards the
-enqueue-state table, which E3 writes with the same word. Run B, on run 4's
+In run 3 the E2 result registers (``e2_word``) of pipe 0 spread from 44 to
+117 um across the west half, from the encoder channel (103 to 121 um)
+towards the enqueue-state table (48 to 56 um), which E3 writes with the same
+word. Run B, on run 4's
 netlist, moved the enqueue-state table back to back with tail bank 0 (the
 slot pair of bank 0 took its place at the west end). The loop and the read
 path changed by less than the spread between runs, so the floorplan keeps
@@ -89,12 +90,23 @@ passes. For run 4::
 Routability-driven placement took about 10 of run 2's 18 minutes, and run A
 without it ended within the spread of the setup repair. It is therefore off.
 
+Run 4 was repeated with the denser power grid of the record "Static drop of
+the first power grid". Placement and slack came out the same, since the grid
+moves no cell, and the trial route used 29.3% of the tracks with no
+overflow. The stage took 430 s to its last checkpoint, and ``make place``
+with the checks 10 minutes.
+
 3 Worst paths
 =============
 
-The worst paths start at the decoder's request registers
-(``u_pipe0.u_dec.dq_queue``) and end in ``u_pipe0.u_dec.u_pick.upper``,
-through 60 to 70 cells. No placement repairs that.
+In runs 1 to A the worst paths ran from the decoder's request registers
+(``u_pipe0.u_dec.dq_queue``) to ``u_pipe0.u_dec.u_pick.upper``, and in run 4
+from the head of the request FIFO (``u_pipe1.u_dec.fifo_queue[0]``) to the
+per-queue selects (``u_pipe1.u_dec.g_queue[N].select``). Run 4's worst path
+has 74 cells, 43 of them buffers and repeaters: the request is broadcast to
+the selects of all 128 queues of the pipe, which lie across the southern band
+of its half, about 180 um wide. Placement cannot repair that, and a register
+stage in the broadcast would.
 
 The encoder loop (``e2_word`` to ``e2_word``) runs through a 16-bit ripple
 borrow chain of MAJIxp5 cells, about 480 ps of the 1,072 ps path, before the

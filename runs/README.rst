@@ -29,10 +29,33 @@ P1    area rework, depth 2      80,291   placement     -2,970    -34,253     -- 
 S5    timing rework, depth 2    88,019   synthesis     -834      -2,380      --        --        --    12,207    size
 P2    timing rework, depth 2    88,019   placement     -1,320    -4,726      --        0         --    --        2026-12-22-place-first
 P3    as P2, no routability     88,019   placement     -1,716    -5,213      --        --        --    --        2026-12-22-place-first
+S6    CI, commit b4966d9        87,770   synthesis     -694      -2,006      --        --        --    --        this table
+P4    CI, commit b4966d9        87,770   placement     -1,621    -5,082      --        --        --    19,670    this table
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run
 has reached detailed routing, so no DRC count exists yet.
+
+S6 and P4 are the clean-checkout run of ``.ci/run`` (``make test``) on commit
+b4966d9, on 2026-12-22, which took 24 min 51 s with 4 threads. Its area is the
+placed design area that OpenROAD reports, taps and repair buffers included.
+Its tool lines::
+
+   synth: 87770 cells (80814 logic, 22800 flops, 1616 clock gates, 6954 buffers), 20 macros
+   synth: worst slack -694.0 ps, total negative slack -2006110.2 ps
+   die               383.400 x  95.850 um, ratio 4.000
+   core              374.760 x  93.690 um, ratio 4.000
+   scan chains: 8 chains of 2850, 2850, 2850, 2850, 2850, 2850, 2850, 2850 flops, axi_clk flops open chain 2
+   wns max -1621.30
+   tns max -5081825.00
+   utilization      51.85 % at the floorplan (target 52 %),  55.61 % now
+   check_cells: 98299 instances, 1554 SLVT (1.6%, cap 25%)
+   PASS  placement    2 of 2 items passed, 13 s
+   SIGNOFF PARTIAL pcp (not signed off): 5 passed
+
+The placed slack is worse than P2's because CI's placement runs a shorter
+setup repair to stay inside its time (record "First placements of the
+synthesized block").
 
 2 Records
 =========
