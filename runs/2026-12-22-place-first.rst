@@ -51,14 +51,21 @@ A   22,776  as 2, without routability passes  -1,715.5  -5,212.7    -232.9     -
 3   22,800  as A, newer RTL                   -777.6    -2,613.0    -374.7     -597.7       55.8 %  20 min
 4   22,800  as 3, worst path repaired alone   -1,621.3  -5,081.8    -217.7     -434.5       55.6 %  7.5 min
 B   22,800  as 4, enqueue state by tail 0     -1,568.0  -4,846.9    -226.5     -452.9       55.9 %  7 min
+T   22,800  as 4, timing-driven placement     -760.8    -2,398.7    -83.2      -287.4       56.0 %  23 min
 === ======= ================================= ========= =========== ========== ============ ======= =======
+
+Run T turned on timing-driven placement on run 4's netlist. Its two
+timing-driven passes took global placement from under 2 minutes to about
+20, and
+halved the worst slack, the total slack and the encoder loop's slack. It is
+now the default (``PLACE_TIMING_DRIVEN = 1``).
 
 Run 3 repaired all 6,239 failing endpoints, which took 13 of its 20
 minutes and brought the worst slack from -1,425 ps to -771 ps before
 legalization. Run 4 repairs only the worst path (``PLACE_REPAIR_TNS = 0``,
-at most 50 passes), which takes under a minute. It is the default, so that
-the stage stays inside the time CI allows for it, and ``PLACE_REPAIR_TNS =
-100`` gives run 3's repair.
+at most 50 passes), which takes under a minute. It is the default, which
+keeps the stage near 20 minutes with timing-driven placement, and
+``PLACE_REPAIR_TNS = 100`` gives run 3's repair.
 
 In run 3 the E2 result registers (``e2_word``) of pipe 0 spread from 44 to
 117 um across the west half, from the encoder channel (103 to 121 um)
@@ -129,5 +136,6 @@ commands. Run 4 ran the reports unchanged and passed.
 5 Not checked
 =============
 
-Timing-driven placement, clock-tree effects and hold were not looked at.
+Clock-tree effects and hold were not looked at, and timing-driven placement
+was not combined with the full setup repair of run 3.
 Slack rests on the register files' typical-only Liberty and is an estimate.

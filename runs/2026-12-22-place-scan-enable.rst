@@ -51,10 +51,12 @@ three levels on the newer netlist), which replaces ``scan_en_waiting``. Function
 change, because the func SDC holds ``scan_en`` at 0 by case analysis and the
 tree passes the constant on.
 
-With the enable out of the way, the first timing-driven pass still spent
-over 10 minutes in ``Rebuffer::fullyRebuffer``, rebuffering critical nets
-whose paths were about 4 ns long. Timing-driven placement is therefore off
-(``PLACE_TIMING_DRIVEN = 0``) until the RTL's paths come near the period.
+With the enable out of the way, the first timing-driven pass on that
+netlist still spent over 10 minutes in ``Rebuffer::fullyRebuffer``,
+rebuffering critical nets whose paths were about 4 ns long, and was stopped.
+On a later netlist, timing-driven global placement took about 20 minutes and
+halved the worst slack (record "First placements of the synthesized block",
+run T), so it is on.
 
 3 Before and after
 ==================
@@ -76,6 +78,5 @@ Without routability passes, global placement of the same netlist took about
 4 Not checked
 =============
 
-Timing-driven placement has not been tried again since the fix, and its
-benefit on this block is unknown. The enable tree's slew at the shift clock
-and hold on the shift paths are left to the clock-tree stage.
+The enable tree's slew at the shift clock and hold on the shift paths are
+left to the clock-tree stage.

@@ -24,6 +24,7 @@ S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     -- 
 S2    first RTL, depth 3        151,605  synthesis     -1,611    -22,730     --        --        --    17,759    size
 S3    first RTL, depth 2        136,211  synthesis     -1,475    -17,048     --        --        --    15,758    size
 C1    first RTL, depth 4        167,091  clock tree    -3,067    --          -84       --        --    --        2026-12-22-cts-first-tree
+G1    first RTL, depth 4        167,091  global route  --        --          --        not freed --    --        2026-12-22-grt-congestion
 S4    area rework, depth 2      80,291   synthesis     -1,412    -14,120     --        --        --    11,418    size
 P1    area rework, depth 2      80,291   placement     -2,970    -34,253     --        --        --    --        2026-12-22-place-first
 S5    timing rework, depth 2    88,019   synthesis     -834      -2,380      --        --        --    12,207    size
