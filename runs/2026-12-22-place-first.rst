@@ -57,14 +57,15 @@ T   22,800  as 4, timing-driven placement     -760.8    -2,398.7    -83.2      -
 Run T turned on timing-driven placement on run 4's netlist. Its two
 timing-driven passes took global placement from under 2 minutes to about
 20, and
-halved the worst slack, the total slack and the encoder loop's slack. It is
-now the default (``PLACE_TIMING_DRIVEN = 1``).
+halved the worst slack, the total slack and the encoder loop's slack.
+``PLACE_TIMING_DRIVEN = 1`` gives it. CI keeps it off for now, because it
+triples the stage's time.
 
 Run 3 repaired all 6,239 failing endpoints, which took 13 of its 20
 minutes and brought the worst slack from -1,425 ps to -771 ps before
 legalization. Run 4 repairs only the worst path (``PLACE_REPAIR_TNS = 0``,
 at most 50 passes), which takes under a minute. It is the default, which
-keeps the stage near 20 minutes with timing-driven placement, and
+keeps the stage near 20 minutes even with timing-driven placement, and
 ``PLACE_REPAIR_TNS = 100`` gives run 3's repair.
 
 In run 3 the E2 result registers (``e2_word``) of pipe 0 spread from 44 to
