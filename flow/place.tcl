@@ -35,10 +35,11 @@ foreach iterm [[$block findNet scan_en] getITerms] {
   }
 }
 
-# Timing-driven passes take global placement from under 2 minutes to about
-# 20, and halve the worst slack, so they are on by default. Routability
-# passes bought nothing at this density, where a trial route of the placed
-# block used under 30% of the tracks with no overflow, so they are off.
+# Timing-driven passes rebuffer the critical nets from scratch, which takes
+# longer than the rest of the stage while the worst paths are still
+# nanoseconds long. Routability passes tripled the time and bought nothing at
+# this density: a trial route of the placed block used 28% of the tracks with
+# no overflow. PLACE_TIMING_DRIVEN and PLACE_ROUTABILITY_DRIVEN turn them on.
 set modes {}
 if {[setting PLACE_TIMING_DRIVEN]} {
   lappend modes -timing_driven

@@ -76,7 +76,7 @@ SIGNAL_LAYERS      ?= M2-M7
 # ----------------------------------------------------------------------------
 
 PLACE_DENSITY            ?= 0.62
-PLACE_TIMING_DRIVEN      ?= 1
+PLACE_TIMING_DRIVEN      ?= 0
 PLACE_ROUTABILITY_DRIVEN ?= 0
 SCAN_CHAINS              ?= 8
 SCAN_LOCKUP_CELL         ?= DLLx1_ASAP7_75t_R
