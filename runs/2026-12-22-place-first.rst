@@ -56,8 +56,7 @@ T   22,800  as 4, timing-driven placement     -760.8    -2,398.7    -83.2      -
 
 Run T turned on timing-driven placement on run 4's netlist. Its two
 timing-driven passes took global placement from under 2 minutes to about
-20, and
-halved the worst slack, the total slack and the encoder loop's slack.
+20, and halved the worst slack, the total slack and the encoder loop's slack.
 ``PLACE_TIMING_DRIVEN = 1`` gives it. CI keeps it off for now, because it
 triples the stage's time.
 
@@ -98,11 +97,13 @@ passes. For run 4::
 Routability-driven placement took about 10 of run 2's 18 minutes, and run A
 without it ended within the spread of the setup repair. It is therefore off.
 
-Run 4 was repeated with the denser power grid of the record "Static drop of
-the first power grid". Placement and slack came out the same, since the grid
-moves no cell, and the trial route used 29.3% of the tracks with no
-overflow. The stage took 430 s to its last checkpoint, and ``make place``
-with the checks 10 minutes.
+Runs 4 and T were repeated with the denser power grid of the record "Static
+drop of the first power grid", and gave the same placement and slack, since
+the grid moves no cell. Run 4's repeat took 430 s to its last checkpoint and
+its trial route used 29.3% of the tracks. Run T's repeat
+(``PLACE_TIMING_DRIVEN=1``) took 1,337 s and its trial route used 26.2%,
+neither with overflow, and ``make place check-floorplan
+check-floorplan-fails`` took 23 minutes.
 
 3 Worst paths
 =============
@@ -114,7 +115,9 @@ per-queue selects (``u_pipe1.u_dec.g_queue[N].select``). Run 4's worst path
 has 74 cells, 43 of them buffers and repeaters: the request is broadcast to
 the selects of all 128 queues of the pipe, which lie across the southern band
 of its half, about 180 um wide. Placement cannot repair that, and a register
-stage in the broadcast would.
+stage in the broadcast would. In run T the worst path runs from the same
+FIFO head to the queue-state words (``u_pipe0.u_qst.g_state[N].word``),
+through 41 cells.
 
 The encoder loop (``e2_word`` to ``e2_word``) runs through a 16-bit ripple
 borrow chain of MAJIxp5 cells, about 480 ps of the 1,072 ps path, before the

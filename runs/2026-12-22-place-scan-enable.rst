@@ -47,16 +47,17 @@ the loads off, non-timing-driven global placement took 43 s and
 ``scan_en_waiting``, before global placement. After placement,
 ``flow/scan_stitch.tcl`` stitches the chains and builds the enable as a tree
 of BUFx4f buffers by location (at most 24 loads a buffer, 1,062 buffers in
-three levels on the newer netlist), which replaces ``scan_en_waiting``. Functional timing does not
-change, because the func SDC holds ``scan_en`` at 0 by case analysis and the
-tree passes the constant on.
+three levels on the newer netlist), which replaces ``scan_en_waiting``.
+Functional timing does not change, because the func SDC holds ``scan_en`` at
+0 by case analysis and the tree passes the constant on.
 
 With the enable out of the way, the first timing-driven pass on that
 netlist still spent over 10 minutes in ``Rebuffer::fullyRebuffer``,
 rebuffering critical nets whose paths were about 4 ns long, and was stopped.
 On a later netlist, timing-driven global placement took about 20 minutes and
 halved the worst slack (record "First placements of the synthesized block",
-run T), so it is on.
+run T). ``PLACE_TIMING_DRIVEN=1`` turns it on, and CI leaves it off for the
+time it takes.
 
 3 Before and after
 ==================

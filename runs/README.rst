@@ -33,6 +33,8 @@ P3    as P2, no routability     88,019   placement     -1,716    -5,213      -- 
 S6    CI, commit b4966d9        87,770   synthesis     -694      -2,006      --        --        --    --        this table
 P4    CI, commit b4966d9        87,770   placement     -1,621    -5,082      --        --        --    19,670    this table
 P5    as P4, timing-driven      87,770   placement     -761      -2,399      --        --        --    --        2026-12-22-place-first
+P6    newer RTL, full repair    87,846   placement     -778      -2,613      --        --        --    --        2026-12-22-place-first
+P7    as P4, state by tail 0    87,770   placement     -1,568    -4,847      --        --        --    --        2026-12-22-place-first
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run
