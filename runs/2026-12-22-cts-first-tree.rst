@@ -92,12 +92,36 @@ bring its mean arrival to the core clock's at the slow corner (620 against
 the wire-heavy core tree: 313 against 388 ps, which the crossings' hold
 repair must cover.
 
-5 Not checked
+5 Second placement, with repair
+===============================
+
+The whole script, repair included, then ran on the next placement of the
+block (placed worst slack -1,621 ps, 3,866 endpoints below -500 ps). The
+tree, the register files and the port registers came out as above:
+
+::
+
+   cts: 20 register files clocked beside 1253 free leaf buffers
+   cts: 13 macro buffers moved up, 10 delay buffers added
+   cts: 21 delay buffers ahead of the axi_clk tree
+   cts: port registers round 3, mean 645.1 ps, 0 early on 0 leaf nets
+   figure wns_ss               -1737.9
+   figure tns_ss               -5409272.9
+   figure worst_hold_ss        -118.3
+   figure worst_hold_ff        -101.9
+   [INFO RSZ-0099] Repairing 6267 out of 6267 (100.00%) violating endpoints...
+
+``repair_timing`` reported no step past its first line in 47 minutes and was
+stopped by hand, so this run left no checkpoint either. A placed checkpoint
+within a few hundred ps of the period is needed before the stage's repair
+can be judged.
+
+6 Not checked
 =============
 
-Timing repair after the tree did not run, so hold buffers, the effect of
-repair on the port registers and the stage's timing figures are still to
-come. The latencies are placement estimates; routed and extracted figures
+Timing repair after the tree has not finished on the block, so hold
+buffers, the effect of repair on the port registers and the stage's timing
+figures are still to come. The latencies are placement estimates; routed and extracted figures
 will differ. The clock latency of the core clock is long (599 ps median at
 the slow corner), of which about 160 ps is the trunk to the middle of the
 strip.

@@ -23,8 +23,8 @@ Run   Netlist                   Cells    Stage reached WNS ps    TNS ns      Hol
 S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     --        --        --    19,824    2026-12-21-synth-trial
 S2    first RTL, depth 3        151,605  synthesis     -1,611    -22,730     --        --        --    17,759    size
 S3    first RTL, depth 2        136,211  synthesis     -1,475    -17,048     --        --        --    15,758    size
-C1    first RTL, depth 4        167,091  clock tree    -3,067    --          -84       --        --    --        2026-12-22-cts-first-tree
-G1    first RTL, depth 4        167,091  global route  --        --          --        not freed --    --        2026-12-22-grt-congestion
+C1    P1's placement            80,291   clock tree    -3,067    --          -84       --        --    16,196    2026-12-22-cts-first-tree
+G1    P1's placement            80,291   global route  --        --          --        not freed --    --        --        2026-12-22-grt-congestion
 S4    area rework, depth 2      80,291   synthesis     -1,412    -14,120     --        --        --    11,418    size
 P1    area rework, depth 2      80,291   placement     -2,970    -34,253     --        --        --    --        2026-12-22-place-first
 S5    timing rework, depth 2    88,019   synthesis     -834      -2,380      --        --        --    12,207    size
@@ -35,6 +35,7 @@ P4    CI, commit b4966d9        87,770   placement     -1,621    -5,082      -- 
 P5    as P4, timing-driven      87,770   placement     -761      -2,399      --        --        --    --        2026-12-22-place-first
 P6    newer RTL, full repair    87,846   placement     -778      -2,613      --        --        --    --        2026-12-22-place-first
 P7    as P4, state by tail 0    87,770   placement     -1,568    -4,847      --        --        --    --        2026-12-22-place-first
+C2    P4's placement            87,770   clock tree    -1,738    -5,409      -118      --        --    16,983    this table
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run
@@ -56,6 +57,11 @@ Its tool lines::
    check_cells: 98299 instances, 1554 SLVT (1.6%, cap 25%)
    PASS  placement    2 of 2 items passed, 13 s
    SIGNOFF PARTIAL pcp (not signed off): 5 passed
+
+C2 ran the whole clock-tree script on P4's placed database. The tree was
+built as in C1, with worst hold of -118 ps at SS and -102 ps at FF before
+repair, but ``repair_timing`` printed no progress past its first line in 47
+minutes and was stopped, so no checkpoint exists.
 
 The placed slack is worse than P2's because CI's placement runs a shorter
 setup repair to stay inside its time (record "First placements of the
