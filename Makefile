@@ -111,13 +111,28 @@ early-synth: $(NETLIST)
 function:
 	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function
 
-test: function ci
+# The function checks keep four threads busy for about nine minutes, while
+# synthesis, floorplan, power grid and the bad cases of the floorplan check
+# and of the gates before global placement take one thread each, so these
+# run beside them. Placement uses four threads of its own and waits for both.
+CI_BESIDE_BENCH = synth pdn floorplan-fails place-gates-fail
+CI_AFTER_BENCH  = place check-floorplan check-cells early
 
-# What CI runs after the bench.
-ci: synth place check-floorplan check-cells early
+test:
+	$(MAKE) --no-print-directory --output-sync=target -j2 function $(CI_BESIDE_BENCH)
+	$(MAKE) --no-print-directory --output-sync=target -j2 $(CI_AFTER_BENCH)
 
-signoff: views
-	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS)
+# What CI runs besides the function checks.
+ci: $(CI_BESIDE_BENCH) $(CI_AFTER_BENCH)
+
+# The whole sign-off from a clean checkout: the flow to GDS and the hand-off
+# views, every check of the sign-off command, then the project's own checks
+# on the final database. Both verdicts are given before a miss fails make.
+signoff: views endpoints $(PNR_DIR)/rc/final.nets.csv $(NETLIST)
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/signoff.failed
+	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) || touch $(CHECKS_DIR)/signoff.failed
+	$(MAKE) --no-print-directory own-checks
+	@if [ -f $(CHECKS_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed"; exit 1; fi
 
 # ============================================================================
 # Other
@@ -127,4 +142,4 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(KIT_DIR) build/synth* $(PNR_DIR) build/signoff*
+	rm -rf $(KIT_DIR) build/synth* $(PNR_DIR) build/signoff* $(CHECKS_DIR) build/tests $(VIEWS_DIR)

@@ -26,12 +26,30 @@ CTS_TOLERANCE        ?= 10
 CTS_PORT_WINDOW      ?= 20
 HOLD_MARGIN          ?= 10
 
+# Setup repair after the tree takes the worst path alone, 50 passes at most,
+# as placement does. The full repair made no progress in 47 minutes on
+# thousands of endpoints hundreds of ps short (run C2), which the RTL's next
+# pipelining must close.
+CTS_SETUP_PASSES     ?= 50
+
+# Hold repair after the tree stops after this many endpoint iterations (0:
+# no bound). Unbounded, it ran 110 minutes and 9,000 buffers on the placed
+# block of run P5 and stalled at -55 ps on one scan input; the endpoints it
+# leaves are topped up at global route and stand as misses in sign-off.
+CTS_HOLD_ITERATIONS  ?= 4000
+
 # ----------------------------------------------------------------------------
 # Global and detailed route
 # ----------------------------------------------------------------------------
 
 CLOCK_TREE_LAYERS    ?= M5-M6
 GRT_ADJUSTMENT       ?= 0.25
+GRT_SETUP_PASSES     ?= 50
+
+# Hold repair after the tree is bounded (CTS_HOLD_ITERATIONS); global route
+# tops it up for at most this many endpoint iterations, and what is left
+# stands as a miss in sign-off.
+GRT_HOLD_ITERATIONS  ?= 3000
 DRT_ITERATIONS       ?= 64
 
 # ----------------------------------------------------------------------------
@@ -40,6 +58,11 @@ DRT_ITERATIONS       ?= 64
 
 ECO_SETUP_MARGIN     ?= 5
 ECO_HOLD_MARGIN      ?= 5
+
+# No setup repair on the routed database: each round costs a detailed route,
+# and a miss of hundreds of ps is not closed by sizing. A hold miss alone
+# starts the ECO.
+ECO_SETUP_PASSES     ?= 0
 ROUTED_STAGE         ?= 7_eco
 FILL_CELLS           ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 GDS_ALLOW_EMPTY      ?= fakeregfile_.*
@@ -49,6 +72,8 @@ RCX_RULES            ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # Measured results and views
 # ----------------------------------------------------------------------------
 
+PICTURE              ?= doc/img/pcp_routed.png
+PICTURE_WIDTH        ?= 900
 RC_FACTORS           ?= flow/kit/rc_factors.tcl
 RC_TABLE             ?= runs/rc_correlation.txt
 SLACK_TABLE          ?= runs/slack_by_stage.txt
@@ -57,9 +82,21 @@ VIEWS_DIR            ?= build/views
 
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW HOLD_MARGIN \
-  CLOCK_TREE_LAYERS GRT_ADJUSTMENT DRT_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTED_STAGE \
-  FILL_CELLS GDS_ALLOW_EMPTY RCX_RULES VIEWS_DIR KIT_DIR
+  CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_SETUP_PASSES GRT_HOLD_ITERATIONS DRT_ITERATIONS \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
+
+# Settings that each stage's stamp records (see flow/pnr.mk).
+CTS_SETTINGS     = $(KIT_SETTINGS) PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER \
+  CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW \
+  HOLD_MARGIN CTS_SETUP_MARGIN CTS_SETUP_PASSES CTS_HOLD_ITERATIONS
+GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMENT HOLD_MARGIN \
+  GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_ITERATIONS
+DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS
+ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
+FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
+RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 
 # ============================================================================
 # Stages
@@ -67,7 +104,7 @@ export $(BACKEND_SETTINGS)
 
 BACKEND_TARGETS = cts grt route eco finish rcx endpoints views correlation
 
-.PHONY: cts grt route eco finish rcx endpoints views rc-correlation rc-fit slack-by-stage \
+.PHONY: cts grt route eco finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
   correlation rc-correlation-fails slack-by-stage-fails
 
 cts:    $(PNR_DIR)/4_cts.odb
@@ -77,30 +114,49 @@ eco:    $(PNR_DIR)/7_eco.odb
 finish: $(PNR_DIR)/final.odb
 rcx:    $(PNR_DIR)/final.spef
 
-BACKEND_TCL = flow/backend.tcl flow/lib/pnr.tcl $(KIT_FILES)
+BACKEND_TCL = flow/backend.tcl flow/lib/pnr.tcl flow/kit/slvt.tcl $(KIT_FILES) $(SDC_FUNC)
 
-$(PNR_DIR)/4_cts.odb: flow/cts.tcl $(BACKEND_TCL) $(PNR_DIR)/$(PLACED_STAGE).odb
+$(STAMP_DIR)/4_cts.sha: flow/cts.tcl $(BACKEND_TCL) $(PNR_DIR)/$(PLACED_STAGE).odb FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/4_cts.log flow/cts.tcl
 
-$(PNR_DIR)/5_grt.odb: flow/grt.tcl $(BACKEND_TCL) $(PNR_DIR)/4_cts.odb
+$(STAMP_DIR)/5_grt.sha: flow/grt.tcl $(BACKEND_TCL) $(PNR_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GRT_SETTINGS))
+
+$(PNR_DIR)/5_grt.odb: $(STAMP_DIR)/5_grt.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/5_grt.log flow/grt.tcl
 
-$(PNR_DIR)/6_route.odb: flow/drt.tcl $(BACKEND_TCL) $(PNR_DIR)/5_grt.odb
+$(STAMP_DIR)/6_route.sha: flow/drt.tcl $(BACKEND_TCL) $(PNR_DIR)/5_grt.odb FORCE
+	$(call stamp,$(DRT_SETTINGS))
+
+$(PNR_DIR)/6_route.odb: $(STAMP_DIR)/6_route.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/6_route.log flow/drt.tcl
 
 # The ECO reads the routed database's own extraction.
-$(PNR_DIR)/6_route.spef: flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb
+$(STAMP_DIR)/6_rcx.sha: flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb FORCE
+	$(call stamp,$(RCX_SETTINGS))
+
+$(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
 	RCX_STAGE=6_route $(OPENROAD_RUN) -log $(PNR_DIR)/logs/6_rcx.log flow/rcx.tcl
 
-$(PNR_DIR)/7_eco.odb: flow/eco.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef
+$(STAMP_DIR)/7_eco.sha: flow/eco.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco.log flow/eco.tcl
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds &: \
-    flow/finish.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb
+$(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb FORCE
+	$(call stamp,$(FINISH_SETTINGS))
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds &: $(STAMP_DIR)/8_finish.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/8_finish.log flow/finish.tcl
 
-$(PNR_DIR)/final.spef $(PNR_DIR)/rc/final.nets.csv $(PNR_DIR)/endpoints/final.txt &: \
-    flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
+$(STAMP_DIR)/9_rcx.sha: flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
+	$(call stamp,$(RCX_SETTINGS))
+
+$(PNR_DIR)/final.spef $(PNR_DIR)/rc/final.nets.csv $(PNR_DIR)/endpoints/final.txt &: $(STAMP_DIR)/9_rcx.sha
 	RCX_STAGE=final $(OPENROAD_RUN) -log $(PNR_DIR)/logs/9_rcx.log flow/rcx.tcl
 
 # ============================================================================
@@ -111,7 +167,10 @@ $(PNR_DIR)/final.spef $(PNR_DIR)/rc/final.nets.csv $(PNR_DIR)/endpoints/final.tx
 ENDPOINT_FILES = $(foreach stage,3_place 4_cts 5_grt final,$(PNR_DIR)/endpoints/$(stage).txt)
 endpoints: $(ENDPOINT_FILES)
 
-$(PNR_DIR)/endpoints/%.txt: flow/endpoints.tcl $(BACKEND_TCL) $(PNR_DIR)/%.odb
+$(STAMP_DIR)/endpoints_%.sha: flow/endpoints.tcl $(BACKEND_TCL) $(PNR_DIR)/%.odb FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(PNR_DIR)/endpoints/%.txt: $(STAMP_DIR)/endpoints_%.sha
 	ENDPOINT_STAGE=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/endpoints_$*.log flow/endpoints.tcl
 
 # The tables are written whatever the result, and the rule fails on a miss.
@@ -156,17 +215,33 @@ slack-by-stage-fails:
 	fi
 
 # ============================================================================
+# Picture
+# ============================================================================
+
+picture: $(PICTURE)
+
+$(PICTURE): flow/picture.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
+	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/picture.log flow/picture.tcl
+	@mkdir -p $(@D)
+	convert $(PNR_DIR)/reports/final.png -resize $(PICTURE_WIDTH)x -colors 256 $@
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _func.sdc _slow.lib _typical.lib _fast.lib .spef .gds)
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc &: \
-    flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb $(SDC_FUNC)
+$(STAMP_DIR)/views_abstract.sha: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc &: $(STAMP_DIR)/views_abstract.sha
 	VIEW_CORNER=abstract $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_abstract.log flow/views.tcl
 
-$(VIEWS_DIR)/$(TOP)_%.lib: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(SDC_FUNC)
+$(STAMP_DIR)/views_%.sha: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef FORCE
+	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_%.sha
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/final.spef

@@ -54,6 +54,57 @@ proc load_corners {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup repair takes the worst path alone for a fixed number of passes, or
+# is left out with 0 passes. With thousands of endpoints hundreds of ps short
+# until the RTL is pipelined again, a full repair after the tree made no
+# progress in 47 minutes (run C2). Hold repair runs to the end at both corners
+# and may cost setup. It runs with scan_en free, so that the shift paths,
+# which sign-off times in the shift mode, are repaired too.
+proc repair_stage {setup_margin setup_passes hold_margin {hold_iterations 0}} {
+  if {$setup_passes > 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
+      -max_passes $setup_passes -skip_last_gasp -verbose
+    kit_hold_slvt_cap
+  }
+  set limit {}
+  if {$hold_iterations > 0} {
+    set limit [list -max_iterations $hold_iterations]
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$limit -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  kit_hold_slvt_cap
+}
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# Verilog gives nets and instances one name space, and buffers inserted by
+# the flow can share the name of the net they drive (the scan-enable tree of
+# placement does). Such a net takes a suffix, so that the written netlist
+# can be simulated.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    set count 0
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      set new ${name}_net[incr count]
+    }
+    $net rename $new
+    incr renamed
+  }
+  puts "net names: $renamed nets renamed apart from instances of the same name"
+}
+
+# ----------------------------------------------------------------------------
 # Stage figures
 # ----------------------------------------------------------------------------
 

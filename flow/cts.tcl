@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 load_corners [setting PLACED_STAGE]
+rename_clashing_nets
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -130,7 +131,10 @@ foreach cell $trunk_cells {
 # chooses its own clusters: fixed ones of 20 sinks within 30 um spread the
 # arrivals over 66 ps on the full-size trial, against 45 ps. Dummy loads are
 # off because the builder finds no master for them with two corners loaded
-# (CTS-0118).
+# (CTS-0118). The builder's own non-default rules are off: every clock gate
+# roots a tree of its own, so they landed on 685 gated leaf nets in the dense
+# southern band, and global route never freed its overflow (run G1). The
+# trunk gets a rule of its own below.
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
@@ -138,7 +142,8 @@ clock_tree_synthesis \
   -buf_list  [setting CTS_BUFFERS] \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load \
+  -apply_ndr none
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -227,7 +232,7 @@ dict for {inst pins} $macros {
   }
   set net [odb::dbNet_create $block clk_macro_[$inst getId]]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] clk_macro_[$inst getId]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] clk_macro_buffer_[$inst getId]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer getFirstInput] connect [lindex $ancestors 0]
@@ -446,14 +451,23 @@ estimate_parasitics -placement
 stage_figures 4_cts_tree
 
 repair_design
-repair_timing -setup -hold \
-  -setup_margin [setting CTS_SETUP_MARGIN] \
-  -hold_margin  [setting HOLD_MARGIN] \
-  -repair_tns 100
-kit_hold_slvt_cap
+repair_stage [setting CTS_SETUP_MARGIN] [setting CTS_SETUP_PASSES] [setting HOLD_MARGIN] \
+  [setting CTS_HOLD_ITERATIONS]
 detailed_placement
 check_placement
 global_connect
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# Double spacing on the trunk and the two branches alone, set after repair,
+# which then never meets a rule on a net that it buffers.
+create_ndr -name clock_trunk -spacing *2 -width *1
+foreach net [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]] {
+  assign_ndr -ndr clock_trunk -net [get_name $net]
+}
+puts "cts: [llength $trunk_cells] trunk and branch nets on the rule clock_trunk"
 
 estimate_parasitics -placement
 report_clock_latency -clocks clk

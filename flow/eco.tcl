@@ -13,10 +13,24 @@ read_spef -corner ff $spef
 set block [ord::get_db_block]
 
 stage_figures 7_eco_start
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-if {$setup >= 0.0 && $hold >= 0.0} {
-  puts "eco: no setup or hold miss at either corner, the routed database is kept"
+
+# Hold is judged with scan_en free, as repair_stage repairs it. With no setup
+# passes a setup miss alone leaves the routed database as it is.
+proc worst_slack {min_max} {
+  set worst 1e30
+  foreach name [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $name] $min_max])}]
+  }
+  return $worst
+}
+set setup_passes [setting ECO_SETUP_PASSES]
+set setup [worst_slack max]
+unset_case_analysis [get_ports scan_en]
+set hold [worst_slack min]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps with scan_en free" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+if {$hold >= 0.0 && ($setup >= 0.0 || $setup_passes == 0)} {
+  puts "eco: nothing to repair, the routed database is kept"
   save_stage 7_eco
   exit
 }
@@ -33,11 +47,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -hold \
-  -setup_margin [setting ECO_SETUP_MARGIN] \
-  -hold_margin  [setting ECO_HOLD_MARGIN] \
-  -repair_tns 100
-kit_hold_slvt_cap
+repair_stage [setting ECO_SETUP_MARGIN] $setup_passes [setting ECO_HOLD_MARGIN]
 
 set changed {}
 foreach inst [$block getInsts] {

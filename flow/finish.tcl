@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 filler_placement [setting FILL_CELLS]
 check_placement
 global_connect
+rename_clashing_nets
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -35,18 +35,15 @@ stage_figures 5_grt_route
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_grt_design.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold \
-  -setup_margin [setting GRT_SETUP_MARGIN] \
-  -hold_margin  [setting HOLD_MARGIN] \
-  -repair_tns 100
-kit_hold_slvt_cap
 global_route -start_incremental
+repair_stage [setting GRT_SETUP_MARGIN] [setting GRT_SETUP_PASSES] [setting HOLD_MARGIN] \
+  [setting GRT_HOLD_ITERATIONS]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_grt_timing.rpt]
 check_placement

@@ -75,8 +75,13 @@ SIGNAL_LAYERS      ?= M2-M7
 # Placement
 # ----------------------------------------------------------------------------
 
+# CI places without the timing-driven passes, which triple the stage's time.
+# Any goal beyond placement takes them (run P5), so the full flow and CI
+# stamp different placements.
+PLACE_ONLY_GOALS         = test ci function kit synth floorplan pdn place check-floorplan \
+                           check-floorplan-fails place-gates-fail check-cells early early-synth
 PLACE_DENSITY            ?= 0.62
-PLACE_TIMING_DRIVEN      ?= 0
+PLACE_TIMING_DRIVEN      ?= $(if $(filter-out $(PLACE_ONLY_GOALS),$(MAKECMDGOALS)),1,0)
 PLACE_ROUTABILITY_DRIVEN ?= 0
 SCAN_CHAINS              ?= 8
 SCAN_LOCKUP_CELL         ?= DLLx1_ASAP7_75t_R
@@ -104,21 +109,47 @@ export $(PNR_SETTINGS)
 # Stages
 # ----------------------------------------------------------------------------
 
+# Each stage waits on a stamp of its inputs' content and its settings (see
+# 'stamp' in the Makefile), so that it is redone when one of them changes and
+# never for a date alone. THREADS is no setting of a stage's result.
+STAMP_DIR      = $(PNR_DIR)/stamps
+KIT_SETTINGS   = PLATFORM_DIR KIT_DIR TECH_LEF SC_LEFS MACRO_NAMES MACRO_LEFS RC_TCL SDC_FUNC TOP \
+  CORE_ASPECT MACRO_COUNT
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) NETLIST TRACKS_TCL PLACE_SITE CORE_UTILIZATION CORE_ROWS \
+  CORE_MARGIN_ROWS MACRO_ROW_DROP MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE PIN_LAYER_H \
+  PIN_LAYER_V PIN_LENGTH PIPE0 PIPE1 ROLE_TAIL0 ROLE_TAIL1 ROLE_SLOT_A0 ROLE_SLOT_A1 ROLE_SLOT_B0 \
+  ROLE_SLOT_B1 ROLE_ENQ_STATE ROLE_DEQ_STATE ROLE_WRITE_QUEUE REGISTER_BLOCK
+PDN_SETTINGS   = $(KIT_SETTINGS) MACRO_HALO_X MACRO_HALO_Y
+PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN \
+  SCAN_CHAINS SCAN_LOCKUP_CELL SYNC_FIRST_STAGE SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT \
+  PLACE_DONT_USE PORT_BUFFER PLACE_REPAIR_TNS PLACE_REPAIR_PASSES PLACE_SETUP_MARGIN \
+  LOOP_REGISTERS TAIL_TABLES
+
 .PHONY: floorplan pdn place check-floorplan check-floorplan-fails place-gates-fail
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
 place:     $(PNR_DIR)/3_place.odb
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/lib/pnr.tcl $(PNR_KIT) $(NETLIST) $(SDC_FUNC)
+$(STAMP_DIR)/1_floorplan.sha: flow/floorplan.tcl flow/scan_swap.tcl flow/lib/pnr.tcl $(PNR_KIT) $(NETLIST) \
+    $(SDC_FUNC) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.sha
 	@mkdir -p $(PNR_DIR)/logs
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_pdn.odb: flow/pdn.tcl flow/lib/pnr.tcl $(PNR_DIR)/1_floorplan.odb
+$(STAMP_DIR)/2_pdn.sha: flow/pdn.tcl flow/lib/pnr.tcl $(PNR_KIT) $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(PDN_SETTINGS))
+
+$(PNR_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/2_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/lib/pnr.tcl flow/kit/slvt.tcl flow/settings.mk \
-    $(PNR_KIT) $(PNR_DIR)/2_pdn.odb
+$(STAMP_DIR)/3_place.sha: flow/place.tcl flow/scan_stitch.tcl flow/lib/pnr.tcl flow/kit/slvt.tcl $(PNR_KIT) \
+    $(SDC_FUNC) $(PNR_DIR)/2_pdn.odb FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(PNR_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/3_place.log flow/place.tcl
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # check_floorplan.py : floorplan and scan targets on a layout database
 # ============================================================================
 
-# Run inside OpenROAD:  openroad -python -exit scripts/check_floorplan.py [--stage floorplan|place] DB
+# Run inside OpenROAD:  openroad -python -exit scripts/check_floorplan.py [--stage floorplan|place|final] DB
 # Settings come from the environment (make exports them), else from
 # flow/pnr.mk and flow/backend.mk.
 
@@ -67,7 +67,7 @@ def wildcard(pattern, text):
 # ----------------------------------------------------------------------------
 
 
-def check_outline(block, settings, um):
+def check_outline(block, settings, um, stage):
     die = block.getDieArea()
     core = block.getCoreArea()
     aspect = float(settings["CORE_ASPECT"])
@@ -96,10 +96,16 @@ def check_outline(block, settings, um):
             cells += area
     final = (cells + macros) / (core_w * core_h)
     print(f"utilization     {100 * planned:6.2f} % at the floorplan (target {100 * target:.0f} %), "
-          f"{100 * final:6.2f} % now")
+          f"{100 * final:6.2f} % {'in the final database' if stage == 'final' else 'now'}")
     check(abs(planned - target) < 0.005,
           f"floorplan utilization {100 * planned:.2f} % is not {100 * target:.0f} %")
     check(abs(macro_property.getValue() - macros) < 1.0, "macro area differs from the floorplan's")
+
+    # At the floorplan the database still holds the scan netlist's cells
+    # alone, so the recorded cell area must be theirs.
+    if stage == "floorplan":
+        check(abs(cell_property.getValue() - cells) < 1.0,
+              f"recorded cell area {cell_property.getValue():.1f} um2 is not the netlist's {cells:.1f} um2")
 
 
 # ----------------------------------------------------------------------------
@@ -260,7 +266,7 @@ def check_pins(block, settings, um):
 # ----------------------------------------------------------------------------
 
 
-def check_layers(block, settings):
+def check_layers(block, settings, stage):
     with open(os.path.join(ROOT, "signoff", "pcp.limits.toml"), "rb") as handle:
         limit = layer_number(tomllib.load(handle)["routing"]["top_layer"])
     ranges = {"SIGNAL_LAYERS": settings["SIGNAL_LAYERS"]}
@@ -283,9 +289,11 @@ def check_layers(block, settings):
     check(int(settings["PIN_LAYER_H"][1:]) <= limit and int(settings["PIN_LAYER_V"][1:]) <= limit,
           "pin layers pass the limit")
     above = 0
+    routed = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
+        routed += 1
         decoder = odb.dbWireDecoder()
         decoder.begin(net.getWire())
         while True:
@@ -298,7 +306,11 @@ def check_layers(block, settings):
                 if layer is not None and re.match(r"^M\d+$", layer.getName()) \
                         and layer_number(layer.getName()) > limit:
                     above += 1
+    if routed or stage == "final":
+        print(f"wires           {routed} routed signal nets, {above} shapes above M{limit}")
     check(above == 0, f"{above} signal wire shapes above M{limit}")
+    if stage == "final":
+        check(routed > 0, "the final database holds no routed signal net")
 
 
 # ----------------------------------------------------------------------------
@@ -438,8 +450,8 @@ def main(arguments):
     if arguments and arguments[0] == "--stage":
         stage = arguments[1]
         arguments = arguments[2:]
-    if len(arguments) != 1 or stage not in ("floorplan", "place"):
-        print("usage: check_floorplan.py [--stage floorplan|place] DATABASE")
+    if len(arguments) != 1 or stage not in ("floorplan", "place", "final"):
+        print("usage: check_floorplan.py [--stage floorplan|place|final] DATABASE")
         return 2
     settings = read_settings()
     database = odb.dbDatabase.create()
@@ -453,11 +465,11 @@ def main(arguments):
         return value / dbu
 
     print(f"check_floorplan: {arguments[0]} at stage {stage}")
-    check_outline(block, settings, um)
+    check_outline(block, settings, um, stage)
     check_macros(block, settings, um)
     check_register_block(block, settings, stage)
     check_pins(block, settings, um)
-    check_layers(block, settings)
+    check_layers(block, settings, stage)
     check_scan(block, settings, stage)
 
     for miss in misses:

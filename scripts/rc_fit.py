@@ -37,10 +37,17 @@ def fail(message):
 # Inputs
 # ----------------------------------------------------------------------------
 
+def open_input(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+
 def read_layer_caps(path):
     caps = {}
     pattern = re.compile(r"^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
-    with open(path) as stream:
+    with open_input(path) as stream:
         for line in stream:
             match = pattern.match(line.strip())
             if match:
@@ -57,7 +64,7 @@ def read_factors(path):
         return factors
     pattern = re.compile(r"^\s*(M\d)\s+\{\s*(\S+)\s+(\S+)\s*\}")
     found = 0
-    with open(path) as stream:
+    with open_input(path) as stream:
         for line in stream:
             match = pattern.match(line)
             if match and match.group(1) in factors:
@@ -70,7 +77,7 @@ def read_factors(path):
 
 def read_nets(path, min_length):
     nets = []
-    with open(path) as stream:
+    with open_input(path) as stream:
         reader = csv.DictReader(line for line in stream if not line.startswith("#"))
         needed = ["net", "kind", "estimate_ff", "extracted_ff"] + \
             [f"grt_{m}" for m in METALS] + [f"drt_{m}" for m in METALS]
@@ -87,7 +94,10 @@ def read_nets(path, min_length):
                     "detailed": [float(row[f"drt_{m}"]) for m in METALS],
                 }
             except (TypeError, ValueError):
-                fail(f"{path} line {number} does not parse")
+                fail(f"{path} data row {number - 1} does not parse")
+            values = [net["estimate"], net["extracted"]] + net["global"] + net["detailed"]
+            if not all(math.isfinite(value) and value >= 0.0 for value in values):
+                fail(f"{path} data row {number - 1} holds a negative or non-finite value")
             net["length"] = sum(net["detailed"])
             if net["length"] > min_length:
                 if net["extracted"] <= 0.0:
