@@ -46,10 +46,11 @@ CLOCK_TREE_LAYERS    ?= M5-M6
 GRT_ADJUSTMENT       ?= 0.25
 GRT_SETUP_PASSES     ?= 50
 
-# Hold repair after the tree is bounded (CTS_HOLD_ITERATIONS); global route
-# tops it up for at most this many endpoint iterations, and what is left
-# stands as a miss in sign-off.
-GRT_HOLD_ITERATIONS  ?= 3000
+# Hold repair after the tree is bounded (CTS_HOLD_ITERATIONS). Global route
+# tops it up for at most this many endpoint iterations, since the tree's
+# 4,000 took about 80 minutes on the full-size block, and what is left stands
+# as a miss in sign-off.
+GRT_HOLD_ITERATIONS  ?= 300
 DRT_ITERATIONS       ?= 64
 
 # ----------------------------------------------------------------------------
@@ -63,7 +64,10 @@ ECO_HOLD_MARGIN      ?= 5
 # and a miss of hundreds of ps is not closed by sizing. A hold miss alone
 # starts the ECO.
 ECO_SETUP_PASSES     ?= 0
-ROUTED_STAGE         ?= 7_eco
+# The first full pass finishes from the detailed route. The ECO repairs hold
+# without a bound and reroutes, which is meant for the last few misses, not
+# the thousands that the bounded repair leaves.
+ROUTED_STAGE         ?= 6_route
 FILL_CELLS           ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 GDS_ALLOW_EMPTY      ?= fakeregfile_.*
 RCX_RULES            ?= $(PLATFORM_DIR)/rcx_patterns.rules
