@@ -32,10 +32,10 @@ HOLD_MARGIN          ?= 10
 # pipelining must close.
 CTS_SETUP_PASSES     ?= 50
 
-# Hold repair after the tree stops after this many endpoint iterations (0:
-# no bound). Unbounded, it ran 110 minutes and 9,000 buffers on the placed
-# block of run P5 and stalled at -55 ps on one scan input; the endpoints it
-# leaves are topped up at global route and stand as misses in sign-off.
+# Hold repair after the tree is given a bound of this many endpoint
+# iterations, which this OpenROAD does not honour: the full-size block's
+# repair went through all 14,477 failing endpoints in about 150 minutes and
+# stalled at -55 ps on one scan input.
 CTS_HOLD_ITERATIONS  ?= 4000
 
 # ----------------------------------------------------------------------------
@@ -46,11 +46,10 @@ CLOCK_TREE_LAYERS    ?= M5-M6
 GRT_ADJUSTMENT       ?= 0.25
 GRT_SETUP_PASSES     ?= 50
 
-# Hold repair after the tree is bounded (CTS_HOLD_ITERATIONS). Global route
-# tops it up for at most this many endpoint iterations, since the tree's
-# 4,000 took about 80 minutes on the full-size block, and what is left stands
-# as a miss in sign-off.
-GRT_HOLD_ITERATIONS  ?= 300
+# Global route repairs setup only (GRT_HOLD_REPAIR 0), since a second
+# unbounded hold repair would take as long as the tree's. What hold misses
+# remain stand in sign-off.
+GRT_HOLD_REPAIR      ?= 0
 DRT_ITERATIONS       ?= 64
 
 # ----------------------------------------------------------------------------
@@ -86,7 +85,7 @@ VIEWS_DIR            ?= build/views
 
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW HOLD_MARGIN \
-  CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_SETUP_PASSES GRT_HOLD_ITERATIONS DRT_ITERATIONS \
+  CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS \
   ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
@@ -96,7 +95,7 @@ CTS_SETTINGS     = $(KIT_SETTINGS) PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OF
   CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW \
   HOLD_MARGIN CTS_SETUP_MARGIN CTS_SETUP_PASSES CTS_HOLD_ITERATIONS
 GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMENT HOLD_MARGIN \
-  GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_ITERATIONS
+  GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS
 ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY

@@ -42,8 +42,16 @@ global_route -end_incremental -congestion_report_file [file join $reports 5_grt_
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_stage [setting GRT_SETUP_MARGIN] [setting GRT_SETUP_PASSES] [setting HOLD_MARGIN] \
-  [setting GRT_HOLD_ITERATIONS]
+
+# Hold repair here only when asked for. Its -max_iterations does not bound
+# it, and after the tree it went through every one of 14,477 endpoints.
+if {[setting GRT_HOLD_REPAIR] eq "1"} {
+  repair_stage [setting GRT_SETUP_MARGIN] [setting GRT_SETUP_PASSES] [setting HOLD_MARGIN]
+} elseif {[setting GRT_SETUP_PASSES] > 0} {
+  repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN] -repair_tns 0 \
+    -max_passes [setting GRT_SETUP_PASSES] -skip_last_gasp -verbose
+  kit_hold_slvt_cap
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_grt_timing.rpt]
 check_placement
