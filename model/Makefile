@@ -6,7 +6,7 @@ BUILD   ?= ../build/model
 RUMUR   ?= rumur
 CC      ?= gcc
 CFLAGS  := -O2 -mcx16
-THREADS := 4
+THREADS := 2
 LIMIT   := 300
 
 # ============================================================================
@@ -49,29 +49,28 @@ $(BUILD):
 # Mutants: each plants one known fault and must be caught
 # ============================================================================
 
-MUTANTS := msg_read_early msg_head_to_link pipe_empty_e0_e2 pipe_forward_one pipe_refill_stale
+MUTANTS := msg_read_early msg_head_to_link \
+           pipe_claim_e1 pipe_forward_one pipe_read_in_wq pipe_late_close \
+           pipe_keep_entry pipe_no_merge pipe_cut_same
 
 mutants: $(MUTANTS:%=$(BUILD)/mutant_%.caught)
 
-$(BUILD)/mutant_msg_read_early.m: pcp_msg.m | $(BUILD)
-	sed 's/state\[q\]\.nlink > 0 & !read_msg/far(q) > 0 \& !read_msg/' $< > $@
-	! cmp -s $< $@
+# mutant name, source model, sed expression
+define mutant
+$(BUILD)/mutant_$(1).m: $(2) | $(BUILD)
+	sed '$(3)' $$< > $$@
+	! cmp -s $$< $$@
+endef
 
-$(BUILD)/mutant_msg_head_to_link.m: pcp_msg.m | $(BUILD)
-	sed 's/send_slot(q, state\[q\]\.hs, closed);/push_wq(q, closed);/' $< > $@
-	! cmp -s $< $@
-
-$(BUILD)/mutant_pipe_empty_e0_e2.m: pcp_pipe.m | $(BUILD)
-	sed 's/ | (e3\.valid & e3\.queue = q);/;/' $< > $@
-	! cmp -s $< $@
-
-$(BUILD)/mutant_pipe_forward_one.m: pcp_pipe.m | $(BUILD)
-	sed 's/elsif e4\.valid & e4\.queue = q then/elsif false then/' $< > $@
-	! cmp -s $< $@
-
-$(BUILD)/mutant_pipe_refill_stale.m: pcp_pipe.m | $(BUILD)
-	sed 's/if r2\.valid & r2\.slot = state\[r2\.queue\]\.hk then/if r2.valid then/' $< > $@
-	! cmp -s $< $@
+$(eval $(call mutant,msg_read_early,pcp_msg.m,s/^    !queued(pipe_of(q), head_next(q))/    true/))
+$(eval $(call mutant,msg_head_to_link,pcp_msg.m,s/send_slot(q, state\[q\]\.hs, closed);/push_wq(q, closed);/))
+$(eval $(call mutant,pipe_claim_e1,pcp_pipe.m,s/d1_next\.seen := inc(d1_next\.seen)/d1_next.seen := d1_next.seen/))
+$(eval $(call mutant,pipe_forward_one,pcp_pipe.m,s/^        e1_next\.data := e2\.word;/        undefine e1_next.data;/))
+$(eval $(call mutant,pipe_read_in_wq,pcp_pipe.m,s/fetch_first := !queued(look);/fetch_first := true;/))
+$(eval $(call mutant,pipe_late_close,pcp_pipe.m,s/elsif sw_valid \& sw_queue = r1\.queue \& sw_slot = s then/elsif false then/))
+$(eval $(call mutant,pipe_keep_entry,pcp_pipe.m,s/^    if op_eff \& retire then/    if false then/))
+$(eval $(call mutant,pipe_no_merge,pcp_pipe.m,s/if same \& !e_drop then/if false then/))
+$(eval $(call mutant,pipe_cut_same,pcp_pipe.m,s/ct_want := !same \& e2_room/ct_want := e2_room/))
 
 $(BUILD)/mutant_%.caught: $(BUILD)/mutant_%.bin
 	! timeout $(LIMIT) $< > $(BUILD)/mutant_$*.log 2>&1

@@ -3,9 +3,11 @@
 -- ============================================================================
 --
 -- Every unit step is one atomic rule, and every transfer between units is a
--- message that waits in its own channel: slot writes, write-queue entries,
--- link-write completions and link-read data. A message that its receiver
--- does not expect is an error.
+-- message that waits in its own channel: slot writes, write-queue entries
+-- and link-read data. A message that its receiver does not expect is an
+-- error. The decoder takes a slot word from a slot write that has not
+-- landed, as the slot read forwarding does, and a retiring head cancels
+-- such a write.
 --
 -- Left out: cycle timing, the encoder and refill pipelines, the enqueue-state
 -- copy (the decoder reads the open word directly), cut-through, the error
@@ -50,17 +52,17 @@ type
   end;
 
   queue_state_t : record
-    open  : boolean;
-    tail  : word_t;                  -- open word
-    hk    : boolean;                 -- head word closed
-    nk    : boolean;                 -- next word closed and owned by a slot
-    hs    : slot_t;
-    slot  : array [slot_t] of slot_state_t;
-    exp   : 0..RUN;
-    nwq   : 0..2*WQ_DEPTH;              -- write queue and done channel
-    nlink : length_t;
-    fill  : boolean;                 -- prefetch queue, depth one
-    entry : ptr_t;
+    open   : boolean;
+    tail   : word_t;                 -- open word
+    hk     : boolean;                -- head word closed
+    nk     : boolean;                -- next word closed and owned by a slot
+    hs     : slot_t;
+    slot   : array [slot_t] of slot_state_t;
+    exp    : 0..RUN;
+    far    : boolean;                -- closed words beyond the next word
+    newest : ptr_t;                  -- base of the newest far word, while far
+    fill   : boolean;                -- prefetch queue, depth one
+    entry  : ptr_t;
   end;
 
 var
@@ -72,8 +74,6 @@ var
   read_slot  : array [queue_t] of slot_t;
   wq         : array [pipe_t] of array [0..WQ_DEPTH-1] of entry_t;
   wq_count   : array [pipe_t] of 0..WQ_DEPTH;
-  done       : array [pipe_t] of array [0..WQ_DEPTH-1] of queue_t;
-  done_count : array [pipe_t] of 0..WQ_DEPTH;
   request    : array [queue_t] of boolean;
 
   -- link memory
@@ -94,9 +94,23 @@ begin
   if SAME_PIPE then return 0; else return q; endif;
 end;
 
-function far(q : queue_t) : 0..POINTERS+2*WQ_DEPTH;
+-- The write queue keeps the address of every word between its push and
+-- its link transfer, and a link read waits while its address is there.
+function queued(p : pipe_t; a : ptr_t) : boolean;
 begin
-  return state[q].nwq + state[q].nlink;
+  for i : 0..WQ_DEPTH-1 do
+    if i < wq_count[p] then
+      if wq[p][i].word.ptr[0] = a then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- A closed head or next word is readable once it is in its slot or on its
+-- way there as a slot write; a link read in flight is not readable.
+function readable(q : queue_t; s : slot_t) : boolean;
+begin
+  return state[q].slot[s].present | write_msg[q][s].present;
 end;
 
 function holds_nothing(q : queue_t) : boolean;
@@ -121,7 +135,43 @@ begin
   wq[p][wq_count[p]].queue := q;
   wq[p][wq_count[p]].word  := w;
   wq_count[p] := wq_count[p] + 1;
-  state[q].nwq := state[q].nwq + 1;
+  state[q].far    := true;
+  state[q].newest := w.ptr[0];
+end;
+
+-- Expanded pointers are undefined in the word, because they are never read
+-- again and a stale copy of a reused pointer would multiply the states.
+procedure expand_slot(q : queue_t);
+var s : slot_t;
+begin
+  s := state[q].hs;
+  state[q].fill := true;
+  if state[q].slot[s].present then
+    state[q].entry := state[q].slot[s].word.ptr[state[q].exp];
+    undefine state[q].slot[s].word.ptr[state[q].exp];
+  else
+    state[q].entry := write_msg[q][s].word.ptr[state[q].exp];
+    undefine write_msg[q][s].word.ptr[state[q].exp];
+  endif;
+  state[q].exp := state[q].exp + 1;
+end;
+
+function head_count(q : queue_t) : index_t;
+begin
+  if state[q].slot[state[q].hs].present then
+    return state[q].slot[state[q].hs].word.count;
+  else
+    return write_msg[q][state[q].hs].word.count;
+  endif;
+end;
+
+function head_next(q : queue_t) : ptr_t;
+begin
+  if state[q].slot[state[q].hs].present then
+    return state[q].slot[state[q].hs].word.next;
+  else
+    return write_msg[q][state[q].hs].word.next;
+  endif;
 end;
 
 procedure new_word(q : queue_t; p : ptr_t);
@@ -141,7 +191,6 @@ startstate
   undefine read_msg;
   undefine read_slot;
   undefine wq;
-  undefine done;
   undefine link;
   undefine order;
   for q : queue_t do
@@ -150,8 +199,7 @@ startstate
     state[q].nk      := false;
     state[q].hs      := 0;
     state[q].exp     := 0;
-    state[q].nwq     := 0;
-    state[q].nlink   := 0;
+    state[q].far     := false;
     state[q].fill    := false;
     for s : slot_t do
       state[q].slot[s].present := false;
@@ -162,8 +210,7 @@ startstate
     order_len[q] := 0;
   end;
   for p : pipe_t do
-    wq_count[p]   := 0;
-    done_count[p] := 0;
+    wq_count[p] := 0;
   end;
   for p : ptr_t do
     live[p]  := false;
@@ -208,7 +255,7 @@ ruleset q : queue_t; p : ptr_t; fits : boolean do
           send_slot(q, state[q].hs, closed);
           state[q].hk := true;
         endif;
-      elsif !state[q].nk & far(q) = 0 then
+      elsif !state[q].nk & !state[q].far then
         send_slot(q, 1 - state[q].hs, closed);
         state[q].nk := true;
       else
@@ -242,7 +289,7 @@ end;
 
 ruleset p : pipe_t do
   rule "link write accepted"
-    wq_count[p] > 0 & done_count[p] < WQ_DEPTH
+    wq_count[p] > 0
   ==>
   var e : entry_t;
   begin
@@ -260,30 +307,6 @@ ruleset p : pipe_t do
     end;
     undefine wq[p][WQ_DEPTH-1];
     wq_count[p] := wq_count[p] - 1;
-
-    done[p][done_count[p]] := e.queue;
-    done_count[p] := done_count[p] + 1;
-  end;
-
-  rule "link write done"
-    done_count[p] > 0
-  ==>
-  var q : queue_t;
-  begin
-    q := done[p][0];
-    assert state[q].nwq > 0 "done for a queue with no word in the write queue";
-    state[q].nwq   := state[q].nwq - 1;
-    state[q].nlink := state[q].nlink + 1;
-
-    for i : 0..WQ_DEPTH-2 do
-      if i + 1 < done_count[p] then
-        done[p][i] := done[p][i+1];
-      else
-        undefine done[p][i];
-      endif;
-    end;
-    undefine done[p][WQ_DEPTH-1];
-    done_count[p] := done_count[p] - 1;
   end;
 end;
 
@@ -292,18 +315,12 @@ end;
 -- ============================================================================
 
 ruleset q : queue_t do
-  -- Expanded pointers are undefined in the word, because they are never read
-  -- again and a stale copy of a reused pointer would multiply the states.
   rule "expand closed head"
-    !state[q].fill & state[q].hk &
-    state[q].slot[state[q].hs].present &
-    state[q].exp <= state[q].slot[state[q].hs].word.count
+    !state[q].fill & state[q].hk & readable(q, state[q].hs) &
+    state[q].exp <= head_count(q)
   ==>
   begin
-    state[q].fill  := true;
-    state[q].entry := state[q].slot[state[q].hs].word.ptr[state[q].exp];
-    undefine state[q].slot[state[q].hs].word.ptr[state[q].exp];
-    state[q].exp   := state[q].exp + 1;
+    expand_slot(q);
   end;
 
   rule "expand open head"
@@ -317,32 +334,40 @@ ruleset q : queue_t do
     state[q].exp   := state[q].exp + 1;
   end;
 
-  -- The read goes to the head word's next base, which is the oldest far word.
+  -- The read goes to the head word's next base, which is the oldest far
+  -- word. Far words remain exactly when that base is not the newest one.
   rule "link read"
-    state[q].hk & !state[q].nk &
-    state[q].slot[state[q].hs].present &
-    state[q].nlink > 0 & !read_msg[q].present
+    state[q].hk & !state[q].nk & readable(q, state[q].hs) &
+    state[q].far & !read_msg[q].present &
+    !queued(pipe_of(q), head_next(q))
   ==>
   var a : ptr_t;
   begin
-    a := state[q].slot[state[q].hs].word.next;
+    a := head_next(q);
     assert live[a] "link read of an entry not written";
-    assert !state[q].slot[1 - state[q].hs].present "link read into a present slot";
+    assert !readable(q, 1 - state[q].hs) "link read into a readable slot";
     read_msg[q].present := true;
     read_msg[q].word    := link[a];
     read_slot[q]        := 1 - state[q].hs;
     live[a] := false;
     undefine link[a];
-    undefine state[q].slot[state[q].hs].word.next;
-    state[q].nk    := true;
-    state[q].nlink := state[q].nlink - 1;
+    if state[q].slot[state[q].hs].present then
+      undefine state[q].slot[state[q].hs].word.next;
+    else
+      undefine write_msg[q][state[q].hs].word.next;
+    endif;
+    state[q].nk := true;
+    if a = state[q].newest then
+      state[q].far := false;
+      undefine state[q].newest;
+    endif;
   end;
 
   rule "link data returns"
     read_msg[q].present
   ==>
   begin
-    assert !state[q].slot[read_slot[q]].present "link data for a present slot";
+    assert !readable(q, read_slot[q]) "link data for a readable slot";
     assert state[q].hk & (read_slot[q] = state[q].hs | state[q].nk)
       "link data for a slot that holds no word of the queue";
     state[q].slot[read_slot[q]] := read_msg[q];
@@ -352,14 +377,17 @@ ruleset q : queue_t do
   end;
 
   -- A fully expanded closed head retires only once its successor is known.
+  -- A slot write of the head that has not landed is cancelled.
   rule "retire head"
-    state[q].hk & state[q].slot[state[q].hs].present &
-    state[q].exp = state[q].slot[state[q].hs].word.count + 1 &
-    (state[q].nk | far(q) = 0)
+    state[q].hk & readable(q, state[q].hs) &
+    state[q].exp = head_count(q) + 1 &
+    (state[q].nk | !state[q].far)
   ==>
   begin
     undefine state[q].slot[state[q].hs].word;
     state[q].slot[state[q].hs].present := false;
+    undefine write_msg[q][state[q].hs];
+    write_msg[q][state[q].hs].present := false;
     state[q].hs  := 1 - state[q].hs;
     state[q].exp := 0;
     if state[q].nk then
@@ -421,7 +449,7 @@ end;
 
 invariant "far words only behind a closed head and next"
   forall q : queue_t do
-    far(q) > 0 -> state[q].hk
+    state[q].far -> state[q].hk
   end;
 
 invariant "next closed only behind a closed head"
