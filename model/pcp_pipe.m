@@ -2,80 +2,134 @@
 -- pcp_pipe.m : cycle model of one pipe
 -- ============================================================================
 --
--- One rule is one clock edge of one pipe. Every register, table entry and
--- in-flight transfer of the encoder, refill engine, slot-write buffer, write
--- queue, link ports and request path is part of the state, and each macro
--- read that meets a write to the same entry returns an undefined word, so
--- any use of it is an error.
---
--- Left out: the other pipe, the error path for the other pipe's queues, the
--- dequeue-state table, counters and snapshot, reset and table
--- initialization, tail-table banking (both queues share one bank) and the
--- 6-cycle latency. To finish within five minutes, runs hold at most one
--- offset, one request is in flight on the dequeue port, and deadlock
--- freedom is checked as a bounded wait instead of a liveness property. The
--- refill arbiter picks freely among eligible queues when the waiting
--- request's queue is not eligible, which covers round robin. The slot-write
--- buffer has an entry for every queue and slot, so its overflow and the
--- ready budget for it are not reached at this size.
+-- One rule is one clock edge of one pipe. The state words, fetch bits and
+-- newest bases of the queues, the tail table and its enqueue-state copy, the
+-- claim counts, the slot macros, the slot-write buffer, the write queue with
+-- its address copy, the link reads in flight, the prefetch queues with their
+-- write stage, and the registers of the encoder, refill engine and request
+-- path are all part of the state. A macro read that meets a write to the
+-- same entry returns an undefined word, so any use of it is an error. A
+-- stage reads a state word in the cycle that uses it, which is what the
+-- registered reads with their same-edge bypass give.
 
 -- ============================================================================
 -- Sizes
 -- ============================================================================
 
 const
-  QUEUES     : 2;
-  POINTERS   : 4;
+  QUEUES     : 2;      -- both in bank 0
+  POINTERS   : 3;
   RUN        : 2;      -- base and one offset
-  WQ_DEPTH   : 5;
-  BUF_DEPTH  : 4;
-  FIFO_DEPTH : 2;
+  DEPTH      : 2;      -- prefetch depth
   REQUESTS   : 1;      -- requests in flight on the dequeue port
-  LINK_DELAY : 4;
-  WAIT_LIMIT : 24;     -- cycles a request may wait, link stalls not counted
+  LINK_DELAY : 3;      -- link read issue to slot write
+  COUNTS     : 4;      -- enqueue and claim counts are kept modulo POINTERS + 1
+  WQ_ENTRIES : 32;
+  WQ_STORE   : 3;      -- every queued word holds a live base, so POINTERS
+  BUFFER     : 8;
+  READY_WQ   : 6;      -- free write-queue entries for enqueue ready
+  READY_BUF  : 2;      -- most buffer entries used for enqueue ready
+  RETURNS    : true;   -- link returns of other queues of the bank
+  CLOSES     : false;  -- closes of other queues of the bank
 
 type
-  queue_t  : 0..QUEUES-1;
-  ptr_t    : scalarset(POINTERS);
-  owner_t  : 0..QUEUES;              -- QUEUES means free
-  slot_t   : 0..1;
-  index_t  : 0..RUN-1;
-  length_t : 0..POINTERS;
+  queue_t : 0..QUEUES-1;
+  user_t  : 0..QUEUES;               -- QUEUES is a queue outside the model
+  ptr_t   : scalarset(POINTERS);
+  owner_t : 0..QUEUES;               -- QUEUES means free
+  slot_t  : 0..1;
+  index_t : 0..RUN-1;
+  exp_t   : 0..RUN;
+  count_t : 0..COUNTS-1;
+  take_t  : 0..DEPTH;
+  len_t   : 0..POINTERS;
 
+  -- open word (with the enqueue count) or closed word (with the next base)
   word_t : record
-    valid : boolean;                 -- the queue has an open word
     count : index_t;
     ptr   : array [index_t] of ptr_t;
     next  : ptr_t;
+    enq   : count_t;
   end;
 
-  -- encoder stages
-  enc_t : record
-    valid  : boolean;
-    queue  : queue_t;
-    ptr    : ptr_t;
-    fits   : boolean;
-    data   : word_t;                 -- E2: tail-table read data
+  state_t : record
+    hk   : boolean;                  -- head word closed
+    nk   : boolean;                  -- next word closed
+    hs   : slot_t;                   -- slot of the head
+    hx   : boolean;                  -- closed head fully expanded
+    exp  : exp_t;                    -- head pointers expanded
+    open : boolean;                  -- the queue has an open word
+    hl   : boolean;                  -- open head has pointers left
+    far  : boolean;                  -- far words exist
   end;
 
-  result_t : record
-    valid  : boolean;
-    queue  : queue_t;
-    ptr    : ptr_t;
-    word   : word_t;                 -- new open word
-    close  : boolean;
-    closed : word_t;
+  list_t : record
+    count : take_t;
+    ptr   : array [0..DEPTH-1] of ptr_t;
   end;
 
-  -- refill stages
-  refill_t : record
+  -- encoder
+  e0_t : record
     valid : boolean;
     queue : queue_t;
-    slot  : boolean;                 -- R2: data came from the head slot
-    data  : word_t;
+    ptr   : ptr_t;
+    fits  : boolean;
   end;
 
-  slot_write_t : record
+  e1_t : record
+    valid : boolean;
+    queue : queue_t;
+    ptr   : ptr_t;
+    fits  : boolean;
+    last  : boolean;                 -- previous append was to this queue
+    open  : boolean;
+    data  : word_t;                  -- tail read or the word written with it
+  end;
+
+  e2_t : record
+    valid : boolean;
+    queue : queue_t;
+    ptr   : ptr_t;
+    close : boolean;
+    open  : boolean;
+    word  : word_t;                  -- new open word
+    old   : word_t;                  -- open word before the append
+  end;
+
+  -- refill
+  pick_t : record
+    valid : boolean;
+    queue : queue_t;
+    turn  : boolean;                 -- round robin, not a waiting answer
+  end;
+
+  refill_t : record
+    valid  : boolean;
+    queue  : queue_t;
+    reqdrv : boolean;
+    ok     : boolean;                -- open word read for this queue
+    word   : array [slot_t] of word_t;
+    open   : word_t;
+  end;
+
+  -- request path
+  request_t : record
+    valid   : boolean;
+    queue   : queue_t;
+    claim   : boolean;
+    must    : boolean;               -- a pointer was held for it at acceptance
+    seen    : count_t;
+    claimed : count_t;
+  end;
+
+  entry_t : record
+    live  : boolean;
+    slot  : slot_t;
+    queue : user_t;
+    word  : word_t;
+  end;
+
+  read_t : record
     valid : boolean;
     queue : queue_t;
     slot  : slot_t;
@@ -87,59 +141,49 @@ type
     word  : word_t;
   end;
 
-  request_t : record
-    valid : boolean;
-    queue : queue_t;
-    must  : boolean;                 -- a pointer was held for it at acceptance
-  end;
-
-  queue_state_t : record
-    open    : boolean;
-    otot    : 0..RUN;
-    hk      : boolean;
-    nk      : boolean;
-    hs      : slot_t;
-    present : array [slot_t] of boolean;
-    exp     : 0..RUN;
-    nwq     : 0..WQ_DEPTH;
-    nlink   : length_t;
-    fetch   : boolean;
-    fill    : boolean;               -- prefetch queue, depth one
-    entry   : ptr_t;
-  end;
-
 var
+  -- per queue
+  st       : array [queue_t] of state_t;
+  flight   : array [queue_t] of boolean;
+  fslot    : array [queue_t] of slot_t;
+  newest   : array [queue_t] of ptr_t;
+  pq       : array [queue_t] of list_t;
+
   -- tables
-  tail   : array [queue_t] of word_t;
-  estate : array [queue_t] of word_t;
-  slot   : array [slot_t] of array [queue_t] of word_t;
-  state  : array [queue_t] of queue_state_t;
+  tail     : array [queue_t] of word_t;
+  estate   : array [queue_t] of word_t;
+  claims   : array [queue_t] of count_t;
+  slot     : array [slot_t] of array [queue_t] of word_t;
 
   -- encoder
-  e0 : enc_t;
-  e1 : enc_t;
-  e2 : enc_t;
-  e3 : result_t;
-  e4 : result_t;
+  e0 : e0_t;
+  e1 : e1_t;
+  e2 : e2_t;
   enq_ready : boolean;
 
   -- refill
+  pk : pick_t;
   r1 : refill_t;
-  r2 : refill_t;
+  op : refill_t;
+  w  : record
+         valid : boolean;
+         queue : queue_t;
+         list  : list_t;
+       end;
 
-  -- slot writes, write queue, link ports
-  buffer     : array [0..BUF_DEPTH-1] of slot_write_t;
-  wq         : array [0..WQ_DEPTH-1] of wq_entry_t;
-  wq_count   : 0..WQ_DEPTH;
-  done       : request_t;            -- valid and queue only
-  link_read  : array [0..LINK_DELAY-1] of slot_write_t;
+  -- slot writes, write queue, link reads
+  buf       : array [0..BUFFER-1] of entry_t;
+  buf_count : 0..BUFFER;
+  wq        : array [0..WQ_STORE-1] of wq_entry_t;
+  wq_count  : 0..WQ_STORE;
+  reads     : array [0..LINK_DELAY-1] of read_t;
 
   -- request path
   d0         : request_t;
-  fifo       : array [0..FIFO_DEPTH-1] of request_t;
-  fifo_count : 0..FIFO_DEPTH;
-  deq_ready  : boolean;
-  wait       : 0..WAIT_LIMIT;
+  d1         : request_t;
+  d2         : request_t;
+  fifo       : array [0..REQUESTS-1] of request_t;
+  fifo_count : 0..REQUESTS;
 
   -- link memory
   link : array [ptr_t] of word_t;
@@ -148,69 +192,120 @@ var
   -- reference: owner and order of every pointer
   owner     : array [ptr_t] of owner_t;
   order     : array [queue_t] of array [0..POINTERS-1] of ptr_t;
-  order_len : array [queue_t] of length_t;
+  order_len : array [queue_t] of len_t;
+
+  port_ptr  : ptr_t;
 
 -- ============================================================================
 -- Helpers
 -- ============================================================================
 
-function far(q : queue_t) : 0..WQ_DEPTH+POINTERS;
+function inc(c : count_t) : count_t;
 begin
-  return state[q].nwq + state[q].nlink;
+  if c = COUNTS-1 then return 0; else return c + 1; endif;
 end;
 
-function refill_busy(q : queue_t) : boolean;
+function minus(c : count_t; d : count_t) : count_t;
 begin
-  return (r1.valid & r1.queue = q) | (r2.valid & r2.queue = q);
+  if c >= d then return c - d; else return c + COUNTS - d; endif;
 end;
 
-function eligible(q : queue_t) : boolean;
-var s : queue_state_t;
+function smaller(a : 0..RUN+DEPTH; b : 0..RUN+DEPTH) : 0..RUN+DEPTH;
 begin
-  s := state[q];
-  if refill_busy(q) then return false; endif;
-  if !s.fill & s.hk & s.present[s.hs] then return true; endif;
-  if !s.fill & !s.hk & s.open & s.otot > s.exp then return true; endif;
-  return s.hk & !s.nk & s.nlink > 0 & s.present[s.hs] & !s.fetch;
+  if a < b then return a; else return b; endif;
 end;
 
--- E3 counts too, because the per-queue state takes an append only at the
--- end of E3.
-function append_pending(q : queue_t) : boolean;
+function in_flight() : 0..REQUESTS+3;
+var n : 0..REQUESTS+3;
 begin
-  return (e0.valid & e0.queue = q) | (e1.valid & e1.queue = q) |
-         (e2.valid & e2.queue = q) | (e3.valid & e3.queue = q);
+  n := fifo_count;
+  if d0.valid then n := n + 1; endif;
+  if d1.valid then n := n + 1; endif;
+  if d2.valid then n := n + 1; endif;
+  return n;
 end;
 
-function holds_nothing(q : queue_t) : boolean;
-begin
-  return !state[q].fill & !state[q].hk &
-         (!state[q].open | state[q].otot = state[q].exp) &
-         !append_pending(q);
-end;
-
-function buffer_used() : 0..BUF_DEPTH;
-var n : 0..BUF_DEPTH;
+-- requests in flight that were owed a pointer at acceptance
+function owed(q : queue_t) : 0..REQUESTS+3;
+var n : 0..REQUESTS+3;
 begin
   n := 0;
-  for i : 0..BUF_DEPTH-1 do
-    if buffer[i].valid then n := n + 1; endif;
+  if d0.valid & d0.queue = q & d0.must then n := n + 1; endif;
+  if d1.valid & d1.queue = q & d1.must then n := n + 1; endif;
+  if d2.valid & d2.queue = q & d2.must then n := n + 1; endif;
+  for i : 0..REQUESTS-1 do
+    if i < fifo_count then
+      if fifo[i].queue = q & fifo[i].must then n := n + 1; endif;
+    endif;
   end;
   return n;
 end;
 
--- An answered pointer is never read again from any word, so every copy of
--- it is undefined. A protocol fault that reads it again still shows as a
--- read of an undefined value, and stale copies no longer multiply states.
-procedure forget_in(var w : word_t; a : ptr_t);
+function queued(a : ptr_t) : boolean;
 begin
-  for i : index_t do
-    if !isundefined(w.ptr[i]) then
-      if w.ptr[i] = a then undefine w.ptr[i]; endif;
+  for i : 0..WQ_STORE-1 do
+    if i < wq_count then
+      if wq[i].word.ptr[0] = a then return true; endif;
     endif;
   end;
-  if !isundefined(w.next) then
-    if w.next = a then undefine w.next; endif;
+  return false;
+end;
+
+function head_avail(q : queue_t) : boolean;
+begin
+  return !(flight[q] & fslot[q] = st[q].hs);
+end;
+
+function elig_open(q : queue_t) : boolean;
+begin
+  return !st[q].hk & st[q].hl & pq[q].count < DEPTH;
+end;
+
+function elig_slot(q : queue_t) : boolean;
+var s : state_t;
+begin
+  s := st[q];
+  return s.hk & head_avail(q) &
+         ((!s.hx & pq[q].count < DEPTH) | (s.hx & (s.nk | !s.far)) |
+          (!s.nk & s.far));
+end;
+
+function rd_useful(q : queue_t) : boolean;
+begin
+  return (!st[q].hk & st[q].hl) | (st[q].hk & head_avail(q));
+end;
+
+function busy(q : queue_t) : boolean;
+begin
+  return (d0.valid & d0.queue = q) | (pk.valid & pk.queue = q) |
+         (r1.valid & r1.queue = q) | (op.valid & op.queue = q);
+end;
+
+function candidate(q : queue_t) : boolean;
+begin
+  return (elig_slot(q) | (!d0.valid & elig_open(q))) & !busy(q);
+end;
+
+function any_candidate() : boolean;
+begin
+  for q : queue_t do
+    if candidate(q) then return true; endif;
+  end;
+  return false;
+end;
+
+-- Answered pointers are never read again from any word, so every copy is
+-- made undefined. A fault that reads one again still shows as a read of an
+-- undefined value, and stale copies no longer multiply states.
+procedure forget_in(var x : word_t; a : ptr_t);
+begin
+  for i : index_t do
+    if !isundefined(x.ptr[i]) then
+      if x.ptr[i] = a then undefine x.ptr[i]; endif;
+    endif;
+  end;
+  if !isundefined(x.next) then
+    if x.next = a then undefine x.next; endif;
   endif;
 end;
 
@@ -220,64 +315,74 @@ begin
     forget_in(tail[q], a);
     forget_in(estate[q], a);
     for s : slot_t do
-      if state[q].present[s] then forget_in(slot[s][q], a); endif;
+      forget_in(slot[s][q], a);
     end;
   end;
-  if e2.valid then forget_in(e2.data, a); endif;
-  if e3.valid then
-    forget_in(e3.word, a);
-    if e3.close then forget_in(e3.closed, a); endif;
-  endif;
-  if e4.valid then forget_in(e4.word, a); endif;
-  if r2.valid then forget_in(r2.data, a); endif;
-  for i : 0..BUF_DEPTH-1 do
-    if buffer[i].valid then forget_in(buffer[i].word, a); endif;
+  forget_in(e1.data, a);
+  forget_in(e2.word, a);
+  forget_in(e2.old, a);
+  for s : slot_t do
+    forget_in(r1.word[s], a);
+    forget_in(op.word[s], a);
   end;
-end;
-
-procedure clear_word(var w : word_t);
-begin
-  undefine w;
-  w.valid := false;
-end;
-
-procedure remove_buffer(i : 0..BUF_DEPTH-1);
-begin
-  undefine buffer[i];
-  buffer[i].valid := false;
-end;
-
--- Merge by queue and slot: the newer whole word replaces the older one.
-procedure put_buffer(q : queue_t; s : slot_t; w : word_t);
-var placed : boolean;
-begin
-  assert !state[q].present[s] "close into a present slot";
-  placed := false;
-  for i : 0..BUF_DEPTH-1 do
-    if !placed & buffer[i].valid & buffer[i].queue = q & buffer[i].slot = s then
-      buffer[i].word := w;
-      placed := true;
+  forget_in(r1.open, a);
+  forget_in(op.open, a);
+  for i : 0..BUFFER-1 do
+    if i < buf_count then
+      if buf[i].live then forget_in(buf[i].word, a); endif;
     endif;
   end;
-  for i : 0..BUF_DEPTH-1 do
-    if !placed & !buffer[i].valid then
-      buffer[i].valid := true;
-      buffer[i].queue := q;
-      buffer[i].slot  := s;
-      buffer[i].word  := w;
-      placed := true;
-    endif;
+  for i : 0..LINK_DELAY-1 do
+    if reads[i].valid then forget_in(reads[i].word, a); endif;
   end;
-  assert placed "slot-write buffer overflow";
 end;
 
-procedure land_slot(s : slot_t; q : queue_t; w : word_t);
+-- A slot write must find its entry free and the queue expecting a word
+-- there.
+procedure land(s : slot_t; q : queue_t; x : word_t);
 begin
-  assert !state[q].present[s] "slot write to a present slot";
-  assert state[q].hk & (s = state[q].hs | state[q].nk)
+  assert st[q].hk & ((s = st[q].hs) | (st[q].nk & s != st[q].hs))
     "slot write to a slot that holds no word of the queue";
-  slot[s][q] := w;
-  state[q].present[s] := true;
+  assert isundefined(slot[s][q].count) "slot write over a live word";
+  slot[s][q] := x;
+end;
+
+-- Every count of a queue is taken relative to its claim count, which is
+-- then zero. Only differences and equality of counts are used, so this
+-- changes no behaviour and keeps one state per difference.
+procedure shift(var x : word_t; c : count_t);
+begin
+  if !isundefined(x.enq) then x.enq := minus(x.enq, c); endif;
+end;
+
+procedure normalize();
+var c : count_t;
+begin
+  for q : queue_t do
+    c := claims[q];
+    if c != 0 then
+      shift(tail[q], c);
+      shift(estate[q], c);
+      if e1.valid & e1.queue = q then shift(e1.data, c); endif;
+      if e2.valid & e2.queue = q then
+        shift(e2.word, c);
+        shift(e2.old, c);
+      endif;
+      if r1.valid & r1.queue = q then shift(r1.open, c); endif;
+      if op.valid & op.queue = q then shift(op.open, c); endif;
+      if d1.valid & d1.queue = q then
+        d1.seen    := minus(d1.seen, c);
+        d1.claimed := minus(d1.claimed, c);
+      endif;
+      claims[q] := 0;
+    endif;
+  end;
+end;
+
+procedure clear_request(var r : request_t);
+begin
+  undefine r;
+  r.valid := false;
 end;
 
 -- ============================================================================
@@ -285,51 +390,40 @@ end;
 -- ============================================================================
 
 startstate
-  undefine tail;
-  undefine estate;
-  undefine slot;
-  undefine state;
-  undefine e0; undefine e1; undefine e2; undefine e3; undefine e4;
-  undefine r1; undefine r2;
-  undefine buffer;
-  undefine wq;
-  undefine done;
-  undefine link_read;
-  undefine d0;
-  undefine fifo;
-  undefine link;
-  undefine order;
+  undefine st; undefine fslot; undefine newest; undefine pq;
+  undefine tail; undefine estate; undefine slot;
+  undefine e0; undefine e1; undefine e2;
+  undefine pk; undefine r1; undefine op; undefine w;
+  undefine buf; undefine wq; undefine reads;
+  undefine d0; undefine d1; undefine d2; undefine fifo;
+  undefine link; undefine order; undefine port_ptr;
 
   for q : queue_t do
-    clear_word(tail[q]);
-    clear_word(estate[q]);
-    state[q].open    := false;
-    state[q].otot    := 0;
-    state[q].hk      := false;
-    state[q].nk      := false;
-    state[q].hs      := 0;
-    state[q].exp     := 0;
-    state[q].nwq     := 0;
-    state[q].nlink   := 0;
-    state[q].fetch   := false;
-    state[q].fill    := false;
-    state[q].present[0] := false;
-    state[q].present[1] := false;
+    st[q].hk   := false;
+    st[q].nk   := false;
+    st[q].hs   := 0;
+    st[q].hx   := false;
+    st[q].exp  := 0;
+    st[q].open := false;
+    st[q].hl   := false;
+    st[q].far  := false;
+    flight[q]  := false;
+    pq[q].count := 0;
+    tail[q].count   := 0;
+    tail[q].enq     := 0;
+    estate[q].count := 0;
+    estate[q].enq   := 0;
+    claims[q] := 0;
     order_len[q] := 0;
   end;
   e0.valid := false; e1.valid := false; e2.valid := false;
-  e3.valid := false; e4.valid := false;
-  r1.valid := false; r2.valid := false;
-  for i : 0..BUF_DEPTH-1 do buffer[i].valid := false; end;
-  for i : 0..LINK_DELAY-1 do link_read[i].valid := false; end;
-  for i : 0..FIFO_DEPTH-1 do fifo[i].valid := false; end;
+  pk.valid := false; r1.valid := false; op.valid := false; w.valid := false;
+  for i : 0..LINK_DELAY-1 do reads[i].valid := false; end;
+  buf_count  := 0;
   wq_count   := 0;
+  d0.valid   := false; d1.valid := false; d2.valid := false;
   fifo_count := 0;
-  done.valid := false;
-  d0.valid   := false;
   enq_ready  := true;
-  deq_ready  := true;
-  wait       := 0;
   for p : ptr_t do
     live[p]  := false;
     owner[p] := QUEUES;
@@ -340,374 +434,845 @@ end;
 -- One clock edge
 -- ============================================================================
 
-ruleset enq_valid : boolean; enq_queue : queue_t; enq_ptr : ptr_t; fits : boolean;
-        deq_valid : boolean; deq_queue : queue_t; lmw_ready : boolean;
-        pick : queue_t do
-  rule "clock"
-    (enq_valid -> (enq_ready & owner[enq_ptr] = QUEUES)) &
-    (!enq_valid -> (enq_queue = 0 & !fits)) &
-    (deq_valid -> deq_ready) &
-    (!deq_valid -> deq_queue = 0) &
-    (lmw_ready -> wq_count > 0)
-  ==>
-  var
-    taken      : array [slot_t] of boolean;   -- slot macro write port used
-    r1_next    : refill_t;
-    r2_next    : refill_t;
-    e2_next    : enc_t;
-    e3_next    : result_t;
-    base       : word_t;
-    q          : queue_t;
-    s          : slot_t;
-    w          : word_t;
-    a          : ptr_t;
-    ready_pq   : boolean;                     -- prefetch queue written by R2
-    select     : boolean;
-    chosen     : queue_t;
-    in_flight  : 0..8;
-    head_q     : queue_t;
-    head_valid : boolean;
-    earlier    : 0..FIFO_DEPTH+1;
-    stalled    : boolean;
+-- The enqueue port's pointer is passed in port_ptr, which is undefined
+-- between edges, so that an idle port is one rule and not one per pointer.
+procedure edge(enq_valid : boolean; enq_queue : queue_t; fits : boolean;
+               deq_valid : boolean; deq_queue : queue_t; lmw_ready : boolean;
+               choice : queue_t; other : 0..4);
+var
+    -- answer
+    p_valid, p_pop, p_wait, p_answer, p_from_w : boolean;
+    p_queue : queue_t;
+    a : ptr_t;
+
+    -- link return
+    ret : read_t;
+
+    -- E2
+    es : state_t;
+    eq : queue_t;
+    e_otot : 0..RUN;
+    e_caught, e_drop, e_head, e_next, e_far : boolean;
+    sw_valid : boolean;
+    sw_slot : slot_t;
+    sw_queue : user_t;
+    port : array [slot_t] of boolean;        -- taken by a link return
+    closed : word_t;
+    same, ct_append, ct_want, ct_go, e2_room : boolean;
+    occ_e : 0..2*DEPTH;
+    a_hk, a_nk, a_hx : boolean;
+    a_exp : exp_t;
+    m : state_t;
+
+    -- R2
+    oq : queue_t;
+    os : state_t;
+    head_av, next_av, e2_append, open_ok, pop_r : boolean;
+    open_w, head_w, next_w, first_w, second_w : word_t;
+    occ_r : 0..2*DEPTH;
+    room : take_t;
+    first_ok : boolean;
+    first_count, first_left, first_done, second_count : exp_t;
+    first_take, second_take : take_t;
+    first_full, want_first, fetch_first, retire : boolean;
+    second_next, second_open, second_ok, want_second, fetch_second : boolean;
+    fetch : boolean;
+    fetch_slot : slot_t;
+    look, address : ptr_t;
+    more_far : boolean;
+    n : state_t;
+    list : list_t;
+    op_bus, op_cancel, op_eff, bus_refill : boolean;
+
+    -- slot-write buffer
+    head_alive, head_drain, sw_blocked, sw_direct, buf_push, buf_pop : boolean;
+    written : array [slot_t] of array [queue_t] of boolean;
+
+    -- R0 and pick
+    driven, r0_valid, r0_open, urgent : boolean;
+    r0_queue : queue_t;
+    occ_d, ahead : 0..REQUESTS+3;
+    hits : 0..BUFFER;
+    r1_next, r2_next : refill_t;
+    pk_next : pick_t;
+
+    -- encoder and request path
+    e1_next : e1_t;
+    e2_next : e2_t;
+    tw : word_t;
+    d1_next, d2_next : request_t;
+    q : queue_t;
+    answered, flight_before, ready_next : boolean;
   begin
-    stalled := wq_count > 0 & !lmw_ready;
+    ready_next := WQ_ENTRIES - wq_count >= READY_WQ & buf_count <= READY_BUF;
 
-    -- refill select (R0), from the registered state
-    head_valid := fifo_count > 0;
-    if head_valid then head_q := fifo[0].queue; else head_q := 0; endif;
-    select := false;
-    chosen := 0;
-    if head_valid & eligible(head_q) then
-      select := true;
-      chosen := head_q;
-    elsif eligible(pick) then
-      select := true;
-      chosen := pick;
+    -- ------------------------------------------------------------------------
+    -- Link return of this cycle
+    -- ------------------------------------------------------------------------
+
+    ret := reads[LINK_DELAY-1];
+
+    -- ------------------------------------------------------------------------
+    -- Answer at the FIFO head, with the write-stage bypass
+    -- ------------------------------------------------------------------------
+
+    p_valid := fifo_count > 0;
+    p_pop := false;
+    p_wait := false;
+    p_from_w := false;
+    p_queue := 0;
+    if p_valid then
+      p_queue := fifo[0].queue;
+      if fifo[0].claim then
+        if pq[p_queue].count > 0 then
+          p_pop := true;
+        elsif w.valid & w.queue = p_queue then
+          p_pop := true;
+          p_from_w := true;
+        else
+          p_wait := true;
+        endif;
+      endif;
+    endif;
+    p_answer := p_valid & !p_wait;
+
+    -- ------------------------------------------------------------------------
+    -- E2: close destination and cut-through
+    -- ------------------------------------------------------------------------
+
+    sw_valid := false;
+    sw_slot := 0;
+    sw_queue := QUEUES;
+    e_far := false;
+    e_drop := false;
+    e_head := false;
+    e_next := false;
+    ct_want := false;
+    same := false;
+    eq := 0;
+    undefine closed;
+    if e2.valid then
+      eq := e2.queue;
+      es := st[eq];
+      if e2.open then e_otot := e2.old.count + 1; else e_otot := 0; endif;
+      e_caught := es.exp = e_otot;
+      e_drop := e2.close & !es.hk & e_caught;
+      e_head := e2.close & !es.hk & !e_caught;
+      e_next := e2.close & es.hk & !es.nk & !es.far;
+      e_far  := e2.close & es.hk & (es.nk | es.far);
+      sw_valid := e_head | e_next;
+      sw_queue := eq;
+      if e_head then sw_slot := es.hs; else sw_slot := 1 - es.hs; endif;
+      if e2.close then
+        closed := e2.old;
+        closed.next := e2.ptr;
+        undefine closed.enq;
+      endif;
+
+      same := op.valid & op.queue = eq;
+      ct_append := !e2.close & !es.hk & e_caught;
+      occ_e := pq[eq].count;
+      if w.valid & w.queue = eq then occ_e := occ_e + w.list.count; endif;
+      e2_room := occ_e < DEPTH | (p_pop & p_queue = eq);
+      ct_want := !same & e2_room & (ct_append | e_drop);
     endif;
 
-    -- slot macro writes at this edge: link return first, then the buffer
-    taken[0] := false;
-    taken[1] := false;
-    if link_read[LINK_DELAY-1].valid then
-      taken[link_read[LINK_DELAY-1].slot] := true;
+    -- ------------------------------------------------------------------------
+    -- R2: expand, retire, fetch
+    -- ------------------------------------------------------------------------
+
+    retire := false;
+    fetch := false;
+    fetch_first := false;
+    fetch_slot := 0;
+    list.count := 0;
+    undefine list.ptr;
+    oq := 0;
+    flight_before := false;
+    if op.valid then
+      oq := op.queue;
+      os := st[oq];
+      flight_before := flight[oq];
+      head_av := !(flight[oq] & fslot[oq] = os.hs);
+      next_av := !(flight[oq] & fslot[oq] != os.hs);
+      e2_append := e2.valid & e2.queue = oq & !e2.close;
+      open_ok := op.ok | e2_append;
+      if e2_append then open_w := e2.word; else open_w := op.open; endif;
+      head_w := op.word[os.hs];
+      next_w := op.word[1 - os.hs];
+
+      -- room after this cycle's answer, counting the write stage
+      occ_r := pq[oq].count;
+      if w.valid & w.queue = oq then occ_r := occ_r + w.list.count; endif;
+      if p_pop & p_queue = oq then occ_r := occ_r - 1; endif;
+      room := DEPTH - occ_r;
+
+      -- first word: the head
+      if os.hk then
+        first_ok := head_av;
+        first_w := head_w;
+      else
+        first_ok := open_ok;
+        first_w := open_w;
+      endif;
+      first_left := 0;
+      if first_ok then
+        first_count := first_w.count + 1;
+        if first_count > os.exp then first_left := first_count - os.exp; endif;
+      endif;
+      first_take := smaller(room, first_left);
+      first_done := os.exp + first_take;
+      first_full := os.hk & first_ok & first_done = first_count;
+
+      -- far words
+      want_first := os.hk & head_av & !os.nk & os.far;
+      if want_first then
+        look := head_w.next;
+        fetch_first := !queued(look);
+      endif;
+      retire := first_full & (os.nk | !os.far | fetch_first);
+
+      -- second word: the next word, or the open word
+      second_next := retire & os.nk;
+      second_open := retire & !os.nk & !fetch_first;
+      second_ok := (second_next & next_av) | (second_open & open_ok);
+      if second_next then second_w := next_w; else second_w := open_w; endif;
+      second_take := 0;
+      if second_ok then
+        second_count := second_w.count + 1;
+        second_take := smaller(room - first_take, second_count);
+      endif;
+      want_second := second_next & next_av & os.far;
+      fetch_second := false;
+      if want_second then
+        look := next_w.next;
+        fetch_second := !queued(look);
+      endif;
+      fetch := fetch_first | fetch_second;
+      if fetch_first then fetch_slot := 1 - os.hs; else fetch_slot := os.hs; endif;
+      if fetch then more_far := look != newest[oq]; endif;
+
+      -- new state word
+      n := os;
+      if !retire then
+        n.nk  := os.nk | fetch_first;
+        n.exp := first_done;
+        n.hx  := first_full;
+        if fetch_first then n.far := more_far; endif;
+        if !os.hk & open_ok then n.hl := first_done < first_count; endif;
+      elsif second_next then
+        n.hk  := true;
+        n.hs  := 1 - os.hs;
+        n.nk  := fetch_second;
+        n.exp := second_take;
+        n.hx  := next_av & second_take = second_count;
+        if fetch_second then n.far := more_far; endif;
+      elsif fetch_first then
+        n.hk  := true;
+        n.hs  := 1 - os.hs;
+        n.nk  := false;
+        n.exp := 0;
+        n.hx  := false;
+        n.far := more_far;
+      else
+        n.hk  := false;
+        n.nk  := false;
+        n.exp := second_take;
+        n.hx  := false;
+        n.far := false;
+        if open_ok then n.hl := second_take < second_count; else n.hl := true; endif;
+      endif;
+      n.open := true;
+
+      -- expanded pointers, oldest first
+      list.count := first_take + second_take;
+      for i : 0..DEPTH-1 do
+        if i < first_take then
+          list.ptr[i] := first_w.ptr[os.exp + i];
+        elsif i < first_take + second_take then
+          list.ptr[i] := second_w.ptr[i - first_take];
+        endif;
+      end;
     endif;
 
-    -- refill read (R1) sees the tables before this edge's writes. A head
-    -- that closed after the select has its word still in the slot-write
-    -- buffer, so the read is dropped and the queue is selected again later.
+    -- a background refill on the bus gives way to a cut-through
+    op_bus := op.valid & list.count > 0;
+    op_cancel := op_bus & !op.reqdrv & ct_want;
+    op_eff := op.valid & !op_cancel;
+    ct_go := ct_want & !(op_bus & op.reqdrv);
+    bus_refill := op_eff & op_bus;
+    assert !(bus_refill & ct_go) "two writes on one prefetch-queue bus";
+
+    -- ------------------------------------------------------------------------
+    -- E2 state word, merged with a refill of the same queue
+    -- ------------------------------------------------------------------------
+
+    if e2.valid then
+      a_hk := e_head | (es.hk & !e_drop);
+      a_nk := e_next | es.nk;
+      a_hx := es.hx & !e_drop & !e_head;
+      if e_drop then
+        if ct_go then a_exp := 1; else a_exp := 0; endif;
+      elsif ct_go then
+        a_exp := es.exp + 1;
+      else
+        a_exp := es.exp;
+      endif;
+
+      m.hk  := a_hk;
+      m.nk  := a_nk;
+      m.hs  := es.hs;
+      m.hx  := a_hx;
+      m.exp := a_exp;
+      m.far := es.far | e_far;
+      m.hl  := a_exp < e2.word.count + 1;
+      m.open := true;
+      if same & !e_drop then
+        if e_head then
+          m.hk  := true;
+          m.nk  := false;
+          m.hs  := es.hs;
+          m.exp := n.exp;
+          m.hx  := n.exp = e_otot;
+          m.far := false;
+        elsif e_next & !n.hk then
+          m.hk  := true;
+          m.nk  := false;
+          m.hs  := 1 - es.hs;
+          m.exp := n.exp;
+          m.hx  := n.exp = e_otot;
+          m.far := false;
+        else
+          m.hk  := n.hk;
+          m.nk  := n.nk | e_next;
+          m.hs  := n.hs;
+          m.exp := n.exp;
+          m.hx  := n.hx;
+          m.far := n.far | e_far;
+          m.hl  := n.hl;
+        endif;
+      endif;
+    endif;
+
+    -- ------------------------------------------------------------------------
+    -- Slot-write buffer and slot macro write ports
+    -- ------------------------------------------------------------------------
+
+    -- A close of another queue uses the buffer path in a cycle without one
+    -- of the model's own.
+    if other >= 3 then
+      sw_valid := true;
+      sw_slot  := other - 3;
+      sw_queue := QUEUES;
+    endif;
+
+    -- write ports taken by link returns, the model's own or another queue's
+    port[0] := other = 1;
+    port[1] := other = 2;
+    if ret.valid then port[ret.slot] := true; endif;
+
+    head_alive := buf_count > 0;
+    if head_alive then head_alive := buf[0].live; endif;
+    head_drain := head_alive;
+    if head_alive then
+      head_drain := !port[buf[0].slot];
+    endif;
+    sw_blocked := port[sw_slot] | head_drain;
+    sw_direct := sw_valid & !sw_blocked;
+    buf_push := sw_valid & sw_blocked;
+    buf_pop := buf_count > 0 & (head_drain | !head_alive);
+
+    for s : slot_t do
+      for x : queue_t do
+        written[s][x] := false;
+      end;
+    end;
+    if ret.valid then written[ret.slot][ret.queue] := true; endif;
+    if head_drain & buf[0].queue < QUEUES then
+      written[buf[0].slot][buf[0].queue] := true;
+    endif;
+    if sw_direct & sw_queue < QUEUES then written[sw_slot][sw_queue] := true; endif;
+
+    -- ------------------------------------------------------------------------
+    -- R0: request-driven or picked refill, slot and open-word reads
+    -- ------------------------------------------------------------------------
+
+    driven := false;
+    if d0.valid then
+      q := d0.queue;
+      if pq[q].count = 0 then occ_d := 0;
+      elsif pq[q].count = DEPTH then occ_d := DEPTH;
+      else occ_d := 1;
+      endif;
+      ahead := 0;
+      if d1.valid & d1.queue = q then ahead := ahead + 1; endif;
+      if d2.valid & d2.queue = q & d2.claim then ahead := ahead + 1; endif;
+      for i : 0..REQUESTS-1 do
+        if i < fifo_count then
+          if fifo[i].queue = q & fifo[i].claim then ahead := ahead + 1; endif;
+        endif;
+      end;
+      driven := (rd_useful(q) | (e1.valid & e1.queue = q) | (e2.valid & e2.queue = q)) &
+                occ_d <= ahead;
+    endif;
+    r0_valid := driven | pk.valid;
+    r0_queue := 0;
+    if driven then r0_queue := d0.queue; elsif pk.valid then r0_queue := pk.queue; endif;
+    r0_open := driven | !d0.valid;
+
+    undefine r1_next;
+    r1_next.valid := false;
+    if r0_valid then
+      q := r0_queue;
+      r1_next.valid := true;
+      r1_next.queue := q;
+      r1_next.reqdrv := driven | !pk.turn;
+      r1_next.ok := r0_open;
+      for s : slot_t do
+        -- forwarding: link return, then the close, then the buffer
+        if ret.valid & ret.queue = q & ret.slot = s then
+          r1_next.word[s] := ret.word;
+        elsif sw_valid & sw_queue = q & sw_slot = s then
+          r1_next.word[s] := closed;
+        else
+          hits := 0;
+          for i : 0..BUFFER-1 do
+            if i < buf_count then
+              if buf[i].live & buf[i].queue = q & buf[i].slot = s then
+                hits := hits + 1;
+                r1_next.word[s] := buf[i].word;
+              endif;
+            endif;
+          end;
+          assert hits <= 1 "two live buffer entries for one slot";
+          if hits = 0 then
+            if written[s][q] then
+              undefine r1_next.word[s];
+            else
+              r1_next.word[s] := slot[s][q];
+            endif;
+          endif;
+        endif;
+      end;
+      if r0_open then
+        if e2.valid & eq = q then
+          r1_next.open := e2.word;
+        else
+          r1_next.open := estate[q];
+        endif;
+      endif;
+    endif;
+
+    -- R1: late forwarding of writes that land at this edge
     undefine r2_next;
     r2_next.valid := false;
     if r1.valid then
+      r2_next := r1;
       q := r1.queue;
-      r2_next.valid := !state[q].hk | state[q].present[state[q].hs];
-      r2_next.queue := q;
-      r2_next.slot  := state[q].hk;
-      if !r2_next.valid then
-        undefine r2_next;
-        r2_next.valid := false;
-      elsif state[q].hk then
-        r2_next.data := slot[state[q].hs][q];
-      elsif e3.valid & e3.queue = q then
-        r2_next.data := e3.word;
-      else
-        r2_next.data := estate[q];
-      endif;
-    endif;
-
-    -- answer at the head of the request queue
-    if head_valid then
-      q := fifo[0].queue;
-      if state[q].fill then
-        a := state[q].entry;
-        assert owner[a] = q "pointer answered that the queue does not hold";
-        assert order[q][0] = a "pointer answered out of order";
-        for i : 0..POINTERS-2 do
-          if i + 1 < order_len[q] then
-            order[q][i] := order[q][i+1];
-          else
-            undefine order[q][i];
-          endif;
-        end;
-        undefine order[q][POINTERS-1];
-        order_len[q] := order_len[q] - 1;
-        owner[a] := QUEUES;
-        forget(a);
-        if r2_next.valid then forget_in(r2_next.data, a); endif;
-        state[q].fill := false;
-        undefine state[q].entry;
-        head_valid := false;
-      elsif holds_nothing(q) then
-        assert !fifo[0].must "empty answer while the queue holds a pointer";
-        head_valid := false;
-      endif;
-      if !head_valid then
-        for i : 0..FIFO_DEPTH-2 do
-          fifo[i] := fifo[i+1];
-        end;
-        undefine fifo[FIFO_DEPTH-1];
-        fifo[FIFO_DEPTH-1].valid := false;
-        fifo_count := fifo_count - 1;
-      endif;
-    endif;
-
-    -- link return
-    if link_read[LINK_DELAY-1].valid then
-      q := link_read[LINK_DELAY-1].queue;
-      s := link_read[LINK_DELAY-1].slot;
-      assert state[q].fetch "link data that no read asked for";
-      land_slot(s, q, link_read[LINK_DELAY-1].word);
-      state[q].fetch := false;
-    endif;
-
-    -- slot-write buffer drains into free macro ports, oldest first
-    for i : 0..BUF_DEPTH-1 do
-      if buffer[i].valid then
-        if !taken[buffer[i].slot] then
-          taken[buffer[i].slot] := true;
-          land_slot(buffer[i].slot, buffer[i].queue, buffer[i].word);
-          remove_buffer(i);
-        endif;
-      endif;
-    end;
-
-    -- link return pipeline
-    for i := LINK_DELAY-1 to 1 by -1 do
-      link_read[i] := link_read[i-1];
-    end;
-    undefine link_read[0];
-    link_read[0].valid := false;
-
-    -- refill expand, fetch and retire (R2). The data is dropped when the
-    -- open head closed at or after the read, because it may be the new open
-    -- word.
-    ready_pq := false;
-    if r2.valid & r2.slot = state[r2.queue].hk then
-      q := r2.queue;
-      w := r2.data;
-      if !state[q].fill & state[q].exp <= w.count &
-         (state[q].hk | state[q].exp < state[q].otot) then
-        state[q].fill  := true;
-        state[q].entry := w.ptr[state[q].exp];
-        state[q].exp   := state[q].exp + 1;
-        ready_pq := true;
-      endif;
-      if r2.slot & state[q].hk & !state[q].nk & state[q].nlink > 0 &
-         !state[q].fetch then
-        a := w.next;
-        assert live[a] "link read of an entry not written";
-        s := 1 - state[q].hs;
-        link_read[0].valid := true;
-        link_read[0].queue := q;
-        link_read[0].slot  := s;
-        link_read[0].word  := link[a];
-        live[a] := false;
-        undefine link[a];
-        state[q].nlink := state[q].nlink - 1;
-        state[q].nk    := true;
-        state[q].fetch := true;
-      endif;
-      if r2.slot & state[q].hk & state[q].exp = w.count + 1 &
-         (state[q].nk | far(q) = 0) then
-        state[q].present[state[q].hs] := false;
-        undefine slot[state[q].hs][q];
-        state[q].hs  := 1 - state[q].hs;
-        state[q].exp := 0;
-        if state[q].nk then
-          state[q].nk := false;
-        else
-          state[q].hk := false;
-          state[q].hs := 0;
-        endif;
-      endif;
-    endif;
-
-    -- link write port and its done pulse
-    if done.valid then
-      q := done.queue;
-      assert state[q].nwq > 0 "done for a queue with no word in the write queue";
-      state[q].nwq   := state[q].nwq - 1;
-      state[q].nlink := state[q].nlink + 1;
-    endif;
-    undefine done;
-    done.valid := false;
-    if lmw_ready then
-      a := wq[0].word.ptr[0];
-      assert !live[a] "live link entry overwritten";
-      link[a] := wq[0].word;
-      live[a] := true;
-      done.valid := true;
-      done.queue := wq[0].queue;
-      for i : 0..WQ_DEPTH-2 do
-        if i + 1 < wq_count then
-          wq[i] := wq[i+1];
-        else
-          undefine wq[i];
+      for s : slot_t do
+        if ret.valid & ret.queue = q & ret.slot = s then
+          r2_next.word[s] := ret.word;
+        elsif sw_valid & sw_queue = r1.queue & sw_slot = s then
+          r2_next.word[s] := closed;
         endif;
       end;
-      undefine wq[WQ_DEPTH-1];
-      wq_count := wq_count - 1;
+      if e2.valid & eq = q then r2_next.open := e2.word; endif;
     endif;
 
-    -- E3: table writes and per-queue state, after the decoder's update
-    if e3.valid then
-      q := e3.queue;
-      tail[q]   := e3.word;
-      estate[q] := e3.word;
-      if !state[q].open then
-        state[q].open := true;
-        state[q].otot := 1;
-      elsif !e3.close then
-        state[q].otot := state[q].otot + 1;
-      else
-        state[q].otot := 1;
-        if !state[q].hk then
-          if state[q].exp = e3.closed.count + 1 then
-            state[q].exp := 0;
-          else
-            put_buffer(q, state[q].hs, e3.closed);
-            state[q].hk := true;
-          endif;
-        elsif !state[q].nk & far(q) = 0 then
-          put_buffer(q, 1 - state[q].hs, e3.closed);
-          state[q].nk := true;
-        else
-          assert wq_count < WQ_DEPTH "write queue overflow";
-          wq[wq_count].queue := q;
-          wq[wq_count].word  := e3.closed;
-          wq_count := wq_count + 1;
-          state[q].nwq := state[q].nwq + 1;
-        endif;
-      endif;
-
-      -- cut-through of a caught-up open head; the refill write has priority
-      if !state[q].hk & state[q].exp + 1 = state[q].otot &
-         !state[q].fill & !ready_pq then
-        state[q].fill  := true;
-        state[q].entry := e3.ptr;
-        state[q].exp   := state[q].exp + 1;
-      endif;
+    -- pick for the next cycle, a waiting answer's queue first
+    undefine pk_next;
+    urgent := p_wait & candidate(p_queue);
+    pk_next.valid := urgent | any_candidate();
+    if pk_next.valid then
+      pk_next.turn := !urgent;
+      if urgent then
+      pk_next.queue := p_queue;
+    elsif candidate(choice) then
+      pk_next.queue := choice;
+    else
+      for x : queue_t do
+        if candidate(x) then pk_next.queue := x; endif;
+      end;
+    endif;
     endif;
 
-    -- E2: append or close, forwarding the last two results
-    undefine e3_next;
-    e3_next.valid := false;
-    if e2.valid then
-      q := e2.queue;
-      if e3.valid & e3.queue = q then
-        base := e3.word;
-      elsif e4.valid & e4.queue = q then
-        base := e4.word;
+    -- ------------------------------------------------------------------------
+    -- Request path: claim check
+    -- ------------------------------------------------------------------------
+
+    clear_request(d2_next);
+    if d1.valid then
+      d2_next := d1;
+      d2_next.claim := d1.seen != d1.claimed;
+      undefine d2_next.seen;
+      undefine d2_next.claimed;
+    endif;
+
+    clear_request(d1_next);
+    if d0.valid then
+      q := d0.queue;
+      d1_next := d0;
+      if e2.valid & eq = q then
+        d1_next.seen := e2.word.enq;
       else
-        base := e2.data;
+        d1_next.seen := estate[q].enq;
       endif;
-      e3_next.valid := true;
-      e3_next.queue := q;
-      e3_next.ptr   := e2.ptr;
-      e3_next.close := false;
-      if !base.valid then
-        clear_word(e3_next.word);
-        e3_next.word.valid  := true;
-        e3_next.word.count  := 0;
-        e3_next.word.ptr[0] := e2.ptr;
-      elsif e2.fits & base.count < RUN-1 then
-        e3_next.word := base;
-        e3_next.word.count := base.count + 1;
-        e3_next.word.ptr[base.count + 1] := e2.ptr;
+      if e1.valid & e1.queue = q then d1_next.seen := inc(d1_next.seen); endif;
+      if d2_next.valid & d2_next.claim & d1.queue = q then
+        d1_next.claimed := inc(d1.claimed);
       else
-        e3_next.close       := true;
-        e3_next.closed      := base;
-        e3_next.closed.next := e2.ptr;
-        clear_word(e3_next.word);
-        e3_next.word.valid  := true;
-        e3_next.word.count  := 0;
-        e3_next.word.ptr[0] := e2.ptr;
+        d1_next.claimed := claims[q];
       endif;
     endif;
 
-    -- E1: tail-table read, undefined when E3 writes the entry at this edge
+    -- ------------------------------------------------------------------------
+    -- Encoder: E1 append or close, E0 tail read
+    -- ------------------------------------------------------------------------
+
     undefine e2_next;
     e2_next.valid := false;
     if e1.valid then
-      e2_next := e1;
-      if e3.valid & e3.queue = e1.queue then
-        undefine e2_next.data;
+      if e1.last then tw := e2.word; else tw := e1.data; endif;
+      e2_next.valid := true;
+      e2_next.queue := e1.queue;
+      e2_next.ptr   := e1.ptr;
+      e2_next.open  := e1.open;
+      e2_next.old   := tw;
+      undefine e2_next.old.next;
+      undefine e2_next.old.enq;
+      undefine e2_next.word;
+      e2_next.close := e1.open & !(e1.fits & tw.count < RUN-1);
+      if e1.open & !e2_next.close then
+        e2_next.word := tw;
+        e2_next.word.count := tw.count + 1;
+        e2_next.word.ptr[tw.count + 1] := e1.ptr;
       else
-        e2_next.data := tail[e1.queue];
+        e2_next.word.count := 0;
+        e2_next.word.ptr[0] := e1.ptr;
+      endif;
+      if !e2_next.close then
+        undefine e2_next.old.ptr;
+        if !e1.open then undefine e2_next.old.count; endif;
+      endif;
+      e2_next.word.enq := inc(tw.enq);
+    endif;
+
+    undefine e1_next;
+    e1_next.valid := false;
+    if e0.valid then
+      q := e0.queue;
+      e1_next.valid := true;
+      e1_next.queue := q;
+      e1_next.ptr   := e0.ptr;
+      e1_next.fits  := e0.fits;
+      e1_next.last  := e1.valid & e1.queue = q;
+      e1_next.open  := st[q].open | e1_next.last | (e2.valid & eq = q);
+      -- the word written at this edge, because the read meets its write
+      if e2.valid & eq = q then
+        e1_next.data := e2.word;
+      else
+        e1_next.data := tail[q];
       endif;
     endif;
 
-    -- encoder shift and enqueue port
-    undefine e4;
-    e4.valid := e3.valid;
-    if e3.valid then
-      e4.queue := e3.queue;
-      e4.word  := e3.word;
+    -- ========================================================================
+    -- Races that each run must reach
+    -- ========================================================================
+
+    cover "E1 forwards the word written at the read" e0.valid & e2.valid & eq = e0.queue;
+    cover "claim counts an append in E1" d0.valid & e1.valid & e1.queue = d0.queue;
+    cover "answer bypasses the write stage" p_from_w;
+    cover "request drives its refill" driven;
+    cover "cut-through gives way on the bus" ct_want & !ct_go;
+    cover "background refill cancelled" op_cancel;
+    cover "refill open word from E2" op.valid & e2.valid & eq = op.queue & !e2.close;
+    cover "close merged, head slot" e2.valid & same & e_head;
+    cover "close merged, next becomes head" e2.valid & same & e_next & !n.hk;
+    cover "slot read forwards a close late" r1.valid & sw_valid & sw_queue = r1.queue;
+    cover "close waits in the buffer" buf_push & sw_queue < QUEUES;
+    cover "retire into the open word" op_eff & retire & second_open;
+
+    -- ========================================================================
+    -- Edge: every register and table takes its new value
+    -- ========================================================================
+
+    -- answer and prefetch queues
+    answered := false;
+    if p_answer then
+      if p_pop then
+        if p_from_w then
+          a := w.list.ptr[0];
+        else
+          a := pq[p_queue].ptr[0];
+        endif;
+        assert owner[a] = p_queue "pointer answered that the queue does not hold";
+        assert order[p_queue][0] = a "pointer answered out of order";
+        for i : 0..POINTERS-2 do
+          if i + 1 < order_len[p_queue] then
+            order[p_queue][i] := order[p_queue][i+1];
+          else
+            undefine order[p_queue][i];
+          endif;
+        end;
+        undefine order[p_queue][POINTERS-1];
+        order_len[p_queue] := order_len[p_queue] - 1;
+        owner[a] := QUEUES;
+        answered := true;
+        if p_from_w then
+          for i : 0..DEPTH-2 do
+            if i + 1 < w.list.count then
+              w.list.ptr[i] := w.list.ptr[i+1];
+            else
+              undefine w.list.ptr[i];
+            endif;
+          end;
+          undefine w.list.ptr[DEPTH-1];
+          w.list.count := w.list.count - 1;
+        else
+          for i : 0..DEPTH-2 do
+            if i + 1 < pq[p_queue].count then
+              pq[p_queue].ptr[i] := pq[p_queue].ptr[i+1];
+            else
+              undefine pq[p_queue].ptr[i];
+            endif;
+          end;
+          undefine pq[p_queue].ptr[DEPTH-1];
+          pq[p_queue].count := pq[p_queue].count - 1;
+        endif;
+      else
+        assert !fifo[0].must "empty answer while the queue holds a pointer";
+      endif;
+      for i : 0..REQUESTS-1 do
+        if i + 1 < fifo_count then
+          fifo[i] := fifo[i+1];
+        else
+          clear_request(fifo[i]);
+        endif;
+      end;
+      fifo_count := fifo_count - 1;
     endif;
-    e3 := e3_next;
+
+    -- write stage lands
+    if w.valid then
+      for i : 0..DEPTH-1 do
+        if i < w.list.count then
+          assert pq[w.queue].count < DEPTH "prefetch queue overflow";
+          pq[w.queue].ptr[pq[w.queue].count] := w.list.ptr[i];
+          pq[w.queue].count := pq[w.queue].count + 1;
+        endif;
+      end;
+    endif;
+    undefine w;
+    w.valid := false;
+    if bus_refill then
+      w.valid := true;
+      w.queue := oq;
+      w.list  := list;
+    elsif ct_go then
+      w.valid := true;
+      w.queue := eq;
+      w.list.count := 1;
+      w.list.ptr[0] := e2.ptr;
+    endif;
+
+    -- slot macro writes: link return first, then one of buffer head and close
+    if ret.valid then
+      assert flight[ret.queue] & fslot[ret.queue] = ret.slot "link data that no read asked for";
+      land(ret.slot, ret.queue, ret.word);
+      flight[ret.queue] := false;
+    endif;
+    if head_drain & buf[0].queue < QUEUES then
+      land(buf[0].slot, buf[0].queue, buf[0].word);
+    endif;
+    -- buffer: drain, cancel the retired head's entry, take the close
+    if buf_pop then
+      for i : 0..BUFFER-2 do
+        buf[i] := buf[i+1];
+      end;
+      undefine buf[BUFFER-1];
+      buf_count := buf_count - 1;
+    endif;
+    if op_eff & retire then
+      for i : 0..BUFFER-1 do
+        if i < buf_count then
+          if buf[i].live & buf[i].queue = oq & buf[i].slot = os.hs then
+            cover "retire cancels a buffer entry" true;
+            undefine buf[i];
+            buf[i].live := false;
+          endif;
+        endif;
+      end;
+    endif;
+    if retire & op_eff then
+      undefine slot[os.hs][oq];
+    endif;
+    if buf_push then
+      assert buf_count < BUFFER "slot-write buffer overflow";
+      buf[buf_count].live  := true;
+      buf[buf_count].slot  := sw_slot;
+      buf[buf_count].queue := sw_queue;
+      buf[buf_count].word  := closed;
+      buf_count := buf_count + 1;
+    endif;
+
+    -- link reads: the data is taken at the issue, because the address
+    -- belongs to that word until it is read
+    for i := LINK_DELAY-1 to 1 by -1 do
+      reads[i] := reads[i-1];
+    end;
+    undefine reads[0];
+    reads[0].valid := false;
+    if op_eff & fetch then
+      assert live[look] "link read of an entry not written";
+      assert !flight_before "two link reads of one queue";
+      reads[0].valid := true;
+      reads[0].queue := oq;
+      reads[0].slot  := fetch_slot;
+      reads[0].word  := link[look];
+      live[look] := false;
+      undefine link[look];
+      flight[oq] := true;
+      fslot[oq]  := fetch_slot;
+    endif;
+
+    -- link write port
+    if lmw_ready then
+      address := wq[0].word.ptr[0];
+      assert !live[address] "live link entry overwritten";
+      link[address] := wq[0].word;
+      live[address] := true;
+      for i : 0..WQ_STORE-2 do
+        wq[i] := wq[i+1];
+      end;
+      undefine wq[WQ_STORE-1];
+      wq_count := wq_count - 1;
+    endif;
+    if e_far then
+      assert wq_count < WQ_ENTRIES "write queue overflow";
+      assert wq_count < WQ_STORE "model write queue too small";
+      wq[wq_count].queue := eq;
+      wq[wq_count].word  := closed;
+      wq_count := wq_count + 1;
+      newest[eq] := closed.ptr[0];
+    endif;
+
+    -- state words: the encoder's bus and the refill's bus
+    if op_eff & !same then
+      st[oq] := n;
+    endif;
+    if e2.valid then
+      st[eq] := m;
+      tail[eq] := e2.word;
+      estate[eq] := e2.word;
+    endif;
+    for x : queue_t do
+      if !st[x].far then undefine newest[x]; endif;
+    end;
+
+    -- a close written straight into its slot, checked against the new state
+    if sw_direct & sw_queue < QUEUES then
+      land(sw_slot, sw_queue, closed);
+    endif;
+
+    -- claim count
+    if d2_next.valid & d2_next.claim then
+      claims[d1.queue] := inc(d1.claimed);
+    endif;
+
+    -- registers
     e2 := e2_next;
-    e1 := e0;
+    e1 := e1_next;
     undefine e0;
     e0.valid := false;
     if enq_valid then
       e0.valid := true;
       e0.queue := enq_queue;
-      e0.ptr   := enq_ptr;
+      e0.ptr   := port_ptr;
       e0.fits  := fits;
-      undefine e0.data;
-      owner[enq_ptr] := enq_queue;
-      order[enq_queue][order_len[enq_queue]] := enq_ptr;
     endif;
 
-    -- request path
-    if d0.valid then
-      assert fifo_count < FIFO_DEPTH "request queue overflow";
-      fifo[fifo_count] := d0;
+    op := r2_next;
+    r1 := r1_next;
+    pk := pk_next;
+
+    if d2.valid then
+      fifo[fifo_count] := d2;
       fifo_count := fifo_count + 1;
     endif;
-    undefine d0;
-    d0.valid := false;
+    d2 := d2_next;
+    d1 := d1_next;
+    clear_request(d0);
     if deq_valid then
-      earlier := 0;
-      for i : 0..FIFO_DEPTH-1 do
-        if i < fifo_count & fifo[i].queue = deq_queue then
-          earlier := earlier + 1;
-        endif;
-      end;
+      d0.must  := order_len[deq_queue] > owed(deq_queue);
       d0.valid := true;
       d0.queue := deq_queue;
-      d0.must  := order_len[deq_queue] > earlier;
+      d0.claim := false;
     endif;
+
+    -- the enqueue of this edge is held from the next one
     if enq_valid then
+      owner[port_ptr] := enq_queue;
+      order[enq_queue][order_len[enq_queue]] := port_ptr;
       order_len[enq_queue] := order_len[enq_queue] + 1;
     endif;
 
-    -- refill registers
-    undefine r1_next;
-    r1_next.valid := false;
-    if select then
-      r1_next.valid := true;
-      r1_next.queue := chosen;
-    endif;
-    r1 := r1_next;
-    r2 := r2_next;
+    enq_ready := ready_next;
+    if answered then forget(a); endif;
+    normalize();
+  end;
 
-    -- registered ready: room for every append in flight and one more
-    in_flight := 1;
-    if e0.valid then in_flight := in_flight + 1; endif;
-    if e1.valid then in_flight := in_flight + 1; endif;
-    if e2.valid then in_flight := in_flight + 1; endif;
-    if e3.valid then in_flight := in_flight + 1; endif;
-    enq_ready := WQ_DEPTH - wq_count >= in_flight &
-                 BUF_DEPTH - buffer_used() >= in_flight;
-    deq_ready := fifo_count + (d0.valid ? 1 : 0) < REQUESTS;
+-- The round-robin choice matters only between two candidates.
+function urgent_now() : boolean;
+var q : queue_t;
+begin
+  if fifo_count = 0 then return false; endif;
+  q := fifo[0].queue;
+  return fifo[0].claim & pq[q].count = 0 & !(w.valid & w.queue = q) & candidate(q);
+end;
 
-    -- bounded wait stands in for deadlock freedom
-    if fifo_count = 0 then
-      wait := 0;
-    elsif !stalled then
-      assert wait < WAIT_LIMIT "request waits without end";
-      wait := wait + 1;
-    endif;
+function choice_ok(choice : queue_t) : boolean;
+var n : 0..QUEUES;
+begin
+  if choice = 0 then return true; endif;
+  n := 0;
+  for q : queue_t do
+    if candidate(q) then n := n + 1; endif;
+  end;
+  return n > 1 & !urgent_now() & candidate(choice);
+end;
+
+-- Another queue's link return needs a cycle without the model's own, and
+-- its close a cycle without the model's own E2.
+function other_ok(other : 0..4) : boolean;
+begin
+  if other = 0 then return true; endif;
+  if other <= 2 then return RETURNS & !reads[LINK_DELAY-1].valid; endif;
+  return CLOSES & !e2.valid;
+end;
+
+ruleset enq_queue : queue_t; enq_ptr : ptr_t; fits : boolean;
+        deq_valid : boolean; deq_queue : queue_t; lmw_ready : boolean;
+        choice : queue_t; other : 0..4 do
+  rule "clock, enqueue"
+    enq_ready & owner[enq_ptr] = QUEUES &
+    (deq_valid -> in_flight() < REQUESTS) & (!deq_valid -> deq_queue = 0) &
+    (lmw_ready -> wq_count > 0) & choice_ok(choice) & other_ok(other)
+  ==>
+  begin
+    port_ptr := enq_ptr;
+    edge(true, enq_queue, fits, deq_valid, deq_queue, lmw_ready, choice, other);
+    undefine port_ptr;
+  end;
+end;
+
+ruleset deq_valid : boolean; deq_queue : queue_t; lmw_ready : boolean;
+        choice : queue_t; other : 0..4 do
+  rule "clock"
+    (deq_valid -> in_flight() < REQUESTS) & (!deq_valid -> deq_queue = 0) &
+    (lmw_ready -> wq_count > 0) & choice_ok(choice) & other_ok(other)
+  ==>
+  begin
+    edge(false, 0, false, deq_valid, deq_queue, lmw_ready, choice, other);
   end;
 end;
 
@@ -715,8 +1280,13 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "far words only behind a closed head and next"
+invariant "far words only behind a closed head"
   forall q : queue_t do
-    far(q) > 0 -> state[q].hk
+    st[q].far -> st[q].hk
   end;
 
+liveness "every request can be answered"
+  !d0.valid & !d1.valid & !d2.valid & fifo_count = 0;
+
+liveness "every queue can drain and every link entry be read"
+  forall p : ptr_t do owner[p] = QUEUES & !live[p] end;
