@@ -50,47 +50,31 @@ following table gives the sizes.
 =================== ================== ===================
 Item                Message model      Pipeline model
 =================== ================== ===================
-queues              2                  2, one pipe
-pointers            5                  4
+queues              2                  2, one pipe, bank 0
+pointers            5                  3
 offsets per run     0 to 2             0 to 1
-prefetch depth      1                  1
-write queue         2 entries per pipe 5 entries
-slot-write buffer   one per slot       4 entries, merging
+prefetch depth      1                  2
+write queue         2 entries per pipe 32 entries, 3 held
+slot-write buffer   one per slot       8 entries
 requests in flight  1 per queue        1 on the port
-link read latency   unordered          4 cycles
+link read latency   unordered          3 cycles
 =================== ================== ===================
 
-Five pointers are the fewest with which an answered base can be reused by
-the other queue as the base of a far word while its first word is still
-open. The pipeline model needs four for a far word.
+The following table gives the runs on the build machine (C compiled with
+``-O2 -mcx16``, run of 22 December 2026).
 
-The following table gives the results of ``make -C model`` on the build
-machine (4 verifier threads, C compiled with ``-O2 -mcx16``).
+==================== ======== ========== ============= ====== ========
+Run                  Commit   States     Rules fired   Time   Result
+==================== ======== ========== ============= ====== ========
+pcp_msg (two pipes)  e16f503  1,163,892  6,315,496     179 s  no error
+pcp_msg (one pipe)   e16f503  not run
+pcp_pipe             b1fdafd  196,771    1,363,995     182 s  no error
+==================== ======== ========== ============= ====== ========
 
-==================== ========== ============= ======== ===========
-Run                  States     Rules fired   Time     Result
-==================== ========== ============= ======== ===========
-pcp_msg (two pipes)  763,492    3,583,928     56 s     no error
-pcp_msg (one pipe)   754,020    3,536,024     56 s     no error
-pcp_pipe             1,240,131  16,105,944    77 s     no error
-==================== ========== ============= ======== ===========
-
-Each model was seen to fail on a planted fault. ``make -C model mutants``
-builds five mutants and passes only when each one reports an error. The
-following table lists them.
-
-===================== ================================================= ==================================
-Mutant                Planted fault                                     Reported error
-===================== ================================================= ==================================
-msg_read_early        link read when a far word exists, before the      link read of an entry not written
-                      link memory accepted it
-msg_head_to_link      a closing open head word is written to the link   link write whose base was already
-                      memory at its base                                expanded
-pipe_empty_e0_e2      empty check looks only at appends in E0 to E2     empty answer while the queue holds
-                                                                        a pointer
-pipe_forward_one      E2 forwards from its last result only             use of an undefined tail-table read
-pipe_refill_stale     refill expands data read before its head closed   pointer answered out of order
-===================== ================================================= ==================================
+The message model ran with one verifier thread and the pipeline model with
+two. The one-pipe run of the message model and the mutants of
+``make -C model mutants`` have not been run on these models, so neither
+model has yet been seen to fail on a planted fault in its present form.
 
 3 Properties
 ============
@@ -129,17 +113,21 @@ pipelines, the enqueue-state copy (the decoder reads the open word
 directly), cut-through, the error path for the other pipe's queues, reset
 and table initialization.
 
-The pipeline model leaves out the other pipe, the error path, the
-dequeue-state table, counters and snapshot, reset and table initialization,
-tail-table banking, and the latency limit of the interface (section 4.3).
-A first run with runs of two offsets, two requests in flight and liveness
-properties ran past five minutes. It was cut down to runs of one offset, one
-request in flight and a bounded wait in place of liveness. The refill
-arbiter picks freely among eligible queues when the waiting request's queue
-is not eligible, which covers round robin but checks no fairness of its
-own. The slot-write buffer has an entry for every queue and slot at this
-size, so its overflow and the part of ``enqP_ready`` that guards it are not
-reached. Those are left to the testbench.
+The pipeline model leaves out the other pipe, the error path, counters and
+snapshot, reset and table initialization, tail-table bank 1 and the
+latency limit of the interface (section 4.3). Its link read takes 3 cycles
+in place of the four-edge return and six-deep tag line. A run with two
+requests in flight did not end within five minutes, and neither did a run
+with four pointers and one request in flight. The model is therefore cut
+to three pointers and one request in flight. With three pointers no queue
+ever holds a far word, so the write queue, the address copy, link reads of
+the queue's own words, the far-words bit and the newest base are not
+exercised, and ``enqP_ready`` never falls. The coverage points for a fetch
+held by the write queue, a fetch and retire in one step, a fetch of the
+word after the next, a fetch that leaves far words, a slot read forwarded
+from a link return, a waiting answer's queue picked first and a low
+``enqP_ready`` were removed, because they cannot be reached at this size.
+These paths are checked only by the message model and the testbench.
 
 5 Findings
 ==========
