@@ -102,16 +102,20 @@ module pcp_pipe #(
   wire [6:0]   op_open_queue;
   wire         open_free;
   wire [6:0]   r1_queue;
+  wire         r1_driven;
   wire [46:0]  open_word_r1;
 
   wire [127:0] pq_full;
   wire [127:0] elig_slot;
   wire [127:0] elig_open;
   wire [127:0] rd_useful;
+  wire         enc_pend_valid;
+  wire [6:0]   enc_pend_queue;
 
   wire         op_valid;
   wire [6:0]   op_queue;
   wire         op_reqdrv;
+  wire         op_same;
   wire         op_uses_bus;
   wire         st_hk;
   wire         st_nk;
@@ -133,8 +137,10 @@ module pcp_pipe #(
   wire         op_fetch;
   wire         op_fetch_slot;
   wire         op_cancel;
-  wire [15:0]  look_addr;
-  wire         look_hit;
+  wire [15:0]  look_a;
+  wire [15:0]  look_b;
+  wire         look_hit_a;
+  wire         look_hit_b;
 
   wire         e2_room;
   wire         ct_go;
@@ -146,6 +152,7 @@ module pcp_pipe #(
   wire         rd_valid;
   wire [6:0]   rd_queue;
   wire         rd_driven;
+  wire [6:0]   rd_request;
   wire [62:0]  word_a;
   wire [62:0]  word_b;
 
@@ -212,14 +219,18 @@ module pcp_pipe #(
     .op_open_queue (op_open_queue),
     .open_free     (open_free),
     .r1_queue      (r1_queue),
+    .r1_driven     (r1_driven),
     .open_word_r1  (open_word_r1),
     .pq_full       (pq_full),
     .elig_slot     (elig_slot),
     .elig_open     (elig_open),
     .rd_useful     (rd_useful),
+    .enc_pend_valid (enc_pend_valid),
+    .enc_pend_queue (enc_pend_queue),
     .op_valid      (op_valid),
     .op_queue      (op_queue),
     .op_reqdrv     (op_reqdrv),
+    .op_same       (op_same),
     .op_uses_bus   (op_uses_bus),
     .st_hk         (st_hk),
     .st_nk         (st_nk),
@@ -278,7 +289,7 @@ module pcp_pipe #(
     .rd_valid    (rd_valid),
     .rd_queue    (rd_queue),
     .rd_driven   (rd_driven),
-    .rd_request  (d0_queue),
+    .rd_request  (rd_request),
     .rd_pick     (op_open_queue),
     .r1_queue    (r1_queue),
     .word_a      (word_a),
@@ -319,14 +330,18 @@ module pcp_pipe #(
     .op_open_queue (op_open_queue),
     .open_free     (open_free),
     .r1_queue      (r1_queue),
+    .r1_driven     (r1_driven),
     .open_word_r1  (open_word_r1),
     .elig_slot     (elig_slot),
     .elig_open     (elig_open),
     .rd_useful     (rd_useful),
     .pq_full       (pq_full),
+    .enc_pend_valid (enc_pend_valid),
+    .enc_pend_queue (enc_pend_queue),
     .op_valid      (op_valid),
     .op_queue      (op_queue),
     .op_reqdrv     (op_reqdrv),
+    .op_same       (op_same),
     .op_uses_bus   (op_uses_bus),
     .st_hk         (st_hk),
     .st_nk         (st_nk),
@@ -348,8 +363,10 @@ module pcp_pipe #(
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
-    .look_addr     (look_addr),
-    .look_hit      (look_hit),
+    .look_a        (look_a),
+    .look_b        (look_b),
+    .look_hit_a    (look_hit_a),
+    .look_hit_b    (look_hit_b),
     .e1_valid      (e1_valid),
     .e1_queue      (e1_queue),
     .e2_valid      (e2_valid),
@@ -362,6 +379,7 @@ module pcp_pipe #(
     .rd_valid      (rd_valid),
     .rd_queue      (rd_queue),
     .rd_driven     (rd_driven),
+    .rd_request    (rd_request),
     .word_a        (word_a),
     .word_b        (word_b),
     .lmr_valid     (lmr_valid),
@@ -384,8 +402,10 @@ module pcp_pipe #(
     .lmw_ready  (lmw_ready),
     .lmw_addr   (lmw_addr),
     .lmw_word   (lmw_word),
-    .look_addr  (look_addr),
-    .look_hit   (look_hit)
+    .look_a     (look_a),
+    .look_b     (look_b),
+    .look_hit_a (look_hit_a),
+    .look_hit_b (look_hit_b)
   );
 
   // ==========================================================================

@@ -31,16 +31,20 @@ module pcp_qst (
   input  wire [6:0]   op_open_queue,
   output wire         open_free,
   input  wire [6:0]   r1_queue,
+  input  wire         r1_driven,
   output wire [46:0]  open_word_r1,
 
   input  wire [127:0] pq_full,
   output reg  [127:0] elig_slot,
   output reg  [127:0] elig_open,
   output reg  [127:0] rd_useful,
+  output wire         enc_pend_valid,
+  output wire [6:0]   enc_pend_queue,
 
   input  wire         op_valid,
   input  wire [6:0]   op_queue,
   input  wire         op_reqdrv,
+  input  wire         op_same,
   input  wire         op_uses_bus,
   output wire         st_hk,
   output wire         st_nk,
@@ -100,11 +104,42 @@ module pcp_qst (
 
   // The words carry no reset. Table initialization writes every one of them
   // with zero before any reader looks at them.
-  wire [WIDTH-1:0] state [0:127];
+  wire [WIDTH-1:0] state  [0:127];
+  wire [15:0]      newest [0:127];
   reg  [127:0]     flight_v;
   reg  [127:0]     flight_slot_v;
 
-  reg  [WIDTH-1:0] e_state;
+  // ==========================================================================
+  // State commit
+  // ==========================================================================
+
+  // Every write of the per-queue state (state word, newest base, fetch in
+  // flight) is formed in E2 or R2 and registered here, and lands one cycle
+  // later. Each queue's select is one gate from two decoded groups (queue
+  // bits 6:3 with the write folded in, and bits 2:0), so that no decision
+  // logic drives the 128 queues. Readers take a write still held here.
+  reg              c_enc_valid;
+  reg  [6:0]       c_enc_queue;
+  reg  [WIDTH-1:0] c_enc_word;
+  reg  [15:0]      c_enc_high;
+  reg  [15:0]      c_open_high;
+  reg  [15:0]      c_push_high;
+  reg  [7:0]       c_enc_low;
+  reg              c_push;
+  reg  [15:0]      c_push_base;
+
+  reg              c_ref_valid;
+  reg  [6:0]       c_op_queue;
+  reg  [WIDTH-1:0] c_ref_word;
+  reg  [15:0]      c_ref_high;
+  reg  [15:0]      c_set_high;
+  reg  [7:0]       c_op_low;
+  reg              c_set;
+  reg              c_set_slot;
+  reg              c_append;
+
+  assign enc_pend_valid = c_append;
+  assign enc_pend_queue = c_enc_queue;
 
   // ==========================================================================
   // Refill eligibility
@@ -128,15 +163,83 @@ module pcp_qst (
   end
 
   // ==========================================================================
-  // Refill state read
+  // State reads
   // ==========================================================================
 
-  // The refill's state is read in R1 and registered, taking any write that
-  // lands at the same edge, so that R2 starts from flops.
-  reg [WIDTH-1:0] op_state;
-  reg             op_flight;
-  reg             op_flight_slot;
+  // The append's state is read in E1 and the refill's in R1, each taking the
+  // commit that lands at the same edge. The commit of the next cycle is
+  // matched here too and taken in E2 or R2 from the commit registers.
+  reg [WIDTH-1:0] e_base;
+  reg             e_from_enc;
+  reg             e_from_ref;
+  reg [WIDTH-1:0] op_base;
+  reg             op_from_enc;
+  reg             op_from_ref;
+  reg             op_flight_base;
+  reg             op_slot_base;
   reg [15:0]      op_newest;
+
+  wire             enc_write = init_active | e2_valid;
+  wire [6:0]       enc_queue = init_active ? init_addr : e2_queue;
+
+  wire e1_c_enc = c_enc_valid & (c_enc_queue == e1_queue);
+  wire e1_c_ref = c_ref_valid & (c_op_queue == e1_queue);
+  wire r1_c_enc = c_enc_valid & (c_enc_queue == r1_queue);
+  wire r1_c_ref = c_ref_valid & (c_op_queue == r1_queue);
+  wire r1_c_set = c_set & (c_op_queue == r1_queue);
+  wire r1_c_far = c_push & (c_enc_queue == r1_queue);
+  wire r1_ret   = ret_valid & (ret_queue == r1_queue);
+
+  always @(posedge clk) begin
+    if (e1_c_enc) begin
+      e_base <= c_enc_word;
+    end else if (e1_c_ref) begin
+      e_base <= c_ref_word;
+    end else begin
+      e_base <= state[e1_queue];
+    end
+    e_from_enc <= enc_write & (enc_queue == e1_queue);
+    e_from_ref <= op_valid & (op_queue == e1_queue);
+
+    if (r1_c_enc) begin
+      op_base <= c_enc_word;
+    end else if (r1_c_ref) begin
+      op_base <= c_ref_word;
+    end else begin
+      op_base <= state[r1_queue];
+    end
+    op_from_enc <= enc_write & (enc_queue == r1_queue);
+    op_from_ref <= op_valid & (op_queue == r1_queue);
+
+    if (r1_ret) begin
+      op_flight_base <= 1'b0;
+    end else if (r1_c_set) begin
+      op_flight_base <= 1'b1;
+    end else begin
+      op_flight_base <= flight_v[r1_queue];
+    end
+    if (~r1_ret & r1_c_set) begin
+      op_slot_base <= c_set_slot;
+    end else begin
+      op_slot_base <= flight_slot_v[r1_queue];
+    end
+
+    if (e_far & (e2_queue == r1_queue)) begin
+      op_newest <= e2_old[15:0];
+    end else if (r1_c_far) begin
+      op_newest <= c_push_base;
+    end else begin
+      op_newest <= newest[r1_queue];
+    end
+  end
+
+  // An append and a refill of one queue in one cycle leave only the merged
+  // word on the encoder's bus, so the encoder's commit goes first.
+  wire [WIDTH-1:0] e_state  = e_from_enc ? c_enc_word :
+                              ((e_from_ref & c_ref_valid) ? c_ref_word : e_base);
+  wire [WIDTH-1:0] op_state = op_from_enc ? c_enc_word :
+                              ((op_from_ref & c_ref_valid) ? c_ref_word : op_base);
+  wire             op_fresh = op_from_ref & c_set;
 
   assign st_hk          = op_state[HK];
   assign st_nk          = op_state[NK];
@@ -144,8 +247,8 @@ module pcp_qst (
   assign st_exp         = op_state[EXP +: 4];
   assign st_far         = op_state[FAR];
   assign st_hl          = op_state[HL];
-  assign st_flight      = op_flight;
-  assign st_flight_slot = op_flight_slot;
+  assign st_flight      = op_fresh | op_flight_base;
+  assign st_flight_slot = op_fresh ? c_set_slot : op_slot_base;
   assign st_newest      = op_newest;
 
   // ==========================================================================
@@ -174,7 +277,7 @@ module pcp_qst (
   // Cut-through
   // A refill of the same queue in this cycle already carries the new pointer
   // (it reads the E2 word), so the cut-through stands aside for it.
-  wire same      = op_valid & e2_valid & (op_queue == e2_queue);
+  wire same      = op_valid & e2_valid & op_same;
   wire ct_append = ~e2_close & ~e_hk & e_caught;
   wire ct_want   = e2_valid & ~same & e2_room & (ct_append | e_drop);
   wire op_bus    = op_valid & op_uses_bus & (op_queue[6] == e2_queue[6]);
@@ -242,8 +345,6 @@ module pcp_qst (
 
   // One bus carries the encoder's word (merged with a same-queue refill, or
   // zero during initialization), the other the refill engine's word.
-  wire             enc_write = init_active | e2_valid;
-  wire [6:0]       enc_queue = init_active ? init_addr : e2_queue;
   wire [WIDTH-1:0] enc_word  = init_active ? {WIDTH{1'b0}} :
                                {m_far, m_hl, 1'b1, m_exp, m_hx, m_hs, m_nk, m_hk};
 
@@ -251,11 +352,52 @@ module pcp_qst (
   wire [WIDTH-1:0] ref_word  = {op_new_far, op_new_hl, 1'b1, op_new_exp,
                                 op_new_hx, op_new_hs, op_new_nk, op_new_hk};
 
+  wire             fetch_issue = op_eff & op_fetch;
+
+  always @(posedge clk) begin : commit
+    integer i;
+    if (reset) begin
+      c_enc_valid <= 1'b0;
+      c_append    <= 1'b0;
+      c_push      <= 1'b0;
+      c_ref_valid <= 1'b0;
+      c_set       <= 1'b0;
+      c_enc_high  <= 16'd0;
+      c_open_high <= 16'd0;
+      c_push_high <= 16'd0;
+      c_ref_high  <= 16'd0;
+      c_set_high  <= 16'd0;
+    end else begin
+      c_enc_valid <= enc_write;
+      c_append    <= e2_valid & ~init_active;
+      c_push      <= e_far;
+      c_ref_valid <= ref_write;
+      c_set       <= fetch_issue;
+      for (i = 0; i < 16; i = i + 1) begin
+        c_enc_high[i]  <= enc_write & (enc_queue[6:3] == i[3:0]);
+        c_open_high[i] <= e2_valid & ~init_active & (e2_queue[6:3] == i[3:0]);
+        c_push_high[i] <= e_far & (e2_queue[6:3] == i[3:0]);
+        c_ref_high[i]  <= ref_write & (op_queue[6:3] == i[3:0]);
+        c_set_high[i]  <= fetch_issue & (op_queue[6:3] == i[3:0]);
+      end
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      c_enc_low[i] <= (enc_queue[2:0] == i[2:0]);
+      c_op_low[i]  <= (op_queue[2:0] == i[2:0]);
+    end
+    c_enc_queue <= enc_queue;
+    c_enc_word  <= enc_word;
+    c_push_base <= e2_old[15:0];
+    c_op_queue  <= op_queue;
+    c_ref_word  <= ref_word;
+    c_set_slot  <= op_fetch_slot;
+  end
+
   genvar g;
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_state
-      wire             enc_hit = enc_write & (enc_queue == g);
-      wire             ref_hit = ref_write & (op_queue == g);
+      wire             enc_hit = c_enc_high[g/8] & c_enc_low[g%8];
+      wire             ref_hit = c_ref_high[g/8] & c_op_low[g%8];
       wire             gclk;
       reg  [WIDTH-1:0] word;
 
@@ -267,11 +409,12 @@ module pcp_qst (
       );
 
       always @(posedge gclk) begin
-        word <= enc_hit ? enc_word : ref_word;
+        word <= enc_hit ? c_enc_word : c_ref_word;
       end
 
+      // The encoder reads the open bit in E0, before the commit lands
       assign state[g]       = word;
-      assign open_queues[g] = word[OPEN];
+      assign open_queues[g] = word[OPEN] | (c_open_high[g/8] & c_enc_low[g%8]);
     end
   endgenerate
 
@@ -281,8 +424,6 @@ module pcp_qst (
 
   // Written at every push, and read only while the queue has far words, so
   // it needs no initialization.
-  wire [15:0] newest [0:127];
-
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_newest
       wire       gclk;
@@ -290,25 +431,22 @@ module pcp_qst (
 
       pcp_icg u_icg (
         .clk     (clk),
-        .en      (e_far & (e2_queue == g)),
+        .en      (c_push_high[g/8] & c_enc_low[g%8]),
         .test_en (scan_en),
         .gclk    (gclk)
       );
 
       always @(posedge gclk) begin
-        base <= e2_old[15:0];
+        base <= c_push_base;
       end
 
       assign newest[g] = base;
     end
   endgenerate
 
-
   // ==========================================================================
   // Link fetches in flight
   // ==========================================================================
-
-  wire fetch_issue = ~op_cancel & op_fetch;
 
   always @(posedge clk) begin : flight
     integer q;
@@ -318,59 +456,12 @@ module pcp_qst (
       end else begin
         if (ret_valid & (ret_queue == q[6:0])) begin
           flight_v[q] <= 1'b0;
-        end else if (op_valid & fetch_issue & (op_queue == q[6:0])) begin
+        end else if (c_set_high[q/8] & c_op_low[q%8]) begin
           flight_v[q]      <= 1'b1;
-          flight_slot_v[q] <= op_fetch_slot;
+          flight_slot_v[q] <= c_set_slot;
         end
       end
     end
-  end
-
-  // Append state register, read in E1 like the refill's
-  wire e1_enc = enc_write & (enc_queue == e1_queue);
-  wire e1_ref = ref_write & (op_queue == e1_queue);
-
-  always @(posedge clk) begin
-    if (e1_enc) begin
-      e_state <= enc_word;
-    end else if (e1_ref) begin
-      e_state <= ref_word;
-    end else begin
-      e_state <= state[e1_queue];
-    end
-  end
-
-  // Refill state register
-  wire r1_enc = enc_write & (enc_queue == r1_queue);
-  wire r1_ref = ref_write & (op_queue == r1_queue);
-  wire r1_far = e_far & (e2_queue == r1_queue);
-  wire r1_ret = ret_valid & (ret_queue == r1_queue);
-  wire r1_set = op_valid & fetch_issue & (op_queue == r1_queue);
-
-  always @(posedge clk) begin
-    if (r1_enc) begin
-      op_state <= enc_word;
-    end else if (r1_ref) begin
-      op_state <= ref_word;
-    end else begin
-      op_state <= state[r1_queue];
-    end
-
-    if (r1_ret) begin
-      op_flight <= 1'b0;
-    end else if (r1_set) begin
-      op_flight <= 1'b1;
-    end else begin
-      op_flight <= flight_v[r1_queue];
-    end
-
-    if (~r1_ret & r1_set) begin
-      op_flight_slot <= op_fetch_slot;
-    end else begin
-      op_flight_slot <= flight_slot_v[r1_queue];
-    end
-
-    op_newest <= r1_far ? e2_old[15:0] : newest[r1_queue];
   end
 
   // ==========================================================================
@@ -418,7 +509,18 @@ module pcp_qst (
 
   wire [63:0] es_word = es_fwd ? es_fwd_word : es_rdata;
 
-  assign open_word_r1 = (e2_valid & (e2_queue == r1_queue)) ? e2_word[46:0] : es_word[46:0];
+  // A request-driven refill reads one cycle after its request, so the open
+  // word that the request read is held for it, taking an append that lands
+  // meanwhile.
+  reg [46:0] es_hold;
+
+  always @(posedge clk) begin
+    es_hold <= (e2_valid & (e2_queue == d1_queue)) ? e2_word[46:0] : es_word[46:0];
+  end
+
+  wire [46:0] es_open = r1_driven ? es_hold : es_word[46:0];
+
+  assign open_word_r1 = (e2_valid & (e2_queue == r1_queue)) ? e2_word[46:0] : es_open;
 
   // ==========================================================================
   // Dequeue-state table
