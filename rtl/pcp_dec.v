@@ -74,8 +74,6 @@ module pcp_dec #(
   output reg          op_retire,
   output reg          op_fetch,
   output wire         op_fetch_slot,
-  output wire [15:0]  look_a,
-  output wire [15:0]  look_b,
   input  wire         look_hit_a,
   input  wire         look_hit_b,
   input  wire         op_cancel,
@@ -229,18 +227,30 @@ module pcp_dec #(
     end
   endfunction
 
-  // Prefetch-queue write stage, one per bank
-  // The target queue is kept decoded in two groups of eight (queue bits 5:3
-  // with the valid folded in, and bits 2:0), so that each queue's select is
-  // a single gate from flops.
+  // Prefetch-queue write stage
+  // The refill and the cut-through are registered apart, each with its
+  // target decoded in two groups of eight (queue bits 5:3 with the write
+  // folded in, and bits 2:0), so that each queue's select is one gate from
+  // flops and the late choice between the two sources is made after the
+  // register.
   reg [1:0]          w_live;
   reg [1:0]          w_init;
-  reg [5:0]          w_queue  [0:1];
-  reg [7:0]          w_high   [0:1];
-  reg [7:0]          w_low    [0:1];
-  reg [DEPTH-1:0]    w_write  [0:1];
-  reg [16*DEPTH-1:0] w_data   [0:1];
-  reg [PW:0]         w_load   [0:1];
+  reg [5:0]          w_queue     [0:1];
+  reg [1:0]          w_from_ref;
+  reg [7:0]          w_ref_high  [0:1];
+  reg [7:0]          w_ref_low;
+  reg [16*DEPTH-1:0] w_ref_data;
+  reg [DEPTH-1:0]    w_ref_write;
+  reg [PW:0]         w_ref_load;
+  reg [7:0]          w_ct_high   [0:1];
+  reg [7:0]          w_ct_low;
+  reg [15:0]         w_ct_ptr;
+  reg [DEPTH-1:0]    w_ct_write;
+  reg [PW:0]         w_ct_load;
+
+  wire [16*DEPTH-1:0] w_data  [0:1];
+  wire [DEPTH-1:0]    w_write [0:1];
+  wire [PW:0]         w_load  [0:1];
 
   wire [127:0] candidates;
 
@@ -501,11 +511,6 @@ module pcp_dec #(
   reg        r2_hit_b;
   reg        op_head_pop;
   reg        e_head_pop;
-
-  // The link-read address of either slot word is looked up in the write
-  // queue's address copy here, one stage ahead of its use.
-  assign look_a = word_a[62:47];
-  assign look_b = word_b[62:47];
 
   // A refill for a waiting answer keeps the prefetch-queue bus against a
   // cut-through, as a request's own refill does, so that appends to other
@@ -838,27 +843,15 @@ module pcp_dec #(
 
   // Bus of each bank
   reg  [1:0]          bus_valid;
-  reg  [6:0]          bus_queue [0:1];
-  reg  [16*DEPTH-1:0] bus_data  [0:1];
-  reg  [DEPTH-1:0]    bus_write [0:1];
-  reg  [PW:0]         bus_load  [0:1];
+  reg  [1:0]          bus_ref;
+  reg  [5:0]          bus_queue [0:1];
 
   always @(*) begin : bus_select
     integer b;
     for (b = 0; b < 2; b = b + 1) begin
-      if (bus_refill & (op_queue[6] == b[0])) begin
-        bus_valid[b] = 1'b1;
-        bus_queue[b] = op_queue;
-        bus_data[b]  = expanded_at;
-        bus_write[b] = take_write;
-        bus_load[b]  = take_load;
-      end else begin
-        bus_valid[b] = ct_go & (e2_queue[6] == b[0]);
-        bus_queue[b] = e2_queue;
-        bus_data[b]  = {DEPTH{e2_ptr}};
-        bus_write[b] = ct_write & {DEPTH{bus_valid[b]}};
-        bus_load[b]  = advance(write_e, 4'd1);
-      end
+      bus_ref[b]   = bus_refill & (op_queue[6] == b[0]);
+      bus_valid[b] = bus_ref[b] | (ct_go & (e2_queue[6] == b[0]));
+      bus_queue[b] = bus_ref[b] ? op_queue[5:0] : e2_queue[5:0];
     end
   end
 
@@ -875,33 +868,50 @@ module pcp_dec #(
     integer g;
     for (b = 0; b < 2; b = b + 1) begin
       if (reset) begin
-        w_live[b] <= 1'b0;
-        w_init[b] <= 1'b0;
-        w_high[b] <= 8'd0;
+        w_live[b]     <= 1'b0;
+        w_init[b]     <= 1'b0;
+        w_from_ref[b] <= 1'b0;
+        w_ref_high[b] <= 8'd0;
+        w_ct_high[b]  <= 8'd0;
       end else begin
-        w_live[b] <= bus_valid[b];
-        w_init[b] <= init_active & (init_addr[6] == b[0]);
+        w_live[b]     <= bus_valid[b];
+        w_init[b]     <= init_active & (init_addr[6] == b[0]);
+        w_from_ref[b] <= bus_ref[b];
         for (g = 0; g < 8; g = g + 1) begin
+          w_ref_high[b][g] <= bus_refill & (op_queue[6:3] == {b[0], g[2:0]});
           if (init_active) begin
-            w_high[b][g] <= (init_addr[6:3] == {b[0], g[2:0]});
+            w_ct_high[b][g] <= (init_addr[6:3] == {b[0], g[2:0]});
           end else begin
-            w_high[b][g] <= bus_valid[b] & (bus_queue[b][5:3] == g[2:0]);
+            w_ct_high[b][g] <= ct_go & (e2_queue[6:3] == {b[0], g[2:0]});
           end
         end
       end
-      for (g = 0; g < 8; g = g + 1) begin
-        if (init_active) begin
-          w_low[b][g] <= (init_addr[2:0] == g[2:0]);
-        end else begin
-          w_low[b][g] <= (bus_queue[b][2:0] == g[2:0]);
-        end
-      end
-      w_queue[b] <= bus_queue[b][5:0];
-      w_write[b] <= init_active ? {DEPTH{1'b0}} : bus_write[b];
-      w_data[b]  <= bus_data[b];
-      w_load[b]  <= init_active ? {(PW+1){1'b0}} : bus_load[b];
+      w_queue[b] <= bus_queue[b];
     end
+    for (g = 0; g < 8; g = g + 1) begin
+      w_ref_low[g] <= (op_queue[2:0] == g[2:0]);
+      if (init_active) begin
+        w_ct_low[g] <= (init_addr[2:0] == g[2:0]);
+      end else begin
+        w_ct_low[g] <= (e2_queue[2:0] == g[2:0]);
+      end
+    end
+    w_ref_data  <= expanded_at;
+    w_ref_write <= take_write;
+    w_ref_load  <= take_load;
+    w_ct_ptr    <= e2_ptr;
+    w_ct_write  <= init_active ? {DEPTH{1'b0}} : ct_write;
+    w_ct_load   <= init_active ? {(PW+1){1'b0}} : advance(write_e, 4'd1);
   end
+
+  genvar gb;
+  generate
+    for (gb = 0; gb < 2; gb = gb + 1) begin : g_bank
+      assign w_data[gb]  = w_from_ref[gb] ? w_ref_data : {DEPTH{w_ct_ptr}};
+      assign w_write[gb] = w_from_ref[gb] ? w_ref_write : w_ct_write;
+      assign w_load[gb]  = w_from_ref[gb] ? w_ref_load : w_ct_load;
+    end
+  endgenerate
 
   // ==========================================================================
   // Prefetch queues
@@ -915,7 +925,8 @@ module pcp_dec #(
     for (gq = 0; gq < 128; gq = gq + 1) begin : g_queue
       localparam BANK = gq / 64;
 
-      wire                select = w_high[BANK][(gq % 64) / 8] & w_low[BANK][gq % 8];
+      wire                select = (w_ref_high[BANK][(gq % 64) / 8] & w_ref_low[gq % 8]) |
+                                   (w_ct_high[BANK][(gq % 64) / 8] & w_ct_low[gq % 8]);
       wire                pop    = head_hot[gq] & (~pq_empty[gq] | select);
 
       assign pops[gq] = pop;

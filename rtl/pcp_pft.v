@@ -31,6 +31,8 @@ module pcp_pft #(
   input  wire [6:0]   r1_queue,
   output wire [62:0]  word_a,
   output wire [62:0]  word_b,
+  output wire [15:0]  link_a,
+  output wire [15:0]  link_b,
 
   output wire [3:0]   buffer_used
 );
@@ -254,5 +256,14 @@ module pcp_pft #(
   assign word_b = late_ret_b ? ret_word :
                   late_sw_b ? sw_word :
                   early_hit_b ? early_word_b : read_b;
+
+  // Next bases for the write queue's address look-up, one stage ahead of
+  // the link read. A close into the slot in this cycle is left out: it
+  // leaves the queue without far words, so the refill that follows issues
+  // no read from it.
+  assign link_a = late_ret_a ? ret_word[62:47] :
+                  early_hit_a ? early_word_a[62:47] : read_a[62:47];
+  assign link_b = late_ret_b ? ret_word[62:47] :
+                  early_hit_b ? early_word_b[62:47] : read_b[62:47];
 
 endmodule

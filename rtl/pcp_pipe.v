@@ -294,6 +294,8 @@ module pcp_pipe #(
     .r1_queue    (r1_queue),
     .word_a      (word_a),
     .word_b      (word_b),
+    .link_a      (look_a),
+    .link_b      (look_b),
     .buffer_used (buffer_used)
   );
 
@@ -363,8 +365,6 @@ module pcp_pipe #(
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
-    .look_a        (look_a),
-    .look_b        (look_b),
     .look_hit_a    (look_hit_a),
     .look_hit_b    (look_hit_b),
     .e1_valid      (e1_valid),
