@@ -241,16 +241,14 @@ module pcp_dec #(
   reg [7:0]          w_ref_low;
   reg [16*DEPTH-1:0] w_ref_data;
   reg [DEPTH-1:0]    w_ref_write;
-  reg [PW:0]         w_ref_load;
   reg [7:0]          w_ct_high   [0:1];
   reg [7:0]          w_ct_low;
   reg [15:0]         w_ct_ptr;
   reg [DEPTH-1:0]    w_ct_write;
-  reg [PW:0]         w_ct_load;
+  reg [PW:0]         w_load      [0:1];
 
   wire [16*DEPTH-1:0] w_data  [0:1];
   wire [DEPTH-1:0]    w_write [0:1];
-  wire [PW:0]         w_load  [0:1];
 
   wire [127:0] candidates;
 
@@ -503,6 +501,12 @@ module pcp_dec #(
   reg [15:0] r2_link_b;
   reg [15:0] r2_open_base;
   reg [27:0] r2_open_step;
+  reg [11:0] r2_up_a;
+  reg [11:0] r2_down_a;
+  reg [11:0] r2_up_b;
+  reg [11:0] r2_down_b;
+  reg [11:0] r2_up_open;
+  reg [11:0] r2_down_open;
   reg        r2_open_ok;
   reg [3:0]  r2_count_a;
   reg [3:0]  r2_count_b;
@@ -542,6 +546,12 @@ module pcp_dec #(
     r2_link_b     <= word_b[62:47];
     r2_open_base  <= open_word_r1[15:0];
     r2_open_step  <= open_word_r1[46:19];
+    r2_up_a       <= word_a[15:4] + 12'd1;
+    r2_down_a     <= word_a[15:4] - 12'd1;
+    r2_up_b       <= word_b[15:4] + 12'd1;
+    r2_down_b     <= word_b[15:4] - 12'd1;
+    r2_up_open    <= open_word_r1[15:4] + 12'd1;
+    r2_down_open  <= open_word_r1[15:4] - 12'd1;
     r2_count_a    <= {1'b0, word_a[18:16]} + 4'd1;
     r2_count_b    <= {1'b0, word_b[18:16]} + 4'd1;
     r2_count_open <= {1'b0, open_word_r1[18:16]} + 4'd1;
@@ -555,11 +565,16 @@ module pcp_dec #(
   // Expansion (R2)
   // ==========================================================================
 
-  function [15:0] run_pointer;
+  // The same, with the upper twelve bits of the base one higher and one
+  // lower given, so that only a four-bit add lies on the path
+  function [15:0] run_pointer_fast;
     input [15:0] base;
+    input [11:0] base_up;
+    input [11:0] base_down;
     input [27:0] offsets;
     input [3:0]  index;
     reg   [3:0]  offset;
+    reg   [4:0]  low;
     begin
       case (index)
         4'd1:    offset = offsets[3:0];
@@ -571,7 +586,14 @@ module pcp_dec #(
         4'd7:    offset = offsets[27:24];
         default: offset = 4'd0;
       endcase
-      run_pointer = base + {{12{offset[3]}}, offset};
+      low = {1'b0, base[3:0]} + {1'b0, offset};
+      if (low[4] & ~offset[3]) begin
+        run_pointer_fast = {base_up, low[3:0]};
+      end else if (~low[4] & offset[3]) begin
+        run_pointer_fast = {base_down, low[3:0]};
+      end else begin
+        run_pointer_fast = {base[15:4], low[3:0]};
+      end
     end
   endfunction
 
@@ -584,8 +606,12 @@ module pcp_dec #(
   endfunction
 
   wire [15:0] head_base  = st_hs ? r2_base_b : r2_base_a;
+  wire [11:0] head_up    = st_hs ? r2_up_b : r2_up_a;
+  wire [11:0] head_down  = st_hs ? r2_down_b : r2_down_a;
   wire [27:0] head_step  = st_hs ? r2_step_b : r2_step_a;
   wire [15:0] next_base  = st_hs ? r2_base_a : r2_base_b;
+  wire [11:0] next_up    = st_hs ? r2_up_a : r2_up_b;
+  wire [11:0] next_down  = st_hs ? r2_down_a : r2_down_b;
   wire [27:0] next_step  = st_hs ? r2_step_a : r2_step_b;
   wire [3:0]  head_count = st_hs ? r2_count_b : r2_count_a;
   wire [3:0]  next_count = st_hs ? r2_count_a : r2_count_b;
@@ -597,13 +623,19 @@ module pcp_dec #(
   // Open word, newest copy first
   wire        e2_append  = e2_valid & op_same & ~e2_close;
   wire [3:0]  e2_count   = {1'b0, e2_word[18:16]} + 4'd1;
+  wire [11:0] e2_up      = e2_word[15:4] + 12'd1;
+  wire [11:0] e2_down    = e2_word[15:4] - 12'd1;
   wire [15:0] open_base  = e2_append ? e2_word[15:0] : r2_open_base;
+  wire [11:0] open_up    = e2_append ? e2_up : r2_up_open;
+  wire [11:0] open_down  = e2_append ? e2_down : r2_down_open;
   wire [27:0] open_step  = e2_append ? e2_word[46:19] : r2_open_step;
   wire [3:0]  open_count = e2_append ? e2_count : r2_count_open;
   wire        open_ok    = r2_open_ok | e2_append;
 
   // First word: the head
   wire [15:0] first_base  = st_hk ? head_base : open_base;
+  wire [11:0] first_up    = st_hk ? head_up : open_up;
+  wire [11:0] first_down  = st_hk ? head_down : open_down;
   wire [27:0] first_step  = st_hk ? head_step : open_step;
   wire        first_ok    = st_hk ? head_av : open_ok;
   wire [3:0]  first_count = st_hk ? head_count : open_count;
@@ -629,6 +661,8 @@ module pcp_dec #(
   // Second word, used only when the head retires: the next word, or the
   // open word when nothing lies between
   wire [15:0] second_base  = st_nk ? next_base : open_base;
+  wire [11:0] second_up    = st_nk ? next_up : open_up;
+  wire [11:0] second_down  = st_nk ? next_down : open_down;
   wire [27:0] second_step  = st_nk ? next_step : open_step;
   wire [3:0]  second_count = st_nk ? next_count : open_count;
   wire        second_ok    = st_nk ? next_av : (~fetch_first & open_ok);
@@ -768,19 +802,26 @@ module pcp_dec #(
   // Expanded pointers, oldest first
   // Entries past the head's unexpanded pointers come from the second word.
   // Only entries below the take are written, so the head's count, and not
-  // the room, splits the list.
+  // the room, splits the list. Both words' pointers are formed first and
+  // the count only selects.
+  reg [16*DEPTH-1:0] from_first;
+  reg [16*DEPTH-1:0] from_second;
   reg [16*DEPTH-1:0] expanded;
   reg [3:0]          slot_index;
 
   always @(*) begin : expansion
     integer i;
     for (i = 0; i < DEPTH; i = i + 1) begin
+      slot_index = st_exp + i[3:0];
+      from_first[16*i +: 16]  = run_pointer_fast(first_base, first_up, first_down, first_step, slot_index);
+      from_second[16*i +: 16] = run_pointer_fast(second_base, second_up, second_down, second_step, i[3:0]);
+    end
+    for (i = 0; i < DEPTH; i = i + 1) begin
       if (i < first_left) begin
-        slot_index = st_exp + i[3:0];
-        expanded[16*i +: 16] = run_pointer(first_base, first_step, slot_index);
+        expanded[16*i +: 16] = from_first[16*i +: 16];
       end else begin
         slot_index = i[3:0] - first_left;
-        expanded[16*i +: 16] = run_pointer(second_base, second_step, slot_index);
+        expanded[16*i +: 16] = from_second[16*slot_index +: 16];
       end
     end
   end
@@ -887,6 +928,13 @@ module pcp_dec #(
         end
       end
       w_queue[b] <= bus_queue[b];
+      if (init_active) begin
+        w_load[b] <= {(PW+1){1'b0}};
+      end else if (bus_ref[b]) begin
+        w_load[b] <= take_load;
+      end else begin
+        w_load[b] <= advance(write_e, 4'd1);
+      end
     end
     for (g = 0; g < 8; g = g + 1) begin
       w_ref_low[g] <= (op_queue[2:0] == g[2:0]);
@@ -898,10 +946,8 @@ module pcp_dec #(
     end
     w_ref_data  <= expanded_at;
     w_ref_write <= take_write;
-    w_ref_load  <= take_load;
     w_ct_ptr    <= e2_ptr;
     w_ct_write  <= init_active ? {DEPTH{1'b0}} : ct_write;
-    w_ct_load   <= init_active ? {(PW+1){1'b0}} : advance(write_e, 4'd1);
   end
 
   genvar gb;
@@ -909,7 +955,6 @@ module pcp_dec #(
     for (gb = 0; gb < 2; gb = gb + 1) begin : g_bank
       assign w_data[gb]  = w_from_ref[gb] ? w_ref_data : {DEPTH{w_ct_ptr}};
       assign w_write[gb] = w_from_ref[gb] ? w_ref_write : w_ct_write;
-      assign w_load[gb]  = w_from_ref[gb] ? w_ref_load : w_ct_load;
     end
   endgenerate
 
