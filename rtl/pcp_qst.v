@@ -263,7 +263,14 @@ module pcp_qst (
   wire       e_far0 = e_state[FAR];
   wire [3:0] e_otot = e2_open ? ({1'b0, e2_old[18:16]} + 4'd1) : 4'd0;
 
-  wire e_caught = (e_exp == e_otot);
+  // Whether the head has caught up with the open word is compared for each
+  // source of the state and chosen with it, to keep the compare off the
+  // path from the commit registers.
+  wire caught_enc  = (c_enc_word[EXP +: 4] == e_otot);
+  wire caught_ref  = (c_ref_word[EXP +: 4] == e_otot);
+  wire caught_base = (e_base[EXP +: 4] == e_otot);
+  wire e_caught    = e_from_enc ? caught_enc :
+                     ((e_from_ref & c_ref_valid) ? caught_ref : caught_base);
   wire e_drop   = e2_valid & e2_close & ~e_hk & e_caught;
   wire e_head   = e2_valid & e2_close & ~e_hk & ~e_caught;
   wire e_next   = e2_valid & e2_close & e_hk & ~e_nk & ~e_far0;
@@ -278,8 +285,7 @@ module pcp_qst (
   // A refill of the same queue in this cycle already carries the new pointer
   // (it reads the E2 word), so the cut-through stands aside for it.
   wire same      = op_valid & e2_valid & op_same;
-  wire ct_append = ~e2_close & ~e_hk & e_caught;
-  wire ct_want   = e2_valid & ~same & e2_room & (ct_append | e_drop);
+  wire ct_want   = e2_valid & ~same & e2_room & ~e_hk & e_caught;
   wire op_bus    = op_valid & op_uses_bus & (op_queue[6] == e2_queue[6]);
 
   assign op_cancel = op_bus & ~op_reqdrv & ct_want;
@@ -290,10 +296,14 @@ module pcp_qst (
   wire [3:0] otot_next = {1'b0, e2_word[18:16]} + 4'd1;
 
   // Fields after the append alone
-  wire       a_hk  = e_head | (e_hk & ~e_drop);
-  wire       a_nk  = e_next | e_nk;
-  wire       a_hx  = e_hx & ~e_drop & ~e_head;
-  wire [3:0] a_exp = e_drop ? {3'd0, ct_go} : (e_exp + {3'd0, ct_go});
+  // The cut-through's go arrives last, so both of its outcomes are formed.
+  wire       a_hk   = e_head | (e_hk & ~e_drop);
+  wire       a_nk   = e_next | e_nk;
+  wire       a_hx   = e_hx & ~e_drop & ~e_head;
+  wire [3:0] a_stay = e_drop ? 4'd0 : e_exp;
+  wire [3:0] a_step = e_drop ? 4'd1 : (e_exp + 4'd1);
+  wire       a_left = ct_go ? (a_step < otot_next) : (a_stay < otot_next);
+  wire [3:0] a_exp  = ct_go ? a_step : a_stay;
 
   // Fields after the append merged with a refill of the same queue
   reg       m_hk;
@@ -311,7 +321,7 @@ module pcp_qst (
     m_hx  = a_hx;
     m_exp = a_exp;
     m_far = e_far0 | e_far;
-    m_hl  = (a_exp < otot_next);
+    m_hl  = a_left;
     if (same & ~e_drop) begin
       if (e_head) begin
         m_hk  = 1'b1;
