@@ -675,7 +675,11 @@ module pcp_dec #(
   wire [PW:0] write_r  = wlive_r ? w_load[op_queue[6]] : op_write;
   wire [3:0]  occ_r    = occupancy(op_read, write_r);
   wire [3:0]  room_low = DEPTH[3:0] - occ_r;
-  wire        pop_r    = p_pop & op_head_pop;
+  // The answer head pops this queue exactly when it is the head's queue on
+  // a pointer request and the queue holds a pointer, here or in the write
+  // stage, so the pop is known from the queue's own pointers.
+  wire        held_r   = (op_read != op_write) | wlive_r;
+  wire        pop_r    = op_head_pop & p_ptr & held_r;
   wire [3:0]  bus_off  = {{(4-PW){1'b0}}, write_r[PW-1:0]};
 
   // Outcome for every room value, chosen by the room at the end
@@ -864,7 +868,8 @@ module pcp_dec #(
 
   wire [PW:0] read_e  = e_read;
   wire [PW:0] write_e = wlive_e ? w_load[e2_queue[6]] : e_write;
-  wire        pop_e   = p_pop & e_head_pop;
+  wire        held_e  = (e_read != e_write) | wlive_e;
+  wire        pop_e   = e_head_pop & p_ptr & held_e;
   wire        full_e  = (read_e[PW] != write_e[PW]) & (read_e[PW-1:0] == write_e[PW-1:0]);
 
   assign e2_room = ~full_e | pop_e;
