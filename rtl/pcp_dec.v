@@ -481,16 +481,29 @@ module pcp_dec #(
   // Refill read (R1)
   // ==========================================================================
 
-  // Prefetch-queue pointers of the R1 queue as they stand after this edge
+  // Prefetch-queue pointers of the refill's queue, read in R0 and kept as
+  // they stand after each edge up to R2. A pop of the queue is known from
+  // the answer head's queue and the queue's own pointers, so neither read
+  // passes the 128 pop bits.
+  reg  [PW:0] r1_read;
+  reg  [PW:0] r1_write;
+  reg         r1_head;
   reg  [PW:0] op_read;
   reg  [PW:0] op_write;
-  wire [PW:0] r1_read  = read_ptr[r1_queue];
-  wire        r1_pop   = pops[r1_queue];
+
+  wire [PW:0] r0_read  = read_ptr[r0_queue];
+  wire [PW:0] r0_write = write_ptr[r0_queue];
+  wire        r0_wsel  = w_live[r0_queue[6]] & (w_queue[r0_queue[6]] == r0_queue[5:0]);
+  wire        r0_pop   = p_ptr & (p_queue == r0_queue) & ((r0_read != r0_write) | r0_wsel);
   wire        r1_wsel  = w_live[r1_queue[6]] & (w_queue[r1_queue[6]] == r1_queue[5:0]);
+  wire        r1_pop   = p_ptr & r1_head & ((r1_read != r1_write) | r1_wsel);
 
   always @(posedge clk) begin
+    r1_read  <= r0_pop ? advance(r0_read, 4'd1) : r0_read;
+    r1_write <= r0_wsel ? w_load[r0_queue[6]] : r0_write;
+    r1_head  <= (p_queue_next == r0_queue);
     op_read  <= r1_pop ? advance(r1_read, 4'd1) : r1_read;
-    op_write <= r1_wsel ? w_load[r1_queue[6]] : write_ptr[r1_queue];
+    op_write <= r1_wsel ? w_load[r1_queue[6]] : r1_write;
   end
 
   reg [15:0] r2_base_a;
@@ -857,13 +870,14 @@ module pcp_dec #(
   // Pointers of the E1 queue as they stand after this edge
   reg  [PW:0] e_read;
   reg  [PW:0] e_write;
-  wire [PW:0] e1_read = read_ptr[e1_queue];
-  wire        e1_pop  = pops[e1_queue];
-  wire        e1_wsel = w_live[e1_queue[6]] & (w_queue[e1_queue[6]] == e1_queue[5:0]);
+  wire [PW:0] e1_read  = read_ptr[e1_queue];
+  wire [PW:0] e1_write = write_ptr[e1_queue];
+  wire        e1_wsel  = w_live[e1_queue[6]] & (w_queue[e1_queue[6]] == e1_queue[5:0]);
+  wire        e1_pop   = p_ptr & (p_queue == e1_queue) & ((e1_read != e1_write) | e1_wsel);
 
   always @(posedge clk) begin
     e_read  <= e1_pop ? advance(e1_read, 4'd1) : e1_read;
-    e_write <= e1_wsel ? w_load[e1_queue[6]] : write_ptr[e1_queue];
+    e_write <= e1_wsel ? w_load[e1_queue[6]] : e1_write;
   end
 
   wire [PW:0] read_e  = e_read;

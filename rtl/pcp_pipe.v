@@ -218,6 +218,7 @@ module pcp_pipe #(
     .op_open_read  (op_open_read),
     .op_open_queue (op_open_queue),
     .open_free     (open_free),
+    .r0_queue      (rd_queue),
     .r1_queue      (r1_queue),
     .r1_driven     (r1_driven),
     .open_word_r1  (open_word_r1),

@@ -30,6 +30,7 @@ module pcp_qst (
   input  wire         op_open_read,
   input  wire [6:0]   op_open_queue,
   output wire         open_free,
+  input  wire [6:0]   r0_queue,
   input  wire [6:0]   r1_queue,
   input  wire         r1_driven,
   output wire [46:0]  open_word_r1,
@@ -166,12 +167,18 @@ module pcp_qst (
   // State reads
   // ==========================================================================
 
-  // The append's state is read in E1 and the refill's in R1, each taking the
-  // commit that lands at the same edge. The commit of the next cycle is
-  // matched here too and taken in E2 or R2 from the commit registers.
+  // The append's state is read in E1, taking the commit that lands at the
+  // same edge. The refill's is read in R0 and kept current through R1 the
+  // same way, because its queue is known a cycle earlier and the read trees
+  // span all 128 queues. The commit of the next cycle is matched too and
+  // taken in E2 or R2 from the commit registers.
   reg [WIDTH-1:0] e_base;
   reg             e_from_enc;
   reg             e_from_ref;
+  reg [WIDTH-1:0] r1_state;
+  reg             r1_flight;
+  reg             r1_slot;
+  reg [15:0]      r1_newest;
   reg [WIDTH-1:0] op_base;
   reg             op_from_enc;
   reg             op_from_ref;
@@ -189,6 +196,11 @@ module pcp_qst (
   wire r1_c_set = c_set & (c_op_queue == r1_queue);
   wire r1_c_far = c_push & (c_enc_queue == r1_queue);
   wire r1_ret   = ret_valid & (ret_queue == r1_queue);
+  wire r0_c_enc = c_enc_valid & (c_enc_queue == r0_queue);
+  wire r0_c_ref = c_ref_valid & (c_op_queue == r0_queue);
+  wire r0_c_set = c_set & (c_op_queue == r0_queue);
+  wire r0_c_far = c_push & (c_enc_queue == r0_queue);
+  wire r0_ret   = ret_valid & (ret_queue == r0_queue);
 
   always @(posedge clk) begin
     if (e1_c_enc) begin
@@ -201,12 +213,37 @@ module pcp_qst (
     e_from_enc <= enc_write & (enc_queue == e1_queue);
     e_from_ref <= op_valid & (op_queue == e1_queue);
 
+    if (r0_c_enc) begin
+      r1_state <= c_enc_word;
+    end else if (r0_c_ref) begin
+      r1_state <= c_ref_word;
+    end else begin
+      r1_state <= state[r0_queue];
+    end
+    if (r0_ret) begin
+      r1_flight <= 1'b0;
+    end else if (r0_c_set) begin
+      r1_flight <= 1'b1;
+    end else begin
+      r1_flight <= flight_v[r0_queue];
+    end
+    if (~r0_ret & r0_c_set) begin
+      r1_slot <= c_set_slot;
+    end else begin
+      r1_slot <= flight_slot_v[r0_queue];
+    end
+    if (r0_c_far) begin
+      r1_newest <= c_push_base;
+    end else begin
+      r1_newest <= newest[r0_queue];
+    end
+
     if (r1_c_enc) begin
       op_base <= c_enc_word;
     end else if (r1_c_ref) begin
       op_base <= c_ref_word;
     end else begin
-      op_base <= state[r1_queue];
+      op_base <= r1_state;
     end
     op_from_enc <= enc_write & (enc_queue == r1_queue);
     op_from_ref <= op_valid & (op_queue == r1_queue);
@@ -216,12 +253,12 @@ module pcp_qst (
     end else if (r1_c_set) begin
       op_flight_base <= 1'b1;
     end else begin
-      op_flight_base <= flight_v[r1_queue];
+      op_flight_base <= r1_flight;
     end
     if (~r1_ret & r1_c_set) begin
       op_slot_base <= c_set_slot;
     end else begin
-      op_slot_base <= flight_slot_v[r1_queue];
+      op_slot_base <= r1_slot;
     end
 
     if (e_far & (e2_queue == r1_queue)) begin
@@ -229,7 +266,7 @@ module pcp_qst (
     end else if (r1_c_far) begin
       op_newest <= c_push_base;
     end else begin
-      op_newest <= newest[r1_queue];
+      op_newest <= r1_newest;
     end
   end
 
