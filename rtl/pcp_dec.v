@@ -194,7 +194,6 @@ module pcp_dec #(
   wire [PW:0]   read_ptr  [0:127];
   wire [PW:0]   write_ptr [0:127];
   wire [127:0]  pq_empty;
-  wire [127:0]  pops;
   wire [16*DEPTH-1:0] entries_of [0:127];
 
   function [3:0] occupancy;
@@ -252,14 +251,19 @@ module pcp_dec #(
 
   wire [127:0] candidates;
 
-  // Every pop of the FIFO head's queue, and only that, shows in pops
-  // because head_hot is one-hot on a pointer request. A pointer still in
-  // the write stage counts as held and is answered from that stage.
-  wire p_pop    = |pops;
+  // The prefetch pointers of the head's queue are kept in p_read_ptr and
+  // p_write_ptr as they stand after each edge, so that whether the head can
+  // pop is known from flops near the answer logic. A pointer still in the
+  // write stage counts as held and is answered from that stage.
+  reg  [PW:0] p_read_ptr;
+  reg  [PW:0] p_write_ptr;
+
+  wire p_wsel   = w_live[p_queue[6]] & (w_queue[p_queue[6]] == p_queue[5:0]);
+  wire p_empty  = (p_read_ptr == p_write_ptr);
   wire p_ptr    = p_valid & (p_kind == KIND_PTR);
+  wire p_pop    = p_ptr & (~p_empty | p_wsel);
   wire p_wait   = p_ptr & ~p_pop;
   wire p_answer = p_valid & ~p_wait;
-  wire p_empty  = pq_empty[p_queue];
 
   wire [3:0] fifo_push_index = fifo_count - {3'd0, p_answer};
   wire       fifo_drains     = (fifo_count == {3'd0, p_answer});
@@ -267,10 +271,33 @@ module pcp_dec #(
   // Head queue after this edge
   wire [6:0] p_queue_next = fifo_drains ? d3_queue : (p_answer ? fifo_queue[1] : fifo_queue[0]);
 
+  // Pointers of the two queues that can become the head, after this edge
+  wire [6:0]  second_queue = fifo_queue[1];
+  wire        second_pop   = p_pop & (second_queue == p_queue);
+  wire        second_wsel  = w_live[second_queue[6]] & (w_queue[second_queue[6]] == second_queue[5:0]);
+  wire [PW:0] second_read  = read_ptr[second_queue];
+  wire [PW:0] second_write = write_ptr[second_queue];
+  wire        pushed_pop   = p_pop & (d3_queue == p_queue);
+  wire        pushed_wsel  = w_live[d3_queue[6]] & (w_queue[d3_queue[6]] == d3_queue[5:0]);
+  wire [PW:0] pushed_read  = read_ptr[d3_queue];
+  wire [PW:0] pushed_write = write_ptr[d3_queue];
+
+  always @(posedge clk) begin
+    if (fifo_drains) begin
+      p_read_ptr  <= pushed_pop ? advance(pushed_read, 4'd1) : pushed_read;
+      p_write_ptr <= pushed_wsel ? w_load[d3_queue[6]] : pushed_write;
+    end else if (p_answer) begin
+      p_read_ptr  <= second_pop ? advance(second_read, 4'd1) : second_read;
+      p_write_ptr <= second_wsel ? w_load[second_queue[6]] : second_write;
+    end else if (p_wsel) begin
+      p_write_ptr <= w_load[p_queue[6]];
+    end
+  end
+
   // Answer read: the queue's entries first, then the oldest of them
   wire [16*DEPTH-1:0] p_entries = entries_of[p_queue];
   wire [16*DEPTH-1:0] p_written = w_data[p_queue[6]];
-  wire [PW-1:0]       p_read    = read_ptr[p_queue][PW-1:0];
+  wire [PW-1:0]       p_read    = p_read_ptr[PW-1:0];
   wire [15:0]         p_stored  = p_entries[16*p_read +: 16];
   wire [15:0]         p_passed  = p_written[16*p_read +: 16];
   wire [15:0]         p_head    = p_empty ? p_passed : p_stored;
@@ -993,7 +1020,6 @@ module pcp_dec #(
                                    (w_ct_high[BANK][(gq % 64) / 8] & w_ct_low[gq % 8]);
       wire                pop    = head_hot[gq] & (~pq_empty[gq] | select);
 
-      assign pops[gq] = pop;
       reg  [PW:0]         read_index;
       reg  [PW:0]         write_index;
       wire [16*DEPTH-1:0] entries;
