@@ -723,7 +723,6 @@ module pcp_dec #(
   wire [3:0]  bus_off  = {{(4-PW){1'b0}}, write_r[PW-1:0]};
 
   // Outcome for every room value, chosen by the room at the end
-  wire [3:0]       take_at    [0:DEPTH];
   wire [DEPTH-1:0] write_at   [0:DEPTH];
   wire [PW:0]      load_at    [0:DEPTH];
   wire             retire_at  [0:DEPTH];
@@ -798,7 +797,6 @@ module pcp_dec #(
         assign entry_write[gw] = (index < take);
       end
 
-      assign take_at[gr]   = take;
       assign write_at[gr]  = entry_write;
       assign load_at[gr]   = advance(write_r, take);
       assign retire_at[gr] = retire;
@@ -813,20 +811,17 @@ module pcp_dec #(
     end
   endgenerate
 
-  reg [3:0]       take;
   reg [DEPTH-1:0] take_write;
   reg [PW:0]      take_load;
 
   always @(*) begin : room_select
     integer r;
-    take       = 4'd0;
     take_write = {DEPTH{1'b0}};
     take_load  = {(PW+1){1'b0}};
     op_retire  = 1'b0;
     op_fetch   = 1'b0;
     {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} = 10'd0;
     for (r = 0; r <= DEPTH; r = r + 1) begin
-      take       = take       | ({4{room_is[r]}} & take_at[r]);
       take_write = take_write | ({DEPTH{room_is[r]}} & write_at[r]);
       take_load  = take_load  | ({(PW+1){room_is[r]}} & load_at[r]);
       op_retire  = op_retire  | (room_is[r] & retire_at[r]);
@@ -840,7 +835,10 @@ module pcp_dec #(
   wire        fetch_slot = fetch_first ? ~st_hs : st_hs;
   wire [15:0] fetch_addr = look;
 
-  assign op_uses_bus   = (take != 4'd0);
+  // The bus is used exactly when there is room and the head has pointers
+  // left, or is used up and retires into a second word, which always holds
+  // one. This is a take other than zero, formed without the take.
+  assign op_uses_bus   = ~room_is[0] & (first_more | (first_end & retire_ok & second_ok));
   assign op_fetch_slot = fetch_slot;
 
   // Expanded pointers, oldest first
