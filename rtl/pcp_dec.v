@@ -74,8 +74,8 @@ module pcp_dec #(
   output reg          op_retire,
   output reg          op_fetch,
   output wire         op_fetch_slot,
-  input  wire         look_hit_a,
-  input  wire         look_hit_b,
+  input  wire         r1_link_a,
+  input  wire         r1_look_hit,
   input  wire         op_cancel,
 
   input  wire         e1_valid,
@@ -90,8 +90,6 @@ module pcp_dec #(
 
   output wire         rd_valid,
   output wire [6:0]   rd_queue,
-  output wire         rd_driven,
-  output wire [6:0]   rd_request,
   input  wire [62:0]  word_a,
   input  wire [62:0]  word_b,
 
@@ -501,8 +499,6 @@ module pcp_dec #(
   assign op_open_queue = pk_queue;
   assign rd_valid      = r0_valid;
   assign rd_queue      = r0_queue;
-  assign rd_driven     = driven_r;
-  assign rd_request    = d1_q;
 
   // ==========================================================================
   // Refill read (R1)
@@ -551,8 +547,8 @@ module pcp_dec #(
   reg [3:0]  r2_count_a;
   reg [3:0]  r2_count_b;
   reg [3:0]  r2_count_open;
+  reg        r2_hit;
   reg        r2_hit_a;
-  reg        r2_hit_b;
   reg        op_head_pop;
   reg        e_head_pop;
 
@@ -595,8 +591,8 @@ module pcp_dec #(
     r2_count_a    <= {1'b0, word_a[18:16]} + 4'd1;
     r2_count_b    <= {1'b0, word_b[18:16]} + 4'd1;
     r2_count_open <= {1'b0, open_word_r1[18:16]} + 4'd1;
-    r2_hit_a      <= look_hit_a;
-    r2_hit_b      <= look_hit_b;
+    r2_hit        <= r1_look_hit;
+    r2_hit_a      <= r1_link_a;
     op_head_pop   <= (p_queue_next == r1_queue);
     e_head_pop    <= (p_queue_next == e1_queue);
   end
@@ -691,7 +687,7 @@ module pcp_dec #(
   // agree.
   wire        look_slot_a = (st_nk == st_hs);
   wire [15:0] look        = look_slot_a ? r2_link_a : r2_link_b;
-  wire        look_hit    = look_slot_a ? r2_hit_a : r2_hit_b;
+  wire        look_hit    = (look_slot_a != r2_hit_a) | r2_hit;
   wire        more_far    = (look != st_newest);
 
   wire        want_first  = st_hk & head_av & ~st_nk & st_far;

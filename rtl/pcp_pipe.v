@@ -137,10 +137,9 @@ module pcp_pipe #(
   wire         op_fetch;
   wire         op_fetch_slot;
   wire         op_cancel;
-  wire [15:0]  look_a;
-  wire [15:0]  look_b;
-  wire         look_hit_a;
-  wire         look_hit_b;
+  wire         r1_link_a;
+  wire [15:0]  look_addr;
+  wire         look_hit;
 
   wire         e2_room;
   wire         ct_go;
@@ -151,8 +150,6 @@ module pcp_pipe #(
 
   wire         rd_valid;
   wire [6:0]   rd_queue;
-  wire         rd_driven;
-  wire [6:0]   rd_request;
   wire [62:0]  word_a;
   wire [62:0]  word_b;
 
@@ -222,6 +219,7 @@ module pcp_pipe #(
     .r1_queue      (r1_queue),
     .r1_driven     (r1_driven),
     .open_word_r1  (open_word_r1),
+    .r1_link_a     (r1_link_a),
     .pq_full       (pq_full),
     .elig_slot     (elig_slot),
     .elig_open     (elig_open),
@@ -289,14 +287,11 @@ module pcp_pipe #(
     .inv_slot    (st_hs),
     .rd_valid    (rd_valid),
     .rd_queue    (rd_queue),
-    .rd_driven   (rd_driven),
-    .rd_request  (rd_request),
-    .rd_pick     (op_open_queue),
     .r1_queue    (r1_queue),
     .word_a      (word_a),
     .word_b      (word_b),
-    .link_a      (look_a),
-    .link_b      (look_b),
+    .link_slot_a (r1_link_a),
+    .link        (look_addr),
     .buffer_used (buffer_used)
   );
 
@@ -366,8 +361,8 @@ module pcp_pipe #(
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
-    .look_hit_a    (look_hit_a),
-    .look_hit_b    (look_hit_b),
+    .r1_link_a     (r1_link_a),
+    .r1_look_hit   (look_hit),
     .e1_valid      (e1_valid),
     .e1_queue      (e1_queue),
     .e2_valid      (e2_valid),
@@ -379,8 +374,6 @@ module pcp_pipe #(
     .ct_go         (ct_go),
     .rd_valid      (rd_valid),
     .rd_queue      (rd_queue),
-    .rd_driven     (rd_driven),
-    .rd_request    (rd_request),
     .word_a        (word_a),
     .word_b        (word_b),
     .lmr_valid     (lmr_valid),
@@ -403,10 +396,8 @@ module pcp_pipe #(
     .lmw_ready  (lmw_ready),
     .lmw_addr   (lmw_addr),
     .lmw_word   (lmw_word),
-    .look_a     (look_a),
-    .look_b     (look_b),
-    .look_hit_a (look_hit_a),
-    .look_hit_b (look_hit_b)
+    .look_addr  (look_addr),
+    .look_hit   (look_hit)
   );
 
   // ==========================================================================

@@ -34,6 +34,7 @@ module pcp_qst (
   input  wire [6:0]   r1_queue,
   input  wire         r1_driven,
   output wire [46:0]  open_word_r1,
+  output wire         r1_link_a,
 
   input  wire [127:0] pq_full,
   output reg  [127:0] elig_slot,
@@ -277,6 +278,11 @@ module pcp_qst (
   wire [WIDTH-1:0] op_state = op_from_enc ? c_enc_word :
                               ((op_from_ref & c_ref_valid) ? c_ref_word : op_base);
   wire             op_fresh = op_from_ref & c_set;
+
+  // Slot whose next base a link read of the R1 queue would use, from the
+  // state read in R0. A later write of the queue's state can change it, and
+  // the refill then takes the look-up as a hit.
+  assign r1_link_a      = (r1_state[NK] == r1_state[HS]);
 
   assign st_hk          = op_state[HK];
   assign st_nk          = op_state[NK];

@@ -13,10 +13,8 @@ module pcp_wq (
   input  wire        lmw_ready,
   output wire [15:0] lmw_addr,
   output wire [63:0] lmw_word,
-  input  wire [15:0] look_a,
-  input  wire [15:0] look_b,
-  output wire        look_hit_a,
-  output wire        look_hit_b
+  input  wire [15:0] look_addr,
+  output wire        look_hit
 );
 
   // ==========================================================================
@@ -180,8 +178,7 @@ module pcp_wq (
   reg  [4:0]  copy_write;
   reg  [4:0]  copy_read;
   reg  [31:0] copy_valid;
-  wire [31:0] copy_hits_a;
-  wire [31:0] copy_hits_b;
+  wire [31:0] copy_hits;
 
   always @(posedge clk) begin : copy_update
     integer i;
@@ -223,8 +220,7 @@ module pcp_wq (
         address <= push_word[15:0];
       end
 
-      assign copy_hits_a[g] = copy_valid[g] & (address == look_a);
-      assign copy_hits_b[g] = copy_valid[g] & (address == look_b);
+      assign copy_hits[g] = copy_valid[g] & (address == look_addr);
     end
   endgenerate
 
@@ -236,9 +232,8 @@ module pcp_wq (
   assign lmw_valid = head_valid;
   assign lmw_addr  = head_entry[15:0];
   assign lmw_word  = head_entry;
-  // Both slot words of a refill are looked up a cycle before the read is
+  // A refill's link address is looked up a cycle before the read is
   // decided, so a push in that cycle counts as already in the copy.
-  assign look_hit_a = (|copy_hits_a) | (push & (push_word[15:0] == look_a));
-  assign look_hit_b = (|copy_hits_b) | (push & (push_word[15:0] == look_b));
+  assign look_hit  = (|copy_hits) | (push & (push_word[15:0] == look_addr));
 
 endmodule
