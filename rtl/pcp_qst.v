@@ -592,12 +592,28 @@ module pcp_qst (
 
   // Claim check
   // The enqueue count seen by a request counts every append accepted at an
-  // earlier edge; the E1 append is added here, the E0 one is not.
-  wire [16:0] enq_seen   = es_word[63:47] + {16'd0, es_inc};
+  // earlier edge; the E1 append is added here, the E0 one is not. Both
+  // counts come from the macros late in the cycle, so the count plus one is
+  // compared without an adder: E + 1 differs from E exactly in the bits up
+  // to and including its lowest zero.
+  wire [16:0] enq_count  = es_word[63:47];
   wire [16:0] claimed    = ds_fwd ? ds_fwd_count : ds_rdata[16:0];
   wire [16:0] claim_next = claimed + 17'd1;
+  wire [16:0] carry_mask;
 
-  assign d1_claim = d1_valid & (enq_seen != claimed);
+  assign carry_mask[0] = 1'b1;
+
+  genvar gm;
+  generate
+    for (gm = 1; gm < 17; gm = gm + 1) begin : g_mask
+      assign carry_mask[gm] = &enq_count[gm-1:0];
+    end
+  endgenerate
+
+  wire same_count = (enq_count == claimed);
+  wire next_count = ((enq_count ^ claimed) == carry_mask);
+
+  assign d1_claim = d1_valid & ~(es_inc ? next_count : same_count);
 
   wire        ds_wen   = init_active | d1_claim;
   wire [6:0]  ds_waddr = init_active ? init_addr : d1_queue;
