@@ -381,15 +381,23 @@ module pcp_dec #(
   end
 
   // Claims not yet answered, for the count snapshot
+  // The count is registered, and the snapshot takes it one cycle after its
+  // table read, when it subtracts.
+  reg [3:0] pending;
+
   always @(*) begin : pending_count
     integer i;
-    snap_pending = {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == snap_held)} +
-                   {3'd0, d3_valid & (d3_kind == KIND_PTR) & (d3_queue == snap_held)};
+    pending = {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == snap_held)} +
+              {3'd0, d3_valid & (d3_kind == KIND_PTR) & (d3_queue == snap_held)};
     for (i = 0; i < FIFO; i = i + 1) begin
       if ((i < fifo_count) & (fifo_kind[i] == KIND_PTR) & (fifo_queue[i] == snap_held)) begin
-        snap_pending = snap_pending + 4'd1;
+        pending = pending + 4'd1;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    snap_pending <= pending;
   end
 
   // ==========================================================================

@@ -238,12 +238,15 @@ module pcp_pft #(
   // Next base for the write queue's address look-up, one stage ahead of
   // the link read. A close into the slot in this cycle is left out: it
   // leaves the queue without far words, so the refill that follows issues
-  // no read from it.
-  wire [15:0] link_a = late_ret_a ? ret_word[62:47] :
-                       early_hit_a ? early_word_a[62:47] : read_a[62:47];
-  wire [15:0] link_b = late_ret_b ? ret_word[62:47] :
-                       early_hit_b ? early_word_b[62:47] : read_b[62:47];
+  // no read from it. The macro's data passes one four-way choice and one
+  // override formed from flops.
+  wire [1:0]  link_macro = {~link_slot_a, r1_queue[6]};
+  wire [15:0] link_read  = rdata[link_macro][62:47];
+  wire        link_ret   = link_slot_a ? late_ret_a : late_ret_b;
+  wire        link_early = link_slot_a ? early_hit_a : early_hit_b;
+  wire [15:0] link_kept  = link_ret ? ret_word[62:47] :
+                           (link_slot_a ? early_word_a[62:47] : early_word_b[62:47]);
 
-  assign link = link_slot_a ? link_a : link_b;
+  assign link = (link_ret | link_early) ? link_kept : link_read;
 
 endmodule

@@ -647,7 +647,6 @@ module pcp_qst (
   reg [4:0]  snap_age;
   reg [16:0] snap_claimed;
   reg [16:0] snap_enqueued;
-  reg [3:0]  snap_open;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -674,17 +673,17 @@ module pcp_qst (
       end
       if (snap_sum) begin
         snap_enq <= snap_enqueued;
-        snap_deq <= snap_claimed - {13'd0, snap_open};
+        snap_deq <= snap_claimed - {13'd0, snap_pending};
       end
     end
   end
 
-  // The counts are taken in one cycle and subtracted in the next
+  // The counts are taken in one cycle and subtracted in the next, with the
+  // decoder's count of pending claims, registered for the cycle of the read
   always @(posedge clk) begin
     if (snap_read) begin
       snap_enqueued <= es_word[63:47];
       snap_claimed  <= claimed;
-      snap_open     <= snap_pending;
     end
   end
 
