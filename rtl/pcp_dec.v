@@ -407,8 +407,6 @@ module pcp_dec #(
   reg        r1_valid;
   reg        r1_reqdrv;
   reg        r1_open;
-  reg        c_valid;
-  reg [6:0]  c_queue;
 
   // A request drives the refill only when the prefetch queue cannot cover it
   // after the claims ahead of it. The choice is made in D0 and registered,
@@ -451,23 +449,24 @@ module pcp_dec #(
   end
 
   // Refill pick
-  // The round robin picks one cycle ahead of the read. A queue that a read,
-  // R1, R2 or the state commit holds is left out, so that the picked queue
-  // is never refilled twice at once and never picked on a state that is
-  // not yet written.
+  // The round robin picks one cycle ahead of the read. A queue in R0, R1 or
+  // R2 is left out, so that the picked queue is not refilled twice at once.
+  // A refill reads its state through the commit stage, so a pick on a state
+  // not yet written costs a cycle of the engine and nothing else.
   reg         pk_valid;
   reg         pk_turn;
   reg  [6:0]  pk_queue;
   reg [127:0] busy;
 
+  wire       r0_valid = ~init_active & (driven_r | pk_valid);
+  wire [6:0] r0_queue = driven_r ? d1_q : pk_queue;
+
   always @(*) begin : busy_queues
     integer q;
     for (q = 0; q < 128; q = q + 1) begin
-      busy[q] = (driven_r & (d1_q == q[6:0])) |
-                (pk_valid & (pk_queue == q[6:0])) |
+      busy[q] = (r0_valid & (r0_queue == q[6:0])) |
                 (r1_valid & (r1_queue == q[6:0])) |
-                (op_valid & (op_queue == q[6:0])) |
-                (c_valid & (c_queue == q[6:0]));
+                (op_valid & (op_queue == q[6:0]));
     end
   end
 
@@ -499,8 +498,6 @@ module pcp_dec #(
   end
 
   // Read (R0)
-  wire       r0_valid = ~init_active & (driven_r | pk_valid);
-  wire [6:0] r0_queue = driven_r ? d1_q : pk_queue;
   wire       r0_open  = driven_r | open_free;
 
   assign op_open_read  = pk_valid;
@@ -567,11 +564,9 @@ module pcp_dec #(
     if (reset) begin
       r1_valid <= 1'b0;
       op_valid <= 1'b0;
-      c_valid  <= 1'b0;
     end else begin
       r1_valid <= r0_valid;
       op_valid <= r1_valid;
-      c_valid  <= op_valid;
     end
     r1_queue      <= r0_queue;
     r1_driven     <= driven_r;
@@ -580,7 +575,6 @@ module pcp_dec #(
     op_queue      <= r1_queue;
     op_reqdrv     <= r1_reqdrv;
     op_same       <= e1_valid & (e1_queue == r1_queue);
-    c_queue       <= op_queue;
     r2_open_ok    <= r1_open;
     r2_base_a     <= word_a[15:0];
     r2_step_a     <= word_a[46:19];
@@ -665,7 +659,7 @@ module pcp_dec #(
   wire        next_av    = ~(st_flight & (st_flight_slot != st_hs));
 
   // Open word, newest copy first
-  wire        e2_append  = e2_valid & op_same & ~e2_close;
+  wire        e2_append  = op_same & ~e2_close;
   wire [3:0]  e2_count   = {1'b0, e2_word[18:16]} + 4'd1;
   wire [11:0] e2_up      = e2_word[15:4] + 12'd1;
   wire [11:0] e2_down    = e2_word[15:4] - 12'd1;

@@ -327,7 +327,7 @@ module pcp_qst (
   // Cut-through
   // A refill of the same queue in this cycle already carries the new pointer
   // (it reads the E2 word), so the cut-through stands aside for it.
-  wire same      = op_valid & e2_valid & op_same;
+  wire same      = op_valid & op_same;
   wire ct_want   = e2_valid & ~same & e2_room & ~e_hk & e_caught;
   wire op_bus    = op_valid & op_uses_bus & (op_queue[6] == e2_queue[6]);
 
