@@ -293,9 +293,12 @@ a one-cycle loop and the block's critical path. The tail table misses two
 appends of the queue: the one in E2, and the one written at the edge of the
 read, whose read returns X. E1 therefore takes the E2 register when the
 previous append was to the same queue, and otherwise the word written one
-cycle earlier when the append before that was. Both selects are formed in E0,
-and the macro data enters last, through one multiplexer, ahead of the 16-bit
-subtract, the range check and the offset insertion.
+cycle earlier when the append before that was. E0 forms the choice as four
+one-hot selects (E2 register, earlier word, bank 0, bank 1), so the macro
+data enters last through one AND-OR level. The range check holds no 16-bit
+subtract. E0 also forms the upper twelve bits of ``ptr + 8`` and
+``ptr - 8``, and E1 compares the base's upper twelve bits with the one that
+the borrow of the low four bits names, ahead of the offset insertion.
 
 The loop's budget at the slow corner is derived in the following table, with
 27 ps of uncertainty, about 22 ps of setup and a 5% derate on cells and nets
