@@ -36,6 +36,8 @@ P5    as P4, timing-driven      87,770   placement     -761      -2,399      -- 
 P6    newer RTL, full repair    87,846   placement     -778      -2,613      --        --        --    --        2026-12-22-place-first
 P7    as P4, state by tail 0    87,770   placement     -1,568    -4,847      --        --        --    --        2026-12-22-place-first
 C2    P4's placement            87,770   clock tree    -1,738    -5,409      -118      --        --    16,983    this table
+S8    merged RTL, 885f4b0       88,360   synthesis     +46.5     0.0         --        --        --    --        2026-12-22-decoder-timing
+P9    as S8, timing-driven      88,360   placement     -44.0     -0.259      --        0         --    19,857    2026-12-22-decoder-timing
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run
