@@ -36,12 +36,17 @@ P5    as P4, timing-driven      87,770   placement     -761      -2,399      -- 
 P6    newer RTL, full repair    87,846   placement     -778      -2,613      --        --        --    --        2026-12-22-place-first
 P7    as P4, state by tail 0    87,770   placement     -1,568    -4,847      --        --        --    --        2026-12-22-place-first
 C2    P4's placement            87,770   clock tree    -1,738    -5,409      -118      --        --    16,983    this table
+S7    encoder loop, a15806e     88,272   synthesis     -713.5    --          --        --        --    --        2026-12-22-encoder-loop
+P8    as S7, timing-driven      88,272   placement     -816.8    -2,648      --        --        --    --        2026-12-22-encoder-loop
+C3    P5's placement, ea30aca   87,770   clock tree    -901.5    -2,765      -55       --        --    18,657    2026-12-22-first-full-pass
+G2    C3's tree, 8692599        87,770   global route  --        --          --        not freed --    --        2026-12-22-first-full-pass
 S8    merged RTL, 885f4b0       88,360   synthesis     +46.5     0.0         --        --        --    --        2026-12-22-decoder-timing
 P9    as S8, timing-driven      88,360   placement     -44.0     -0.259      --        0         --    19,857    2026-12-22-decoder-timing
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run
-has reached detailed routing, so no DRC count exists yet.
+has reached detailed routing, so no DRC count exists yet. C3's hold figure is
+the worse of SS (-44.3 ps) and FF (-55.5 ps) after repair.
 
 S6 and P4 are the clean-checkout run of ``.ci/run`` (``make test``) on commit
 b4966d9, on 2026-12-22, which took 24 min 51 s with 4 threads. Its area is the
