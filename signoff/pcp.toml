@@ -69,6 +69,20 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "pcp_axi"
+text   = ["if (crossing_idle) begin"]
+reason = "the core domain acknowledges every request at the first clk edge after its toggle, and axi_clk is clk divided by two, so WAIT always finds the crossing idle at its first axi_clk edge and the else arm is never taken"
+
+[[coverage.exclude]]
+module = "pcp_axi"
+text   = ["default: begin"]
+reason = "state only ever holds the five encoded values, each with its own case item, so the default item is unreachable"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -63,10 +63,20 @@ module pcp_tb;
     axi_rise  = -1;
   end
 
-  // pin changes land a given fraction of a period after a rising clk edge
+  // Pin changes land a given fraction of a period after a rising clk edge.
+  // A change in the same time step as the falling edge is moved 1 ps later,
+  // because Verilator can then miss the clock-gate latches' update at that
+  // edge, which no netlist or silicon would do.
+  function automatic int pin_delay_ps(input int tenths);
+    int delay;
+    delay = period_ps * (tenths < 1 ? 1 : tenths > 9 ? 9 : tenths) / 10;
+    if (delay == period_ps / 2) delay++;
+    return delay;
+  endfunction
+
   task automatic core_reset_pin(input logic level, input int tenths);
     @(posedge clk);
-    #(period_ps * (tenths < 1 ? 1 : tenths > 9 ? 9 : tenths) / 10 * 1.0ps);
+    #(pin_delay_ps(tenths) * 1.0ps);
     rst_n = level;
     if (level) core_rise = cycle;
     else       core_fall = cycle;
@@ -74,7 +84,7 @@ module pcp_tb;
 
   task automatic axi_reset_pin(input logic level, input int tenths);
     @(posedge clk);
-    #(period_ps * (tenths < 1 ? 1 : tenths > 9 ? 9 : tenths) / 10 * 1.0ps);
+    #(pin_delay_ps(tenths) * 1.0ps);
     axi_rst_n = level;
     if (level) axi_rise = cycle;
     else       axi_fall = cycle;
@@ -909,6 +919,25 @@ module pcp_tb;
     end
   endtask
 
+  // QENQ and QDEQ polled until VALID, for a snapshot whose counts the
+  // interface leaves open
+  task automatic wait_snapshot_valid(input int q, input int limit);
+    logic [31:0] enq_data;
+    logic [31:0] deq_data;
+    int          resp;
+    int          start;
+    start = cycle;
+    forever begin
+      axi.read(REG_QENQ, enq_data, resp);
+      if (enq_data[31] || cycle - start > limit + 40) break;
+    end
+    axi.read(REG_QDEQ, deq_data, resp);
+    if (!enq_data[31] || !deq_data[31] || axi.last_accept - start > limit) begin
+      fail($sformatf("snapshot of queue %02h: QENQ %08h, QDEQ %08h %0d cycles after initialization, expected VALID within %0d",
+                     q, enq_data, deq_data, axi.last_accept - start, limit));
+    end
+  endtask
+
   task automatic startup();
     cycles(6);
     core_reset_pin(1'b1, 5);
@@ -1435,6 +1464,7 @@ module pcp_tb;
             @(negedge clk);
             if (axi_clk && (is_write ? (s_axi_awready && s_axi_awvalid) : (s_axi_arready && s_axi_arvalid))) break;
           end
+          #1ps;
           rst_n     = 1'b0;
           core_fall = cycle;
         end else begin
@@ -1550,6 +1580,36 @@ module pcp_tb;
     if (resp != RESP_OKAY) fail($sformatf("QSEL write held across an AXI reset answered %0d", resp));
     axi.hold_in_reset = 1'b0;
     expect_read(REG_QSEL, 32'h77, "QSEL written in the first cycle after an AXI reset");
+
+    // reset pin falling after the ready rose and before the handshake: the
+    // master withdraws, so the transfer is not taken and has no effect
+    for (int kind = 0; kind < 2; kind++) begin
+      bit seen;
+      seen = 1'b0;
+      fork
+        begin
+          if (kind == 0) axi.write(REG_QSEL, 32'h3C, 4'hF, resp);
+          else           axi.read(REG_ID, data, resp);
+        end
+        begin
+          for (int i = 0; i < 20 && !seen; i++) begin
+            @(posedge axi_clk);
+            #(pin_delay_ps(2) * 1.0ps);
+            if (kind == 0 ? s_axi_awready : s_axi_arready) begin
+              axi_rst_n = 1'b0;
+              axi_fall  = cycle;
+              seen      = 1'b1;
+            end
+          end
+        end
+      join
+      if (!seen) fail($sformatf("AXI %s ready never rose for the reset case", kind == 0 ? "write" : "read"));
+      if (resp != RESP_NONE) fail($sformatf("AXI %s withdrawn at an AXI reset got response %0d", kind == 0 ? "write" : "read", resp));
+      cycles(6);
+      axi_reset_pin(1'b1, 3);
+      cycles(8);
+      expect_read(REG_QSEL, 32'h77, "QSEL after a write withdrawn at an AXI reset");
+    end
     cycles(300);
     finish_checks();
   endtask
@@ -1586,6 +1646,19 @@ module pcp_tb;
     expect_write(REG_CTRL, 32'h1, 4'hE, RESP_OKAY);
     cycles(20);
     check_status(1'b0);
+
+    // CTRL.INIT while a snapshot still waits behind a request every cycle:
+    // the snapshot completes after initialization. Its counts are not
+    // judged, since the interface leaves open whether they survive it.
+    for (int i = 0; i < 60; i++) step(1, -1, '0, qn(1, 40 + i % 4));
+    cycles(4);
+    expect_write(REG_QSEL, 32'(qn(1, 3)), 4'hF, RESP_OKAY);
+    expect_write(REG_CTRL, 32'h1, 4'h1, RESP_OKAY);
+    wait_run(400);
+    wait_snapshot_valid(int'(qn(1, 3)), 60);
+    quiet();
+    check_counters();
+
     gen_mode = GEN_RANDOM;
     cycles(600);
     finish_checks();
@@ -1658,6 +1731,16 @@ module pcp_tb;
     for (int q = 0; q < 256; q += 51) check_snapshot(q, 60, 0);
     check_snapshot(int'(qn(0, 1)), 60, 0);
     check_snapshot(int'(qn(1, 4)), 60, 0);
+
+    // a second QSEL write while the first snapshot waits behind requests to
+    // an empty queue: the counts read are those of the second queue
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 40; i++) step(k, -1, '0, qn(k, 90));
+      cycles(3);
+      expect_write(REG_QSEL, 32'(qn(k, 90)), 4'hF, RESP_OKAY);
+      check_snapshot(int'(qn(1 - k, k ? 1 : 4)), 60, 0);
+      quiet();
+    end
     expect_write(REG_ERROR, 32'h15, 4'hF, RESP_OKAY);
     score.error_bits &= ~6'h15;
     expect_read(REG_ERROR, 32'(score.error_bits), "ERROR after clearing bits 0, 2 and 4");

@@ -316,7 +316,8 @@ module pcp_tb_axi
       if (s_axi_awready != s_axi_wready) begin
         fail($sformatf("AWREADY %0d and WREADY %0d differ", s_axi_awready, s_axi_wready));
       end
-      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) begin
+      // the master may withdraw its valids once the AXI reset pin is low
+      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid) && axi_rst_n) begin
         fail("AWREADY high without both AWVALID and WVALID");
       end
 
