@@ -109,7 +109,7 @@ early-synth: $(NETLIST)
 # The sign-off command's checks of the sources, then the flow through
 # placement. This is the test command that CI runs.
 function:
-	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # The function checks keep four threads busy for about nine minutes, while
 # synthesis, floorplan, power grid and the bad cases of the floorplan check
