@@ -122,8 +122,10 @@ or run that covers it.
      - medium
      - Derated budgets of 749 ps from the E2 register and 590 ps from the
        tail table, with E2 and its forwarding on LVT flops.
-     - Not yet covered by a bench run (a timing case). Placed timing at the
-       slow corner misses on both paths and is open.
+     - Not a bench case (a timing case). Timing-driven placement of run P9
+       gives +266.9 ps on the loop and +109.6 ps on the tail-table read at
+       the slow corner, with placement parasitics and ideal clocks. The
+       routed figures are not yet measured.
    * - R11
      - A clock trunk tapped from the west clocks the east half 60 to 73 ps
        after the west, beyond the spread allowed for port registers.

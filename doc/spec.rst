@@ -233,8 +233,18 @@ centrally by two buses, one from the encoder in E2 and one from the refill
 engine in R2, so the new field values are formed once per pipe and not once
 per queue. An append and a refill of one queue in the same cycle are merged
 onto the encoder's bus. During table initialization the encoder's bus writes
-zero into every word. Each side reads the words it needs one stage ahead and
-registers them, taking any write that lands at the same edge.
+zero into every word.
+
+Every write of the per-queue state (state word, newest base, fetch in flight)
+passes a commit stage C, one cycle after E2 or R2. C registers the word and
+the queue decoded into two groups, queue bits 6:3 with the write folded in
+and bits 2:0, so each queue's clock-gate enable is one gate from flops and no
+decision logic drives the 128 queues. A reader takes a write still held in C.
+The encoder reads its state in E1, the refill engine in R0, and each read is
+kept current through the following edges. A write decided in the cycle before
+E2 or R2 is taken from C in that stage, chosen by a compare of queue numbers
+registered one cycle ahead. The open bit that the encoder reads in E0 also
+covers an append held in C.
 
 The far-words bit replaces a count of far words. At a push the queue's newest
 base takes the pushed word's base. After a fetch more far words exist exactly
@@ -283,9 +293,12 @@ a one-cycle loop and the block's critical path. The tail table misses two
 appends of the queue: the one in E2, and the one written at the edge of the
 read, whose read returns X. E1 therefore takes the E2 register when the
 previous append was to the same queue, and otherwise the word written one
-cycle earlier when the append before that was. Both selects are formed in E0,
-and the macro data enters last, through one multiplexer, ahead of the 16-bit
-subtract, the range check and the offset insertion.
+cycle earlier when the append before that was. E0 forms the choice as four
+one-hot selects (E2 register, earlier word, bank 0, bank 1), so the macro
+data enters last through one AND-OR level. The range check holds no 16-bit
+subtract. E0 also forms the upper twelve bits of ``ptr + 8`` and
+``ptr - 8``, and E1 compares the base's upper twelve bits with the one that
+the borrow of the low four bits names, ahead of the offset insertion.
 
 The loop's budget at the slow corner is derived in the following table, with
 27 ps of uncertainty, about 22 ps of setup and a 5% derate on cells and nets
@@ -356,7 +369,9 @@ oldest words sit in a head register, which drives ``lmwP_*``, and a skid
 register, and the rest in the two macros. The head is held until the link
 memory accepts it. A push can happen in the cycle of a transfer. The address
 copy of section 2.3 is written at the push and cleared at the transfer, and
-the refill engine looks up the address of every link read in it.
+the refill engine looks up the address of every link read in it. The look-up
+is made in R1, a cycle before the read is decided, and a push in that cycle
+counts as already in the copy.
 
 3.5 Request path
 ----------------
@@ -369,9 +384,11 @@ Stage  Work
 ====== ======================================================================
 D0     port register, other-pipe check, reads of the enqueue-state copy and
        the dequeue-state table
-D1     claim check, write-back of the claim count
+D1     claim check, write-back of the claim count, read of a
+       request-driven refill (R0)
 D2     register
-FIFO   answer FIFO of 8 entries, whose head is answered 3 cycles after
+D3     register
+FIFO   answer FIFO of 8 entries, whose head is answered 4 cycles after
        acceptance when its pointer is held
 answer answer register driving ``deqP_rsp_*``
 ====== ======================================================================
@@ -392,39 +409,59 @@ At the head of the FIFO a claiming request pops the oldest pointer of its
 prefetch queue, or takes it from the write stage when it is still there
 (section 3.7). When neither holds a pointer, the request waits, and the
 requests behind it wait too. The FIFO head is kept as a registered one-hot
-flag per queue, so that each queue advances its own read pointer.
+flag per queue, so that each queue advances its own read pointer. The
+prefetch-queue pointers of the head's queue are also kept in flops, read
+from the queue that becomes the head when it enters, so whether the head
+can pop is known without a look at all 128 queues.
 
 3.6 Refill engine
 -----------------
 
 The refill engine serves one queue per cycle in three stages:
 
-- R0 selects a queue and addresses both slot macros of its bank and the
-  enqueue-state copy;
-- R1 takes the read data, with the slot forwarding of section 3.3, and
-  registers the queue's state word and prefetch-queue pointers;
+- R0 selects a queue, addresses both slot macros of its bank and the
+  enqueue-state copy, and reads the queue's state word, fetch bit, newest
+  base and prefetch-queue pointers;
+- R1 takes the read data, with the slot forwarding of section 3.3, keeps the
+  R0 reads current, counts the pointers of both slot words and of the open
+  word, and looks up the next base of one slot word in the write queue's
+  address copy;
 - R2 expands up to the free room of the prefetch queue from up to two words,
   writes the prefetch-queue bus of its bank, retires a fully expanded head
-  and issues at most one link read.
+  and issues at most one link read. Its state writes land through the commit
+  stage of section 2.3.
 
 R0 takes, in this order of priority:
 
-#. a request in D0 whose queue has a readable head or an append in E1 or E2,
-   and whose prefetch queue does not hold more pointers than the claims
-   ahead of it in D1, D2 and the FIFO;
+#. a request in D1 that was chosen in D0, because its queue has a readable
+   head or an append in E1, E2 or the commit stage, and its prefetch queue
+   does not hold more pointers than the claims ahead of it in D1, D2, D3 and
+   the FIFO;
 #. the queue picked in the previous cycle, which is the queue of the request
    waiting at the FIFO head when that queue is eligible, and otherwise the
    next eligible queue in round-robin order.
 
-The pick leaves out every queue that a refill may already be serving (the
-queue in D0, the pick itself, R1 and R2), so no queue is refilled twice at
-once. A queue is eligible when its head is the open word with pointers left
-and the prefetch queue has room, or when its head is a closed word that is
-not awaiting its own link read and the head has pointers to expand with
+The choice of a request-driven refill is registered in D0, so R0 starts
+from flops. The pick leaves out every queue that a refill may already be
+serving (R0, the pick itself, R1, R2 and the commit stage), so a picked
+queue is never refilled twice at once. A request-driven refill is not held
+back this way, and it then finds the earlier refill's writes in the commit
+stage. A queue is eligible when its head is the open word with pointers
+left and the prefetch queue has room, or when its head is a closed word that
+is not awaiting its own link read and the head has pointers to expand with
 room, the head is fully expanded and can retire, or a link read is due. The
 enqueue-state port serves the request path first, then the snapshot, then
 the pick. A request-driven refill uses the open word read by its own request
-in D0.
+in D0, held for one cycle with any append that lands meanwhile.
+
+R2 forms its outcome (pointers taken, retirement, link read, new state word
+and write mask) for every possible room, and the room, which depends on the
+answer popping the queue in the same cycle, only selects among them. The
+pop is known from the answer head's queue, compared in R1, and the queue's
+own pointers. The expanded pointers are formed from both words and the
+head's count selects among them, with the upper twelve bits of each base
+also taken one higher and one lower in R1, so that a pointer needs only a
+four-bit add.
 
 In R2 the head word is expanded first. A closed head that is fully expanded
 retires when its next word is closed or no far word exists, or when the link
@@ -442,10 +479,12 @@ a refill or one cut-through pointer. The bus data is rotated to the entries
 it lands in, so every entry loads from the bus without a multiplexer of its
 own.
 
-The bus is registered in the write stage W, one per bank, which holds the
-queue decoded to 64 selects, the per-entry write mask, the data and the new
-write pointer. The entries and the write pointer load from W at the end of
-its cycle. A pointer still in W counts as held, and a request at the FIFO
+The bus is registered in the write stage W. The refill and the cut-through
+are registered apart, each with its queue decoded into two groups of eight,
+its per-entry write mask and its data, and the choice between the two in a
+bank is made after the register. Each queue's select is one gate from these
+flops. The entries and the write pointer load from W at the end of its
+cycle. A pointer still in W counts as held, and a request at the FIFO
 head takes it from W (bypass), so the latency of section 3.10 is not
 lengthened. The room check of R2 and of the cut-through counts a write in W.
 Table initialization zeroes the pointers of one queue a cycle through W.
@@ -459,7 +498,11 @@ whose next word is closed can also start the read of the word after it. R2
 issues the read on ``lmrP_valid`` with ``lmrP_addr`` equal to the next base
 of the word before it, fixes the other slot as its target and sets the
 queue's fetch-in-flight bit. The read is held back while its address is in
-the write queue's address copy. Each queue has at most one read in flight.
+the write queue's address copy, as looked up in R1 (section 3.4). The slot
+whose next base is looked up is the one that the state read in R0 names. A
+write of the queue's state between R0 and R2 that names the other slot
+holds the read back too, and the queue is picked again. Each queue has at
+most one read in flight.
 
 The word is sampled four edges after the read is issued, and a six-deep tag
 line routes it into its slot, with first claim on the macro's write port. The
@@ -476,7 +519,7 @@ expanded head. The cut-through needs room in the prefetch queue, counting a
 write in W and a pop in the same cycle. It stands aside when a refill of the
 same queue is in R2, because that refill carries the new pointer. It also
 stands aside for a refill that drives the bus of the bank on behalf of a
-request in D0 or a waiting answer, and a background refill on that bus is
+request or a waiting answer, and a background refill on that bus is
 cancelled in its favour and selected again later. A cut-through that does not
 go stays in the open word for the refill engine.
 
@@ -491,9 +534,9 @@ interface, section 4.3). An ``empty`` or ``error`` answer with no earlier
 request outstanding also comes within 6 cycles.
 
 The following table gives the latency of each case, from the acceptance edge
-to the edge at which the answer is sampled. Every on-block case takes 5
-cycles, because a refill driven from D0 writes W in the cycle in which the
-request reaches the FIFO head.
+to the edge at which the answer is sampled. Every on-block case takes 6
+cycles, because a refill chosen in D0 reads in D1 and writes W in the cycle
+in which the request reaches the FIFO head after D3.
 
 .. list-table::
    :header-rows: 1
@@ -504,33 +547,33 @@ request reaches the FIFO head.
      - Cycles
      - Limit
    * - pointer in the prefetch queue
-     - D0, D1, D2, FIFO head, answer register
-     - 5
+     - D0, D1, D2, D3, FIFO head, answer register
+     - 6
      - 6
    * - pointer in a closed head word in its slot
-     - R0 in D0, R1, R2, bypass from W at the FIFO head
-     - 5
+     - R0 in D1, R1, R2, bypass from W at the FIFO head
+     - 6
      - 6
    * - pointer in the next word, head fully answered
      - head retires and the next word expands in one R2 step
-     - 5
+     - 6
      - 6
    * - pointer in the open head word
-     - R0 in D0, R1 from the enqueue-state copy, R2, bypass from W
-     - 5
+     - R0 in D1, R1 from the enqueue-state copy, R2, bypass from W
+     - 6
      - 6
    * - request one cycle after its pointer's enqueue
      - cut-through from E2, or a refill with the open word from the E2
        register
-     - 5
+     - 6
      - 6
    * - ``empty`` answer
-     - D0, D1, D2, FIFO head, answer register
-     - 5
+     - D0, D1, D2, D3, FIFO head, answer register
+     - 6
      - 6
    * - ``error`` answer
-     - D0, D1, D2, FIFO head, answer register
-     - 5
+     - D0, D1, D2, D3, FIFO head, answer register
+     - 6
      - 6
    * - pointer in a far word in the link memory
      - link read, return, refill, request path
@@ -588,7 +631,7 @@ closes wait for that macro (section 9.2).
 
 ``deqP_ready`` is a register. It is low during a core reset and table
 initialization. Otherwise it falls only at the in-flight limit, when more
-than 6 requests are in D0, D1, D2 and the answer FIFO of 8 entries together,
+than 6 requests are in D0 to D3 and the answer FIFO of 8 entries together,
 so the two requests that can still be accepted always find room. A request
 waiting for its pointer does not lower it, because that pointer may stay in
 the write queue for as long as ``lmwP_ready`` is low. It also falls for up to
@@ -629,8 +672,8 @@ a pointer arrives before the answer.
 A write of ``QSEL`` starts a snapshot in the pipe that owns the queue. It
 reads the enqueue-state copy and the dequeue-state table together in the
 first cycle without a request in D0. The queue count ``QENQ`` is the
-enqueue count, and ``QDEQ`` is the claim count less the claims still in D2
-and the answer FIFO, which is the number of answered pointers. The
+enqueue count, and ``QDEQ`` is the claim count less the claims still in D2,
+D3 and the answer FIFO, which is the number of answered pointers. The
 subtraction takes its own cycle. A snapshot that has waited 16 cycles lowers
 ``deqP_ready`` for up to 3 cycles to free a read cycle, so ``VALID`` is set
 well within the 32 cycles that the PCP interface allows (section 5).
@@ -665,8 +708,10 @@ into one queue a cycle: its tail-bank entry, its enqueue-state and
 dequeue-state entries, its state word, its fetch-in-flight bit and, through
 the write stage, its prefetch-queue pointers. This takes 128 cycles, the
 depth of the larger tables, with ``STATUS.INIT_BUSY`` high and ``enqP_ready``
-and ``deqP_ready`` low. The write queue, the slot-write buffer, the request
-stages, the answer FIFO, the write stage and the link-read tag line are
+and ``deqP_ready`` low. The state words are written through the commit
+stage, whose last write lands at the first edge at which a transfer can be
+accepted. The write queue, the slot-write buffer, the request stages, the
+answer FIFO, the write stage, the commit stage and the link-read tag line are
 cleared at once. The prefetch slots, the prefetch-queue entries and the
 newest bases need no initialization, because none is read before the state
 word says that it holds a word.

@@ -40,16 +40,20 @@ module pcp_dec #(
   output wire [6:0]   op_open_queue,
   input  wire         open_free,
   output reg  [6:0]   r1_queue,
+  output reg          r1_driven,
   input  wire [46:0]  open_word_r1,
 
   input  wire [127:0] elig_slot,
   input  wire [127:0] elig_open,
   input  wire [127:0] rd_useful,
   output wire [127:0] pq_full,
+  input  wire         enc_pend_valid,
+  input  wire [6:0]   enc_pend_queue,
 
   output reg          op_valid,
   output reg  [6:0]   op_queue,
   output reg          op_reqdrv,
+  output reg          op_same,
   output wire         op_uses_bus,
   input  wire         st_hk,
   input  wire         st_nk,
@@ -67,11 +71,11 @@ module pcp_dec #(
   output reg  [3:0]   op_new_exp,
   output reg          op_new_far,
   output reg          op_new_hl,
-  output wire         op_retire,
-  output wire         op_fetch,
+  output reg          op_retire,
+  output reg          op_fetch,
   output wire         op_fetch_slot,
-  output wire [15:0]  look_addr,
-  input  wire         look_hit,
+  input  wire         r1_link_a,
+  input  wire         r1_look_hit,
   input  wire         op_cancel,
 
   input  wire         e1_valid,
@@ -86,7 +90,6 @@ module pcp_dec #(
 
   output wire         rd_valid,
   output wire [6:0]   rd_queue,
-  output wire         rd_driven,
   input  wire [62:0]  word_a,
   input  wire [62:0]  word_b,
 
@@ -152,19 +155,26 @@ module pcp_dec #(
 
   wire [1:0] d1_kind = d1_error ? KIND_ERROR : (d1_claim ? KIND_PTR : KIND_EMPTY);
 
-  // D2
+  // D2 and D3
   reg       d2_valid;
   reg [6:0] d2_queue;
   reg [1:0] d2_kind;
+  reg       d3_valid;
+  reg [6:0] d3_queue;
+  reg [1:0] d3_kind;
 
   always @(posedge clk) begin
     if (reset) begin
       d2_valid <= 1'b0;
+      d3_valid <= 1'b0;
     end else begin
       d2_valid <= d1_any;
+      d3_valid <= d2_valid;
     end
     d2_queue <= d1_q;
     d2_kind  <= d1_kind;
+    d3_queue <= d2_queue;
+    d3_kind  <= d2_kind;
   end
 
   // Answer order queue, head at entry 0
@@ -182,7 +192,6 @@ module pcp_dec #(
   wire [PW:0]   read_ptr  [0:127];
   wire [PW:0]   write_ptr [0:127];
   wire [127:0]  pq_empty;
-  wire [127:0]  pops;
   wire [16*DEPTH-1:0] entries_of [0:127];
 
   function [3:0] occupancy;
@@ -215,34 +224,78 @@ module pcp_dec #(
     end
   endfunction
 
-  // Prefetch-queue write stage, one per bank
+  // Prefetch-queue write stage
+  // The refill and the cut-through are registered apart, each with its
+  // target decoded in two groups of eight (queue bits 5:3 with the write
+  // folded in, and bits 2:0), so that each queue's select is one gate from
+  // flops and the late choice between the two sources is made after the
+  // register.
   reg [1:0]          w_live;
   reg [1:0]          w_init;
-  reg [5:0]          w_queue  [0:1];
-  reg [63:0]         w_select [0:1];
-  reg [DEPTH-1:0]    w_write  [0:1];
-  reg [16*DEPTH-1:0] w_data   [0:1];
-  reg [PW:0]         w_load   [0:1];
+  reg [5:0]          w_queue     [0:1];
+  reg [1:0]          w_from_ref;
+  reg [7:0]          w_ref_high  [0:1];
+  reg [7:0]          w_ref_low;
+  reg [16*DEPTH-1:0] w_ref_data;
+  reg [DEPTH-1:0]    w_ref_write;
+  reg [7:0]          w_ct_high   [0:1];
+  reg [7:0]          w_ct_low;
+  reg [15:0]         w_ct_ptr;
+  reg [DEPTH-1:0]    w_ct_write;
+  reg [PW:0]         w_load      [0:1];
+
+  wire [16*DEPTH-1:0] w_data  [0:1];
+  wire [DEPTH-1:0]    w_write [0:1];
 
   wire [127:0] candidates;
 
-  // A prefetch-queue write still in the write stage counts as held, and its
-  // pointer is answered straight from that stage.
-  wire        p_wlive = w_live[p_queue[6]] & (w_queue[p_queue[6]] == p_queue[5:0]);
-  wire        p_empty = pq_empty[p_queue];
+  // The prefetch pointers of the head's queue are kept in p_read_ptr and
+  // p_write_ptr as they stand after each edge, so that whether the head can
+  // pop is known from flops near the answer logic. A pointer still in the
+  // write stage counts as held and is answered from that stage.
+  reg  [PW:0] p_read_ptr;
+  reg  [PW:0] p_write_ptr;
 
-  wire p_has    = ~p_empty | p_wlive;
+  wire p_wsel   = w_live[p_queue[6]] & (w_queue[p_queue[6]] == p_queue[5:0]);
+  wire p_empty  = (p_read_ptr == p_write_ptr);
   wire p_ptr    = p_valid & (p_kind == KIND_PTR);
-  wire p_pop    = p_ptr & p_has;
-  wire p_wait   = p_ptr & ~p_has;
+  wire p_pop    = p_ptr & (~p_empty | p_wsel);
+  wire p_wait   = p_ptr & ~p_pop;
   wire p_answer = p_valid & ~p_wait;
 
   wire [3:0] fifo_push_index = fifo_count - {3'd0, p_answer};
+  wire       fifo_drains     = (fifo_count == {3'd0, p_answer});
+
+  // Head queue after this edge
+  wire [6:0] p_queue_next = fifo_drains ? d3_queue : (p_answer ? fifo_queue[1] : fifo_queue[0]);
+
+  // Pointers of the two queues that can become the head, after this edge
+  wire [6:0]  second_queue = fifo_queue[1];
+  wire        second_pop   = p_pop & (second_queue == p_queue);
+  wire        second_wsel  = w_live[second_queue[6]] & (w_queue[second_queue[6]] == second_queue[5:0]);
+  wire [PW:0] second_read  = read_ptr[second_queue];
+  wire [PW:0] second_write = write_ptr[second_queue];
+  wire        pushed_pop   = p_pop & (d3_queue == p_queue);
+  wire        pushed_wsel  = w_live[d3_queue[6]] & (w_queue[d3_queue[6]] == d3_queue[5:0]);
+  wire [PW:0] pushed_read  = read_ptr[d3_queue];
+  wire [PW:0] pushed_write = write_ptr[d3_queue];
+
+  always @(posedge clk) begin
+    if (fifo_drains) begin
+      p_read_ptr  <= pushed_pop ? advance(pushed_read, 4'd1) : pushed_read;
+      p_write_ptr <= pushed_wsel ? w_load[d3_queue[6]] : pushed_write;
+    end else if (p_answer) begin
+      p_read_ptr  <= second_pop ? advance(second_read, 4'd1) : second_read;
+      p_write_ptr <= second_wsel ? w_load[second_queue[6]] : second_write;
+    end else if (p_wsel) begin
+      p_write_ptr <= w_load[p_queue[6]];
+    end
+  end
 
   // Answer read: the queue's entries first, then the oldest of them
   wire [16*DEPTH-1:0] p_entries = entries_of[p_queue];
   wire [16*DEPTH-1:0] p_written = w_data[p_queue[6]];
-  wire [PW-1:0]       p_read    = read_ptr[p_queue][PW-1:0];
+  wire [PW-1:0]       p_read    = p_read_ptr[PW-1:0];
   wire [15:0]         p_stored  = p_entries[16*p_read +: 16];
   wire [15:0]         p_passed  = p_written[16*p_read +: 16];
   wire [15:0]         p_head    = p_empty ? p_passed : p_stored;
@@ -252,12 +305,12 @@ module pcp_dec #(
     if (reset) begin
       fifo_count <= 4'd0;
     end else begin
-      fifo_count <= fifo_count + {3'd0, d2_valid} - {3'd0, p_answer};
+      fifo_count <= fifo_count + {3'd0, d3_valid} - {3'd0, p_answer};
     end
     for (i = 0; i < FIFO; i = i + 1) begin
-      if (d2_valid & (fifo_push_index == i[3:0])) begin
-        fifo_queue[i] <= d2_queue;
-        fifo_kind[i]  <= d2_kind;
+      if (d3_valid & (fifo_push_index == i[3:0])) begin
+        fifo_queue[i] <= d3_queue;
+        fifo_kind[i]  <= d3_kind;
       end else if (p_answer & (i < FIFO - 1)) begin
         fifo_queue[i] <= fifo_queue[i+1];
         fifo_kind[i]  <= fifo_kind[i+1];
@@ -271,13 +324,12 @@ module pcp_dec #(
   reg  [127:0] head_hot;
   wire [127:0] hot_second;
   wire [127:0] hot_pushed;
-  wire         fifo_drains = (fifo_count == {3'd0, p_answer});
 
   genvar gh;
   generate
     for (gh = 0; gh < 128; gh = gh + 1) begin : g_hot
       assign hot_second[gh] = (fifo_queue[1] == gh) & (fifo_kind[1] == KIND_PTR);
-      assign hot_pushed[gh] = d2_valid & (d2_queue == gh) & (d2_kind == KIND_PTR);
+      assign hot_pushed[gh] = d3_valid & (d3_queue == gh) & (d3_kind == KIND_PTR);
     end
   endgenerate
 
@@ -317,7 +369,8 @@ module pcp_dec #(
   // write queue for as long as lmw_ready is low. Ready falls only when the
   // two transfers still possible after this edge could overflow the answer
   // queue.
-  wire [3:0] in_flight = fifo_count + {3'd0, dq_valid} + {3'd0, d1_any} + {3'd0, d2_valid};
+  wire [3:0] in_flight = fifo_count + {3'd0, dq_valid} + {3'd0, d1_any} +
+                         {3'd0, d2_valid} + {3'd0, d3_valid};
 
   always @(posedge clk) begin
     if (hold) begin
@@ -328,14 +381,23 @@ module pcp_dec #(
   end
 
   // Claims not yet answered, for the count snapshot
+  // The count is registered, and the snapshot takes it one cycle after its
+  // table read, when it subtracts.
+  reg [3:0] pending;
+
   always @(*) begin : pending_count
     integer i;
-    snap_pending = {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == snap_held)};
+    pending = {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == snap_held)} +
+              {3'd0, d3_valid & (d3_kind == KIND_PTR) & (d3_queue == snap_held)};
     for (i = 0; i < FIFO; i = i + 1) begin
       if ((i < fifo_count) & (fifo_kind[i] == KIND_PTR) & (fifo_queue[i] == snap_held)) begin
-        snap_pending = snap_pending + 4'd1;
+        pending = pending + 4'd1;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    snap_pending <= pending;
   end
 
   // ==========================================================================
@@ -347,13 +409,15 @@ module pcp_dec #(
   reg        r1_open;
 
   // A request drives the refill only when the prefetch queue cannot cover it
-  // after the claims ahead of it
+  // after the claims ahead of it. The choice is made in D0 and registered,
+  // and the refill reads in D1.
   reg [3:0] ahead;
 
   always @(*) begin : ahead_count
     integer i;
     ahead = {3'd0, d1_valid & (d1_q == d0_queue)};
     ahead = ahead + {3'd0, d2_valid & (d2_kind == KIND_PTR) & (d2_queue == d0_queue)};
+    ahead = ahead + {3'd0, d3_valid & (d3_kind == KIND_PTR) & (d3_queue == d0_queue)};
     for (i = 0; i < FIFO; i = i + 1) begin
       if ((i < fifo_count) & (fifo_kind[i] == KIND_PTR) & (fifo_queue[i] == d0_queue)) begin
         ahead = ahead + 4'd1;
@@ -361,31 +425,46 @@ module pcp_dec #(
     end
   end
 
-  // An append still in E1 or E2 counts as refill work: its cut-through can
-  // lose the write bus, and then only a refill that reads the enqueue-state
-  // table reaches it, which background refills cannot do under full traffic.
-  wire in_encoder = (e1_valid & (e1_queue == d0_queue)) | (e2_valid & (e2_queue == d0_queue));
+  // An append still in E1, E2 or the state commit counts as refill work:
+  // its cut-through can lose the write bus, and then only a refill that
+  // reads the enqueue-state table reaches it, which background refills
+  // cannot do under full traffic.
+  wire in_encoder = (e1_valid & (e1_queue == d0_queue)) |
+                    (e2_valid & (e2_queue == d0_queue)) |
+                    (enc_pend_valid & (enc_pend_queue == d0_queue));
   // Occupancy from the empty and full flags, exact up to a depth of two and
   // rounded down above, which only lets a request drive its refill sooner
   wire [3:0] occ_d = pq_empty[d0_queue] ? 4'd0 : (pq_full[d0_queue] ? DEPTH[3:0] : 4'd1);
 
-  wire driven     = d0_valid & (rd_useful[d0_queue] | in_encoder) & (occ_d <= ahead);
+  wire driven = d0_valid & (rd_useful[d0_queue] | in_encoder) & (occ_d <= ahead);
+
+  reg  driven_r;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      driven_r <= 1'b0;
+    end else begin
+      driven_r <= driven & ~init_active;
+    end
+  end
 
   // Refill pick
-  // The round robin picks one cycle ahead of the read. A queue that a
-  // request, the pick or a read may be refilling is left out, so that the
-  // picked queue is never refilled twice at once, and so is the queue in
-  // R2, whose state is not yet written.
+  // The round robin picks one cycle ahead of the read. A queue in R0, R1 or
+  // R2 is left out, so that the picked queue is not refilled twice at once.
+  // A refill reads its state through the commit stage, so a pick on a state
+  // not yet written costs a cycle of the engine and nothing else.
   reg         pk_valid;
   reg         pk_turn;
   reg  [6:0]  pk_queue;
   reg [127:0] busy;
 
+  wire       r0_valid = ~init_active & (driven_r | pk_valid);
+  wire [6:0] r0_queue = driven_r ? d1_q : pk_queue;
+
   always @(*) begin : busy_queues
     integer q;
     for (q = 0; q < 128; q = q + 1) begin
-      busy[q] = (d0_valid & (d0_queue == q[6:0])) |
-                (pk_valid & (pk_queue == q[6:0])) |
+      busy[q] = (r0_valid & (r0_queue == q[6:0])) |
                 (r1_valid & (r1_queue == q[6:0])) |
                 (op_valid & (op_queue == q[6:0]));
     end
@@ -402,12 +481,11 @@ module pcp_dec #(
     .clk      (clk),
     .reset    (reset),
     .request  (candidates),
-    .grant    (~driven & pk_valid & pk_turn),
+    .grant    (~driven_r & pk_valid & pk_turn),
     .granted  (pk_queue),
     .found    (bg_found),
     .index    (bg_queue)
   );
-
 
   always @(posedge clk) begin
     if (reset) begin
@@ -420,36 +498,64 @@ module pcp_dec #(
   end
 
   // Read (R0)
-  wire       r0_valid = ~init_active & (driven | pk_valid);
-  wire [6:0] r0_queue = driven ? d0_queue : pk_queue;
-  wire       r0_open  = driven | open_free;
+  wire       r0_open  = driven_r | open_free;
 
   assign op_open_read  = pk_valid;
   assign op_open_queue = pk_queue;
   assign rd_valid      = r0_valid;
   assign rd_queue      = r0_queue;
-  assign rd_driven     = driven;
 
   // ==========================================================================
   // Refill read (R1)
   // ==========================================================================
 
-  // Prefetch-queue pointers of the R1 queue as they stand after this edge
+  // Prefetch-queue pointers of the refill's queue, read in R0 and kept as
+  // they stand after each edge up to R2. A pop of the queue is known from
+  // the answer head's queue and the queue's own pointers, so neither read
+  // passes the 128 pop bits.
+  reg  [PW:0] r1_read;
+  reg  [PW:0] r1_write;
+  reg         r1_head;
   reg  [PW:0] op_read;
   reg  [PW:0] op_write;
-  wire [PW:0] r1_read  = read_ptr[r1_queue];
-  wire        r1_pop   = pops[r1_queue];
-  wire        r1_wsel  = w_select[r1_queue[6]][r1_queue[5:0]];
+
+  wire [PW:0] r0_read  = read_ptr[r0_queue];
+  wire [PW:0] r0_write = write_ptr[r0_queue];
+  wire        r0_wsel  = w_live[r0_queue[6]] & (w_queue[r0_queue[6]] == r0_queue[5:0]);
+  wire        r0_pop   = p_ptr & (p_queue == r0_queue) & ((r0_read != r0_write) | r0_wsel);
+  wire        r1_wsel  = w_live[r1_queue[6]] & (w_queue[r1_queue[6]] == r1_queue[5:0]);
+  wire        r1_pop   = p_ptr & r1_head & ((r1_read != r1_write) | r1_wsel);
 
   always @(posedge clk) begin
+    r1_read  <= r0_pop ? advance(r0_read, 4'd1) : r0_read;
+    r1_write <= r0_wsel ? w_load[r0_queue[6]] : r0_write;
+    r1_head  <= (p_queue_next == r0_queue);
     op_read  <= r1_pop ? advance(r1_read, 4'd1) : r1_read;
-    op_write <= r1_wsel ? w_load[r1_queue[6]] : write_ptr[r1_queue];
+    op_write <= r1_wsel ? w_load[r1_queue[6]] : r1_write;
   end
 
-  reg [62:0] r2_word_a;
-  reg [62:0] r2_word_b;
-  reg [46:0] r2_open;
+  reg [15:0] r2_base_a;
+  reg [27:0] r2_step_a;
+  reg [15:0] r2_link_a;
+  reg [15:0] r2_base_b;
+  reg [27:0] r2_step_b;
+  reg [15:0] r2_link_b;
+  reg [15:0] r2_open_base;
+  reg [27:0] r2_open_step;
+  reg [11:0] r2_up_a;
+  reg [11:0] r2_down_a;
+  reg [11:0] r2_up_b;
+  reg [11:0] r2_down_b;
+  reg [11:0] r2_up_open;
+  reg [11:0] r2_down_open;
   reg        r2_open_ok;
+  reg [3:0]  r2_count_a;
+  reg [3:0]  r2_count_b;
+  reg [3:0]  r2_count_open;
+  reg        r2_hit;
+  reg        r2_hit_a;
+  reg        op_head_pop;
+  reg        e_head_pop;
 
   // A refill for a waiting answer keeps the prefetch-queue bus against a
   // cut-through, as a request's own refill does, so that appends to other
@@ -462,26 +568,51 @@ module pcp_dec #(
       r1_valid <= r0_valid;
       op_valid <= r1_valid;
     end
-    r1_queue   <= r0_queue;
-    r1_reqdrv  <= driven | ~pk_turn;
-    r1_open    <= r0_open;
-    op_queue   <= r1_queue;
-    op_reqdrv  <= r1_reqdrv;
-    r2_open_ok <= r1_open;
-    r2_word_a  <= word_a;
-    r2_word_b  <= word_b;
-    r2_open    <= open_word_r1;
+    r1_queue      <= r0_queue;
+    r1_driven     <= driven_r;
+    r1_reqdrv     <= driven_r | ~pk_turn;
+    r1_open       <= r0_open;
+    op_queue      <= r1_queue;
+    op_reqdrv     <= r1_reqdrv;
+    op_same       <= e1_valid & (e1_queue == r1_queue);
+    r2_open_ok    <= r1_open;
+    r2_base_a     <= word_a[15:0];
+    r2_step_a     <= word_a[46:19];
+    r2_link_a     <= word_a[62:47];
+    r2_base_b     <= word_b[15:0];
+    r2_step_b     <= word_b[46:19];
+    r2_link_b     <= word_b[62:47];
+    r2_open_base  <= open_word_r1[15:0];
+    r2_open_step  <= open_word_r1[46:19];
+    r2_up_a       <= word_a[15:4] + 12'd1;
+    r2_down_a     <= word_a[15:4] - 12'd1;
+    r2_up_b       <= word_b[15:4] + 12'd1;
+    r2_down_b     <= word_b[15:4] - 12'd1;
+    r2_up_open    <= open_word_r1[15:4] + 12'd1;
+    r2_down_open  <= open_word_r1[15:4] - 12'd1;
+    r2_count_a    <= {1'b0, word_a[18:16]} + 4'd1;
+    r2_count_b    <= {1'b0, word_b[18:16]} + 4'd1;
+    r2_count_open <= {1'b0, open_word_r1[18:16]} + 4'd1;
+    r2_hit        <= r1_look_hit;
+    r2_hit_a      <= r1_link_a;
+    op_head_pop   <= (p_queue_next == r1_queue);
+    e_head_pop    <= (p_queue_next == e1_queue);
   end
 
   // ==========================================================================
   // Expansion (R2)
   // ==========================================================================
 
-  function [15:0] run_pointer;
+  // The same, with the upper twelve bits of the base one higher and one
+  // lower given, so that only a four-bit add lies on the path
+  function [15:0] run_pointer_fast;
     input [15:0] base;
+    input [11:0] base_up;
+    input [11:0] base_down;
     input [27:0] offsets;
     input [3:0]  index;
     reg   [3:0]  offset;
+    reg   [4:0]  low;
     begin
       case (index)
         4'd1:    offset = offsets[3:0];
@@ -493,7 +624,14 @@ module pcp_dec #(
         4'd7:    offset = offsets[27:24];
         default: offset = 4'd0;
       endcase
-      run_pointer = base + {{12{offset[3]}}, offset};
+      low = {1'b0, base[3:0]} + {1'b0, offset};
+      if (low[4] & ~offset[3]) begin
+        run_pointer_fast = {base_up, low[3:0]};
+      end else if (~low[4] & offset[3]) begin
+        run_pointer_fast = {base_down, low[3:0]};
+      end else begin
+        run_pointer_fast = {base[15:4], low[3:0]};
+      end
     end
   endfunction
 
@@ -505,119 +643,242 @@ module pcp_dec #(
     end
   endfunction
 
-  wire [62:0] head_word = st_hs ? r2_word_b : r2_word_a;
-  wire [62:0] next_word = st_hs ? r2_word_a : r2_word_b;
+  wire [15:0] head_base  = st_hs ? r2_base_b : r2_base_a;
+  wire [11:0] head_up    = st_hs ? r2_up_b : r2_up_a;
+  wire [11:0] head_down  = st_hs ? r2_down_b : r2_down_a;
+  wire [27:0] head_step  = st_hs ? r2_step_b : r2_step_a;
+  wire [15:0] next_base  = st_hs ? r2_base_a : r2_base_b;
+  wire [11:0] next_up    = st_hs ? r2_up_a : r2_up_b;
+  wire [11:0] next_down  = st_hs ? r2_down_a : r2_down_b;
+  wire [27:0] next_step  = st_hs ? r2_step_a : r2_step_b;
+  wire [3:0]  head_count = st_hs ? r2_count_b : r2_count_a;
+  wire [3:0]  next_count = st_hs ? r2_count_a : r2_count_b;
   // A slot word is present unless it is the one still on its way from the
   // link memory
-  wire        head_av   = ~(st_flight & (st_flight_slot == st_hs));
-  wire        next_av   = ~(st_flight & (st_flight_slot != st_hs));
+  wire        head_av    = ~(st_flight & (st_flight_slot == st_hs));
+  wire        next_av    = ~(st_flight & (st_flight_slot != st_hs));
 
   // Open word, newest copy first
-  wire        e2_same   = e2_valid & (e2_queue == op_queue);
-  wire        e2_append = e2_same & ~e2_close;
-  wire [46:0] open_word = e2_append ? e2_word : r2_open;
-  wire        open_ok   = r2_open_ok | e2_append;
-
-  // Room after this cycle's answer
-  // A write still in the write stage is counted by taking its new pointer.
-  wire        wlive_r = w_live[op_queue[6]] & (w_queue[op_queue[6]] == op_queue[5:0]);
-  wire [PW:0] read_r  = op_read;
-  wire [PW:0] write_r = wlive_r ? w_load[op_queue[6]] : op_write;
-  wire [3:0]  occ_r   = occupancy(read_r, write_r);
-  wire        pop_r   = p_pop & (p_queue == op_queue);
-  wire [3:0]  room    = DEPTH[3:0] - (occ_r - {3'd0, pop_r});
+  wire        e2_append  = op_same & ~e2_close;
+  wire [3:0]  e2_count   = {1'b0, e2_word[18:16]} + 4'd1;
+  wire [11:0] e2_up      = e2_word[15:4] + 12'd1;
+  wire [11:0] e2_down    = e2_word[15:4] - 12'd1;
+  wire [15:0] open_base  = e2_append ? e2_word[15:0] : r2_open_base;
+  wire [11:0] open_up    = e2_append ? e2_up : r2_up_open;
+  wire [11:0] open_down  = e2_append ? e2_down : r2_down_open;
+  wire [27:0] open_step  = e2_append ? e2_word[46:19] : r2_open_step;
+  wire [3:0]  open_count = e2_append ? e2_count : r2_count_open;
+  wire        open_ok    = r2_open_ok | e2_append;
 
   // First word: the head
-  wire [46:0] first_word  = st_hk ? head_word[46:0] : open_word;
+  wire [15:0] first_base  = st_hk ? head_base : open_base;
+  wire [11:0] first_up    = st_hk ? head_up : open_up;
+  wire [11:0] first_down  = st_hk ? head_down : open_down;
+  wire [27:0] first_step  = st_hk ? head_step : open_step;
   wire        first_ok    = st_hk ? head_av : open_ok;
-  wire [3:0]  first_count = {1'b0, first_word[18:16]} + 4'd1;
-  wire [3:0]  first_left  = (first_ok & (first_count > st_exp)) ? (first_count - st_exp) : 4'd0;
-  wire [3:0]  first_take  = smaller(room, first_left);
-  wire [3:0]  first_done  = st_exp + first_take;
-  wire        first_full  = st_hk & first_ok & (first_done == first_count);
+  wire [3:0]  first_count = st_hk ? head_count : open_count;
+  wire        first_more  = first_ok & (first_count > st_exp);
+  wire [3:0]  first_left  = first_more ? (first_count - st_exp) : 4'd0;
+  wire        first_end   = st_hk & first_ok & (first_count == st_exp);
 
   // Far words
   // The word after a fetched one is the open word exactly when the fetched
-  // word is the newest closed word sent to the link memory.
-  wire [15:0] look        = st_nk ? next_word[62:47] : head_word[62:47];
+  // word is the newest closed word sent to the link memory. The fetch
+  // address is the next base of the next word, or of the head while the
+  // next word is not in a slot, which is slot A exactly when the two bits
+  // agree.
+  wire        look_slot_a = (st_nk == st_hs);
+  wire [15:0] look        = look_slot_a ? r2_link_a : r2_link_b;
+  wire        look_hit    = (look_slot_a != r2_hit_a) | r2_hit;
   wire        more_far    = (look != st_newest);
 
   wire        want_first  = st_hk & head_av & ~st_nk & st_far;
   wire        fetch_first = want_first & ~look_hit;
-  wire        retire      = first_full & (st_nk | ~st_far | fetch_first);
+  wire        retire_ok   = st_nk | ~st_far | fetch_first;
 
-  // Second word: the next word, or the open word when nothing lies between
-  wire        second_next  = retire & st_nk;
-  wire        second_open  = retire & ~st_nk & ~fetch_first;
-  wire [46:0] second_word  = second_next ? next_word[46:0] : open_word;
-  wire        second_ok    = (second_next & next_av) | (second_open & open_ok);
-  wire [3:0]  second_count = {1'b0, second_word[18:16]} + 4'd1;
-  wire [3:0]  second_take  = second_ok ? smaller(room - first_take, second_count) : 4'd0;
+  // Second word, used only when the head retires: the next word, or the
+  // open word when nothing lies between
+  wire [15:0] second_base  = st_nk ? next_base : open_base;
+  wire [11:0] second_up    = st_nk ? next_up : open_up;
+  wire [11:0] second_down  = st_nk ? next_down : open_down;
+  wire [27:0] second_step  = st_nk ? next_step : open_step;
+  wire [3:0]  second_count = st_nk ? next_count : open_count;
+  wire        second_ok    = st_nk ? next_av : (~fetch_first & open_ok);
+  wire        fetch_next   = st_nk & next_av & st_far & ~look_hit;
 
-  wire        want_second  = second_next & next_av & st_far;
-  wire        fetch_second = want_second & ~look_hit;
-  wire        fetch        = fetch_first | fetch_second;
-  wire [15:0] fetch_addr   = look;
-  wire        fetch_slot   = fetch_first ? ~st_hs : st_hs;
+  // Room after this cycle's answer
+  // A write still in the write stage is counted by taking its new pointer.
+  // The answer's pop enters last, as the choice between two room values.
+  wire        wlive_r  = w_live[op_queue[6]] & (w_queue[op_queue[6]] == op_queue[5:0]);
+  wire [PW:0] write_r  = wlive_r ? w_load[op_queue[6]] : op_write;
+  wire [3:0]  occ_r    = occupancy(op_read, write_r);
+  wire [3:0]  room_low = DEPTH[3:0] - occ_r;
+  // The answer head pops this queue exactly when it is the head's queue on
+  // a pointer request and the queue holds a pointer, here or in the write
+  // stage, so the pop is known from the queue's own pointers.
+  wire        held_r   = (op_read != op_write) | wlive_r;
+  wire        pop_r    = op_head_pop & p_ptr & held_r;
+  wire [3:0]  bus_off  = {{(4-PW){1'b0}}, write_r[PW-1:0]};
 
-  wire [3:0]  take = first_take + second_take;
+  // Outcome for every room value, chosen by the room at the end
+  wire [DEPTH-1:0] write_at   [0:DEPTH];
+  wire [PW:0]      load_at    [0:DEPTH];
+  wire             retire_at  [0:DEPTH];
+  wire             fetch_at   [0:DEPTH];
+  wire [9:0]       state_at   [0:DEPTH];
+  wire [DEPTH:0]   room_is;
 
-  assign look_addr     = look;
-  assign op_uses_bus   = (take != 4'd0);
-  assign op_retire     = retire;
-  assign op_fetch      = fetch;
-  assign op_fetch_slot = fetch_slot;
+  genvar gr;
+  generate
+    for (gr = 0; gr <= DEPTH; gr = gr + 1) begin : g_room
+      localparam [3:0] ROOM = gr;
 
-  always @(*) begin
-    if (~retire) begin
-      op_new_hk  = st_hk;
-      op_new_hs  = st_hs;
-      op_new_nk  = st_nk | fetch_first;
-      op_new_exp = first_done;
-      op_new_hx  = first_full;
-      op_new_far = fetch_first ? more_far : st_far;
-      op_new_hl  = (~st_hk & open_ok) ? (first_done < first_count) : st_hl;
-    end else if (second_next) begin
-      op_new_hk  = 1'b1;
-      op_new_hs  = ~st_hs;
-      op_new_nk  = fetch_second;
-      op_new_exp = second_take;
-      op_new_hx  = next_av & (second_take == second_count);
-      op_new_far = fetch_second ? more_far : st_far;
-      op_new_hl  = st_hl;
-    end else if (fetch_first) begin
-      op_new_hk  = 1'b1;
-      op_new_hs  = ~st_hs;
-      op_new_nk  = 1'b0;
-      op_new_exp = 4'd0;
-      op_new_hx  = 1'b0;
-      op_new_far = more_far;
-      op_new_hl  = st_hl;
-    end else begin
-      op_new_hk  = 1'b0;
-      op_new_hs  = st_hs;
-      op_new_nk  = 1'b0;
-      op_new_exp = second_take;
-      op_new_hx  = 1'b0;
-      op_new_far = 1'b0;
-      op_new_hl  = open_ok ? (second_take < second_count) : 1'b1;
+      wire [3:0] first_take   = smaller(ROOM, first_left);
+      wire [3:0] first_done   = st_exp + first_take;
+      wire       first_full   = first_end | (st_hk & first_more & (first_left <= ROOM));
+      wire       retire       = first_full & retire_ok;
+      wire       second_go    = retire & second_ok;
+      wire [3:0] second_take  = second_go ? smaller(ROOM - first_left, second_count) : 4'd0;
+      wire       fetch_second = retire & fetch_next;
+      wire [3:0] take         = first_take + second_take;
+
+      reg        new_hk;
+      reg        new_nk;
+      reg        new_hs;
+      reg        new_hx;
+      reg  [3:0] new_exp;
+      reg        new_far;
+      reg        new_hl;
+
+      always @(*) begin
+        if (~retire) begin
+          new_hk  = st_hk;
+          new_hs  = st_hs;
+          new_nk  = st_nk | fetch_first;
+          new_exp = first_done;
+          new_hx  = first_full;
+          new_far = fetch_first ? more_far : st_far;
+          new_hl  = (~st_hk & open_ok) ? (first_done < first_count) : st_hl;
+        end else if (st_nk) begin
+          new_hk  = 1'b1;
+          new_hs  = ~st_hs;
+          new_nk  = fetch_second;
+          new_exp = second_take;
+          new_hx  = next_av & (second_take == second_count);
+          new_far = fetch_second ? more_far : st_far;
+          new_hl  = st_hl;
+        end else if (fetch_first) begin
+          new_hk  = 1'b1;
+          new_hs  = ~st_hs;
+          new_nk  = 1'b0;
+          new_exp = 4'd0;
+          new_hx  = 1'b0;
+          new_far = more_far;
+          new_hl  = st_hl;
+        end else begin
+          new_hk  = 1'b0;
+          new_hs  = st_hs;
+          new_nk  = 1'b0;
+          new_exp = second_take;
+          new_hx  = 1'b0;
+          new_far = 1'b0;
+          new_hl  = open_ok ? (second_take < second_count) : 1'b1;
+        end
+      end
+
+      // Entries that the bus writes, counted from the write pointer
+      wire [DEPTH-1:0] entry_write;
+      genvar gw;
+      for (gw = 0; gw < DEPTH; gw = gw + 1) begin : g_write
+        localparam [3:0] ENTRY = gw;
+        wire [3:0] index = (ENTRY >= bus_off) ? (ENTRY - bus_off) : (ENTRY + DEPTH[3:0] - bus_off);
+        assign entry_write[gw] = (index < take);
+      end
+
+      assign write_at[gr]  = entry_write;
+      assign load_at[gr]   = advance(write_r, take);
+      assign retire_at[gr] = retire;
+      assign fetch_at[gr]  = fetch_first | fetch_second;
+      assign state_at[gr]  = {new_hl, new_far, new_exp, new_hx, new_hs, new_nk, new_hk};
+
+      if (gr == 0) begin : g_least
+        assign room_is[gr] = ~pop_r & (room_low == ROOM);
+      end else begin : g_more
+        assign room_is[gr] = pop_r ? (room_low == ROOM - 4'd1) : (room_low == ROOM);
+      end
+    end
+  endgenerate
+
+  reg [DEPTH-1:0] take_write;
+  reg [PW:0]      take_load;
+
+  always @(*) begin : room_select
+    integer r;
+    take_write = {DEPTH{1'b0}};
+    take_load  = {(PW+1){1'b0}};
+    op_retire  = 1'b0;
+    op_fetch   = 1'b0;
+    {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} = 10'd0;
+    for (r = 0; r <= DEPTH; r = r + 1) begin
+      take_write = take_write | ({DEPTH{room_is[r]}} & write_at[r]);
+      take_load  = take_load  | ({(PW+1){room_is[r]}} & load_at[r]);
+      op_retire  = op_retire  | (room_is[r] & retire_at[r]);
+      op_fetch   = op_fetch   | (room_is[r] & fetch_at[r]);
+      {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} =
+        {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} |
+        ({10{room_is[r]}} & state_at[r]);
     end
   end
 
+  wire        fetch_slot = fetch_first ? ~st_hs : st_hs;
+  wire [15:0] fetch_addr = look;
+
+  // The bus is used exactly when there is room and the head has pointers
+  // left, or is used up and retires into a second word, which always holds
+  // one. This is a take other than zero, formed without the take.
+  assign op_uses_bus   = ~room_is[0] & (first_more | (first_end & retire_ok & second_ok));
+  assign op_fetch_slot = fetch_slot;
+
   // Expanded pointers, oldest first
+  // Entries past the head's unexpanded pointers come from the second word.
+  // Only entries below the take are written, so the head's count, and not
+  // the room, splits the list. Both words' pointers are formed first and
+  // the count only selects.
+  reg [16*DEPTH-1:0] from_first;
+  reg [16*DEPTH-1:0] from_second;
   reg [16*DEPTH-1:0] expanded;
   reg [3:0]          slot_index;
 
   always @(*) begin : expansion
     integer i;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      if (i < first_take) begin
-        slot_index = st_exp + i[3:0];
-        expanded[16*i +: 16] = run_pointer(first_word[15:0], first_word[46:19], slot_index);
+      slot_index = st_exp + i[3:0];
+      from_first[16*i +: 16]  = run_pointer_fast(first_base, first_up, first_down, first_step, slot_index);
+      from_second[16*i +: 16] = run_pointer_fast(second_base, second_up, second_down, second_step, i[3:0]);
+    end
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (i < first_left) begin
+        expanded[16*i +: 16] = from_first[16*i +: 16];
       end else begin
-        slot_index = i[3:0] - first_take;
-        expanded[16*i +: 16] = run_pointer(second_word[15:0], second_word[46:19], slot_index);
+        slot_index = i[3:0] - first_left;
+        expanded[16*i +: 16] = from_second[16*slot_index +: 16];
       end
+    end
+  end
+
+  // The list rotated to the entries it lands in
+  reg [16*DEPTH-1:0] expanded_at;
+  reg [3:0]          rotate_index;
+
+  always @(*) begin : rotation
+    integer i;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (i[3:0] >= bus_off) begin
+        rotate_index = i[3:0] - bus_off;
+      end else begin
+        rotate_index = i[3:0] + DEPTH[3:0] - bus_off;
+      end
+      expanded_at[16*i +: 16] = expanded[16*rotate_index +: 16];
     end
   end
 
@@ -632,65 +893,48 @@ module pcp_dec #(
   // Pointers of the E1 queue as they stand after this edge
   reg  [PW:0] e_read;
   reg  [PW:0] e_write;
-  wire [PW:0] e1_read = read_ptr[e1_queue];
-  wire        e1_pop  = pops[e1_queue];
-  wire        e1_wsel = w_select[e1_queue[6]][e1_queue[5:0]];
+  wire [PW:0] e1_read  = read_ptr[e1_queue];
+  wire [PW:0] e1_write = write_ptr[e1_queue];
+  wire        e1_wsel  = w_live[e1_queue[6]] & (w_queue[e1_queue[6]] == e1_queue[5:0]);
+  wire        e1_pop   = p_ptr & (p_queue == e1_queue) & ((e1_read != e1_write) | e1_wsel);
 
   always @(posedge clk) begin
     e_read  <= e1_pop ? advance(e1_read, 4'd1) : e1_read;
-    e_write <= e1_wsel ? w_load[e1_queue[6]] : write_ptr[e1_queue];
+    e_write <= e1_wsel ? w_load[e1_queue[6]] : e1_write;
   end
 
   wire [PW:0] read_e  = e_read;
   wire [PW:0] write_e = wlive_e ? w_load[e2_queue[6]] : e_write;
-  wire        pop_e   = p_pop & (p_queue == e2_queue);
+  wire        held_e  = (e_read != e_write) | wlive_e;
+  wire        pop_e   = e_head_pop & p_ptr & held_e;
   wire        full_e  = (read_e[PW] != write_e[PW]) & (read_e[PW-1:0] == write_e[PW-1:0]);
 
   assign e2_room = ~full_e | pop_e;
 
+  // The cut-through pointer, already rotated to its entry
+  wire [3:0]       ct_off = {{(4-PW){1'b0}}, write_e[PW-1:0]};
+  reg  [DEPTH-1:0] ct_write;
+
+  always @(*) begin : ct_entry
+    integer i;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      ct_write[i] = (i[3:0] == ct_off);
+    end
+  end
+
   wire bus_refill = op_eff & op_uses_bus;
 
-  wire [16*DEPTH-1:0] ct_list = {{(16*DEPTH-16){1'b0}}, e2_ptr};
-
-  // Each bus word is already rotated to the entry it lands in, so that an
-  // entry loads straight from the bus.
+  // Bus of each bank
   reg  [1:0]          bus_valid;
-  reg  [6:0]          bus_queue [0:1];
-  reg  [3:0]          bus_count [0:1];
-  reg  [PW:0]         bus_start [0:1];
-  reg  [16*DEPTH-1:0] bus_list  [0:1];
-  reg  [16*DEPTH-1:0] bus_data  [0:1];
-  reg  [DEPTH-1:0]    bus_write [0:1];
-  reg  [3:0]          bus_index;
-  reg  [3:0]          bus_offset;
+  reg  [1:0]          bus_ref;
+  reg  [5:0]          bus_queue [0:1];
 
   always @(*) begin : bus_select
     integer b;
-    integer i;
     for (b = 0; b < 2; b = b + 1) begin
-      if (bus_refill & (op_queue[6] == b[0])) begin
-        bus_valid[b] = 1'b1;
-        bus_queue[b] = op_queue;
-        bus_count[b] = take;
-        bus_start[b] = write_r;
-        bus_list[b]  = expanded;
-      end else begin
-        bus_valid[b] = ct_go & (e2_queue[6] == b[0]);
-        bus_queue[b] = e2_queue;
-        bus_count[b] = 4'd1;
-        bus_start[b] = write_e;
-        bus_list[b]  = ct_list;
-      end
-      for (i = 0; i < DEPTH; i = i + 1) begin
-        bus_offset = {{(4-PW){1'b0}}, bus_start[b][PW-1:0]};
-        if (i[3:0] >= bus_offset) begin
-          bus_index = i[3:0] - bus_offset;
-        end else begin
-          bus_index = i[3:0] + DEPTH[3:0] - bus_offset;
-        end
-        bus_write[b][i] = bus_valid[b] & (bus_index < bus_count[b]);
-        bus_data[b][16*i +: 16] = bus_list[b][16*bus_index[2:0] +: 16];
-      end
+      bus_ref[b]   = bus_refill & (op_queue[6] == b[0]);
+      bus_valid[b] = bus_ref[b] | (ct_go & (e2_queue[6] == b[0]));
+      bus_queue[b] = bus_ref[b] ? op_queue[5:0] : e2_queue[5:0];
     end
   end
 
@@ -704,29 +948,57 @@ module pcp_dec #(
 
   always @(posedge clk) begin : write_stage
     integer b;
-    integer q;
+    integer g;
     for (b = 0; b < 2; b = b + 1) begin
       if (reset) begin
-        w_live[b]   <= 1'b0;
-        w_init[b]   <= 1'b0;
-        w_select[b] <= 64'd0;
+        w_live[b]     <= 1'b0;
+        w_init[b]     <= 1'b0;
+        w_from_ref[b] <= 1'b0;
+        w_ref_high[b] <= 8'd0;
+        w_ct_high[b]  <= 8'd0;
       end else begin
-        w_live[b] <= bus_valid[b];
-        w_init[b] <= init_active & (init_addr[6] == b[0]);
-        for (q = 0; q < 64; q = q + 1) begin
+        w_live[b]     <= bus_valid[b];
+        w_init[b]     <= init_active & (init_addr[6] == b[0]);
+        w_from_ref[b] <= bus_ref[b];
+        for (g = 0; g < 8; g = g + 1) begin
+          w_ref_high[b][g] <= bus_refill & (op_queue[6:3] == {b[0], g[2:0]});
           if (init_active) begin
-            w_select[b][q] <= (init_addr == {b[0], q[5:0]});
+            w_ct_high[b][g] <= (init_addr[6:3] == {b[0], g[2:0]});
           end else begin
-            w_select[b][q] <= bus_valid[b] & (bus_queue[b][5:0] == q[5:0]);
+            w_ct_high[b][g] <= ct_go & (e2_queue[6:3] == {b[0], g[2:0]});
           end
         end
       end
-      w_queue[b] <= bus_queue[b][5:0];
-      w_write[b] <= init_active ? {DEPTH{1'b0}} : bus_write[b];
-      w_data[b]  <= bus_data[b];
-      w_load[b]  <= init_active ? {(PW+1){1'b0}} : advance(bus_start[b], bus_count[b]);
+      w_queue[b] <= bus_queue[b];
+      if (init_active) begin
+        w_load[b] <= {(PW+1){1'b0}};
+      end else if (bus_ref[b]) begin
+        w_load[b] <= take_load;
+      end else begin
+        w_load[b] <= advance(write_e, 4'd1);
+      end
     end
+    for (g = 0; g < 8; g = g + 1) begin
+      w_ref_low[g] <= (op_queue[2:0] == g[2:0]);
+      if (init_active) begin
+        w_ct_low[g] <= (init_addr[2:0] == g[2:0]);
+      end else begin
+        w_ct_low[g] <= (e2_queue[2:0] == g[2:0]);
+      end
+    end
+    w_ref_data  <= expanded_at;
+    w_ref_write <= take_write;
+    w_ct_ptr    <= e2_ptr;
+    w_ct_write  <= init_active ? {DEPTH{1'b0}} : ct_write;
   end
+
+  genvar gb;
+  generate
+    for (gb = 0; gb < 2; gb = gb + 1) begin : g_bank
+      assign w_data[gb]  = w_from_ref[gb] ? w_ref_data : {DEPTH{w_ct_ptr}};
+      assign w_write[gb] = w_from_ref[gb] ? w_ref_write : w_ct_write;
+    end
+  endgenerate
 
   // ==========================================================================
   // Prefetch queues
@@ -738,10 +1010,12 @@ module pcp_dec #(
   genvar gi;
   generate
     for (gq = 0; gq < 128; gq = gq + 1) begin : g_queue
-      wire                select = w_select[gq/64][gq%64];
+      localparam BANK = gq / 64;
+
+      wire                select = (w_ref_high[BANK][(gq % 64) / 8] & w_ref_low[gq % 8]) |
+                                   (w_ct_high[BANK][(gq % 64) / 8] & w_ct_low[gq % 8]);
       wire                pop    = head_hot[gq] & (~pq_empty[gq] | select);
 
-      assign pops[gq] = pop;
       reg  [PW:0]         read_index;
       reg  [PW:0]         write_index;
       wire [16*DEPTH-1:0] entries;
@@ -751,7 +1025,7 @@ module pcp_dec #(
 
       pcp_icg u_read_icg (
         .clk     (clk),
-        .en      (pop | (w_init[gq/64] & select)),
+        .en      (pop | (w_init[BANK] & select)),
         .test_en (scan_en),
         .gclk    (read_clk)
       );
@@ -764,11 +1038,11 @@ module pcp_dec #(
       );
 
       always @(posedge read_clk) begin
-        read_index <= w_init[gq/64] ? {(PW+1){1'b0}} : advance(read_index, 4'd1);
+        read_index <= w_init[BANK] ? {(PW+1){1'b0}} : advance(read_index, 4'd1);
       end
 
       always @(posedge write_clk) begin
-        write_index <= w_load[gq/64];
+        write_index <= w_load[BANK];
       end
 
       assign pq_empty[gq] = (read_index == write_index);
@@ -781,13 +1055,13 @@ module pcp_dec #(
 
         pcp_icg u_icg (
           .clk     (clk),
-          .en      (select & w_write[gq/64][gi]),
+          .en      (select & w_write[BANK][gi]),
           .test_en (scan_en),
           .gclk    (gclk)
         );
 
         always @(posedge gclk) begin
-          value <= w_data[gq/64][16*gi +: 16];
+          value <= w_data[BANK][16*gi +: 16];
         end
 
         assign entries[16*gi +: 16] = value;
@@ -816,9 +1090,9 @@ module pcp_dec #(
       ev_lmr    <= 1'b0;
       tag_valid <= 6'd0;
     end else begin
-      lmr_valid <= op_eff & fetch;
-      ev_lmr    <= op_eff & fetch;
-      tag_valid <= {tag_valid[4:0], op_eff & fetch};
+      lmr_valid <= op_eff & op_fetch;
+      ev_lmr    <= op_eff & op_fetch;
+      tag_valid <= {tag_valid[4:0], op_eff & op_fetch};
     end
     lmr_addr     <= fetch_addr;
     tag_slot     <= {tag_slot[4:0], fetch_slot};

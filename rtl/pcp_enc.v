@@ -75,6 +75,19 @@ module pcp_enc #(
   wire sel_older = e2_valid & (e2_queue == e0_queue);
   wire open_now  = open_queues[e0_queue] | sel_last | sel_older;
 
+  // Tail word source, one-hot
+  wire from_older = ~sel_last & sel_older;
+  wire from_bank0 = ~sel_last & ~sel_older & ~e0_queue[6];
+  wire from_bank1 = ~sel_last & ~sel_older & e0_queue[6];
+
+  // Range bounds
+  // ptr - base lies in -8 to +7 exactly when (ptr + 8) - base lies in 0 to
+  // 15, that is when base[15:4] equals (ptr + 8)[15:4], or (ptr - 8)[15:4]
+  // if the low four bits borrow. Both are formed here, so that the loop holds
+  // equality compares and no 16-bit carry chain.
+  wire [11:0] plus_high  = e0_ptr[15:4] + {11'd0, e0_ptr[3]};
+  wire [11:0] minus_high = e0_ptr[15:4] - {11'd0, ~e0_ptr[3]};
+
   // ==========================================================================
   // Tail table, two banks
   // ==========================================================================
@@ -119,10 +132,14 @@ module pcp_enc #(
   // E1 append or close
   // ==========================================================================
 
-  reg        e1_last;
-  reg        e1_older;
+  reg        e1_from_last;
+  reg        e1_from_older;
+  reg        e1_from_bank0;
+  reg        e1_from_bank1;
   reg        e1_open;
   reg [15:0] e1_ptr;
+  reg [11:0] e1_plus_high;
+  reg [11:0] e1_minus_high;
   reg [63:0] written_word;
 
   always @(posedge clk) begin
@@ -131,19 +148,24 @@ module pcp_enc #(
     end else begin
       e1_valid <= e0_valid;
     end
-    e1_queue <= e0_queue;
-    e1_ptr   <= e0_ptr;
-    e1_last  <= sel_last;
-    e1_older <= sel_older;
-    e1_open  <= open_now;
+    e1_queue      <= e0_queue;
+    e1_ptr        <= e0_ptr;
+    e1_from_last  <= sel_last;
+    e1_from_older <= from_older;
+    e1_from_bank0 <= from_bank0;
+    e1_from_bank1 <= from_bank1;
+    e1_open       <= open_now;
+    e1_plus_high  <= plus_high;
+    e1_minus_high <= minus_high;
   end
 
   // Tail word
-  // The macro data enters last, through one mux, because it arrives late.
-  wire [63:0] tail_read = e1_queue[6] ? tail_data1 : tail_data0;
-  wire [63:0] forwarded = e1_last ? e2_word : written_word;
-  wire        use_fwd   = e1_last | e1_older;
-  wire [63:0] tail_word = use_fwd ? forwarded : tail_read;
+  // The macro data enters last, through one AND-OR level with registered
+  // selects, because it arrives late.
+  wire [63:0] tail_word = ({64{e1_from_bank0}} & tail_data0)
+                        | ({64{e1_from_bank1}} & tail_data1)
+                        | ({64{e1_from_last}}  & e2_word)
+                        | ({64{e1_from_older}} & written_word);
 
   wire [15:0] base      = tail_word[15:0];
   wire [2:0]  count     = tail_word[18:16];
@@ -151,9 +173,13 @@ module pcp_enc #(
   wire [16:0] enq_count = tail_word[63:47];
 
   // Range check
-  wire [15:0] diff = e1_ptr - base;
-  wire        near = (diff[15:3] == 13'h0000) | (diff[15:3] == 13'h1fff);
-  wire        fits = e1_open & near & (count != 3'd7);
+  wire [3:0] plus_low    = {~e1_ptr[3], e1_ptr[2:0]};
+  wire       borrow      = plus_low < base[3:0];
+  wire       equal_plus  = base[15:4] == e1_plus_high;
+  wire       equal_minus = base[15:4] == e1_minus_high;
+  wire       near        = (equal_plus & ~borrow) | (equal_minus & borrow);
+  wire [3:0] diff        = e1_ptr[3:0] - base[3:0];
+  wire       fits        = e1_open & near & (count != 3'd7);
 
   // Offset insertion
   reg [27:0] joined;

@@ -25,12 +25,11 @@ module pcp_pft #(
 
   input  wire         rd_valid,
   input  wire [6:0]   rd_queue,
-  input  wire         rd_driven,
-  input  wire [6:0]   rd_request,
-  input  wire [6:0]   rd_pick,
   input  wire [6:0]   r1_queue,
   output wire [62:0]  word_a,
   output wire [62:0]  word_b,
+  input  wire         link_slot_a,
+  output wire [15:0]  link,
 
   output wire [3:0]   buffer_used
 );
@@ -183,50 +182,31 @@ module pcp_pft #(
   // ==========================================================================
 
   // A slot word still in the buffer, or written at the edge of the read,
-  // is taken from its source because the macro has not got it yet. The
-  // search runs for both queues that the read can take, a request's and the
-  // round robin's, so that the late choice between them only selects.
+  // is taken from its source because the macro has not got it yet.
   reg        early_hit_a;
   reg        early_hit_b;
   reg [62:0] early_word_a;
   reg [62:0] early_word_b;
 
-  reg        find_hit   [0:1][0:1];
-  reg [62:0] find_word  [0:1][0:1];
+  reg        find_hit  [0:1];
+  reg [62:0] find_word [0:1];
 
   always @(*) begin : buffer_search
     integer c;
     integer i;
-    reg [6:0] queue;
     for (c = 0; c < 2; c = c + 1) begin
-      queue = (c == 0) ? rd_request : rd_pick;
-      find_hit[c][0]  = ret_valid & (ret_queue == queue) & ~ret_slot;
-      find_hit[c][1]  = ret_valid & (ret_queue == queue) & ret_slot;
-      find_word[c][0] = ret_word;
-      find_word[c][1] = ret_word;
-      if (~find_hit[c][0] & sw_valid & (sw_queue == queue) & ~sw_slot) begin
-        find_hit[c][0]  = 1'b1;
-        find_word[c][0] = sw_word;
+      find_hit[c]  = ret_valid & (ret_queue == rd_queue) & (ret_slot == c[0]);
+      find_word[c] = ret_word;
+      if (~find_hit[c] & sw_valid & (sw_queue == rd_queue) & (sw_slot == c[0])) begin
+        find_hit[c]  = 1'b1;
+        find_word[c] = sw_word;
       end
-      if (~find_hit[c][1] & sw_valid & (sw_queue == queue) & sw_slot) begin
-        find_hit[c][1]  = 1'b1;
-        find_word[c][1] = sw_word;
-      end
-      if (~find_hit[c][0]) begin
-        find_word[c][0] = 63'd0;
+      if (~find_hit[c]) begin
+        find_word[c] = 63'd0;
         for (i = 0; i < BUFFER; i = i + 1) begin
-          if (buf_live[i] & (buf_addr[i] == queue[5:0]) & (buf_macro[i] == {1'b0, queue[6]})) begin
-            find_hit[c][0]  = 1'b1;
-            find_word[c][0] = find_word[c][0] | buf_word[i];
-          end
-        end
-      end
-      if (~find_hit[c][1]) begin
-        find_word[c][1] = 63'd0;
-        for (i = 0; i < BUFFER; i = i + 1) begin
-          if (buf_live[i] & (buf_addr[i] == queue[5:0]) & (buf_macro[i] == {1'b1, queue[6]})) begin
-            find_hit[c][1]  = 1'b1;
-            find_word[c][1] = find_word[c][1] | buf_word[i];
+          if (buf_live[i] & (buf_addr[i] == rd_queue[5:0]) & (buf_macro[i] == {c[0], rd_queue[6]})) begin
+            find_hit[c]  = 1'b1;
+            find_word[c] = find_word[c] | buf_word[i];
           end
         end
       end
@@ -234,10 +214,10 @@ module pcp_pft #(
   end
 
   always @(posedge clk) begin
-    early_hit_a  <= rd_driven ? find_hit[0][0]  : find_hit[1][0];
-    early_hit_b  <= rd_driven ? find_hit[0][1]  : find_hit[1][1];
-    early_word_a <= rd_driven ? find_word[0][0] : find_word[1][0];
-    early_word_b <= rd_driven ? find_word[0][1] : find_word[1][1];
+    early_hit_a  <= find_hit[0];
+    early_hit_b  <= find_hit[1];
+    early_word_a <= find_word[0];
+    early_word_b <= find_word[1];
   end
 
   wire [62:0] read_a = r1_queue[6] ? rdata[1][62:0] : rdata[0][62:0];
@@ -254,5 +234,19 @@ module pcp_pft #(
   assign word_b = late_ret_b ? ret_word :
                   late_sw_b ? sw_word :
                   early_hit_b ? early_word_b : read_b;
+
+  // Next base for the write queue's address look-up, one stage ahead of
+  // the link read. A close into the slot in this cycle is left out: it
+  // leaves the queue without far words, so the refill that follows issues
+  // no read from it. The macro's data passes one four-way choice and one
+  // override formed from flops.
+  wire [1:0]  link_macro = {~link_slot_a, r1_queue[6]};
+  wire [15:0] link_read  = rdata[link_macro][62:47];
+  wire        link_ret   = link_slot_a ? late_ret_a : late_ret_b;
+  wire        link_early = link_slot_a ? early_hit_a : early_hit_b;
+  wire [15:0] link_kept  = link_ret ? ret_word[62:47] :
+                           (link_slot_a ? early_word_a[62:47] : early_word_b[62:47]);
+
+  assign link = (link_ret | link_early) ? link_kept : link_read;
 
 endmodule

@@ -102,16 +102,20 @@ module pcp_pipe #(
   wire [6:0]   op_open_queue;
   wire         open_free;
   wire [6:0]   r1_queue;
+  wire         r1_driven;
   wire [46:0]  open_word_r1;
 
   wire [127:0] pq_full;
   wire [127:0] elig_slot;
   wire [127:0] elig_open;
   wire [127:0] rd_useful;
+  wire         enc_pend_valid;
+  wire [6:0]   enc_pend_queue;
 
   wire         op_valid;
   wire [6:0]   op_queue;
   wire         op_reqdrv;
+  wire         op_same;
   wire         op_uses_bus;
   wire         st_hk;
   wire         st_nk;
@@ -133,6 +137,7 @@ module pcp_pipe #(
   wire         op_fetch;
   wire         op_fetch_slot;
   wire         op_cancel;
+  wire         r1_link_a;
   wire [15:0]  look_addr;
   wire         look_hit;
 
@@ -145,7 +150,6 @@ module pcp_pipe #(
 
   wire         rd_valid;
   wire [6:0]   rd_queue;
-  wire         rd_driven;
   wire [62:0]  word_a;
   wire [62:0]  word_b;
 
@@ -211,15 +215,21 @@ module pcp_pipe #(
     .op_open_read  (op_open_read),
     .op_open_queue (op_open_queue),
     .open_free     (open_free),
+    .r0_queue      (rd_queue),
     .r1_queue      (r1_queue),
+    .r1_driven     (r1_driven),
     .open_word_r1  (open_word_r1),
+    .r1_link_a     (r1_link_a),
     .pq_full       (pq_full),
     .elig_slot     (elig_slot),
     .elig_open     (elig_open),
     .rd_useful     (rd_useful),
+    .enc_pend_valid (enc_pend_valid),
+    .enc_pend_queue (enc_pend_queue),
     .op_valid      (op_valid),
     .op_queue      (op_queue),
     .op_reqdrv     (op_reqdrv),
+    .op_same       (op_same),
     .op_uses_bus   (op_uses_bus),
     .st_hk         (st_hk),
     .st_nk         (st_nk),
@@ -277,12 +287,11 @@ module pcp_pipe #(
     .inv_slot    (st_hs),
     .rd_valid    (rd_valid),
     .rd_queue    (rd_queue),
-    .rd_driven   (rd_driven),
-    .rd_request  (d0_queue),
-    .rd_pick     (op_open_queue),
     .r1_queue    (r1_queue),
     .word_a      (word_a),
     .word_b      (word_b),
+    .link_slot_a (r1_link_a),
+    .link        (look_addr),
     .buffer_used (buffer_used)
   );
 
@@ -319,14 +328,18 @@ module pcp_pipe #(
     .op_open_queue (op_open_queue),
     .open_free     (open_free),
     .r1_queue      (r1_queue),
+    .r1_driven     (r1_driven),
     .open_word_r1  (open_word_r1),
     .elig_slot     (elig_slot),
     .elig_open     (elig_open),
     .rd_useful     (rd_useful),
     .pq_full       (pq_full),
+    .enc_pend_valid (enc_pend_valid),
+    .enc_pend_queue (enc_pend_queue),
     .op_valid      (op_valid),
     .op_queue      (op_queue),
     .op_reqdrv     (op_reqdrv),
+    .op_same       (op_same),
     .op_uses_bus   (op_uses_bus),
     .st_hk         (st_hk),
     .st_nk         (st_nk),
@@ -348,8 +361,8 @@ module pcp_pipe #(
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
-    .look_addr     (look_addr),
-    .look_hit      (look_hit),
+    .r1_link_a     (r1_link_a),
+    .r1_look_hit   (look_hit),
     .e1_valid      (e1_valid),
     .e1_queue      (e1_queue),
     .e2_valid      (e2_valid),
@@ -361,7 +374,6 @@ module pcp_pipe #(
     .ct_go         (ct_go),
     .rd_valid      (rd_valid),
     .rd_queue      (rd_queue),
-    .rd_driven     (rd_driven),
     .word_a        (word_a),
     .word_b        (word_b),
     .lmr_valid     (lmr_valid),

@@ -30,17 +30,23 @@ module pcp_qst (
   input  wire         op_open_read,
   input  wire [6:0]   op_open_queue,
   output wire         open_free,
+  input  wire [6:0]   r0_queue,
   input  wire [6:0]   r1_queue,
+  input  wire         r1_driven,
   output wire [46:0]  open_word_r1,
+  output wire         r1_link_a,
 
   input  wire [127:0] pq_full,
   output reg  [127:0] elig_slot,
   output reg  [127:0] elig_open,
   output reg  [127:0] rd_useful,
+  output wire         enc_pend_valid,
+  output wire [6:0]   enc_pend_queue,
 
   input  wire         op_valid,
   input  wire [6:0]   op_queue,
   input  wire         op_reqdrv,
+  input  wire         op_same,
   input  wire         op_uses_bus,
   output wire         st_hk,
   output wire         st_nk,
@@ -100,11 +106,42 @@ module pcp_qst (
 
   // The words carry no reset. Table initialization writes every one of them
   // with zero before any reader looks at them.
-  wire [WIDTH-1:0] state [0:127];
+  wire [WIDTH-1:0] state  [0:127];
+  wire [15:0]      newest [0:127];
   reg  [127:0]     flight_v;
   reg  [127:0]     flight_slot_v;
 
-  reg  [WIDTH-1:0] e_state;
+  // ==========================================================================
+  // State commit
+  // ==========================================================================
+
+  // Every write of the per-queue state (state word, newest base, fetch in
+  // flight) is formed in E2 or R2 and registered here, and lands one cycle
+  // later. Each queue's select is one gate from two decoded groups (queue
+  // bits 6:3 with the write folded in, and bits 2:0), so that no decision
+  // logic drives the 128 queues. Readers take a write still held here.
+  reg              c_enc_valid;
+  reg  [6:0]       c_enc_queue;
+  reg  [WIDTH-1:0] c_enc_word;
+  reg  [15:0]      c_enc_high;
+  reg  [15:0]      c_open_high;
+  reg  [15:0]      c_push_high;
+  reg  [7:0]       c_enc_low;
+  reg              c_push;
+  reg  [15:0]      c_push_base;
+
+  reg              c_ref_valid;
+  reg  [6:0]       c_op_queue;
+  reg  [WIDTH-1:0] c_ref_word;
+  reg  [15:0]      c_ref_high;
+  reg  [15:0]      c_set_high;
+  reg  [7:0]       c_op_low;
+  reg              c_set;
+  reg              c_set_slot;
+  reg              c_append;
+
+  assign enc_pend_valid = c_append;
+  assign enc_pend_queue = c_enc_queue;
 
   // ==========================================================================
   // Refill eligibility
@@ -128,15 +165,124 @@ module pcp_qst (
   end
 
   // ==========================================================================
-  // Refill state read
+  // State reads
   // ==========================================================================
 
-  // The refill's state is read in R1 and registered, taking any write that
-  // lands at the same edge, so that R2 starts from flops.
-  reg [WIDTH-1:0] op_state;
-  reg             op_flight;
-  reg             op_flight_slot;
+  // The append's state is read in E1, taking the commit that lands at the
+  // same edge. The refill's is read in R0 and kept current through R1 the
+  // same way, because its queue is known a cycle earlier and the read trees
+  // span all 128 queues. The commit of the next cycle is matched too and
+  // taken in E2 or R2 from the commit registers.
+  reg [WIDTH-1:0] e_base;
+  reg             e_from_enc;
+  reg             e_from_ref;
+  reg [WIDTH-1:0] r1_state;
+  reg             r1_flight;
+  reg             r1_slot;
+  reg [15:0]      r1_newest;
+  reg [WIDTH-1:0] op_base;
+  reg             op_from_enc;
+  reg             op_from_ref;
+  reg             op_flight_base;
+  reg             op_slot_base;
   reg [15:0]      op_newest;
+
+  wire             enc_write = init_active | e2_valid;
+  wire [6:0]       enc_queue = init_active ? init_addr : e2_queue;
+
+  wire e1_c_enc = c_enc_valid & (c_enc_queue == e1_queue);
+  wire e1_c_ref = c_ref_valid & (c_op_queue == e1_queue);
+  wire r1_c_enc = c_enc_valid & (c_enc_queue == r1_queue);
+  wire r1_c_ref = c_ref_valid & (c_op_queue == r1_queue);
+  wire r1_c_set = c_set & (c_op_queue == r1_queue);
+  wire r1_c_far = c_push & (c_enc_queue == r1_queue);
+  wire r1_ret   = ret_valid & (ret_queue == r1_queue);
+  wire r0_c_enc = c_enc_valid & (c_enc_queue == r0_queue);
+  wire r0_c_ref = c_ref_valid & (c_op_queue == r0_queue);
+  wire r0_c_set = c_set & (c_op_queue == r0_queue);
+  wire r0_c_far = c_push & (c_enc_queue == r0_queue);
+  wire r0_ret   = ret_valid & (ret_queue == r0_queue);
+
+  always @(posedge clk) begin
+    if (e1_c_enc) begin
+      e_base <= c_enc_word;
+    end else if (e1_c_ref) begin
+      e_base <= c_ref_word;
+    end else begin
+      e_base <= state[e1_queue];
+    end
+    e_from_enc <= enc_write & (enc_queue == e1_queue);
+    e_from_ref <= op_valid & (op_queue == e1_queue);
+
+    if (r0_c_enc) begin
+      r1_state <= c_enc_word;
+    end else if (r0_c_ref) begin
+      r1_state <= c_ref_word;
+    end else begin
+      r1_state <= state[r0_queue];
+    end
+    if (r0_ret) begin
+      r1_flight <= 1'b0;
+    end else if (r0_c_set) begin
+      r1_flight <= 1'b1;
+    end else begin
+      r1_flight <= flight_v[r0_queue];
+    end
+    if (~r0_ret & r0_c_set) begin
+      r1_slot <= c_set_slot;
+    end else begin
+      r1_slot <= flight_slot_v[r0_queue];
+    end
+    if (r0_c_far) begin
+      r1_newest <= c_push_base;
+    end else begin
+      r1_newest <= newest[r0_queue];
+    end
+
+    if (r1_c_enc) begin
+      op_base <= c_enc_word;
+    end else if (r1_c_ref) begin
+      op_base <= c_ref_word;
+    end else begin
+      op_base <= r1_state;
+    end
+    op_from_enc <= enc_write & (enc_queue == r1_queue);
+    op_from_ref <= op_valid & (op_queue == r1_queue);
+
+    if (r1_ret) begin
+      op_flight_base <= 1'b0;
+    end else if (r1_c_set) begin
+      op_flight_base <= 1'b1;
+    end else begin
+      op_flight_base <= r1_flight;
+    end
+    if (~r1_ret & r1_c_set) begin
+      op_slot_base <= c_set_slot;
+    end else begin
+      op_slot_base <= r1_slot;
+    end
+
+    if (e_far & (e2_queue == r1_queue)) begin
+      op_newest <= e2_old[15:0];
+    end else if (r1_c_far) begin
+      op_newest <= c_push_base;
+    end else begin
+      op_newest <= r1_newest;
+    end
+  end
+
+  // An append and a refill of one queue in one cycle leave only the merged
+  // word on the encoder's bus, so the encoder's commit goes first.
+  wire [WIDTH-1:0] e_state  = e_from_enc ? c_enc_word :
+                              ((e_from_ref & c_ref_valid) ? c_ref_word : e_base);
+  wire [WIDTH-1:0] op_state = op_from_enc ? c_enc_word :
+                              ((op_from_ref & c_ref_valid) ? c_ref_word : op_base);
+  wire             op_fresh = op_from_ref & c_set;
+
+  // Slot whose next base a link read of the R1 queue would use, from the
+  // state read in R0. A later write of the queue's state can change it, and
+  // the refill then takes the look-up as a hit.
+  assign r1_link_a      = (r1_state[NK] == r1_state[HS]);
 
   assign st_hk          = op_state[HK];
   assign st_nk          = op_state[NK];
@@ -144,8 +290,8 @@ module pcp_qst (
   assign st_exp         = op_state[EXP +: 4];
   assign st_far         = op_state[FAR];
   assign st_hl          = op_state[HL];
-  assign st_flight      = op_flight;
-  assign st_flight_slot = op_flight_slot;
+  assign st_flight      = op_fresh | op_flight_base;
+  assign st_flight_slot = op_fresh ? c_set_slot : op_slot_base;
   assign st_newest      = op_newest;
 
   // ==========================================================================
@@ -160,7 +306,14 @@ module pcp_qst (
   wire       e_far0 = e_state[FAR];
   wire [3:0] e_otot = e2_open ? ({1'b0, e2_old[18:16]} + 4'd1) : 4'd0;
 
-  wire e_caught = (e_exp == e_otot);
+  // Whether the head has caught up with the open word is compared for each
+  // source of the state and chosen with it, to keep the compare off the
+  // path from the commit registers.
+  wire caught_enc  = (c_enc_word[EXP +: 4] == e_otot);
+  wire caught_ref  = (c_ref_word[EXP +: 4] == e_otot);
+  wire caught_base = (e_base[EXP +: 4] == e_otot);
+  wire e_caught    = e_from_enc ? caught_enc :
+                     ((e_from_ref & c_ref_valid) ? caught_ref : caught_base);
   wire e_drop   = e2_valid & e2_close & ~e_hk & e_caught;
   wire e_head   = e2_valid & e2_close & ~e_hk & ~e_caught;
   wire e_next   = e2_valid & e2_close & e_hk & ~e_nk & ~e_far0;
@@ -174,9 +327,8 @@ module pcp_qst (
   // Cut-through
   // A refill of the same queue in this cycle already carries the new pointer
   // (it reads the E2 word), so the cut-through stands aside for it.
-  wire same      = op_valid & e2_valid & (op_queue == e2_queue);
-  wire ct_append = ~e2_close & ~e_hk & e_caught;
-  wire ct_want   = e2_valid & ~same & e2_room & (ct_append | e_drop);
+  wire same      = op_valid & op_same;
+  wire ct_want   = e2_valid & ~same & e2_room & ~e_hk & e_caught;
   wire op_bus    = op_valid & op_uses_bus & (op_queue[6] == e2_queue[6]);
 
   assign op_cancel = op_bus & ~op_reqdrv & ct_want;
@@ -187,10 +339,14 @@ module pcp_qst (
   wire [3:0] otot_next = {1'b0, e2_word[18:16]} + 4'd1;
 
   // Fields after the append alone
-  wire       a_hk  = e_head | (e_hk & ~e_drop);
-  wire       a_nk  = e_next | e_nk;
-  wire       a_hx  = e_hx & ~e_drop & ~e_head;
-  wire [3:0] a_exp = e_drop ? {3'd0, ct_go} : (e_exp + {3'd0, ct_go});
+  // The cut-through's go arrives last, so both of its outcomes are formed.
+  wire       a_hk   = e_head | (e_hk & ~e_drop);
+  wire       a_nk   = e_next | e_nk;
+  wire       a_hx   = e_hx & ~e_drop & ~e_head;
+  wire [3:0] a_stay = e_drop ? 4'd0 : e_exp;
+  wire [3:0] a_step = e_drop ? 4'd1 : (e_exp + 4'd1);
+  wire       a_left = ct_go ? (a_step < otot_next) : (a_stay < otot_next);
+  wire [3:0] a_exp  = ct_go ? a_step : a_stay;
 
   // Fields after the append merged with a refill of the same queue
   reg       m_hk;
@@ -208,7 +364,7 @@ module pcp_qst (
     m_hx  = a_hx;
     m_exp = a_exp;
     m_far = e_far0 | e_far;
-    m_hl  = (a_exp < otot_next);
+    m_hl  = a_left;
     if (same & ~e_drop) begin
       if (e_head) begin
         m_hk  = 1'b1;
@@ -242,8 +398,6 @@ module pcp_qst (
 
   // One bus carries the encoder's word (merged with a same-queue refill, or
   // zero during initialization), the other the refill engine's word.
-  wire             enc_write = init_active | e2_valid;
-  wire [6:0]       enc_queue = init_active ? init_addr : e2_queue;
   wire [WIDTH-1:0] enc_word  = init_active ? {WIDTH{1'b0}} :
                                {m_far, m_hl, 1'b1, m_exp, m_hx, m_hs, m_nk, m_hk};
 
@@ -251,11 +405,52 @@ module pcp_qst (
   wire [WIDTH-1:0] ref_word  = {op_new_far, op_new_hl, 1'b1, op_new_exp,
                                 op_new_hx, op_new_hs, op_new_nk, op_new_hk};
 
+  wire             fetch_issue = op_eff & op_fetch;
+
+  always @(posedge clk) begin : commit
+    integer i;
+    if (reset) begin
+      c_enc_valid <= 1'b0;
+      c_append    <= 1'b0;
+      c_push      <= 1'b0;
+      c_ref_valid <= 1'b0;
+      c_set       <= 1'b0;
+      c_enc_high  <= 16'd0;
+      c_open_high <= 16'd0;
+      c_push_high <= 16'd0;
+      c_ref_high  <= 16'd0;
+      c_set_high  <= 16'd0;
+    end else begin
+      c_enc_valid <= enc_write;
+      c_append    <= e2_valid & ~init_active;
+      c_push      <= e_far;
+      c_ref_valid <= ref_write;
+      c_set       <= fetch_issue;
+      for (i = 0; i < 16; i = i + 1) begin
+        c_enc_high[i]  <= enc_write & (enc_queue[6:3] == i[3:0]);
+        c_open_high[i] <= e2_valid & ~init_active & (e2_queue[6:3] == i[3:0]);
+        c_push_high[i] <= e_far & (e2_queue[6:3] == i[3:0]);
+        c_ref_high[i]  <= ref_write & (op_queue[6:3] == i[3:0]);
+        c_set_high[i]  <= fetch_issue & (op_queue[6:3] == i[3:0]);
+      end
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      c_enc_low[i] <= (enc_queue[2:0] == i[2:0]);
+      c_op_low[i]  <= (op_queue[2:0] == i[2:0]);
+    end
+    c_enc_queue <= enc_queue;
+    c_enc_word  <= enc_word;
+    c_push_base <= e2_old[15:0];
+    c_op_queue  <= op_queue;
+    c_ref_word  <= ref_word;
+    c_set_slot  <= op_fetch_slot;
+  end
+
   genvar g;
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_state
-      wire             enc_hit = enc_write & (enc_queue == g);
-      wire             ref_hit = ref_write & (op_queue == g);
+      wire             enc_hit = c_enc_high[g/8] & c_enc_low[g%8];
+      wire             ref_hit = c_ref_high[g/8] & c_op_low[g%8];
       wire             gclk;
       reg  [WIDTH-1:0] word;
 
@@ -267,11 +462,12 @@ module pcp_qst (
       );
 
       always @(posedge gclk) begin
-        word <= enc_hit ? enc_word : ref_word;
+        word <= enc_hit ? c_enc_word : c_ref_word;
       end
 
+      // The encoder reads the open bit in E0, before the commit lands
       assign state[g]       = word;
-      assign open_queues[g] = word[OPEN];
+      assign open_queues[g] = word[OPEN] | (c_open_high[g/8] & c_enc_low[g%8]);
     end
   endgenerate
 
@@ -281,8 +477,6 @@ module pcp_qst (
 
   // Written at every push, and read only while the queue has far words, so
   // it needs no initialization.
-  wire [15:0] newest [0:127];
-
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_newest
       wire       gclk;
@@ -290,25 +484,22 @@ module pcp_qst (
 
       pcp_icg u_icg (
         .clk     (clk),
-        .en      (e_far & (e2_queue == g)),
+        .en      (c_push_high[g/8] & c_enc_low[g%8]),
         .test_en (scan_en),
         .gclk    (gclk)
       );
 
       always @(posedge gclk) begin
-        base <= e2_old[15:0];
+        base <= c_push_base;
       end
 
       assign newest[g] = base;
     end
   endgenerate
 
-
   // ==========================================================================
   // Link fetches in flight
   // ==========================================================================
-
-  wire fetch_issue = ~op_cancel & op_fetch;
 
   always @(posedge clk) begin : flight
     integer q;
@@ -318,59 +509,12 @@ module pcp_qst (
       end else begin
         if (ret_valid & (ret_queue == q[6:0])) begin
           flight_v[q] <= 1'b0;
-        end else if (op_valid & fetch_issue & (op_queue == q[6:0])) begin
+        end else if (c_set_high[q/8] & c_op_low[q%8]) begin
           flight_v[q]      <= 1'b1;
-          flight_slot_v[q] <= op_fetch_slot;
+          flight_slot_v[q] <= c_set_slot;
         end
       end
     end
-  end
-
-  // Append state register, read in E1 like the refill's
-  wire e1_enc = enc_write & (enc_queue == e1_queue);
-  wire e1_ref = ref_write & (op_queue == e1_queue);
-
-  always @(posedge clk) begin
-    if (e1_enc) begin
-      e_state <= enc_word;
-    end else if (e1_ref) begin
-      e_state <= ref_word;
-    end else begin
-      e_state <= state[e1_queue];
-    end
-  end
-
-  // Refill state register
-  wire r1_enc = enc_write & (enc_queue == r1_queue);
-  wire r1_ref = ref_write & (op_queue == r1_queue);
-  wire r1_far = e_far & (e2_queue == r1_queue);
-  wire r1_ret = ret_valid & (ret_queue == r1_queue);
-  wire r1_set = op_valid & fetch_issue & (op_queue == r1_queue);
-
-  always @(posedge clk) begin
-    if (r1_enc) begin
-      op_state <= enc_word;
-    end else if (r1_ref) begin
-      op_state <= ref_word;
-    end else begin
-      op_state <= state[r1_queue];
-    end
-
-    if (r1_ret) begin
-      op_flight <= 1'b0;
-    end else if (r1_set) begin
-      op_flight <= 1'b1;
-    end else begin
-      op_flight <= flight_v[r1_queue];
-    end
-
-    if (~r1_ret & r1_set) begin
-      op_flight_slot <= op_fetch_slot;
-    end else begin
-      op_flight_slot <= flight_slot_v[r1_queue];
-    end
-
-    op_newest <= r1_far ? e2_old[15:0] : newest[r1_queue];
   end
 
   // ==========================================================================
@@ -418,7 +562,18 @@ module pcp_qst (
 
   wire [63:0] es_word = es_fwd ? es_fwd_word : es_rdata;
 
-  assign open_word_r1 = (e2_valid & (e2_queue == r1_queue)) ? e2_word[46:0] : es_word[46:0];
+  // A request-driven refill reads one cycle after its request, so the open
+  // word that the request read is held for it, taking an append that lands
+  // meanwhile.
+  reg [46:0] es_hold;
+
+  always @(posedge clk) begin
+    es_hold <= (e2_valid & (e2_queue == d1_queue)) ? e2_word[46:0] : es_word[46:0];
+  end
+
+  wire [46:0] es_open = r1_driven ? es_hold : es_word[46:0];
+
+  assign open_word_r1 = (e2_valid & (e2_queue == r1_queue)) ? e2_word[46:0] : es_open;
 
   // ==========================================================================
   // Dequeue-state table
@@ -437,12 +592,28 @@ module pcp_qst (
 
   // Claim check
   // The enqueue count seen by a request counts every append accepted at an
-  // earlier edge; the E1 append is added here, the E0 one is not.
-  wire [16:0] enq_seen   = es_word[63:47] + {16'd0, es_inc};
+  // earlier edge; the E1 append is added here, the E0 one is not. Both
+  // counts come from the macros late in the cycle, so the count plus one is
+  // compared without an adder: E + 1 differs from E exactly in the bits up
+  // to and including its lowest zero.
+  wire [16:0] enq_count  = es_word[63:47];
   wire [16:0] claimed    = ds_fwd ? ds_fwd_count : ds_rdata[16:0];
   wire [16:0] claim_next = claimed + 17'd1;
+  wire [16:0] carry_mask;
 
-  assign d1_claim = d1_valid & (enq_seen != claimed);
+  assign carry_mask[0] = 1'b1;
+
+  genvar gm;
+  generate
+    for (gm = 1; gm < 17; gm = gm + 1) begin : g_mask
+      assign carry_mask[gm] = &enq_count[gm-1:0];
+    end
+  endgenerate
+
+  wire same_count = (enq_count == claimed);
+  wire next_count = ((enq_count ^ claimed) == carry_mask);
+
+  assign d1_claim = d1_valid & ~(es_inc ? next_count : same_count);
 
   wire        ds_wen   = init_active | d1_claim;
   wire [6:0]  ds_waddr = init_active ? init_addr : d1_queue;
@@ -476,7 +647,6 @@ module pcp_qst (
   reg [4:0]  snap_age;
   reg [16:0] snap_claimed;
   reg [16:0] snap_enqueued;
-  reg [3:0]  snap_open;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -503,17 +673,17 @@ module pcp_qst (
       end
       if (snap_sum) begin
         snap_enq <= snap_enqueued;
-        snap_deq <= snap_claimed - {13'd0, snap_open};
+        snap_deq <= snap_claimed - {13'd0, snap_pending};
       end
     end
   end
 
-  // The counts are taken in one cycle and subtracted in the next
+  // The counts are taken in one cycle and subtracted in the next, with the
+  // decoder's count of pending claims, registered for the cycle of the read
   always @(posedge clk) begin
     if (snap_read) begin
       snap_enqueued <= es_word[63:47];
       snap_claimed  <= claimed;
-      snap_open     <= snap_pending;
     end
   end
 

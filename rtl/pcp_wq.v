@@ -232,6 +232,8 @@ module pcp_wq (
   assign lmw_valid = head_valid;
   assign lmw_addr  = head_entry[15:0];
   assign lmw_word  = head_entry;
-  assign look_hit  = |copy_hits;
+  // A refill's link address is looked up a cycle before the read is
+  // decided, so a push in that cycle counts as already in the copy.
+  assign look_hit  = (|copy_hits) | (push & (push_word[15:0] == look_addr));
 
 endmodule
