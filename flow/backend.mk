@@ -91,9 +91,9 @@ BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BU
 export $(BACKEND_SETTINGS)
 
 # Settings that each stage's stamp records (see flow/pnr.mk).
-CTS_SETTINGS     = $(KIT_SETTINGS) PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER \
-  CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW \
-  HOLD_MARGIN CTS_SETUP_MARGIN CTS_SETUP_PASSES CTS_HOLD_ITERATIONS
+CTS_TREE_SETTINGS = $(KIT_SETTINGS) PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER \
+  CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW
+CTS_SETTINGS     = $(KIT_SETTINGS) HOLD_MARGIN CTS_SETUP_MARGIN CTS_SETUP_PASSES CTS_HOLD_ITERATIONS
 GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMENT HOLD_MARGIN \
   GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS
@@ -107,9 +107,10 @@ RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 
 BACKEND_TARGETS = cts grt route eco finish rcx endpoints views correlation
 
-.PHONY: cts grt route eco finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
+.PHONY: cts cts-tree grt route eco finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
   correlation rc-correlation-fails slack-by-stage-fails
 
+cts-tree: $(PNR_DIR)/4_cts_tree.odb
 cts:    $(PNR_DIR)/4_cts.odb
 grt:    $(PNR_DIR)/5_grt.odb
 route:  $(PNR_DIR)/6_route.odb
@@ -119,11 +120,17 @@ rcx:    $(PNR_DIR)/final.spef
 
 BACKEND_TCL = flow/backend.tcl flow/lib/pnr.tcl flow/kit/slvt.tcl $(KIT_FILES) $(SDC_FUNC)
 
-$(STAMP_DIR)/4_cts.sha: flow/cts.tcl $(BACKEND_TCL) $(PNR_DIR)/$(PLACED_STAGE).odb FORCE
+$(STAMP_DIR)/4_cts_tree.sha: flow/cts.tcl $(BACKEND_TCL) $(PNR_DIR)/$(PLACED_STAGE).odb FORCE
+	$(call stamp,$(CTS_TREE_SETTINGS))
+
+$(PNR_DIR)/4_cts_tree.odb: $(STAMP_DIR)/4_cts_tree.sha
+	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/4_cts_tree.log flow/cts.tcl
+
+$(STAMP_DIR)/4_cts.sha: flow/cts_repair.tcl $(BACKEND_TCL) $(PNR_DIR)/4_cts_tree.odb FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.sha
-	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/4_cts.log flow/cts.tcl
+	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/4_cts.log flow/cts_repair.tcl
 
 $(STAMP_DIR)/5_grt.sha: flow/grt.tcl $(BACKEND_TCL) $(PNR_DIR)/4_cts.odb FORCE
 	$(call stamp,$(GRT_SETTINGS))

@@ -444,33 +444,5 @@ puts "cts: $delayed delay buffers in front of early port registers"
 global_connect
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Repair after the tree
-# ----------------------------------------------------------------------------
-
 stage_figures 4_cts_tree
-
-repair_design
-repair_stage [setting CTS_SETUP_MARGIN] [setting CTS_SETUP_PASSES] [setting HOLD_MARGIN] \
-  [setting CTS_HOLD_ITERATIONS]
-detailed_placement
-check_placement
-global_connect
-
-# ----------------------------------------------------------------------------
-# Trunk rule
-# ----------------------------------------------------------------------------
-
-# Double spacing on the trunk and the two branches alone, set after repair,
-# which then never meets a rule on a net that it buffers.
-create_ndr -name clock_trunk -spacing *2 -width *1
-foreach net [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]] {
-  assign_ndr -ndr clock_trunk -net [get_name $net]
-}
-puts "cts: [llength $trunk_cells] trunk and branch nets on the rule clock_trunk"
-
-estimate_parasitics -placement
-report_clock_latency -clocks clk
-stage_figures 4_cts
-report_stage 4_cts
-save_stage 4_cts
+save_stage 4_cts_tree

@@ -1,0 +1,68 @@
+# ============================================================================
+# cts_repair.tcl : timing repair after the clock tree
+# ============================================================================
+
+source [file join [file dirname [info script]] backend.tcl]
+
+# Port delays refer to the mean clock arrival, so the constraints are read
+# with the tree in place.
+set ::clock_tree_built 1
+load_corners 4_cts_tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Hold before repair
+# ----------------------------------------------------------------------------
+
+# Failing hold endpoints at the fast corner by kind, with scan_en free as in
+# the repair, so that the share of shift paths is on record.
+unset_case_analysis [get_ports scan_en]
+set kinds [dict create]
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || abs($slack) > 1e6 || $slack >= 0} continue
+  set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set port [get_property $pin lib_pin_name]
+  set kind $port
+  if {[[$cell getMaster] isBlock]} {
+    set kind macro
+  }
+  dict incr kinds $kind
+}
+dict for {kind count} $kinds {
+  puts [format "hold: %6d failing endpoints on %s pins" $count $kind]
+}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_stage [setting CTS_SETUP_MARGIN] [setting CTS_SETUP_PASSES] [setting HOLD_MARGIN] \
+  [setting CTS_HOLD_ITERATIONS]
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# Double spacing on the trunk and the two branches alone, set after repair,
+# which then never meets a rule on a net that it buffers.
+set trunk_cells [get_cells {clk_trunk_* clk_west_* clk_east_*}]
+create_ndr -name clock_trunk -spacing *2 -width *1
+foreach net [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]] {
+  assign_ndr -ndr clock_trunk -net [get_name $net]
+}
+puts "cts: [llength $trunk_cells] trunk and branch nets on the rule clock_trunk"
+
+estimate_parasitics -placement
+report_clock_latency -clocks clk
+stage_figures 4_cts
+report_stage 4_cts
+save_stage 4_cts
