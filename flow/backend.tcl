@@ -62,7 +62,8 @@ proc load_corners {stage} {
 # until the RTL is pipelined again, a full repair after the tree made no
 # progress in 47 minutes (run C2). Hold repair runs to the end at both corners
 # and may cost setup. It runs with scan_en free, so that the shift paths,
-# which sign-off times in the shift mode, are repaired too.
+# which sign-off times in the shift mode, are repaired too, unless
+# HOLD_SHIFT_PATHS is 0, which leaves them to a later stage.
 proc repair_stage {setup_margin setup_passes hold_margin {hold_iterations 0}} {
   if {$setup_passes > 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
@@ -73,9 +74,14 @@ proc repair_stage {setup_margin setup_passes hold_margin {hold_iterations 0}} {
   if {$hold_iterations > 0} {
     set limit [list -max_iterations $hold_iterations]
   }
-  unset_case_analysis [get_ports scan_en]
+  set shift_paths [setting HOLD_SHIFT_PATHS]
+  if {$shift_paths} {
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$limit -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  if {$shift_paths} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   kit_hold_slvt_cap
 }
 
