@@ -3,6 +3,7 @@
 # ============================================================================
 
 BUILD   ?= ../build/model
+CASES   ?= ../tests/cases
 RUMUR   ?= rumur
 CC      ?= gcc
 CFLAGS  := -O2 -mcx16
@@ -15,17 +16,25 @@ LIMIT   := 300
 
 MODELS := pcp_msg pcp_msg_same pcp_pipe
 
-.PHONY: all ref mutants clean
+.PHONY: all ref faults clean
 .SECONDARY:
 all: $(MODELS:%=$(BUILD)/%.pass) ref
 
-# both queues in pipe 0, so they share one write queue
-$(BUILD)/pcp_msg_same.m: pcp_msg.m | $(BUILD)
-	sed 's/^  SAME_PIPE : false;/  SAME_PIPE : true; /' $< > $@
-	grep -q '^  SAME_PIPE : true;' $@
+# source and size edits of each run
+SOURCE_pcp_msg      := pcp_msg.m
+SOURCE_pcp_msg_same := pcp_msg.m
+SOURCE_pcp_pipe     := pcp_pipe.m
 
-$(BUILD)/pcp_msg.m $(BUILD)/pcp_pipe.m: $(BUILD)/%.m: %.m | $(BUILD)
-	cp $< $@
+EDIT_pcp_msg      := -e ''
+EDIT_pcp_pipe     := -e ''
+
+# both queues in pipe 0, so they share one write queue
+EDIT_pcp_msg_same := -e 's/^  SAME_PIPE : false;/  SAME_PIPE : true; /'
+CHECK_pcp_msg_same := '^  SAME_PIPE : true;'
+
+$(MODELS:%=$(BUILD)/%.m): $(BUILD)/%.m: pcp_msg.m pcp_pipe.m | $(BUILD)
+	sed $(EDIT_$*) $(SOURCE_$*) > $@
+	$(if $(CHECK_$*),grep -q $(CHECK_$*) $@)
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
@@ -46,36 +55,49 @@ $(BUILD):
 	mkdir -p $@
 
 # ============================================================================
-# Mutants: each plants one known fault and must be caught
+# Planted faults: each patch must be reported with its own error
 # ============================================================================
 
-MUTANTS := msg_read_early msg_head_to_link \
-           pipe_claim_e1 pipe_forward_one pipe_read_in_wq pipe_late_close \
-           pipe_keep_entry pipe_no_merge pipe_cut_same
+FAULTS := msg_fault_head_to_link msg_fault_read_in_wq msg_fault_next_over_far \
+          msg_fault_retire_stall msg_fault_pop_keeps msg_fault_join_index \
+          pipe_fault_claim_e1 pipe_fault_forward_one pipe_fault_late_close \
+          pipe_fault_keep_entry pipe_fault_no_merge pipe_fault_open_left
 
-mutants: $(MUTANTS:%=$(BUILD)/mutant_%.caught)
+faults: $(FAULTS:%=$(BUILD)/fault_%.caught)
+	@cat $^
 
-# mutant name, source model, sed expression
-define mutant
-$(BUILD)/mutant_$(1).m: $(2) | $(BUILD)
-	sed '$(3)' $$< > $$@
-	! cmp -s $$< $$@
+# fault, model run, expected report
+define fault
+$(BUILD)/fault_$(1).m: $(CASES)/model_$(1).patch pcp_msg.m pcp_pipe.m | $(BUILD)
+	rm -rf $(BUILD)/fault_$(1).d
+	mkdir -p $(BUILD)/fault_$(1).d/model
+	cp pcp_msg.m pcp_pipe.m $(BUILD)/fault_$(1).d/model/
+	patch -s -p1 -d $(BUILD)/fault_$(1).d < $$<
+	sed $(EDIT_$(2)) $(BUILD)/fault_$(1).d/model/$(SOURCE_$(2)) > $$@
+	$(if $(CHECK_$(2)),grep -q $(CHECK_$(2)) $$@)
+EXPECT_$(1) := $(3)
 endef
 
-$(eval $(call mutant,msg_read_early,pcp_msg.m,s/^    !queued(pipe_of(q), head_next(q))/    true/))
-$(eval $(call mutant,msg_head_to_link,pcp_msg.m,s/send_slot(q, state\[q\]\.hs, closed);/push_wq(q, closed);/))
-$(eval $(call mutant,pipe_claim_e1,pcp_pipe.m,s/d1_next\.seen := inc(d1_next\.seen)/d1_next.seen := d1_next.seen/))
-$(eval $(call mutant,pipe_forward_one,pcp_pipe.m,s/^        e1_next\.data := e2\.word;/        undefine e1_next.data;/))
-$(eval $(call mutant,pipe_read_in_wq,pcp_pipe.m,s/fetch_first := !queued(look);/fetch_first := true;/))
-$(eval $(call mutant,pipe_late_close,pcp_pipe.m,s/elsif sw_valid \& sw_queue = r1\.queue \& sw_slot = s then/elsif false then/))
-$(eval $(call mutant,pipe_keep_entry,pcp_pipe.m,s/^    if op_eff \& retire then/    if false then/))
-$(eval $(call mutant,pipe_no_merge,pcp_pipe.m,s/if same \& !e_drop then/if false then/))
-$(eval $(call mutant,pipe_cut_same,pcp_pipe.m,s/ct_want := !same \& e2_room/ct_want := e2_room/))
+$(eval $(call fault,msg_fault_head_to_link,pcp_msg,read of undefined value))
+$(eval $(call fault,msg_fault_read_in_wq,pcp_msg,link read of an entry not written))
+$(eval $(call fault,msg_fault_next_over_far,pcp_msg,link read of an entry not written))
+$(eval $(call fault,msg_fault_retire_stall,pcp_msg,deadlock))
+$(eval $(call fault,msg_fault_pop_keeps,pcp_msg,pointer answered that the queue does not hold))
+$(eval $(call fault,msg_fault_join_index,pcp_msg,pointer answered out of order))
+$(eval $(call fault,pipe_fault_claim_e1,pcp_pipe,empty answer while the queue holds a pointer))
+$(eval $(call fault,pipe_fault_forward_one,pcp_pipe,read of undefined value))
+$(eval $(call fault,pipe_fault_late_close,pcp_pipe,read of undefined value))
+$(eval $(call fault,pipe_fault_keep_entry,pcp_pipe,slot write to a slot that holds no word of the queue))
+$(eval $(call fault,pipe_fault_no_merge,pcp_pipe,pointer answered that the queue does not hold))
+$(eval $(call fault,pipe_fault_open_left,pcp_pipe,deadlock))
 
-$(BUILD)/mutant_%.caught: $(BUILD)/mutant_%.bin
-	! timeout $(LIMIT) $< > $(BUILD)/mutant_$*.log 2>&1
-	grep -q 'error(s) found' $(BUILD)/mutant_$*.log
-	grep -A2 'error trace for' $(BUILD)/mutant_$*.log | tail -1 | sed 's/^[[:space:]]*/mutant_$*: /' | tee $@
+# A fault that runs to the limit, passes or errs otherwise is not caught.
+$(BUILD)/fault_%.caught: $(BUILD)/fault_%.bin
+	! timeout $(LIMIT) $< > $(BUILD)/fault_$*.log 2>&1
+	grep -q 'error(s) found' $(BUILD)/fault_$*.log
+	grep -q -F '$(EXPECT_$*)' $(BUILD)/fault_$*.log
+	grep -E 'states, .* rules fired' $(BUILD)/fault_$*.log | \
+	  sed 's/^[[:space:]]*/$*: $(EXPECT_$*), /' | tee $@
 
 clean:
 	rm -rf $(BUILD)
