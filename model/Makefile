@@ -14,7 +14,7 @@ LIMIT   := 300
 # Models
 # ============================================================================
 
-MODELS := pcp_msg pcp_msg_same pcp_pipe
+MODELS := pcp_msg pcp_msg_same pcp_pipe pcp_pipe_far
 
 .PHONY: all ref faults clean
 .SECONDARY:
@@ -24,6 +24,7 @@ all: $(MODELS:%=$(BUILD)/%.pass) ref
 SOURCE_pcp_msg      := pcp_msg.m
 SOURCE_pcp_msg_same := pcp_msg.m
 SOURCE_pcp_pipe     := pcp_pipe.m
+SOURCE_pcp_pipe_far := pcp_pipe.m
 
 EDIT_pcp_msg      := -e ''
 EDIT_pcp_pipe     := -e ''
@@ -31,6 +32,18 @@ EDIT_pcp_pipe     := -e ''
 # both queues in pipe 0, so they share one write queue
 EDIT_pcp_msg_same := -e 's/^  SAME_PIPE : false;/  SAME_PIPE : true; /'
 CHECK_pcp_msg_same := '^  SAME_PIPE : true;'
+
+# One queue with four pointers reaches far words. The races that need a
+# second queue are left out.
+EDIT_pcp_pipe_far := \
+  -e 's/^  QUEUES     : 2; .*/  QUEUES     : 1;/' \
+  -e 's/^  POINTERS   : 3;/  POINTERS   : 4;/' \
+  -e 's/^  COUNTS     : 4; .*/  COUNTS     : 5;/' \
+  -e 's/^  WQ_STORE   : 3; .*/  WQ_STORE   : 4;/' \
+  -e '/cover "cut-through gives way on the bus"/d' \
+  -e '/cover "background refill cancelled"/d' \
+  -e 's/^    --far cover/    cover/'
+CHECK_pcp_pipe_far := '^  WQ_STORE   : 4;'
 
 $(MODELS:%=$(BUILD)/%.m): $(BUILD)/%.m: pcp_msg.m pcp_pipe.m | $(BUILD)
 	sed $(EDIT_$*) $(SOURCE_$*) > $@
@@ -61,7 +74,8 @@ $(BUILD):
 FAULTS := msg_fault_head_to_link msg_fault_read_in_wq msg_fault_next_over_far \
           msg_fault_retire_stall msg_fault_pop_keeps msg_fault_join_index \
           pipe_fault_claim_e1 pipe_fault_forward_one pipe_fault_late_close \
-          pipe_fault_keep_entry pipe_fault_no_merge pipe_fault_open_left
+          pipe_fault_keep_entry pipe_fault_no_merge pipe_fault_open_left \
+          pipe_fault_read_in_wq pipe_fault_far_cleared pipe_fault_next_over_far
 
 faults: $(FAULTS:%=$(BUILD)/fault_%.caught)
 	@cat $^
@@ -90,6 +104,9 @@ $(eval $(call fault,pipe_fault_late_close,pcp_pipe,read of undefined value))
 $(eval $(call fault,pipe_fault_keep_entry,pcp_pipe,slot write to a slot that holds no word of the queue))
 $(eval $(call fault,pipe_fault_no_merge,pcp_pipe,pointer answered that the queue does not hold))
 $(eval $(call fault,pipe_fault_open_left,pcp_pipe,deadlock))
+$(eval $(call fault,pipe_fault_read_in_wq,pcp_pipe_far,link read of an entry not written))
+$(eval $(call fault,pipe_fault_far_cleared,pcp_pipe_far,pointer answered out of order))
+$(eval $(call fault,pipe_fault_next_over_far,pcp_pipe_far,link read of an entry not written))
 
 # A fault that runs to the limit, passes or errs otherwise is not caught.
 $(BUILD)/fault_%.caught: $(BUILD)/fault_%.bin

@@ -992,6 +992,17 @@ var
     cover "close waits in the buffer" buf_push & sw_queue < QUEUES;
     cover "retire into the open word" op_eff & retire & second_open;
 
+    -- Far words need more pointers than this size has. The far-word run
+    -- of model/Makefile turns these lines on.
+    --far cover "far word pushed" e_far;
+    --far cover "link read issued" op_eff & fetch;
+    --far cover "link read of the word after the next" op_eff & fetch_second;
+    --far cover "link read held by the address copy" op.valid & ((want_first & !fetch_first) | (want_second & !fetch_second));
+    --far cover "link read leaves far words" op_eff & fetch & more_far;
+    --far cover "link read and retire in one step" op_eff & fetch_first & retire;
+    --far cover "slot read forwarded from a link return" r0_valid & ret.valid & ret.queue = r0_queue;
+    --far cover "waiting answer's queue picked first" urgent;
+
     -- ========================================================================
     -- Edge: every register and table takes its new value
     -- ========================================================================
