@@ -102,11 +102,15 @@ $(eval $(call fault,pipe_fault_claim_e1,pcp_pipe,empty answer while the queue ho
 $(eval $(call fault,pipe_fault_forward_one,pcp_pipe,read of undefined value))
 $(eval $(call fault,pipe_fault_late_close,pcp_pipe,read of undefined value))
 $(eval $(call fault,pipe_fault_keep_entry,pcp_pipe,slot write to a slot that holds no word of the queue))
-$(eval $(call fault,pipe_fault_no_merge,pcp_pipe,pointer answered that the queue does not hold))
+$(eval $(call fault,pipe_fault_no_merge,pcp_pipe,read of undefined value))
 $(eval $(call fault,pipe_fault_open_left,pcp_pipe,deadlock))
 $(eval $(call fault,pipe_fault_read_in_wq,pcp_pipe_far,link read of an entry not written))
 $(eval $(call fault,pipe_fault_far_cleared,pcp_pipe_far,pointer answered out of order))
 $(eval $(call fault,pipe_fault_next_over_far,pcp_pipe_far,link read of an entry not written))
+
+# One thread, so that the first error found, and its report, never change
+$(BUILD)/fault_%.c: $(BUILD)/fault_%.m
+	$(RUMUR) --quiet --threads 1 --output $@ $<
 
 # A fault that runs to the limit, passes or errs otherwise is not caught.
 $(BUILD)/fault_%.caught: $(BUILD)/fault_%.bin
