@@ -238,8 +238,8 @@ cover it.
        with the claim count in the dequeue-state table, and the count seen
        includes every append still in flight, with the E2 write forwarded
        and the E1 append added.
-     - Model run ``pcp_pipe`` and mutant ``pipe_empty_e0_e2``, case
-       ``model_empty_e3.txt``. Bench run test=queue (request 1 to 5 cycles after
+     - Model run ``pcp_pipe`` and planted fault ``pipe_fault_claim_e1``,
+       case ``model_empty_e3.txt``. Bench run test=queue (request 1 to 5 cycles after
        its enqueue, both pipes).
    * - M2
      - The refill engine selected a queue whose open head then closed
@@ -252,6 +252,7 @@ cover it.
        return of the same cycle. R2 takes the open word from E2 only for an
        append that does not close, and the close is merged with the refill
        onto one state write.
-     - Model run ``pcp_pipe`` and mutant ``pipe_refill_stale``, cases
-       ``model_refill_slot_pending.txt`` and ``model_refill_close_race.txt``. Bench
+     - Model run ``pcp_pipe`` and planted faults ``pipe_fault_late_close``
+       and ``pipe_fault_no_merge``, cases ``model_refill_slot_pending.txt``
+       and ``model_refill_close_race.txt``. Bench
        run test=queue (the close swept over cycles 6 to 14).
