@@ -26,7 +26,12 @@ set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting GRT_ADJUSTM
 set reports [file join [setting PNR_DIR] reports]
 file mkdir $reports
 pin_access
-global_route -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose
+if {[catch {global_route -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose} message]} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -width 2400 [file join $reports 5_grt_congestion.png]
+  fail "global route: $message"
+}
 
 estimate_parasitics -global_routing
 stage_figures 5_grt_route
