@@ -1184,7 +1184,25 @@ module pcp_tb;
     end
   endtask
 
+  // A queue that holds 4,096 pointers while every request follows an
+  // append by one cycle. Each request sees an enqueue count 4,096 above its
+  // claim count, with bit 12 set, so only a full compare of the counts
+  // answers it with a pointer.
+  task automatic queue_deep();
+    for (int p = 0; p < 2; p++) begin
+      int q;
+      q = int'(qn(p, 50));
+      step(p, q, alloc_seq(p), -1);
+      step(p, -1, '0, q);
+      for (int i = 0; i < 4096; i++) step(p, q, alloc_seq(p), -1);
+      for (int i = 0; i < 16; i++) step(p, q, alloc_seq(p), q);
+    end
+    quiet();
+    drain();
+  endtask
+
   task automatic test_queue();
+    queue_deep();
     queue_latency();
     queue_hot();
     queue_appends();
