@@ -386,6 +386,18 @@ module pcp_tb;
     return '0;
   endfunction
 
+  // pointers 37 apart with one address bit forced high
+  function automatic logic [15:0] alloc_far_bit(input int pipe, input int bit_index);
+    for (int i = 0; i < 65536; i++) begin
+      logic [15:0] p;
+      stride[pipe] = (stride[pipe] + 37) % 65536;
+      p = 16'(stride[pipe]);
+      if (p[bit_index] && pool_free[p]) return take(p);
+    end
+    fail("bench fault: pointer pool exhausted");
+    return '0;
+  endfunction
+
   // the pointer freed longest ago, which scatters runs
   function automatic logic [15:0] alloc_reuse(input int pipe);
     while (pool_fifo.size() > 0) begin
@@ -1376,8 +1388,46 @@ module pcp_tb;
     drain();
   endtask
 
+  // Link returns hold one slot macro's write port for about twenty cycles
+  // while a victim queue closes its open head word into that macro, expands
+  // it from the slot-write buffer, retires it and reads its next far word
+  // back into the same slot. Every queue holds runs of one: two pointers in
+  // the prefetch queue, a head and a next word in their slots and a far
+  // word in the link memory, so that each request to a burst queue retires
+  // its head word and reads the far word into the freed slot.
+  task automatic slots_held(input int first, input int count, input int close_at);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 6; i++) begin
+        for (int k = 0; k < count; k++) step(p, qn(p, first + k), alloc_far(p), -1);
+      end
+      for (int i = 0; i < 3; i++) step(p, qn(p, first + count), alloc_far_bit(p, 10), -1);
+    end
+    quiet();
+    cycles(20);
+
+    for (int p = 0; p < 2; p++) begin
+      int k;
+      k = 0;
+      for (int c = 0; c <= count; c++) begin
+        if (c == close_at) begin
+          at(c, 1, p, qn(p, first + count), '0);
+        end else begin
+          at(c, 1, p, qn(p, first + k), '0);
+          k++;
+        end
+      end
+      for (int i = 0; i < 4; i++) at(close_at + i, 0, p, qn(p, first + count), alloc_far_bit(p, 10));
+    end
+    quiet();
+    drain();
+  endtask
+
   task automatic test_slots();
     int gaps [9];
+    // one buffered close per set, so the eight sets meet every buffer entry
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int set = 0; set < 4; set++) slots_held(64 * bank + 16 * set, 15, 14);
+    end
     slots_one_bank();
     gaps = '{0, 1, 2, 3, 5, 8, 12, 17, 24};
     foreach (gaps[i]) slots_promoted(gaps[i]);
