@@ -144,14 +144,16 @@ Patch                              Run            First error
 ======
 
 The runs are listed in the following table with the cases that each covers.
-Cycles count the whole run, reset and final drain included. Wall times were
-measured on the project machine under load, for a build with the sign-off
-options of Verilator. All runs together take about 12 s.
+Cycles count the whole run, reset and final drain included. Wall times are
+those of the sign-off bench check on the project machine under load. All
+runs together take about 13 s.
 
 ============================ ============================================= ======= ======
 Plusargs                     Cases                                          Cycles Time s
 ============================ ============================================= ======= ======
-``+test=queue``              enqueue then request one cycle later, runs      5,563    0.4
+``+test=queue``              a queue of 4,096 pointers in each pipe with    13,841    1.3
+                             a request one cycle after each append;
+                             enqueue then request one cycle later, runs
                              of one and of eight, each bank and pipe;
                              small backlogs; a hot queue at one enqueue
                              and one request a cycle; a queue emptied
@@ -162,51 +164,67 @@ Plusargs                     Cases                                          Cycl
                              wrap of 2^16, of exactly one and of eight;
                              other-pipe transfers; empty requests; the
                              ordering-model counterexamples with sweeps
-``+test=link``               write queue full with ``lmw0_ready`` low for   18,181    1.3
+``+test=link``               write queue full with ``lmw0_ready`` low for   17,675    1.7
                              hundreds of cycles; one queue closing a word
                              every cycle while its old words wait for
                              link reads; a head run held in the write
                              queue, the next word closing behind it, and
                              the head run requested once the link accepts
                              it
-``+test=slots``              one tail bank per pipe with seven scattered    20,261    1.8
-                             pointers per queue; an open next word closed
-                             0 to 24 cycles after its head retires; link
-                             returns of ten queues meeting closes of open
-                             head words in one slot bank
-``+test=random +seed=1``     spread random traffic, ``lmwP_ready``          11,313    0.9
+``+test=slots``              link returns holding one slot macro while a    22,575    2.0
+                             close into it waits in the slot-write buffer,
+                             is expanded from it, retires there and has
+                             its next word returned into the same slot, at
+                             each of the eight buffer entries; one tail
+                             bank per pipe with seven scattered pointers
+                             per queue; an open next word closed 0 to 24
+                             cycles after its head retires; link returns
+                             of ten queues meeting closes of open head
+                             words in one slot bank
+``+test=random +seed=1``     spread random traffic, ``lmwP_ready``          10,973    0.7
                              toggling, pointer reuse across queues and
                              pipes
-``+test=random +seed=2``     three hot queues per pipe, the newest freed    28,741    2.6
+``+test=random +seed=2``     three hot queues per pipe, the newest freed    29,629    2.7
                              pointer reused first
-``+test=random +seed=3``     ``lmwP_ready`` low for long stretches           8,727    0.8
-``+test=random +seed=4``     rates, hot queues, pointer sources and         11,565    1.1
+``+test=random +seed=3``     ``lmwP_ready`` low for long stretches           9,013    0.8
+``+test=random +seed=4``     rates, hot queues, pointer sources and         11,581    1.7
                              ``lmwP_ready`` stretches drawn from the seed
-``+test=reset_core``         core resets of 1, 3 and 17 cycles in            4,169    0.4
+``+test=reset_core``         core resets of 1, 3 and 17 cycles in            4,059    0.4
                              mid-traffic; an AXI read held across each;
                              transfers in the first cycle after
                              initialization; AXI reads and writes taken
                              at the edge at which a core reset acts, and
                              2 to 7 cycles before it
-``+test=reset_axi``          AXI resets with BREADY or RREADY held low,      1,821    0.2
+``+test=reset_axi``          AXI resets with BREADY or RREADY held low,      2,077    0.2
                              between a write handshake and its response,
                              and with a request held across the reset,
                              while core traffic runs; the reset pin
                              falling after AWREADY or ARREADY rose and
                              before the handshake
-``+test=init``               CTRL.INIT in mid-traffic and at rest,           5,045    0.5
+``+test=init``               CTRL.INIT in mid-traffic and at rest,           5,113    0.8
                              counters and registers kept, INIT_BUSY,
                              a CTRL write without byte 0, CTRL.INIT
                              while a QSEL snapshot waits behind a
                              request every cycle
-``+test=regs``               every register, unmapped addresses, strobes,    3,663    0.3
+``+test=regs``               every register, unmapped addresses, strobes,    3,677    0.4
                              AW and W apart, a write and a read at one
                              edge, ERROR clearing, snapshots at rest and
                              under full dequeue traffic, a second QSEL
                              write in each pipe while the first snapshot
                              waits
-``+test=workload``           the sustained workload of section 4             9,197    0.6
+``+test=workload``           the sustained workload of section 4             9,055    0.8
 ============================ ============================================= ======= ======
+
+The held slot macro of ``slots`` is built from sets of fifteen queues and
+one victim queue in one bank, each holding runs of one: two pointers in the
+prefetch queue, the head and next words in their slots and one far word in
+the link memory. A request a cycle to the fifteen queues retires their head
+words and returns their far words into slot A for about sixteen cycles in a
+row, and the victim's open head word closes into the same macro in that
+stretch. Its base has address bit 10 set. Each set leaves one entry in the
+buffer, so the eight sets in turn reach every entry in both pipes. The
+victim's close is timed on the RTL of this checkout, and a change of the
+refill or link-return latency can move it out of the stretch.
 
 4 Sustained workload
 ====================
@@ -247,12 +265,14 @@ R4     ``queue`` (request one cycle after its enqueue, runs of one and
        eight), latency check, ``workload``
 R5     ``link`` (one queue closing every cycle with reads pending), hang
        check
-R6     ``slots`` (link returns meeting closes of open head words)
+R6     ``slots`` (link returns meeting closes of open head words, and
+       holding one slot macro while a buffered close retires)
 R7     ``link`` (write queue full, runs of one), link memory check
 R8-R11 layout and timing runs, not the testbench
 S1     ``slots`` (one bank per pipe), ``enqP_ready`` check
 S2     ``link`` (head run held in the write queue)
-S3     ``slots`` (returns, closes and ``lmwP_ready`` low in one bank)
+S3     ``slots`` (returns, closes and ``lmwP_ready`` low in one bank, a
+       close held in each buffer entry)
 S4     ``reset_axi`` (AXI reset at several phases around a write)
 S5     ``reset_core`` (SLVERR for reads and writes)
 ====== ===================================================================
@@ -266,20 +286,25 @@ S5     ``reset_core`` (SLVERR for reads and writes)
 Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
 following table gives the figures of the coverage check
-(``signoff run signoff/pcp.toml --only coverage``) on the RTL of the main
-branch at commit ea30aca.
+(``signoff run signoff/pcp.toml --only coverage``) on the RTL and bench of
+this checkout.
 
 ========== ============ ========= =====
 Measure    Covered      Figure    Bar
 ========== ============ ========= =====
-lines      742 of 742   100.0 %   90 %
-branches   383 of 383   100.0 %   90 %
+lines      912 of 914   99.8 %    90 %
+branches   485 of 486   99.8 %    90 %
 ========== ============ ========= =====
 
+The one place not reached is the third arm of the update of the answer
+head's prefetch pointers in ``pcp_dec`` (``else if (p_wsel)``). No input
+reaches it, because the first two arms leave it only when the FIFO head is
+valid and not answered, and a valid head whose queue is in the write stage
+always pops and is answered.
+
 Two places in the AXI slave are excluded in the sign-off configuration,
-because no input reaches them. Without the exclusions the figures are 99.7%
-of 749 lines and 99.5% of 386 branches. The following table gives the
-excluded places.
+because no input reaches them. The following table gives the excluded
+places.
 
 ============================== =============================================
 Place                          Reason
@@ -292,71 +317,74 @@ Place                          Reason
 the state case                 encoded states
 ============================== =============================================
 
-A covered line is not always an exercised case. The invalidation of a
-slot-write buffer entry whose word has retired is reached only for entries
-that have already drained. No run leaves a buffered slot write in place
-until its word retires, which needs link returns that hold one slot macro's
-write port for several cycles in a row.
-
 6.2 Mutants
 -----------
 
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
 following table gives the verdicts of the mutant check
-(``signoff run signoff/pcp.toml --only mutants``) on the bench before the
-snapshot and withdrawn-transfer tests were added. The check has not been
-repeated on the present bench.
+(``signoff run signoff/pcp.toml --only mutants``) on the RTL and bench of
+this checkout. Two more mutants of the draw over all modules were proved
+equivalent and replaced.
 
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
 =========== ====== ====== ======== ============
-all         17     9      4        26 of 30
-control     8      10     2        14 of 20
+all         24     4      2        26 of 30
+control     15     4      1        14 of 20
 =========== ====== ====== ======== ============
 
-The survivors are listed in the following table with what each changes. The
-first shows at the ports only in a case that no run reaches, the last
-changes only the timing of link reads, and the other four change nothing at
-the ports.
+Three mutants of this draw survived the bench before the deep queue of
+``queue`` and the held slot macro of ``slots`` were added. The following
+table gives them with the first error of the run that now catches each.
+
+=============================== ============ ==================================
+Mutant                          Run          First error
+=============================== ============ ==================================
+``u_qst.carry_mask`` bit 12     ``queue``    request one cycle after an append
+stuck at 1, pipe 1                           to a queue of 4,096 pointers
+                                             answered ``empty``
+``u_pft.buf_live`` entry 1      ``slots``    link read of an address that holds
+taken as live at the head,                   no word, after the retired word
+pipe 0                                       overwrote the returned one
+``u_pft.find_word`` bit 10 of   ``slots``    wrong pointer, bit 10 of the base
+entry 6 of slot A stuck at 0,                of a word read from the buffer
+pipe 1                                       cleared
+=============================== ============ ==================================
+
+The survivors are listed in the following table with what each changes.
+None of them changes anything that the interface specification fixes.
 
 ====================== ========================================================
 Mutant                 Effect
 ====================== ========================================================
-``u_pft.buf_live``,    A buffered slot write whose word has retired is still
-entry 1 taken as live  written when it reaches the head of the buffer. This
-at the head            shows at the ports only when a newer word of the same
-                       queue and slot was written past the stale entry and is
-                       read after it. That needs the buffer held by link
-                       returns (section 6.1) while one queue closes, expands
-                       and retires a head word behind them. None of the runs
-                       leaves an invalidated entry in the buffer.
-``u_dec.d2_valid``     The kind field of the answer queue entry just past the
-stuck at 1 in the kind last one is written in cycles without a push. Every
-write                  reader masks entries by the count, and the next push
-                       writes that entry again before it is read.
-``u_dec.op_new_hs``,   The choice of the retire-with-read branch uses the
-head slot inverted in  presence of the other slot. The two differ only while a
-its condition          link read is in flight into the next slot, and that read
-                       always marks the next word closed, which excludes the
-                       branch.
-``u_dec.busy``, D0     The round robin may pick the queue of the request in D0,
-term stuck at 0        so one queue is refilled in two consecutive cycles. The
-                       second refill takes the state, prefetch-queue pointers
-                       and slot words of the first through the same-edge
-                       forwarding of R1 and the write stage. All twelve runs
-                       pass with the term removed for all 128 queues.
+``u_dec.busy``, R0     While R0 holds a refill, the round robin may pick only
+compare inverted,      that same queue, so background refills come at most
+pipe 0                 every other cycle and one queue can be refilled twice
+                       at once. The second refill takes the writes of the
+                       first through the commit stage. A request that no
+                       earlier one precedes drives its own refill in D0, which
+                       does not pass the pick, so only the answer times of
+                       requests behind an earlier one, and of runs in the link
+                       memory, grow, and the interface bounds neither. With
+                       the workload's age and spacing lowered to 32 and 10
+                       cycles the longest answer grew from 50 to 73 cycles,
+                       and both designs kept ``deqP_ready`` high, in a trial
+                       with a modified copy of the workload. At 16 and 8
+                       cycles the unchanged design also lowers it.
+``u_dec.occ_d``, full  A prefetch queue of queue 0xAB holding one pointer
+flag of queue 43 stuck counts as full, so a request with one claim ahead of it
+at 1, pipe 1           does not drive its own refill and waits for the pick.
+                       A request with no claim ahead, the only kind whose
+                       latency the interface bounds, drives its refill exactly
+                       when the prefetch queue is empty, which the empty flag
+                       still tells.
 ``u_qst.snap_held``    The held snapshot queue follows QSEL in every cycle.
-latched every cycle    QSEL changes only by a write, which also marks an
-                       outstanding snapshot stale, so a count read for the
-                       newer queue number is always discarded and taken again.
-``u_dec.fetch_second`` A retiring head no longer starts the link read of the
-stuck at 0             word after its next word. The next refill of the new
-                       head issues it a few cycles later. With the term
-                       removed, a backlog of 24 runs of one to eight pointers
-                       per queue drained from the link memory within two
-                       cycles of the unchanged design, and the interface
-                       bounds no latency for runs in the link memory.
+latched every cycle,   QSEL changes only by a write, which also marks an
+pipe 1                 outstanding snapshot stale, so a count read for the
+                       newer queue number is always discarded and taken
+                       again. The stale counts show in QENQ and QDEQ only
+                       while VALID is 0, where the interface gives no value.
 ====================== ========================================================
 
 7 Limits

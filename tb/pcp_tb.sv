@@ -1388,7 +1388,7 @@ module pcp_tb;
     drain();
   endtask
 
-  // Link returns hold one slot macro's write port for about twenty cycles
+  // Link returns hold one slot macro's write port for about sixteen cycles
   // while a victim queue closes its open head word into that macro, expands
   // it from the slot-write buffer, retires it and reads its next far word
   // back into the same slot. Every queue holds runs of one: two pointers in
