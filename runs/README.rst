@@ -42,6 +42,8 @@ C3    P5's placement, ea30aca   87,770   clock tree    -901.5    -2,765      -55
 G2    C3's tree, 8692599        87,770   global route  --        --          --        not freed --    --        2026-12-22-first-full-pass
 S8    merged RTL, 885f4b0       88,360   synthesis     +46.5     0.0         --        --        --    --        2026-12-22-decoder-timing
 P9    as S8, timing-driven      88,360   placement     -44.0     -0.259      --        0         --    19,857    2026-12-22-decoder-timing
+P10   as P9, commit 198d2fb     88,360   placement     -44.0     -0.259      --        0         --    19,857    2026-12-22-second-full-pass
+C4    P10's placement          88,360   clock tree    -335.3    -78.5       -44       --        --    18,661    2026-12-22-second-full-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run

@@ -60,3 +60,23 @@ timing rework   88,019 81,099 22,800 12,207   -834      -2,380
 
 The slack is that of ``flow/synth_report.tcl`` at SS without wires. The
 block is still 1.8 times the planned 48,000 cells.
+
+4 Re-pipelined RTL
+==================
+
+The size rule was applied again to the RTL with the re-pipelined refill
+engine and encoder loop (commit 198d2fb), by ``make synth`` with
+``PREFETCH_DEPTH`` and its own ``SYNTH_DIR`` on 2026-12-22. Cell counts are
+Yosys's, so they include the 20 register files and differ by 20 from the
+counts of the timing report. Area is the standard-cell area, with the
+register files' 4,182 um2 taken off Yosys's chip area.
+
+===== ======= ====== ===== ======== =========
+Depth Cells   Flops  Gates Area um2 Synthesis
+===== ======= ====== ===== ======== =========
+2     88,380  23,274 1,616 12,482   S8
+3     101,218 27,938 1,872 14,556   this run
+===== ======= ====== ===== ======== =========
+
+Depth 2 stays nearest 48,000, and depths 4 to 6 were not run because the
+count only grows with depth. Depth 2 is the RTL's default.
