@@ -61,7 +61,9 @@ proc load_corners {stage} {
 # is left out with 0 passes. With thousands of endpoints hundreds of ps short
 # until the RTL is pipelined again, a full repair after the tree made no
 # progress in 47 minutes (run C2). Hold repair runs to the end at both corners
-# and may cost setup. It runs with scan_en free, so that the shift paths,
+# and never costs setup: allowed to, it put hold buffers of 100 to 140 ps on
+# the shared ends of setup-critical paths and took the tree from -213 to
+# -335 ps (run C4). It runs with scan_en free, so that the shift paths,
 # which sign-off times in the shift mode, are repaired too, unless
 # HOLD_SHIFT_PATHS is 0, which leaves them to a later stage.
 proc repair_stage {setup_margin setup_passes hold_margin {hold_iterations 0}} {
@@ -78,7 +80,7 @@ proc repair_stage {setup_margin setup_passes hold_margin {hold_iterations 0}} {
   if {$shift_paths} {
     unset_case_analysis [get_ports scan_en]
   }
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$limit -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$limit -verbose
   if {$shift_paths} {
     set_case_analysis 0 [get_ports scan_en]
   }
