@@ -46,7 +46,11 @@ CTS_HOLD_ITERATIONS  ?= 4000
 # Global and detailed route
 # ----------------------------------------------------------------------------
 
-CLOCK_TREE_LAYERS    ?= M5-M6
+# The router counts every net below a clock buffer or gate as a clock net,
+# 8,350 of them, leaves included. Held to M5 and M6 they overflowed 7,709
+# global-route edges there; on the signal layers 148 were left after five
+# congestion rounds (trial routes on run C4's database).
+CLOCK_TREE_LAYERS    ?= M2-M7
 GRT_ADJUSTMENT       ?= 0.25
 GRT_SETUP_PASSES     ?= 50
 

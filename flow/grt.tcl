@@ -9,11 +9,22 @@ load_corners 4_cts
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind, and the high one drives 1,219
+# pins across the whole strip. Each load gets a tie cell of its own beside it.
+foreach {master port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set lib_pin [lindex [get_lib_pins */$master/$port] 0]
+  repair_tie_fanout -separation 0.5 $lib_pin
+}
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
-# The clock nets above the leaves, the trunk among them, stay on M5 and M6.
-# Leaf nets take the signal layers.
 set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LAYERS]
 set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting GRT_ADJUSTMENT]
 
