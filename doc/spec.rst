@@ -843,23 +843,39 @@ buffers (about five on each of the macros' 1,488 switching inputs and several
 thousand on scan paths), the clock tree and timing repair add 8 to 24%, so
 the final figure, reported beside the 52%, is expected near 60%.
 
-The floorplan derives the outline from the synthesized scan netlist at 52%
-and 4:1, so the outline follows the netlist until it is fixed at RTL freeze,
-which has not been declared. The following table gives the outline of the
-latest floorplan, for a netlist of 87,866 instances and 22,800 flops.
+The RTL is frozen at commit 198d2fb, whose synthesis at depth 2 gives
+88,360 cells (23,274 flops and 1,616 clock gates, run S8). The outline is
+derived from its scan netlist, in which every flop is a scan flop, in the
+following steps.
+
+1. The scan netlist's standard-cell area is 14,178.4 um2 and the twenty
+   register files take 4,341.1 um2, together 18,519.5 um2.
+2. At 52% utilization the core needs 18,519.5 / 0.52 = 35,614 um2.
+3. A 4:1 core of that area is sqrt(35,614 / 4) = 94.36 um tall. Rounded to
+   whole rows of 0.27 um this gives 349 rows, 94.230 um, and the width is
+   4 x 94.230 = 376.920 um.
+4. The die adds four rows (1.08 um) at the top and at the bottom, and four
+   times that (4.32 um) at each side, so it keeps the 4:1 ratio.
+
+The resulting outline is given in the following table. It was built by the
+floorplan of run P10.
 
 =========================== ===============================
 Figure                      Value
 =========================== ===============================
-scan netlist cell area      13,888.8 um2
+scan netlist cell area      14,178.4 um2
 macro area                  4,341.1 um2
-core                        374.760 x 93.690 um (347 rows)
-die                         383.400 x 95.850 um
-utilization at floorplan    51.92%
+core                        376.920 x 94.230 um (349 rows)
+core area                   35,517.2 um2
+die                         385.560 x 96.390 um
+die area                    37,164.1 um2
+utilization at floorplan    52.14%
 =========================== ===============================
 
-The cell area is 13,889 um2 against the planned 11,020 um2, because the
-netlist is far above the planned 48,000 cells (section 9.3).
+The cell area is 14,178 um2 against the planned 11,020 um2, because the
+netlist is far above the planned 48,000 cells (section 9.3). Later RTL
+changes need a reason from a report, a review or a failing test, and the
+outline stays as given here.
 
 7.2 Macro row and bands
 -----------------------
@@ -1053,30 +1069,40 @@ Depth 2 came nearest 48,000 and became the default. With the per-queue state
 written centrally and the prefetch queues as rings the block fell to 80,291
 cells at depth 2, and the registered write stage, the early pick and the
 registered state reads raised it to 88,019 cells in the latest synthesis at
-depth 2. That is 1.8 times the plan. The sweep over depths 2 to 6 is to be
-repeated on the RTL at its freeze.
+depth 2. The re-pipelined refill engine and encoder loop of the frozen RTL
+give 88,360 cells at depth 2 and 101,218 at depth 3, recorded in "Trial
+synthesis at each depth", so depth 2 stays the default. That is 1.8 times the
+plan.
 
 9.4 Timing
 ----------
 
-The latest synthesis at depth 2 misses the 909 ps period by 834 ps at the
-slow corner, without wires. The worst paths are listed in the following
-table.
+The frozen RTL meets the 909 ps period without wires with 46.5 ps to spare
+(run S8) and misses it by 44.0 ps after timing-driven placement (run P10,
+23 endpoints, TNS -0.259 ns). The clock tree then costs about 170 ps (run
+C5). The worst paths at each checkpoint are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Path
+     - Checkpoint
      - Slack
-   * - refill decision in R2 and close decision in E2, into the 128 state
-       words and the write stage (about 1.0 ns of logic)
-     - -834 ps, the worst
-   * - append loop from the tail-table data, through the 16-bit borrow chain
-     - -262 ps
-   * - request-driven refill read into the slot-macro address
-     - -26 ps
+   * - request queue number in R1 into the on-block hit of R2
+       (``u_pipe0.r1_queue`` to ``u_dec.r2_hit``)
+     - placement
+     - -44.0 ps
+   * - refill drive decision into the R1 read and the open-queue number
+       (``u_pipe1.u_dec.driven_r``)
+     - placement
+     - -39 to -24 ps
+   * - refill drive decision into the newest-word register
+       (``driven_r`` to ``u_qst.r1_newest``), 70 ps of it clock skew
+     - clock tree
+     - -220 ps
 
-The append loop needs its read data to enter after the borrow chain, which a
-parallel-prefix compare or a precomputed base difference would give.
+The tree's loss comes from skew between gated and ungated branches and the
+5% derate on a mean insertion delay of 665 ps, not from the RTL's logic
+depth, so it is to be closed in the clock tree and by useful skew first.
 

@@ -1,0 +1,101 @@
+.. ==========================================================================
+.. 2026-12-22-second-full-pass.rst : full pass on the re-pipelined RTL
+.. ==========================================================================
+
+======================================
+Full pass on the re-pipelined RTL
+======================================
+
+1 Placement, run P10
+====================
+
+Synthesis, floorplan, power grid and timing-driven placement were run on a
+new machine from an empty build folder with ``make place
+PLACE_TIMING_DRIVEN=1 THREADS=8`` on the RTL of run P9. Every figure of P9
+was repeated exactly (WNS -44.00 ps, TNS -258.83 ps, 19,857 um2 at 56%). The
+chains came out as 8 of 2,909 or 2,910 flops, with the axi_clk flops opening
+chain 1. The outline that the floorplan derived is given in the following
+table.
+
+=========================== ===============================
+Figure                      Value
+=========================== ===============================
+scan netlist cell area      14,178.4 um2
+macro area                  4,341.1 um2
+core                        376.920 x 94.230 um (349 rows)
+die                         385.560 x 96.390 um
+utilization at floorplan    52.14%
+=========================== ===============================
+
+2 Clock tree, run C4
+====================
+
+The clock-tree stage was split in two, so that repair can be repeated on a
+saved tree (``4_cts_tree``, 12.5 minutes with 8 threads). The tree put
+clk's mean register arrival at 665 ps at SS, and the axi_clk tree took 22
+delay buffers to reach it. Before repair, the failing hold endpoints with
+scan_en free were counted by pin::
+
+   hold:    535 failing endpoints on D pins
+   hold:    131 failing endpoints on macro pins
+   hold:   6778 failing endpoints on SI pins
+
+Hold at FF fails on scan inputs by up to 120 ps, where a chain runs from a
+flop behind a clock gate to one on a later branch. Keeping scan_en at 0 in
+the repair changed nothing, because the scan flops' SI timing checks do not
+depend on SE in the Liberty views, so the func mode times them too. A run
+with ``HOLD_SHIFT_PATHS=0`` found the same 14,244 failing endpoints and was
+stopped.
+
+Repair, still with ``-allow_setup_violations``, took 17 minutes (against
+about 170 in run C3 on the older netlist) and gave these figures::
+
+   figure stage                4_cts_tree      4_cts
+   figure wns_ss               -213.1          -335.3
+   figure tns_ss               -5912.4         -78528.9
+   figure worst_hold_ss        -138.7          -0.7
+   figure worst_hold_ff        -106.4          -44.1
+   figure cell_area_um2        17190.5         18661.1
+   figure instances            110101          124516
+   [INFO RSZ-0046] Found 14244 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 14405 hold buffers.
+
+The worst setup paths after repair carry hold buffers of 100 to 140 ps at SS
+(HB4xp67) on their shared ends, next to the endpoint or on the port input::
+
+   1048.1 v lmw0_ready (in)
+   1153.6 v hold41009/Y (HB4xp67_ASAP7_75t_R)
+   1264.0 v hold40909/Y (HB4xp67_ASAP7_75t_R)
+   ...
+   1788.9 v u_pipe0.u_wq.read_index[4]/D (SDFHx1_ASAP7_75t_L)
+   -331.1   slack (VIOLATED)
+
+Without those cells this path has about 29 ps to spare. The remaining FF
+hold miss is the scan input of ``u_csr.count_bus[279]`` behind the lock-up
+latch ``scan_lockup_1``, which opens on the falling edge of axi_clk and so
+is timed against the clk edge that falls with it.
+
+3 Clock tree, run C5
+====================
+
+Hold repair was then denied ``-allow_setup_violations`` and rerun on the
+same tree (the tree stage was repeated, with the same figures, because the
+shared script changed). Setup repair of 50 passes on the worst path comes
+first::
+
+   figure stage                4_cts_tree      4_cts
+   figure wns_ss               -213.1          -220.3
+   figure tns_ss               -5912.4         -45146.5
+   figure worst_hold_ss        -138.7          -26.4
+   figure worst_hold_ff        -106.4          -44.1
+   figure cell_area_um2        17190.5         18645.1
+   figure instances            110101          124362
+
+The worst path is no longer pushed down, but the total is, from -5.9 to
+-45.1 ns, because the repair still spends the positive setup slack of many
+paths. Of the 170 ps lost from placement to the tree, about 70 ps is skew
+between a late launch and an early capture (``u_pipe1.u_dec.driven_r`` at
+674 ps, ``u_pipe1.u_qst.r1_newest[0]`` at 604 ps, at SS) and the rest the
+5% derate on a mean insertion delay of 665 ps. The tree balances the
+ungated branches against the clock gates' deeper ones with chains of up to
+eleven delay buffers.
