@@ -36,13 +36,14 @@ set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting GRT_ADJUSTM
 # routing never starts on a congested route.
 set reports [file join [setting PNR_DIR] reports]
 file mkdir $reports
+# GRT_ALLOW_CONGESTION 1 lets a trial go on to detailed routing with the
+# overflow that is left, which the report then lists.
 pin_access
-if {[catch {global_route -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose} message]} {
-  set ::env(QT_QPA_PLATFORM) offscreen
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -width 2400 [file join $reports 5_grt_congestion.png]
-  fail "global route: $message"
+set congestion {}
+if {[setting GRT_ALLOW_CONGESTION] eq "1"} {
+  set congestion -allow_congestion
 }
+global_route -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose {*}$congestion
 
 estimate_parasitics -global_routing
 stage_figures 5_grt_route
