@@ -99,3 +99,46 @@ between a late launch and an early capture (``u_pipe1.u_dec.driven_r`` at
 5% derate on a mean insertion delay of 665 ps. The tree balances the
 ungated branches against the clock gates' deeper ones with chains of up to
 eleven delay buffers.
+
+4 Global route, run G3 and its trials
+=====================================
+
+Global route on run C4's database entered the router's extra rounds again,
+as in G2, and was stopped at round 8. A trial route with five congestion
+rounds and ``-allow_congestion`` showed where the overflow lay::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5              876647        281790           32.14%             1 /  9 / 2998
+   M6              604132        259231           42.91%            10 /  1 / 4618
+   Total          4794077       1915373           39.95%            15 / 10 / 7709
+
+The router counts every net below a clock buffer or a clock gate as a clock
+net (8,350 of them), and ``-clock M5-M6`` held the leaf nets to those two
+layers, where each congested cell of the report lists several ``clknet``
+leaves. Two more trials on the same database gave the following totals.
+
+================= =============== ==========================
+Clock layers      Overflow        Worst layers
+================= =============== ==========================
+M5-M6             7,709           M6 4,618, M5 2,998
+M4-M7             619             M4 244, M6 175, M5 123
+M2-M7             148             M6 57, M2 46, M4 45
+================= =============== ==========================
+
+Clock nets now take the signal layers. The same route also reported the
+net of a single tie-high cell with 1,219 terminals (``_082297_``), because
+synthesis maps constants to one tie cell of each kind. Global route now
+first gives each tie load a cell of its own (1,218 high and 152 low).
+
+Run G3, on run C5's database with both changes and the flow's 50 rounds,
+ended after 35 minutes of extra rounds with four edges over::
+
+   M2              768937        383605           49.89%             1 /  0 /  1
+   M4              873807        426104           48.76%             1 /  0 /  2
+   M6              604132        226983           37.57%             1 /  0 /  1
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 21%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The reports place the last overflow at x = 270 to 292 um, in the macro row
+of pipe 1, where the register files block the lower horizontal layers over
+34 um of the strip's height. The layer adjustment was lowered to 0.20.
