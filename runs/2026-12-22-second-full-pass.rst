@@ -139,6 +139,6 @@ ended after 35 minutes of extra rounds with four edges over::
    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 21%
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The reports place the last overflow at x = 270 to 292 um, in the macro row
-of pipe 1, where the register files block the lower horizontal layers over
-34 um of the strip's height. The layer adjustment was lowered to 0.20.
+The four edges lie at x = 291.3 um, y = 46.7 to 50.7 um, at the lower edge
+of pipe 1's macro row (which starts at y = 47.7 um). The layer adjustment
+was lowered to 0.20.
