@@ -142,3 +142,29 @@ ended after 35 minutes of extra rounds with four edges over::
 The four edges lie at x = 291.3 um, y = 46.7 to 50.7 um, at the lower edge
 of pipe 1's macro row (which starts at y = 47.7 um). The layer adjustment
 was lowered to 0.20.
+
+5 Global route, run G4
+======================
+
+With 20% held back on each layer, the same database routed without any
+overflow and without extra rounds, in 17 minutes including pin access and
+repair::
+
+   M2              812367        398825           49.09%             0 /  0 /  0
+   M4              882214        397621           45.07%             0 /  0 /  0
+   M6              686329        242633           35.35%             0 /  0 /  0
+   Total          5036137       1901557           37.76%             0 /  0 /  0
+
+The stage's figures, on global-route parasitics, before and after its
+repair (slew repair, then 50 setup passes on the worst path)::
+
+   figure stage                5_grt_route     5_grt
+   figure wns_ss               -248.2          -212.4
+   figure tns_ss               -63511.1        -12781.0
+   figure worst_hold_ss        -36.0           -36.0
+   figure worst_hold_ff        -52.5           -52.5
+   figure cell_area_um2        18705.0         18726.0
+   figure instances            125730          125955
+
+Detailed routing was started from this database although setup is 212 ps
+short, to take the design through routing, GDS and the whole sign-off once.

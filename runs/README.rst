@@ -46,6 +46,7 @@ P10   as P9, commit 198d2fb     88,360   placement     -44.0     -0.259      -- 
 C4    P10's placement          88,360   clock tree    -335.3    -78.5       -44       --        --    18,661    2026-12-22-second-full-pass
 C5    as C4, setup kept         88,360   clock tree    -220.3    -45.1       -44       --        --    18,645    2026-12-22-second-full-pass
 G3    C5's tree                 88,360   global route  --        --          --        4         --    --        2026-12-22-second-full-pass
+G4    as G3, adjustment 0.20    88,360   global route  -212.4    -12.8       -53       0         --    18,726    2026-12-22-second-full-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 P2's overflow comes from a trial global route of its placed database. No run
