@@ -203,6 +203,9 @@ module pcp_qst (
   wire r0_c_far = c_push & (c_enc_queue == r0_queue);
   wire r0_ret   = ret_valid & (ret_queue == r0_queue);
 
+  // E2 far-word push, decided with the close below
+  wire e_far;
+
   always @(posedge clk) begin
     if (e1_c_enc) begin
       e_base <= c_enc_word;
@@ -317,7 +320,7 @@ module pcp_qst (
   wire e_drop   = e2_valid & e2_close & ~e_hk & e_caught;
   wire e_head   = e2_valid & e2_close & ~e_hk & ~e_caught;
   wire e_next   = e2_valid & e2_close & e_hk & ~e_nk & ~e_far0;
-  wire e_far    = e2_valid & e2_close & e_hk & (e_nk | e_far0);
+  assign e_far  = e2_valid & e2_close & e_hk & (e_nk | e_far0);
 
   assign closed_word = {1'b1, e2_ptr, e2_old};
   assign sw_valid    = e_head | e_next;
