@@ -710,7 +710,9 @@ the write stage, its prefetch-queue pointers. This takes 128 cycles, the
 depth of the larger tables, with ``STATUS.INIT_BUSY`` high and ``enqP_ready``
 and ``deqP_ready`` low. The state words are written through the commit
 stage, whose last write lands at the first edge at which a transfer can be
-accepted. The write queue, the slot-write buffer, the request stages, the
+accepted. The background refill pick starts one cycle after initialization
+ends, so it never reads the last state word before that word has landed.
+The write queue, the slot-write buffer, the request stages, the
 answer FIFO, the write stage, the commit stage and the link-read tag line are
 cleared at once. The prefetch slots, the prefetch-queue entries and the
 newest bases need no initialization, because none is read before the state

@@ -470,7 +470,21 @@ module pcp_dec #(
     end
   end
 
-  assign candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy & {128{~init_active}};
+  // The last state word of an initialization lands through the commit stage
+  // one cycle after init_active falls, so the pick waits one more cycle to
+  // avoid reading that word before it is written.
+  reg init_landing;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      init_landing <= 1'b1;
+    end else begin
+      init_landing <= init_active;
+    end
+  end
+
+  assign candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy &
+                      {128{~init_active & ~init_landing}};
 
   // The queue of a waiting answer goes ahead of the round robin
   wire urgent = p_wait & candidates[p_queue];
