@@ -256,3 +256,29 @@ cover it.
        and ``pipe_fault_no_merge``, cases ``model_refill_slot_pending.txt``
        and ``model_refill_close_race.txt``. Bench
        run test=queue (the close swept over cycles 6 to 14).
+
+4 Four-state simulation
+=======================
+
+The four-state reset check on the synthesized netlist found one fault, given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - After a reset or ``CTRL.INIT``, the refill pick was free in the cycle
+       in which the last state word (queue 127) was still in the commit
+       stage, and read it unwritten. The netlist decoded the unknown queue
+       number into the clock-gate enables of many prefetch queues, and the
+       link-read valid outputs stayed unknown.
+     - high
+     - The pick starts one cycle after initialization ends.
+     - ``make xcheck-netlist`` on the synthesized netlist (96,422 unknown
+       control samples before the fix, none after).
