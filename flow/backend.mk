@@ -189,6 +189,9 @@ $(PNR_DIR)/final.spef $(PNR_DIR)/rc/final.nets.csv $(PNR_DIR)/endpoints/final.tx
 ENDPOINT_FILES = $(foreach stage,3_place 4_cts 5_grt final,$(PNR_DIR)/endpoints/$(stage).txt)
 endpoints: $(ENDPOINT_FILES)
 
+# The stamps of the pattern rule are kept, so a later make does not redo them.
+.PRECIOUS: $(STAMP_DIR)/endpoints_%.sha
+
 $(STAMP_DIR)/endpoints_%.sha: flow/endpoints.tcl $(BACKEND_TCL) $(PNR_DIR)/%.odb FORCE
 	$(call stamp,$(KIT_SETTINGS))
 
