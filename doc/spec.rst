@@ -845,36 +845,36 @@ buffers (about five on each of the macros' 1,488 switching inputs and several
 thousand on scan paths), the clock tree and timing repair add 8 to 24%, so
 the final figure, reported beside the 52%, is expected near 60%.
 
-The RTL is frozen at commit 198d2fb, whose synthesis at depth 2 gives
-88,360 cells (23,274 flops and 1,616 clock gates, run S8). The outline is
-derived from its scan netlist, in which every flop is a scan flop, in the
-following steps.
+The RTL is frozen at commit 2ba4e44, whose synthesis at depth 2 gives
+88,395 cells (23,276 flops and 1,616 clock gates, with the register files
+left out). The outline is derived from its scan netlist, in which every flop
+is a scan flop, in the following steps.
 
-1. The scan netlist's standard-cell area is 14,178.4 um2 and the twenty
-   register files take 4,341.1 um2, together 18,519.5 um2.
-2. At 52% utilization the core needs 18,519.5 / 0.52 = 35,614 um2.
-3. A 4:1 core of that area is sqrt(35,614 / 4) = 94.36 um tall. Rounded to
+1. The scan netlist's standard-cell area is 14,172.7 um2 and the twenty
+   register files take 4,341.1 um2, together 18,513.8 um2.
+2. At 52% utilization the core needs 18,513.8 / 0.52 = 35,603 um2.
+3. A 4:1 core of that area is sqrt(35,603 / 4) = 94.34 um tall. Rounded to
    whole rows of 0.27 um this gives 349 rows, 94.230 um, and the width is
    4 x 94.230 = 376.920 um.
 4. The die adds four rows (1.08 um) at the top and at the bottom, and four
    times that (4.32 um) at each side, so it keeps the 4:1 ratio.
 
-The resulting outline is given in the following table. It was built by the
-floorplan of run P10.
+The resulting outline is given in the following table. It was built by
+the floorplan of the frozen netlist (run F1).
 
 =========================== ===============================
 Figure                      Value
 =========================== ===============================
-scan netlist cell area      14,178.4 um2
+scan netlist cell area      14,172.7 um2
 macro area                  4,341.1 um2
 core                        376.920 x 94.230 um (349 rows)
 core area                   35,517.2 um2
 die                         385.560 x 96.390 um
 die area                    37,164.1 um2
-utilization at floorplan    52.14%
+utilization at floorplan    52.13%
 =========================== ===============================
 
-The cell area is 14,178 um2 against the planned 11,020 um2, because the
+The cell area is 14,173 um2 against the planned 11,020 um2, because the
 netlist is far above the planned 48,000 cells (section 9.3). Later RTL
 changes need a reason from a report, a review or a failing test, and the
 outline stays as given here.

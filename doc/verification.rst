@@ -330,9 +330,13 @@ equivalent and replaced.
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
 =========== ====== ====== ======== ============
-all         24     4      2        26 of 30
-control     15     4      1        14 of 20
+all         21     7      2        26 of 30
+control     12     6      2        14 of 20
 =========== ====== ====== ======== ============
+
+These figures are of the frozen RTL (commit 2ba4e44). Its refill pick starts
+one cycle after initialization, which turned the control mutant of
+``u_dec.r1_reqdrv`` below into a survivor. It was caught on the RTL before.
 
 Three mutants of this draw survived the bench before the deep queue of
 ``queue`` and the held slot macro of ``slots`` were added. The following
@@ -379,6 +383,11 @@ at 1, pipe 1           does not drive its own refill and waits for the pick.
                        latency the interface bounds, drives its refill exactly
                        when the prefetch queue is empty, which the empty flag
                        still tells.
+``u_dec.r1_reqdrv``,   The request-drive flag of R1 takes the inverted pick
+``~pk_turn`` inverted, turn when no request drove, so R1 may treat a
+pipe 1                 background pick as request-driven or the reverse. No
+                       better test has been written yet, and the effect on
+                       answers has not been analysed.
 ``u_qst.snap_held``    The held snapshot queue follows QSEL in every cycle.
 latched every cycle,   QSEL changes only by a write, which also marks an
 pipe 1                 outstanding snapshot stale, so a count read for the
