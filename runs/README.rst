@@ -43,7 +43,7 @@ G2    C3's tree, 8692599        87,770   global route  --        --          -- 
 S8    merged RTL, 885f4b0       88,360   synthesis     +46.5     0.0         --        --        --    --        2026-12-22-decoder-timing
 P9    as S8, timing-driven      88,360   placement     -44.0     -0.259      --        0         --    19,857    2026-12-22-decoder-timing
 P10   as P9, commit 198d2fb     88,360   placement     -44.0     -0.259      --        0         --    19,857    2026-12-22-second-full-pass
-C4    P10's placement          88,360   clock tree    -335.3    -78.5       -44       --        --    18,661    2026-12-22-second-full-pass
+C4    P10's placement           88,360   clock tree    -335.3    -78.5       -44       --        --    18,661    2026-12-22-second-full-pass
 C5    as C4, setup kept         88,360   clock tree    -220.3    -45.1       -44       --        --    18,645    2026-12-22-second-full-pass
 G3    C5's tree                 88,360   global route  --        --          --        4         --    --        2026-12-22-second-full-pass
 G4    as G3, adjustment 0.20    88,360   global route  -212.4    -12.8       -53       0         --    18,726    2026-12-22-second-full-pass
