@@ -48,12 +48,19 @@ C5    as C4, setup kept         88,360   clock tree    -220.3    -45.1       -44
 G3    C5's tree                 88,360   global route  --        --          --        4         --    --        2026-12-22-second-full-pass
 G4    as G3, adjustment 0.20    88,360   global route  -212.4    -12.8       -53       0         --    18,726    2026-12-22-second-full-pass
 F1    frozen RTL, 2ba4e44       88,395   floorplan     --        --          --        --        --    14,173    this table
+P11   frozen RTL, timing-driven 88,395   placement     -30.4     -0.384      --        0         --    19,860    this table
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
 flops, a scan netlist of 14,172.7 um2 of standard cells, a core of 376.920 x
 94.230 um (349 rows) and 52.13% utilization at the floorplan.
+
+P11 is ``make place PLACE_TIMING_DRIVEN=1 THREADS=3`` on the same commit
+after F1: WNS -30.43 ps and TNS -383.5 ps at SS, worst from
+``u_pipe1.u_dec.driven_r`` to ``u_pipe1.op_open_queue[4]``, 19,860 um2 at
+56%, 3.0% SLVT, 8 chains of 2,909 or 2,910 flops, and a trial global route
+without overflow.
 
 P2's overflow comes from a trial global route of its placed database. No run
 has reached detailed routing, so no DRC count exists yet. C3's hold figure is
