@@ -168,3 +168,30 @@ repair (slew repair, then 50 setup passes on the worst path)::
 
 Detailed routing was started from this database although setup is 212 ps
 short, to take the design through routing, GDS and the whole sign-off once.
+
+6 Detailed route, run R1
+========================
+
+Detailed routing of G4's database (``make route THREADS=12``) started at
+19:12. Its first round left 100,301 markers, mostly end-of-line keep-out
+and shorts on M2 to M4, and the count then fell slowly, as the following
+table gives.
+
+===== =========== ===== =========== ===== ===========
+Round Markers     Round Markers     Round Markers
+===== =========== ===== =========== ===== ===========
+0     100,301     3     18,241      6     10,822
+1     41,171      4     14,141      7     10,130
+2     41,977      5     12,069      8     9,326
+===== =========== ===== =========== ===== ===========
+
+Each round took 8 to 15 minutes, and the router held 34 to 43 GB of the
+machine's 47 GB. The markers of round 8 by layer::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short             1090     72    670     16    486     17    149      6     55
+   eolKeepOut        1653      0    922      0   1191      0    408      0     90
+
+At the time of this record the route had not finished, so no routed
+database, GDS, extraction or whole sign-off run exists yet. The database is
+of the RTL one change before the freeze (commit 198d2fb).

@@ -47,6 +47,7 @@ C4    P10's placement           88,360   clock tree    -335.3    -78.5       -44
 C5    as C4, setup kept         88,360   clock tree    -220.3    -45.1       -44       --        --    18,645    2026-12-22-second-full-pass
 G3    C5's tree                 88,360   global route  --        --          --        4         --    --        2026-12-22-second-full-pass
 G4    as G3, adjustment 0.20    88,360   global route  -212.4    -12.8       -53       0         --    18,726    2026-12-22-second-full-pass
+R1    G4's database             88,360   routing       --        --          --        --        9,326 --        2026-12-22-second-full-pass
 F1    frozen RTL, 2ba4e44       88,395   floorplan     --        --          --        --        --    14,173    this table
 P11   frozen RTL, timing-driven 88,395   placement     -30.4     -0.384      --        0         --    19,860    this table
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
@@ -62,8 +63,9 @@ after F1: WNS -30.43 ps and TNS -383.5 ps at SS, worst from
 56%, 3.0% SLVT, 8 chains of 2,909 or 2,910 flops, and a trial global route
 without overflow.
 
-P2's overflow comes from a trial global route of its placed database. No run
-has reached detailed routing, so no DRC count exists yet. C3's hold figure is
+P2's overflow comes from a trial global route of its placed database. R1's
+DRC figure is the detailed router's marker count after its round 8, while it
+was still running. C3's hold figure is
 the worse of SS (-44.3 ps) and FF (-55.5 ps) after repair.
 
 S6 and P4 are the clean-checkout run of ``.ci/run`` (``make test``) on commit
