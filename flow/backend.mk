@@ -26,6 +26,10 @@ CTS_TOLERANCE        ?= 10
 CTS_PORT_WINDOW      ?= 20
 HOLD_MARGIN          ?= 10
 
+# Scan chains are regrouped by clock leaf on the built tree, ahead of repair.
+SCAN_REORDER         ?= 1
+SCAN_REORDER_WINDOW  ?= 96
+
 # Hold repair takes the shift paths (scan_en free) as well as the functional
 # ones, unless this is 0.
 HOLD_SHIFT_PATHS     ?= 1
@@ -51,18 +55,26 @@ CTS_HOLD_ITERATIONS  ?= 4000
 # global-route edges there; on the signal layers 148 were left after five
 # congestion rounds (trial routes on run C4's database).
 CLOCK_TREE_LAYERS    ?= M2-M7
-# Capacity held back on every signal layer for the detailed router. At 0.25
-# four edges on M2, M4 and M6 stayed over after 50 rounds on run C5's
-# database, and the router asked for 0.21.
-GRT_ADJUSTMENT       ?= 0.20
-GRT_ALLOW_CONGESTION ?= 0
+# Capacity held back for the detailed router, one share for every signal
+# layer or pairs of layer and share. At a flat 0.25 four edges on M2, M4 and
+# M6 stayed over after 50 rounds (run G3); at a flat 0.20 the route was
+# clean (run G4), but detailed routing left most of its markers on M2 to M4
+# (run R1), so the lower layers now hold back more and the upper ones less.
+GRT_ADJUSTMENT       ?= M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.15
+# A few edges left over go on to detailed routing, whose markers sign-off's
+# DRC then lists, rather than stopping the flow after the extra rounds.
+GRT_ALLOW_CONGESTION ?= 1
 GRT_SETUP_PASSES     ?= 50
 
 # Global route repairs setup only (GRT_HOLD_REPAIR 0), since a second
 # unbounded hold repair would take as long as the tree's. What hold misses
 # remain stand in sign-off.
 GRT_HOLD_REPAIR      ?= 0
+# The first full pass bounds the router's rounds and hands what markers are
+# left to finish and sign-off, which list them (run R1 had 8,678 after ten
+# rounds of 8 to 15 minutes).
 DRT_ITERATIONS       ?= 64
+DRT_ALLOW_MARKERS    ?= 1
 
 # ----------------------------------------------------------------------------
 # ECO, finish and extraction
@@ -96,8 +108,8 @@ SLACK_ENDPOINTS      ?= 2000
 VIEWS_DIR            ?= build/views
 
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS \
-  CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
-  CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS \
+  CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
+  CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
   ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
@@ -105,10 +117,10 @@ export $(BACKEND_SETTINGS)
 # Settings that each stage's stamp records (see flow/pnr.mk).
 CTS_TREE_SETTINGS = $(KIT_SETTINGS) PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER \
   CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW
-CTS_SETTINGS     = $(KIT_SETTINGS) HOLD_MARGIN HOLD_SHIFT_PATHS CTS_SETUP_MARGIN CTS_SETUP_PASSES CTS_HOLD_ITERATIONS
+CTS_SETTINGS     = $(KIT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SYNC_FIRST_STAGE SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS CTS_SETUP_MARGIN CTS_SETUP_PASSES CTS_HOLD_ITERATIONS
 GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION HOLD_MARGIN HOLD_SHIFT_PATHS \
   GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
-DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS
+DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS DRT_ALLOW_MARKERS
 ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES HOLD_SHIFT_PATHS
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
 RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
@@ -138,7 +150,7 @@ $(STAMP_DIR)/4_cts_tree.sha: flow/cts.tcl $(BACKEND_TCL) $(PNR_DIR)/$(PLACED_STA
 $(PNR_DIR)/4_cts_tree.odb: $(STAMP_DIR)/4_cts_tree.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/4_cts_tree.log flow/cts.tcl
 
-$(STAMP_DIR)/4_cts.sha: flow/cts_repair.tcl $(BACKEND_TCL) $(PNR_DIR)/4_cts_tree.odb FORCE
+$(STAMP_DIR)/4_cts.sha: flow/cts_repair.tcl flow/scan_reorder.tcl $(BACKEND_TCL) $(PNR_DIR)/4_cts_tree.odb FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.sha

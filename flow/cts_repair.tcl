@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] backend.tcl]
 # with the tree in place.
 set ::clock_tree_built 1
 load_corners 4_cts_tree
+if {[setting SCAN_REORDER] eq "1"} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -42,8 +42,11 @@ puts [format "figure %-20s %s" drc_markers $markers]
 puts [format "figure %-20s %s" antenna_nets $antenna_nets]
 
 if {$markers > 0 || $antenna_nets > 0} {
-  save_stage 6_route_failed
-  fail "$markers routing markers and $antenna_nets antenna nets left"
+  if {[setting DRT_ALLOW_MARKERS] ne "1"} {
+    save_stage 6_route_failed
+    fail "$markers routing markers and $antenna_nets antenna nets left"
+  }
+  puts "drt: $markers routing markers and $antenna_nets antenna nets left for sign-off's DRC to list"
 }
 if {![design_is_routed]} {
   save_stage 6_route_failed

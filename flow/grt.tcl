@@ -26,7 +26,14 @@ check_placement
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LAYERS]
-set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting GRT_ADJUSTMENT]
+set adjustment [setting GRT_ADJUSTMENT]
+if {[llength $adjustment] == 1} {
+  set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] $adjustment
+} else {
+  foreach {layer share} $adjustment {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Global route
