@@ -50,6 +50,9 @@ G4    as G3, adjustment 0.20    88,360   global route  -212.4    -12.8       -53
 R1    G4's database             88,360   routing       --        --          --        --        9,326 --        2026-12-22-second-full-pass
 F1    frozen RTL, 2ba4e44       88,395   floorplan     --        --          --        --        --    14,173    this table
 P11   frozen RTL, timing-driven 88,395   placement     -30.4     -0.384      --        0         --    19,860    this table
+P12   as P11, commit 44df789    88,395   placement     -30.4     -0.384      --        --        --    19,860    2026-12-22-third-full-pass
+C6    P12's placement, 5ca151d  88,395   clock tree    -297.6    -40.0       -43       --        --    18,210    2026-12-22-third-full-pass
+G5    C6's tree                 88,395   global route  -229.9    -14.9       -82       0         --    18,291    2026-12-22-third-full-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on

@@ -1,0 +1,139 @@
+.. ==========================================================================
+.. 2026-12-22-third-full-pass.rst : frozen RTL through routing and sign-off
+.. ==========================================================================
+
+=========================================
+Frozen RTL through routing and sign-off
+=========================================
+
+1 Placement, run P12
+====================
+
+The machine was replaced, so the build folder started empty. ``make
+cts-tree THREADS=8`` rebuilt synthesis, floorplan, power grid and
+timing-driven placement of commit 44df789 (the frozen RTL of 2ba4e44 with
+later documents only) and repeated P11 exactly: WNS -30.43 ps and TNS
+-383.51 ps at SS, 8 chains of 2,909 or 2,910 flops with the axi_clk flops
+opening chain 1.
+
+2 Clock tree, run C6
+====================
+
+The tree stage (12 minutes with 8 threads) put the mean register arrival of
+clk at 651.5 ps at SS. Timed with propagated clocks and before any repair,
+the tree costs 173 ps of setup against placement::
+
+   figure stage                4_cts_tree
+   figure wns_ss               -203.0
+   figure tns_ss               -9019.5
+   figure worst_hold_ss        -132.0
+   figure worst_hold_ff        -93.1
+
+Register arrivals at SS span 600 to 700 ps. The path to a typical gated
+register runs through the untapped trunk (286 ps to the root of the west
+tree), four levels of the local tree, five delay buffers that the builder
+adds to balance the clock gates' deeper branches, the gate itself and two
+levels below it. The register tree of each half (``*_regs``) carries a chain
+of ten delay buffers for the same reason.
+
+Hold at FF on the scan inputs
+-----------------------------
+
+On this tree, 7,141 scan inputs fail hold at FF with scan_en free, most of
+them by less than 10 ps. The slack histogram in 10 ps bins::
+
+   0 to -10 ps     4,347        -30 to -40 ps    110
+   -10 to -20 ps   1,820        -40 to -50 ps     70
+   -20 to -30 ps     541        below -50 ps      41
+
+The neighbours in a chain lie close together but hang on different leaf
+nets, whose clock paths part high in the tree. The early and late derates
+then open a window of about 60 ps on a 600 ps latency, against a
+clock-to-QN of 40 ps. A typical path launches at 354.7 ps (early) and
+captures at 428.2 ps (late), with 26.1 ps of common-path credit.
+
+The repair after the tree now first regroups each chain
+(``flow/scan_reorder.tcl``). A first version sorted whole chains by leaf net
+and made the scan wiring 13 times longer (462 mm against 35.6 mm, with 1,439
+hops over 120 um); repair_design then found 1,999 slew violations on the
+scan nets. That run was stopped. The version that ran regroups windows of
+96 consecutive flops, which changed the leaf net between neighbours 12,726
+times instead of 19,180 and doubled the scan wiring (73 mm). The chains of
+the reordered database trace and shift in ``scripts/scan_shift.sh``
+(Verilator, 84 s). The hold endpoints before repair, by pin::
+
+   Pin        C4 (198d2fb)     C6
+   D                   535    523
+   macro               131    100
+   SI                6,778  4,829
+
+Sorting each window by clock arrival instead was tried and dropped: the
+early arrivals of neighbours differ by more than 5 ps at only 122 hops, so
+the order by arrival hardly changes the hold checks, which turn on the
+unshared path rather than on the arrival.
+
+Repair
+------
+
+Repair took 10 minutes::
+
+   figure stage                4_cts
+   figure wns_ss               -297.6
+   figure tns_ss               -39979.0
+   figure worst_hold_ss        -21.1
+   figure worst_hold_ff        -42.7
+   figure cell_area_um2        18210.1
+   figure instances            120342
+   [INFO RSZ-0046] Found 9790 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9899 hold buffers.
+
+Against C5 (on the RTL one change earlier) the hold buffers fell from
+14,405 to 9,899 and the cell area from 18,645 to 18,210 um2, but setup is
+worse (-297.6 ps against -220.3 ps). The worst endpoints are again the
+write queues' read index behind lmw1_ready
+(``u_pipe1.u_wq.read_index[3]/D`` at -309 ps). An input port's hold check
+compares its reference register's early arrival with the port register's
+late one. In the worst case, the reference
+(``u_pipe0.u_dec.entries_of[80][19]/CLK``) arrives at 539.7 ps early and the
+capture register ``u_pipe0.u_enc.e0_ptr[5]`` at 691.6 ps late, behind a
+port-window delay buffer, so the input needs 145 ps of hold delay at SS.
+Where the same port drives both the short and the long path into one
+register, that delay adds to the setup path. The causes are the 650 ps
+insertion delay and the delay buffers that balance the gated branches, which
+the next tree must shorten.
+
+The ``rst_n`` bound (max_delay 909 ps with ``-ignore_clock_latency``) fails
+by 173 ps, because the input delay counts from the reference register's
+arrival, which the option does not remove. The path itself is 22 ps.
+
+3 Global route, run G5
+======================
+
+With more capacity held back on the lower layers (M2 0.30, M3 and M4 0.20,
+M5 to M7 0.15), the route needed six extra rounds and ended without
+overflow, in 13 minutes for the whole stage::
+
+   M2              708975        366604           51.71%             0 /  0 /  0
+   M3             1155985        572130           49.49%             0 /  0 /  0
+   M4              882214        423028           47.95%             0 /  0 /  0
+   M5              982377        261468           26.62%             0 /  0 /  0
+   M6              688967        273804           39.74%             0 /  0 /  0
+   M7              618360         42731            6.91%             0 /  0 /  0
+   Total          5036878       1939765           38.51%             0 /  0 /  0
+
+The router still fills the lower layers first and leaves M7 nearly empty,
+so the shares alone do not move much wire upwards. The stage's figures, on
+global-route parasitics, before and after its repair::
+
+   figure stage                5_grt_route     5_grt
+   figure wns_ss               -289.4          -229.9
+   figure tns_ss               -51619.3        -14919.7
+   figure worst_hold_ss        -51.8           -51.8
+   figure worst_hold_ff        -65.4           -81.5
+   figure cell_area_um2        18269.9         18290.9
+   figure instances            121710          121921
+
+Detailed routing was started from this database with the setup miss, to
+take the block through GDS and the whole sign-off, and bounded to six
+rounds (``make route THREADS=10 DRT_ITERATIONS=6``), since R1 took 8 to 15
+minutes a round.
