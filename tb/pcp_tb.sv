@@ -503,6 +503,49 @@ module pcp_tb;
     end
   endtask
 
+  // Port log of timed sequences: acceptance and answer cycles of each
+  // port's requests, and the cycles of its link reads
+  bit          logging;
+  int          log_accept [2][$];
+  int          log_queue  [2][$];
+  int          log_answer [2][$];
+  int          log_read   [2][$];
+
+  initial logging = 1'b0;
+
+  always @(posedge clk) begin
+    if (logging) begin
+      if (deq0_valid && deq0_ready) begin
+        log_accept[0].push_back(cycle);
+        log_queue[0].push_back(int'(deq0_queue));
+      end
+      if (deq1_valid && deq1_ready) begin
+        log_accept[1].push_back(cycle);
+        log_queue[1].push_back(int'(deq1_queue));
+      end
+      if (deq0_rsp_valid) log_answer[0].push_back(cycle);
+      if (deq1_rsp_valid) log_answer[1].push_back(cycle);
+      if (lmr0_valid) log_read[0].push_back(cycle);
+      if (lmr1_valid) log_read[1].push_back(cycle);
+    end
+  end
+
+  task automatic log_start();
+    for (int p = 0; p < 2; p++) begin
+      log_accept[p].delete();
+      log_queue[p].delete();
+      log_answer[p].delete();
+      log_read[p].delete();
+    end
+    logging = 1'b1;
+  endtask
+
+  // latency of the port's request number n since log_start
+  function automatic int logged_latency(input int port, input int n);
+    if (n >= log_accept[port].size() || n >= log_answer[port].size()) return 1000000;
+    return log_answer[port][n] - log_accept[port][n];
+  endfunction
+
   always @(posedge clk) begin
     enq_taken[0] = enq0_valid && enq0_ready;
     enq_taken[1] = enq1_valid && enq1_ready;
@@ -1226,7 +1269,177 @@ module pcp_tb;
     queue_wrap(1);
     queue_errors();
     queue_model_cases();
+    refill_pairs();
+    refill_waiting();
+    refill_rate(0);
+    refill_rate(64 + 20);
     finish_checks();
+  endtask
+
+  // ==========================================================================
+  // Refill timing
+  // ==========================================================================
+
+  task automatic check_logged(input string what, input int limit);
+    for (int p = 0; p < 2; p++) begin
+      foreach (log_accept[p][n]) begin
+        int latency;
+        latency = logged_latency(p, n);
+        if (latency > limit) begin
+          fail($sformatf("%s: deq%0d request of cycle %0d for queue %02h answered after %0d cycles; expected %0d",
+                         what, p, log_accept[p][n], log_queue[p][n], latency, limit));
+        end
+      end
+    end
+  endtask
+
+  // A request one cycle behind another of its queue, which finds one pointer
+  // in the prefetch queue and the next in the open head word, drives its own
+  // refill and is answered in 6 cycles like the one ahead of it. Requests to
+  // an empty queue fill every other cycle, so the enqueue-state port is never
+  // free for a background refill of the open word. Every queue of both pipes.
+  task automatic refill_pairs();
+    for (int i = 0; i < 128; i++) begin
+      quiet();
+      for (int p = 0; p < 2; p++) begin
+        int          x;
+        logic [15:0] base;
+        x    = int'(qn(p, i));
+        base = alloc_span(p, depth + 1);
+        for (int k = 0; k <= depth; k++) step(p, x, base + 16'(k), -1);
+        idle(p, 12);
+      end
+      wait_scripts();
+      cycles(2);
+      log_start();
+      for (int p = 0; p < 2; p++) begin
+        int x;
+        int y;
+        x = int'(qn(p, i));
+        y = int'(qn(p, (i + 64) % 128));
+        repeat (2) step(p, -1, '0, y);
+        for (int k = 0; k < depth - 1; k++) begin
+          step(p, -1, '0, x);
+          repeat (6) step(p, -1, '0, y);
+        end
+        step(p, -1, '0, x);
+        step(p, -1, '0, x);
+        repeat (8) step(p, -1, '0, y);
+      end
+      quiet();
+      logging = 1'b0;
+      check_logged($sformatf("request pair to queue %0d", i), 6);
+    end
+  endtask
+
+  // Back-to-back requests to a queue of runs of one, whose later pointers
+  // come from far words, so that answers wait at the FIFO head for link
+  // returns. With `appends` set, every cycle of the burst also appends to a
+  // new queue of the same bank, whose pointer goes into its prefetch queue by
+  // cut-through. The refill of a waiting answer keeps the bus against those,
+  // so the answers come in the same cycles either way.
+  int          burst_answers [2][2][$];
+
+  task automatic refill_burst(input int local_queue, input bit appends);
+    int count;
+    count = depth + 6;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < count; k++) begin
+        step(p, qn(p, local_queue), alloc_far(p), -1);
+        idle(p, 7);
+      end
+    end
+    quiet();
+    cycles(30);
+    log_start();
+    for (int p = 0; p < 2; p++) begin
+      int bank;
+      bank = local_queue / 64;
+      for (int k = 0; k < 64; k++) begin
+        int other;
+        other = bank * 64 + (local_queue % 64 + 1 + k) % 64;
+        step(p, (appends && k < 60 && other != local_queue) ? qn(p, other) : -1,
+             (appends && k < 60 && other != local_queue) ? alloc_far(p) : '0,
+             k < count ? qn(p, local_queue) : -1);
+      end
+    end
+    quiet();
+    logging = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      burst_answers[appends][p].delete();
+      foreach (log_answer[p][n]) burst_answers[appends][p].push_back(log_answer[p][n] - log_accept[p][0]);
+    end
+    drain();
+  endtask
+
+  task automatic refill_waiting();
+    int queues [4];
+    queues = '{3, 40, 64 + 9, 64 + 50};
+    foreach (queues[i]) begin
+      refill_burst(queues[i], 1'b0);
+      refill_burst(queues[i], 1'b1);
+      for (int p = 0; p < 2; p++) begin
+        int    plain [$];
+        int    loaded [$];
+        string text;
+        plain  = burst_answers[0][p];
+        loaded = burst_answers[1][p];
+        text   = "";
+        foreach (loaded[n]) text = {text, $sformatf(" %0d/%0d", n < plain.size() ? plain[n] : -1, loaded[n])};
+        note($sformatf("burst to queue %02h: answer cycles without/with appends%s", qn(p, queues[i]), text));
+        if (loaded.size() != plain.size()) begin
+          fail($sformatf("burst to queue %02h: %0d answers with appends, %0d without",
+                         qn(p, queues[i]), loaded.size(), plain.size()));
+          continue;
+        end
+        foreach (loaded[n]) begin
+          if (loaded[n] != plain[n]) begin
+            fail($sformatf("burst to queue %02h: answer %0d comes %0d cycles after the first request with appends to other queues of its bank, %0d without",
+                           qn(p, queues[i]), n, loaded[n], plain[n]));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sixteen queues of runs of one, each holding a full prefetch queue, a head
+  // and a next word in their slots and far words in the link memory. One
+  // request to each in sixteen cycles leaves every queue with room, so each
+  // refill retires a head and starts a link read. The refill engine picks
+  // one queue a cycle, so the reads follow the answers closely.
+  task automatic refill_rate(input int first);
+    int count;
+    count = 16;
+    for (int k = 0; k < depth + 4; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j < count; j++) step(p, qn(p, first + j), alloc_far(p), -1);
+      end
+    end
+    quiet();
+    cycles(30);
+    log_start();
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < count; j++) step(p, -1, '0, qn(p, first + j));
+    end
+    quiet();
+    logging = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      int last_answer;
+      int last_read;
+      last_answer = log_answer[p].size() > 0 ? log_answer[p][$] : 0;
+      last_read   = log_read[p].size() > 0 ? log_read[p][$] : 0;
+      note($sformatf("refill rate, pipe %0d queues %0d to %0d: %0d reads, first answer %0d, last answer %0d, first read %0d, last read %0d",
+                     p, first, first + count - 1, log_read[p].size(), log_answer[p][0] - log_accept[p][0],
+                     last_answer - log_accept[p][0], log_read[p][0] - log_accept[p][0], last_read - log_accept[p][0]));
+      if (log_read[p].size() < count) begin
+        fail($sformatf("refill rate, pipe %0d: %0d link reads after %0d requests", p, log_read[p].size(), count));
+      end else if (last_read - last_answer > 8) begin
+        fail($sformatf("refill rate, pipe %0d: the last of %0d link reads issues %0d cycles after the last answer",
+                       p, count, last_read - last_answer));
+      end
+    end
+    drain();
   endtask
 
   // ==========================================================================
