@@ -506,10 +506,11 @@ module pcp_tb;
   // Port log of timed sequences: acceptance and answer cycles of each
   // port's requests, and the cycles of its link reads
   bit          logging;
-  int          log_accept [2][$];
-  int          log_queue  [2][$];
-  int          log_answer [2][$];
-  int          log_read   [2][$];
+  int          log_accept  [2][$];
+  int          log_queue   [2][$];
+  int          log_answer  [2][$];
+  int          log_read    [2][$];
+  int          log_address [2][$];
 
   initial logging = 1'b0;
 
@@ -525,8 +526,14 @@ module pcp_tb;
       end
       if (deq0_rsp_valid) log_answer[0].push_back(cycle);
       if (deq1_rsp_valid) log_answer[1].push_back(cycle);
-      if (lmr0_valid) log_read[0].push_back(cycle);
-      if (lmr1_valid) log_read[1].push_back(cycle);
+      if (lmr0_valid) begin
+        log_read[0].push_back(cycle);
+        log_address[0].push_back(int'(lmr0_addr));
+      end
+      if (lmr1_valid) begin
+        log_read[1].push_back(cycle);
+        log_address[1].push_back(int'(lmr1_addr));
+      end
     end
   end
 
@@ -536,6 +543,7 @@ module pcp_tb;
       log_queue[p].delete();
       log_answer[p].delete();
       log_read[p].delete();
+      log_address[p].delete();
     end
     logging = 1'b1;
   endtask
@@ -1271,8 +1279,13 @@ module pcp_tb;
     queue_model_cases();
     refill_pairs();
     refill_waiting();
-    refill_rate(0);
-    refill_rate(64 + 20);
+    read_worst = '{0, 0};
+    for (int group = 0; group < 8; group++) begin
+      refill_rate(16 * group, 1'b0);
+      refill_rate(16 * group, 1'b1);
+    end
+    note($sformatf("refill rate: link reads at most %0d cycles after their answers upward, %0d downward",
+                   read_worst[0], read_worst[1]));
     finish_checks();
   endtask
 
@@ -1328,7 +1341,7 @@ module pcp_tb;
       end
       quiet();
       logging = 1'b0;
-      check_logged($sformatf("request pair to queue %0d", i), 6);
+      check_logged($sformatf("request pairs to queues %02h and %02h", qn(0, i), qn(1, i)), 6);
     end
   endtask
 
@@ -1358,8 +1371,7 @@ module pcp_tb;
       for (int k = 0; k < 64; k++) begin
         int other;
         other = bank * 64 + (local_queue % 64 + 1 + k) % 64;
-        step(p, (appends && k < 60 && other != local_queue) ? qn(p, other) : -1,
-             (appends && k < 60 && other != local_queue) ? alloc_far(p) : '0,
+        step(p, (appends && k < 60) ? qn(p, other) : -1, (appends && k < 60) ? alloc_far(p) : '0,
              k < count ? qn(p, local_queue) : -1);
       end
     end
@@ -1406,37 +1418,61 @@ module pcp_tb;
   // Sixteen queues of runs of one, each holding a full prefetch queue, a head
   // and a next word in their slots and far words in the link memory. One
   // request to each in sixteen cycles leaves every queue with room, so each
-  // refill retires a head and starts a link read. The refill engine picks
-  // one queue a cycle, so the reads follow the answers closely.
-  task automatic refill_rate(input int first);
+  // refill retires a head and starts a link read. The refill engine picks one
+  // queue a cycle, so when the queues are requested upward each read follows
+  // the answer of its own queue by exactly the pick and R0 to R2 (4 cycles).
+  // Requested downward, the round robin reaches a queue below its last grant
+  // later, and a looser limit of 12 cycles holds. Each group is requested in
+  // both orders, so that every queue is once among the first while the
+  // engine is busy with the others.
+  int          read_owner [int];
+  int          read_worst [2];
+
+  task automatic refill_rate(input int first, input bit reverse);
     int count;
     count = 16;
+    read_owner.delete();
     for (int k = 0; k < depth + 4; k++) begin
       for (int p = 0; p < 2; p++) begin
-        for (int j = 0; j < count; j++) step(p, qn(p, first + j), alloc_far(p), -1);
+        for (int j = 0; j < count; j++) begin
+          logic [15:0] ptr;
+          ptr = alloc_far(p);
+          read_owner[int'(ptr)] = j;
+          step(p, qn(p, first + j), ptr, -1);
+        end
       end
     end
     quiet();
     cycles(30);
     log_start();
     for (int p = 0; p < 2; p++) begin
-      for (int j = 0; j < count; j++) step(p, -1, '0, qn(p, first + j));
+      for (int j = 0; j < count; j++) step(p, -1, '0, qn(p, first + (reverse ? count - 1 - j : j)));
     end
     quiet();
     logging = 1'b0;
     for (int p = 0; p < 2; p++) begin
-      int last_answer;
-      int last_read;
-      last_answer = log_answer[p].size() > 0 ? log_answer[p][$] : 0;
-      last_read   = log_read[p].size() > 0 ? log_read[p][$] : 0;
-      note($sformatf("refill rate, pipe %0d queues %0d to %0d: %0d reads, first answer %0d, last answer %0d, first read %0d, last read %0d",
-                     p, first, first + count - 1, log_read[p].size(), log_answer[p][0] - log_accept[p][0],
-                     last_answer - log_accept[p][0], log_read[p][0] - log_accept[p][0], last_read - log_accept[p][0]));
-      if (log_read[p].size() < count) begin
-        fail($sformatf("refill rate, pipe %0d: %0d link reads after %0d requests", p, log_read[p].size(), count));
-      end else if (last_read - last_answer > 8) begin
-        fail($sformatf("refill rate, pipe %0d: the last of %0d link reads issues %0d cycles after the last answer",
-                       p, count, last_read - last_answer));
+      int answered [16];
+      int read_at [16];
+      foreach (read_at[j]) begin
+        answered[j] = 0;
+        read_at[j]  = -1;
+      end
+      foreach (log_answer[p][n]) begin
+        if (n < count) answered[reverse ? count - 1 - n : n] = log_answer[p][n];
+      end
+      foreach (log_address[p][n]) begin
+        if (read_owner.exists(log_address[p][n]) && read_at[read_owner[log_address[p][n]]] < 0) begin
+          read_at[read_owner[log_address[p][n]]] = log_read[p][n];
+        end
+      end
+      for (int j = 0; j < count; j++) begin
+        if (read_at[j] >= 0 && read_at[j] - answered[j] > read_worst[reverse]) read_worst[reverse] = read_at[j] - answered[j];
+        if (read_at[j] < 0) begin
+          fail($sformatf("refill rate: no link read for queue %02h after its request", qn(p, first + j)));
+        end else if (read_at[j] - answered[j] > (reverse ? 12 : 4)) begin
+          fail($sformatf("refill rate: the link read of queue %02h issues %0d cycles after its answer, with %0d queues requested %s; the limit is %0d",
+                         qn(p, first + j), read_at[j] - answered[j], count, reverse ? "downward" : "upward", reverse ? 12 : 4));
+        end
       end
     end
     drain();
