@@ -10,7 +10,8 @@ PCP verification
 ===========
 
 The top-level testbench ``pcp_tb`` drives the PCP only through its ports and
-judges it only by what the interface specification states. It never reads
+judges it by what the interface specification states, and in three timed
+sequences also by refill timing rules of the PCP specification (section 2). It never reads
 inside the design, overrides no parameter and writes no file. It reads the
 prefetch depth from ``STATUS``. One run is selected by ``+test=NAME`` (and
 ``+seed=N`` for random traffic). The sign-off harness appends
@@ -123,6 +124,38 @@ registers and counters                       ID, CTRL, STATUS, ERROR as W1C, 14 
                                              snapshot; VALID after CTRL.INIT
 ============================================ ==================================== =======
 
+Three checks of ``queue`` hold the refill engine to timing rules of the PCP
+specification that the interface does not state. Each applies to a timed
+sequence of its own, logged at the ports. The following table gives them
+with the section of the PCP specification that each follows.
+
+=========================== ============================================ =======
+Check                       Rule                                         Section
+=========================== ============================================ =======
+request pair                the second of two requests one cycle apart,  3.6,
+                            which finds one pointer in the prefetch      3.10
+                            queue and the next in the open head word,
+                            drives its own refill and is answered in 6
+                            cycles; every queue of both pipes, with
+                            requests to an empty queue in the other
+                            cycles so that no background refill can
+                            read the open word
+waiting answer              the answers of a burst to a queue of runs    3.9
+                            of one, several of them waiting at the FIFO
+                            head for link returns, come in the same
+                            cycles when every cycle of the burst also
+                            appends to a new queue of the same bank
+refill rate                 one request to each of 16 queues in 16       3.6
+                            cycles, each with a head, a next word and
+                            far words, gives a link read of each queue,
+                            4 cycles after its answer (the pick, R0, R1
+                            and R2) when the queues are requested
+                            upward, and within 12 downward, where the
+                            round robin reaches a queue below its last
+                            grant later; every group of 16 queues of
+                            both pipes in both orders
+=========================== ============================================ =======
+
 The snapshot checks and the check of a withdrawn AXI transfer were each seen
 to fail on a faulty copy of the RTL. Each fault is kept as a patch in
 ``tests/cases``, which is applied to a copy of ``rtl/`` before the bench is
@@ -151,7 +184,7 @@ runs together take about 13 s.
 ============================ ============================================= ======= ======
 Plusargs                     Cases                                          Cycles Time s
 ============================ ============================================= ======= ======
-``+test=queue``              a queue of 4,096 pointers in each pipe with    13,841    1.3
+``+test=queue``              a queue of 4,096 pointers in each pipe with    28,681    2.2
                              a request one cycle after each append;
                              enqueue then request one cycle later, runs
                              of one and of eight, each bank and pipe;
@@ -163,7 +196,8 @@ Plusargs                     Cases                                          Cycl
                              the same pipe and the other; runs at the
                              wrap of 2^16, of exactly one and of eight;
                              other-pipe transfers; empty requests; the
-                             ordering-model counterexamples with sweeps
+                             ordering-model counterexamples with sweeps;
+                             the refill timing sequences of section 2
 ``+test=link``               write queue full with ``lmw0_ready`` low for   17,675    1.7
                              hundreds of cycles; one queue closing a word
                              every cycle while its old words wait for
@@ -330,13 +364,13 @@ equivalent and replaced.
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
 =========== ====== ====== ======== ============
-all         21     7      2        26 of 30
-control     12     6      2        14 of 20
+all         23     7      0        26 of 30
+control     13     6      1        14 of 20
 =========== ====== ====== ======== ============
 
-These figures are of the frozen RTL (commit 2ba4e44). Its refill pick starts
-one cycle after initialization, which turned the control mutant of
-``u_dec.r1_reqdrv`` below into a survivor. It was caught on the RTL before.
+These figures are of the frozen RTL (commit 2ba4e44) with the refill timing
+checks of ``queue`` (section 2). Without those checks the same draw left
+four survivors, 28 of 30 and 18 of 20 caught.
 
 Three mutants of this draw survived the bench before the deep queue of
 ``queue`` and the held slot macro of ``slots`` were added. The following
@@ -356,45 +390,56 @@ entry 6 of slot A stuck at 0,                of a word read from the buffer
 pipe 1                                       cleared
 =============================== ============ ==================================
 
-The survivors are listed in the following table with what each changes.
-None of them changes anything that the interface specification fixes.
+Three more survived until the refill timing checks were added. Each changes
+only when answers and link reads come, never their content or order. Each is
+kept as a patch in ``tests/cases`` (``tb_refill_pick_skips.patch``,
+``tb_refill_pair_full_flag.patch`` and ``tb_refill_waiting_yields.patch``,
+in the order of the table below) and was seen to fail ``queue`` on a patched
+copy of ``rtl/``, while the unpatched RTL passes. The following table gives
+them with what each changes and the first error.
 
-====================== ========================================================
-Mutant                 Effect
-====================== ========================================================
-``u_dec.busy``, R0     While R0 holds a refill, the round robin may pick only
-compare inverted,      that same queue, so background refills come at most
-pipe 0                 every other cycle and one queue can be refilled twice
-                       at once. The second refill takes the writes of the
-                       first through the commit stage. A request that no
-                       earlier one precedes drives its own refill in D0, which
-                       does not pass the pick, so only the answer times of
-                       requests behind an earlier one, and of runs in the link
-                       memory, grow, and the interface bounds neither. With
-                       the workload's age and spacing lowered to 32 and 10
-                       cycles the longest answer grew from 50 to 73 cycles,
-                       and both designs kept ``deqP_ready`` high, in a trial
-                       with a modified copy of the workload. At 16 and 8
-                       cycles the unchanged design also lowers it.
-``u_dec.occ_d``, full  A prefetch queue of queue 0xAB holding one pointer
-flag of queue 43 stuck counts as full, so a request with one claim ahead of it
-at 1, pipe 1           does not drive its own refill and waits for the pick.
-                       A request with no claim ahead, the only kind whose
-                       latency the interface bounds, drives its refill exactly
-                       when the prefetch queue is empty, which the empty flag
-                       still tells.
-``u_dec.r1_reqdrv``,   The request-drive flag of R1 takes the inverted pick
-``~pk_turn`` inverted, turn when no request drove, so R1 may treat a
-pipe 1                 background pick as request-driven or the reverse. No
-                       better test has been written yet, and the effect on
-                       answers has not been analysed.
-``u_qst.snap_held``    The held snapshot queue follows QSEL in every cycle.
-latched every cycle,   QSEL changes only by a write, which also marks an
-pipe 1                 outstanding snapshot stale, so a count read for the
-                       newer queue number is always discarded and taken
-                       again. The stale counts show in QENQ and QDEQ only
-                       while VALID is 0, where the interface gives no value.
-====================== ========================================================
+====================== ======================================= ==============================
+Mutant                 Effect                                  First error in ``queue``
+====================== ======================================= ==============================
+``u_dec.busy``, R0     While R0 holds a refill of another      refill rate: the link read of
+compare of queue 82    queue, queue 0x52 counts as busy, so    queue 0x52 issues 5 cycles
+inverted, pipe 0       the pick passes over it until the       after its answer with 16
+                       engine idles                            queues requested upward, where
+                                                               the limit is 4
+``u_dec.occ_d``, full  A prefetch queue of queue 0xAB holding  request pair to queue 0xAB:
+flag of queue 43 stuck one pointer counts as full, so a        the second request answered
+at 1, pipe 1           request with one claim ahead does not   after 14 cycles
+                       drive its own refill and waits at the
+                       FIFO head for the enqueue-state port
+``u_dec.r1_reqdrv``,   A refill picked for a waiting answer    burst to queue 0x83: answer 4
+``~pk_turn`` inverted, yields the prefetch-queue bus to a      comes 66 cycles after the
+pipe 1                 cut-through and is cancelled, and a     first request with appends to
+                       background refill keeps it              other queues of the bank, 18
+                                                               without
+====================== ======================================= ==============================
+
+One survivor is left. It changes no output value that the interface
+specification defines, so no check taken from the specification can catch
+it. It is not equivalent in the strict sense, which is why the proof of the
+sign-off command does not replace it.
+
+``u_qst.snap_held`` latched every cycle, pipe 1
+  The snapshot queue held by pipe 1 follows ``QSEL[6:0]`` one cycle late in
+  every cycle, instead of being taken only with the snapshot request. The held
+  queue addresses the two queue-state tables in cycles without a request in
+  D0, and selects the claims counted as pending. Outside a snapshot's read
+  and subtraction cycles nothing uses those results, because a claim, a
+  request-driven refill and the open word of a background refill each need
+  a request in D0 or a free enqueue-state port. Both designs hold the same
+  queue from the snapshot request on until ``QSEL`` is written again with
+  byte 0 strobed. The register block marks the snapshot it is waiting for as
+  stale at any such write made from the cycle of the request up to the cycle
+  of the answer, so VALID stays 0 and the snapshot is sent again, and the new
+  request loads the same queue in both designs. A held queue that differs
+  therefore reaches only the count bits of ``QENQ`` and ``QDEQ`` of a stale
+  answer, which show while VALID is 0. The interface gives no value for them
+  then, and a check of that value would test the implementation rather than
+  the specification.
 
 7 Limits
 ========
@@ -404,7 +449,11 @@ The testbench does not check the following.
 - Which closed words must go to the link memory. Port events fix only the
   words that must not.
 - Latency of a request issued while an earlier one is outstanding, beyond
-  the hang limit.
+  the hang limit, outside the three refill timing sequences of ``queue``.
+- The refill timing sequences at a prefetch depth other than two. They are
+  written for any depth, but the sign-off runs build the RTL at its default.
+- The count bits of ``QENQ`` and ``QDEQ`` while VALID is 0, to which the
+  interface gives no value.
 - Counter wrap at 2^32 and the per-queue counts at 2^17.
 - QENQ and QDEQ across CTRL.INIT, since the specification does not say
   whether the per-queue counts are kept with the counters or cleared with
