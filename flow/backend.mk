@@ -91,7 +91,9 @@ ECO_SETUP_PASSES     ?= 0
 # without a bound and reroutes, which is meant for the last few misses, not
 # the thousands that the bounded repair leaves.
 ROUTED_STAGE         ?= 6_route
-FILL_CELLS           ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Fillers of every threshold voltage, since the placer fills each gap with
+# the implant of its neighbours (DPL-0050 with the R fillers alone).
+FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY      ?= fakeregfile_.*
 RCX_RULES            ?= $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -8,6 +8,9 @@ set stage [setting RCX_STAGE]
 read_db [need_file [stage_path $stage]]
 read_slow_libs
 apply_cell_list
+# Port delays refer to the mean register arrival only once the tree is
+# marked built; without it, outputs lost the whole insertion delay.
+set ::clock_tree_built 1
 read_constraints [setting SDC_FUNC]
 set_kit_rc
 set_propagated_clock [all_clocks]
