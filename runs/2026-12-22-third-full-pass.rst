@@ -137,3 +137,55 @@ Detailed routing was started from this database with the setup miss, to
 take the block through GDS and the whole sign-off, and bounded to six
 rounds (``make route THREADS=10 DRT_ITERATIONS=6``), since R1 took 8 to 15
 minutes a round.
+
+4 Detailed route, run R2
+========================
+
+The router ran seven rounds (0 to 6) with 10 threads in 105 minutes and
+held up to 42.2 GB; a 16 GB swap file was added on the machine beforehand
+and was not used. Markers per round, against R1 on the older database:
+
+===== =========== ===========
+Round R2          R1
+===== =========== ===========
+0     89,564      100,301
+1     35,241      41,171
+2     34,508      41,977
+3     12,866      18,241
+4     9,632       14,141
+5     7,523       12,069
+6     6,662       10,822
+===== =========== ===========
+
+The 6,662 markers left, by kind and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    244      0    174      0     18      0      8      0
+   EOL                  0    294      0    216      0    155      0     60      0      8      0      4
+   Metal Spacing        3    166      0    273      0     61      0     42      0      8      0      4
+   Short                0    731     54    505     11    317     12     83      5     27      0      0
+   eolKeepOut           0   1140      0    716      0    925      0    317      0     63      0     12
+
+   Total wire length = 1146177 um.
+   Total number of vias = 1633256.
+
+The database was saved with them (``DRT_ALLOW_MARKERS``), for sign-off's
+drc and lvs to list. A later ``make finish`` without the bound on the
+command line took the route's stamp as changed and started the route again
+with 64 rounds, which was stopped after 30 minutes. Its log replaced R2's
+``6_route.log``, so the lines above come from make's own output of R2. The
+bound is now the flow's default.
+
+5 Finish and extraction, run F2
+===============================
+
+Finish stopped at the first attempt with ``DPL-0050 No fillers found for
+LVTN``, because the filler list held the R fillers only. With the fillers
+of all three threshold voltages it placed the fill, wrote the DEF, the
+netlist and the GDS (227 cells; the register files stay empty cells) in
+under a minute.
+
+The extraction stage first timed the outputs without marking the tree
+built, so the output delays referred to the ideal clock and every output
+lost the whole insertion delay (``deq1_ready`` at -623.9 ps). It now reads
+the constraints as the other stages after the tree do.

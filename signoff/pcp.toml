@@ -52,12 +52,6 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "resets from outside pins, each released and asserted through a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode the reset synchronizers are ordinary chain flops and the resets are held inactive by the tester"
-
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
