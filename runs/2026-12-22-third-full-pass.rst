@@ -189,3 +189,64 @@ The extraction stage first timed the outputs without marking the tree
 built, so the output delays referred to the ideal clock and every output
 lost the whole insertion delay (``deq1_ready`` at -623.9 ps). It now reads
 the constraints as the other stages after the tree do.
+
+6 Whole sign-off, runs V1 and V2
+================================
+
+``signoff run signoff/pcp.toml -j 8`` on F2's database and GDS (V1) ran
+every check in both modes at SS, TT and FF, in 42 minutes. Its verdict was
+FAIL, on pending rows whose checks now pass (gatesim, equiv, rtl, placement,
+macros, grid, antenna, corners), which were removed. The structure check
+then listed the lock-up latch, two constant outputs and 33 unread inputs,
+which now stand under ``[[allow]]`` with the interface's reasons, and the
+shift-mode reset crossing matched nothing, since the shift mode is not
+searched; both checks pass since (``--only structure`` and ``--only
+crossings`` runs). The misses of V1::
+
+   fail setup/func/SS: -0.22928 ns, rst_n to u_core_reset.stage1/D; 596 of 49497 endpoints miss, by 20.63 ns in all
+   fail hold/func/SS: -0.046409 ns, u_pipe1.u_qst.g_state[70].word[8]/QN to u_pipe1.u_enc.e1_ptr[2]/SI; 178 of 49495 endpoints miss
+   fail hold/func/FF: -0.061943 ns, lmw1_ready to u_pipe1.u_wq.u_high.g_32x46.u_macro/ren_in; 602 of 49495 endpoints miss
+   fail port_skew/func/SS/clk: 0.059263 ns (at most 0.04545), u_pipe1.ret_word[45]/CLK at 0.6987, mean 0.6394; 108 of 668 port registers over
+   fail slew/func/SS: 2159 pins over; worst scan_en_tree_2_1083/A 0.9725 ns (at most 0.16)
+   fail SS: 224 of 118239 loaded nets have no or partial parasitics (unrouted or open?): deq0_rsp_ptr[0], ...
+   fail shorts: 263 shorts: VDD to _037765_ to _052247_ to net32204, ...
+   error run: the parasitics do not fit the layout (pin deq0_rsp_ptr[5]:14 not found)
+
+The worst register-to-register setup path at SS is -215.6 ps
+(``u_pipe0.u_dec.fifo_queue[0][0]`` to ``deq0_rsp_ptr[3]``). The worst setup
+item is the rst_n bound, whose 22 ps wire is timed from the reference
+register's arrival (section 2). The slew misses lie on the scan-enable tree,
+which the flow's repairs never see because scan_en is held at 0 by case
+analysis in the func mode. The parasitic and power errors came from the
+output registers that bear their port's name (``deq0_rsp_ptr[5]``): the
+SPEF node ``deq0_rsp_ptr[5]:14`` of the port's net was read as a pin of the
+register. Finish now renames those 224 registers, and V2 ran on the
+database that it wrote.
+
+The router's markers lie in two places, which hold 97% of the 6,673 that
+sign-off's routing check lists: x = 100 to 120 um and y = 0 to 40 um in
+pipe 0, and x = 260 to 320 um and y = 0 to 60 um in pipe 1. In pipe 1's
+area the standard cells cover 2,888 of 3,600 um2 (80%), mostly
+``u_pipe1.u_qst`` and ``u_pipe1.u_dec`` cells, 330 hold buffers and the
+tree's buffers below the decoder's clock gates: the builder puts three
+buffers (two levels) below each gate. Both areas must be thinned before the
+next route, by a density screen there and by fewer buffers below small
+gated groups.
+
+7 Next work
+===========
+
+- Clock tree: the 650 ps insertion delay and its delay-buffer chains set
+  the setup loss after the tree (173 ps), the port-register skew and the
+  hold padding of the port inputs. The builder's balancing of the gated
+  branches (``-no_insertion_delay``, ``-delay_buffer_derate``) and shallower
+  trees below the clock gates are the first things to try, at the tree
+  stage.
+- Placement density in the two marker areas, and the scan-enable tree
+  repaired with scan_en free.
+- The rst_n and axi_rst_n bounds: their input delays count from the
+  reference register, which ``-ignore_clock_latency`` does not remove.
+- The RC factors: ``make rc-fit`` on F2 predicts 7.4% median and 21.6% at
+  the 95th percentile, against 15.7% and 26.3% now; the flow must then run
+  again from placement.
+- Detailed routing to zero markers, once the above are in.

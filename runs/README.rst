@@ -53,6 +53,9 @@ P11   frozen RTL, timing-driven 88,395   placement     -30.4     -0.384      -- 
 P12   as P11, commit 44df789    88,395   placement     -30.4     -0.384      --        --        --    19,860    2026-12-22-third-full-pass
 C6    P12's placement, 5ca151d  88,395   clock tree    -297.6    -40.0       -43       --        --    18,210    2026-12-22-third-full-pass
 G5    C6's tree                 88,395   global route  -229.9    -14.9       -82       0         --    18,291    2026-12-22-third-full-pass
+R2    G5's database             88,395   routing       --        --          --        --        6,662 --        2026-12-22-third-full-pass
+F2    R2's database, b68f27b    88,395   GDS           -260.9    --          --        --        --    --        2026-12-22-third-full-pass
+V1    F2's GDS, sign-off        88,395   sign-off      -229.3    -20.6       -62       --        9     --        2026-12-22-third-full-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
@@ -68,7 +71,10 @@ without overflow.
 
 P2's overflow comes from a trial global route of its placed database. R1's
 DRC figure is the detailed router's marker count after its round 8, while it
-was still running. C3's hold figure is
+was still running, and R2's after its last round (6). F2's slack is the
+flow's own extracted timing at SS; V1's figures are the sign-off command's
+(setup at SS in the func mode, TNS over the failing endpoints, the worst
+hold at any corner, and the count of DRC rules that fail). C3's hold figure is
 the worse of SS (-44.3 ps) and FF (-55.5 ps) after repair.
 
 S6 and P4 are the clean-checkout run of ``.ci/run`` (``make test``) on commit

@@ -25,6 +25,7 @@ def parse_args():
     parser.add_argument("--min-length", type=float, default=20.0, help="um of routed wire")
     parser.add_argument("--median", type=float, default=5.0, help="limit, percent")
     parser.add_argument("--p95", type=float, default=15.0, help="limit, percent")
+    parser.add_argument("--rows", type=int, default=200, help="worst nets listed in the table")
     return parser.parse_args()
 
 
@@ -220,6 +221,7 @@ def main():
     lines = [
         "Wire capacitance from the per-layer RC values against OpenRCX extraction",
         "",
+        f"written by      scripts/rc_fit.py (make rc-correlation)",
         f"source          {args.nets}",
         f"date            {datetime.date.today().isoformat()}",
         f"nets            {len(nets)} routed nets over {args.min_length:g} um",
@@ -240,11 +242,11 @@ def main():
     for i, metal in enumerate(METALS):
         lines.append(f"{metal:<6} {caps[metal]:9.5f} {scales[metal]:7.3f} {caps[metal] * scales[metal]:9.5f} "
                      f"{sum(net['detailed'][i] for net in nets):10.1f} {sum(net['global'][i] for net in nets):10.1f}")
-    lines += ["", "Nets by error, worst first, capacitance in fF:", "",
+    lines += ["", f"The {args.rows} nets with the largest error, capacitance in fF:", "",
               f"{'net':<60} {'kind':<6} {'length_um':>9} {'estimate':>9} {'global':>9} "
               f"{'extracted':>9} {'error_%':>8} {'global_%':>8}"]
     ranked = sorted(zip(nets, routed, tool), key=lambda item: -item[1])
-    for net, error, global_error in ranked:
+    for net, error, global_error in ranked[:args.rows]:
         lines.append(f"{net['name']:<60} {net['kind']:<6} {net['length']:9.1f} {model(net, caps, unit):9.3f} "
                      f"{net['estimate']:9.3f} {net['extracted']:9.3f} {error:8.2f} {global_error:8.2f}")
     with open(args.table, "w") as stream:

@@ -86,6 +86,7 @@ def main():
     lines = [
         f"Setup slack lost from each checkpoint to extracted sign-off, {args.count} worst endpoints, ps",
         "",
+        f"written by      scripts/slack_by_stage.py (make slack-by-stage)",
         f"sign-off        {args.signoff}",
         f"date            {datetime.date.today().isoformat()}",
         f"worst slack     {signoff[worst[0]]:.1f} ps at sign-off",
