@@ -233,6 +233,16 @@ buffers (two levels) below each gate. Both areas must be thinned before the
 next route, by a density screen there and by fewer buffers below small
 gated groups.
 
+V2 is ``signoff run signoff/pcp.toml -j 12 --record`` on commit 16bffeb,
+whose finish renamed the output registers, in 37 minutes. Parasitics,
+power (199.95 mW at TT) and IR drop (1.89% on VDD and 1.94% on VSS, static,
+with ideal supplies on the rails' 35 pin shapes on M9) now pass, and every
+other figure equals V1's. Its verdict was FAIL only on the pending rows of
+those checks and of the record, which were removed; it wrote
+``runs/signoff.csv``. What stays open is routing, drc, lvs, slack, clocks and
+electrical, each in ``signoff/pending``. The renamed netlist also passed the
+scan shift (8 chains, 3,038 cycles) and the four-state check.
+
 7 Next work
 ===========
 

@@ -56,6 +56,7 @@ G5    C6's tree                 88,395   global route  -229.9    -14.9       -82
 R2    G5's database             88,395   routing       --        --          --        --        6,662 --        2026-12-22-third-full-pass
 F2    R2's database, b68f27b    88,395   GDS           -260.9    --          --        --        --    --        2026-12-22-third-full-pass
 V1    F2's GDS, sign-off        88,395   sign-off      -229.3    -20.6       -62       --        9     --        2026-12-22-third-full-pass
+V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62       --        9     18,146    2026-12-22-third-full-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
