@@ -1,7 +1,7 @@
 # pcp: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000                          # ceiling: twice the planned 48,000
+cells = 177000                         # ceiling: twice the planned size, corrected to 88,400 at depth 2
 
 [limits]
 ir_drop_pct = 2.5                      # static drop on each rail
@@ -77,3 +77,8 @@ min = 2.0
 [[goal]]
 figure = "bench_deq_per_cycle"
 min = 2.0
+
+# Outline fixed at RTL freeze: 52% utilization at 4:1, die 385.560 x 96.390 um
+[[goal]]
+figure = "die_area_um2"
+max = 37164.2
