@@ -88,11 +88,14 @@ set_output_delay {*}$core_clock -min   0 $scan_out
 
 # Resets
 # rst_n and axi_rst_n are asynchronous and feed only the first stage of their
-# two-flop synchronizers. Their input delays are there for check_setup alone.
-set_input_delay  {*}$core_clock -max 410 [get_ports rst_n]
-set_input_delay  {*}$core_clock -min   0 [get_ports rst_n]
-set_input_delay  {*}$axi_clock  -max 410 [get_ports axi_rst_n]
-set_input_delay  {*}$axi_clock  -min   0 [get_ports axi_rst_n]
+# two-flop synchronizers. Their change has no phase to any register's clock,
+# so their input delays count from the clock at the pin rather than from the
+# tree's mean arrival, and the bound below then checks the wire from the pin
+# to the first stage alone.
+set_input_delay  -clock clk     -max 410 [get_ports rst_n]
+set_input_delay  -clock clk     -min   0 [get_ports rst_n]
+set_input_delay  -clock axi_clk -max 410 [get_ports axi_rst_n]
+set_input_delay  -clock axi_clk -min   0 [get_ports axi_rst_n]
 
 # A reset pin's change must reach its synchronizer within one period of the
 # synchronizer's clock, so that it is caught at the next edge or the one after.
