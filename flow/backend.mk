@@ -219,8 +219,9 @@ RC_FIT = python3 scripts/rc_fit.py $(PNR_DIR)/rc/final.nets.csv --rc $(RC_TCL) \
 rc-correlation: scripts/rc_fit.py $(PNR_DIR)/rc/final.nets.csv $(RC_TCL)
 	$(RC_FIT)
 
-# Refits the per-layer factors from this database. The kit is rebuilt from
-# them, and the flow must run again from placement before they count.
+# Refits the per-layer and Steiner factors from this database. The kit is
+# rebuilt from them, and the flow must run again from placement before they
+# count.
 rc-fit: scripts/rc_fit.py $(PNR_DIR)/rc/final.nets.csv $(RC_TCL)
 	$(RC_FIT) --write-factors $(RC_FACTORS)
 

@@ -27,6 +27,25 @@ set metals {M1 M2 M3 M4 M5 M6 M7}
 # Estimate
 # ----------------------------------------------------------------------------
 
+set routed_nets {}
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] in {SIGNAL CLOCK} && [$db_net getWire] ne "NULL"} {
+    lappend routed_nets $net
+  }
+}
+
+# Steiner length of placement and the tree, read as the wire capacitance of
+# an estimate at 1 fF/um, so that the signal and clock values of those
+# stages can be fitted apart from the layers.
+set_wire_rc -signal -resistance 0.03 -capacitance 1
+set_wire_rc -clock  -resistance 0.03 -capacitance 1
+estimate_parasitics -placement
+foreach net $routed_nets {
+  set steiner([get_full_name $net]) [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]
+}
+set_kit_rc
+
 # The estimate is the one that global route used: its saved routes with the
 # kit's per-layer values.
 if {![grt::have_routes]} {
@@ -34,15 +53,11 @@ if {![grt::have_routes]} {
 }
 estimate_parasitics -global_routing
 
-set routed_nets {}
-foreach net [get_nets *] {
+foreach net $routed_nets {
   set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ni {SIGNAL CLOCK} || [$db_net getWire] eq "NULL"} {
-    continue
-  }
   set name [get_full_name $net]
-  lappend routed_nets $net
   set estimate($name) [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]
+  set pins($name)     [expr {[$net pin_capacitance [sta::cmd_scene] max] * 1e15}]
   set global($name)   [grt::route_layer_lengths $db_net]
   set detailed($name) [drt::route_layer_lengths [$db_net getWire]]
   set kind($name)     [string tolower [$db_net getSigType]]
@@ -62,12 +77,14 @@ read_spef $spef
 # Net RC table
 # ----------------------------------------------------------------------------
 
-# One row a routed net: wire capacitance estimated and extracted in fF, and
-# the wire length on each metal in um, from global and from detailed route.
+# One row a routed net: the load pins' capacitance, the wire capacitance
+# estimated and extracted in fF, the Steiner length, and the wire length on
+# each metal in um, from global and from detailed route. Extraction counts
+# coupling capacitance in full, as the SPEF reader grounds it.
 set table [file join [setting PNR_DIR] rc $stage.nets.csv]
 file mkdir [file dirname $table]
 set channel [open $table w]
-set header {net kind fanout estimate_ff extracted_ff}
+set header {net kind fanout pin_ff estimate_ff extracted_ff steiner_um}
 foreach metal $metals {
   lappend header grt_$metal
 }
@@ -79,8 +96,10 @@ foreach net $routed_nets {
   set name [get_full_name $net]
   set row [list $name $kind($name) \
     [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+    [format %.4f $pins($name)] \
     [format %.4f $estimate($name)] \
-    [format %.4f [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]]]
+    [format %.4f [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]] \
+    [format %.3f $steiner($name)]]
   foreach lengths [list $global($name) $detailed($name)] {
     foreach metal $metals {
       set index [lsearch $layers $metal]

@@ -11,6 +11,7 @@ import re
 import sys
 
 METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+KINDS = ["signal", "clock"]
 
 
 def parse_args():
@@ -20,7 +21,7 @@ def parse_args():
     parser.add_argument("--rc", required=True,
                         help="the kit's rc.tcl whose values the estimate used")
     parser.add_argument("--table", required=True, help="correlation table to write")
-    parser.add_argument("--factors", help="per-layer factors the kit was built with")
+    parser.add_argument("--factors", help="factors the kit was built with")
     parser.add_argument("--write-factors", help="write the fitted factors here, and pass")
     parser.add_argument("--min-length", type=float, default=20.0, help="um of routed wire")
     parser.add_argument("--median", type=float, default=5.0, help="limit, percent")
@@ -45,34 +46,42 @@ def open_input(path):
         fail(f"cannot read {path}: {error.strerror}")
 
 
-def read_layer_caps(path):
+def read_kit_rc(path):
     caps = {}
-    pattern = re.compile(r"^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+    steiner = {}
+    layer = re.compile(r"^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+    wire = re.compile(r"^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
     with open_input(path) as stream:
         for line in stream:
-            match = pattern.match(line.strip())
+            match = layer.match(line.strip())
             if match:
                 caps[match.group(1)] = float(match.group(3))
+            match = wire.match(line.strip())
+            if match:
+                steiner[match.group(1)] = float(match.group(3))
     missing = [metal for metal in METALS if metal not in caps]
     if missing:
         fail(f"{path} sets no capacitance for {' '.join(missing)}")
-    return caps
+    missing = [kind for kind in KINDS if kind not in steiner]
+    if missing:
+        fail(f"{path} sets no wire capacitance for {' '.join(missing)} nets")
+    return caps, steiner
 
 
 def read_factors(path):
-    factors = {metal: (1.0, 1.0) for metal in METALS}
+    factors = {name: (1.0, 1.0) for name in METALS + KINDS}
     if not path:
         return factors
-    pattern = re.compile(r"^\s*(M\d)\s+\{\s*(\S+)\s+(\S+)\s*\}")
-    found = 0
+    pattern = re.compile(r"^\s*(M\d|signal|clock)\s+\{\s*(\S+)\s+(\S+)\s*\}")
+    found = set()
     with open_input(path) as stream:
         for line in stream:
             match = pattern.match(line)
             if match and match.group(1) in factors:
                 factors[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-                found += 1
-    if found != len(METALS):
-        fail(f"{path} gives factors for {found} of {len(METALS)} layers")
+                found.add(match.group(1))
+    if any(metal not in found for metal in METALS):
+        fail(f"{path} gives factors for {len(found & set(METALS))} of {len(METALS)} layers")
     return factors
 
 
@@ -80,7 +89,7 @@ def read_nets(path, min_length):
     nets = []
     with open_input(path) as stream:
         reader = csv.DictReader(line for line in stream if not line.startswith("#"))
-        needed = ["net", "kind", "estimate_ff", "extracted_ff"] + \
+        needed = ["net", "kind", "pin_ff", "estimate_ff", "extracted_ff", "steiner_um"] + \
             [f"grt_{m}" for m in METALS] + [f"drt_{m}" for m in METALS]
         if reader.fieldnames is None or any(name not in reader.fieldnames for name in needed):
             fail(f"{path} lacks the columns {' '.join(needed)}")
@@ -89,14 +98,19 @@ def read_nets(path, min_length):
                 net = {
                     "name": row["net"],
                     "kind": row["kind"],
+                    "pins": float(row["pin_ff"]),
                     "estimate": float(row["estimate_ff"]),
                     "extracted": float(row["extracted_ff"]),
+                    "steiner": float(row["steiner_um"]),
                     "global": [float(row[f"grt_{m}"]) for m in METALS],
                     "detailed": [float(row[f"drt_{m}"]) for m in METALS],
                 }
             except (TypeError, ValueError):
                 fail(f"{path} data row {number - 1} does not parse")
-            values = [net["estimate"], net["extracted"]] + net["global"] + net["detailed"]
+            if net["kind"] not in KINDS:
+                fail(f"{path} data row {number - 1} has the kind '{net['kind']}'")
+            values = [net["pins"], net["estimate"], net["extracted"], net["steiner"]] + \
+                net["global"] + net["detailed"]
             if not all(math.isfinite(value) and value >= 0.0 for value in values):
                 fail(f"{path} data row {number - 1} holds a negative or non-finite value")
             net["length"] = sum(net["detailed"])
@@ -121,8 +135,24 @@ def percentile(values, fraction):
     return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
 
 
-def errors(nets, estimate):
-    return [100.0 * abs(estimate(net) - net["extracted"]) / net["extracted"] for net in nets]
+# The compared quantity is the load that the driver sees, wire and load
+# pins together. The pins are the same cells in both, so only the wire
+# differs, but the error is taken relative to the whole load.
+def load_error(net, wire):
+    return 100.0 * (wire - net["extracted"]) / (net["extracted"] + net["pins"])
+
+
+def wire_error(net, wire):
+    return 100.0 * (wire - net["extracted"]) / net["extracted"]
+
+
+def figures(nets, estimate):
+    load = [abs(load_error(net, estimate(net))) for net in nets]
+    wire = [abs(wire_error(net, estimate(net))) for net in nets]
+    bias = sum(estimate(net) - net["extracted"] for net in nets) / sum(net["extracted"] for net in nets)
+    return {"load": (percentile(load, 0.5), percentile(load, 0.95)),
+            "wire": (percentile(wire, 0.5), percentile(wire, 0.95)),
+            "bias": 100.0 * bias}
 
 
 def solve(matrix, vector):
@@ -140,18 +170,19 @@ def solve(matrix, vector):
     return [rows[i][size] / rows[i][i] for i in range(size)]
 
 
-# Scale factors on each layer's capacitance that minimize the squared
-# relative error over the nets. A layer with under 1% of the global-route
-# wire keeps its value.
-def fit(nets, caps):
+# Scale factors on each layer's capacitance that minimize the squared error
+# of the load, relative to the extracted load, over the nets. A layer with
+# under 1% of the routed wire keeps its value.
+def fit_layers(nets, caps):
     totals = [sum(net["detailed"][i] for net in nets) for i in range(len(METALS))]
     free = [i for i in range(len(METALS)) if totals[i] > 0.01 * sum(totals)]
     matrix = [[0.0] * len(free) for _ in free]
     vector = [0.0] * len(free)
     for net in nets:
+        load = net["extracted"] + net["pins"]
         fixed = sum(caps[METALS[i]] * net["detailed"][i] for i in range(len(METALS)) if i not in free)
-        row = [caps[METALS[i]] * net["detailed"][i] / net["extracted"] for i in free]
-        target = 1.0 - fixed / net["extracted"]
+        row = [caps[METALS[i]] * net["detailed"][i] / load for i in free]
+        target = (net["extracted"] - fixed) / load
         for a in range(len(free)):
             vector[a] += row[a] * target
             for b in range(len(free)):
@@ -162,8 +193,29 @@ def fit(nets, caps):
     return scales
 
 
-def model(net, caps, scales, route="detailed"):
-    return sum(caps[m] * scales[m] * length for m, length in zip(METALS, net[route]))
+# One capacitance per um of Steiner tree for each kind of net, fitted in the
+# same way. It takes in the detours that the tree does not see.
+def fit_steiner(nets, steiner):
+    scales = {}
+    for kind in KINDS:
+        numerator = 0.0
+        denominator = 0.0
+        for net in nets:
+            if net["kind"] != kind or net["steiner"] <= 0.0:
+                continue
+            load = net["extracted"] + net["pins"]
+            numerator += steiner[kind] * net["steiner"] * net["extracted"] / load ** 2
+            denominator += (steiner[kind] * net["steiner"] / load) ** 2
+        scales[kind] = numerator / denominator if denominator > 0.0 else 1.0
+    return scales
+
+
+def on_layers(net, caps, route="detailed"):
+    return sum(caps[m] * length for m, length in zip(METALS, net[route]))
+
+
+def on_steiner(net, steiner):
+    return steiner[net["kind"]] * net["steiner"]
 
 
 # ----------------------------------------------------------------------------
@@ -173,95 +225,130 @@ def model(net, caps, scales, route="detailed"):
 def write_factors(path, factors, source):
     lines = [
         "# " + "=" * 76,
-        "# rc_factors.tcl : per-layer RC factors fitted to extraction",
+        "# rc_factors.tcl : RC factors fitted to extraction",
         "# " + "=" * 76,
         "",
-        f"# Generated by scripts/rc_fit.py from {source}; edit the script, not this file.",
-        "# Each pair scales the kit's resistance and capacitance of that layer.",
+        f"# Generated by scripts/rc_fit.py (make rc-fit) from {source}.",
+        "# Edit the script, not this file. Each pair scales the kit's resistance",
+        "# and capacitance: of a layer, and of the Steiner wires of placement and",
+        "# the tree for signal and clock nets.",
         "",
         "set rc_factors {",
     ]
     for metal in METALS:
         resistance, capacitance = factors[metal]
-        lines.append(f"  {metal}  {{{resistance:.3f} {capacitance:.3f}}}")
+        lines.append(f"  {metal:<6} {{{resistance:.3f} {capacitance:.3f}}}")
+    lines += ["}", "", "set rc_steiner_factors {"]
+    for kind in KINDS:
+        resistance, capacitance = factors[kind]
+        lines.append(f"  {kind:<6} {{{resistance:.3f} {capacitance:.3f}}}")
     lines.append("}")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
 
+def percent_pair(pair):
+    return f"{pair[0]:7.2f} {pair[1]:9.2f}"
+
+
 def main():
     args = parse_args()
-    caps = read_layer_caps(args.rc)
+    caps, steiner = read_kit_rc(args.rc)
     factors = read_factors(args.factors)
     nets = read_nets(args.nets, args.min_length)
-    unit = {metal: 1.0 for metal in METALS}
-
-    # The measured estimate is the kit's per-layer values on each net's
-    # routed wire. The tool's estimate on the global routes is shown beside
-    # it, and adds the global router's own lengths and layers.
-    routed = errors(nets, lambda net: model(net, caps, unit))
-    median = percentile(routed, 0.5)
-    tail = percentile(routed, 0.95)
-    bias = sum(model(net, caps, unit) - net["extracted"] for net in nets) / \
-        sum(net["extracted"] for net in nets)
-    tool = errors(nets, lambda net: net["estimate"])
 
     # The kit's values on the global-route lengths must reproduce the tool's
     # estimate, or the table's values are not the ones the flow used.
     agreement = percentile(
-        [100.0 * abs(model(net, caps, unit, "global") - net["estimate"]) / max(net["estimate"], 1e-9)
+        [100.0 * abs(on_layers(net, caps, "global") - net["estimate"]) / max(net["estimate"], 1e-9)
          for net in nets], 0.5)
     if agreement > 1.0:
         fail(f"the kit's values reproduce the tool's estimate only within {agreement:.1f} % at the median")
 
-    scales = fit(nets, caps)
-    fitted = errors(nets, lambda net: model(net, caps, scales))
+    # The measured estimate is the kit's per-layer values on each net's
+    # routed wire. The tool's estimate on the global routes and the Steiner
+    # estimate of placement are shown beside it.
+    kit = figures(nets, lambda net: on_layers(net, caps))
+    tool = figures(nets, lambda net: net["estimate"])
+    tree = figures(nets, lambda net: on_steiner(net, steiner))
 
+    # Fitted values as written, rounded to the factors' three places.
+    layer_scales = fit_layers(nets, caps)
+    steiner_scales = fit_steiner(nets, steiner)
+    new = {}
+    for name, scale in list(layer_scales.items()) + list(steiner_scales.items()):
+        new[name] = (factors[name][0], round(factors[name][1] * scale, 3))
+    fitted_caps = {m: caps[m] * new[m][1] / factors[m][1] for m in METALS}
+    fitted_steiner = {k: steiner[k] * new[k][1] / factors[k][1] for k in KINDS}
+    fitted = figures(nets, lambda net: on_layers(net, fitted_caps))
+    fitted_tool = figures(nets, lambda net: on_layers(net, fitted_caps, "global"))
+    fitted_tree = figures(nets, lambda net: on_steiner(net, fitted_steiner))
+
+    median, tail = kit["load"]
     status = "PASS" if median <= args.median and tail <= args.p95 else "FAIL"
+    pins = sum(net["pins"] for net in nets) / sum(net["pins"] + net["extracted"] for net in nets)
     lines = [
-        "Wire capacitance from the per-layer RC values against OpenRCX extraction",
+        "Net load capacitance from the per-layer RC values against OpenRCX extraction",
         "",
         f"written by      scripts/rc_fit.py (make rc-correlation)",
         f"source          {args.nets}",
         f"date            {datetime.date.today().isoformat()}",
         f"nets            {len(nets)} routed nets over {args.min_length:g} um",
+        f"compared        load: wire and load pins, {100.0 * pins:.1f} % of it pins; wire alone beside it",
         f"estimate        kit values times each layer's routed length",
-        f"median error    {median:6.2f} %   (limit {args.median:g} %)",
-        f"95th percentile {tail:6.2f} %   (limit {args.p95:g} %)",
-        f"total bias      {100.0 * bias:+6.2f} %",
-        f"global route    {percentile(tool, 0.5):6.2f} % median, {percentile(tool, 0.95):6.2f} % 95th percentile"
-        " (the tool's estimate on global routes)",
-        f"after the fit   {percentile(fitted, 0.5):6.2f} % median, {percentile(fitted, 0.95):6.2f} % 95th percentile"
-        " (predicted)",
+        f"limits          {args.median:g} % median, {args.p95:g} % 95th percentile, on the load",
         f"result          {status}",
         "",
-        "Per-layer capacitance in fF/um, and the fitted scale:",
+        "Absolute error in percent of extraction (load, or wire alone):",
         "",
-        f"{'layer':<6} {'kit':>9} {'scale':>7} {'fitted':>9} {'routed_um':>10} {'global_um':>10}",
+        f"{'estimate':<44} {'load_med':>8} {'load_p95':>9} {'wire_med':>8} {'wire_p95':>9} {'wire_bias_%':>11}",
     ]
+    for label, entry in [("kit values, routed lengths (checked)", kit),
+                         ("kit values, global routes (tool)", tool),
+                         ("kit values, Steiner trees", tree),
+                         ("fitted values, routed lengths (predicted)", fitted),
+                         ("fitted values, global routes (predicted)", fitted_tool),
+                         ("fitted values, Steiner trees (predicted)", fitted_tree)]:
+        lines.append(f"{label:<44} {percent_pair(entry['load'])} {percent_pair(entry['wire'])} "
+                     f"{entry['bias']:+11.2f}")
+    lines += ["", "Per-layer capacitance in fF/um, and the fitted scale:", "",
+              f"{'layer':<6} {'kit':>9} {'scale':>7} {'fitted':>9} {'routed_um':>10} {'global_um':>10}"]
     for i, metal in enumerate(METALS):
-        lines.append(f"{metal:<6} {caps[metal]:9.5f} {scales[metal]:7.3f} {caps[metal] * scales[metal]:9.5f} "
-                     f"{sum(net['detailed'][i] for net in nets):10.1f} {sum(net['global'][i] for net in nets):10.1f}")
-    lines += ["", f"The {args.rows} nets with the largest error, capacitance in fF:", "",
-              f"{'net':<60} {'kind':<6} {'length_um':>9} {'estimate':>9} {'global':>9} "
-              f"{'extracted':>9} {'error_%':>8} {'global_%':>8}"]
-    ranked = sorted(zip(nets, routed, tool), key=lambda item: -item[1])
-    for net, error, global_error in ranked[:args.rows]:
-        lines.append(f"{net['name']:<60} {net['kind']:<6} {net['length']:9.1f} {model(net, caps, unit):9.3f} "
-                     f"{net['estimate']:9.3f} {net['extracted']:9.3f} {error:8.2f} {global_error:8.2f}")
+        lines.append(f"{metal:<6} {caps[metal]:9.5f} {fitted_caps[metal] / caps[metal]:7.3f} "
+                     f"{fitted_caps[metal]:9.5f} {sum(net['detailed'][i] for net in nets):10.1f} "
+                     f"{sum(net['global'][i] for net in nets):10.1f}")
+    lines += ["", "Capacitance of Steiner wires in fF/um, and the fitted scale:", "",
+              f"{'nets':<6} {'kit':>9} {'scale':>7} {'fitted':>9} {'steiner_um':>10} {'routed_um':>10}"]
+    for kind in KINDS:
+        chosen = [net for net in nets if net["kind"] == kind]
+        lines.append(f"{kind:<6} {steiner[kind]:9.5f} {fitted_steiner[kind] / steiner[kind]:7.3f} "
+                     f"{fitted_steiner[kind]:9.5f} {sum(net['steiner'] for net in chosen):10.1f} "
+                     f"{sum(net['length'] for net in chosen):10.1f}")
+
+    lines += ["", f"The {args.rows} nets with the largest load error, capacitance in fF:", "",
+              f"{'net':<60} {'kind':<6} {'length_um':>9} {'pins':>7} {'estimate':>9} {'global':>9} "
+              f"{'extracted':>9} {'load_%':>8} {'wire_%':>8} {'global_%':>8}"]
+    ranked = sorted(nets, key=lambda net: -abs(load_error(net, on_layers(net, caps))))
+    for net in ranked[:args.rows]:
+        estimate = on_layers(net, caps)
+        lines.append(f"{net['name']:<60} {net['kind']:<6} {net['length']:9.1f} {net['pins']:7.3f} "
+                     f"{estimate:9.3f} {net['estimate']:9.3f} {net['extracted']:9.3f} "
+                     f"{load_error(net, estimate):+8.2f} {wire_error(net, estimate):+8.2f} "
+                     f"{wire_error(net, net['estimate']):+8.2f}")
     with open(args.table, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
-    print(f"rc_fit: {len(nets)} nets, median {median:.2f} %, 95th percentile {tail:.2f} %, "
-          f"bias {100.0 * bias:+.2f} %: {status}")
-    print(f"rc_fit: global-route estimate {percentile(tool, 0.5):.2f} % median, "
-          f"{percentile(tool, 0.95):.2f} % 95th percentile")
+    print(f"rc_fit: {len(nets)} nets, load {median:.2f} % median, {tail:.2f} % 95th percentile "
+          f"(limits {args.median:g} and {args.p95:g}): {status}")
+    print(f"rc_fit: wire alone {kit['wire'][0]:.2f} % median, {kit['wire'][1]:.2f} % 95th percentile, "
+          f"bias {kit['bias']:+.2f} %")
+    print(f"rc_fit: after the fit, load {fitted['load'][0]:.2f} % and {fitted['load'][1]:.2f} %, "
+          f"wire {fitted['wire'][0]:.2f} % and {fitted['wire'][1]:.2f} % (predicted)")
     print(f"rc_fit: table {args.table}")
 
     # A fit is written whatever the estimate in use gave. The check counts
     # only once the flow has run again with the new factors.
     if args.write_factors:
-        new = {m: (factors[m][0], factors[m][1] * scales[m]) for m in METALS}
         write_factors(args.write_factors, new, args.nets)
         print(f"rc_fit: fitted factors written to {args.write_factors}")
         return 0

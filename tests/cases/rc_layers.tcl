@@ -9,3 +9,6 @@ set_layer_rc -layer M4  -resistance 2.03083e-02 -capacitance 1.89434e-01
 set_layer_rc -layer M5  -resistance 1.93005e-02 -capacitance 1.71593e-01
 set_layer_rc -layer M6  -resistance 1.18619e-02 -capacitance 1.76146e-01
 set_layer_rc -layer M7  -resistance 1.25311e-02 -capacitance 1.47030e-01
+
+set_wire_rc -signal -resistance 3.23151e-02 -capacitance 1.73323e-01
+set_wire_rc -clock  -resistance 1.93005e-02 -capacitance 1.71593e-01
