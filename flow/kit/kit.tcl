@@ -167,16 +167,19 @@ set_dont_use \[get_lib_cells -quiet \$kit_dont_use\]
 # Wire RC
 # ============================================================================
 
-# First estimate: the platform's own fit of OpenRCX extraction on other
-# designs, read from its setRC.tcl. Clock wires take M5's values, because the
-# trunk and the upper tree run on M5 and M6. Each layer's pair of factors
-# scales its resistance and capacitance. They stay at 1 until
-# scripts/rc_fit.py has fitted them to extraction of this block's routed
-# database and written flow/kit/rc_factors.tcl.
+# The base values are the platform's own fit of OpenRCX extraction on other
+# designs, read from its setRC.tcl. Clock wires start from M5's values,
+# because the trunk and the upper tree run on M5 and M6. Each pair of
+# factors scales a resistance and a capacitance: of a layer for global
+# route, and of the Steiner wires of signal and clock nets for placement and
+# the tree. flow/kit/rc_factors.tcl holds the factors that scripts/rc_fit.py
+# fitted to extraction of this block's routed database; without it they
+# stay at 1.
 set rc_factors {
   M1 {1.00 1.00}  M2 {1.00 1.00}  M3 {1.00 1.00}  M4 {1.00 1.00}
   M5 {1.00 1.00}  M6 {1.00 1.00}  M7 {1.00 1.00}
 }
+set rc_steiner_factors {signal {1.00 1.00} clock {1.00 1.00}}
 set factors_file [file join [file dirname [info script]] rc_factors.tcl]
 if {[file exists $factors_file]} {
   source $factors_file
@@ -216,22 +219,16 @@ foreach via {V1 V2 V3 V4 V5 V6} {
   append rc_text [format "set_layer_rc -via %-3s -resistance %.5e\n" $via $via_rc($via)]
 }
 
-# Signal wires on Steiner trees take the mean factor of the signal layers.
-set r_mean 0.0
-set c_mean 0.0
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  lassign [dict get $fit $layer] r_factor c_factor
-  set r_mean [expr {$r_mean + $r_factor / 6.0}]
-  set c_mean [expr {$c_mean + $c_factor / 6.0}]
-}
+# Steiner wires
 lassign $signal_rc r c
-lassign $layer_rc(M5) clock_r clock_c
-lassign [dict get $fit M5] r_factor c_factor
+lassign [dict get $rc_steiner_factors signal] r_factor c_factor
 append rc_text \n
 append rc_text [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e\n" \
-  [expr {$r * $r_mean}] [expr {$c * $c_mean}]]
+  [expr {$r * $r_factor}] [expr {$c * $c_factor}]]
+lassign $layer_rc(M5) r c
+lassign [dict get $rc_steiner_factors clock] r_factor c_factor
 append rc_text [format "set_wire_rc -clock  -resistance %.5e -capacitance %.5e\n" \
-  [expr {$clock_r * $r_factor}] [expr {$clock_c * $c_factor}]]
+  [expr {$r * $r_factor}] [expr {$c * $c_factor}]]
 write_text $out/rc.tcl $rc_text
 
 puts "kit: [llength $routing] routing layers, signals $signal_bottom to $signal_top"
