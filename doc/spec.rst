@@ -951,9 +951,10 @@ kit into the build folder:
   leaving M8 and M9 to the grid;
 - a cell list that drops the xp33 drive strengths and every SLVT sequential
   cell, with SLVT logic capped at 25% of instances;
-- per-layer resistance and capacitance values, used from placement through
-  global route and fitted to OpenRCX extraction of this block's routed
-  database.
+- per-layer resistance and capacitance values for global route, and one
+  value per um of Steiner tree for signal and for clock nets for placement
+  and the tree, fitted to OpenRCX extraction of this block's routed
+  database (section 8.4).
 
 8.2 Setup margins
 -----------------
@@ -977,7 +978,7 @@ delay.
      - wire delay (170 ps) and skew beyond the uncertainty (10 ps)
      - 180 ps
    * - placement
-     - Steiner wires with the fitted layer values, ideal clocks
+     - Steiner wires with the fitted signal value, ideal clocks
      - clock tree (35 ps: 20 ps of local skew and 5% of 150 ps of unshared
        latency), detours (20 ps), the 15% tail of the RC estimate on 170 ps
        (25 ps), legalization and hold buffers (10 ps)
@@ -1010,12 +1011,59 @@ them.
      - Measured
    * - On routed nets over 20 um, estimated capacitance is within 5% of
        extraction at the median and 15% at the 95th percentile.
-     - not yet measured
+     - load 10.8% and 21.8%, wire alone 15.7% and 26.3% (run E1 on
+       run F2's database, before the fit)
    * - For the 2,000 worst setup endpoints, the slack lost from each
        checkpoint to extracted sign-off stays inside that stage's margin.
      - not yet measured
 
-8.4 Hierarchy
+8.4 RC estimate and correlation
+-------------------------------
+
+Global route estimates a net's wire capacitance from per-layer values and
+its routes. Placement estimates it from one value per um of Steiner tree
+for signal nets and one for clock nets, and the tree stage takes M5's value
+for its clock wires. Each value is the platform's value times a factor.
+The factors are held in ``flow/kit/rc_factors.tcl``, which ``make rc-fit``
+writes from the net table of the last extracted database, and the kit
+reads them when it is built. A change of the factors therefore rebuilds
+every stage from placement.
+
+The estimate serves timing, so the compared quantity is the load that the
+timer sees on the driver: the wire capacitance and the input capacitance of
+the load pins, with an output port's set load. The pins are the same in
+both, so only the wire differs, but the error is taken relative to the
+extracted load. The error of the wire alone is reported beside it, because
+it shows the RC values without the pins. The extracted wire capacitance is
+the SPEF total of the net, in which every coupling capacitance counts in
+full. OpenRCX grounds couplings under 0.1 fF, and the SPEF reader grounds
+the rest with a factor of 1.
+
+The check takes every routed signal and clock net over 20 um of routed
+wire. Its estimate is the kit's per-layer values times each layer's routed
+length, so that the values are judged apart from the global router's
+detours and layer choices, whose own estimate is reported beside it. The
+following table gives the limits.
+
+=============================== ========== ================
+Quantity                        Median     95th percentile
+=============================== ========== ================
+load, wire and pins (checked)   5%         15%
+wire alone                      reported   reported
+global-route estimate           reported   reported
+=============================== ========== ================
+
+OpenRCX's capacitance per um depends far more on a wire's neighbours than
+on its layer, and per-layer values cannot follow that. On run F2's
+database, wires with a neighbour on the next track along less than a fifth
+of their length extract at 0.137 fF/um and those with one along more than
+four fifths at 0.245 fF/um. After the per-layer fit the isolated wires
+make up the tail, the worst at about twice their extracted load, and the
+predicted 95th percentile of the load error is 16.7%, over its limit
+(run record "RC estimate against extraction, run E1"). Neither
+``set_layer_rc`` nor ``set_wire_rc`` can express a density term.
+
+8.5 Hierarchy
 -------------
 
 ``pcp`` is one flat level. The pipes are modules inside it, not hardened

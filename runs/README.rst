@@ -57,6 +57,8 @@ R2    G5's database             88,395   routing       --        --          -- 
 F2    R2's database, b68f27b    88,395   GDS           -260.9    --          --        --        --    --        2026-12-22-third-full-pass
 V1    F2's GDS, sign-off        88,395   sign-off      -229.3    -20.6       -62       --        9     --        2026-12-22-third-full-pass
 V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62       --        9     18,146    2026-12-22-third-full-pass
+E1    F2's database             88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
+E2    F2's database, fitted kit 88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
