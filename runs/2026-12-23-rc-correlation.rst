@@ -31,10 +31,10 @@ extraction and timing are F2's own, since the kit values are unchanged::
 2 Cause of the tail
 ===================
 
-The worst nets of F2 are short, lightly loaded wires that have few
-neighbours. The estimate gives every um of a layer the same capacitance,
-close to that of a wire between two neighbours, while OpenRCX gives a wire
-with empty tracks beside it about half as much. For each of the 17,065
+The worst nets of F2 are wires with few neighbours. The estimate gives
+every um of a layer the same capacitance, while OpenRCX gives a wire with
+empty tracks beside it little more than half of what it gives a wire
+between two neighbours. For each of the 17,065
 nets the routed DEF was read, and the share of its preferred-direction wire
 that has another wire on the next track was taken, the mean of both sides.
 The following table gives the extracted capacitance per um and the wire
@@ -68,8 +68,9 @@ explains the tail:
   total in the table equals the SPEF's ``*D_NET`` total on every net. A
   wire with few couplings is simply an isolated wire.
 - Pin shapes and vias: the ground capacitance on the pin nodes is 0.7% of
-  the total. Neither side gives vias a capacitance, and the worst 200 have
-  fewer vias (0.41 a um) than all nets (1.10).
+  the total. The estimate gives vias no capacitance, and the worst 200 have
+  fewer vias (0.41 a um) than all nets (1.10), so vias do not make them
+  high.
 - Global-route detours: global and detailed length agree within 3% on the
   mean and 4% on the worst 200. The scan-enable tree is the exception (1.59
   times), which moves the tool's estimate on global routes (its worst nets
@@ -94,11 +95,12 @@ error diluted by them, and the ranking of nets changes little.
 =====
 
 The per-layer capacitance factors minimize the squared load error relative
-to the extracted load. The Steiner values of placement and the tree are
-fitted in the same way on each net's Steiner length, one for signal and one
-for clock nets, and so take in that the Steiner trees of signal nets are
-6% shorter than their routes at the median. Resistance factors stay at 1, since only capacitance is checked.
-The following table gives the fitted values in fF/um.
+to the extracted load. The Steiner values of placement are fitted in the
+same way on each net's Steiner length, one for signal and one for clock
+nets, and so take in that the Steiner trees of signal nets are 6% shorter
+than their routes at the median. Resistance factors stay at 1, since only
+capacitance is checked. The following table gives the fitted values in
+fF/um.
 
 ======== ======== ======= ========
 Wires    Kit      Factor  Fitted
@@ -128,12 +130,12 @@ fitted, Steiner trees             6.15        31.13       9.50        38.20
 ================================= =========== =========== =========== ===========
 
 The median of the load would meet its limit of 5%, by 0.02 points, and the
-95th percentile would miss its 15%. A fit on one half of the nets gives the
-same figures on the other half (4.98% and 16.59%), so the factors are not
-tuned to single nets. After the fit every one of the 200 worst nets is
+95th percentile would miss its 15%. A fit on one half of the nets gives
+about the same figures on the other half (4.98% and 16.59%), so the
+factors are not tuned to single nets. After the fit every one of the 200 worst nets is
 estimated high, at a mean neighbour share of 0.12 and 0.127 fF/um
-extracted. Per-layer values cannot remove this. A direct search for the
-six factors with the lowest 95th percentile reached 15.8%, at a median of
+extracted. Per-layer values cannot remove this. A direct search of the
+six factors for the lowest 95th percentile found 15.8%, at a median of
 6.5%. A capacitance per um that grows with the neighbour share as above
 would give 2.0% and 8.0%, but neither ``set_layer_rc`` nor ``set_wire_rc``
 can express it.
