@@ -44,7 +44,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design_scan_free
 repair_stage [setting CTS_SETUP_MARGIN] [setting CTS_SETUP_PASSES] [setting HOLD_MARGIN] \
   [setting CTS_HOLD_ITERATIONS]
 detailed_placement

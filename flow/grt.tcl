@@ -60,7 +60,7 @@ stage_figures 5_grt_route
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design_scan_free
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_grt_design.rpt]
 

@@ -69,7 +69,7 @@ set_dont_use $delay_cells
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell [get_lib_cells */[setting PORT_BUFFER]]
-repair_design
+repair_design_scan_free
 source [file join [file dirname [info script]] kit slvt.tcl]
 kit_hold_slvt_cap
 save_stage 3_3_repair

@@ -227,6 +227,20 @@ proc report_stage {name} {
 # Fan-out trees
 # ----------------------------------------------------------------------------
 
+# repair_design skips nets held constant, and both modes hold scan_en by
+# case analysis, so its tree would never be repaired. The enable is set
+# free for the repair alone.
+proc repair_design_scan_free {} {
+  set enable [get_ports -quiet scan_en]
+  if {[llength $enable] > 0} {
+    unset_case_analysis $enable
+  }
+  repair_design
+  if {[llength $enable] > 0} {
+    set_case_analysis 0 $enable
+  }
+}
+
 # Buffers a placed net of many loads as a tree of clusters by location, a
 # level at a time, so that the resizer never has to estimate the whole net.
 # The loads may wait on a net of their own, which the tree then replaces.
