@@ -268,25 +268,47 @@ $(PICTURE): flow/picture.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
 # Hand-off views
 # ============================================================================
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _func.sdc _slow.lib _typical.lib _fast.lib .spef .gds)
+# Each view is written in an OpenROAD session of its own from the final
+# database: the abstract, the constraints of each mode, and the parasitics
+# and timing model of each corner. GDS and netlist are finish's own.
+VIEW_CORNERS = ss tt ff
+VIEW_MODES   = func shift
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+VIEWS_TCL    = flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
+
 views: $(VIEW_FILES)
 
-$(STAMP_DIR)/views_abstract.sha: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
+.PRECIOUS: $(STAMP_DIR)/views_sdc_%.sha $(STAMP_DIR)/views_spef_%.sha $(STAMP_DIR)/views_lib_%.sha
+
+$(STAMP_DIR)/views_abstract.sha: $(VIEWS_TCL) FORCE
 	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc &: $(STAMP_DIR)/views_abstract.sha
-	VIEW_CORNER=abstract $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_abstract.log flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(STAMP_DIR)/views_abstract.sha
+	VIEW=abstract $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_abstract.log flow/views.tcl
 
-$(STAMP_DIR)/views_%.sha: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef FORCE
+$(STAMP_DIR)/views_sdc_%.sha: $(VIEWS_TCL) constraints/$(TOP)_%.sdc FORCE
 	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_%.sha
-	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views_sdc_%.sha
+	VIEW=sdc VIEW_MODE=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_sdc_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/final.spef
+$(STAMP_DIR)/views_spef_%.sha: $(VIEWS_TCL) $(RCX_RULES) FORCE
+	$(call stamp,$(RCX_SETTINGS) VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/views_spef_%.sha
+	VIEW=spef VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_spef_$*.log flow/views.tcl
+
+$(STAMP_DIR)/views_lib_%.sha: $(VIEWS_TCL) $(VIEWS_DIR)/$(TOP)_%.spef FORCE
+	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_lib_%.sha
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_lib_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
