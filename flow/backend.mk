@@ -312,3 +312,31 @@ $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ============================================================================
+# Read-back of the views
+# ============================================================================
+
+# Each view is read once in the tool that will use it, and the report goes
+# to $(VIEWS_DIR)/check.txt. The rule does not build the views, so that a
+# missing one fails the check instead of being made.
+.PHONY: views-check views-check-fails
+
+views-check:
+	VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) sh scripts/views_check.sh
+
+# The abstract with one link pin removed must be refused.
+VIEWS_BAD_DIR = build/tests/views_bad
+
+views-check-fails:
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/$$view; done
+	@rm $(VIEWS_BAD_DIR)/$(TOP).lef
+	sed -f tests/cases/views_lef_pin_removed.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD_DIR)/$(TOP).lef
+	@if VIEWS_DIR=$(VIEWS_BAD_DIR) TOP=$(TOP) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CHECK_PARTS=abstract \
+	    sh scripts/views_check.sh > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
+	  cat $(VIEWS_BAD_DIR)/check.log; echo "views-check passed an abstract without lmw0_valid"; exit 1; \
+	fi
+	@grep "^fail" $(VIEWS_BAD_DIR)/check.log
+	@grep -q "^fail lef_pins_north *325 pins" $(VIEWS_BAD_DIR)/check.log
+	@echo "views-check refused the abstract without lmw0_valid, as it must"
