@@ -57,6 +57,7 @@ R2    G5's database             88,395   routing       --        --          -- 
 F2    R2's database, b68f27b    88,395   GDS           -260.9    --          --        --        --    --        2026-12-22-third-full-pass
 V1    F2's GDS, sign-off        88,395   sign-off      -229.3    -20.6       -62       --        9     --        2026-12-22-third-full-pass
 V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62       --        9     18,146    2026-12-22-third-full-pass
+W1    F2's database             88,395   views         --        --          --        --        --    --        2026-12-23-views
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
@@ -69,6 +70,9 @@ after F1: WNS -30.43 ps and TNS -383.5 ps at SS, worst from
 ``u_pipe1.u_dec.driven_r`` to ``u_pipe1.op_open_queue[4]``, 19,860 um2 at
 56%, 3.0% SLVT, 8 chains of 2,909 or 2,910 flops, and a trial global route
 without overflow.
+
+W1 wrote the hand-off views of F2's database as it stood before the
+renaming of V2, and read them back.
 
 P2's overflow comes from a trial global route of its placed database. R1's
 DRC figure is the detailed router's marker count after its round 8, while it
