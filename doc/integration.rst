@@ -6,16 +6,26 @@
 PCP integration
 ===============
 
+The PCP is one flat block on ASAP7, a 385.560 x 96.390 um strip between the
+buffer slice and the scheduler, with 20 register files inside. It takes the
+core clock ``clk`` and the AXI4-Lite clock ``axi_clk``, two active-low
+resets, and 8 scan chains. Its supply pins are on M9 and its signals use M1
+to M7.
+
+Figures name the run that made them (PCP runs, section 1). Layout figures
+come from the current database, run F2, its sign-off runs V1 and V2 and its
+views, run W1. The final database will change them. The block is not signed
+off.
+
 1 Clocks
 ========
 
-The PCP takes the core clock ``clk`` and the AXI4-Lite clock ``axi_clk``,
-which is the chip's divide-by-two of ``clk``. The chip must deliver the two
-with their rising edges aligned at the block's pins. Paths between them are
-timed as synchronous, so any offset between the two pins counts against the
-8 ps hold and 27 ps setup uncertainty of those paths. The AXI4-Lite port is
-timed on ``axi_clk`` at its own pin. The following table gives the clocks in
-each mode.
+1.1 Clocks and modes
+--------------------
+
+The following table gives the clocks in each mode. Uncertainty is given for
+setup and then hold, and it is the chip's whole allowance for jitter and for
+skew between the two clock pins.
 
 ========= ======== =========== ================ ================
 Clock     Mode     Period      Uncertainty      Source
@@ -26,93 +36,273 @@ clk       shift    10 ns       27 ps / 8 ps     tester
 axi_clk   shift    10 ns       27 ps / 8 ps     tester
 ========= ======== =========== ================ ================
 
-Uncertainty is given for setup and then hold.
+1.2 Insertion delay
+-------------------
+
+Both clocks are distributed inside the block from its pins. Port budgets
+count from the mean clock arrival at the port registers of each clock
+(section 3), so the chip's tree must clock its own registers at the block's
+insertion delay, not at the block's pins. The following table gives the
+mean arrival at the port registers after the pin, measured without a
+driving cell on the clock pins (run W1). The port registers of ``clk`` lie
+within 49.4 ps of their mean at SS, and those of ``axi_clk`` within 5.8 ps.
+
+=========== ========== ========== ==========
+Clock       SS         TT         FF
+=========== ========== ========== ==========
+clk         700.4 ps   544.2 ps   455.7 ps
+axi_clk     659.0 ps   456.9 ps   340.9 ps
+=========== ========== ========== ==========
+
+The Liberty views carry the shortest and longest insertion delay of each
+clock as clock-tree-path arcs (at SS, 552.4 and 732.3 ps for ``clk``, 597.3
+and 632.8 ps for ``axi_clk``, run W1).
+
+1.3 axi_clk at the boundary
+---------------------------
+
+The block times every path between ``clk`` and ``axi_clk`` as synchronous,
+with no synchronizer, taking the rising edges of both clocks to coincide at
+its pins. The chip's divide-by-two must therefore guarantee the following:
+
+- ``axi_clk`` is ``clk`` divided by two by a register clocked by ``clk``,
+  so that every rising edge of ``axi_clk`` belongs to a rising edge of
+  ``clk``;
+- at the block's pins each rising edge of ``axi_clk`` arrives with the
+  rising edge of ``clk`` that made it, and the offset between the two pins
+  fits, with the chip's jitter, inside the 27 ps setup and 8 ps hold
+  uncertainty;
+- both clocks run while either reset is low, since the resets act through
+  synchronizers and the flops have no asynchronous clear.
+
+Which of the two ``clk`` edges ``axi_clk`` rises on is free, because
+transfers cross the domains by toggles (PCP specification, section 6). The
+block uses only rising edges of ``axi_clk`` in func, so its duty cycle is
+not timed. In shift both pins carry the same 100 MHz tester clock with
+rising edges aligned, so the divider must be bypassed in test mode.
 
 2 Resets
 ========
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
-active low and may be asserted and released at any time, together or alone.
-Each passes two flops of its own domain on both edges and acts at the second
-rising edge of its clock after the pin changes. The pin must stay low over at
-least two rising edges of its clock, and both clocks must run while either
-reset is low, because the block has no asynchronous clear.
+active low and may be asserted and released at any time, together or alone,
+in any order. Each passes a two-flop synchronizer of its own domain, on both
+edges. A reset pin must stay low over at least two rising edges of its own
+clock (four ``clk`` cycles for ``axi_rst_n``), with both clocks running. The
+edge at which each step takes effect is given in the PCP interface,
+section 6.
 
-A core reset clears every queue, counter and register. Requests not yet
-answered are dropped, a word offered on ``lmwP`` is withdrawn and returns of
-link reads in flight are ignored. When the reset ends, table initialization
-runs for 128 ``clk`` cycles, ``STATUS.INIT_BUSY`` reads 1 and the enqueue and
-dequeue ports are not ready. Traffic may start once ``enqP_ready`` and
-``deqP_ready`` rise. An AXI transfer that a core reset interrupts is answered
-``SLVERR``.
+At start-up both resets are asserted together and released in either
+order. When the core reset ends, table initialization runs for 128 ``clk``
+cycles with ``STATUS.INIT_BUSY`` at 1, and ``enqP_ready`` and ``deqP_ready``
+rise in the first cycle after it. The AXI port takes transfers once both
+domains are out of reset. The following table gives what each reset does
+alone, and what a write of ``CTRL.INIT`` does.
 
-An AXI reset alone ends the AXI transfer in progress without a response and
-leaves traffic, counters and registers untouched. The AXI port takes no
-transfer while either domain is in reset. Writing ``CTRL.INIT`` has the
-effect of a core reset on the queues but keeps counters and registers.
+========================= ======================= ======================= =======================
+Item                      Core reset              AXI reset               ``CTRL.INIT``
+========================= ======================= ======================= =======================
+queues and pipe state     cleared                 untouched               cleared
+counters and registers    cleared                 untouched               kept
+unanswered requests       not answered            untouched               not answered
+word offered on ``lmwP``  withdrawn               untouched               withdrawn
+link reads in flight      returns ignored         untouched               returns ignored
+enqueue, dequeue ports    not ready until         untouched               not ready until
+                          initialization ends                             initialization ends
+AXI transfer in progress  answered ``SLVERR``     ended, no response      answered ``OKAY``
+new AXI transfers         refused until the       refused until the       taken
+                          core reset ends         AXI reset ends
+========================= ======================= ======================= =======================
 
 3 Port timing
 =============
 
-Port budgets count from the mean clock arrival at the port registers, which
-are held within 30 ps of that mean. Every input is registered before any
-logic, and every output comes from a register. The following table gives the
-delay allowed outside the block and what is left inside, after the setup
-uncertainty.
+Every input is registered before any logic, and every output comes from a
+register. Port delays count from the mean clock arrival at the block's port
+registers of the port's clock (section 1.2), and the SDC views name the
+register nearest that mean as the reference pin of each delay. The
+following table gives the delay allowed outside the block in func, and what
+is left inside after the setup uncertainty. Minimum delays are 0.
 
-==================== ========= ============ ============ =====================
-Ports                Clock     Input delay  Output delay Left inside the block
-==================== ========= ============ ============ =====================
-``lmwP_``, ``lmrP_`` clk       410 ps       410 ps       472 ps
-``enqP_``, ``deqP_`` clk       365 ps       365 ps       517 ps
-``s_axi_``           axi_clk   1.0 ns       1.0 ns       791 ps
-other ports          own       410 ps       410 ps       472 ps
-all ports (shift)    both      5.0 ns       5.0 ns       4.97 ns
-==================== ========= ============ ============ =====================
+======================================================== ======== ========= ========= ===========
+Ports                                                    Clock    Input     Output    Left inside
+======================================================== ======== ========= ========= ===========
+``lmwP_ready``, ``lmrP_word`` in; ``lmwP_valid``,        clk      410 ps    410 ps    472 ps
+``lmwP_addr``, ``lmwP_word``, ``lmrP_valid``,
+``lmrP_addr`` out
+``enqP_valid``, ``enqP_queue``, ``enqP_ptr``,            clk      365 ps    365 ps    517 ps
+``deqP_valid``, ``deqP_queue`` in; ``enqP_ready``,
+``deqP_ready``, ``deqP_rsp_*`` out
+``s_axi_*``                                              axi_clk  1.0 ns    1.0 ns    791 ps
+``scan_en``, ``scan_in`` in; ``scan_out`` out            clk      410 ps    410 ps    472 ps
+======================================================== ======== ========= ========= ===========
 
-Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF
-load. The chip times these paths with the Liberty view, whose arcs start at
-the block's clock pins and include its clock insertion delay.
+The reset pins have bounds of their own. A change of ``rst_n`` must reach
+its synchronizer within 909 ps, and one of ``axi_rst_n`` within 1,818 ps,
+so that it is caught at the next edge of its clock or the one after.
+Neither has a hold requirement. In shift every data port has
+5.0 ns outside and 4.97 ns inside, on ``clk`` or, for ``s_axi_*`` and
+``axi_rst_n``, on ``axi_clk``, with both resets held high.
 
-4 Link memory
+Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a
+5 fF load. The SDC views give every time in ps and every capacitance in fF,
+the units of the kit's Liberty files.
+
+4 Timing model
+==============
+
+The Liberty views model the block as one cell, ``pcp``, at SS, TT and FF.
+Clock pins carry the clock-tree-path arcs of section 1.2, inputs carry
+setup and hold checks against their clock pin, and outputs carry a
+clock-to-output table over load. ``VDD`` and ``VSS`` appear as plain input
+pins without arcs. The ``scan_en`` pin presents 79.8 fF at SS (run W1).
+
+The model must be timed with propagated clocks. With an ideal clock,
+OpenSTA takes the clock tree delay off every arc. The models were written
+from the func constraints without their ``set_driving_cell`` lines, because
+the driver on a clock pin is otherwise counted into every arc (17.1 ps on
+``clk`` at SS, run W1).
+
+Against the flat block's own timing at SS (netlist and SPEF, clocks
+propagated from their pins, 5% derate on both), the model differs as given
+in the following table (run W1, 558 data ports, slack of the model less
+slack of the flat block).
+
+============== ========================== ==========================
+Ports          Setup                      Hold
+============== ========================== ==========================
+238 inputs     +35.5 to +53.3 ps          +35.6 to +50.3 ps
+285 outputs    -15.4 to +0.1 ps           +26.1 to +226.1 ps
+============== ========================== ==========================
+
+The input checks are written without the derate, which the parent's derate
+does not add to a check, so they are optimistic by about 5% of the clock
+insertion delay and the port path. Each output carries one clock-to-output
+table, from its slowest path, which the parent's hold check also uses. The
+ready outputs, whose fastest paths are far shorter than their slowest,
+are the most optimistic (``enq0_ready`` 216.7 ps, ``deq1_ready``
+226.1 ps). Setup at the boundary can be closed on the model with 53.3 ps
+more margin on inputs. Hold at the boundary must be timed flat, with the
+netlist and the SPEF views.
+
+5 Link memory
 =============
 
 The link memory must apply writes in the order in which it accepts them, over
 both write ports, and must return a written word to any read issued at a
 later edge than the write's acceptance. A read issued at edge ``n`` is
 sampled at edge ``n + 4``, with no valid and no ready on the return. The PCP
-reads an address only after the link memory has accepted its write, reads each
-written word once, and never writes an address whose word it has not yet read
-back. A word offered on ``lmwP`` stays offered until it is accepted, except
-across a core reset or an initialization, which withdraw it.
+reads an address only after the link memory has accepted its write, reads
+each written word once, and never writes an address whose word it has not
+yet read back. A word offered on ``lmwP`` stays offered until it is
+accepted, except across a core reset or an initialization, which withdraw
+it.
 
-5 Physical view
+6 Scan
+======
+
+6.1 Chains
+----------
+
+Every flop of the block is in one of 8 chains from ``scan_in[i]`` to
+``scan_out[i]``. The scan flops have only an inverted output, so a chain of
+an odd number of flops inverts. Chain 1 opens with the ``axi_clk`` flops and
+passes to the ``clk`` flops through the lock-up latch ``scan_lockup_1``
+(``DLLx1_ASAP7_75t_R``, clocked by ``axi_clk``), which holds the last
+``axi_clk`` flop's bit while ``axi_clk`` is high. The following table gives
+the chains of F2's final netlist (run W1).
+
+===== ======= ======== ========= ==========================================
+Chain Flops   Lock-up  Inverting First flop
+===== ======= ======== ========= ==========================================
+0     2,910   --       no        ``u_pipe0.deq_ready``
+1     2,910   1        no        ``u_axi_reset.stage1``
+2     2,910   --       no        ``u_csr.response_data[17]``
+3     2,910   --       no        ``u_csr.response_data[30]``
+4     2,909   --       yes       ``u_pipe0.u_qst.g_newest[2].base[10]``
+5     2,909   --       yes       ``u_pipe0.u_qst.g_newest[47].base[0]``
+6     2,909   --       yes       ``u_core_reset.stage1``
+7     2,909   --       yes       ``u_pipe0.u_qst.g_newest[102].base[6]``
+===== ======= ======== ========= ==========================================
+
+6.2 Shift procedure
+-------------------
+
+In mode ``shift``, ``scan_en`` is held at 1, ``rst_n`` and ``axi_rst_n`` at
+1, and both clock pins carry the same 100 MHz clock with aligned rising
+edges. ``scan_in[i]`` is sampled and ``scan_out[i]`` changes at rising
+edges, with the delays of section 3. A chain is loaded or unloaded in as
+many cycles as it has flops, 2,910 for the longest. The project's scan
+check shifted 3,038 cycles through all 8 chains of F2's netlist and
+compared every bit (run W1). In func ``scan_en`` must be 0, and
+``scan_out`` is then undefined.
+
+7 Physical view
 ===============
 
-The block is a 4:1 strip with a core planned near 342 by 86 um. The outline
-is fixed at RTL freeze from the trial synthesis. Signals use M1 to M7. M8 and
-M9 carry the block's power mesh, and its supply pins are on M9. The following
-table gives the pin sides.
+The die is 385.560 x 96.390 um, and the core inside it is 376.920 x
+94.230 um, inset 4.320 um at the sides and 1.080 um at the top and bottom
+(PCP specification, section 7.1). Signals use M1 to M7. Every signal pin is
+a 0.024 x 0.240 um shape on the die edge. The following table gives the pin
+sides.
 
-====== ================================================================= =====
-Edge   Pins                                                              Count
-====== ================================================================= =====
-north  ``lmw0_``, ``lmr0_`` over the west half, ``lmw1_``, ``lmr1_``     326
+====== ================================================================= ===== =====
+Edge   Pins                                                              Layer Count
+====== ================================================================= ===== =====
+north  ``lmw0_``, ``lmr0_`` over the west half, ``lmw1_``, ``lmr1_``     M5    326
        over the east half
-south  ``enq0_``, ``deq0_`` under the west half, ``enq1_``, ``deq1_``    110
+south  ``enq0_``, ``deq0_`` under the west half, ``enq1_``, ``deq1_``    M5    110
        under the east half
-west   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``,       127
+west   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``,       M4    127
        ``s_axi_*``
-====== ================================================================= =====
+====== ================================================================= ===== =====
 
-6 Power and IR drop
+The LEF abstract blocks M1 to M7 over the whole block up to x = 381.299 um.
+On M8 it blocks only the grid's 18 straps, and M9 holds nothing but the
+supply pins. The GDS holds the register files as empty cells named after
+their masters (12 ``fakeregfile_64x64``, 4 ``fakeregfile_128x64`` and 4
+``fakeregfile_32x46``), which the chip's stream-out must fill with the
+register files' own layout.
+
+8 Power and IR drop
 ===================
 
-The chip's grid connects to the block's M9 supply pins. The block's IR-drop
-limit of 2.5% of the supply per rail is its own share, from those pins to its
-cells. The chip's own drop up to the pins adds to it, and the chip's budget
-must cover the sum. The drop is computed with the register-file power figures
-of the following table.
+8.1 Supply pins
+---------------
+
+The chip's grid connects to the block's supply pins on M9, given in the
+following table. Each pin shape runs across the block from y = 1.071 to
+95.319 um.
+
+====== ======== ======= ======== ============ ===============================
+Pin    Use      Shapes  Width    Pitch        First shape, west edge
+====== ======== ======= ======== ============ ===============================
+VDD    power    35      1.6 um   10.8 um      x = 11.120 um
+VSS    ground   35      1.6 um   10.8 um      x = 8.520 um
+====== ======== ======= ======== ============ ===============================
+
+M9 is the kit's top metal, so the chip's straps meet the pins on M9 itself,
+lying on them at the same x and width. The block's IR analysis fed each
+shape over its whole length, so a parent that joins them at fewer points
+adds a lateral drop along the pins that it must budget.
+
+8.2 IR-drop share
+-----------------
+
+The block's limit of 2.5% of the supply per rail is its own share, from its
+M9 pins to its cells. The drop of the chip's grid up to those pins adds to
+it, so the parent must keep its own drop within the chip's limit less 2.5%.
+The static drop measured on the block is 1.89% on VDD and 1.94% on VSS (run
+V2, with ideal supplies on the 35 pin shapes of each rail and activity from
+the testbench's workload). These figures are estimates (section 8.3), and
+the parent must leave the full 2.5% to the block.
+
+8.3 Register-file power
+-----------------------
+
+The register files have only a typical timing view, and the analyses take
+their power from the figures of the following table rather than from that
+view.
 
 ==================== ===== ============= ========
 Macro                Count Power each    Total
@@ -123,34 +313,81 @@ fakeregfile_32x46    4     1.2 mW        4.8 mW
 all macros           20                  38.8 mW
 ==================== ===== ============= ========
 
-The power of the standard cells comes from the workload run on the final
-netlist and is to be measured at sign-off. The register files have only a
-typical timing view, so the timing views carry a 10% derate on them and their
-figures are estimates.
+The figures enter three analyses. The grid's pitches were chosen by
+OpenROAD's static analysis of the placed block, with each register file
+drawing its figure (2.40% on VDD and 2.45% on VSS, record "Static drop of
+the first power grid"). The sign-off configuration gives them to the
+sign-off command's power analysis, which found 199.95 mW at TT in all, and
+to its static IR analysis (both run V2). Every figure that rests on them is
+an estimate: the register files' power, the block's total power and the IR
+drops. Timing through the register files also rests on their typical-only
+view, read at every corner with a 10% derate, so the slack of paths through
+them and the Liberty arcs of ports that reach them (``lmwP_ready`` into the
+write queue's register file) are estimates too.
 
-7 Scan
-======
-
-In mode ``shift`` (``scan_en`` 1) every flop is in one of 8 chains from
-``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz on both clocks. At the
-planned size each chain holds about 3,100 flops. In mode ``func``
-``scan_en`` must be 0, and ``scan_out`` is then undefined.
-
-8 Hand-off views
+9 Hand-off views
 ================
 
-The Makefile builds the following views from a clean checkout.
+9.1 Building the views
+----------------------
 
-========= ======================================================================
-View      Contents
-========= ======================================================================
-GDS       final layout
-LEF       abstract with pins, obstructions and supply pins
-Liberty   timing model at the slow, typical and fast corners, one corner each
-netlist   final Verilog netlist with scan
-SPEF      extracted parasitics at each corner
-SDC       constraints for the modes ``func`` and ``shift``
-========= ======================================================================
+``make views`` builds the views from the final database
+(``build/pnr/final.odb``) into ``build/views``, each in an OpenROAD session
+of its own. The following table gives them.
 
-The two correlation tables of the flow and the register-file power figures
-above are handed over with them.
+================== ============================================================
+File               Contents and how it is made
+================== ============================================================
+``pcp.gds``        finish's GDS, the register files as empty cells
+``pcp.lef``        ``write_abstract_lef -bloat_occupied_layers``, with the M8
+                   and M9 obstructions replaced by the grid's M8 straps
+``pcp.v``          finish's netlist with scan, without fill and tap cells
+``pcp_func.sdc``   the constraints of each mode, read on the final database
+``pcp_shift.sdc``  and written back with their reference pins
+``pcp_ss.spef``    OpenRCX extraction, one session a corner
+``pcp_tt.spef``
+``pcp_ff.spef``
+``pcp_ss.lib``     ``write_timing_model`` with the parasitics and the
+``pcp_tt.lib``     cell libraries of one corner, one session a corner
+``pcp_ff.lib``
+================== ============================================================
+
+The kit's extraction rules hold a single model, so the three SPEF files hold
+the same values and the corners differ only in their cell libraries. The
+reference pins in the SDC views are register clock pins of the final
+netlist. The two correlation tables (``runs/rc_correlation.txt`` and
+``runs/slack_by_stage.txt``) and the register-file power figures of section
+8.3 are handed over with the views.
+
+9.2 Read-back
+-------------
+
+``make views-check`` reads every view once, in the tool that will use it,
+and writes ``build/views/check.txt``. The LEF is read in OpenROAD, the GDS
+in KLayout, and the netlist, the SPEF files, the SDC files and the Liberty
+models in OpenSTA, where the SS model is also compared with the flat block
+(section 4). The check fails on a missing view, a file that is not read, and
+any message while reading. ``make views-check-fails`` shows it refusing an
+abstract with one pin removed.
+
+On run W1 the read-back passed 45 of 51 items and failed on the parasitics
+of every corner. The views of W1 were made from F2's database as it stood
+before finish renamed the 224 output registers that bear their port's name,
+and a SPEF node of such a port's net reads as a pin of the register, so
+those 224 nets are only partly annotated. The finish of the current flow
+renames them, and V2's parasitics passed on that database.
+
+10 Not checked
+==============
+
+The following were not checked:
+
+- the read-back on a database with the renamed output registers;
+- the TT and FF models against flat timing, which was compared at SS only;
+- hold at the boundary with the chip's own tree, and the block's hold
+  inside the chip;
+- a capture mode, since the block has only func and shift;
+- antenna data in the abstract, which ``write_abstract_lef`` does not give;
+- DRC and LVS of the GDS view beyond the sign-off runs V1 and V2, which
+  list 9 DRC rules and 263 LVS shorts from the route;
+- dynamic IR drop, and the IR drop with the chip's own supply points.

@@ -2,9 +2,9 @@
 .. 2026-12-23-views.rst : hand-off views of F2 and their read-back
 .. ==========================================================================
 
-=======================================
+==========================================
 Hand-off views of F2 and their read-back
-=======================================
+==========================================
 
 1 Views, run W1
 ===============
@@ -54,6 +54,26 @@ Clock       SS         TT         FF
 clk         700.4 ps   544.2 ps   455.7 ps
 axi_clk     659.0 ps   456.9 ps   340.9 ps
 =========== ========== ========== ==========
+
+The SDC views name the register nearest the mean arrival of each clock,
+which the port delays refer to: ``u_pipe1.u_qst.g_newest[42].base[0]/CLK``
+for ``clk`` in func, ``u_pipe0.closed_word[14]/CLK`` for ``clk`` in shift,
+and ``s_axi_rdata[14]/CLK`` for ``axi_clk`` in both.
+
+The scan check of F2's final netlist (``make scan-shift``), whose chains the
+views carry, traced them as follows::
+
+   chain   flops  lockups  buffers  inverters  inverting  first flop / last flop
+   0        2910        0     1113          0         no  u_pipe0.deq_ready / u_csr.count_bus[278]
+   1        2910        1     1257          0         no  u_axi_reset.stage1 / u_csr.response_error
+   2        2910        0     1378          0         no  u_csr.response_data[17] / u_csr.response_data[21]
+   3        2910        0     1308          0         no  u_csr.response_data[30] / u_csr.count_bus[118]
+   4        2909        0     1172          0        yes  u_pipe0.u_qst.g_newest[2].base[10] / u_pipe0.u_qst.g_newest[0].base[15]
+   5        2909        0     1073          0        yes  u_pipe0.u_qst.g_newest[47].base[0] / core_rst_n
+   6        2909        0      833          0        yes  u_core_reset.stage1 / u_pipe0.u_qst.g_newest[93].base[2]
+   7        2909        0      771          0        yes  u_pipe0.u_qst.g_newest[102].base[6] / u_pipe0.u_qst.g_newest[102].base[5]
+   total   23276 flops in 8 chains
+   SCAN PASS 8 chains, 3038 shift cycles
 
 2 Read-back
 ===========
@@ -106,6 +126,20 @@ to refuse it::
 
 3 Timing model against flat timing
 ==================================
+
+Each model carries the insertion delay of its clocks as clock-tree-path
+arcs on the clock pins. Their rising values, and the capacitance of the
+``scan_en`` pin, are given in the following table.
+
+========================== ========== ========== ==========
+Arc                        SS         TT         FF
+========================== ========== ========== ==========
+clk, shortest              552.4 ps   420.7 ps   346.7 ps
+clk, longest               732.3 ps   559.8 ps   470.8 ps
+axi_clk, shortest          597.3 ps   414.1 ps   308.8 ps
+axi_clk, longest           632.8 ps   439.9 ps   329.3 ps
+scan_en pin                79.8 fF    79.9 fF    80.1 fF
+========================== ========== ========== ==========
 
 The SS model was timed in a one-instance top and the flat block in its
 netlist with the SS parasitics, both with clocks propagated from their pins,
