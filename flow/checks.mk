@@ -146,7 +146,8 @@ OWN_CHECKS = \
   slvt_share="slvt-share slvt-share-fails" \
   utilization="-o $(FLOORPLAN_GOOD) floorplan-final floorplan-fails" \
   rc_correlation="-o $(PNR_DIR)/rc/final.nets.csv rc-correlation rc-correlation-fails" \
-  slack_by_stage="$(addprefix -o ,$(ENDPOINT_FILES)) slack-by-stage slack-by-stage-fails"
+  slack_by_stage="$(addprefix -o ,$(ENDPOINT_FILES)) slack-by-stage slack-by-stage-fails" \
+  views_check="views-check views-check-fails"
 
 own-checks:
 	@MAKE="$(MAKE)" OWN_CHECK_TIMEOUT=$(OWN_CHECK_TIMEOUT) scripts/own_checks.sh $(CHECKS_DIR)/own $(OWN_CHECKS)
