@@ -210,7 +210,8 @@ an odd number of flops inverts. Chain 1 opens with the ``axi_clk`` flops and
 passes to the ``clk`` flops through the lock-up latch ``scan_lockup_1``
 (``DLLx1_ASAP7_75t_R``, clocked by ``axi_clk``), which holds the last
 ``axi_clk`` flop's bit while ``axi_clk`` is high. The following table gives
-the chains of F2's final netlist (run W1).
+the chains of F2's final netlist, as the project's scan check traced them
+(run F2).
 
 ===== ======= ======== ========= ==========================================
 Chain Flops   Lock-up  Inverting First flop
@@ -234,7 +235,7 @@ edges. ``scan_in[i]`` is sampled and ``scan_out[i]`` changes at rising
 edges, with the delays of section 3. A chain is loaded or unloaded in as
 many cycles as it has flops, 2,910 for the longest. The project's scan
 check shifted 3,038 cycles through all 8 chains of F2's netlist and
-compared every bit (run W1). In func ``scan_en`` must be 0, and
+compared every bit (run F2). In func ``scan_en`` must be 0, and
 ``scan_out`` is then undefined.
 
 7 Physical view

@@ -338,5 +338,6 @@ views-check-fails:
 	  cat $(VIEWS_BAD_DIR)/check.log; echo "views-check passed an abstract without lmw0_valid"; exit 1; \
 	fi
 	@grep "^fail" $(VIEWS_BAD_DIR)/check.log
-	@grep -q "^fail lef_pins_north *325 pins" $(VIEWS_BAD_DIR)/check.log
+	@grep -q "^fail lef_pins_north *325 pins" $(VIEWS_BAD_DIR)/check.log \
+	  || { cat $(VIEWS_BAD_DIR)/check.log; echo "views-check failed for another reason"; exit 1; }
 	@echo "views-check refused the abstract without lmw0_valid, as it must"

@@ -2,9 +2,6 @@
 # views_check_abstract.tcl : read-back of the LEF abstract in OpenROAD
 # ============================================================================
 
-# Prints one 'pass' or 'fail' line for each item and 'done' at the end; the
-# caller fails on a missing 'done', on any 'fail' and on any warning in the log.
-
 set lef     $env(CHECK_LEF)
 set top     $env(TOP)
 set width   385.560

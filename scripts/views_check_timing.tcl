@@ -2,11 +2,6 @@
 # views_check_timing.tcl : read-back of netlist, SPEF, SDC and Liberty
 # ============================================================================
 
-# CHECK_PART flat   netlist and SS parasitics, port slack of the flat block
-#            model  the three timing models, port slack of the SS model
-#            func   netlist, TT parasitics and the func constraints
-#            shift  netlist, FF parasitics and the shift constraints
-
 set part  $env(CHECK_PART)
 set views $env(VIEWS_DIR)
 set top   $env(TOP)
@@ -52,8 +47,10 @@ proc read_block {corner spef_corner} {
     return 0
   }
   link_design $::top
+
   set spef [file join $::views ${::top}_$spef_corner.spef]
   read_view spef_${spef_corner}_read $spef read_spef
+
   # A driver without a load (an unread input, an unused register-file
   # output) has no wire to annotate. Any other driver must be annotated whole.
   sta::redirect_string_begin
@@ -164,18 +161,21 @@ proc port_slacks {{scene ""}} {
 
 switch $part {
   flat {
+    # Netlist, SS parasitics and the flat block's port slack
     if {[read_block slow ss]} {
       compare_constraints 1
+      set slacks [port_slacks]
       set channel [open [file join $work flat_ss.txt] w]
-      dict for {name values} [port_slacks] {
+      dict for {name values} $slacks {
         puts $channel "$name $values"
       }
       close $channel
-      result 1 flat_port_slack "[llength [concat [all_inputs -no_clocks] [all_outputs]]] ports timed flat at SS"
+      result 1 flat_port_slack "[dict size $slacks] data ports timed flat at SS"
     }
   }
 
   func - shift {
+    # Netlist with TT parasitics and the func constraints, or FF and shift
     set spef_corner [dict get {func tt shift ff} $part]
     if {[read_block [dict get {tt typical ff fast} $spef_corner] $spef_corner]} {
       if {[read_view sdc_${part}_read [file join $views ${top}_$part.sdc] read_sdc]} {
@@ -188,7 +188,8 @@ switch $part {
   }
 
   model {
-    # One corner for each model, so that each is timed with its own arcs.
+    # The three models, each in a corner of its own so that it is timed
+    # with its own arcs, and the SS model against the flat block.
     set corners {}
     foreach corner {ss tt ff} {
       if {[file readable [file join $views ${top}_$corner.lib]]} {
