@@ -260,7 +260,7 @@ west   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``,       M4    1
 
 The LEF abstract blocks M1 to M7 over the whole block up to x = 381.299 um.
 On M8 it blocks only the grid's 18 straps, and M9 holds nothing but the
-supply pins. The GDS holds the register files as empty cells named after
+supply pins (run W1). The GDS holds the register files as empty cells named after
 their masters (12 ``fakeregfile_64x64``, 4 ``fakeregfile_128x64`` and 4
 ``fakeregfile_32x46``), which the chip's stream-out must fill with the
 register files' own layout.
@@ -272,8 +272,8 @@ register files' own layout.
 ---------------
 
 The chip's grid connects to the block's supply pins on M9, given in the
-following table. Each pin shape runs across the block from y = 1.071 to
-95.319 um.
+following table (run W1). Each pin shape runs across the block from
+y = 1.071 to 95.319 um.
 
 ====== ======== ======= ======== ============ ===============================
 Pin    Use      Shapes  Width    Pitch        First shape, west edge
