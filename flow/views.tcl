@@ -84,8 +84,9 @@ if {$view eq "abstract"} {
 # ----------------------------------------------------------------------------
 
 # The port delays refer to the register nearest the mean clock arrival,
-# which the sign-off command's helper finds on the built tree. The written
-# file names that register's clock pin, so it reads without the helper.
+# which at_mean_arrival of the sign-off command's sdc.tcl finds on the built
+# tree. The written file names that register's clock pin, so it reads
+# without sdc.tcl.
 if {$view eq "sdc"} {
   set mode [setting VIEW_MODE]
   read_slow_libs
