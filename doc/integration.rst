@@ -124,18 +124,19 @@ register nearest that mean as the reference pin of each delay. The
 following table gives the delay allowed outside the block in func, and what
 is left inside after the setup uncertainty. Minimum delays are 0.
 
-======================================================== ======== ========= ========= ===========
-Ports                                                    Clock    Input     Output    Left inside
-======================================================== ======== ========= ========= ===========
-``lmwP_ready``, ``lmrP_word`` in; ``lmwP_valid``,        clk      410 ps    410 ps    472 ps
-``lmwP_addr``, ``lmwP_word``, ``lmrP_valid``,
-``lmrP_addr`` out
-``enqP_valid``, ``enqP_queue``, ``enqP_ptr``,            clk      365 ps    365 ps    517 ps
-``deqP_valid``, ``deqP_queue`` in; ``enqP_ready``,
-``deqP_ready``, ``deqP_rsp_*`` out
-``s_axi_*``                                              axi_clk  1.0 ns    1.0 ns    791 ps
-``scan_en``, ``scan_in`` in; ``scan_out`` out            clk      410 ps    410 ps    472 ps
-======================================================== ======== ========= ========= ===========
+============= ============================================= ======== ======= ======= ===========
+Group         Ports                                         Clock    Input   Output  Left inside
+============= ============================================= ======== ======= ======= ===========
+link memory   in ``lmwP_ready``, ``lmrP_word``;             clk      410 ps  410 ps  472 ps
+              out ``lmwP_valid``, ``lmwP_addr``,
+              ``lmwP_word``, ``lmrP_valid``, ``lmrP_addr``
+queues        in ``enqP_valid``, ``enqP_queue``,            clk      365 ps  365 ps  517 ps
+              ``enqP_ptr``, ``deqP_valid``, ``deqP_queue``;
+              out ``enqP_ready``, ``deqP_ready``,
+              ``deqP_rsp_*``
+AXI4-Lite     every ``s_axi_*`` port                        axi_clk  1.0 ns  1.0 ns  791 ps
+scan          in ``scan_en``, ``scan_in``; out ``scan_out`` clk      410 ps  410 ps  472 ps
+============= ============================================= ======== ======= ======= ===========
 
 The reset pins have bounds of their own. A change of ``rst_n`` must reach
 its synchronizer within 909 ps, and one of ``axi_rst_n`` within 1,818 ps,
@@ -336,22 +337,23 @@ write queue's register file) are estimates too.
 (``build/pnr/final.odb``) into ``build/views``, each in an OpenROAD session
 of its own. The following table gives them.
 
-================== ============================================================
-File               Contents and how it is made
-================== ============================================================
-``pcp.gds``        finish's GDS, the register files as empty cells
-``pcp.lef``        ``write_abstract_lef -bloat_occupied_layers``, with the M8
-                   and M9 obstructions replaced by the grid's M8 straps
-``pcp.v``          finish's netlist with scan, without fill and tap cells
-``pcp_func.sdc``   the constraints of each mode, read on the final database
-``pcp_shift.sdc``  and written back with their reference pins
-``pcp_ss.spef``    OpenRCX extraction, one session a corner
-``pcp_tt.spef``
-``pcp_ff.spef``
-``pcp_ss.lib``     ``write_timing_model`` with the parasitics and the
-``pcp_tt.lib``     cell libraries of one corner, one session a corner
-``pcp_ff.lib``
-================== ============================================================
+========= ========================================= ==============================================
+View      Files                                     Made by
+========= ========================================= ==============================================
+GDS       ``pcp.gds``                               finish, with the register files as empty cells
+LEF       ``pcp.lef``                               ``write_abstract_lef -bloat_occupied_layers``,
+                                                    its M8 and M9 obstructions replaced by the
+                                                    grid's M8 straps
+netlist   ``pcp.v``                                 finish, with scan, without fill and tap cells
+SDC       ``pcp_func.sdc``, ``pcp_shift.sdc``       each mode's constraints, read on the final
+                                                    database and written back with their
+                                                    reference pins
+SPEF      ``pcp_ss.spef``, ``pcp_tt.spef``,         OpenRCX, one session a corner
+          ``pcp_ff.spef``
+Liberty   ``pcp_ss.lib``, ``pcp_tt.lib``,           ``write_timing_model`` with the parasitics and
+          ``pcp_ff.lib``                            cell libraries of one corner, one session a
+                                                    corner
+========= ========================================= ==============================================
 
 The kit's extraction rules hold a single model, so the three SPEF files hold
 the same values and the corners differ only in their cell libraries. The
