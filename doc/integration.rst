@@ -284,9 +284,10 @@ VSS    ground   35      1.6 um   10.8 um      x = 8.520 um
 ====== ======== ======= ======== ============ ===============================
 
 M9 is the kit's top metal, so the chip's straps meet the pins on M9 itself,
-lying on them at the same x and width. The block's IR analysis fed each
-shape over its whole length, so a parent that joins them at fewer points
-adds a lateral drop along the pins that it must budget.
+lying on them at the same x and width. The block's IR analyses took the
+pin shapes themselves as ideal supplies (run V2), over their whole length
+(record "Static drop of the first power grid"), so a parent that joins
+them at fewer points adds a drop along the pins, which it must budget.
 
 8.2 IR-drop share
 -----------------
