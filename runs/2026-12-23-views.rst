@@ -10,9 +10,9 @@ Hand-off views of F2 and their read-back
 ===============
 
 The views were written from F2's database (``build/pnr/final.odb``, with
-``final.gds`` and ``final.v`` of the same finish) by make, target by target
-with at most three threads, one OpenROAD session a view. Each session's time and peak
-memory are given in the following table.
+``final.gds`` and ``final.v`` of the same finish) by make, target by
+target with at most three threads, one OpenROAD session a view. Each
+session's time and peak memory are given in the following table.
 
 =================== ======================================= =========== =======
 View                Session                                 Time        Memory
@@ -28,15 +28,20 @@ View                Session                                 Time        Memory
 ``pcp_ff.lib``      write_timing_model at FF                125 s       2.7 GB
 =================== ======================================= =========== =======
 
-The kit's rules hold a
-single model, so the three SPEF files differ only in their date line, and
-the SS file equals the flow's own ``final.spef`` apart from that line.
+A second ``make views THREADS=3``, after a change of a comment in
+``flow/views.tcl``, ran all nine sessions again in 10.5 minutes at 2.65 GB
+peak, with the same figures. The kit's rules hold a single model, so the
+three SPEF files differ only in their date line, and the SS file equals the
+flow's own ``final.spef`` apart from that line.
 
 Finish was not run again. Its stamp records the ``flow/finish.tcl`` of
 commit b68f27b, and commit 16bffeb added the renaming of the 224 output
 registers that bear their port's name, so make would have redone finish.
-The four outputs of finish were held as they are (``make -o`` on each), and
-the views are those of F2 before the renaming, as sign-off run V1 saw it.
+The four outputs of finish were held as they are, and the views are those
+of F2 before the renaming, as sign-off run V1 saw it::
+
+   make -o build/pnr/final.odb -o build/pnr/final.def -o build/pnr/final.v \
+        -o build/pnr/final.gds THREADS=3 views
 
 The clock arrival at the port registers, without a driving cell on the clock
 pins, as each Liberty session printed it::
