@@ -269,25 +269,76 @@ $(PICTURE): flow/picture.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
 # Hand-off views
 # ============================================================================
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _func.sdc _slow.lib _typical.lib _fast.lib .spef .gds)
+# Each view is written in an OpenROAD session of its own from the final
+# database: the abstract, the constraints of each mode, and the parasitics
+# and timing model of each corner. GDS and netlist are finish's own.
+VIEW_CORNERS = ss tt ff
+VIEW_MODES   = func shift
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+VIEWS_TCL    = flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
+
 views: $(VIEW_FILES)
 
-$(STAMP_DIR)/views_abstract.sha: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
+.PRECIOUS: $(STAMP_DIR)/views_sdc_%.sha $(STAMP_DIR)/views_spef_%.sha $(STAMP_DIR)/views_lib_%.sha
+
+$(STAMP_DIR)/views_abstract.sha: $(VIEWS_TCL) FORCE
 	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc &: $(STAMP_DIR)/views_abstract.sha
-	VIEW_CORNER=abstract $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_abstract.log flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(STAMP_DIR)/views_abstract.sha
+	VIEW=abstract $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_abstract.log flow/views.tcl
 
-$(STAMP_DIR)/views_%.sha: flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef FORCE
+$(STAMP_DIR)/views_sdc_%.sha: $(VIEWS_TCL) constraints/$(TOP)_%.sdc FORCE
 	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_%.sha
-	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views_sdc_%.sha
+	VIEW=sdc VIEW_MODE=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_sdc_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
+$(STAMP_DIR)/views_spef_%.sha: $(VIEWS_TCL) $(RCX_RULES) FORCE
+	$(call stamp,$(RCX_SETTINGS) VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/views_spef_%.sha
+	VIEW=spef VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_spef_$*.log flow/views.tcl
+
+$(STAMP_DIR)/views_lib_%.sha: $(VIEWS_TCL) $(VIEWS_DIR)/$(TOP)_%.spef FORCE
+	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_lib_%.sha
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_lib_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# Read-back of the views
+# ============================================================================
+
+# Each view is read once in the tool that will use it, and the report goes
+# to $(VIEWS_DIR)/check.txt. The rule does not build the views, so that a
+# missing one fails the check instead of being made.
+.PHONY: views-check views-check-fails
+
+views-check:
+	VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) sh scripts/views_check.sh
+
+# The abstract with one link pin removed must be refused.
+VIEWS_BAD_DIR = build/tests/views_bad
+
+views-check-fails:
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/$$view; done
+	@rm $(VIEWS_BAD_DIR)/$(TOP).lef
+	sed -f tests/cases/views_lef_pin_removed.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD_DIR)/$(TOP).lef
+	@if VIEWS_DIR=$(VIEWS_BAD_DIR) TOP=$(TOP) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CHECK_PARTS=abstract \
+	    sh scripts/views_check.sh > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
+	  cat $(VIEWS_BAD_DIR)/check.log; echo "views-check passed an abstract without lmw0_valid"; exit 1; \
+	fi
+	@grep "^fail" $(VIEWS_BAD_DIR)/check.log
+	@grep -q "^fail lef_pins_north *325 pins" $(VIEWS_BAD_DIR)/check.log \
+	  || { cat $(VIEWS_BAD_DIR)/check.log; echo "views-check failed for another reason"; exit 1; }
+	@echo "views-check refused the abstract without lmw0_valid, as it must"

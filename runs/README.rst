@@ -1,14 +1,9 @@
-.. ==========================================================================
-.. README.rst : table of PCP runs
-.. ==========================================================================
-
-==========
-PCP runs
-==========
-
+.. ===================================================================.. README.rst : table of PCP runs
+.. ===================================================================
+===PCP runs
+===
 1 Table of runs
-===============
-
+========
 The following table gives every run that decided something, failed ones
 too, in the order they ran. Slack is at the slow corner (SS) with the func
 SDC: without wires after synthesis, with placement parasitics and ideal
@@ -17,10 +12,8 @@ the standard-cell area without the register files. A dash means that the
 stage did not produce the figure. Each run has a record, named in the last
 column.
 
-===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
-Run   Netlist                   Cells    Stage reached WNS ps    TNS ns      Hold ps   Overflow  DRC   Area um2  Record
-===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
-S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     --        --        --    19,824    2026-12-21-synth-trial
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================Run   Netlist                   Cells    Stage reached WNS ps    TNS ns      Hold ps   Overflow  DRC   Area um2  Record
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     --        --        --    19,824    2026-12-21-synth-trial
 S2    first RTL, depth 3        151,605  synthesis     -1,611    -22,730     --        --        --    17,759    size
 S3    first RTL, depth 2        136,211  synthesis     -1,475    -17,048     --        --        --    15,758    size
 C1    P1's placement            80,291   clock tree    -3,067    --          -84       --        --    16,196    2026-12-22-cts-first-tree
@@ -59,8 +52,8 @@ V1    F2's GDS, sign-off        88,395   sign-off      -229.3    -20.6       -62
 V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62       --        9     18,146    2026-12-22-third-full-pass
 E1    F2's database             88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
 E2    F2's database, fitted kit 88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
-===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
-
+W1    F2's database             88,395   views         --        --          --        --        --    --        2026-12-23-views
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
 flops, a scan netlist of 14,172.7 um2 of standard cells, a core of 376.920 x
@@ -71,6 +64,9 @@ after F1: WNS -30.43 ps and TNS -383.5 ps at SS, worst from
 ``u_pipe1.u_dec.driven_r`` to ``u_pipe1.op_open_queue[4]``, 19,860 um2 at
 56%, 3.0% SLVT, 8 chains of 2,909 or 2,910 flops, and a trial global route
 without overflow.
+
+W1 wrote the hand-off views of F2's database as it stood before the
+renaming of V2, and read them back.
 
 P2's overflow comes from a trial global route of its placed database. R1's
 DRC figure is the detailed router's marker count after its round 8, while it
@@ -107,8 +103,7 @@ setup repair to stay inside its time (record "First placements of the
 synthesized block").
 
 2 Records
-=========
-
+==
 Each record gives the tool's own lines, the diagnosis, the fix that followed
 and the figures before and after. ``size.rst`` holds the cell counts of the
 synthesis runs at each prefetch depth.
