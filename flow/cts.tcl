@@ -116,8 +116,25 @@ set east_root [buffer_chain $trunk_end clk_east \
   [list $x_mid $trunk_y [expr {$x_mid + $quarter}] $trunk_y] $east_loads 0]
 puts "cts: trunk to $trunk_end, roots $west_root with [llength $west_loads] sinks and $east_root with [llength $east_loads]"
 
+# axi_clk follows a copy of the west branch's path: the same buffers at the
+# same spacing over the same length, a track band above the trunk. Its tree
+# then starts at the core clock's root arrival at every corner, where a chain
+# of small delay cells tracked it only at the slow corner (the lock-up latch
+# of chain 1 missed hold at FF by 56 ps in run V2).
+set axi_root ""
+set axi_port [$block findBTerm axi_clk]
+if {$axi_port ne "NULL" && [setting AXI_TRUNK 0]} {
+  set axi_box [$axi_port getBBox]
+  set axi_x   [expr {max([$axi_box xMax], [$core xMin])}]
+  set axi_y   [expr {([$axi_box yMin] + [$axi_box yMax]) / 2}]
+  set axi_trunk_y [expr {$trunk_y + round([setting AXI_TRUNK_OFFSET] * $dbu)}]
+  set axi_root [buffer_chain [[$axi_port getNet] getName] clk_axi_trunk \
+    [list $axi_x $axi_y $axi_x $axi_trunk_y $x_mid $axi_trunk_y [expr {$x_mid - $quarter}] $axi_trunk_y] all 1]
+  puts "cts: axi_clk trunk to $axi_root"
+}
+
 # The trunk is placed where it was drawn, then held.
-set trunk_cells [get_cells {clk_trunk_* clk_west_* clk_east_*}]
+set trunk_cells [get_cells {clk_trunk_* clk_west_* clk_east_* clk_axi_trunk_*}]
 detailed_placement
 foreach cell $trunk_cells {
   [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
@@ -137,23 +154,67 @@ foreach cell $trunk_cells {
 # trunk gets a rule of its own below.
 set_wire_rc -clock -layer M5
 
+# Clock gates
+# Most gates clock 2 to 16 registers lying within a few microns. The builder
+# put three buffers below each of them and then balanced the ungated
+# registers against those subtrees with chains of delay buffers (650 ps
+# insertion, 6,680 tree buffers in run C6). A gate of up to CTS_GATE_DIRECT
+# registers therefore drives them itself, sized up to CTS_GATE_CELL, and
+# only larger gated nets get a tree of their own.
+set gate_direct [setting CTS_GATE_DIRECT 0]
+set clock_nets  [list $west_root $east_root]
+if {$axi_root ne ""} {
+  lappend clock_nets $axi_root
+} elseif {[$block findBTerm axi_clk] ne "NULL"} {
+  lappend clock_nets [[[$block findBTerm axi_clk] getNet] getName]
+}
+set direct_gates 0
+if {$gate_direct > 0} {
+  set gate_master [[ord::get_db] findMaster [setting CTS_GATE_CELL]]
+  if {$gate_master eq "NULL"} {
+    fail "no clock gate cell [setting CTS_GATE_CELL]"
+  }
+  set large_gate_master [[ord::get_db] findMaster [setting CTS_GATE_CELL_LARGE]]
+  if {$large_gate_master eq "NULL"} {
+    fail "no clock gate cell [setting CTS_GATE_CELL_LARGE]"
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks 0
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        incr sinks
+      }
+    }
+    if {$sinks > [setting CTS_GATE_LARGE 24]} {
+      $inst swapMaster $large_gate_master
+    } else {
+      $inst swapMaster $gate_master
+    }
+    if {$sinks > $gate_direct} {
+      lappend clock_nets [$gated getName]
+    } else {
+      incr direct_gates
+    }
+  }
+  puts "cts: $direct_gates clock gates drive their registers directly, [expr {[llength $clock_nets] - 3}] gated nets get a tree"
+  set tree_nets [list -clk_nets [join $clock_nets " "]]
+} else {
+  set tree_nets {}
+}
+
 clock_tree_synthesis \
   -root_buf  [setting CTS_ROOT_BUFFER] \
   -buf_list  [setting CTS_BUFFERS] \
   -sink_clustering_enable \
   -repair_clock_nets \
   -dont_use_dummy_load \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$tree_nets \
+  {*}[setting CTS_OPTIONS {}]
 
-# ----------------------------------------------------------------------------
-# Macro clock pins on the register tree
-# ----------------------------------------------------------------------------
-
-# Each register file gets a buffer of its own beside its clock pins, because
-# a clock pin of 25 fF on a leaf net would slow its registers. The buffer
-# hangs on the tree above the nearest free leaf buffer, one that reaches the
-# root through buffers alone, so that the macro is never behind a clock
-# gate. It starts on the net that feeds that leaf buffer.
 proc ungated {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -171,6 +232,66 @@ proc ungated {net} {
     set net [$input getNet]
   }
 }
+
+# Ungated registers
+# A register behind a clock gate is clocked one gate delay after a leaf
+# buffer, and an ungated one on the same leaf at once (45 ps apart at SS in
+# the trial). The ungated registers of each leaf net get one buffer of
+# CTS_UNGATED_BUFFER in front of them, so that both kinds hang one cell
+# below the leaf.
+set ungated_buffer [setting CTS_UNGATED_BUFFER {}]
+set ungated_nets 0
+if {$ungated_buffer ne ""} {
+  set leaf_loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {[$driver_master isSequential] || ![string match BUF* [$driver_master getName]]} continue
+    if {[string match clk_trunk_* [[$driver getInst] getName]] || [string match clk_axi_trunk_* [[$driver getInst] getName]]} continue
+    if {![ungated $net]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+        lappend pins [$iterm getInst]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $pins] > 0} {
+      lappend leaf_loads [list [$net getName] $pins]
+    }
+  }
+  foreach entry $leaf_loads {
+    lassign $entry net_name names
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+      lassign [split $name /] inst pin
+      lappend pins [get_pins "[$inst getName]/$pin"]
+      lassign [$inst getLocation] px py
+      set x [expr {$x + $px / double($dbu) / [llength $names]}]
+      set y [expr {$y + $py / double($dbu) / [llength $names]}]
+    }
+    insert_buffer -buffer_cell $ungated_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name clk_ungated -net_name clk_ungated
+    incr ungated_nets
+  }
+  puts "cts: ungated registers of $ungated_nets leaf nets behind a buffer of their own"
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each register file gets a buffer of its own beside its clock pins, because
+# a clock pin of 25 fF on a leaf net would slow its registers. The buffer
+# hangs on the tree above the nearest free leaf buffer, one that reaches the
+# root through buffers alone, so that the macro is never behind a clock
+# gate. It starts on the net that feeds that leaf buffer.
 
 set trunk_names {}
 foreach cell $trunk_cells {
@@ -444,5 +565,29 @@ puts "cts: $delayed delay buffers in front of early port registers"
 global_connect
 estimate_parasitics -placement
 
+# Tree figures
+set tree_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict incr tree_cells [[[$driver getInst] getMaster] getName]
+  }
+}
+dict for {master count} $tree_cells {
+  puts [format "tree: %-24s %6d" $master $count]
+}
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set arrivals [lsort -real $arrivals]
+set count [llength $arrivals]
+puts [format "tree: clk at %d registers, mean %.1f ps, min %.1f, 5%% %.1f, 95%% %.1f, max %.1f" $count \
+  [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [lindex $arrivals 0] \
+  [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]] [lindex $arrivals end]]
 stage_figures 4_cts_tree
 save_stage 4_cts_tree
