@@ -483,6 +483,67 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock gates with a tree of their own
+# ----------------------------------------------------------------------------
+
+# A gate of more than CTS_GATE_DIRECT registers has a tree below it, which
+# clocks its registers two or three buffers after the others. Its clock pin
+# moves up the tree above its leaf buffer to the level that brings their
+# mean arrival nearest the mean of all registers.
+set register_mean [mean_arrival clk]
+set gate_sums [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set upper [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$upper getMaster] getName]]} {
+      dict lappend gate_sums [$upper getName] [get_property $pin arrival_max_rise]
+      break
+    }
+    if {[[$upper getMaster] isSequential] || [$upper getFirstInput] eq "NULL"} break
+    set net [[$upper getFirstInput] getNet]
+  }
+}
+set raised 0
+foreach gated_name $clock_nets {
+  set gated [$block findNet $gated_name]
+  set driver [$gated getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  set gate [$driver getInst]
+  if {![dict exists $gate_sums [$gate getName]]} continue
+  set arrivals [dict get $gate_sums [$gate getName]]
+  set count [llength $arrivals]
+  set sum [tcl::mathop::+ {*}$arrivals]
+  set late [expr {$sum / $count - $register_mean}]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set base [net_arrival $net]
+  set best $net
+  set best_error [expr {abs($late)}]
+  while {1} {
+    set upper [$net getFirstOutput]
+    if {$upper eq "NULL" || [[[$upper getInst] getMaster] isSequential]} break
+    if {[[$upper getInst] getName] in $trunk_names} break
+    set net [[[$upper getInst] getFirstInput] getNet]
+    set error [expr {abs($late - ($base - [net_arrival $net]))}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr raised
+  }
+  puts [format "cts: gate %-40s %3d registers %5.1f ps late, %5.1f from the mean after the move" \
+    [$gate getName] $count $late $best_error]
+}
+puts "cts: $raised clock gates moved up the tree"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # AXI clock
 # ----------------------------------------------------------------------------
 
