@@ -167,14 +167,15 @@ table gives them.
        low. When it rises and the pointer is requested, the write, the link
        read, its return and the expansion take about 9 cycles against 6.
      - high
-     - Open. The 6-cycle bound covers runs in the prefetch queue, the slots
-       and the open word. A run in the write queue waits for the link round
-       trip, because serving it from the write queue would need a search of
-       32 bases and a second read of its macros. Listed as open in the
-       specification.
+     - Fixed. The address copy's look-up in R1 also gives the word's place
+       in the queue, and a word in the head or skid register is loaded into
+       its slot over the link-return bus while it waits. It is still written
+       and read back, and it is expanded only in the step that issues its
+       read, after the write is accepted (specification, sections 3.4, 3.8
+       and 3.10). The write-queue macros keep their single reader.
      - Bench run test=link (a head run held in the write queue and
-       requested once the link accepts it). Its latency is not checked
-       against a bound.
+       requested once the link accepts it). Its latency is not yet checked
+       against the bound.
    * - S3
      - The slot-write buffer holds five entries. Link returns block one slot
        macro while write-throughs fill it, and a waiting refresh adds a sixth

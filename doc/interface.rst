@@ -231,9 +231,21 @@ request is answered within 6 cycles when all of the following hold:
   one request a cycle;
 - no QSEL snapshot is waiting for the pipe's tables.
 
-An ``empty`` or ``error`` answer with no earlier request outstanding also
-comes within 6 cycles. A run that waits in the write queue or in the link
-memory is answered after the link round trip (section 4.5).
+A pointer whose run was queued for the link memory also meets the second
+condition when all of the following hold, with ``T`` the edge at which
+``lmwP_ready`` accepts the run's word:
+
+- the word is offered on ``lmwP_valid`` at every edge from ``T - 4`` to
+  ``T``;
+- ``T`` is at most 2 edges after the request's acceptance edge;
+- the queue's pointer before the run was answered at an edge no later than
+  ``T - 2``;
+- the pipe's other queues hold no pointer from ``T - 10`` to the answer.
+
+If only the second of these fails, the answer is sampled at most 7 edges
+after ``T``. An ``empty`` or ``error`` answer with no earlier request
+outstanding also comes within 6 cycles. Any other run that was queued for the
+link memory is answered after the link round trip (section 4.5).
 
 4.4 Link write
 --------------
@@ -259,7 +271,9 @@ A read is issued by ``lmrP_valid`` high at a rising edge ``n``, with
 ``lmrP_addr``. The link memory drives the word on ``lmrP_word`` so that it is
 sampled at edge ``n + 4``. There is no ready and no valid on the return. The
 PCP reads a link address only after the write of that word has been
-accepted, and reads each written word exactly once.
+accepted, and reads each written word exactly once. When the PCP already
+holds the word, taken from its write queue while the word waited there, the
+read is issued all the same and its data is not used.
 
 4.6 AXI4-Lite
 -------------

@@ -104,6 +104,12 @@ to that word alone, because a pointer is not enqueued again until a dequeue
 answer has returned it. No live link entry is overwritten, and each written
 word is read exactly once.
 
+A far word that still waits in the write queue when its queue reaches it is
+also loaded into its slot from the write queue (section 3.4). It is written
+and read back all the same, and no pointer of it is expanded before that
+read has been issued, so the rules above hold for it too. Only the read's
+data is not waited for.
+
 The link memory is assumed to apply writes in the order in which it accepts
 them, over both write ports, and to return a written word to any read issued
 at a later edge than the write's acceptance.
@@ -140,7 +146,8 @@ level ``pcp`` adds the register block and one reset synchronizer per domain.
        write stage, link reads
    * - write queue
      - ``pcp_wq``
-     - in-order queue of far words to the link write port, address copy
+     - in-order queue of far words to the link write port, address copy,
+       loads of waiting words into slots
    * - refill pick
      - ``pcp_pick``, ``pcp_first``
      - round-robin choice of one queue in 128
@@ -211,10 +218,10 @@ each queue. The following table lists it.
      - Bits
      - Meaning
    * - state word
-     - 11
+     - 12
      - head closed, next closed, head slot, head fully expanded, pointers of
        the head already expanded (4 bits), open word exists, open head has
-       pointers left, far words exist
+       pointers left, far words exist, next word loaded
    * - fetch in flight, fetch slot
      - 1 + 1
      - a link read of the queue is in flight, and the slot it will fill
@@ -251,6 +258,12 @@ base takes the pushed word's base. After a fetch more far words exist exactly
 when the fetched word's next base differs from the newest base. This is exact
 because a pointer is unique while it is queued. The newest base is read only
 while the far-words bit is set, so it needs no initialization.
+
+The next-loaded bit is set when the far word after a closed head has been
+loaded into the other slot from the write queue, and it is cleared by the
+link read of that word (section 3.8). It is set only while the next word is
+not closed and far words exist, so it implies both, and no close goes into
+the slot that it holds.
 
 The write queue holds the only other per-word record, an address copy of 32
 entries with a valid bit each, written at a push and cleared at the link
@@ -365,13 +378,42 @@ buffer never overflows (PCP design review, S3).
 ---------------
 
 E2 pushes each far word into the pipe's write queue, 32 entries in order. The
-oldest words sit in a head register, which drives ``lmwP_*``, and a skid
-register, and the rest in the two macros. The head is held until the link
-memory accepts it. A push can happen in the cycle of a transfer. The address
-copy of section 2.3 is written at the push and cleared at the transfer, and
-the refill engine looks up the address of every link read in it. The look-up
-is made in R1, a cycle before the read is decided, and a push in that cycle
-counts as already in the copy.
+oldest word sits in a head register, which drives ``lmwP_*``, the second in
+a skid register, and the rest in the two macros. The head is held until the
+link memory accepts it. A push can happen in the cycle of a transfer. The
+macros' single read port moves words into the head and skid registers and
+has no other reader.
+
+The address copy of section 2.3 is written at the push and cleared at the
+transfer, and the refill engine looks up the address of every link read in
+it. The look-up is made in R1, a cycle before the read is decided, and a push
+in that cycle counts as already in the copy. Besides the hit it reports
+whether the address is that of the first, second or third word still waiting,
+by three masks decoded from the copy's read pointer, so these flags have the
+depth of the hit itself. They are registered, and in R2, with a transfer at
+the edge between R1 and R2 moving every word up by one, they tell whether the
+word is now in the head register or in the skid register.
+
+A word found in either register in R2 can be loaded into a prefetch slot
+(section 3.8). Its data is taken from that register in R2, and in the next
+cycle it is driven on the link-return bus and written into the slot exactly
+as a link return, with first claim on the slot macro's write port and the
+same forwarding to refill reads. The load is made only when no link return is
+due in that cycle, which R1 sees as tag stage 3 of the link reads (section
+3.8), so the bus never carries two words. A word still in the macros is not
+loaded. It is found again once it has moved up, which keeps the read port and
+its late choice from ``lmwP_ready`` as they are.
+
+A loaded word stays in the write queue and is offered and written like every
+other far word, in order and unchanged. A word offered on ``lmwP_valid``
+can't be withdrawn (PCP interface, section 4.4), and a word in the skid
+register is not withdrawn either, so that the order of the queue and its
+register moves do not depend on the refill engine. The base of a loaded word
+is never answered before the link memory has accepted its write. Otherwise
+the pointer could be enqueued again to a queue of the other pipe, close a far
+word there, and have that word written to the same address and read back
+before this pipe's older write lands. The word's link read is therefore
+still issued after the acceptance (section 3.8).
 
 3.5 Request path
 ----------------
@@ -425,11 +467,11 @@ The refill engine serves one queue per cycle in three stages:
 - R1 takes the read data, with the slot forwarding of section 3.3, keeps the
   R0 reads current, counts the pointers of both slot words and of the open
   word, and looks up the next base of one slot word in the write queue's
-  address copy;
+  address copy, with the position of a hit;
 - R2 expands up to the free room of the prefetch queue from up to two words,
   writes the prefetch-queue bus of its bank, retires a fully expanded head
-  and issues at most one link read. Its state writes land through the commit
-  stage of section 2.3.
+  and issues at most one link read or one load from the write queue. Its
+  state writes land through the commit stage of section 2.3.
 
 R0 takes, in this order of priority:
 
@@ -468,7 +510,9 @@ retires when its next word is closed or no far word exists, or when the link
 read of the next word issues in the same step. The next word, or the open
 word when no closed word lies between, then becomes the head, and its
 pointers fill any room left in the same step. An open head is taken from the
-E2 register when an append to the queue is in E2 and does not close.
+E2 register when an append to the queue is in E2 and does not close. A
+loaded next word is treated as a closed next word in the step that issues
+its link read (section 3.8).
 
 3.7 Prefetch queues and write stage
 -----------------------------------
@@ -509,6 +553,33 @@ line routes it into its slot, with first claim on the macro's write port. The
 fetch-in-flight bit clears when it lands. A read issued before a core reset
 or an initialization is forgotten, and its return is ignored.
 
+While the address is in the copy, R2 loads the word from the write queue
+instead, when all of the following hold:
+
+- the read of the head's next word is due (the head is closed and not
+  awaiting its own read, the next word is not in a slot, far words exist)
+  and the next-loaded bit is clear;
+- the R1 look-up placed the word in the head or skid register, and it is
+  still there in R2 (section 3.4);
+- the state read in R0 still names the slot whose next base was looked up;
+- no link return is due in the next cycle.
+
+The load sets the next-loaded bit and changes nothing else. The head stays,
+no fetch-in-flight bit is set, no link read is issued, and the word lands in
+the other slot one cycle after R2. A read of the word after the next word,
+which starts only when the head retires, is never replaced by a load.
+
+A queue whose next word is loaded is still due for its link read. Once the
+address has left the copy, R2 issues the read as before, with the same
+address and the same effect on the far-words bit, but with no tag, so its
+data is not taken, and with no fetch-in-flight bit. In the same step the
+next-loaded bit clears and the loaded word counts as a closed next word. A
+fully expanded head retires and the loaded word becomes the head and fills
+the room left at once. A head with pointers left keeps them, and the loaded
+word becomes the next word. A loaded word is therefore expanded only in the
+step that issues its read or later. ``LMRP_COUNT`` counts this read like
+every other.
+
 3.9 Cut-through
 ---------------
 
@@ -527,11 +598,15 @@ go stays in the open word for the refill engine.
 --------------------
 
 A request is answered within 6 cycles when no earlier request of its port is
-unanswered, the answered pointer's run was never queued for the link memory,
-the pipe's traffic in between goes to this queue only, at up to one enqueue
-and one request a cycle, and no snapshot waits for the pipe's tables (PCP
-interface, section 4.3). An ``empty`` or ``error`` answer with no earlier
-request outstanding also comes within 6 cycles.
+unanswered, the answered pointer's run is on the block, the pipe's traffic in
+between goes to this queue only, at up to one enqueue and one request a
+cycle, and no snapshot waits for the pipe's tables (PCP interface, section
+4.3). A run is on the block when it was never queued for the link memory, or
+when it waits in the write queue, lands in its slot from there at the latest
+in the cycle of the request's R1, and has its write accepted at the latest at
+the second edge after the request's acceptance edge. An ``empty`` or
+``error`` answer with no earlier request outstanding also comes within 6
+cycles.
 
 The following table gives the latency of each case, from the acceptance edge
 to the edge at which the answer is sampled. Every on-block case takes 6
@@ -575,18 +650,40 @@ in which the request reaches the FIFO head after D3.
      - D0, D1, D2, D3, FIFO head, answer register
      - 6
      - 6
+   * - pointer in a loaded far word, write accepted at the latest 2 cycles
+       after the request's acceptance
+     - R0 in D1, R1 misses the copy, R2 issues the link read and expands
+       the loaded word, bypass from W
+     - 6
+     - 6
+   * - pointer in a loaded far word, write accepted at edge T later than
+       that
+     - the answer waits at the FIFO head, and the waiting answer's refill,
+       picked every 4 cycles, issues the read and expands after T
+     - sampled at most 7 edges after T
+     - none
+   * - pointer in a far word in the write queue that is not loaded before
+       its write is accepted
+     - link write accepted, then link read, return, refill
+     - link round trip after the write
+     - none
    * - pointer in a far word in the link memory
      - link read, return, refill, request path
      - about 14 or more
      - none
-   * - pointer in a far word in the write queue
-     - link write accepted, then as above
-     - link round trip after the write
-     - none
+
+A far word is loaded by the first refill of its queue whose R1 finds it in
+the head or skid register while its read is due. Without other traffic in the
+pipe a queue whose read is due is picked every 4 cycles, so the word lands in
+its slot at most 5 cycles after the later of two events: its entry into the
+head or skid register, and the R2 step that made the read due, which is at
+the latest the step that expanded the pointer before it. The loaded word is
+used only when its write has been accepted, so while ``lmwP_ready`` is held
+low the answer waits, and that wait counts as contention for the link memory.
+The PCP interface (section 4.3) gives the same rule from the ports.
 
 The testbench checks the limit of 6 cycles on every request that meets the
-conditions above. The last row does not meet the requirement as written
-(section 9.1).
+conditions above for a run never queued for the link memory.
 
 3.11 Single-queue rates
 -----------------------
@@ -1028,18 +1125,15 @@ levels do not apply inside the block.
 9.1 Head run in the write queue
 -------------------------------
 
-A dequeue whose head run is on-block should be answered within 6 cycles. A
-run that waits in the write queue is on-block but is not met. Take a queue of
-one-pointer runs whose word holding ``p7`` waits in the write queue while
-``lmw0_ready`` is low, after ``p1`` to ``p6`` have been answered. When
-``lmw0_ready`` rises and ``p7`` is requested, the link read waits until the
-write is accepted and its address leaves the write queue's copy. The word
-then takes the link round trip of section 3.10 (about 14 cycles or more)
-before it is expanded and answered. The bound of 6 cycles applies to runs in
-the prefetch queue, the slots and the open word. Loading the slot from the
-write queue would need a search of its 32 queued bases and a second read of
-its macros, whose one read port feeds the link write port (PCP design
-review, S2).
+Closed. A run that waited in the write queue was answered only after its
+write, a link read and the return, about 14 cycles or more (PCP design
+review, S2). It is now loaded into its slot from the head or skid register
+of the write queue while it waits (sections 3.4 and 3.8), and it is answered
+within 6 cycles under the conditions of section 3.10. The load uses the
+address copy's existing look-up and the link-return bus, and the write-queue
+macros keep their single reader. The bound can't hold while ``lmwP_ready``
+holds the word back, because its base must not be answered before the link
+memory has accepted its write.
 
 9.2 Enqueue ready with the link write port free
 -----------------------------------------------
