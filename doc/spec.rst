@@ -387,12 +387,11 @@ has no other reader.
 The address copy of section 2.3 is written at the push and cleared at the
 transfer, and the refill engine looks up the address of every link read in
 it. The look-up is made in R1, a cycle before the read is decided, and a push
-in that cycle counts as already in the copy. Besides the hit it reports
-whether the address is that of the first, second or third word still waiting,
-by three masks decoded from the copy's read pointer, so these flags have the
-depth of the hit itself. They are registered, and in R2, with a transfer at
-the edge between R1 and R2 moving every word up by one, they tell whether the
-word is now in the head register or in the skid register.
+in that cycle counts as already in the copy. In R2 the next bases of both
+slot words, held in flops, are also compared with the bases of the words in
+the head and skid registers, and the slot that the refill looks up selects
+among the four results. This tells whether the word is in one of the two
+registers in that cycle, and it leaves the look-up of R1 as it was.
 
 A word found in either register in R2 can be loaded into a prefetch slot
 (section 3.8). Its data is taken from that register in R2, and in the next
@@ -467,7 +466,7 @@ The refill engine serves one queue per cycle in three stages:
 - R1 takes the read data, with the slot forwarding of section 3.3, keeps the
   R0 reads current, counts the pointers of both slot words and of the open
   word, and looks up the next base of one slot word in the write queue's
-  address copy, with the position of a hit;
+  address copy;
 - R2 expands up to the free room of the prefetch queue from up to two words,
   writes the prefetch-queue bus of its bank, retires a fully expanded head
   and issues at most one link read or one load from the write queue. Its
@@ -559,8 +558,7 @@ instead, when all of the following hold:
 - the read of the head's next word is due (the head is closed and not
   awaiting its own read, the next word is not in a slot, far words exist)
   and the next-loaded bit is clear;
-- the R1 look-up placed the word in the head or skid register, and it is
-  still there in R2 (section 3.4);
+- the word is in the head or skid register in R2 (section 3.4);
 - the state read in R0 still names the slot whose next base was looked up;
 - no link return is due in the next cycle.
 
