@@ -32,11 +32,12 @@ The pipeline model (``model/pcp_pipe.m``) makes one rule one clock edge of
 one pipe. It holds the encoder stages E0 to E2 with the forwarding of the
 tail-table read, the tail table and the enqueue-state copy with their
 enqueue counts, the claim counts, each queue's state word (``hk``, ``nk``,
-``hs``, ``hx``, ``exp``, ``open``, ``hl``, ``far``) with its fetch bit,
-fetch slot and newest base, the refill engine (pick, R0, R1, and R2 with
-expand, retire and link read), the slot macros with link returns taking the
-write port first, the slot-write buffer, the write queue with its address
-copy, the link reads in flight, the prefetch queues with their write stage,
+``hs``, ``hx``, ``exp``, ``open``, ``hl``, ``far``, ``ld``) with its fetch
+bit, fetch slot and newest base, the refill engine (pick, R0, R1, and R2
+with expand, retire, link read and the load of a far word from the write
+queue), the slot macros with link returns and loads taking the write port
+first, the slot-write buffer, the write queue with its address copy, the
+link reads in flight, the prefetch queues with their write stage,
 cut-through, and the request path (D0, D1, D2 and the answer FIFO). A macro
 read of an entry that is written at the same edge returns an undefined
 word, so any use of it is an error. The registered ready of each port
@@ -64,25 +65,26 @@ requests in flight  1 per queue        1 on the port       1 on the port
 link read latency   unordered          3 cycles            3 cycles
 =================== ================== =================== ==================
 
-The following table gives the runs of ``make model`` at commit 8c4607f on
-the build machine, with the C compiled with ``-O2 -mcx16``, two verifier
-threads per run and two runs at a time (``make -j2``). The whole target
-took 4 min 22 s.
+The following table gives the runs of ``make model`` on the build machine
+with the pipeline model that loads far words from the write queue (PCP
+specification, section 3.8), with the C compiled with ``-O2 -mcx16``, two
+verifier threads per run and one run at a time. The message model is
+unchanged by the load. The runs took 6 min 8 s together.
 
 ======================= ========== ============= ====== ========
 Run                     States     Rules fired   Time   Result
 ======================= ========== ============= ====== ========
-pcp_msg (two pipes)     1,163,892  6,315,496     107 s  no error
-pcp_msg_same (one pipe) 1,151,028  6,233,560     105 s  no error
-pcp_pipe                196,771    1,363,995     126 s  no error
-pcp_pipe_far            101,327    731,741       29 s   no error
+pcp_msg (two pipes)     1,163,892  6,315,496     106 s  no error
+pcp_msg_same (one pipe) 1,151,028  6,233,560     100 s  no error
+pcp_pipe                201,995    1,392,291     125 s  no error
+pcp_pipe_far            150,059    1,059,821     37 s   no error
 ======================= ========== ============= ====== ========
 
-The same target at commit 8d806a0, before the far-word run existed, gave the
-same state counts for the first three runs in 112 s, 111 s and 123 s. Most
-of each run is the liveness proof, which uses one thread. In the runs of the
-table the state search took about 32 s of the 107 s of ``pcp_msg`` and 30 s
-of the 126 s of ``pcp_pipe``.
+Before the load, at commit 8c4607f, the two pipeline runs reached 196,771
+and 101,327 states in 126 s and 29 s. Most of each run is the liveness
+proof, which uses one thread. In the runs at commit 8c4607f the state search
+took about 32 s of the 107 s of ``pcp_msg`` and 30 s of the 126 s of
+``pcp_pipe``.
 
 3 Properties
 ============
@@ -146,6 +148,15 @@ bus are not checked cycle by cycle (section 5.3). A cover of a low
 either run, so the models do not check the ready rule. The write queue
 alone would need 27 queued words to lower it.
 
+The model finds a word to load in the first two entries of its write queue
+in R2, and does not model the move of words from the macros into the head
+and skid registers, so it also loads in cycles in which the RTL still waits
+for the word to arrive there. The read of a loaded word waits for a look-up
+flag taken in R1 (``held``), as the RTL's read waits for its R1 look-up,
+because a look-up in R2 alone would let the read and the expansion happen in
+a step whose slot read is older than the load. Only the far-word run holds
+far words, so only it loads.
+
 5 Findings
 ==========
 
@@ -165,9 +176,11 @@ applies each patch below (``tests/cases/model_NAME.patch``) to a copy of
 the models, builds the run named for it and passes only when rumur reports
 the error given. Fault runs use one verifier thread, so the first error and
 its state count are the same on every run. The following table gives the
-faults and the run of ``make -j4 -C model faults`` at commit 76eb1d2, which
-took 1 min 29 s with compilation. Two runs gave identical reports and state
-counts.
+faults and the run of ``make -j4 -C model faults`` with the pipeline model
+that loads far words from the write queue. At commit 76eb1d2, before the
+load, the target took 1 min 29 s with compilation, and two runs gave
+identical reports and state counts. The message faults gave the same counts
+again, and the pipeline faults up to a few percent more states.
 
 .. list-table::
    :header-rows: 1
@@ -214,49 +227,57 @@ counts.
      - the claim check leaves out an append in E1
      - pcp_pipe
      - empty answer while the queue holds a pointer (empty answer)
-     - 3,685, 0 s
+     - 3,685, 1 s
    * - pipe_fault_forward_one
      - a tail read that meets its write takes the macro's data
      - pcp_pipe
      - read of undefined value (data)
-     - 1,818, 1 s
+     - 1,818, 0 s
    * - pipe_fault_late_close
      - R1 misses a close that lands in the slot it has read
      - pcp_pipe
      - read of undefined value (data)
-     - 13,411, 4 s
+     - 13,411, 3 s
    * - pipe_fault_keep_entry
      - a retiring head leaves its slot-write buffer entry live
      - pcp_pipe
      - slot write to a slot that holds no word of the queue
        (expectation)
-     - 16,500, 4 s
+     - 16,680, 5 s
    * - pipe_fault_no_merge
      - an append and a refill of one queue in one cycle are not merged
      - pcp_pipe
      - read of undefined value in the word being expanded (data)
-     - 42,614, 10 s
+     - 43,530, 9 s
    * - pipe_fault_open_left
      - an append marks the open head as used up while it still holds one
        pointer
      - pcp_pipe
      - deadlock
-     - 22,237, 6 s
+     - 22,361, 6 s
    * - pipe_fault_read_in_wq
      - a link read ignores the write queue's address copy
      - pcp_pipe_far
      - link read of an entry not written (link entries)
-     - 9,485, 2 s
+     - 10,236, 2 s
    * - pipe_fault_far_cleared
      - every link read clears the far-words bit
      - pcp_pipe_far
      - pointer answered out of order (order)
-     - 38,581, 5 s
+     - 39,782, 4 s
    * - pipe_fault_next_over_far
      - a close goes into the next slot while far words exist
      - pcp_pipe_far
+     - invariant "a loaded next word only before far words and behind a
+       closed head" (expectation), reached before the link read of an
+       entry not written that it gave at 14,514 states without the load
+     - 11,355, 2 s
+   * - pipe_fault_load_early
+     - the read and expansion of a loaded word ignore the R1 look-up and
+       the address copy
+     - pcp_pipe_far
      - link read of an entry not written (link entries)
-     - 14,514, 2 s
+     - 15,452, 2 s
 
 Two changes were not caught, and neither is in the target. Both were run
 on the pipeline model of commit 8d806a0 with two threads.
@@ -374,6 +395,11 @@ states in the section named.
    the port events do not fix them. The reference model gives the words
    under immediate refill, and the interface states what every written
    word must satisfy (PCP interface, section 3).
+#. A far word that is still in the head or skid register of the write
+   queue when its read is due is loaded into the other slot over the
+   link-return bus, in a cycle without a link return. It is still written
+   and read back, and the read, issued once the write is accepted, is the
+   first step that may expand the loaded word (sections 3.4 and 3.8).
 
 7 Running
 =========
@@ -399,3 +425,7 @@ prints the closed words and the expected answers. ``--self-test`` checks
 fixed vectors (a run of eight, a difference across the wrap of 2^16, runs
 of one, a dropped open head, the other pipe and same-edge order) and fails
 when ``--expect-word`` gives a wrong word for the first vector.
+
+The load of far words from the write queue (PCP specification, section 3.8)
+changes neither the written words nor the answers, only when they come, so
+the reference model has no part for it and is unchanged.

@@ -75,7 +75,8 @@ FAULTS := msg_fault_head_to_link msg_fault_read_in_wq msg_fault_next_over_far \
           msg_fault_retire_stall msg_fault_pop_keeps msg_fault_join_index \
           pipe_fault_claim_e1 pipe_fault_forward_one pipe_fault_late_close \
           pipe_fault_keep_entry pipe_fault_no_merge pipe_fault_open_left \
-          pipe_fault_read_in_wq pipe_fault_far_cleared pipe_fault_next_over_far
+          pipe_fault_read_in_wq pipe_fault_far_cleared pipe_fault_next_over_far \
+          pipe_fault_load_early
 
 faults: $(FAULTS:%=$(BUILD)/fault_%.caught)
 	@cat $^
@@ -106,7 +107,8 @@ $(eval $(call fault,pipe_fault_no_merge,pcp_pipe,read of undefined value))
 $(eval $(call fault,pipe_fault_open_left,pcp_pipe,deadlock))
 $(eval $(call fault,pipe_fault_read_in_wq,pcp_pipe_far,link read of an entry not written))
 $(eval $(call fault,pipe_fault_far_cleared,pcp_pipe_far,pointer answered out of order))
-$(eval $(call fault,pipe_fault_next_over_far,pcp_pipe_far,link read of an entry not written))
+$(eval $(call fault,pipe_fault_next_over_far,pcp_pipe_far,a loaded next word only before far words))
+$(eval $(call fault,pipe_fault_load_early,pcp_pipe_far,link read of an entry not written))
 
 # One thread, so that the first error found, and its report, never change
 $(BUILD)/fault_%.c: $(BUILD)/fault_%.m

@@ -61,6 +61,7 @@ type
     open : boolean;                  -- the queue has an open word
     hl   : boolean;                  -- open head has pointers left
     far  : boolean;                  -- far words exist
+    ld   : boolean;                  -- next word loaded from the write queue
   end;
 
   list_t : record
@@ -108,6 +109,7 @@ type
     queue  : queue_t;
     reqdrv : boolean;
     ok     : boolean;                -- open word read for this queue
+    held   : boolean;                -- R1 found the head's next base queued
     word   : array [slot_t] of word_t;
     open   : word_t;
   end;
@@ -131,6 +133,7 @@ type
 
   read_t : record
     valid : boolean;
+    load  : boolean;                 -- a load from the write queue
     queue : queue_t;
     slot  : slot_t;
     word  : word_t;
@@ -249,6 +252,23 @@ begin
     endif;
   end;
   return false;
+end;
+
+-- the word is in the head or skid register of the write queue
+function near(a : ptr_t) : boolean;
+begin
+  for i : 0..1 do
+    if i < wq_count then
+      if wq[i].word.ptr[0] = a then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+function near_word(a : ptr_t) : word_t;
+begin
+  if wq[0].word.ptr[0] = a then return wq[0].word; endif;
+  return wq[1].word;
 end;
 
 function head_avail(q : queue_t) : boolean;
@@ -407,6 +427,7 @@ startstate
     st[q].open := false;
     st[q].hl   := false;
     st[q].far  := false;
+    st[q].ld   := false;
     flight[q]  := false;
     pq[q].count := 0;
     tail[q].count   := 0;
@@ -476,7 +497,8 @@ var
     first_take, second_take : take_t;
     first_full, want_first, fetch_first, retire : boolean;
     second_next, second_open, second_ok, want_second, fetch_second : boolean;
-    fetch : boolean;
+    fetch, next_in, load, read_back : boolean;
+    loaded : word_t;
     fetch_slot : slot_t;
     look, address : ptr_t;
     more_far : boolean;
@@ -584,6 +606,9 @@ var
     retire := false;
     fetch := false;
     fetch_first := false;
+    load := false;
+    read_back := false;
+    undefine loaded;
     fetch_slot := 0;
     list.count := 0;
     undefine list.ptr;
@@ -632,9 +657,23 @@ var
       endif;
       retire := first_full & (os.nk | !os.far | fetch_first);
 
-      -- second word: the next word, or the open word
-      second_next := retire & os.nk;
-      second_open := retire & !os.nk & !fetch_first;
+      -- A far word is loaded from the head or skid register of the write
+      -- queue while its write waits, when no return is due next cycle. Its
+      -- read waits until the look-up of R1 finds the write accepted.
+      if want_first & os.ld & op.held then
+        fetch_first := false;
+        retire := first_full & (os.nk | !os.far);
+      endif;
+      if want_first then
+        load := !os.ld & near(look) & !reads[LINK_DELAY-2].valid;
+        if load then loaded := near_word(look); endif;
+      endif;
+      read_back := fetch_first & os.ld;
+
+      -- second word: the next word, loaded or closed, or the open word
+      next_in := os.nk | os.ld;
+      second_next := retire & next_in;
+      second_open := retire & !next_in & !fetch_first;
       second_ok := (second_next & next_av) | (second_open & open_ok);
       if second_next then second_w := next_w; else second_w := open_w; endif;
       second_take := 0;
@@ -642,7 +681,7 @@ var
         second_count := second_w.count + 1;
         second_take := smaller(room - first_take, second_count);
       endif;
-      want_second := second_next & next_av & os.far;
+      want_second := second_next & os.nk & next_av & os.far;
       fetch_second := false;
       if want_second then
         look := next_w.next;
@@ -656,6 +695,7 @@ var
       n := os;
       if !retire then
         n.nk  := os.nk | fetch_first;
+        n.ld  := (os.ld & !fetch_first) | load;
         n.exp := first_done;
         n.hx  := first_full;
         if fetch_first then n.far := more_far; endif;
@@ -664,9 +704,10 @@ var
         n.hk  := true;
         n.hs  := 1 - os.hs;
         n.nk  := fetch_second;
+        n.ld  := false;
         n.exp := second_take;
         n.hx  := next_av & second_take = second_count;
-        if fetch_second then n.far := more_far; endif;
+        if fetch_second | os.ld then n.far := more_far; endif;
       elsif fetch_first then
         n.hk  := true;
         n.hs  := 1 - os.hs;
@@ -722,6 +763,7 @@ var
       m.hk  := a_hk;
       m.nk  := a_nk;
       m.hs  := es.hs;
+      m.ld  := es.ld;
       m.hx  := a_hx;
       m.exp := a_exp;
       m.far := es.far | e_far;
@@ -735,6 +777,7 @@ var
           m.exp := n.exp;
           m.hx  := n.exp = e_otot;
           m.far := false;
+          m.ld  := false;
         elsif e_next & !n.hk then
           m.hk  := true;
           m.nk  := false;
@@ -742,6 +785,7 @@ var
           m.exp := n.exp;
           m.hx  := n.exp = e_otot;
           m.far := false;
+          m.ld  := false;
         else
           m.hk  := n.hk;
           m.nk  := n.nk | e_next;
@@ -750,6 +794,7 @@ var
           m.hx  := n.hx;
           m.far := n.far | e_far;
           m.hl  := n.hl;
+          m.ld  := n.ld;
         endif;
       endif;
     endif;
@@ -877,6 +922,12 @@ var
         endif;
       end;
       if e2.valid & eq = q then r2_next.open := e2.word; endif;
+      r2_next.held := true;
+      if st[q].hk & !st[q].nk then
+        if !isundefined(r2_next.word[st[q].hs].next) then
+          r2_next.held := queued(r2_next.word[st[q].hs].next);
+        endif;
+      endif;
     endif;
 
     -- pick for the next cycle, a waiting answer's queue first
@@ -1002,6 +1053,9 @@ var
     --far cover "link read and retire in one step" op_eff & fetch_first & retire;
     --far cover "slot read forwarded from a link return" r0_valid & ret.valid & ret.queue = r0_queue;
     --far cover "waiting answer's queue picked first" urgent;
+    --far cover "next word loaded from the write queue" op_eff & load;
+    --far cover "link read of a loaded word" op_eff & read_back;
+    --far cover "loaded word expanded in its read's step" op_eff & read_back & retire;
 
     -- ========================================================================
     -- Edge: every register and table takes its new value
@@ -1087,7 +1141,12 @@ var
     endif;
 
     -- slot macro writes: link return first, then one of buffer head and close
-    if ret.valid then
+    if ret.valid & ret.load then
+      assert st[ret.queue].hk & st[ret.queue].ld & ret.slot != st[ret.queue].hs
+        "loaded word for a slot that no load asked for";
+      assert isundefined(slot[ret.slot][ret.queue].count) "slot write over a live word";
+      slot[ret.slot][ret.queue] := ret.word;
+    elsif ret.valid then
       assert flight[ret.queue] & fslot[ret.queue] = ret.slot "link data that no read asked for";
       land(ret.slot, ret.queue, ret.word);
       flight[ret.queue] := false;
@@ -1133,10 +1192,16 @@ var
     end;
     undefine reads[0];
     reads[0].valid := false;
-    if op_eff & fetch then
+    if op_eff & read_back then
+      -- the read of a loaded word, whose data is not used
+      assert live[look] "link read of an entry not written";
+      live[look] := false;
+      undefine link[look];
+    elsif op_eff & fetch then
       assert live[look] "link read of an entry not written";
       assert !flight_before "two link reads of one queue";
       reads[0].valid := true;
+      reads[0].load  := false;
       reads[0].queue := oq;
       reads[0].slot  := fetch_slot;
       reads[0].word  := link[look];
@@ -1144,6 +1209,15 @@ var
       undefine link[look];
       flight[oq] := true;
       fslot[oq]  := fetch_slot;
+    endif;
+    -- a load lands in the next cycle over the bus of the link returns
+    if op_eff & load then
+      assert !reads[LINK_DELAY-1].valid "two words on the return bus";
+      reads[LINK_DELAY-1].valid := true;
+      reads[LINK_DELAY-1].load  := true;
+      reads[LINK_DELAY-1].queue := oq;
+      reads[LINK_DELAY-1].slot  := 1 - os.hs;
+      reads[LINK_DELAY-1].word  := loaded;
     endif;
 
     -- link write port
@@ -1252,8 +1326,8 @@ begin
   return n > 1 & !urgent_now() & candidate(choice);
 end;
 
--- Another queue's link return needs a cycle without the model's own, and
--- its close a cycle without the model's own E2.
+-- Another queue's link return needs a cycle without the model's own return
+-- or load, and its close a cycle without the model's own E2.
 function other_ok(other : 0..4) : boolean;
 begin
   if other = 0 then return true; endif;
@@ -1294,6 +1368,11 @@ end;
 invariant "far words only behind a closed head"
   forall q : queue_t do
     st[q].far -> st[q].hk
+  end;
+
+invariant "a loaded next word only before far words and behind a closed head"
+  forall q : queue_t do
+    st[q].ld -> (st[q].far & st[q].hk & !st[q].nk)
   end;
 
 liveness "every request can be answered"
