@@ -18,7 +18,8 @@ export THREADS PLATFORM_DIR KIT_DIR SYNTH_DIR
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: kit synth cts route finish views model function test ci check-cells early early-synth signoff clean FORCE
+.PHONY: kit synth cts route finish views model function test ci check-cells early early-synth signoff clean \
+  assert-fails FORCE
 
 # ============================================================================
 # Content stamps
@@ -105,6 +106,11 @@ early: $(PNR_DIR)/3_place.odb
 
 early-synth: $(NETLIST)
 	$(SIGNOFF) run signoff/pcp.toml -j $(THREADS) --early $< --out build/signoff-early-synth
+
+# Each overflow assertion of the RTL stays silent at its capacity and fires
+# once on one entry more (tests/cases/assert_*_tb.v).
+assert-fails:
+	scripts/assert_fails.sh build/tests/assert
 
 # The sign-off command's checks of the sources, then the flow through
 # placement. This is the test command that CI runs.

@@ -188,8 +188,10 @@ table gives them.
        two entries, which leaves room for the five appends that can still
        close.
      - Bench run test=slots (link returns and closes in one slot bank with
-       ``lmwP_ready`` low for stretches). No assertion inside the design
-       checks overflow.
+       ``lmwP_ready`` low for stretches). Assertions in ``pcp_pft`` and
+       ``pcp_wq`` stop a simulation on a push into a full buffer or write
+       queue, and ``make assert-fails`` shows each fire on a forced
+       overflow.
    * - S4
      - ``axi_rst_n`` alone falls just before an ``axi_clk`` edge while a
        register write crosses to the core. Its asynchronous assertion changes

@@ -63,6 +63,7 @@ module pcp_dec #(
   input  wire         st_flight_slot,
   input  wire         st_far,
   input  wire         st_hl,
+  input  wire         st_ld,
   input  wire [15:0]  st_newest,
   output reg          op_new_hk,
   output reg          op_new_nk,
@@ -71,11 +72,17 @@ module pcp_dec #(
   output reg  [3:0]   op_new_exp,
   output reg          op_new_far,
   output reg          op_new_hl,
+  output reg          op_new_ld,
   output reg          op_retire,
   output reg          op_fetch,
   output wire         op_fetch_slot,
   input  wire         r1_link_a,
   input  wire         r1_look_hit,
+  output wire [15:0]  near_a,
+  output wire [15:0]  near_b,
+  output wire         near_pick_a,
+  input  wire         take_ready,
+  input  wire [62:0]  take_word,
   input  wire         op_cancel,
 
   input  wire         e1_valid,
@@ -287,8 +294,6 @@ module pcp_dec #(
     end else if (p_answer) begin
       p_read_ptr  <= second_pop ? advance(second_read, 4'd1) : second_read;
       p_write_ptr <= second_wsel ? w_load[second_queue[6]] : second_write;
-    end else if (p_wsel) begin
-      p_write_ptr <= w_load[p_queue[6]];
     end
   end
 
@@ -568,8 +573,14 @@ module pcp_dec #(
   reg [3:0]  r2_count_open;
   reg        r2_hit;
   reg        r2_hit_a;
+  reg        r2_bus_free;
   reg        op_head_pop;
   reg        e_head_pop;
+
+  // Link-read tag line, of which R1 reads stage 3
+  reg [5:0]  tag_valid;
+  reg [6:0]  tag_queue [0:5];
+  reg [5:0]  tag_slot;
 
   // A refill for a waiting answer keeps the prefetch-queue bus against a
   // cut-through, as a request's own refill does, so that appends to other
@@ -609,6 +620,7 @@ module pcp_dec #(
     r2_count_open <= {1'b0, open_word_r1[18:16]} + 4'd1;
     r2_hit        <= r1_look_hit;
     r2_hit_a      <= r1_link_a;
+    r2_bus_free   <= ~tag_valid[3];
     op_head_pop   <= (p_queue_next == r1_queue);
     e_head_pop    <= (p_queue_next == e1_queue);
   end
@@ -711,14 +723,29 @@ module pcp_dec #(
   wire        retire_ok   = st_nk | ~st_far | fetch_first;
 
   // Second word, used only when the head retires: the next word, or the
-  // open word when nothing lies between
-  wire [15:0] second_base  = st_nk ? next_base : open_base;
-  wire [11:0] second_up    = st_nk ? next_up : open_up;
-  wire [11:0] second_down  = st_nk ? next_down : open_down;
-  wire [27:0] second_step  = st_nk ? next_step : open_step;
-  wire [3:0]  second_count = st_nk ? next_count : open_count;
-  wire        second_ok    = st_nk ? next_av : (~fetch_first & open_ok);
+  // open word when nothing lies between. A next word loaded from the write
+  // queue counts as closed in the step that issues its link read.
+  wire        next_in      = st_nk | st_ld;
+  wire [15:0] second_base  = next_in ? next_base : open_base;
+  wire [11:0] second_up    = next_in ? next_up : open_up;
+  wire [11:0] second_down  = next_in ? next_down : open_down;
+  wire [27:0] second_step  = next_in ? next_step : open_step;
+  wire [3:0]  second_count = next_in ? next_count : open_count;
+  wire        second_ok    = next_in ? next_av : (~fetch_first & open_ok);
   wire        fetch_next   = st_nk & next_av & st_far & ~look_hit;
+
+  // Load from the write queue
+  // While its address is still in the copy, the next word is loaded from
+  // the head or skid register of the write queue. It lands in the other
+  // slot over the link-return bus in the next cycle, which no link return
+  // uses then.
+  assign near_a      = r2_link_a;
+  assign near_b      = r2_link_b;
+  assign near_pick_a = look_slot_a;
+
+  wire same_slot = (look_slot_a == r2_hit_a);
+  wire load_next = want_first & ~st_ld & take_ready & r2_bus_free & same_slot;
+  wire read_back = fetch_first & st_ld;
 
   // Room after this cycle's answer
   // A write still in the write stage is counted by taking its new pointer.
@@ -739,7 +766,7 @@ module pcp_dec #(
   wire [PW:0]      load_at    [0:DEPTH];
   wire             retire_at  [0:DEPTH];
   wire             fetch_at   [0:DEPTH];
-  wire [9:0]       state_at   [0:DEPTH];
+  wire [10:0]      state_at   [0:DEPTH];
   wire [DEPTH:0]   room_is;
 
   genvar gr;
@@ -763,6 +790,7 @@ module pcp_dec #(
       reg  [3:0] new_exp;
       reg        new_far;
       reg        new_hl;
+      reg        new_ld;
 
       always @(*) begin
         if (~retire) begin
@@ -773,14 +801,16 @@ module pcp_dec #(
           new_hx  = first_full;
           new_far = fetch_first ? more_far : st_far;
           new_hl  = (~st_hk & open_ok) ? (first_done < first_count) : st_hl;
-        end else if (st_nk) begin
+          new_ld  = (st_ld & ~fetch_first) | load_next;
+        end else if (next_in) begin
           new_hk  = 1'b1;
           new_hs  = ~st_hs;
           new_nk  = fetch_second;
           new_exp = second_take;
           new_hx  = next_av & (second_take == second_count);
-          new_far = fetch_second ? more_far : st_far;
+          new_far = (fetch_second | st_ld) ? more_far : st_far;
           new_hl  = st_hl;
+          new_ld  = 1'b0;
         end else if (fetch_first) begin
           new_hk  = 1'b1;
           new_hs  = ~st_hs;
@@ -789,6 +819,7 @@ module pcp_dec #(
           new_hx  = 1'b0;
           new_far = more_far;
           new_hl  = st_hl;
+          new_ld  = 1'b0;
         end else begin
           new_hk  = 1'b0;
           new_hs  = st_hs;
@@ -797,6 +828,7 @@ module pcp_dec #(
           new_hx  = 1'b0;
           new_far = 1'b0;
           new_hl  = open_ok ? (second_take < second_count) : 1'b1;
+          new_ld  = 1'b0;
         end
       end
 
@@ -812,8 +844,8 @@ module pcp_dec #(
       assign write_at[gr]  = entry_write;
       assign load_at[gr]   = advance(write_r, take);
       assign retire_at[gr] = retire;
-      assign fetch_at[gr]  = fetch_first | fetch_second;
-      assign state_at[gr]  = {new_hl, new_far, new_exp, new_hx, new_hs, new_nk, new_hk};
+      assign fetch_at[gr]  = (fetch_first & ~st_ld) | fetch_second;
+      assign state_at[gr]  = {new_ld, new_hl, new_far, new_exp, new_hx, new_hs, new_nk, new_hk};
 
       if (gr == 0) begin : g_least
         assign room_is[gr] = ~pop_r & (room_low == ROOM);
@@ -832,15 +864,15 @@ module pcp_dec #(
     take_load  = {(PW+1){1'b0}};
     op_retire  = 1'b0;
     op_fetch   = 1'b0;
-    {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} = 10'd0;
+    {op_new_ld, op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} = 11'd0;
     for (r = 0; r <= DEPTH; r = r + 1) begin
       take_write = take_write | ({DEPTH{room_is[r]}} & write_at[r]);
       take_load  = take_load  | ({(PW+1){room_is[r]}} & load_at[r]);
       op_retire  = op_retire  | (room_is[r] & retire_at[r]);
       op_fetch   = op_fetch   | (room_is[r] & fetch_at[r]);
-      {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} =
-        {op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} |
-        ({10{room_is[r]}} & state_at[r]);
+      {op_new_ld, op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} =
+        {op_new_ld, op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} |
+        ({11{room_is[r]}} & state_at[r]);
     end
   end
 
@@ -1092,10 +1124,11 @@ module pcp_dec #(
   // ==========================================================================
 
   // The word is sampled four edges after the request edge, which is one
-  // edge after the request register loads, so the tag line is six deep.
-  reg [5:0] tag_valid;
-  reg [6:0] tag_queue [0:5];
-  reg [5:0] tag_slot;
+  // edge after the request register loads, so the tag line is six deep. A
+  // read of a loaded word carries no tag. A load joins the line at its last
+  // stage, which R1 saw empty, and its word replaces the sampled data.
+  wire link_read = op_eff & (op_fetch | read_back);
+  wire loading   = op_valid & load_next;
 
   always @(posedge clk) begin : link_tags
     integer i;
@@ -1104,17 +1137,18 @@ module pcp_dec #(
       ev_lmr    <= 1'b0;
       tag_valid <= 6'd0;
     end else begin
-      lmr_valid <= op_eff & op_fetch;
-      ev_lmr    <= op_eff & op_fetch;
-      tag_valid <= {tag_valid[4:0], op_eff & op_fetch};
+      lmr_valid <= link_read;
+      ev_lmr    <= link_read;
+      tag_valid <= {tag_valid[4] | (op_eff & load_next), tag_valid[3:0], op_eff & op_fetch};
     end
     lmr_addr     <= fetch_addr;
-    tag_slot     <= {tag_slot[4:0], fetch_slot};
+    tag_slot     <= {loading ? ~st_hs : tag_slot[4], tag_slot[3:0], fetch_slot};
     tag_queue[0] <= op_queue;
-    for (i = 1; i < 6; i = i + 1) begin
+    for (i = 1; i < 5; i = i + 1) begin
       tag_queue[i] <= tag_queue[i-1];
     end
-    ret_word <= lmr_word[62:0];
+    tag_queue[5] <= loading ? op_queue : tag_queue[4];
+    ret_word     <= loading ? take_word : lmr_word[62:0];
   end
 
   assign ret_valid = tag_valid[5];

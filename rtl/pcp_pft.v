@@ -249,4 +249,17 @@ module pcp_pft #(
 
   assign link = (link_ret | link_early) ? link_kept : link_read;
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (~reset) begin
+      assert (~(buf_push & (buf_count == BUFFER) & ~buf_pop))
+        else $error("pcp_pft: slot write into a full slot-write buffer");
+    end
+  end
+`endif
+
 endmodule

@@ -126,6 +126,7 @@ module pcp_pipe #(
   wire         st_far;
   wire [15:0]  st_newest;
   wire         st_hl;
+  wire         st_ld;
   wire         op_new_hk;
   wire         op_new_nk;
   wire         op_new_hs;
@@ -133,6 +134,7 @@ module pcp_pipe #(
   wire [3:0]   op_new_exp;
   wire         op_new_far;
   wire         op_new_hl;
+  wire         op_new_ld;
   wire         op_retire;
   wire         op_fetch;
   wire         op_fetch_slot;
@@ -140,6 +142,11 @@ module pcp_pipe #(
   wire         r1_link_a;
   wire [15:0]  look_addr;
   wire         look_hit;
+  wire [15:0]  near_a;
+  wire [15:0]  near_b;
+  wire         near_pick_a;
+  wire         take_ready;
+  wire [62:0]  take_word;
 
   wire         e2_room;
   wire         ct_go;
@@ -240,6 +247,7 @@ module pcp_pipe #(
     .st_far        (st_far),
     .st_newest     (st_newest),
     .st_hl         (st_hl),
+    .st_ld         (st_ld),
     .op_new_hk     (op_new_hk),
     .op_new_nk     (op_new_nk),
     .op_new_hs     (op_new_hs),
@@ -247,6 +255,7 @@ module pcp_pipe #(
     .op_new_exp    (op_new_exp),
     .op_new_far    (op_new_far),
     .op_new_hl     (op_new_hl),
+    .op_new_ld     (op_new_ld),
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
@@ -350,6 +359,7 @@ module pcp_pipe #(
     .st_far        (st_far),
     .st_newest     (st_newest),
     .st_hl         (st_hl),
+    .st_ld         (st_ld),
     .op_new_hk     (op_new_hk),
     .op_new_nk     (op_new_nk),
     .op_new_hs     (op_new_hs),
@@ -357,12 +367,18 @@ module pcp_pipe #(
     .op_new_exp    (op_new_exp),
     .op_new_far    (op_new_far),
     .op_new_hl     (op_new_hl),
+    .op_new_ld     (op_new_ld),
     .op_retire     (op_retire),
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
     .r1_link_a     (r1_link_a),
     .r1_look_hit   (look_hit),
+    .near_a        (near_a),
+    .near_b        (near_b),
+    .near_pick_a   (near_pick_a),
+    .take_ready    (take_ready),
+    .take_word     (take_word),
     .e1_valid      (e1_valid),
     .e1_queue      (e1_queue),
     .e2_valid      (e2_valid),
@@ -397,7 +413,12 @@ module pcp_pipe #(
     .lmw_addr   (lmw_addr),
     .lmw_word   (lmw_word),
     .look_addr  (look_addr),
-    .look_hit   (look_hit)
+    .look_hit   (look_hit),
+    .near_a     (near_a),
+    .near_b     (near_b),
+    .near_pick_a (near_pick_a),
+    .take_ready (take_ready),
+    .take_word  (take_word)
   );
 
   // ==========================================================================

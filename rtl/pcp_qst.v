@@ -56,6 +56,7 @@ module pcp_qst (
   output wire         st_flight_slot,
   output wire         st_far,
   output wire         st_hl,
+  output wire         st_ld,
   output wire [15:0]  st_newest,
   input  wire         op_new_hk,
   input  wire         op_new_nk,
@@ -64,6 +65,7 @@ module pcp_qst (
   input  wire [3:0]   op_new_exp,
   input  wire         op_new_far,
   input  wire         op_new_hl,
+  input  wire         op_new_ld,
   input  wire         op_fetch,
   input  wire         op_fetch_slot,
   output wire         op_cancel,
@@ -102,7 +104,8 @@ module pcp_qst (
   localparam OPEN = 8;
   localparam HL   = 9;
   localparam FAR  = 10;
-  localparam WIDTH = 11;
+  localparam LD   = 11;
+  localparam WIDTH = 12;
 
   // The words carry no reset. Table initialization writes every one of them
   // with zero before any reader looks at them.
@@ -293,6 +296,7 @@ module pcp_qst (
   assign st_exp         = op_state[EXP +: 4];
   assign st_far         = op_state[FAR];
   assign st_hl          = op_state[HL];
+  assign st_ld          = op_state[LD];
   assign st_flight      = op_fresh | op_flight_base;
   assign st_flight_slot = op_fresh ? c_set_slot : op_slot_base;
   assign st_newest      = op_newest;
@@ -307,6 +311,7 @@ module pcp_qst (
   wire       e_hx   = e_state[HX];
   wire [3:0] e_exp  = e_state[EXP +: 4];
   wire       e_far0 = e_state[FAR];
+  wire       e_ld   = e_state[LD];
   wire [3:0] e_otot = e2_open ? ({1'b0, e2_old[18:16]} + 4'd1) : 4'd0;
 
   // Whether the head has caught up with the open word is compared for each
@@ -359,7 +364,10 @@ module pcp_qst (
   reg [3:0] m_exp;
   reg       m_far;
   reg       m_hl;
+  reg       m_ld;
 
+  // A loaded next word implies far words and a closed head, so the first two
+  // merges, which need neither, clear the bit.
   always @(*) begin
     m_hk  = a_hk;
     m_nk  = a_nk;
@@ -368,6 +376,7 @@ module pcp_qst (
     m_exp = a_exp;
     m_far = e_far0 | e_far;
     m_hl  = a_left;
+    m_ld  = e_ld;
     if (same & ~e_drop) begin
       if (e_head) begin
         m_hk  = 1'b1;
@@ -376,6 +385,7 @@ module pcp_qst (
         m_exp = op_new_exp;
         m_hx  = (op_new_exp == e_otot);
         m_far = 1'b0;
+        m_ld  = 1'b0;
       end else if (e_next & ~op_new_hk) begin
         m_hk  = 1'b1;
         m_nk  = 1'b0;
@@ -383,6 +393,7 @@ module pcp_qst (
         m_exp = op_new_exp;
         m_hx  = (op_new_exp == e_otot);
         m_far = 1'b0;
+        m_ld  = 1'b0;
       end else begin
         m_hk  = op_new_hk;
         m_nk  = op_new_nk | e_next;
@@ -391,6 +402,7 @@ module pcp_qst (
         m_hx  = op_new_hx;
         m_far = op_new_far | e_far;
         m_hl  = op_new_hl;
+        m_ld  = op_new_ld;
       end
     end
   end
@@ -402,10 +414,10 @@ module pcp_qst (
   // One bus carries the encoder's word (merged with a same-queue refill, or
   // zero during initialization), the other the refill engine's word.
   wire [WIDTH-1:0] enc_word  = init_active ? {WIDTH{1'b0}} :
-                               {m_far, m_hl, 1'b1, m_exp, m_hx, m_hs, m_nk, m_hk};
+                               {m_ld, m_far, m_hl, 1'b1, m_exp, m_hx, m_hs, m_nk, m_hk};
 
   wire             ref_write = op_eff & ~same;
-  wire [WIDTH-1:0] ref_word  = {op_new_far, op_new_hl, 1'b1, op_new_exp,
+  wire [WIDTH-1:0] ref_word  = {op_new_ld, op_new_far, op_new_hl, 1'b1, op_new_exp,
                                 op_new_hx, op_new_hs, op_new_nk, op_new_hk};
 
   wire             fetch_issue = op_eff & op_fetch;

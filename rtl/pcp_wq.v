@@ -14,7 +14,12 @@ module pcp_wq (
   output wire [15:0] lmw_addr,
   output wire [63:0] lmw_word,
   input  wire [15:0] look_addr,
-  output wire        look_hit
+  output wire        look_hit,
+  input  wire [15:0] near_a,
+  input  wire [15:0] near_b,
+  input  wire        near_pick_a,
+  output wire        take_ready,
+  output wire [62:0] take_word
 );
 
   // ==========================================================================
@@ -235,5 +240,34 @@ module pcp_wq (
   // A refill's link address is looked up a cycle before the read is
   // decided, so a push in that cycle counts as already in the copy.
   assign look_hit  = (|copy_hits) | (push & (push_word[15:0] == look_addr));
+
+  // ==========================================================================
+  // Word for a load into a slot
+  // ==========================================================================
+
+  // Both candidate addresses are compared with the head and skid registers
+  // from flops, and the refill's choice of slot arrives last.
+  wire head_a  = head_valid & (head_entry[15:0] == near_a);
+  wire head_b  = head_valid & (head_entry[15:0] == near_b);
+  wire skid_a  = skid_valid & (skid_entry[15:0] == near_a);
+  wire skid_b  = skid_valid & (skid_entry[15:0] == near_b);
+  wire in_head = near_pick_a ? head_a : head_b;
+  wire in_skid = near_pick_a ? skid_a : skid_b;
+
+  assign take_ready = in_head | in_skid;
+  assign take_word  = in_head ? head_entry[62:0] : skid_entry[62:0];
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (~rst) begin
+      assert (~(push & (free_count == 6'd0) & ~transfer))
+        else $error("pcp_wq: push into a full write queue");
+    end
+  end
+`endif
 
 endmodule
