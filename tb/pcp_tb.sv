@@ -431,6 +431,7 @@ module pcp_tb;
 
   op_t         enq_script [2][$];
   op_t         deq_script [2][$];
+  logic        lmw_script [2][$];
   op_t         enq_now [2];
   op_t         deq_now [2];
   bit          enq_taken [2];
@@ -640,13 +641,15 @@ module pcp_tb;
     deq0_queue <= deq_now[0].queue;
     deq1_valid <= deq_now[1].go;
     deq1_queue <= deq_now[1].queue;
-    lmw0_ready <= next_lmw_ready(0, lmw0_ready);
-    lmw1_ready <= next_lmw_ready(1, lmw1_ready);
+    if (lmw_script[0].size() > 0) lmw0_ready <= lmw_script[0].pop_front();
+    else                          lmw0_ready <= next_lmw_ready(0, lmw0_ready);
+    if (lmw_script[1].size() > 0) lmw1_ready <= lmw_script[1].pop_front();
+    else                          lmw1_ready <= next_lmw_ready(1, lmw1_ready);
   end
 
   function automatic bit scripts_empty();
     for (int p = 0; p < 2; p++) begin
-      if (enq_script[p].size() > 0 || deq_script[p].size() > 0) return 1'b0;
+      if (enq_script[p].size() > 0 || deq_script[p].size() > 0 || lmw_script[p].size() > 0) return 1'b0;
       if (enq_now[p].go || deq_now[p].go) return 1'b0;
     end
     return 1'b1;
@@ -1550,7 +1553,164 @@ module pcp_tb;
     step(0, -1, '0, qn(0, 22));
     quiet();
     drain();
+
+    // head run in the write queue, answered from the block
+    foreach (head_run_cases[i]) begin
+      for (int p = 0; p < 2; p++) head_run_case(p, (i % 2) * 64 + 24 + i, head_run_cases[i][0], head_run_cases[i][1]);
+    end
+    note($sformatf("head run in the write queue: %0d requests timed, longest %0d cycles against the 6-cycle bound, longest %0d edges after the write against 7",
+                   head_run_timed, head_run_worst[0], head_run_worst[1]));
     finish_checks();
+  endtask
+
+  // ==========================================================================
+  // Head run in the write queue
+  // ==========================================================================
+
+  // The link word of one pointer is watched on lmwP: the edges at which it
+  // is offered in a row, the edge of its transfer, and the acceptance and
+  // answer edges of the request armed after it
+  int          watch_addr    [2];
+  int          watch_offered [2];
+  int          watch_streak  [2];
+  int          watch_taken   [2];
+  bit          watch_armed   [2];
+  int          watch_accept  [2];
+  int          watch_answer  [2];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      watch_addr[p]   = -1;
+      watch_armed[p]  = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic        valid;
+      logic        ready;
+      logic [15:0] addr;
+      valid = p ? lmw1_valid : lmw0_valid;
+      ready = p ? lmw1_ready : lmw0_ready;
+      addr  = p ? lmw1_addr  : lmw0_addr;
+      if (watch_addr[p] >= 0 && watch_taken[p] < 0) begin
+        if (valid && addr == 16'(watch_addr[p])) begin
+          watch_offered[p]++;
+          if (ready) begin
+            watch_taken[p]  = cycle;
+            watch_streak[p] = watch_offered[p];
+          end
+        end else begin
+          watch_offered[p] = 0;
+        end
+      end
+      if (watch_armed[p]) begin
+        if (watch_accept[p] >= 0 && watch_answer[p] < 0 && (p ? deq1_rsp_valid : deq0_rsp_valid)) watch_answer[p] = cycle;
+        if (watch_accept[p] < 0 && (p ? deq1_valid && deq1_ready : deq0_valid && deq0_ready)) watch_accept[p] = cycle;
+      end
+    end
+  end
+
+  // edge of the port's next answer
+  task automatic await_answer(input int pipe, output int at_edge);
+    at_edge = -1;
+    for (int n = 0; n < 400 && at_edge < 0; n++) begin
+      @(posedge clk);
+      if (pipe ? deq1_rsp_valid : deq0_rsp_valid) at_edge = cycle;
+    end
+    if (at_edge < 0) fail($sformatf("deq%0d gave no answer within 400 cycles", pipe));
+  endtask
+
+  // Pairs of (request, write acceptance), in edges after the answer to p5
+  int          head_run_cases [10][2] = '{'{1, 2}, '{1, 3}, '{2, 2}, '{3, 2}, '{4, 2}, '{6, 2}, '{4, 3},
+                                          '{1, 4}, '{1, 5}, '{1, 7}};
+  int          head_run_timed = 0;
+  int          head_run_worst [2] = '{0, 0};
+
+  // A queue of runs of one, p1 to p7. The words of p3 to p5 reach the link
+  // memory. lmwP_ready is low when p7 closes the word of p6, which then
+  // waits in the write queue, offered on lmwP_valid. p1 to p5 are requested
+  // one at a time, each in the first idle cycle after the answer before it.
+  // The request for p6 follows the answer to p5 by request_gap edges, and
+  // lmwP_ready rises for the edge accept_gap after that answer. The answer
+  // to p6 must come within 6 cycles when the write is accepted at most 2
+  // edges after the request, and otherwise at most 7 edges after the write.
+  task automatic head_run_case(input int pipe, input int local_queue, input int request_gap, input int accept_gap);
+    int          q;
+    logic [15:0] ptr [8];
+    int          previous;
+    int          other;
+    int          written;
+    int          accepted;
+    int          answered;
+    int          limit;
+    bit          within_two;
+
+    q = int'(qn(pipe, local_queue));
+    for (int i = 1; i <= 7; i++) ptr[i] = alloc_far(pipe);
+    wait_scripts();
+    for (int i = 1; i <= 6; i++) begin
+      step(pipe, q, ptr[i], -1);
+      idle(pipe, 7);
+    end
+    wait_scripts();
+    cycles(20);
+
+    lmw_mode[pipe]      = LMW_LOW;
+    watch_addr[pipe]    = int'(ptr[6]);
+    watch_offered[pipe] = 0;
+    watch_streak[pipe]  = 0;
+    watch_taken[pipe]   = -1;
+    cycles(2);
+    step(pipe, q, ptr[7], -1);
+    idle(pipe, 20);
+    wait_scripts();
+
+    step(pipe, -1, '0, q);
+    for (int i = 2; i <= 5; i++) begin
+      await_answer(pipe, previous);
+      step(pipe, -1, '0, q);
+    end
+    await_answer(pipe, previous);
+
+    watch_accept[pipe] = -1;
+    watch_answer[pipe] = -1;
+    watch_armed[pipe]  = 1'b1;
+    idle(pipe, request_gap - 1);
+    step(pipe, -1, '0, q);
+    repeat (accept_gap - 1) lmw_script[pipe].push_back(1'b0);
+    lmw_mode[pipe] = LMW_HIGH;
+    wait_scripts();
+    wait_answers(400);
+    cycles(2);
+    watch_armed[pipe] = 1'b0;
+    watch_addr[pipe]  = -1;
+
+    other = 0;
+    for (int i = 0; i < 128; i++) if (int'(qn(pipe, i)) != q) other += score.held(int'(qn(pipe, i)));
+    written  = watch_taken[pipe];
+    accepted = watch_accept[pipe];
+    answered = watch_answer[pipe];
+    if (written < 0 || accepted < 0 || answered < 0) begin
+      fail($sformatf("head run in the write queue, queue %02h: write of %04h at %0d, request at %0d, answer at %0d",
+                     q, ptr[6], written, accepted, answered));
+    end else if (watch_streak[pipe] < 5 || previous > written - 2 || other > 0 ||
+                 accepted != previous + request_gap || written != previous + accept_gap) begin
+      fail($sformatf("bench fault: head run in the write queue, queue %02h: answer to p5 at %0d, request at %0d, write at %0d offered %0d edges, other queues hold %0d",
+                     q, previous, accepted, written, watch_streak[pipe], other));
+    end else begin
+      within_two = written <= accepted + 2;
+      limit      = within_two ? accepted + 6 : written + 7;
+      head_run_timed++;
+      if (within_two && answered - accepted > head_run_worst[0]) head_run_worst[0] = answered - accepted;
+      if (!within_two && answered - written > head_run_worst[1]) head_run_worst[1] = answered - written;
+      if (answered > limit) begin
+        fail($sformatf("deq%0d request of cycle %0d for queue %02h, whose run waited in the write queue until its write at cycle %0d, answered at cycle %0d; the limit is %s",
+                       pipe, accepted, q, written, answered,
+                       within_two ? $sformatf("6 cycles (%0d)", limit) : $sformatf("7 edges after the write (%0d)", limit)));
+      end
+    end
+    drain();
   endtask
 
   // ==========================================================================
