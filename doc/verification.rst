@@ -70,6 +70,14 @@ answer order and count                       in request order, exactly one per  
 answer latency                               6 cycles under every condition of    4.3
                                              the section, for pointer, empty and
                                              error answers
+answer latency, head run in the write queue  6 cycles when the run's word,        4.3
+                                             offered on ``lmwP_valid`` at the 4
+                                             edges before, is accepted at most 2
+                                             edges after the request and the
+                                             pointer before the run was answered
+                                             2 or more edges before the write;
+                                             7 edges after the write when only
+                                             the write comes later
 hang                                         no request unanswered for 3000       4.2
                                              cycles (1500 in the link stalls)
 link write                                   valid held with address and word     4.4
@@ -198,13 +206,15 @@ Plusargs                     Cases                                          Cycl
                              other-pipe transfers; empty requests; the
                              ordering-model counterexamples with sweeps;
                              the refill timing sequences of section 2
-``+test=link``               write queue full with ``lmw0_ready`` low for   17,675    1.7
+``+test=link``               write queue full with ``lmw0_ready`` low for   21,237    1.5
                              hundreds of cycles; one queue closing a word
                              every cycle while its old words wait for
                              link reads; a head run held in the write
                              queue, the next word closing behind it, and
                              the head run requested once the link accepts
-                             it
+                             it; the head run timed against the bound,
+                             with the request and the write at ten
+                             spacings, in each pipe and bank
 ``+test=slots``              link returns holding one slot macro while a    22,575    2.0
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
@@ -260,6 +270,62 @@ buffer, so the eight sets in turn reach every entry in both pipes. The
 victim's close is timed on the RTL of this checkout, and a change of the
 refill or link-return latency can move it out of the stretch.
 
+The timed head run of ``link`` is built in one queue of runs of one
+(``p1`` to ``p7``) with the rest of the pipe empty. The words of ``p3`` to
+``p5`` are written with ``lmwP_ready`` high. ``lmwP_ready`` is then held low
+while ``p7`` closes the word of ``p6``, which waits at the head of the write
+queue, offered on ``lmwP_valid``. ``p1`` to ``p5`` are requested one at a
+time, each in the first idle cycle after the answer before it. Counting from
+the edge of the answer to ``p5``, the request for ``p6`` is accepted at edge
+``a`` and ``lmwP_ready`` rises for edge ``t``, at which the word is taken. The
+following table gives the ten spacings, each run in both pipes.
+
+========= ================== ====================== ==============
+``a``     ``t``              Word at the request    Bound
+========= ================== ====================== ==============
+1         2, 3               offered                6 cycles
+2         2                  taken at that edge     6 cycles
+3, 4, 6   2                  written before         6 cycles
+4         3                  written before         6 cycles
+1         4, 5, 7            offered                ``t`` + 7
+========= ================== ====================== ==============
+
+Before judging, the case confirms from the ports that every condition of the
+interface holds (the word offered at the 4 edges before its write, the
+answer to ``p5`` at least 2 edges before the write, no pointer in another
+queue of the pipe, both edges where they were scripted). If one does not, it
+reports a bench fault instead of a latency.
+
+The bound was first run on the RTL of commit 23df142, which loads no word
+from the write queue, so that a run waiting there is answered only after its
+write, a link read and the return. The sign-off bench check
+(``signoff run signoff/pcp.toml --only design,bench``) failed ``link`` with
+20 errors, one for every timed request, and passed the other eleven runs. Its
+first error was::
+
+   ERROR cycle 17659: deq0 request of cycle 17641 for queue 18, whose run
+   waited in the write queue until its write at cycle 17642, answered at cycle
+   17657; the limit is 6 cycles (17647)
+
+The following table gives the answer to ``p6`` in cycles after its request,
+or in edges after the write for the last three spacings. Both pipes gave the
+same figures.
+
+===== ===== ============ ============
+``a`` ``t`` Bound        RTL 23df142
+===== ===== ============ ============
+1     2     6            16
+1     3     6            16
+2     2     6            16
+3     2     6            16
+4     2     6            15
+6     2     6            13
+4     3     6            15
+1     4     ``t`` + 7    ``t`` + 17
+1     5     ``t`` + 7    ``t`` + 16
+1     7     ``t`` + 7    ``t`` + 14
+===== ===== ============ ============
+
 4 Sustained workload
 ====================
 
@@ -304,7 +370,8 @@ R6     ``slots`` (link returns meeting closes of open head words, and
 R7     ``link`` (write queue full, runs of one), link memory check
 R8-R11 layout and timing runs, not the testbench
 S1     ``slots`` (one bank per pipe), ``enqP_ready`` check
-S2     ``link`` (head run held in the write queue)
+S2     ``link`` (head run held in the write queue, answer timed against
+       the bound of the interface, section 4.3)
 S3     ``slots`` (returns, closes and ``lmwP_ready`` low in one bank, a
        close held in each buffer entry)
 S4     ``reset_axi`` (AXI reset at several phases around a write)
