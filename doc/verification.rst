@@ -517,6 +517,10 @@ The testbench does not check the following.
   words that must not.
 - Latency of a request issued while an earlier one is outstanding, beyond
   the hang limit, outside the three refill timing sequences of ``queue``.
+- The answer to a run whose word waits in the skid register of the write
+  queue, or is offered on ``lmwP_valid`` at fewer than the 4 edges before its
+  write. The interface bounds such a run only by the link round trip, which
+  has no figure, so the hang limit alone applies.
 - The refill timing sequences at a prefetch depth other than two. They are
   written for any depth, but the sign-off runs build the RTL at its default.
 - The count bits of ``QENQ`` and ``QDEQ`` while VALID is 0, to which the
