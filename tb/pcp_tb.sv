@@ -1702,6 +1702,8 @@ module pcp_tb;
       within_two = written <= accepted + 2;
       limit      = within_two ? accepted + 6 : written + 7;
       head_run_timed++;
+      note($sformatf("head run of queue %02h: request %0d and write %0d edges after the answer before it, answered %0d cycles after the request, %0d after the write",
+                     q, request_gap, accept_gap, answered - accepted, answered - written));
       if (within_two && answered - accepted > head_run_worst[0]) head_run_worst[0] = answered - accepted;
       if (!within_two && answered - written > head_run_worst[1]) head_run_worst[1] = answered - written;
       if (answered > limit) begin
