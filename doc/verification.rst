@@ -164,22 +164,27 @@ refill rate                 one request to each of 16 queues in 16       3.6
                             both pipes in both orders
 =========================== ============================================ =======
 
-The snapshot checks and the check of a withdrawn AXI transfer were each seen
-to fail on a faulty copy of the RTL. Each fault is kept as a patch in
-``tests/cases``, which is applied to a copy of ``rtl/`` before the bench is
-built and the run is repeated. The following
+The snapshot checks, the check of a withdrawn AXI transfer and the head-run
+bound were each seen to fail on a faulty copy of the RTL. Each fault is kept
+as a patch in ``tests/cases``, which is applied to a copy of ``rtl/`` before
+the bench is built and the run is repeated. The head-run patch applies to
+the RTL that loads far words from the write queue (commit d9195af), and it
+gives the same answers as the RTL before the load (section 3). The following
 table gives them with the first error of each run.
 
-================================== ============== ==============================
-Patch                              Run            First error
-================================== ============== ==============================
-``tb_snapshot_lost_at_init.patch`` ``init``       snapshot not VALID 116 cycles
-                                                  after initialization
-``tb_snapshot_stale_qsel.patch``   ``regs``       QENQ VALID with the count of
-                                                  the first QSEL queue
-``tb_axi_withdrawn_write.patch``   ``reset_axi``  QSEL changed by a write
-                                                  withdrawn at an AXI reset
-================================== ============== ==============================
+==================================== ============== ==============================
+Patch                                Run            First error
+==================================== ============== ==============================
+``tb_snapshot_lost_at_init.patch``   ``init``       snapshot not VALID 116 cycles
+                                                    after initialization
+``tb_snapshot_stale_qsel.patch``     ``regs``       QENQ VALID with the count of
+                                                    the first QSEL queue
+``tb_axi_withdrawn_write.patch``     ``reset_axi``  QSEL changed by a write
+                                                    withdrawn at an AXI reset
+``tb_head_run_not_loaded.patch``     ``link``       head run answered 16 cycles
+                                                    after its request, with the
+                                                    write 1 edge after it
+==================================== ============== ==============================
 
 3 Runs
 ======
@@ -307,24 +312,29 @@ first error was::
    waited in the write queue until its write at cycle 17642, answered at cycle
    17657; the limit is 6 cycles (17647)
 
-The following table gives the answer to ``p6`` in cycles after its request,
-or in edges after the write for the last three spacings. Both pipes gave the
-same figures.
+The same testbench was then run on the RTL of commit d9195af, which loads a
+waiting far word into its slot from the head or skid register of the write
+queue. A copy of that commit with ``tb/`` of this branch passed the sign-off
+bench check, 16 of 16 items, so every timed request met its bound.
 
-===== ===== ============ ============
-``a`` ``t`` Bound        RTL 23df142
-===== ===== ============ ============
-1     2     6            16
-1     3     6            16
-2     2     6            16
-3     2     6            16
-4     2     6            15
-6     2     6            13
-4     3     6            15
-1     4     ``t`` + 7    ``t`` + 17
-1     5     ``t`` + 7    ``t`` + 16
-1     7     ``t`` + 7    ``t`` + 14
-===== ===== ============ ============
+The following table gives the answer to ``p6`` on both RTL versions, in
+cycles after its request, or in edges after the write for the last three
+spacings. Both pipes gave the same figures.
+
+===== ===== ============ ============ ============
+``a`` ``t`` Bound        RTL 23df142  RTL d9195af
+===== ===== ============ ============ ============
+1     2     6            16           6
+1     3     6            16           6
+2     2     6            16           6
+3     2     6            16           6
+4     2     6            15           6
+6     2     6            13           6
+4     3     6            15           6
+1     4     ``t`` + 7    ``t`` + 17   ``t`` + 7
+1     5     ``t`` + 7    ``t`` + 16   ``t`` + 6
+1     7     ``t`` + 7    ``t`` + 14   ``t`` + 4
+===== ===== ============ ============ ============
 
 4 Sustained workload
 ====================
