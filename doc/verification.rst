@@ -397,8 +397,10 @@ S5     ``reset_core`` (SLVERR for reads and writes)
 Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
 following table gives the figures of the coverage check
-(``signoff run signoff/pcp.toml --only coverage``) on the RTL and bench of
-this checkout.
+(``signoff run signoff/pcp.toml --only coverage``) on the RTL of this
+checkout with the testbench before the head-run bound of ``link``. With the
+bound, ``link`` fails on this RTL (section 3), so the check does not run
+here.
 
 ========== ============ ========= =====
 Measure    Covered      Figure    Bar
@@ -412,6 +414,10 @@ head's prefetch pointers in ``pcp_dec`` (``else if (p_wsel)``). No input
 reaches it, because the first two arms leave it only when the FIFO head is
 valid and not answered, and a valid head whose queue is in the write stage
 always pops and is answered.
+
+On a copy of the RTL of commit d9195af, which loads far words from the write
+queue and no longer has that arm, with the testbench of this checkout, the
+same check covered 932 of 932 lines and 499 of 499 branches.
 
 Two places in the AXI slave are excluded in the sign-off configuration,
 because no input reaches them. The following table gives the excluded
@@ -434,8 +440,10 @@ the state case                 encoded states
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
 following table gives the verdicts of the mutant check
-(``signoff run signoff/pcp.toml --only mutants``) on the RTL and bench of
-this checkout. Two more mutants of the draw over all modules were proved
+(``signoff run signoff/pcp.toml --only mutants``) on the RTL of this
+checkout with the testbench before the head-run bound of ``link``, which
+fails on this RTL without a mutant, so the check does not run here with the
+bound. Two more mutants of the draw over all modules were proved
 equivalent and replaced.
 
 =========== ====== ====== ======== ============
