@@ -314,8 +314,8 @@ first error was::
 
 The same testbench was then run on the RTL of commit d9195af, which loads a
 waiting far word into its slot from the head or skid register of the write
-queue. A copy of that commit with ``tb/`` of this branch passed the sign-off
-bench check, 16 of 16 items, so every timed request met its bound.
+queue. A copy of that commit with the testbench of this checkout passed the
+sign-off bench check, 16 of 16 items, so every timed request met its bound.
 
 The following table gives the answer to ``p6`` on both RTL versions, in
 cycles after its request, or in edges after the write for the last three
