@@ -444,7 +444,9 @@ following table gives the verdicts of the mutant check
 checkout with the testbench before the head-run bound of ``link``, which
 fails on this RTL without a mutant, so the check does not run here with the
 bound. Two more mutants of the draw over all modules were proved
-equivalent and replaced.
+equivalent and replaced. On a copy of the RTL of commit d9195af with the
+testbench of this checkout the same draw gave 30 of 30 and 19 of 20 caught,
+and the one survivor was again ``u_qst.snap_held`` of pipe 1.
 
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
