@@ -70,6 +70,14 @@ answer order and count                       in request order, exactly one per  
 answer latency                               6 cycles under every condition of    4.3
                                              the section, for pointer, empty and
                                              error answers
+answer latency, head run in the write queue  6 cycles when the run's word,        4.3
+                                             offered on ``lmwP_valid`` at the 4
+                                             edges before, is accepted at most 2
+                                             edges after the request and the
+                                             pointer before the run was answered
+                                             2 or more edges before the write;
+                                             7 edges after the write when only
+                                             the write comes later
 hang                                         no request unanswered for 3000       4.2
                                              cycles (1500 in the link stalls)
 link write                                   valid held with address and word     4.4
@@ -156,22 +164,27 @@ refill rate                 one request to each of 16 queues in 16       3.6
                             both pipes in both orders
 =========================== ============================================ =======
 
-The snapshot checks and the check of a withdrawn AXI transfer were each seen
-to fail on a faulty copy of the RTL. Each fault is kept as a patch in
-``tests/cases``, which is applied to a copy of ``rtl/`` before the bench is
-built and the run is repeated. The following
+The snapshot checks, the check of a withdrawn AXI transfer and the head-run
+bound were each seen to fail on a faulty copy of the RTL. Each fault is kept
+as a patch in ``tests/cases``, which is applied to a copy of ``rtl/`` before
+the bench is built and the run is repeated. The head-run patch applies to
+the RTL that loads far words from the write queue (commit d9195af), and it
+gives the same answers as the RTL before the load (section 3). The following
 table gives them with the first error of each run.
 
-================================== ============== ==============================
-Patch                              Run            First error
-================================== ============== ==============================
-``tb_snapshot_lost_at_init.patch`` ``init``       snapshot not VALID 116 cycles
-                                                  after initialization
-``tb_snapshot_stale_qsel.patch``   ``regs``       QENQ VALID with the count of
-                                                  the first QSEL queue
-``tb_axi_withdrawn_write.patch``   ``reset_axi``  QSEL changed by a write
-                                                  withdrawn at an AXI reset
-================================== ============== ==============================
+==================================== ============== ==============================
+Patch                                Run            First error
+==================================== ============== ==============================
+``tb_snapshot_lost_at_init.patch``   ``init``       snapshot not VALID 116 cycles
+                                                    after initialization
+``tb_snapshot_stale_qsel.patch``     ``regs``       QENQ VALID with the count of
+                                                    the first QSEL queue
+``tb_axi_withdrawn_write.patch``     ``reset_axi``  QSEL changed by a write
+                                                    withdrawn at an AXI reset
+``tb_head_run_not_loaded.patch``     ``link``       head run answered 16 cycles
+                                                    after its request, with the
+                                                    write 1 edge after it
+==================================== ============== ==============================
 
 3 Runs
 ======
@@ -198,13 +211,15 @@ Plusargs                     Cases                                          Cycl
                              other-pipe transfers; empty requests; the
                              ordering-model counterexamples with sweeps;
                              the refill timing sequences of section 2
-``+test=link``               write queue full with ``lmw0_ready`` low for   17,675    1.7
+``+test=link``               write queue full with ``lmw0_ready`` low for   21,237    1.5
                              hundreds of cycles; one queue closing a word
                              every cycle while its old words wait for
                              link reads; a head run held in the write
                              queue, the next word closing behind it, and
                              the head run requested once the link accepts
-                             it
+                             it; the head run timed against the bound,
+                             with the request and the write at ten
+                             spacings, in each pipe and bank
 ``+test=slots``              link returns holding one slot macro while a    22,575    2.0
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
@@ -260,6 +275,67 @@ buffer, so the eight sets in turn reach every entry in both pipes. The
 victim's close is timed on the RTL of this checkout, and a change of the
 refill or link-return latency can move it out of the stretch.
 
+The timed head run of ``link`` is built in one queue of runs of one
+(``p1`` to ``p7``) with the rest of the pipe empty. The words of ``p3`` to
+``p5`` are written with ``lmwP_ready`` high. ``lmwP_ready`` is then held low
+while ``p7`` closes the word of ``p6``, which waits at the head of the write
+queue, offered on ``lmwP_valid``. ``p1`` to ``p5`` are requested one at a
+time, each in the first idle cycle after the answer before it. Counting from
+the edge of the answer to ``p5``, the request for ``p6`` is accepted at edge
+``a`` and ``lmwP_ready`` rises for edge ``t``, at which the word is taken. The
+following table gives the ten spacings, each run in both pipes.
+
+========= ================== ====================== ==============
+``a``     ``t``              Word at the request    Bound
+========= ================== ====================== ==============
+1         2, 3               offered                6 cycles
+2         2                  taken at that edge     6 cycles
+3, 4, 6   2                  written before         6 cycles
+4         3                  written before         6 cycles
+1         4, 5, 7            offered                ``t`` + 7
+========= ================== ====================== ==============
+
+Before judging, the case confirms from the ports that every condition of the
+interface holds (the word offered at the 4 edges before its write, the
+answer to ``p5`` at least 2 edges before the write, no pointer in another
+queue of the pipe, both edges where they were scripted). If one does not, it
+reports a bench fault instead of a latency.
+
+The bound was first run on the RTL of commit 23df142, which loads no word
+from the write queue, so that a run waiting there is answered only after its
+write, a link read and the return. The sign-off bench check
+(``signoff run signoff/pcp.toml --only design,bench``) failed ``link`` with
+20 errors, one for every timed request, and passed the other eleven runs. Its
+first error was::
+
+   ERROR cycle 17659: deq0 request of cycle 17641 for queue 18, whose run
+   waited in the write queue until its write at cycle 17642, answered at cycle
+   17657; the limit is 6 cycles (17647)
+
+The same testbench was then run on the RTL of commit d9195af, which loads a
+waiting far word into its slot from the head or skid register of the write
+queue. A copy of that commit with the testbench of this checkout passed the
+sign-off bench check, 16 of 16 items, so every timed request met its bound.
+
+The following table gives the answer to ``p6`` on both RTL versions, in
+cycles after its request, or in edges after the write for the last three
+spacings. Both pipes gave the same figures.
+
+===== ===== ============ ============ ============
+``a`` ``t`` Bound        RTL 23df142  RTL d9195af
+===== ===== ============ ============ ============
+1     2     6            16           6
+1     3     6            16           6
+2     2     6            16           6
+3     2     6            16           6
+4     2     6            15           6
+6     2     6            13           6
+4     3     6            15           6
+1     4     ``t`` + 7    ``t`` + 17   ``t`` + 7
+1     5     ``t`` + 7    ``t`` + 16   ``t`` + 6
+1     7     ``t`` + 7    ``t`` + 14   ``t`` + 4
+===== ===== ============ ============ ============
+
 4 Sustained workload
 ====================
 
@@ -304,7 +380,8 @@ R6     ``slots`` (link returns meeting closes of open head words, and
 R7     ``link`` (write queue full, runs of one), link memory check
 R8-R11 layout and timing runs, not the testbench
 S1     ``slots`` (one bank per pipe), ``enqP_ready`` check
-S2     ``link`` (head run held in the write queue)
+S2     ``link`` (head run held in the write queue, answer timed against
+       the bound of the interface, section 4.3)
 S3     ``slots`` (returns, closes and ``lmwP_ready`` low in one bank, a
        close held in each buffer entry)
 S4     ``reset_axi`` (AXI reset at several phases around a write)
@@ -320,8 +397,10 @@ S5     ``reset_core`` (SLVERR for reads and writes)
 Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
 following table gives the figures of the coverage check
-(``signoff run signoff/pcp.toml --only coverage``) on the RTL and bench of
-this checkout.
+(``signoff run signoff/pcp.toml --only coverage``) on the RTL of this
+checkout with the testbench before the head-run bound of ``link``. With the
+bound, ``link`` fails on this RTL (section 3), so the check does not run
+here.
 
 ========== ============ ========= =====
 Measure    Covered      Figure    Bar
@@ -335,6 +414,10 @@ head's prefetch pointers in ``pcp_dec`` (``else if (p_wsel)``). No input
 reaches it, because the first two arms leave it only when the FIFO head is
 valid and not answered, and a valid head whose queue is in the write stage
 always pops and is answered.
+
+On a copy of the RTL of commit d9195af, which loads far words from the write
+queue and no longer has that arm, with the testbench of this checkout, the
+same check covered 932 of 932 lines and 499 of 499 branches.
 
 Two places in the AXI slave are excluded in the sign-off configuration,
 because no input reaches them. The following table gives the excluded
@@ -357,9 +440,13 @@ the state case                 encoded states
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
 following table gives the verdicts of the mutant check
-(``signoff run signoff/pcp.toml --only mutants``) on the RTL and bench of
-this checkout. Two more mutants of the draw over all modules were proved
-equivalent and replaced.
+(``signoff run signoff/pcp.toml --only mutants``) on the RTL of this
+checkout with the testbench before the head-run bound of ``link``, which
+fails on this RTL without a mutant, so the check does not run here with the
+bound. Two more mutants of the draw over all modules were proved
+equivalent and replaced. On a copy of the RTL of commit d9195af with the
+testbench of this checkout the same draw gave 30 of 30 and 19 of 20 caught,
+and the one survivor was again ``u_qst.snap_held`` of pipe 1.
 
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
@@ -450,6 +537,10 @@ The testbench does not check the following.
   words that must not.
 - Latency of a request issued while an earlier one is outstanding, beyond
   the hang limit, outside the three refill timing sequences of ``queue``.
+- The answer to a run whose word waits in the skid register of the write
+  queue, or is offered on ``lmwP_valid`` at fewer than the 4 edges before its
+  write. The interface bounds such a run only by the link round trip, which
+  has no figure, so the hang limit alone applies.
 - The refill timing sequences at a prefetch depth other than two. They are
   written for any depth, but the sign-off runs build the RTL at its default.
 - The count bits of ``QENQ`` and ``QDEQ`` while VALID is 0, to which the
