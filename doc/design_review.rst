@@ -282,3 +282,232 @@ in the following table.
      - The pick starts one cycle after initialization ends.
      - ``make xcheck-netlist`` on the synthesized netlist (96,422 unknown
        control samples before the fix, none after).
+
+5 Write-queue load review
+=========================
+
+The change that closes S2 loads a far word into its prefetch slot from the
+head or skid register of the write queue while the word waits there, writes
+it to the link memory all the same and reads it back without using the data
+(specification, sections 3.4, 3.8 and 3.10, and PCP interface, section
+4.3). It was reviewed against the specification first and then against the
+RTL of commits d9195af and e849be3, by working the cases of the following
+table through both. The second commit forms R2's choice of its second word
+for each source of the forwarded state, with the same function, and the
+twelve bench runs and the review runs of W6, W8 and W12 give the same
+results on both. Each row says whether the design handles the case and by
+what rule.
+
+The RTL cases were run on the project's testbench with Verilator (two-state,
+unknown values randomized) and with directed sequences written for this
+review, which are not part of the testbench. The sequences sweep the edge
+``T`` at which the link memory accepts a waiting head run against the
+request's acceptance edge ``A``, drive far words of eight queues of pipe 0
+with ``lmw0_ready`` toggling (three seeds of three 4,000-cycle phases, 89
+to 194 loads per seed), and place 320 core resets and initializations in
+far-word traffic. A simulation of ``pcp_wq`` alone compared the order of
+the address copy with the head and skid registers over 20,000 cycles.
+Variants of the RTL with one term removed (written for this review and not
+kept) show which bench runs catch each rule, on the RTL of d9195af. The
+Murphi models were not rerun. Synthesis and wireless timing of the change
+were run with the project's synthesis script in a separate build folder,
+and placement was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Runs of one with ``lmw0_ready`` low. The closed head is fully
+       answered and its next word waits in the head register.
+     - none
+     - Handled. R2 matches the head's next base against the head register,
+       loads the word into the other slot over the link-return bus in the
+       next cycle and sets the next-loaded bit. The head stays. The read
+       of the word issues in the first R2 whose R1 look-up misses the
+       address copy, without a tag, and the word is expanded in that step.
+     - Bench runs test=link, random seeds 1, 3 and 4, reset_core and
+       reset_axi, in each of which pipe 0 loads 8 to 34 words. Review
+       sweep of ``T`` (W12).
+   * - W2
+     - The specification matches the bases of "the words in the head and
+       skid registers" without their valid bits. A register whose valid
+       bit is low still holds its last word. In a write-queue simulation
+       the head holds 0x0101 and the skid 0x0202 with ``lmw0_ready`` low
+       and 0x0303 in the macros. Ready rises in cycle 10, 0x0101 leaves at
+       edge 11 and the macro read of 0x0303 is issued in cycle 10. In
+       cycle 11, the R2 of a refill, 0x0303 is on the read port, and the
+       skid register's valid bit is low while it holds 0x0505, pushed in
+       cycle 10. A match by position in the copy, the rule of the first
+       text of section 3.4, names the skid register and loads 0x0505.
+       With ``lmw0_ready`` toggling, the second word of the copy was not
+       in a valid skid register in 5,054 of 19,992 cycles. A match by
+       base alone finds stale copies. With the valid terms removed from
+       ``pcp_wq``, test=random seed 3 loads 0x8160 in cycle 8379 from the
+       skid register of an empty write queue, after its write, and the
+       link model then reports a read of 0x8160, which no longer holds a
+       word.
+     - medium
+     - The RTL is correct (``head_valid`` and ``skid_valid`` qualify each
+       match). Section 3.4 must state that a register counts only while
+       its valid bit is set. The fix given for S2 at that commit still
+       describes the placement by the copy's order and must name the
+       match in R2.
+     - With the valid terms removed, 8 of the 12 bench runs fail (link,
+       random 1 to 4, reset_core, reset_axi, init).
+   * - W3
+     - The word is still in the macros or on their read port when R2
+       looks.
+     - none
+     - Handled. Only the two registers are matched. The head, skid and
+       read-port words never exceed two, so a word is found only after it
+       has moved up, and a later pick of the queue loads it.
+     - Write-queue simulation (at most two words in the registers and on
+       the read port in every cycle).
+   * - W4
+     - The link memory accepts the word at the edge between R1 and R2, or
+       at the edge that ends R2.
+     - none
+     - Handled. Accepted before R2, the word is in neither register, so
+       nothing is loaded, and the next refill's R1 misses the copy and
+       issues a tagged read. Accepted at the end of R2, the data was taken
+       from the register in R2. A read-back issues at edge ``T`` + 2 or
+       later, after the acceptance.
+     - Review sweep of ``T`` (thirteen offsets).
+   * - W5
+     - The word closes while ``lmw0_ready`` is low, then ready rises.
+     - none
+     - Handled. A push into an empty write queue bypasses into the head
+       register at the edge after E2, and an R1 in the push cycle counts
+       the push as a hit, so no read issues before the acceptance.
+     - Review sweep of ``T``. Bench run test=link.
+   * - W6
+     - Far words of several queues wait together, and link returns are
+       due.
+     - none
+     - Handled. One R2 per cycle gives at most one load per cycle, and a
+       load is skipped when R1 sees tag stage 3 set, so the bus never
+       carries a return and a load together.
+     - Review run of eight queues (184 loads, 75 from the skid register,
+       54 skipped for a return). Without the stage-3 term, 6 of the 12
+       bench runs fail.
+   * - W7
+     - A push of the matching word in the look-up cycle. R0 reads a closed
+       head H and a closed next word N, so R1 looks up N's next base F,
+       whose word closes in E2 in that cycle. A request-driven refill of
+       the same queue retires H in its R2 in the same cycle, so in R2 the
+       state, kept current through the commit stage, shows N as the head
+       with F's read due, and names the same slot as R0.
+     - none
+     - Handled. The R1 look-up counts the push as a hit, so no read
+       issues. A push that bypasses the macros is in the head or skid
+       register in R2, where the match finds it, and one that does not is
+       found by a later refill. The load into H's old slot is correct
+       because H's buffer entries were cleared at its retirement.
+     - Bench run test=reset_core (2 such loads) and the review reset run,
+       both passing.
+   * - W8
+     - A core reset or ``CTRL.INIT`` with a load, a read-back or a
+       write-queue macro read outstanding.
+     - none
+     - Handled. A load decided in a cycle with the pipe's reset high is
+       dropped with the tag line. A load already on the bus writes its
+       slot and clears a fetch bit that is clear, and initialization then
+       zeroes the state word with its next-loaded bit. The write queue
+       and its read are cleared at once, and a read-back carries no tag.
+     - Review run of 320 resets and initializations, 21 of them 0 to 2
+       edges after a load's R2, with the queues drained and checked.
+       Four-state ``xcheck.sh rtl`` passes.
+   * - W9
+     - The read port of the write-queue macros shared between the link
+       write and the new read.
+     - none
+     - Handled. The load reads only the head and skid registers. The
+       macros' read enable and the late choice from ``lmwP_ready`` are
+       unchanged.
+     - Inspection of ``pcp_wq``.
+   * - W10
+     - A load meets a close into a slot, the slot-write buffer's oldest
+       entry or a live entry for the target slot.
+     - none
+     - Handled. The load takes the macro's write port as a link return,
+       and the close or the buffer entry waits. No close goes to the
+       loaded slot, because the next-loaded bit implies far words and a
+       closed head. An entry for the target slot is cleared when its word
+       retires, before the slot is reused.
+     - Review run of eight queues and bench run test=random. The buffer
+       overflow assertion did not fire.
+   * - W11
+     - Order of answers with loaded words.
+     - none
+     - Handled. Answers still leave from the FIFO in request order. The
+       removed branch of the FIFO head's write pointer was unreachable,
+       because a write-stage hit on a waiting head pops it.
+     - Scoreboard order check in every run.
+   * - W12
+     - Latency of a request at edge ``A`` for a head run whose word waits
+       in the head register and is accepted at edge ``T``.
+     - none
+     - Handled as the PCP interface (section 4.3) states. For ``T`` from
+       ``A`` - 6 to ``A`` + 2 the answer takes 6 cycles. For ``T`` from
+       ``A`` + 3 to ``A`` + 6 it takes 10 cycles, 4 to 7 edges after
+       ``T``. An append to the queue 0 to 6 cycles before the request
+       keeps 6 cycles. Only words held in the head register for 10 or more
+       cycles were swept, with the pointer before the run answered long
+       before ``T`` and no other queue active, so the interface's limits
+       of ``T`` - 4, ``T`` - 2 and ``T`` - 10 were not tried.
+     - Review sweep of ``T``.
+   * - W13
+     - The bench does not time answers from loaded runs. With the
+       encoder's merge clearing the next-loaded bit on every append, all
+       12 bench runs pass. An append to the queue in the cycle before its
+       request at ``A`` = ``T`` - 2 then clears the bit, the word is not
+       loaded again before its write is accepted, a tagged read follows,
+       and the answer takes 16 cycles instead of 6.
+     - medium
+     - The scoreboard should time every request that meets the conditions
+       of the PCP interface (section 4.3) for a loaded run, with an append
+       to the queue between the load and the request.
+     - Review sweep with the variant (16 cycles with the append just
+       before the request, 6 with it 1 to 6 cycles earlier).
+   * - W14
+     - The base of a loaded word answered before the link memory accepts
+       its write.
+     - none
+     - Handled. The loaded word is expanded only in the step that issues
+       its read-back, which needs an R1 miss of the copy.
+     - With retirement allowed while the bit is set, 6 of the 12 bench
+       runs fail. Model case ``model_pipe_fault_load_early.patch``.
+   * - W15
+     - A refill that loads is cancelled by a cut-through, or meets an
+       append to its own queue.
+     - none
+     - Handled. The load's tag, its state write and a read-back all take
+       the uncancelled refill. A cancelled load writes the stage-5 data
+       but no valid, and stage 4 is empty. With an append the bit travels
+       on the encoder's merged word.
+     - Review run of eight queues (10 to 13 loads merged with an append
+       per run).
+   * - W16
+     - The load decision of R2, formed through the state forwarding, the
+       slot choice and the base match, now selects the 63-bit data, queue
+       and valid of the return bus at the input registers of
+       ``lmrP_word``, which are placed at the link pins, far from the
+       refill channel that forms the decision. Without wires the worst
+       such path (``u_qst.c_ref_valid`` to ``ret_word[32]`` of pipe 1)
+       keeps 102.4 ps against 454.1 ps before the change, and 140
+       return-bus endpoints fall under the 180 ps floorplan margin, against
+       none before.
+     - medium
+     - Keep ``ret_word`` as the plain port register. Capture the load's
+       word, queue and slot every cycle in separate registers by the
+       refill channel, with a load-valid register, and choose the bus
+       after both sets of registers.
+     - Synthesis of e849be3 (90,095 cells against 88,395, 16,886 um2
+       against 16,658 um2 with the macros), wireless timing at SS. Not yet
+       placed.
