@@ -155,51 +155,95 @@ foreach cell $trunk_cells {
 set_wire_rc -clock -layer M5
 
 # Clock gates
-# Most gates clock 2 to 16 registers lying within a few microns. The builder
-# put three buffers below each of them and then balanced the ungated
-# registers against those subtrees with chains of delay buffers (650 ps
-# insertion, 6,680 tree buffers in run C6). A gate of up to CTS_GATE_DIRECT
-# registers therefore drives them itself, sized up to CTS_GATE_CELL, and
-# only larger gated nets get a tree of their own.
+# The builder put three buffers below every gate and then balanced the
+# ungated registers against those subtrees with chains of delay buffers
+# (650 ps insertion, 6,680 tree buffers in run C6), while a gate driving its
+# registers itself broke the clock slew limit wherever they spread (up to
+# 100 um for one queue entry's 16 flops). Each gate's registers are therefore
+# split into groups of at most CTS_GATE_DIRECT within tiles of CTS_GATE_SPAN
+# um, and every group after the first gets a copy of the gate beside it, on
+# the same clock, enable and test enable. All gates then drive their
+# registers themselves, one cell below a leaf buffer, and no gated branch
+# needs balancing.
 set gate_direct [setting CTS_GATE_DIRECT 0]
+set gate_span   [expr {round([setting CTS_GATE_SPAN 15] * $dbu)}]
 set clock_nets  [list $west_root $east_root]
 if {$axi_root ne ""} {
   lappend clock_nets $axi_root
 } elseif {[$block findBTerm axi_clk] ne "NULL"} {
   lappend clock_nets [[[$block findBTerm axi_clk] getNet] getName]
 }
-set direct_gates 0
 if {$gate_direct > 0} {
   set gate_master [[ord::get_db] findMaster [setting CTS_GATE_CELL]]
   if {$gate_master eq "NULL"} {
     fail "no clock gate cell [setting CTS_GATE_CELL]"
   }
-  set large_gate_master [[ord::get_db] findMaster [setting CTS_GATE_CELL_LARGE]]
-  if {$large_gate_master eq "NULL"} {
-    fail "no clock gate cell [setting CTS_GATE_CELL_LARGE]"
-  }
+  set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    set sinks 0
+
+    # Groups by tile, each cut to at most gate_direct registers
+    set tiles [dict create]
     foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-        incr sinks
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend tiles "[expr {$x / $gate_span}],[expr {$y / $gate_span}]" [list $iterm $x $y]
+    }
+    set groups {}
+    dict for {tile members} $tiles {
+      set members [lsort -integer -index 1 $members]
+      for {set first 0} {$first < [llength $members]} {incr first $gate_direct} {
+        lappend groups [lrange $members $first [expr {$first + $gate_direct - 1}]]
       }
     }
-    if {$sinks > [setting CTS_GATE_LARGE 24]} {
-      $inst swapMaster $large_gate_master
-    } else {
-      $inst swapMaster $gate_master
-    }
-    if {$sinks > $gate_direct} {
-      lappend clock_nets [$gated getName]
-    } else {
-      incr direct_gates
+
+    # The gate moves to its first group, and a copy serves each other one
+    $gate swapMaster $gate_master
+    set index 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach member $group {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {$index == 0} {
+        $gate setLocation $x $y
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+      incr copies
     }
   }
-  puts "cts: $direct_gates clock gates drive their registers directly, [expr {[llength $clock_nets] - 3}] gated nets get a tree"
+  global_connect
+  detailed_placement
+  puts "cts: [llength $gates] clock gates and $copies copies drive their registers directly"
   set tree_nets [list -clk_nets [join $clock_nets " "]]
 } else {
   set tree_nets {}

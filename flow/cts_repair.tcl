@@ -48,6 +48,18 @@ repair_design_scan_free
 repair_stage [setting CTS_SETUP_MARGIN] [setting CTS_SETUP_PASSES] [setting HOLD_MARGIN] \
   [setting CTS_HOLD_ITERATIONS]
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Legalizing the copied clock gates and the hold buffers moves cells in the
+# dense bands by up to 25 um, which left weak gates on long wires (setup
+# -136 ps before legalization, -437 ps after, run C8). Slew and setup are
+# repaired once more on the legal placement, and hold after them.
+repair_design_scan_free
+repair_stage [setting CTS_SETUP_MARGIN] [setting CTS_SETUP_PASSES] [setting HOLD_MARGIN] \
+  [setting CTS_HOLD_ITERATIONS]
+detailed_placement
 check_placement
 global_connect
 
