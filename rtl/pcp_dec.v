@@ -64,6 +64,7 @@ module pcp_dec #(
   input  wire         st_far,
   input  wire         st_hl,
   input  wire         st_ld,
+  input  wire         st_next_in,
   input  wire [15:0]  st_newest,
   output reg          op_new_hk,
   output reg          op_new_nk,
@@ -725,7 +726,7 @@ module pcp_dec #(
   // Second word, used only when the head retires: the next word, or the
   // open word when nothing lies between. A next word loaded from the write
   // queue counts as closed in the step that issues its link read.
-  wire        next_in      = st_nk | st_ld;
+  wire        next_in      = st_next_in;
   wire [15:0] second_base  = next_in ? next_base : open_base;
   wire [11:0] second_up    = next_in ? next_up : open_up;
   wire [11:0] second_down  = next_in ? next_down : open_down;

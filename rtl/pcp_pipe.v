@@ -127,6 +127,7 @@ module pcp_pipe #(
   wire [15:0]  st_newest;
   wire         st_hl;
   wire         st_ld;
+  wire         st_next_in;
   wire         op_new_hk;
   wire         op_new_nk;
   wire         op_new_hs;
@@ -248,6 +249,7 @@ module pcp_pipe #(
     .st_newest     (st_newest),
     .st_hl         (st_hl),
     .st_ld         (st_ld),
+    .st_next_in    (st_next_in),
     .op_new_hk     (op_new_hk),
     .op_new_nk     (op_new_nk),
     .op_new_hs     (op_new_hs),
@@ -360,6 +362,7 @@ module pcp_pipe #(
     .st_newest     (st_newest),
     .st_hl         (st_hl),
     .st_ld         (st_ld),
+    .st_next_in    (st_next_in),
     .op_new_hk     (op_new_hk),
     .op_new_nk     (op_new_nk),
     .op_new_hs     (op_new_hs),

@@ -57,6 +57,7 @@ module pcp_qst (
   output wire         st_far,
   output wire         st_hl,
   output wire         st_ld,
+  output wire         st_next_in,
   output wire [15:0]  st_newest,
   input  wire         op_new_hk,
   input  wire         op_new_nk,
@@ -285,6 +286,12 @@ module pcp_qst (
                               ((op_from_ref & c_ref_valid) ? c_ref_word : op_base);
   wire             op_fresh = op_from_ref & c_set;
 
+  // Next word closed or loaded, formed for each source of the state, so that
+  // R2's choice of its second word waits for no gate after the forwarding
+  wire next_in_enc  = c_enc_word[NK] | c_enc_word[LD];
+  wire next_in_ref  = c_ref_word[NK] | c_ref_word[LD];
+  wire next_in_base = op_base[NK] | op_base[LD];
+
   // Slot whose next base a link read of the R1 queue would use, from the
   // state read in R0. A later write of the queue's state can change it, and
   // the refill then takes the look-up as a hit.
@@ -297,6 +304,8 @@ module pcp_qst (
   assign st_far         = op_state[FAR];
   assign st_hl          = op_state[HL];
   assign st_ld          = op_state[LD];
+  assign st_next_in     = op_from_enc ? next_in_enc :
+                          ((op_from_ref & c_ref_valid) ? next_in_ref : next_in_base);
   assign st_flight      = op_fresh | op_flight_base;
   assign st_flight_slot = op_fresh ? c_set_slot : op_slot_base;
   assign st_newest      = op_newest;
