@@ -562,9 +562,9 @@ instead, when all of the following hold:
 - the state read in R0 still names the slot whose next base was looked up;
 - no link return is due in the next cycle.
 
-The load sets the next-loaded bit and changes nothing else. The head stays,
-no fetch-in-flight bit is set, no link read is issued, and the word lands in
-the other slot one cycle after R2. A read of the word after the next word,
+The load itself only sets the next-loaded bit, and the step expands the
+head as any other. The head stays, no fetch-in-flight bit is set, no link
+read is issued, and the word lands in the other slot one cycle after R2. A read of the word after the next word,
 which starts only when the head retires, is never replaced by a load.
 
 A queue whose next word is loaded is still due for its link read. Once the
@@ -1166,7 +1166,10 @@ registered state reads raised it to 88,019 cells in the latest synthesis at
 depth 2. The re-pipelined refill engine and encoder loop of the frozen RTL
 give 88,360 cells at depth 2 and 101,218 at depth 3, recorded in "Trial
 synthesis at each depth", so depth 2 stays the default. That is 1.8 times the
-plan.
+plan. The load from the write queue (section 3.8) adds 1,700 cells, 270 of
+them flops, most of which are the next-loaded bits, for 90,095 cells at depth
+2 (runs S9 and S11, recorded in "Load from the write queue: size and
+timing").
 
 9.4 Timing
 ----------
@@ -1199,4 +1202,17 @@ C5). The worst paths at each checkpoint are listed in the following table.
 The tree's loss comes from skew between gated and ungated branches and the
 5% derate on a mean insertion delay of 665 ps, not from the RTL's logic
 depth, so it is to be closed in the clock tree and by useful skew first.
+
+The load from the write queue adds no gate to the look-up of R1 and finds
+its word in R2 by compares between flops. The loaded bit joins the
+next-closed bit in each source of the forwarded state, so R2's choice of its
+second word is no deeper than before, and the fetch and state outcomes of
+R2 gain one term each. Without wires the worst slack is +67.9 ps (run S11)
+against +6.9 ps for the frozen RTL (run S9). Timing-driven placement in the
+frozen outline gives -40.3 ps and -83.2 ps for the two commits of the change
+(runs P13 and P14) against -30.4 ps (run P11). The worst placed paths of all
+three runs start at the refill drive decision (``driven_r``), whose logic
+the load leaves unchanged, and the spread between P13 and P14, whose
+netlists differ by one gate on a few paths, shows how much of the change is
+placement alone.
 

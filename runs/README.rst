@@ -57,6 +57,11 @@ R2    G5's database             88,395   routing       --        --          -- 
 F2    R2's database, b68f27b    88,395   GDS           -260.9    --          --        --        --    --        2026-12-22-third-full-pass
 V1    F2's GDS, sign-off        88,395   sign-off      -229.3    -20.6       -62       --        9     --        2026-12-22-third-full-pass
 V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62       --        9     18,146    2026-12-22-third-full-pass
+S9    frozen RTL, 23df142       88,395   synthesis     +6.9      0.0         --        --        --    --        2026-12-23-wq-load
+S10   write-queue load, d9195af 89,819   synthesis     +63.7     0.0         --        --        --    --        2026-12-23-wq-load
+P13   as S10, timing-driven     89,819   placement     -40.3     -0.341      --        0         --    20,049    2026-12-23-wq-load
+S11   R2 choice, e849be3        90,095   synthesis     +67.9     0.0         --        --        --    --        2026-12-23-wq-load
+P14   as S11, timing-driven     90,095   placement     -83.2     -8.103      --        0         --    20,106    2026-12-23-wq-load
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= =========================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
