@@ -564,8 +564,9 @@ instead, when all of the following hold:
 
 The load itself only sets the next-loaded bit, and the step expands the
 head as any other. The head stays, no fetch-in-flight bit is set, no link
-read is issued, and the word lands in the other slot one cycle after R2. A read of the word after the next word,
-which starts only when the head retires, is never replaced by a load.
+read is issued, and the word lands in the other slot one cycle after R2. A
+read of the word after the next word, which starts only when the head
+retires, is never replaced by a load.
 
 A queue whose next word is loaded is still due for its link read. Once the
 address has left the copy, R2 issues the read as before, with the same
