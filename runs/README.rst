@@ -1,10 +1,8 @@
 .. ===================================================================.. README.rst : table of PCP runs
-.. ===================================================================
-===PCP runs
+.. ===============================================================PCP runs
 ===
 1 Table of runs
-========
-The following table gives every run that decided something, failed ones
+=The following table gives every run that decided something, failed ones
 too, in the order they ran. Slack is at the slow corner (SS) with the func
 SDC: without wires after synthesis, with placement parasitics and ideal
 clocks after placement, and with propagated clocks after the tree. Area is
@@ -53,6 +51,11 @@ V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62
 E1    F2's database             88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
 E2    F2's database, fitted kit 88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
 W1    F2's database             88,395   views         --        --          --        --        --    --        2026-12-23-views
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ===========S9    frozen RTL, 23df142       88,395   synthesis     +6.9      0.0         --        --        --    --        2026-12-23-wq-load
+S10   write-queue load, d9195af 89,819   synthesis     +63.7     0.0         --        --        --    --        2026-12-23-wq-load
+P13   as S10, timing-driven     89,819   placement     -40.3     -0.341      --        0         --    20,049    2026-12-23-wq-load
+S11   R2 choice, e849be3        90,095   synthesis     +67.9     0.0         --        --        --    --        2026-12-23-wq-load
+P14   as S11, timing-driven     90,095   placement     -83.2     -8.103      --        0         --    20,106    2026-12-23-wq-load
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
