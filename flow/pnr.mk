@@ -40,7 +40,9 @@ SDC_FUNC    ?= constraints/pcp_func.sdc
 PLACE_SITE        ?= asap7sc7p5t
 CORE_UTILIZATION  ?= 0.52
 CORE_ASPECT       ?= 4
-CORE_ROWS         ?=
+# The outline was fixed at RTL freeze (specification, 7.1): 349 rows, a
+# 376.920 x 94.230 um core. Empty derives the rows from the netlist's area.
+CORE_ROWS         ?= 349
 CORE_MARGIN_ROWS  ?= 4
 MACRO_COUNT       ?= 20
 MACRO_ROW_DROP    ?= 14
