@@ -167,6 +167,7 @@ set_wire_rc -clock -layer M5
 # needs balancing.
 set gate_direct [setting CTS_GATE_DIRECT 0]
 set gate_span   [expr {round([setting CTS_GATE_SPAN 15] * $dbu)}]
+set gate_reach  [setting CTS_GATE_REACH 0]
 set clock_nets  [list $west_root $east_root]
 if {$axi_root ne ""} {
   lappend clock_nets $axi_root
@@ -189,12 +190,24 @@ if {$gate_direct > 0} {
     set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
 
-    # Groups by tile, each cut to at most gate_direct registers
-    set tiles [dict create]
+    # Groups by tile, each cut to at most gate_direct registers. Registers
+    # that lie within CTS_GATE_REACH um of each other stay on one gate.
+    set sinks {}
     foreach iterm [$gated getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       lassign [[$iterm getInst] getLocation] x y
-      dict lappend tiles "[expr {$x / $gate_span}],[expr {$y / $gate_span}]" [list $iterm $x $y]
+      lappend sinks [list $iterm $x $y]
+    }
+    set box [$gated getTermBBox]
+    set reach [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu)}]
+    set tiles [dict create]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if {$reach <= $gate_reach} {
+        dict lappend tiles all $sink
+      } else {
+        dict lappend tiles "[expr {$x / $gate_span}],[expr {$y / $gate_span}]" $sink
+      }
     }
     set groups {}
     dict for {tile members} $tiles {
