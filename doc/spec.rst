@@ -1027,11 +1027,63 @@ drop on each rail stays within 2.5% of the supply, computed with 2.0 mW per
 
 The clock enters at the west edge and runs as an untapped trunk on M6 above
 the macro row to the centre of the strip, about 187 um in. There it splits
-into two equal branches to the roots of the local trees, one in the middle of each
-half, so both halves and the port registers of both pipes are clocked at the
-same delay. A trunk tapped from the west alone would clock the east half 60
-to 73 ps late. The port registers are held within 30 ps of their mean
-arrival.
+into two equal branches to the roots of the local trees, one in the middle
+of each half, so both halves and the port registers of both pipes are
+clocked at the same delay. A trunk tapped from the west alone would clock
+the east half 60 to 73 ps late.
+
+Each half's local tree is built by the tree builder from its root to the
+clock gates and leaf buffers, and nothing is built below them. Every clock
+gate drives its own registers, at most 16 of them within 30 um. The
+registers of a gate that spread wider are split by 25 um tiles, and each
+tile's group gets a copy of the gate beside it, on the same clock, enable
+and test enable. An ungated register hangs one buffer (BUFx4) below its leaf
+buffer, so every register is one cell below a leaf and no branch needs
+delay cells to balance it. ``axi_clk`` runs on a copy of the west branch's
+path, with the same buffers at the same spacing, and then on a small tree of
+its own, so its registers are clocked with the core clock's at every corner.
+
+The following table gives the clock budget at the slow corner, derived from
+the outline and the kit's buffers. A BUFx16f stage every 90 um of M6 takes
+about 38 ps and a BUFx12f level of the local tree about 28 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Derivation
+     - Budget
+   * - trunk and branch to a root
+     - 282 um of path in 7 stages
+     - 270 ps
+   * - local tree to a leaf buffer
+     - 5 levels over a 94 um square, leaf BUFx8
+     - 170 ps
+   * - clock gate or ungated buffer
+     - one cell
+     - 35 ps
+   * - mean insertion delay
+     - sum
+     - 475 to 515 ps
+   * - spread of register arrivals, 5th to 95th percentile
+     - leaf loads and tile imbalance of the local tree
+     - 30 ps
+   * - skew between the halves
+     - equal branches
+     - 10 ps
+   * - unshared latency of a path inside a half, under 5% derate
+     - split at the third level or below (at most 200 ps)
+     - 20 ps
+   * - unshared latency of a path between the halves
+     - split at the centre (about 250 ps)
+     - 25 ps
+   * - ``axi_clk`` mean arrival against ``clk``
+     - copied branch, then at most eight delay cells
+     - 10 ps
+
+The port registers are held within 20 ps of their mean arrival, inside the
+5% of the period that the sign-off allows.
 
 8 Flow
 ======
