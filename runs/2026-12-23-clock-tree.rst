@@ -1,0 +1,177 @@
+.. ==========================================================================
+.. 2026-12-23-clock-tree.rst : clock tree rebuilt around the clock gates
+.. ==========================================================================
+
+======================================
+Clock tree rebuilt around the clock gates
+======================================
+
+1 Cause
+=======
+
+Run C6 clocked the registers at a mean of 650 ps at SS, with 6,680 tree
+buffers. A diagnostic session on C6's tree database (commit 0413c42) counted
+the cells between the clock pin and each register::
+
+   clockcell BUFx12f_ASAP7_75t_L 5687
+   clockcell BUFx8_ASAP7_75t_L    993
+   clockcell ICGx1_ASAP7_75t_R   1616
+   gated   18,288 registers, mean 637.3 ps, 31 to 38 cells deep
+   ungated  4,943 registers, mean 668.5 ps, 21 to 27 cells deep
+
+The builder treats the clock gates as sinks with an insertion delay of
+their own. It put a tree of two levels (three buffers) below each gate,
+although most gates clock 2 to 16 registers lying a few microns apart, and
+then balanced the ungated registers against those subtrees with chains of
+delay buffers, ten of them on each half's register tree. The chains set the
+insertion delay, and the three buffers below each of 1,616 gates crowded the
+dense bands of the decoders and queue state.
+
+2 Trials on P12's placement
+===========================
+
+Each trial ran the tree stage alone, with the fitted RC values of the kit,
+on P12's placement (the same placement as P11: WNS -30.43 ps, TNS -0.384
+ns). Figures are at SS before any repair, hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 12 12 10 10 12
+
+   * - Trial
+     - Tree
+     - Mean, 5th to 95th percentile (ps)
+     - Tree buffers
+     - WNS (ps)
+     - TNS (ns)
+     - Hold SS / FF (ps)
+   * - A
+     - C6's method (commit 2176daa)
+     - 684, 659 to 712
+     - 6,849
+     - -161.0
+     - -32.3
+     - -129 / -101
+   * - B, D
+     - ``-delay_buffer_derate 0``, ``-balance_levels``: no change
+       (633 delay buffers in both)
+     - 685 (axi_clk target)
+     - --
+     - --
+     - --
+     - stopped
+   * - E
+     - gates of up to 24 registers drive them directly, no builder
+       balancing (``-no_insertion_delay``)
+     - 517, 456 to 565
+     - 1,525
+     - -127.1
+     - -26.5
+     - -116 / -82
+   * - H
+     - as E up to 80 registers, ungated registers one buffer below the
+       leaf, ``axi_clk`` on a copy of the west branch, trunk step 90 um
+     - 515, 474 to 564
+     - 2,157
+     - -110.1
+     - -24.3
+     - -168 / -146
+
+``-delay_buffer_derate 0`` and ``-balance_levels`` changed nothing. Without
+the builder's balancing the insertion delay fell by 170 ps and the tree
+buffers by three quarters, but the spread of arrivals doubled.
+
+3 Trials on P15's placement
+===========================
+
+P15 is a timing-driven placement of the frozen netlist with the fitted RC
+values (WNS -107.7 ps, TNS -3.14 ns at SS; the fitted capacitance is 12 to
+31% higher than the kit's). Each trial ran the tree and then the repair
+after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 11 11 11 11
+
+   * - Run
+     - Tree
+     - Mean, 5th to 95th percentile (ps)
+     - Tree, WNS / TNS
+     - Repaired, WNS / TNS
+     - Repaired hold SS / FF
+     - Hold buffers, area
+   * - C7
+     - as H
+     - 515, 474 to 567
+     - -151.0 / -19.3
+     - stopped
+     - --
+     - --
+   * - C8
+     - gates over 24 registers keep a tree and move up the tree
+     - 513, 475 to 551
+     - -192.4 / -20.9
+     - -114.4 / -5.0
+     - -79.9 / -60.9
+     - 6,405, 16,952
+   * - C9
+     - every gate copied beside each group of at most 16 registers in
+       15 um tiles (5,037 copies)
+     - 506, 494 to 520
+     - -777.6 / -102.8
+     - -436.9 / -29.9
+     - +1.9 / -11.8
+     - 5,328, 18,925
+   * - C10
+     - as C9, slew and setup repaired again after legalization
+     - as C9
+     - as C9
+     - -390.7 / -19.3
+     - +22.6 / -6.8
+     - 5,339, 19,016
+   * - C11
+     - gates keep registers within 30 um, wider ones split by 25 um
+       tiles (2,345 copies), hold margin 5 ps
+     - 508, 492 to 526
+     - -594.2 / -52.5
+     - -92.0 / -2.21
+     - +14.2 / -4.9
+     - 3,007, 17,588
+
+C7 and C8 left 660 gates driving registers spread over up to 100 um (the 16
+flops of one queue entry of the decoder), with clock slews up to 258 ps at
+SS. The gate of 71 registers in the prefetch queues clocked them 130 ps late
+when it drove them itself, and 60 ps late with a tree below it, until it
+moved up the tree. Copying the gates beside their registers brought the
+spread of arrivals from 77 ps to 26 ps and the failing hold endpoints before
+repair from 2,916 to 915, but 5,037 copies and a 10 ps hold margin put 5,328
+hold buffers into the dense bands. Legalization then moved cells by up to 25
+um, and setup fell from -136 ps before legalization to -437 ps after it
+(C9). C11 copies only the gates whose registers spread beyond 30 um and pads
+hold by 5 ps: legalization then cost 4.5 ps, and the repaired tree is better
+than its placement.
+
+The tree figures of C11::
+
+   cts: 1616 clock gates and 2345 copies drive their registers directly
+   cts: axi_clk mean arrival 502.1 ps against 507.7 for clk
+   cts: 5 delay buffers ahead of the axi_clk tree
+   cts: port registers round 0, mean 507.7 ps, 0 early on 0 leaf nets
+   tree: clk at 23231 registers, mean 507.7 ps, min 478.0, 5% 492.4, 95% 526.4, max 541.8
+
+Against C6, the mean insertion delay is 142 ps shorter, the repaired setup
+205 ps better (-92.0 against -297.6 ps) and its total 38 ns smaller, hold at
+FF is -4.9 ps against -42.7, and the hold buffers are 3,007 against 9,899.
+The lock-up latch of chain 1 now meets hold at FF (the axi_clk group's worst
+hold is +7.6 ps on C8), since ``axi_clk`` follows a copy of the core clock's
+branch instead of a chain of delay cells that tracked it only at SS.
+
+4 Not yet done
+==============
+
+- The trials before C11 ran on two placements, so the tables compare trees
+  on one placement each, not across them.
+- The scan inputs' hold into the first flop of chains 6 and 7 was the last
+  hold miss of C8 (-60.9 ps at FF), which repair did not mend (RSZ-0064).
+- The clock-gating checks of gates moved up the tree were the worst setup
+  paths of C8 (-191 ps into ``u_pft.g_entry[4]``).
