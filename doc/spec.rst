@@ -390,7 +390,9 @@ it. The look-up is made in R1, a cycle before the read is decided, and a push
 in that cycle counts as already in the copy. In R2 the next bases of both
 slot words, held in flops, are also compared with the bases of the words in
 the head and skid registers, and the slot that the refill looks up selects
-among the four results. This tells whether the word is in one of the two
+among the four results. A compare counts only while its register holds a
+valid word, because an emptied register keeps its last word and a register
+refilled in the same cycle holds a different one (PCP design review, W2). This tells whether the word is in one of the two
 registers in that cycle, and it leaves the look-up of R1 as it was.
 
 A word found in either register in R2 can be loaded into a prefetch slot
