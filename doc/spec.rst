@@ -975,7 +975,15 @@ utilization at floorplan    52.13%
 The cell area is 14,173 um2 against the planned 11,020 um2, because the
 netlist is far above the planned 48,000 cells (section 9.3). Later RTL
 changes need a reason from a report, a review or a failing test, and the
-outline stays as given here.
+outline stays as given here. The flow pins the 349 rows, and a later netlist
+may fill the outline up to two points above the 52% target before the
+outline is reopened.
+
+The freeze was declared again after the load from the write queue (section
+3.4, PCP design review S2), at the merge commit c7db221 of RTL commit
+e849be3: 90,095 cells after synthesis at depth 2 (run S11), a scan netlist of
+14,419.7 um2 of standard cells, and 52.82% utilization at the floorplan of
+the frozen outline (run P17).
 
 7.2 Macro row and bands
 -----------------------
