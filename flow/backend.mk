@@ -60,9 +60,11 @@ CTS_HOLD_ITERATIONS  ?= 4000
 
 # The router counts every net below a clock buffer or gate as a clock net,
 # 8,350 of them, leaves included. Held to M5 and M6 they overflowed 7,709
-# global-route edges there; on the signal layers 148 were left after five
-# congestion rounds (trial routes on run C4's database).
-CLOCK_TREE_LAYERS    ?= M2-M7
+# global-route edges there (trial routes on run C4's database). On M2 to M7
+# the global route put tree nets on the thin lower layers, which spread the
+# register arrivals from 34 ps at the tree to 89 ps and left hold at -67.6 ps
+# at FF (run G6); on M4 to M7 setup was 11 ps and hold 30 ps better (run G7).
+CLOCK_TREE_LAYERS    ?= M4-M7
 # Capacity held back for the detailed router, one share for every signal
 # layer or pairs of layer and share. At a flat 0.25 four edges on M2, M4 and
 # M6 stayed over after 50 rounds (run G3); at a flat 0.20 the route was

@@ -102,3 +102,4 @@ report_clock_latency -clocks clk
 stage_figures 5_grt
 report_stage 5_grt
 save_stage 5_grt
+
