@@ -2,9 +2,9 @@
 .. 2026-12-23-clock-tree.rst : clock tree rebuilt around the clock gates
 .. ==========================================================================
 
-======================================
+=========================================
 Clock tree rebuilt around the clock gates
-======================================
+=========================================
 
 1 Cause
 =======
@@ -45,14 +45,14 @@ ns). Figures are at SS before any repair, hold also at FF.
      - WNS (ps)
      - TNS (ns)
      - Hold SS / FF (ps)
-   * - A
+   * - T1
      - C6's method (commit 2176daa)
      - 684, 659 to 712
      - 6,849
      - -161.0
      - -32.3
      - -129 / -101
-   * - B, D
+   * - T2
      - ``-delay_buffer_derate 0``, ``-balance_levels``: no change
        (633 delay buffers in both)
      - 685 (axi_clk target)
@@ -60,7 +60,7 @@ ns). Figures are at SS before any repair, hold also at FF.
      - --
      - --
      - stopped
-   * - E
+   * - T3
      - gates of up to 24 registers drive them directly, no builder
        balancing (``-no_insertion_delay``)
      - 517, 456 to 565
@@ -68,8 +68,8 @@ ns). Figures are at SS before any repair, hold also at FF.
      - -127.1
      - -26.5
      - -116 / -82
-   * - H
-     - as E up to 80 registers, ungated registers one buffer below the
+   * - T4
+     - as T3 up to 80 registers, ungated registers one buffer below the
        leaf, ``axi_clk`` on a copy of the west branch, trunk step 90 um
      - 515, 474 to 564
      - 2,157
@@ -101,7 +101,7 @@ after the tree.
      - Repaired hold SS / FF
      - Hold buffers, area
    * - C7
-     - as H
+     - as T4
      - 515, 474 to 567
      - -151.0 / -19.3
      - stopped
@@ -166,7 +166,62 @@ The lock-up latch of chain 1 now meets hold at FF (the axi_clk group's worst
 hold is +7.6 ps on C8), since ``axi_clk`` follows a copy of the core clock's
 branch instead of a chain of delay cells that tracked it only at SS.
 
-4 Not yet done
+4 Global route, runs G6 and G7
+==============================
+
+G6 routed C11's database globally with the clock nets on M2 to M7, as
+before. Overflow was gone after 18 extra rounds, but the register arrivals
+spread from 34 ps at the tree to 89 ps (5th to 95th percentile at SS, with
+global-route parasitics)::
+
+   tree: clk sinks 23231 mean 542.2 min 492.8 p5 512.5 p95 601.4 max 648.9
+
+The worst hold at FF ran from a gate of the west tree to its neighbour in
+the east tree, whose upper levels took 40 to 54 ps each at FF against 17 to
+26 ps in the west: the router had put them on the thin lower layers. G7 held
+the clock nets to M4 to M7. The following table compares the two before and
+after the repair at global route, at SS (hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Run
+     - Clock layers
+     - Routed, WNS / TNS
+     - Routed, hold SS / FF
+     - Repaired, WNS / TNS
+     - Repaired, hold SS / FF
+   * - G6
+     - M2 to M7
+     - -185.4 / -20.7
+     - -54.3 / -67.8
+     - -92.6 / -4.95
+     - -38.4 / -67.6
+   * - G7
+     - M4 to M7
+     - -163.6 / -13.0
+     - -15.3 / -25.1
+     - -81.5 / -2.99
+     - -23.8 / -37.0
+
+Both routes ended without overflow. M4 to M7 is now the flow's setting. The
+repair at global route mends setup only, so the hold left after it (-37.0 ps
+at FF) falls to the repair of the routed database.
+
+5 The current RTL, runs P17 and C12
+===================================
+
+P17 placed the RTL of the write-queue load (commit c7db221, 90,095 cells)
+in the frozen outline, with the core rows now pinned at 349: -99.6 ps and
+-11.8 ns at SS. A first placement, P16, of the RTL of d9195af, had derived 351 rows from the larger
+netlist and a 387.720 x 96.930 um die, and was dropped. C12 built the tree
+of C11 on P17 and repaired it: -60.8 ps and -4.45 ns at SS, hold +14.2 ps at
+SS and +0.6 ps at FF, with 2,585 copied gates and 2,626 hold buffers::
+
+   tree: clk at 23501 registers, mean 506.2 ps, min 466.8, 5% 491.5, 95% 521.4, max 533.0
+
+6 Not yet done
 ==============
 
 - The trials before C11 ran on two placements, so the tables compare trees

@@ -56,6 +56,20 @@ S10   write-queue load, d9195af 89,819   synthesis     +63.7     0.0         -- 
 P13   as S10, timing-driven     89,819   placement     -40.3     -0.341      --        0         --    20,049    2026-12-23-wq-load
 S11   R2 choice, e849be3        90,095   synthesis     +67.9     0.0         --        --        --    --        2026-12-23-wq-load
 P14   as S11, timing-driven     90,095   placement     -83.2     -8.103      --        0         --    20,106    2026-12-23-wq-load
+P15   frozen RTL, fitted RC     88,395   placement     -107.7    -3.14       --        --        --    20,183    2026-12-23-clock-tree
+T1    P12's, C6's tree          88,395   clock tree    -161.0    -32.3       -101      --        --    17,219    2026-12-23-clock-tree
+T3    P12's, gates direct       88,395   clock tree    -127.1    -26.5       -82       --        --    15,884    2026-12-23-clock-tree
+T4    P12's, as T3 and branch   88,395   clock tree    -110.1    -24.3       -146      --        --    15,929    2026-12-23-clock-tree
+C7    P15's, as T4              88,395   clock tree    -151.0    -19.3       -142      --        --    16,252    2026-12-23-clock-tree
+C8    P15's, large gates moved  88,395   clock tree    -114.4    -5.02       -61       --        --    16,952    2026-12-23-clock-tree
+C9    P15's, gates copied       88,395   clock tree    -436.9    -29.9       -12       --        --    18,925    2026-12-23-clock-tree
+C10   as C9, second repair      88,395   clock tree    -390.7    -19.3       -7        --        --    19,016    2026-12-23-clock-tree
+C11   P15's, copies by reach    88,395   clock tree    -92.0     -2.21       -5        --        --    17,588    2026-12-23-clock-tree
+G6    C11's, clocks M2-M7       88,395   global route  -92.6     -4.95       -68       0         --    17,699    2026-12-23-clock-tree
+G7    C11's, clocks M4-M7       88,395   global route  -81.5     -2.99       -37       0         --    17,693    2026-12-23-clock-tree
+P16   d9195af's RTL, 351 rows   89,819   placement     -93.0     -7.40       --        --        --    --        2026-12-23-clock-tree
+P17   c7db221's RTL, 349 rows   90,095   placement     -99.6     -11.8       --        --        --    20,485    2026-12-23-clock-tree
+C12   P17's, as C11             90,095   clock tree    -60.8     -4.45       +1        --        --    17,951    2026-12-23-clock-tree
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
