@@ -1221,7 +1221,56 @@ predicted 95th percentile of the load error is 16.7%, over its limit
 (run record "RC estimate against extraction, run E1"). Neither
 ``set_layer_rc`` nor ``set_wire_rc`` can express a density term.
 
-8.5 Hierarchy
+8.5 Stage settings
+------------------
+
+The flow's settings are make variables in ``flow/settings.mk`` (margins),
+``flow/pnr.mk`` (kit, floorplan, placement) and ``flow/backend.mk`` (tree
+to finish). Each stage records the settings it read, with a hash of its
+inputs, so a changed setting reruns that stage and the ones after it. The
+following table gives the settings another team would revisit for a changed
+netlist, with their derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Stage
+     - Setting
+     - Derivation
+   * - floorplan
+     - ``CORE_UTILIZATION`` 0.52, ``CORE_ASPECT`` 4, ``CORE_ROWS`` 349
+     - the outline of section 7.1; empty rows derive a new outline from the
+       netlist's area
+   * - placement
+     - ``PLACE_DENSITY`` 0.62, timing-driven, margin 90 ps
+     - 52% utilization and 10 points for the tree and repairs; the margin
+       of section 8.2
+   * - clock tree
+     - trunk of ``BUFx16f`` every 90 um; gates ``ICGx4`` driving at most
+       16 registers within 30 um, wider ones copied per 25 um tile;
+       ungated registers behind ``BUFx4``; ``axi_clk`` on a copy of the
+       west branch; builder without balancing (``-no_insertion_delay``)
+     - the budget of section 7.5; 26 to 34 ps of arrival spread (runs C9
+       to C12)
+   * - repair after the tree
+     - hold margin 5 ps at both corners with ``scan_en`` free; slew and
+       setup repaired again after legalization; margin 55 ps
+     - a 10 ps hold margin padded 5,175 endpoints and lost 250 ps of setup
+       to legalization (run C9)
+   * - global route
+     - adjustment M2 0.30, M3 to M4 0.20, M5 to M7 0.15; clock nets on M4
+       to M7; setup repair only; margin 30 ps
+     - markers of runs R1 and R2 on M2 to M4; clock arrival spread of run
+       G6 on M2 to M7
+   * - detailed route
+     - seven rounds (0 to 6), markers handed to sign-off
+     - run R2 (105 min on 10 threads, 42 GB)
+   * - all stages
+     - per-layer and Steiner RC factors of ``flow/kit/rc_factors.tcl``
+     - fitted by ``scripts/rc_fit.py`` to OpenRCX extraction (section 8.4)
+
+8.6 Hierarchy
 -------------
 
 ``pcp`` is one flat level. The pipes are modules inside it, not hardened
