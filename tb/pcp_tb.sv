@@ -1029,6 +1029,7 @@ module pcp_tb;
                    score.requests[0], score.requests[1], score.latency_checked, score.latency_max,
                    score.latency_max_any, score.empty_late));
     note(score.state_summary());
+    note(score.written_summary());
   endtask
 
   // ==========================================================================
@@ -1556,7 +1557,9 @@ module pcp_tb;
 
     // head run in the write queue, answered from the block
     foreach (head_run_cases[i]) begin
-      for (int p = 0; p < 2; p++) head_run_case(p, (i % 2) * 64 + 24 + i, head_run_cases[i][0], head_run_cases[i][1]);
+      for (int p = 0; p < 2; p++) begin
+        head_run_case(p, (i % 2) * 64 + 24 + i, head_run_cases[i][0], head_run_cases[i][1], head_run_cases[i][2]);
+      end
     end
     note($sformatf("head run in the write queue: %0d requests timed, longest %0d cycles against the 6-cycle bound, longest %0d edges after the write against 7",
                    head_run_timed, head_run_worst[0], head_run_worst[1]));
@@ -1621,9 +1624,11 @@ module pcp_tb;
     if (at_edge < 0) fail($sformatf("deq%0d gave no answer within 400 cycles", pipe));
   endtask
 
-  // Pairs of (request, write acceptance), in edges after the answer to p5
-  int          head_run_cases [10][2] = '{'{1, 2}, '{1, 3}, '{2, 2}, '{3, 2}, '{4, 2}, '{6, 2}, '{4, 3},
-                                          '{1, 4}, '{1, 5}, '{1, 7}};
+  // Request and write acceptance in edges after the answer to p5, and the
+  // append to the queue in edges before the request (0 for none)
+  int          head_run_cases [15][3] = '{'{1, 2, 0}, '{1, 3, 0}, '{2, 2, 0}, '{3, 2, 0}, '{4, 2, 0},
+                                          '{6, 2, 0}, '{4, 3, 0}, '{1, 4, 0}, '{1, 5, 0}, '{1, 7, 0},
+                                          '{2, 4, 1}, '{3, 5, 1}, '{4, 6, 2}, '{4, 4, 1}, '{2, 5, 1}};
   int          head_run_timed = 0;
   int          head_run_worst [2] = '{0, 0};
 
@@ -1632,18 +1637,20 @@ module pcp_tb;
   // waits in the write queue, offered on lmwP_valid. p1 to p5 are requested
   // one at a time, each in the first idle cycle after the answer before it.
   // The request for p6 follows the answer to p5 by request_gap edges, and
-  // lmwP_ready rises for the edge accept_gap after that answer. The answer
-  // to p6 must come within 6 cycles when the write is accepted at most 2
-  // edges after the request, and otherwise at most 7 edges after the write.
-  task automatic head_run_case(input int pipe, input int local_queue, input int request_gap, input int accept_gap);
+  // lmwP_ready rises for the edge accept_gap after that answer. A pointer
+  // p8 that joins the open word of p7 can be appended append_gap edges
+  // before the request. The scoreboard times the answer to p6, and the case
+  // checks that it did.
+  task automatic head_run_case(input int pipe, input int local_queue, input int request_gap, input int accept_gap,
+                               input int append_gap);
     int          q;
-    logic [15:0] ptr [8];
+    logic [15:0] ptr [9];
     int          previous;
     int          other;
     int          written;
     int          accepted;
     int          answered;
-    int          limit;
+    int          timed;
     bit          within_two;
 
     q = int'(qn(pipe, local_queue));
@@ -1676,7 +1683,15 @@ module pcp_tb;
     watch_accept[pipe] = -1;
     watch_answer[pipe] = -1;
     watch_armed[pipe]  = 1'b1;
-    idle(pipe, request_gap - 1);
+    timed = score.written_timed;
+    if (append_gap > 0) begin
+      ptr[8] = pool_free[16'(ptr[7] + 1)] ? take(16'(ptr[7] + 1)) : take(16'(ptr[7] - 1));
+      idle(pipe, request_gap - append_gap - 1);
+      step(pipe, q, ptr[8], -1);
+      idle(pipe, append_gap - 1);
+    end else begin
+      idle(pipe, request_gap - 1);
+    end
     step(pipe, -1, '0, q);
     repeat (accept_gap - 1) lmw_script[pipe].push_back(1'b0);
     lmw_mode[pipe] = LMW_HIGH;
@@ -1700,16 +1715,14 @@ module pcp_tb;
                      q, previous, accepted, written, watch_streak[pipe], other));
     end else begin
       within_two = written <= accepted + 2;
-      limit      = within_two ? accepted + 6 : written + 7;
       head_run_timed++;
       note($sformatf("head run of queue %02h: request %0d and write %0d edges after the answer before it, answered %0d cycles after the request, %0d after the write",
                      q, request_gap, accept_gap, answered - accepted, answered - written));
       if (within_two && answered - accepted > head_run_worst[0]) head_run_worst[0] = answered - accepted;
       if (!within_two && answered - written > head_run_worst[1]) head_run_worst[1] = answered - written;
-      if (answered > limit) begin
-        fail($sformatf("deq%0d request of cycle %0d for queue %02h, whose run waited in the write queue until its write at cycle %0d, answered at cycle %0d; the limit is %s",
-                       pipe, accepted, q, written, answered,
-                       within_two ? $sformatf("6 cycles (%0d)", limit) : $sformatf("7 edges after the write (%0d)", limit)));
+      if (score.written_timed != timed + 1) begin
+        fail($sformatf("bench fault: the scoreboard timed %0d answers for the head run of queue %02h, expected 1",
+                       score.written_timed - timed, q));
       end
     end
     drain();

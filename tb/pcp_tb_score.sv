@@ -70,6 +70,7 @@ module pcp_tb_score
     bit          isolated;
     bit          in_window;
     bit          hang_seen;
+    int          append_edge;
   } request_t;
 
   typedef struct {
@@ -83,6 +84,9 @@ module pcp_tb_score
     int          ahead;
     int          unanswered;
     int          last_answer;
+    int          previous;
+    int          write_edge;
+    int          offered;
   } word_t;
 
   // pointers held and not yet claimed by a request, oldest first
@@ -99,6 +103,11 @@ module pcp_tb_score
   bit          live      [65536];
   int          ptr_edge  [65536];
   int          ptr_word  [65536];
+
+  // pointers enqueued and not yet answered, per queue
+  int          live_count [256];
+  int          held_until [256];
+  int          last_enq   [256];
 
   // answered or discarded pointers, for the stimulus to reuse
   logic [15:0] returned [$];
@@ -149,11 +158,28 @@ module pcp_tb_score
   int          latency_max_any;
   int          empty_late;
 
+  // link word offered on each write port, in edges up to this one
+  logic [63:0] offer_word   [2];
+  int          offer_streak [2];
+  bit          offer_open   [2];
+
+  // answers from runs that were written to the link memory
+  int          written_answers;
+  int          written_quiet;
+  int          written_offered;
+  int          written_timed;
+  int          written_late;
+  int          written_appended;
+  int          written_max;
+
   initial begin
     for (int q = 0; q < 256; q++) begin
-      open_word[q] = -1;
-      q_enq[q]     = 0;
-      q_deq[q]     = 0;
+      open_word[q]  = -1;
+      q_enq[q]      = 0;
+      q_deq[q]      = 0;
+      live_count[q] = 0;
+      held_until[q] = -1000;
+      last_enq[q]   = -1000;
     end
     for (int p = 0; p < 65536; p++) begin
       live[p]     = 1'b0;
@@ -173,6 +199,9 @@ module pcp_tb_score
       last_wait[p]    = 0;
       run_queue[p]    = -1;
       run_start[p]    = 0;
+      offer_word[p]   = '0;
+      offer_streak[p] = 0;
+      offer_open[p]   = 1'b0;
     end
     error_bits      = '0;
     pending         = 1'b1;
@@ -194,6 +223,13 @@ module pcp_tb_score
     latency_max     = 0;
     latency_max_any = 0;
     empty_late      = 0;
+    written_answers  = 0;
+    written_quiet    = 0;
+    written_offered  = 0;
+    written_timed    = 0;
+    written_late     = 0;
+    written_appended = 0;
+    written_max      = 0;
     run             = 1'b0;
   end
 
@@ -245,6 +281,12 @@ module pcp_tb_score
                      open, closed, awaiting_link[0].size(), awaiting_link[1].size(), run_start[0], run_start[1]);
   endfunction
 
+  function automatic string written_summary();
+    return $sformatf("answers from written runs %0d, quiet %0d, offered and after the run before %0d, timed %0d (%0d after the write, %0d appended to after the close, longest %0d cycles), offered now %0d/%0d",
+                     written_answers, written_quiet, written_offered, written_timed, written_late,
+                     written_appended, written_max, offer_streak[0], offer_streak[1]);
+  endfunction
+
   function automatic int linked_words(input int q);
     int n;
     n = 0;
@@ -293,6 +335,9 @@ module pcp_tb_score
     w.ahead       = 0;
     w.unanswered  = 1;
     w.last_answer = -1000;
+    w.previous    = open_word[q];
+    w.write_edge  = -1;
+    w.offered     = 0;
     words.push_back(w);
     open_word[q] = words.size() - 1;
     return words.size() - 1;
@@ -366,7 +411,9 @@ module pcp_tb_score
     begin
       int id;
       id = awaiting_link[port].pop_front();
-      words[id].status = WORD_WRITTEN;
+      words[id].status     = WORD_WRITTEN;
+      words[id].write_edge = cycle;
+      words[id].offered    = offer_streak[port];
       if (words[id].ahead < 2) begin
         fail($sformatf("lmw%0d writes word %016h of queue %02h, which closed at cycle %0d as its head or next word",
                        port, word, words[id].queue, words[id].close_edge));
@@ -397,13 +444,63 @@ module pcp_tb_score
     live[ptr] = 1'b0;
     words[id].unanswered--;
     words[id].last_answer = at_cycle;
+    live_count[words[id].queue]--;
+    held_until[words[id].queue] = at_cycle;
     returned.push_back(ptr);
+  endfunction
+
+  function automatic bit others_empty(input int q, input int from_edge);
+    for (int i = 0; i < 128; i++) begin
+      int other;
+      other = int'({q[7], 7'(i)});
+      if (other == q) continue;
+      if (live_count[other] > 0 || held_until[other] >= from_edge) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A run whose word was written at edge T is answered within 6 cycles
+  // when T is at most 2 edges after the request, and otherwise at most 7
+  // edges after T, provided that the word was offered at the 4 edges before
+  // T, the pointer before the run was answered by T - 2 and no other queue
+  // of the pipe held a pointer from T - 10 on.
+  function automatic void time_written_run(input int port, input request_t r, input bit quiet);
+    int id;
+    int previous;
+    int written;
+    int limit;
+    bit appended;
+    id       = ptr_word[r.ptr];
+    previous = words[id].previous;
+    written  = words[id].write_edge;
+    written_answers++;
+    if (!quiet) return;
+    written_quiet++;
+    if (words[id].offered < 5 || previous < 0) return;
+    if (words[previous].unanswered > 0 || words[previous].last_answer > written - 2) return;
+    written_offered++;
+    if (!others_empty(r.queue, written - 10)) return;
+
+    appended = r.append_edge > words[id].close_edge;
+    limit    = written <= r.accept + 2 ? r.accept + 6 : written + 7;
+    written_timed++;
+    if (written > r.accept + 2) written_late++;
+    if (appended) written_appended++;
+    if (cycle - r.accept > written_max) written_max = cycle - r.accept;
+    if (cycle > limit) begin
+      fail($sformatf("deq%0d request of cycle %0d for queue %02h, whose run was written at cycle %0d after %0d edges offered%s, answered at cycle %0d; the limit is %s",
+                     port, r.accept, r.queue, written, words[id].offered,
+                     appended ? $sformatf(" and appended to at cycle %0d", r.append_edge) : "", cycle,
+                     written <= r.accept + 2 ? $sformatf("6 cycles (%0d)", limit) : $sformatf("7 edges after the write (%0d)", limit)));
+    end
   endfunction
 
   function automatic void answer(input int port, input logic [15:0] ptr, input bit empty, input bit error);
     request_t r;
     int       latency;
     bit       bounded;
+    bit       alone;
+    bit       quiet;
     if (waiting[port].size() == 0) begin
       fail($sformatf("deq%0d answers (ptr %04h empty %0d error %0d) with no request outstanding",
                      port, ptr, empty, error));
@@ -412,6 +509,8 @@ module pcp_tb_score
     r       = waiting[port].pop_front();
     latency = cycle - r.accept;
     bounded = 1'b0;
+    alone   = run_queue[port] == r.queue && run_start[port] <= ptr_edge[r.ptr];
+    quiet   = r.isolated && !(snapshot_edge >= r.accept - 40 && snapshot_edge <= cycle);
     if (latency > latency_max_any) latency_max_any = latency;
 
     case (r.kind)
@@ -427,7 +526,8 @@ module pcp_tb_score
           fail($sformatf("deq%0d request of cycle %0d for queue %02h: expected ptr %04h, got ptr %04h empty %0d error %0d",
                          port, r.accept, r.queue, r.ptr, ptr, empty, error));
         end
-        bounded = !maybe_linked(r.ptr) && run_queue[port] == r.queue && run_start[port] <= ptr_edge[r.ptr];
+        bounded = !maybe_linked(r.ptr) && alone;
+        if (words[ptr_word[r.ptr]].status == WORD_WRITTEN) time_written_run(port, r, quiet && alone);
         pointer_answered(r.ptr, cycle);
         q_deq[r.queue]++;
         if (r.in_window) window_answers++;
@@ -476,6 +576,7 @@ module pcp_tb_score
     r.isolated  = waiting[port].size() == 0;
     r.in_window = cycle >= window_start && cycle < window_end;
     r.hang_seen = 1'b0;
+    r.append_edge = last_enq[queue];
     requests[port]++;
     if (queue[7] != port[0]) begin
       r.kind = KIND_ERROR;
@@ -498,6 +599,8 @@ module pcp_tb_score
     end
     live[ptr]     = 1'b1;
     ptr_edge[ptr] = cycle;
+    live_count[queue]++;
+    last_enq[queue] = cycle;
     ptr_word[ptr] = append(queue, ptr, cycle);
     unclaimed[queue].push_back(ptr);
     q_enq[queue]++;
@@ -530,6 +633,8 @@ module pcp_tb_score
       end
       unclaimed[q].delete();
       closed_words[q].delete();
+      if (live_count[q] > 0) held_until[q] = cycle;
+      live_count[q] = 0;
       open_word[q] = -1;
       q_enq[q]     = 0;
       q_deq[q]     = 0;
@@ -717,6 +822,17 @@ module pcp_tb_score
     if (lmw1_valid && lmw1_ready) lmw_count[1]++;
     if (lmr0_valid) lmr_count[0]++;
     if (lmr1_valid) lmr_count[1]++;
+
+    // edges for which the word on each write port has been offered
+    for (int p = 0; p < 2; p++) begin
+      logic        valid;
+      logic [63:0] word;
+      valid = p ? lmw1_valid : lmw0_valid;
+      word  = p ? lmw1_word  : lmw0_word;
+      offer_streak[p] = !valid ? 0 : (offer_open[p] && word == offer_word[p]) ? offer_streak[p] + 1 : 1;
+      offer_word[p]   = word;
+      offer_open[p]   = valid && !(p ? lmw1_ready : lmw0_ready);
+    end
 
     if (pending) begin
       // pointers taken while the pipes are about to be cleared are lost
