@@ -473,11 +473,17 @@ and placement was not run.
        loaded again before its write is accepted, a tagged read follows,
        and the answer takes 16 cycles instead of 6.
      - medium
-     - The scoreboard should time every request that meets the conditions
-       of the PCP interface (section 4.3) for a loaded run, with an append
-       to the queue between the load and the request.
+     - The scoreboard times every request that meets the conditions of the
+       PCP interface (section 4.3) for a run written to the link memory, in
+       every bench run, and test=link adds five head-run cases with an
+       append to the queue 1 or 2 edges before the request.
      - Review sweep with the variant (16 cycles with the append just
-       before the request, 6 with it 1 to 6 cycles earlier).
+       before the request, 6 with it 1 to 6 cycles earlier). Bench run
+       test=link, 31 answers timed. With the same fault kept as
+       ``tb_loaded_bit_dropped.patch``, test=link fails 10 requests (15 or
+       16 cycles against 6, and 17 edges after the write against 7), and
+       the other 11 runs pass. The random runs meet the conditions in no
+       request (PCP verification, section 3).
    * - W14
      - The base of a loaded word answered before the link memory accepts
        its write.

@@ -684,7 +684,8 @@ low the answer waits, and that wait counts as contention for the link memory.
 The PCP interface (section 4.3) gives the same rule from the ports.
 
 The testbench checks the limit of 6 cycles on every request that meets the
-conditions above for a run never queued for the link memory.
+conditions above, for a run never queued for the link memory and for a run
+loaded from the write queue, and the limit of 7 edges after the write.
 
 3.11 Single-queue rates
 -----------------------

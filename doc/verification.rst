@@ -70,14 +70,13 @@ answer order and count                       in request order, exactly one per  
 answer latency                               6 cycles under every condition of    4.3
                                              the section, for pointer, empty and
                                              error answers
-answer latency, head run in the write queue  6 cycles when the run's word,        4.3
-                                             offered on ``lmwP_valid`` at the 4
-                                             edges before, is accepted at most 2
-                                             edges after the request and the
-                                             pointer before the run was answered
-                                             2 or more edges before the write;
-                                             7 edges after the write when only
-                                             the write comes later
+answer latency, run written to the link      in every run, 6 cycles for a         4.3
+                                             pointer of a run whose word is
+                                             accepted at most 2 edges after the
+                                             request, and 7 edges after the
+                                             write when only the write comes
+                                             later, under the conditions of
+                                             section 2.1
 hang                                         no request unanswered for 3000       4.2
                                              cycles (1500 in the link stalls)
 link write                                   valid held with address and word     4.4
@@ -164,13 +163,15 @@ refill rate                 one request to each of 16 queues in 16       3.6
                             both pipes in both orders
 =========================== ============================================ =======
 
-The snapshot checks, the check of a withdrawn AXI transfer and the head-run
-bound were each seen to fail on a faulty copy of the RTL. Each fault is kept
+The snapshot checks, the check of a withdrawn AXI transfer and the latency
+check of runs written to the link memory were each seen to fail on a faulty copy of the RTL. Each fault is kept
 as a patch in ``tests/cases``, which is applied to a copy of ``rtl/`` before
 the bench is built and the run is repeated. The head-run patch applies to
 the RTL that loads far words from the write queue (commit d9195af), and it
-gives the same answers as the RTL before the load (section 3). The following
-table gives them with the first error of each run.
+gives the same answers as the RTL before the load (section 3). The
+loaded-bit patch clears the next-loaded bit of a queue at every append, the
+fault of PCP design review row W13 (section 3). The following table gives
+them with the first error of each run.
 
 ==================================== ============== ==============================
 Patch                                Run            First error
@@ -181,10 +182,55 @@ Patch                                Run            First error
                                                     the first QSEL queue
 ``tb_axi_withdrawn_write.patch``     ``reset_axi``  QSEL changed by a write
                                                     withdrawn at an AXI reset
-``tb_head_run_not_loaded.patch``     ``link``       head run answered 16 cycles
-                                                    after its request, with the
-                                                    write 1 edge after it
+``tb_head_run_not_loaded.patch``     ``link``       run written 3 edges before
+                                                    its request answered 14
+                                                    cycles after it, in the
+                                                    first head-run sequence
+``tb_loaded_bit_dropped.patch``      ``link``       head run appended to 1 edge
+                                                    before its request answered
+                                                    16 cycles after it, with the
+                                                    write 2 edges after it
 ==================================== ============== ==============================
+
+2.1 Runs written to the link memory
+-----------------------------------
+
+A pointer whose run was written to the link memory is timed when its
+request meets every condition of the interface specification (section 4.3)
+for a run queued for the link memory. The scoreboard sees each condition at
+the ports, as the following table gives, with ``T`` the edge at which
+``lmwP_ready`` accepts the run's word and ``A`` the request's acceptance
+edge.
+
+================================== ==========================================
+Condition                          Seen at the ports as
+================================== ==========================================
+no earlier request unanswered      no request of the port waiting at ``A``
+run queued for the link memory     the word written at ``T``, matched to its
+                                   run by the link-word check
+word offered from ``T`` - 4 to     ``lmwP_valid`` high with the same word at
+``T``                              the 5 edges up to ``T``, none of them a
+                                   transfer before ``T``
+pointer before the run answered    the last pointer of the queue's previous
+by ``T`` - 2                       run answered at an edge no later than
+                                   ``T`` - 2
+other queues empty from ``T`` - 10 no other queue of the pipe holds a pointer
+                                   enqueued and not yet answered at any edge
+                                   from ``T`` - 10 to the answer, a pointer
+                                   counting as held up to its answer edge
+traffic to this queue alone        every enqueue and request of the pipe from
+                                   the pointer's enqueue on names this queue
+no snapshot waiting                no QSEL write from 40 cycles before ``A``
+                                   to the answer
+================================== ==========================================
+
+The answer must be sampled at ``A`` + 6 at the latest when ``T`` is at most
+``A`` + 2, and at ``T`` + 7 otherwise. A later answer fails the run. Each run
+prints the number of answers from written runs, those whose request met the
+port, traffic and snapshot conditions, those that also met the offer and the
+answer before the run, and those timed, with how many of them came after
+the write and how many followed an append to the queue after the word
+closed.
 
 3 Runs
 ======
@@ -211,15 +257,17 @@ Plusargs                     Cases                                          Cycl
                              other-pipe transfers; empty requests; the
                              ordering-model counterexamples with sweeps;
                              the refill timing sequences of section 2
-``+test=link``               write queue full with ``lmw0_ready`` low for   21,237    1.5
+``+test=link``               write queue full with ``lmw0_ready`` low for   22,737    1.5
                              hundreds of cycles; one queue closing a word
                              every cycle while its old words wait for
                              link reads; a head run held in the write
                              queue, the next word closing behind it, and
                              the head run requested once the link accepts
                              it; the head run timed against the bound,
-                             with the request and the write at ten
-                             spacings, in each pipe and bank
+                             with the request and the write at fifteen
+                             spacings, five of them with an append to
+                             the queue 1 or 2 edges before the request,
+                             in each pipe and bank
 ``+test=slots``              link returns holding one slot macro while a    22,575    2.0
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
@@ -282,24 +330,34 @@ while ``p7`` closes the word of ``p6``, which waits at the head of the write
 queue, offered on ``lmwP_valid``. ``p1`` to ``p5`` are requested one at a
 time, each in the first idle cycle after the answer before it. Counting from
 the edge of the answer to ``p5``, the request for ``p6`` is accepted at edge
-``a`` and ``lmwP_ready`` rises for edge ``t``, at which the word is taken. The
-following table gives the ten spacings, each run in both pipes.
+``a`` and ``lmwP_ready`` rises for edge ``t``, at which the word is taken. In
+five of the cases a pointer ``p8``, which joins the open word of ``p7``, is
+appended ``b`` edges before the request, after the word of ``p6`` entered
+the write queue. The following table gives the fifteen spacings, each run in
+both pipes.
 
-========= ================== ====================== ==============
-``a``     ``t``              Word at the request    Bound
-========= ================== ====================== ==============
-1         2, 3               offered                6 cycles
-2         2                  taken at that edge     6 cycles
-3, 4, 6   2                  written before         6 cycles
-4         3                  written before         6 cycles
-1         4, 5, 7            offered                ``t`` + 7
-========= ================== ====================== ==============
+========= ================== ======= ====================== ==============
+``a``     ``t``              ``b``   Word at the request    Bound
+========= ================== ======= ====================== ==============
+1         2, 3               none    offered                6 cycles
+2         2                  none    taken at that edge     6 cycles
+3, 4, 6   2                  none    written before         6 cycles
+4         3                  none    written before         6 cycles
+1         4, 5, 7            none    offered                ``t`` + 7
+2         4                  1       offered                6 cycles
+3         5                  1       offered                6 cycles
+4         6                  2       offered                6 cycles
+4         4                  1       taken at that edge     6 cycles
+2         5                  1       offered                ``t`` + 7
+========= ================== ======= ====================== ==============
 
-Before judging, the case confirms from the ports that every condition of the
-interface holds (the word offered at the 4 edges before its write, the
-answer to ``p5`` at least 2 edges before the write, no pointer in another
-queue of the pipe, both edges where they were scripted). If one does not, it
-reports a bench fault instead of a latency.
+The answer to ``p6`` is timed by the scoreboard under the rule of section
+2.1, as in every other run. The case also confirms from the ports that every
+condition of the interface holds (the word offered at the 4 edges before its
+write, the answer to ``p5`` at least 2 edges before the write, no pointer in
+another queue of the pipe, both edges where they were scripted) and that the
+scoreboard timed exactly this answer. If either does not, it reports a bench
+fault.
 
 The bound was first run on the RTL of commit 23df142, which loads no word
 from the write queue, so that a run waiting there is answered only after its
@@ -335,6 +393,69 @@ spacings. Both pipes gave the same figures.
 1     5     ``t`` + 7    ``t`` + 16   ``t`` + 6
 1     7     ``t`` + 7    ``t`` + 14   ``t`` + 4
 ===== ===== ============ ============ ============
+
+The five cases with an append were added for PCP design review row W13, in
+which the next-loaded bit was cleared by the append and the word was then
+read back over the link instead of being loaded again. They were run on the
+RTL of this checkout and on a copy with ``tb_loaded_bit_dropped.patch``
+applied. The following table gives the answer to ``p6``, in cycles after its
+request, or in edges after the write for the last spacing. Both pipes gave
+the same figures.
+
+===== ===== ===== ============ ============ ============
+``a`` ``t`` ``b`` Bound        This RTL     With patch
+===== ===== ===== ============ ============ ============
+2     4     1     6            6            16
+3     5     1     6            6            16
+4     6     2     6            6            16
+4     4     1     6            6            15
+2     5     1     ``t`` + 7    ``t`` + 7    ``t`` + 17
+===== ===== ===== ============ ============ ============
+
+With the patch the sign-off bench check
+(``signoff run signoff/pcp.toml --only design,bench``) failed ``link`` with
+10 errors, one for every timed request with an append, and passed the other
+eleven runs, 15 of 16 items. Its first error was::
+
+   ERROR cycle 21022: deq0 request of cycle 21006 for queue 22, whose run
+   was written at cycle 21008 after 56 edges offered and appended to at cycle
+   21005, answered at cycle 21022; the limit is 6 cycles (21012)
+
+The testbench before the scoreboard timed written runs passed all twelve
+runs on the same patched copy, because it timed only the ten spacings
+without an append, and in those no append follows the load. The unpatched RTL passed the same check, 16 of 16 items.
+
+The following table gives the counts that each run prints for answers from
+runs written to the link memory (section 2.1), from the same check on the
+unpatched RTL. The columns are the answers from written runs, those whose
+request met the port, traffic and snapshot conditions, those that also met
+the offer and the answer before the run, and those timed, with the timed
+answers that came after the write and those that followed an append.
+
+============================ ======== ======= ======= ===== ===== ========
+Run                          Answers  Request Offer   Timed Late  Appended
+============================ ======== ======= ======= ===== ===== ========
+``+test=queue``                 9,144      14       0     0     0        0
+``+test=link``                  3,408      64      31    31     8       11
+``+test=slots``                 5,480       0       0     0     0        0
+``+test=random +seed=1``        5,122       0       0     0     0        0
+``+test=random +seed=2``       10,071       0       0     0     0        0
+``+test=random +seed=3``        1,469       0       0     0     0        0
+``+test=random +seed=4``        3,071       0       0     0     0        0
+``+test=reset_core``              447       0       0     0     0        0
+``+test=reset_axi``               387       0       0     0     0        0
+``+test=init``                    746       0       0     0     0        0
+``+test=regs``                    216       0       0     0     0        0
+``+test=workload``              5,403       0       0     0     0        0
+============================ ======== ======= ======= ===== ===== ========
+
+The random runs and the workload never meet the conditions, because their
+traffic is spread over many queues of each pipe, so no request finds the
+rest of its pipe empty. Only the 30 head-run cases of ``link`` and the
+request of its first head-run sequence are timed, and that request also
+follows an append, the close of the next word behind the waiting run. With
+``tb_head_run_not_loaded.patch`` applied, the same check stopped ``link``
+after 25 errors, the first of them on that request.
 
 4 Sustained workload
 ====================
@@ -541,6 +662,20 @@ The testbench does not check the following.
   queue, or is offered on ``lmwP_valid`` at fewer than the 4 edges before its
   write. The interface bounds such a run only by the link round trip, which
   has no figure, so the hang limit alone applies.
+- The answer to a run that closed behind two closed words of its queue and
+  had not been written when it was answered. The scoreboard takes a run as
+  queued for the link memory only from its write, and such a run may still
+  be written as far as the ports show at the answer, so neither latency
+  check times it. The interface would bound it by 6 cycles, since a queued
+  run is never answered before its write.
+- Loaded-run latency under random traffic. The random runs and the workload
+  spread their traffic over many queues, so none of their requests meets the
+  condition that the rest of the pipe holds no pointer from ``T`` - 10 to
+  the answer, and only ``link`` times such answers (section 3).
+- The end of holding. The interface says when a pointer starts to count as
+  held by its queue but not when it stops. The scoreboard counts a pointer of
+  another queue as held up to the edge of its answer, so a claimed pointer
+  still waiting for its answer keeps the request untimed.
 - The refill timing sequences at a prefetch depth other than two. They are
   written for any depth, but the sign-off runs build the RTL at its default.
 - The count bits of ``QENQ`` and ``QDEQ`` while VALID is 0, to which the
