@@ -517,28 +517,22 @@ S5     ``reset_core`` (SLVERR for reads and writes)
 
 Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
-following table gives the figures of the coverage check
-(``signoff run signoff/pcp.toml --only coverage``) on the RTL of this
-checkout with the testbench before the head-run bound of ``link``. With the
-bound, ``link`` fails on this RTL (section 3), so the check does not run
-here.
+following table gives the figures of the coverage check in the function run
+``signoff run signoff/pcp.toml --only lock,design,bench,coverage,mutants -j 3``
+on the RTL and testbench of commit b4a676b, in which the bench check passed
+16 of 16 items.
 
 ========== ============ ========= =====
 Measure    Covered      Figure    Bar
 ========== ============ ========= =====
-lines      912 of 914   99.8 %    90 %
-branches   485 of 486   99.8 %    90 %
+lines      934 of 934   100 %     90 %
+branches   503 of 503   100 %     90 %
 ========== ============ ========= =====
 
-The one place not reached is the third arm of the update of the answer
-head's prefetch pointers in ``pcp_dec`` (``else if (p_wsel)``). No input
-reaches it, because the first two arms leave it only when the FIFO head is
-valid and not answered, and a valid head whose queue is in the write stage
-always pops and is answered.
-
-On a copy of the RTL of commit d9195af, which loads far words from the write
-queue and no longer has that arm, with the testbench of this checkout, the
-same check covered 932 of 932 lines and 499 of 499 branches.
+The frozen RTL (commit 2ba4e44) left one branch and two lines unreached,
+the third arm of the update of the answer head's prefetch pointers in
+``pcp_dec`` (``else if (p_wsel)``), which the load from the write queue
+removed.
 
 Two places in the AXI slave are excluded in the sign-off configuration,
 because no input reaches them. The following table gives the excluded
@@ -560,25 +554,23 @@ the state case                 encoded states
 
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
-following table gives the verdicts of the mutant check
-(``signoff run signoff/pcp.toml --only mutants``) on the RTL of this
-checkout with the testbench before the head-run bound of ``link``, which
-fails on this RTL without a mutant, so the check does not run here with the
-bound. Two more mutants of the draw over all modules were proved
-equivalent and replaced. On a copy of the RTL of commit d9195af with the
-testbench of this checkout the same draw gave 30 of 30 and 19 of 20 caught,
-and the one survivor was again ``u_qst.snap_held`` of pipe 1.
+following table gives the verdicts of the mutant check in the function run
+of section 6.1, on commit b4a676b. Two more mutants of the draw over all
+modules were proved equivalent and replaced. The one survivor is
+``snap_req`` stuck at 1 as the condition of the update of
+``u_qst.snap_held`` in pipe 1, argued below.
 
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
 =========== ====== ====== ======== ============
-all         23     7      0        26 of 30
-control     13     6      1        14 of 20
+all         22     8      0        26 of 30
+control     12     7      1        14 of 20
 =========== ====== ====== ======== ============
 
-These figures are of the frozen RTL (commit 2ba4e44) with the refill timing
-checks of ``queue`` (section 2). Without those checks the same draw left
-four survivors, 28 of 30 and 18 of 20 caught.
+On the frozen RTL (commit 2ba4e44) the same draw gave 23 caught and 7 hung
+of 30, and 13 caught, 6 hung and the same survivor of 20. Without the
+refill timing checks of ``queue`` (section 2) it left four survivors there,
+28 of 30 and 18 of 20 caught.
 
 Three mutants of this draw survived the bench before the deep queue of
 ``queue`` and the held slot macro of ``slots`` were added. The following
