@@ -425,15 +425,6 @@ module pcp_tb_score
     end
   endfunction
 
-  // The run of a pointer may be in the write queue or the link memory
-  function automatic bit maybe_linked(input logic [15:0] ptr);
-    int id;
-    id = ptr_word[ptr];
-    if (words[id].status == WORD_WRITTEN) return 1'b1;
-    if (words[id].status == WORD_PENDING && words[id].ahead >= 2) return 1'b1;
-    return 1'b0;
-  endfunction
-
   // ==========================================================================
   // Transfers
   // ==========================================================================
@@ -526,7 +517,10 @@ module pcp_tb_score
           fail($sformatf("deq%0d request of cycle %0d for queue %02h: expected ptr %04h, got ptr %04h empty %0d error %0d",
                          port, r.accept, r.queue, r.ptr, ptr, empty, error));
         end
-        bounded = !maybe_linked(r.ptr) && alone;
+        // A run not yet written when its pointer is answered was never
+        // queued for the link memory, since a queued run is answered only
+        // after its write.
+        bounded = words[ptr_word[r.ptr]].status != WORD_WRITTEN && alone;
         if (words[ptr_word[r.ptr]].status == WORD_WRITTEN) time_written_run(port, r, quiet && alone);
         pointer_answered(r.ptr, cycle);
         q_deq[r.queue]++;
