@@ -69,7 +69,9 @@ answer order and count                       in request order, exactly one per  
                                              none after a reset or CTRL.INIT
 answer latency                               6 cycles under every condition of    4.3
                                              the section, for pointer, empty and
-                                             error answers
+                                             error answers; a run not yet
+                                             written at the answer counts as
+                                             never queued for the link memory
 answer latency, run written to the link      in every run, 6 cycles for a         4.3
                                              pointer of a run whose word is
                                              accepted at most 2 edges after the
@@ -231,6 +233,13 @@ port, traffic and snapshot conditions, those that also met the offer and the
 answer before the run, and those timed, with how many of them came after
 the write and how many followed an append to the queue after the word
 closed.
+
+A run whose pointer is answered before its word is written was never queued
+for the link memory, because a queued run is answered only after its write,
+so the check of the other on-block cases times it. The testbench of commit
+b4a676b and earlier left such an answer untimed when the run had closed
+behind two closed words of its queue. Timing it added 38 answers in
+``queue`` and 2 in ``link``, all within 6 cycles.
 
 3 Runs
 ======
@@ -412,7 +421,7 @@ the same figures.
 2     5     1     ``t`` + 7    ``t`` + 7    ``t`` + 17
 ===== ===== ===== ============ ============ ============
 
-With the patch the sign-off bench check
+With the patch on a copy of commit 8c4cb6c the sign-off bench check
 (``signoff run signoff/pcp.toml --only design,bench``) failed ``link`` with
 10 errors, one for every timed request with an append, and passed the other
 eleven runs, 15 of 16 items. Its first error was::
@@ -421,13 +430,15 @@ eleven runs, 15 of 16 items. Its first error was::
    was written at cycle 21008 after 56 edges offered and appended to at cycle
    21005, answered at cycle 21022; the limit is 6 cycles (21012)
 
-The testbench before the scoreboard timed written runs passed all twelve
-runs on the same patched copy, because it timed only the ten spacings
-without an append, and in those no append follows the load. The unpatched RTL passed the same check, 16 of 16 items.
+The testbench before the scoreboard timed written runs (commit 34071d3)
+passed all twelve runs on the same patched copy, built with Verilator and
+run with the plusargs of the sign-off configuration. It timed only the ten
+spacings without an append, and in those no append follows the load.
+The unpatched RTL passed the bench check, 16 of 16 items.
 
 The following table gives the counts that each run prints for answers from
-runs written to the link memory (section 2.1), from the same check on the
-unpatched RTL. The columns are the answers from written runs, those whose
+runs written to the link memory (section 2.1), from the bench check of the
+function run of section 6.1 on the unpatched RTL. The columns are the answers from written runs, those whose
 request met the port, traffic and snapshot conditions, those that also met
 the offer and the answer before the run, and those timed, with the timed
 answers that came after the write and those that followed an append.
@@ -519,7 +530,7 @@ Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
 following table gives the figures of the coverage check in the function run
 ``signoff run signoff/pcp.toml --only lock,design,bench,coverage,mutants -j 3``
-on the RTL and testbench of commit b4a676b, in which the bench check passed
+on the RTL and testbench of commit 8c4cb6c, in which the bench check passed
 16 of 16 items.
 
 ========== ============ ========= =====
@@ -555,7 +566,7 @@ the state case                 encoded states
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
 following table gives the verdicts of the mutant check in the function run
-of section 6.1, on commit b4a676b. Two more mutants of the draw over all
+of section 6.1, on commit 8c4cb6c. Two more mutants of the draw over all
 modules were proved equivalent and replaced. The one survivor is
 ``snap_req`` stuck at 1 as the condition of the update of
 ``u_qst.snap_held`` in pipe 1, argued below.
@@ -563,7 +574,7 @@ modules were proved equivalent and replaced. The one survivor is
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
 =========== ====== ====== ======== ============
-all         22     8      0        26 of 30
+all         23     7      0        26 of 30
 control     12     7      1        14 of 20
 =========== ====== ====== ======== ============
 
@@ -654,12 +665,6 @@ The testbench does not check the following.
   queue, or is offered on ``lmwP_valid`` at fewer than the 4 edges before its
   write. The interface bounds such a run only by the link round trip, which
   has no figure, so the hang limit alone applies.
-- The answer to a run that closed behind two closed words of its queue and
-  had not been written when it was answered. The scoreboard takes a run as
-  queued for the link memory only from its write, and such a run may still
-  be written as far as the ports show at the answer, so neither latency
-  check times it. The interface would bound it by 6 cycles, since a queued
-  run is never answered before its write.
 - Loaded-run latency under random traffic. The random runs and the workload
   spread their traffic over many queues, so none of their requests meets the
   condition that the rest of the pipe holds no pointer from ``T`` - 10 to
