@@ -230,3 +230,13 @@ SS and +0.6 ps at FF, with 2,585 copied gates and 2,626 hold buffers::
   hold miss of C8 (-60.9 ps at FF), which repair did not mend (RSZ-0064).
 - The clock-gating checks of gates moved up the tree were the worst setup
   paths of C8 (-191 ps into ``u_pft.g_entry[4]``).
+- No congestion picture of the global route was made. The heat map is not
+  drawn without the GUI (``set_display_controls is not usable in non-GUI
+  mode``), and under a virtual display ``save_image`` failed to write it
+  (GUI-0078) in two attempts on G7's database. Both routes above ended
+  without overflow.
+- The global route of C12 (run G9, clock nets on M4 to M7) needed more than
+  30 extra rounds to remove its overflow, against 18 for G6, while a
+  detailed route ran beside it on the same machine.
+- No database of the rebuilt tree has been routed in detail, extracted or
+  signed off yet.
