@@ -235,8 +235,14 @@ SS and +0.6 ps at FF, with 2,585 copied gates and 2,626 hold buffers::
   mode``), and under a virtual display ``save_image`` failed to write it
   (GUI-0078) in two attempts on G7's database. Both routes above ended
   without overflow.
-- The global route of C12 (run G9, clock nets on M4 to M7) needed more than
-  30 extra rounds to remove its overflow, against 18 for G6, while a
-  detailed route ran beside it on the same machine.
+- The global route of C12 (run G9, clock nets on M4 to M7) left 24
+  overflowed edges after all 50 extra rounds (M6 10, M4 7, M2 5, M5 2), with
+  7% more demand than G7 (2,129,965 against 1,994,122 track units), and
+  read -293.4 ps, -40.9 ns and hold -123.7 ps at FF before repair. Its
+  repair was stopped to give the detailed route of G7 the machine. The
+  load from the write queue carries whole 64-bit words from the head and
+  skid registers of each pipe's write queue to its link-return bus (PCP
+  design review, W16), which the placement of the current RTL has to make
+  room for before it is routed.
 - No database of the rebuilt tree has been routed in detail, extracted or
   signed off yet.
