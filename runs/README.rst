@@ -70,7 +70,7 @@ G7    C11's, clocks M4-M7       88,395   global route  -81.5     -2.99       -37
 P16   d9195af's RTL, 351 rows   89,819   placement     -93.0     -7.40       --        --        --    --        2026-12-23-clock-tree
 P17   c7db221's RTL, 349 rows   90,095   placement     -99.6     -11.8       --        --        --    20,485    2026-12-23-clock-tree
 C12   P17's, as C11             90,095   clock tree    -60.8     -4.45       +1        --        --    17,951    2026-12-23-clock-tree
-G9    C12's, clocks M4-M7       90,095   global route  -293.4    -40.9       -124      24        --    18,011    2026-12-23-clock-tree
+G9    C12's, repair stopped     90,095   global route  -293.4    -40.9       -124      24        --    18,011    2026-12-23-clock-tree
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
