@@ -245,4 +245,8 @@ SS and +0.6 ps at FF, with 2,585 copied gates and 2,626 hold buffers::
   design review, W16), which the placement of the current RTL has to make
   room for before it is routed.
 - No database of the rebuilt tree has been routed in detail, extracted or
-  signed off yet.
+  signed off yet. Run R3 started a detailed route of G7's database, bounded
+  to four rounds on 7 threads, to measure its markers and the RC values on
+  routed wires. Its first two rounds took 26.7 and about 25 minutes at 38
+  GB and left 93,201 and 37,883 markers, against 89,564 and 35,241 in R2.
+  It could not finish inside the session and was stopped.

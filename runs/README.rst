@@ -67,6 +67,7 @@ C10   as C9, second repair      88,395   clock tree    -390.7    -19.3       -7 
 C11   P15's, copies by reach    88,395   clock tree    -92.0     -2.21       -5        --        --    17,588    2026-12-23-clock-tree
 G6    C11's, clocks M2-M7       88,395   global route  -92.6     -4.95       -68       0         --    17,699    2026-12-23-clock-tree
 G7    C11's, clocks M4-M7       88,395   global route  -81.5     -2.99       -37       0         --    17,693    2026-12-23-clock-tree
+R3    G7's database, stopped    88,395   routing       --        --          --        --        37883 --         2026-12-23-clock-tree
 P16   d9195af's RTL, 351 rows   89,819   placement     -93.0     -7.40       --        --        --    --        2026-12-23-clock-tree
 P17   c7db221's RTL, 349 rows   90,095   placement     -99.6     -11.8       --        --        --    20,485    2026-12-23-clock-tree
 C12   P17's, as C11             90,095   clock tree    -60.8     -4.45       +1        --        --    17,951    2026-12-23-clock-tree
