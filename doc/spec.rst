@@ -992,9 +992,12 @@ the frozen outline (run P17).
 The macros form one row whose top edge lies 14 um below the north edge. The
 north band above it holds the link port registers. Each pipe's ten macros fill
 its own half, and the east half mirrors the west about the centre line. The
-two write-queue macros of a pipe stack into one column 33.6 um tall, the
-height of the 128x64 macros, so a half's macros take 72.96 um (eight 8.36 um
-columns and one 6.08 um column). In the latest floorplan each half of 187.4 um
+two write-queue macros of a pipe stack into one column 33.87 um tall, two
+16.8 um macros one 0.27 um row apart, so a half's macros take 72.96 um
+(eight 8.36 um columns and one 6.08 um column). Where the two macros abutted,
+the upper macro's strap grid reached the lower one's top M4 supply bar on a
+12 nm sliver, where no via fits (section 7.4); the row between them keeps
+each macro's grid off its neighbour. In the latest floorplan each half of 187.4 um
 holds them with six logic channels of 17.63 um.
 
 The macro pins all lie on one side edge, on M4, and the macros are placed in
@@ -1244,9 +1247,15 @@ netlist, with their derivation.
      - the outline of section 7.1; empty rows derive a new outline from the
        netlist's area
    * - placement
-     - ``PLACE_DENSITY`` 0.62, timing-driven, margin 90 ps
-     - 52% utilization and 10 points for the tree and repairs; the margin
-       of section 8.2
+     - ``PLACE_DENSITY`` 0.70 of the padded area, each cell padded by one
+       site on both sides (``PLACE_PAD_SITES``), timing-driven, margin
+       90 ps
+     - the repairs after global placement grew the cell area by 25 to 40%
+       in the critical logic, and the decoder and queue-state areas reached
+       80% cover, where the router's markers lay (run R2); one site on each
+       side adds about 18% to the average cell and more to the small cells
+       of that logic, so the cells cover about 59% of each area before
+       repair; the margin of section 8.2
    * - clock tree
      - trunk of ``BUFx16f`` every 90 um; gates ``ICGx4`` driving at most
        16 registers within 30 um, wider ones copied per 25 um tile;

@@ -196,14 +196,16 @@ foreach {role pattern pins} $columns {
   set orient [expr {$pins eq "east" ? "MY" : "R0"}]
   set mirror [expr {$pins eq "east" ? "R0" : "MY"}]
 
-  # Macros of one role stack downwards from the row top.
+  # Macros of one role stack downwards from the row top, MACRO_STACK_GAP
+  # apart: where they abut, the upper macro's grid reaches its neighbour's top
+  # M4 supply bar on a 12 nm sliver, where pdngen can place no via (PDN-0110).
   set top $row_top
   foreach inst_west $west inst_east $east {
     set height [expr {[[$inst_west getMaster] getHeight] / double($dbu)}]
     set y [expr {$top - $height}]
     place_macro -macro_name [$inst_west getName] -location [list $x $y] -orientation $orient
     place_macro -macro_name [$inst_east getName] -location [list $x_east $y] -orientation $mirror
-    set top $y
+    set top [expr {$y - [setting MACRO_STACK_GAP]}]
     incr placed 2
   }
   set cursor [expr {$cursor + $width}]

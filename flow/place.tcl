@@ -47,7 +47,8 @@ if {[setting PLACE_TIMING_DRIVEN]} {
 if {[setting PLACE_ROUTABILITY_DRIVEN]} {
   lappend modes -routability_driven
 }
-global_placement {*}$modes -density [setting PLACE_DENSITY]
+set pad [setting PLACE_PAD_SITES]
+global_placement {*}$modes -density [setting PLACE_DENSITY] -pad_left $pad -pad_right $pad
 save_stage 3_1_global
 
 # ----------------------------------------------------------------------------

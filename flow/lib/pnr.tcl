@@ -88,6 +88,8 @@ proc load_stage {name} {
   apply_dont_use
   read_constraints [setting SDC_FUNC]
   set_kit_rc
+  # Every legalization of every stage keeps the same free sites beside each cell.
+  set_placement_padding -global -right [setting DETAIL_PAD_SITES 0]
 }
 
 set ::stage_start [clock seconds]
