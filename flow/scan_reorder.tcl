@@ -13,13 +13,24 @@
 
 set block [ord::get_db_block]
 
+# The repairs may resize a lock-up latch (DLLx1 to DLLx2) or change its
+# threshold voltage: a latch of the lock-up cell's family is a lock-up.
+proc cell_family {name} {
+  regsub {x[0-9p]+(f)?_ASAP7_75t_[A-Z]+$} $name {} family
+  return $family
+}
+
+proc is_lockup {inst} {
+  return [expr {[cell_family [[$inst getMaster] getName]] eq [cell_family [setting SCAN_LOCKUP_CELL]]}]
+}
+
 # Scan elements and their outputs
 proc scan_element {inst} {
   set name [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]x} $name]} {
     return [list SI QN]
   }
-  if {$name eq [setting SCAN_LOCKUP_CELL]} {
+  if {[is_lockup $inst]} {
     return [list D Q]
   }
   return {}
@@ -158,7 +169,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set segments {}
   set segment {}
   foreach item $order {
-    if {[[[lindex $item 0] getMaster] getName] eq [setting SCAN_LOCKUP_CELL]} {
+    if {[is_lockup [lindex $item 0]]} {
       lappend segments $segment [list $item]
       set segment {}
     } else {
