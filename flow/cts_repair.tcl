@@ -41,6 +41,54 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Macro branches
+# ----------------------------------------------------------------------------
+
+# A net that drives a macro pin and register logic gets its hold padding
+# on the shared part, in the register paths too: lmw0_ready kept a 130 ps
+# delay cell ahead of u_wq.free and the skid register, which then missed
+# setup by 146 ps (the first tree of this placement). The macro input pins of
+# every net with other loads move behind a buffer of their own, so that hold
+# repair, which pads from the endpoint backwards, pads only that branch.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set macro_branches 0
+set macro_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]]} continue
+    dict lappend macro_nets [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {name iterms} $macro_nets {
+  set net [$block findNet $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == [llength $iterms] && [llength [$net getBTerms]] == 0} continue
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $iterms]}]
+  }
+  insert_buffer -buffer_cell [setting PORT_BUFFER] -load_pins $pins \
+    -location [list $x $y] -buffer_name macro_branch -net_name macro_branch
+  incr macro_branches
+}
+puts "cts: macro pins of $macro_branches shared nets behind a buffer of their own"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
