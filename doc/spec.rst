@@ -1256,6 +1256,12 @@ netlist, with their derivation.
        side adds about 18% to the average cell and more to the small cells
        of that logic, so the cells cover about 59% of each area before
        repair; the margin of section 8.2
+   * - every legalization
+     - one free site on the right of each cell (``DETAIL_PAD_SITES``)
+     - with it, the first global route of the current netlist had no
+       overflow and the tree read -78.5 ps; without it, 146 ps and
+       overflow still left after 30 extra rounds (runs P19 and G11
+       against P18 and G10)
    * - clock tree
      - trunk of ``BUFx16f`` every 90 um; gates ``ICGx4`` driving at most
        16 registers within 30 um, wider ones copied per 25 um tile;
@@ -1264,8 +1270,10 @@ netlist, with their derivation.
      - the budget of section 7.5; 26 to 34 ps of arrival spread (runs C9
        to C12)
    * - repair after the tree
-     - hold margin 5 ps at both corners with ``scan_en`` free; slew and
-       setup repaired again after legalization; margin 55 ps
+     - the macro input pins of every net with other loads behind a buffer
+       of their own; hold margin 5 ps at both corners with ``scan_en``
+       free; slew and setup repaired again after legalization; margin
+       55 ps
      - a 10 ps hold margin padded 5,175 endpoints and lost 250 ps of setup
        to legalization (run C9)
    * - global route
@@ -1274,8 +1282,9 @@ netlist, with their derivation.
      - markers of runs R1 and R2 on M2 to M4; clock arrival spread of run
        G6 on M2 to M7
    * - detailed route
-     - seven rounds (0 to 6), markers handed to sign-off
-     - run R2 (105 min on 10 threads, 42 GB)
+     - eleven rounds (0 to 10), markers handed to sign-off
+     - run R2 (seven rounds in 105 min on 10 threads, 42 GB, markers
+       still falling by a tenth a round)
    * - all stages
      - per-layer and Steiner RC factors of ``flow/kit/rc_factors.tcl``
      - fitted by ``scripts/rc_fit.py`` to OpenRCX extraction (section 8.4)

@@ -80,10 +80,11 @@ GRT_SETUP_PASSES     ?= 50
 # unbounded hold repair would take as long as the tree's. What hold misses
 # remain stand in sign-off.
 GRT_HOLD_REPAIR      ?= 0
-# The first full pass bounds the router to seven rounds (0 to 6) and hands
-# what markers are left to finish and sign-off, which list them. Run R2 took
-# 105 minutes on 10 threads and left 6,662; R1 had 8,678 after ten rounds.
-DRT_ITERATIONS       ?= 6
+# The router is bounded to eleven rounds (0 to 10) and hands what markers
+# are left to finish and sign-off, which list them. Run R2 took 105 minutes
+# for seven rounds on 10 threads and left 6,662, still falling by a tenth a
+# round; R1 had 8,678 after ten rounds.
+DRT_ITERATIONS       ?= 10
 DRT_ALLOW_MARKERS    ?= 1
 
 # ----------------------------------------------------------------------------

@@ -93,7 +93,7 @@ PLACE_ONLY_GOALS         = test ci function kit synth floorplan pdn place check-
 # each cell's right for pin access.
 PLACE_DENSITY            ?= 0.70
 PLACE_PAD_SITES          ?= 1
-DETAIL_PAD_SITES         ?= 0
+DETAIL_PAD_SITES         ?= 1
 PLACE_TIMING_DRIVEN      ?= $(if $(filter-out $(PLACE_ONLY_GOALS),$(MAKECMDGOALS)),1,0)
 PLACE_ROUTABILITY_DRIVEN ?= 0
 SCAN_CHAINS              ?= 8
