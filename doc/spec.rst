@@ -1258,10 +1258,12 @@ netlist, with their derivation.
        repair; the margin of section 8.2
    * - every legalization
      - one free site on the right of each cell (``DETAIL_PAD_SITES``)
-     - with it, the global route of the current netlist had no overflow
-       after the extra rounds; without it, overflow was still left after
-       30 of them (runs G11 and G10); the trees read -78.5 and -146.0 ps,
-       the latter from a hold cell on a port's shared net
+     - both placements of the current netlist, with and without it,
+       routed globally without overflow after 30 extra rounds (runs G11
+       and G10), with and without it the tree read -78.5 and -146.0 ps and
+       the global route -166.6 and -424.0 ps before repair; the worst paths
+       without it ran through a hold cell on a port's shared net, so the
+       gain is not shown to come from the padding alone
    * - clock tree
      - trunk of ``BUFx16f`` every 90 um; gates ``ICGx4`` driving at most
        16 registers within 30 um, wider ones copied per 25 um tile;
