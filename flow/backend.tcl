@@ -68,8 +68,10 @@ proc load_corners {stage} {
 # HOLD_SHIFT_PATHS is 0, which leaves them to a later stage.
 proc repair_stage {setup_margin setup_passes hold_margin {hold_iterations 0}} {
   if {$setup_passes > 0} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
-      -max_passes $setup_passes -skip_last_gasp -verbose
+    without_delay_cells {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
+        -max_passes $setup_passes -skip_last_gasp -verbose
+    }
     kit_hold_slvt_cap
   }
   set limit {}

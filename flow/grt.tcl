@@ -72,8 +72,10 @@ global_route -start_incremental
 if {[setting GRT_HOLD_REPAIR] eq "1"} {
   repair_stage [setting GRT_SETUP_MARGIN] [setting GRT_SETUP_PASSES] [setting HOLD_MARGIN]
 } elseif {[setting GRT_SETUP_PASSES] > 0} {
-  repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN] -repair_tns 0 \
-    -max_passes [setting GRT_SETUP_PASSES] -skip_last_gasp -verbose
+  without_delay_cells {
+    repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN] -repair_tns 0 \
+      -max_passes [setting GRT_SETUP_PASSES] -skip_last_gasp -verbose
+  }
   kit_hold_slvt_cap
 }
 detailed_placement

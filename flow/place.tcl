@@ -65,8 +65,7 @@ save_stage 3_2_scan
 
 # The kit's delay cells (HB*) stay out of the repair: as repeaters they cost
 # 30 ps a stage, and they are kept for hold fixing after the clock tree.
-set delay_cells [get_lib_cells [setting PLACE_DONT_USE]]
-set_dont_use $delay_cells
+bar_delay_cells 1
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell [get_lib_cells */[setting PORT_BUFFER]]

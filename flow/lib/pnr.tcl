@@ -232,12 +232,44 @@ proc report_stage {name} {
 # repair_design skips nets held constant, and both modes hold scan_en by
 # case analysis, so its tree would never be repaired. The enable is set
 # free for the repair alone.
+# The kit's delay cells (HB*) serve hold repair alone. As repeaters or
+# rebuffers they cost 30 to 45 ps a stage: after the tree, slew and setup
+# repair had put them on long wires of the worst paths (wire59004 and
+# wire53749 on the global route of run G11). Every slew and setup repair
+# therefore runs with them barred, and a stage that bars them for good
+# (placement) keeps them so.
+set ::delay_cells_barred 0
+
+proc bar_delay_cells {on} {
+  set cells [get_lib_cells [setting PLACE_DONT_USE]]
+  if {[llength $cells] == 0} {
+    fail "no delay cells match [setting PLACE_DONT_USE]"
+  }
+  if {$on} {
+    set_dont_use $cells
+  } else {
+    unset_dont_use $cells
+  }
+  set ::delay_cells_barred $on
+}
+
+# Runs a repair with the delay cells barred and restores their state.
+proc without_delay_cells {script} {
+  set was $::delay_cells_barred
+  bar_delay_cells 1
+  set status [catch {uplevel 1 $script} result options]
+  if {!$was} {
+    bar_delay_cells 0
+  }
+  return -options $options $result
+}
+
 proc repair_design_scan_free {} {
   set enable [get_ports -quiet scan_en]
   if {[llength $enable] > 0} {
     unset_case_analysis $enable
   }
-  repair_design
+  without_delay_cells repair_design
   if {[llength $enable] > 0} {
     set_case_analysis 0 $enable
   }
