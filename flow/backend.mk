@@ -276,6 +276,18 @@ $(PICTURE): flow/picture.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
 	convert $(PNR_DIR)/reports/final.png -resize $(PICTURE_WIDTH)x -colors 256 $@
 
+# Route-guide usage per tile of the global route, for the committed picture
+# (scripts/congestion_map.tcl says how it is counted).
+CONGESTION_PICTURE   ?= doc/img/pcp_grt_congestion.png
+CONGESTION_TILE      ?= 4.56
+.PHONY: congestion-map
+
+congestion-map: scripts/congestion_map.tcl scripts/congestion_png.py $(PNR_DIR)/5_grt.odb
+	MAP_DB=$(PNR_DIR)/5_grt.odb MAP_OUT=$(PNR_DIR)/reports/5_grt_guides.csv MAP_TILE=$(CONGESTION_TILE) \
+	  $(OPENROAD_RUN) -log $(PNR_DIR)/logs/congestion_map.log scripts/congestion_map.tcl
+	@mkdir -p $(dir $(CONGESTION_PICTURE))
+	python3 scripts/congestion_png.py $(PNR_DIR)/reports/5_grt_guides.csv $(CONGESTION_PICTURE)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
