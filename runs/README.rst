@@ -72,6 +72,12 @@ P16   d9195af's RTL, 351 rows   89,819   placement     -93.0     -7.40       -- 
 P17   c7db221's RTL, 349 rows   90,095   placement     -99.6     -11.8       --        --        --    20,485    2026-12-23-clock-tree
 C12   P17's, as C11             90,095   clock tree    -60.8     -4.45       +1        --        --    17,951    2026-12-23-clock-tree
 G9    C12's, repair stopped     90,095   global route  -293.4    -40.9       -124      24        --    18,011    2026-12-23-clock-tree
+P18   A: cells padded, 9b3d8df  90,095   placement     -105.9    -21.8       --        0         --    --        2026-12-23-closure-pass
+P19   B: as A, legal padding    90,095   placement     -109.2    -22.9       --        0         --    --        2026-12-23-closure-pass
+C13   P18's, macro branches     90,095   clock tree    -146.0    -18.0       -10       --        --    17,997    2026-12-23-closure-pass
+C14   P19's, macro branches     90,095   clock tree    -78.5     -12.6       -6        --        --    18,000    2026-12-23-closure-pass
+G10   C13's, repair stopped     90,095   global route  -424.0    -49.5       -49       0         --    --        2026-12-23-closure-pass
+G11   C14's                     90,095   global route  -145.6    -26.4       -44       0         --    18,118    2026-12-23-closure-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276

@@ -1,0 +1,127 @@
+.. ==========================================================================
+.. 2026-12-23-closure-pass.rst : padded placement of the current RTL, routed
+.. ==========================================================================
+
+=========================================================
+Padded placement of the current RTL, from tree to routing
+=========================================================
+
+Every stage of this record was rebuilt from the committed files on a new
+machine (15 cores, 47 GB, 16 GB of swap added by hand), from synthesis of
+the RTL frozen at c7db221 (90,095 cells) in the frozen outline (349 rows,
+52.82%).
+
+1 Causes carried in
+===================
+
+- Routing: the 6,662 markers of R2 lay where the decoder and queue-state
+  cells covered 80% of the area. The repairs after global placement grow
+  the cell area by 25 to 40% in the critical logic (14,419.7 um2 of scan
+  netlist against 20,485 um2 placed in P17), and the placer had spread the
+  cells to 62% before that growth.
+- Power grid: pdngen left six M4-M5 vias out (PDN-0110) on a 12 nm sliver
+  where the upper write-queue macro's strap grid reached the lower macro's
+  top M4 supply bar (y 63.888 to 63.900 um).
+- Overflow: G9, the global route of the current RTL, left 24 overflowed
+  edges.
+
+2 Changes, commits 7c3945a to 9b3d8df
+=====================================
+
+- Global placement pads each cell by one site on both sides
+  (``PLACE_PAD_SITES`` 1) and spreads to a density of 0.70 of the padded
+  area: the placer reported 62.44% padded utilization, so the cells cover
+  about 59% of each bin before repair. The padding weighs most on the
+  small cells of the decoder and queue-state logic.
+- Stacked macros stand one 0.27 um row apart (``MACRO_STACK_GAP``): the
+  power grid stage then printed no warning at all (PDN-0110 gone).
+- The repair after the tree puts the macro input pins of every net with
+  other loads behind a buffer of their own (278 nets), so that hold repair,
+  which pads from the endpoint backwards, can pad the macro branch alone.
+- The scan reorder takes a lock-up latch of the lock-up cell's family at
+  any drive: placement's repair had resized ``scan_lockup_1`` to DLLx2,
+  which stopped the first tree stage (``scan path through
+  DLLx2_ASAP7_75t_R``).
+- Two placements side by side, 7 threads each: A without and B with one
+  free site on the right of each cell at every legalization
+  (``DETAIL_PAD_SITES``). B was chosen and is now the default.
+
+3 Figures
+=========
+
+Slack at SS in the func mode, hold also at FF; placement with ideal clocks,
+the tree after its repair unless said otherwise.
+
+===== ============================== ========== ========== ============ ==========
+Run   Stage                          WNS ps     TNS ns     Hold SS/FF   Overflow
+===== ============================== ========== ========== ============ ==========
+P18   placement A                    -105.9     -21.8      --           0 (trial)
+P19   placement B                    -109.2     -22.9      --           0 (trial)
+C13   tree of P18, before repair     -397.3     -74.7      -78.4/-50.0  --
+C13   tree of P18, after repair      -146.0     -18.0      +11.9/-10.3  --
+C14   tree of P19, before repair     -398.2     -76.0      -78.4/-49.8  --
+C14   tree of P19, after repair      -78.5      -12.6      +13.5/-5.8   --
+G10   global route of C13, before    -424.0     -49.5      -48.6/--     0
+G11   global route of C14, before    -166.6     -54.8      -33.9/-44.2  0
+G11   global route of C14, after     -145.6     -26.4      -33.9/-44.2  0
+===== ============================== ========== ========== ============ ==========
+
+Both trees clocked the 23,501 core registers at a mean of 508 ps, 5th to
+95th percentile 492.5 to 526.1 ps, with 1,616 clock gates and about 2,500
+copies driving their registers directly, and about 2,630 hold buffers
+(C12 on the unpadded placement: 506 ps, 2,626 hold buffers). Placement's
+trial route used 26% of the tracks with no overflow. Both global routes
+ended without overflow after 30 extra rounds, where G9 had left 24 edges.
+G10 was stopped in its repair once G11 was chosen.
+
+C13's worst paths ran from ``lmw0_ready`` into ``u_pipe0.u_wq.free`` and
+the skid register (-146.0 ps), through a 130 ps delay cell
+(``HB4xp67``) that hold repair had put on the shared net ahead of a NAND
+gate, still there after the macro branches had their own buffers. C14 had
+no such cell on its worst paths, whose ends were the decoder's
+``op_open_queue`` and ``r1_read``, ``ret_word`` (the write-queue load),
+``u_dec.r2_hit`` and ``deq1_rsp_ptr``. The two placements differ in more
+than the padding (the hold cells fell differently), so the gain of B is not
+shown to come from the padding alone.
+
+4 Global route G11: paths and congestion
+========================================
+
+The worst paths after G11's repair (``5_grt.rpt``)::
+
+   -145.6 u_pipe1.u_dec.fifo_queue[0][5]  deq1_rsp_ptr[7]
+   -126.5 u_pipe1.u_dec.driven_r          u_pipe1.u_qst.r1_newest[14]
+   -126.1 u_pipe0.u_qst.op_from_ref       u_pipe0.u_dec.w_ref_data[12]
+   -125.5 u_pipe0.u_qst.op_from_enc       u_pipe0.u_dec.w_ref_data[4]
+   -116.2 u_pipe0.u_dec.driven_r          u_pipe0.u_qst.r1_newest[1]
+
+On the first, ``wire53749`` (``HB2xp67``, 44.2 ps) and ``wire53748``
+(``HB1xp67``, 29.6 ps) are repeaters that slew repair put on the path, and
+a 71.8 ps wire with 217 ps of slew feeds ``_125722_``; on the third,
+``wire59004`` (``HB1xp67``, 35.8 ps). The kit's delay cells were barred
+from repair at placement only, so every slew and setup repair after the
+tree could use them as buffers. They now serve hold repair alone (commit
+0ac42d1, after G11 was made).
+
+The router's own heat map is drawn only in the GUI, and its image export
+failed here under Xvfb and offscreen (GUI-0078). ``make congestion-map``
+counts the route guides of the database per 4.56 um tile and layer
+against the derated tracks, without the one-cell pin and via patches
+(``scripts/congestion_map.tcl``, drawn by ``scripts/congestion_png.py``).
+Its means per layer (M2 0.43, M3 0.55, M4 0.47, M5 0.28, M6 0.33, M7 0.06)
+lie near the router's usage (55.6%, 53.8%, 53.0%, 31.1%, 40.2%, 8.5% of the
+derated tracks), but it is not the router's own measure. On G11::
+
+   M2        tiles over 1.0: 0 of 1870 (0.0%)
+   M3        tiles over 1.0: 139 of 1870 (7.4%)
+   M4        tiles over 1.0: 53 of 1870 (2.8%)
+   M5/M6/M7  tiles over 1.0: 1 of 1870 (0.1%)
+
+.. image:: ../doc/img/pcp_grt_congestion.png
+   :width: 600
+
+Panels from the top: M2, M3, M4, and the worst of M5 to M7; north up;
+blue at 0, green 0.5, yellow 0.85, red from 1.0 of the derated tracks. One
+hot area is left, on M3 and M4 in pipe 1 between x 250 and 320 um and y 5
+and 45 um, where R2's markers lay too; pipe 0 has a smaller one near x 85
+to 100 um.
