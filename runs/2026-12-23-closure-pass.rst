@@ -125,3 +125,53 @@ blue at 0, green 0.5, yellow 0.85, red from 1.0 of the derated tracks. One
 hot area is left, on M3 and M4 in pipe 1 between x 250 and 320 um and y 5
 and 45 um, where R2's markers lay too; pipe 0 has a smaller one near x 85
 to 100 um.
+
+5 Detailed route R4
+===================
+
+``make route`` on G11's database (commit 9b3d8df), eleven rounds on 10
+threads, took 113 minutes, with a peak of 43.0 GB. Markers after each
+round, against R2 (seven rounds on the frozen netlist's old tree)::
+
+   round    0       1       2       3      4      5      6      7      8      9     10
+   R4   90,826  33,760  32,040   8,719  4,709  3,769  3,201  2,830  2,575  2,307  1,834
+   R2   89,564  35,241  34,508  12,866  9,632  7,523  6,662
+
+The 1,834 markers left, by kind and layer::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0     67      0     37      0      4      0      4
+   EOL                 88      0     63      0     47      0     13      0      3      0
+   Metal Spacing       48      0    107      0     22      0      8      0      3      0
+   Short              229     16    115      3     76      2     14      0      7      0
+   eolKeepOut         357      0    195      0    228      0     57      0     21      0
+
+No antenna net. 1,289 of the markers (70%) lie in x 80 to 100 um, y 0 to
+40 um of pipe 0, 977 of them in the 20 um square at y 20 to 40 um, and 504
+in x 260 to 320 um of pipe 1. The square at x 80 to 100, y 20 to 40 um
+holds 1,936 cells at only 51% cover but 19.0 signal pins per um2, twice a
+clean area's (9.0 at x 200 to 240 um): 511 ``OAI22xp5`` and 124
+``NOR4xp25`` of the decoder's queue selection, 420 placement repair
+buffers (``place*``, mostly ``BUFx2``) and 78 flops of
+``u_pipe0.u_dec.g_queue``. The cell cover, which the padding lowered, is
+no longer what crowds the router there; the pin density is. Pipe 1's area
+(x 280 to 300, y 40 to 60 um, 135 markers) holds queue-state cells
+(``u_pipe1.u_qst.g_state``) at 36% cover and 10 pins per um2.
+
+6 Finish and extraction, run F3
+===============================
+
+Finish and extraction on R4's database, from a worktree at R4's commit
+with the ECO-marker and floorplan-check commits picked onto it (branch
+r4-route, 8959b33), since the flow on main had changed after R4 started.
+The flow's extracted timing at SS::
+
+   figure wns_default          -128.1
+   figure tns_default          -22071.7
+   figure worst_hold_default   -45.5
+   figure port_registers_clk   670 registers, 429.1 to 497.8 ps, mean 455.1, farthest 42.7 ps from it
+   figure port_registers_axi_clk 64 registers, 534.9 to 552.8 ps, mean 542.7, farthest 10.1 ps from it
+
+The ECO stage was not run: its detailed route reruns the router's rounds on
+the whole block, which did not fit beside the whole sign-off in this
+session.
