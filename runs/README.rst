@@ -78,6 +78,8 @@ C13   P18's, macro branches     90,095   clock tree    -146.0    -18.0       -10
 C14   P19's, macro branches     90,095   clock tree    -78.5     -12.6       -6        --        --    18,000    2026-12-23-closure-pass
 G10   C13's, repair stopped     90,095   global route  -424.0    -49.5       -49       0         --    --        2026-12-23-closure-pass
 G11   C14's                     90,095   global route  -145.6    -26.4       -44       0         --    18,118    2026-12-23-closure-pass
+R4    G11's, eleven rounds      90,095   routing       --        --          --        --        1834  18,118    2026-12-23-closure-pass
+F3    R4's, extracted           90,095   finish        -128.1    -22.1       -46       --        1834  18,118    2026-12-23-closure-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
