@@ -55,6 +55,7 @@ proc net_loads {net} {
 # input, that carries other loads too; moving it moves only this input.
 proc scan_source {pin} {
   set attach $pin
+  set shared 0
   set net [$pin getNet]
   while {1} {
     if {$net eq "NULL"} {
@@ -76,9 +77,16 @@ proc scan_source {pin} {
     if {![is_buffer $inst]} {
       fail "scan path through [[$inst getMaster] getName] [$inst getName]"
     }
+    # Once a net on the way carries other loads, the attach point stays
+    # below it: moving a buffer further back would move those loads too.
+    # Without this, the reorder of run C14 moved the buffer that carries
+    # axi_rst_sync_n to s_axi_arready onto another flop's output (run V3,
+    # equiv: 31 registers and 3 outputs differ from synthesis).
     set input [$inst getFirstInput]
-    if {[llength [net_loads $net]] == 1} {
+    if {!$shared && [llength [net_loads $net]] == 1} {
       set attach $input
+    } else {
+      set shared 1
     }
     set net [$input getNet]
   }
