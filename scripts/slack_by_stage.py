@@ -6,6 +6,7 @@
 import argparse
 import datetime
 import math
+import re
 import sys
 
 
@@ -50,6 +51,32 @@ def read_slack(path):
     return slack
 
 
+# Finish renames the output registers that bear their port's name, with a
+# _reg suffix ahead of the bit index (flow/finish.tcl), so the earlier stages
+# know them by the port's name.
+RENAMED = re.compile(r"^(?P<base>[^/]*?)_reg(?P<index>\[\d+\])?(?P<pin>/\w+)$")
+
+
+# The tree stage copies clock gates whose registers spread (flow/cts.tcl),
+# naming each copy after its gate with a _copyN suffix; a copy's enable is
+# the gate's, so before the tree it is timed at the gate.
+COPY = re.compile(r"_copy\d+(?=/\w+$)")
+
+
+def stage_name(endpoint, slack):
+    if endpoint in slack:
+        return endpoint
+    match = RENAMED.match(endpoint)
+    if match:
+        earlier = match.group("base") + (match.group("index") or "") + match.group("pin")
+        if earlier in slack:
+            return earlier
+    gate = COPY.sub("", endpoint)
+    if gate != endpoint and gate in slack:
+        return gate
+    return None
+
+
 def main():
     args = parse_args()
     signoff = read_slack(args.signoff)
@@ -73,13 +100,14 @@ def main():
     for endpoint in worst:
         row = [endpoint, signoff[endpoint]]
         for name, slack, margin in stages:
-            if endpoint not in slack:
+            earlier = stage_name(endpoint, slack)
+            if earlier is None:
                 fail(f"{endpoint} is timed at sign-off but not at {name}")
-            lost = slack[endpoint] - signoff[endpoint]
+            lost = slack[earlier] - signoff[endpoint]
             largest[name] = max(largest[name], lost)
             if lost > margin:
                 misses[name] += 1
-            row += [slack[endpoint], lost]
+            row += [slack[earlier], lost]
         rows.append(row)
 
     status = "PASS" if not any(misses.values()) else "FAIL"
