@@ -59,11 +59,18 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]]} continue
-    dict lappend macro_nets [[$iterm getNet] getName] $iterm
+    dict lappend macro_nets [list [[$iterm getNet] getName] [$inst getName]] $iterm
   }
 }
-dict for {name iterms} $macro_nets {
+# One buffer for each net and macro, beside that macro. Constant nets are
+# left to the tie-cell repair of global routing: one buffer for all the
+# macro pins of a tie net drove 151 pins across the block, and OpenSTA,
+# which propagates the constant, never saw its 7 ns slew (run V3).
+dict for {key iterms} $macro_nets {
+  set name [lindex $key 0]
   set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
