@@ -175,3 +175,51 @@ The flow's extracted timing at SS::
 The ECO stage was not run: its detailed route reruns the router's rounds on
 the whole block, which did not fit beside the whole sign-off in this
 session.
+
+7 Whole sign-off V3 and views W2
+================================
+
+``signoff run signoff/pcp.toml -j 14 --record`` on F3's database, from the
+worktree of section 6. Its checks of the layout, against V1 and V2 on the
+frozen netlist's old tree:
+
+- slack: setup at SS -128.1 ps (u_pipe1.u_dec.driven_r to
+  u_pipe1.u_qst.r1_newest[14]), 556 of 52,534 endpoints, 22.08 ns in all
+  (V1: -215.6 ps, 596 endpoints, 20.6 ns); hold -45.5 ps at SS, -51.7 at
+  TT, -51.8 at FF, 285 endpoints at FF (V1: -61.9 ps, 602).
+- clocks: port-register skew and insertion pass; one register's clock
+  slew at TT is 83.5 ps against 60 (u_pipe0.u_dec.head_hot[109]).
+- electrical: 740 pins over the 160 ps slew limit at SS (V1: 2,159), worst
+  6.99 ns at u_pipe1.u_qst.u_deq_state's wdata_in[63]. The tree stage's
+  macro-branch split had put one buffer in the middle of the block on a
+  tie net's 151 macro pins; OpenSTA propagates the constant, so
+  repair_design never saw the slew. Fixed in commit 70cb301 (one buffer per
+  net and macro, none on constant nets), not yet rebuilt.
+- drc: 8 rules that stock blocks do not break, all at the router's markers
+  in pipe 0's pin-dense square (M4.S.2 60, M5.S.2 20, V4 17, M4.S.1 8,
+  M4.AUX.3 4, M6.S.2 4, V5 3, V6 3); V1 had 9 rules with M4.S.2 at 172.
+- lvs: 164 shorts (V1: 263), all from the router's markers.
+- equiv and gatesim fail: 31 registers and 3 outputs of the AXI port differ
+  from synthesis, and every final-netlist bench run stops at cycle 9 with
+  the AXI readies high during the AXI reset. In the final netlist
+  ``s_axi_arready`` is the NOR of ``u_csr.u_axi.read_ready`` and the output
+  of ``s_axi_rdata_reg[27]``; in the synthesized netlist its second input
+  is ``axi_rst_sync_n``. The scan reorder after the tree walks back from
+  each scan input to the element that drives it and moves the pin where
+  the path leaves a shared net; it kept walking past a net with functional
+  loads whenever a buffer further back had a single load, so that the
+  restitch moved the buffer that carries ``axi_rst_sync_n`` to the AXI
+  readies. The reorder was added after V2, so no whole sign-off had seen
+  it. Fixed in commit b4492d4, not yet rebuilt. Power and IR drop did not
+  run, since their workload fails on the final netlist for the same
+  reason.
+- passed: lock, design, size, placement, structure, grid, bench, crossings,
+  coverage, mutants, parasitics, corners, macros, exceptions, constrained,
+  sdc.
+
+``make views`` and ``make views-check`` on F3 (run W2) wrote every view
+and read each back: 51 of 51 items pass, where W1 failed on F2's
+parasitics. Each corner's timing model was written in a session of its
+own, from constraints without ``set_driving_cell``. The read-back timed the
+netlist with each mode's constraints for information: func at TT, worst
+setup +70.9 ps and hold -51.7 ps; shift at FF, hold -60.8 ps.
