@@ -223,3 +223,45 @@ parasitics. Each corner's timing model was written in a session of its
 own, from constraints without ``set_driving_cell``. The read-back timed the
 netlist with each mode's constraints for information: func at TT, worst
 setup +70.9 ps and hold -51.7 ps; shift at FF, hold -60.8 ps.
+
+The verdict of V3 was ``SIGNOFF FAIL pcp (not signed off): 17 passed;
+failed: gatesim, equiv, rtl, power, ir; open: routing, drc, lvs, slack,
+clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+faults, record``, in 40 minutes. The routing check listed about 1,840
+faults, the router's markers. The ``rtl`` check, which compares the final
+netlist with the RTL, found beside the AXI readies 9,367 of 23,540
+registers' next states and 562 of 2,736 macro inputs different and 172 RTL
+registers without a partner, among them ``u_pipe1.u_qst.c_op_low``, which
+synthesis of the current RTL merged with equal registers; V2 had passed it
+on the frozen RTL, and no whole sign-off had compared the current RTL. It
+is not yet told apart whether the rest follows from the unmatched
+registers. ``runs/signoff.csv`` holds V3's figures.
+
+The project's own checks on F3 (``make own-checks``, from the same
+worktree)::
+
+   xcheck          FAIL    104 s  XCHECK MISS s_axi_rresp[1] is x at 4.317 ns, axi_clk edge 3
+   scan_shift      PASS    213 s  SCAN PASS 8 chains, 3072 shift cycles
+   slvt_share      PASS      5 s  check_cells: 115276 instances, 10289 SLVT (8.9%, cap 25%)
+   utilization     PASS     64 s  utilization      52.82 % at the floorplan (target 52 %),  62.83 % in the final database
+   rc_correlation  FAIL      2 s  rc_fit: 19358 nets, load 5.24 % median, 16.28 % 95th percentile (limits 5 and 15): FAIL
+   slack_by_stage  FAIL      1 s  slack_by_stage: place: largest loss 272.9 ps against 90, 97 misses
+
+The four-state check passes on the RTL and the synthesized netlist and
+fails on the final one, where the AXI read response is unknown after the
+reset: the same reorder fault.
+
+8 Next work
+===========
+
+- Rebuild from placement with the fixes made after R4 (reorder, macro
+  branches, delay cells barred) and check equiv, gatesim and xcheck first.
+- The ``rtl`` comparison: tell the merged registers from a real
+  difference.
+- Pin density: the router's markers follow signal pins per um2, not cell
+  cover. Candidates are padding by pin count in the decoder's selection
+  logic, fewer placement repair buffers there, or a density screen over
+  that square.
+- Setup: the decoder's ``driven_r`` to ``r1_newest`` and ``w_ref_data``
+  paths and the ``deqP_rsp_ptr`` registers lose 40 to 80 ps from placement
+  to the tree; hold is to be closed by the ECO stage.

@@ -80,6 +80,8 @@ G10   C13's, repair stopped     90,095   global route  -424.0    -49.5       -49
 G11   C14's                     90,095   global route  -145.6    -26.4       -44       0         --    18,118    2026-12-23-closure-pass
 R4    G11's, eleven rounds      90,095   routing       --        --          --        --        1834  18,118    2026-12-23-closure-pass
 F3    R4's, extracted           90,095   finish        -128.1    -22.1       -46       --        1834  18,118    2026-12-23-closure-pass
+V3    F3's, whole sign-off      90,095   sign-off      -128.1    -22.1       -52       --        8     17,973    2026-12-23-closure-pass
+W2    F3's views                90,095   views         --        --          --        --        --    --        2026-12-23-closure-pass
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
