@@ -99,8 +99,17 @@ detailed_route -droute_end_iter [setting DRT_ITERATIONS] \
   -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts [format "figure %-20s %s" drc_markers $markers]
-if {$markers > 0 || ![design_is_routed]} {
+if {![design_is_routed]} {
   save_stage 7_eco_failed
-  fail "$markers routing markers left after the ECO route"
+  fail "some nets are not routed after the ECO route"
+}
+# As after the detailed route: markers stop the flow unless DRT_ALLOW_MARKERS
+# hands them to sign-off's DRC, which lists them.
+if {$markers > 0} {
+  if {[setting DRT_ALLOW_MARKERS] ne "1"} {
+    save_stage 7_eco_failed
+    fail "$markers routing markers left after the ECO route"
+  }
+  puts "eco: $markers routing markers left for sign-off's DRC to list"
 }
 save_stage 7_eco
