@@ -144,8 +144,12 @@ def check_macros(block, settings, um):
         elif pipe == 1:
             check(box.xMin() >= centre, f"pipe 1 macro {name} is not in the east half")
         top = um(box.yMax())
+        # A macro stacked under another in one column, MACRO_STACK_GAP below
+        # it, takes its place in the row from the macro above.
+        gap = round(float(settings["MACRO_STACK_GAP"]) * block.getDbUnitsPerMicron())
         below = [other for other in macros if other is not inst
-                 and other.getBBox().xMin() == box.xMin() and other.getBBox().yMin() == box.yMax()]
+                 and other.getBBox().xMin() == box.xMin()
+                 and 0 <= other.getBBox().yMin() - box.yMax() <= gap]
         if not below:
             tops.append(top)
             check(abs(top - row_top) <= 0.05,
