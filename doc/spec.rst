@@ -1275,9 +1275,11 @@ netlist, with their derivation.
      - the macro input pins of every net with other loads behind a buffer
        of their own; hold margin 5 ps at both corners with ``scan_en``
        free; slew and setup repaired again after legalization; margin
-       55 ps
+       55 ps; the kit's delay cells (HB*) serve hold repair alone, here
+       and at every later stage
      - a 10 ps hold margin padded 5,175 endpoints and lost 250 ps of setup
-       to legalization (run C9)
+       to legalization (run C9); delay cells that the slew and setup
+       repairs had used as repeaters lay on the worst paths of run G11
    * - global route
      - adjustment M2 0.30, M3 to M4 0.20, M5 to M7 0.15; clock nets on M4
        to M7; setup repair only; margin 30 ps
