@@ -131,6 +131,34 @@ proc regroup {part last_leaf} {
   return $order
 }
 
+# The loads that a pin reaches through buffers, each a scan input of an
+# element or a scan output port, or the reorder stops.
+proc check_scan_only {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    if {![string match scan_out* [$pin getName]]} {
+      fail "scan reorder would move the output port [$pin getName]"
+    }
+    return
+  }
+  set inst [$pin getInst]
+  set pins [scan_element $inst]
+  if {[llength $pins] > 0} {
+    if {[[$pin getMTerm] getName] ne [lindex $pins 0]} {
+      fail "scan reorder would move [$inst getName]/[[$pin getMTerm] getName], which is no scan input"
+    }
+    return
+  }
+  if {![is_buffer $inst]} {
+    fail "scan reorder would move [$inst getName]/[[$pin getMTerm] getName], a functional load"
+  }
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach load [net_loads [$out getNet]] {
+      check_scan_only $load
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Chains as built
 # ----------------------------------------------------------------------------
@@ -215,6 +243,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[string match $sync_pattern [[lindex $new_order end 0] getName]]} {
     set new_order [lreplace $new_order end-1 end [lindex $new_order end] [lindex $new_order end-1]]
   }
+
+  # Every pin that the restitch moves may carry scan inputs alone: a
+  # functional load behind it would change the logic (run V3).
+  foreach item $order {
+    check_scan_only [lindex $item 1]
+  }
+  check_scan_only $out_attach
 
   # Restitch: each element's attach point moves to the new predecessor
   set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]

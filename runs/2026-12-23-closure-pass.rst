@@ -265,3 +265,16 @@ reset: the same reorder fault.
 - Setup: the decoder's ``driven_r`` to ``r1_newest`` and ``w_ref_data``
   paths and the ``deqP_rsp_ptr`` registers lose 40 to 80 ps from placement
   to the tree; hold is to be closed by the ECO stage.
+
+9 Scan-reorder guard
+====================
+
+The reorder now checks, before it restitches, that every pin it is about
+to move reaches only scan inputs (an element's scan input or a
+``scan_out`` port) through buffers, and stops the tree stage otherwise.
+Both walks were run on C14's tree database (``make --eval`` sessions that
+load ``4_cts_tree`` and source the reorder, nothing saved): with the fixed
+walk (commit b4492d4) the guard passed and the reorder moved 19,761
+elements (leaf changes 19,150 before, 12,838 after); with the old walk the
+guard stopped it with ``scan reorder would move _148831_/B, a functional
+load``.
