@@ -278,3 +278,7 @@ walk (commit b4492d4) the guard passed and the reorder moved 19,761
 elements (leaf changes 19,150 before, 12,838 after); with the old walk the
 guard stopped it with ``scan reorder would move _148831_/B, a functional
 load``.
+
+The macro-branch split of commit 70cb301 was run alone on C14's tree
+database in the same way: it put 491 buffers, one for each shared net and
+macro (278 before, one for each net), and none on a constant net.
