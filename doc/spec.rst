@@ -1288,7 +1288,8 @@ netlist, with their derivation.
    * - detailed route
      - eleven rounds (0 to 10), markers handed to sign-off
      - run R2 (seven rounds in 105 min on 10 threads, 42 GB, markers
-       still falling by a tenth a round)
+       still falling by a tenth a round); run R4 took 113 min for the
+       eleven rounds at a 43 GB peak and left 1,834 markers
    * - all stages
      - per-layer and Steiner RC factors of ``flow/kit/rc_factors.tcl``
      - fitted by ``scripts/rc_fit.py`` to OpenRCX extraction (section 8.4)
