@@ -90,6 +90,41 @@ proc load_stage {name} {
   set_kit_rc
   # Every legalization of every stage keeps the same free sites beside each cell.
   set_placement_padding -global -right [setting DETAIL_PAD_SITES 0]
+  pad_pin_dense_masters
+}
+
+# The router's markers gathered where small gates of four and five inputs
+# stood side by side (19 signal pins per um2 at half cover). Masters whose
+# signal pins per um2 of their own area exceed PIN_PAD_DENSITY keep
+# PIN_PAD_LEFT more free sites on their left at every legalization.
+proc pad_pin_dense_masters {} {
+  set limit [setting PIN_PAD_DENSITY 0]
+  set left  [setting PIN_PAD_LEFT 0]
+  if {$limit <= 0 || $left <= 0} {
+    return
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} continue
+      set pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr pins
+        }
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {$area > 0 && $pins / $area > $limit} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    fail "no master has more than $limit signal pins per um2"
+  }
+  set_placement_padding -masters $names -left $left -right [setting DETAIL_PAD_SITES 0]
+  puts "pin padding: [llength $names] masters over $limit signal pins per um2, $left site left"
 }
 
 set ::stage_start [clock seconds]
