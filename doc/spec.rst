@@ -1264,6 +1264,16 @@ netlist, with their derivation.
        the global route -166.6 and -424.0 ps before repair; the worst paths
        without it ran through a hold cell on a port's shared net, so the
        gain is not shown to come from the padding alone
+   * - every legalization
+     - one more free site on the left of each master with over 56 signal
+       pins per um2 of its own area (``PIN_PAD_DENSITY``,
+       ``PIN_PAD_LEFT``), the four- to six-pin gates of the smallest
+       widths, about 18,000 instances
+     - run R4 left 70% of its markers in one square of pipe 0 at 51% cover
+       and 19 signal pins per um2, among side-by-side ``OAI22xp5`` and
+       ``NOR4xp25`` gates; routability-driven global placement lowered
+       the densest 10 um tile only from 21.1 to 19.9 pins per um2 (run
+       P20), so the spacing is given at legalization
    * - clock tree
      - trunk of ``BUFx16f`` every 90 um; gates ``ICGx4`` driving at most
        16 registers within 30 um, wider ones copied per 25 um tile;
