@@ -1,8 +1,15 @@
-.. ===================================================================.. README.rst : table of PCP runs
-.. ===============================================================PCP runs
-===
+.. ==========================================================================
+.. README.rst : table of PCP runs
+.. ==========================================================================
+
+==========
+PCP runs
+==========
+
 1 Table of runs
-=The following table gives every run that decided something, failed ones
+===============
+
+The following table gives every run that decided something, failed ones
 too, in the order they ran. Slack is at the slow corner (SS) with the func
 SDC: without wires after synthesis, with placement parasitics and ideal
 clocks after placement, and with propagated clocks after the tree. Area is
@@ -10,8 +17,10 @@ the standard-cell area without the register files. A dash means that the
 stage did not produce the figure. Each run has a record, named in the last
 column.
 
-===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================Run   Netlist                   Cells    Stage reached WNS ps    TNS ns      Hold ps   Overflow  DRC   Area um2  Record
-===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     --        --        --    19,824    2026-12-21-synth-trial
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
+Run   Netlist                   Cells    Stage reached WNS ps    TNS ns      Hold ps   Overflow  DRC   Area um2  Record
+===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
+S1    first RTL, depth 4        167,091  synthesis     -1,326    -25,585     --        --        --    19,824    2026-12-21-synth-trial
 S2    first RTL, depth 3        151,605  synthesis     -1,611    -22,730     --        --        --    17,759    size
 S3    first RTL, depth 2        136,211  synthesis     -1,475    -17,048     --        --        --    15,758    size
 C1    P1's placement            80,291   clock tree    -3,067    --          -84       --        --    16,196    2026-12-22-cts-first-tree
@@ -51,7 +60,7 @@ V2    F2 renamed, 16bffeb       88,395   sign-off      -229.3    -20.6       -62
 E1    F2's database             88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
 E2    F2's database, fitted kit 88,395   extraction    -260.9    --          --        --        --    --        2026-12-23-rc-correlation
 W1    F2's database             88,395   views         --        --          --        --        --    --        2026-12-23-views
-===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ===========S9    frozen RTL, 23df142       88,395   synthesis     +6.9      0.0         --        --        --    --        2026-12-23-wq-load
+S9    frozen RTL, 23df142       88,395   synthesis     +6.9      0.0         --        --        --    --        2026-12-23-wq-load
 S10   write-queue load, d9195af 89,819   synthesis     +63.7     0.0         --        --        --    --        2026-12-23-wq-load
 P13   as S10, timing-driven     89,819   placement     -40.3     -0.341      --        0         --    20,049    2026-12-23-wq-load
 S11   R2 choice, e849be3        90,095   synthesis     +67.9     0.0         --        --        --    --        2026-12-23-wq-load
@@ -82,7 +91,18 @@ R4    G11's, eleven rounds      90,095   routing       --        --          -- 
 F3    R4's, extracted           90,095   finish        -128.1    -22.1       -46       --        1834  18,118    2026-12-23-closure-pass
 V3    F3's, whole sign-off      90,095   sign-off      -128.1    -22.1       -52       --        8     17,973    2026-12-23-closure-pass
 W2    F3's views                90,095   views         --        --          --        --        --    --        2026-12-23-closure-pass
+P20   P19's, gpl alone, trials  90,095   placement     --        --          --        --        --    --        2026-12-23-release-1.0
+V4    P19's, RTL comparison     90,095   sign-off      --        --          --        --        --    --        2026-12-23-release-1.0
+H1    F3's, ECO stage, stopped  90,095   ECO           --        --          -10       --        --    --        2026-12-23-release-1.0
+P21   3feb6f5, pin padding      90,095   placement     -109.2    -22.9       --        0         --    --        2026-12-23-release-1.0
+C15   P21's                     90,095   clock tree    -74.2     -6.54       +0        --        --    18,075    2026-12-23-release-1.0
+G12   C15's                     90,095   global route  -140.5    -31.8       -104      0         --    18,243    2026-12-23-release-1.0
+R5    G12's, eleven rounds      90,095   routing       --        --          --        --        1481  18,243    2026-12-23-release-1.0
+F4    R5's, extracted           90,095   finish        -124.8    -24.3       -96       --        1481  18,243    2026-12-23-release-1.0
+V5    F4's, whole sign-off      90,095   sign-off      -124.8    -24.3       -102      --        8     18,098    2026-12-23-release-1.0
+W3    F4's views                90,095   views         --        --          --        --        --    --        2026-12-23-release-1.0
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
+
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
 2026-12-22: 88,415 cells in Yosys's count with the 20 register files, 23,276
 flops, a scan netlist of 14,172.7 um2 of standard cells, a core of 376.920 x
@@ -132,7 +152,8 @@ setup repair to stay inside its time (record "First placements of the
 synthesized block").
 
 2 Records
-==
+=========
+
 Each record gives the tool's own lines, the diagnosis, the fix that followed
 and the figures before and after. ``size.rst`` holds the cell counts of the
 synthesis runs at each prefetch depth.
