@@ -13,9 +13,11 @@ resets, and 8 scan chains. Its supply pins are on M9 and its signals use M1
 to M7.
 
 Figures name the run that made them (PCP runs, section 1). Layout figures
-come from the current database, run F2, its sign-off runs V1 and V2 and its
-views, run W1. The final database will change them. The block is not signed
-off.
+come from the release database, run F4 of commit 3feb6f5, its sign-off run
+V5 and its views, run W3, unless a figure names an older run. The block is
+not signed off: F4 misses setup by 124.8 ps and hold by 101.7 ps, and its
+open items stand in the release record (PCP runs, "Clean-checkout build
+and sign-off for release 1.0").
 
 1 Clocks
 ========
@@ -43,20 +45,23 @@ Both clocks are distributed inside the block from its pins. Port budgets
 count from the mean clock arrival at the port registers of each clock
 (section 3), so the chip's tree must clock its own registers at the block's
 insertion delay, not at the block's pins. The following table gives the
-mean arrival at the port registers after the pin, measured without a
-driving cell on the clock pins (run W1). The port registers of ``clk`` lie
-within 49.4 ps of their mean at SS, and those of ``axi_clk`` within 5.8 ps.
+mean arrival at the port registers after the pin, as the sign-off command
+measured it on the extracted database (run V5). The port registers of
+``clk`` lie within 91.9 ps of their mean at SS, against a limit of 45.5 ps
+that V5 fails (nine registers of pipe 1, worst ``u_pipe1.ret_word[7]``),
+and those of ``axi_clk`` within 8.2 ps (run F4).
 
 =========== ========== ========== ==========
 Clock       SS         TT         FF
 =========== ========== ========== ==========
-clk         700.4 ps   544.2 ps   455.7 ps
-axi_clk     659.0 ps   456.9 ps   340.9 ps
+clk         450.3 ps   347.1 ps   289.4 ps
+axi_clk     508.6 ps   397.7 ps   333.6 ps
 =========== ========== ========== ==========
 
 The Liberty views carry the shortest and longest insertion delay of each
-clock as clock-tree-path arcs (at SS, 552.4 and 732.3 ps for ``clk``, 597.3
-and 632.8 ps for ``axi_clk``, run W1).
+clock as clock-tree-path arcs (at SS, rising, 381.7 and 553.4 ps for
+``clk``, 483.5 and 517.5 ps for ``axi_clk``, run W3). Earlier views (run
+W1, on an older tree) gave about 250 ps more for ``clk``.
 
 1.3 axi_clk at the boundary
 ---------------------------
@@ -156,7 +161,8 @@ The Liberty views model the block as one cell, ``pcp``, at SS, TT and FF.
 Clock pins carry the clock-tree-path arcs of section 1.2, inputs carry
 setup and hold checks against their clock pin, and outputs carry a
 clock-to-output table over load. ``VDD`` and ``VSS`` appear as plain input
-pins without arcs. The ``scan_en`` pin presents 79.8 fF at SS (run W1).
+pins without arcs. The ``scan_en`` pin presents 4.7 fF at SS (run W3),
+since the scan-enable tree is now buffered from the pin (79.8 fF in W1).
 
 The model must be timed with propagated clocks. With an ideal clock,
 OpenSTA takes the clock tree delay off every arc. The models were written
@@ -166,14 +172,14 @@ the driver on a clock pin is otherwise counted into every arc (17.1 ps on
 
 Against the flat block's own timing at SS (netlist and SPEF, clocks
 propagated from their pins, 5% derate on both), the model differs as given
-in the following table (run W1, 558 data ports, slack of the model less
+in the following table (run W3, 558 data ports, slack of the model less
 slack of the flat block).
 
 ============== ========================== ==========================
 Ports          Setup                      Hold
 ============== ========================== ==========================
-238 inputs     +35.5 to +53.3 ps          +35.6 to +50.3 ps
-285 outputs    -15.4 to +0.1 ps           +26.1 to +226.1 ps
+238 inputs     +24.1 to +46.3 ps          +25.2 to +40.1 ps
+285 outputs    -15.6 to -12.5 ps          +31.1 to +294.0 ps
 ============== ========================== ==========================
 
 The input checks are written without the derate, which the parent's derate
@@ -181,9 +187,8 @@ does not add to a check, so they are optimistic by about 5% of the clock
 insertion delay and the port path. Each output carries one clock-to-output
 table, from its slowest path, which the parent's hold check also uses. The
 ready outputs, whose fastest paths are far shorter than their slowest,
-are the most optimistic (``enq0_ready`` 216.7 ps, ``deq1_ready``
-226.1 ps). Setup at the boundary can be closed on the model with 53.3 ps
-more margin on inputs. Hold at the boundary must be timed flat, with the
+are the most optimistic (``enq0_ready`` 294.0 ps in W3). Setup at the
+boundary can be closed on the model with 46.3 ps more margin on inputs. Hold at the boundary must be timed flat, with the
 netlist and the SPEF views.
 
 5 Link memory
@@ -211,20 +216,20 @@ an odd number of flops inverts. Chain 1 opens with the ``axi_clk`` flops and
 passes to the ``clk`` flops through the lock-up latch ``scan_lockup_1``
 (``DLLx1_ASAP7_75t_R``, clocked by ``axi_clk``), which holds the last
 ``axi_clk`` flop's bit while ``axi_clk`` is high. The following table gives
-the chains of F2's final netlist, as the project's scan check traced them
-(run F2).
+the chains of F4's final netlist, as the project's scan check traced them
+(run F4).
 
 ===== ======= ======== ========= ==========================================
 Chain Flops   Lock-up  Inverting First flop
 ===== ======= ======== ========= ==========================================
-0     2,910   --       no        ``u_pipe0.deq_ready``
-1     2,910   1        no        ``u_axi_reset.stage1``
-2     2,910   --       no        ``u_csr.response_data[17]``
-3     2,910   --       no        ``u_csr.response_data[30]``
-4     2,909   --       yes       ``u_pipe0.u_qst.g_newest[2].base[10]``
-5     2,909   --       yes       ``u_pipe0.u_qst.g_newest[47].base[0]``
-6     2,909   --       yes       ``u_core_reset.stage1``
-7     2,909   --       yes       ``u_pipe0.u_qst.g_newest[102].base[6]``
+0     2,944   --       no        ``u_csr.count_bus[378]``
+1     2,944   1        no        ``s_axi_rdata_reg[5]``
+2     2,943   --       yes       ``u_pipe0.u_qst.c_enc_high[4]``
+3     2,943   --       yes       ``u_pipe0.u_qst.c_ref_high[7]``
+4     2,943   --       yes       ``u_pipe0.u_dec.w_ct_low[3]``
+5     2,943   --       yes       ``u_pipe0.u_qst.g_state[85].word[8]``
+6     2,943   --       yes       ``u_pipe0.u_qst.g_newest[25].base[1]``
+7     2,943   --       yes       ``u_pipe0.u_qst.g_newest[30].base[0]``
 ===== ======= ======== ========= ==========================================
 
 6.2 Shift procedure
@@ -234,9 +239,9 @@ In mode ``shift``, ``scan_en`` is held at 1, ``rst_n`` and ``axi_rst_n`` at
 1, and both clock pins carry the same 100 MHz clock with aligned rising
 edges. ``scan_in[i]`` is sampled and ``scan_out[i]`` changes at rising
 edges, with the delays of section 3. A chain is loaded or unloaded in as
-many cycles as it has flops, 2,910 for the longest. The project's scan
-check shifted 3,038 cycles through all 8 chains of F2's netlist and
-compared every bit (run F2). In func ``scan_en`` must be 0, and
+many cycles as it has flops, 2,944 for the longest. The project's scan
+check shifted 3,072 cycles through all 8 chains of F4's netlist and
+compared every bit (run F4). In func ``scan_en`` must be 0, and
 ``scan_out`` is then undefined.
 
 7 Physical view
@@ -261,7 +266,7 @@ west   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``,       M4    1
 
 The LEF abstract blocks M1 to M7 over the whole block up to x = 381.299 um.
 On M8 it blocks only the grid's 18 straps, and M9 holds nothing but the
-supply pins (run W1). The GDS holds the register files as empty cells named after
+supply pins (run W3). The GDS holds the register files as empty cells named after
 their masters (12 ``fakeregfile_64x64``, 4 ``fakeregfile_128x64`` and 4
 ``fakeregfile_32x46``), which the chip's stream-out must fill with the
 register files' own layout.
@@ -273,7 +278,7 @@ register files' own layout.
 ---------------
 
 The chip's grid connects to the block's supply pins on M9, given in the
-following table (run W1). Each pin shape runs across the block from
+following table (runs W1 and W3). Each pin shape runs across the block from
 y = 1.071 to 95.319 um.
 
 ====== ======== ======= ======== ============ ===============================
@@ -285,7 +290,7 @@ VSS    ground   35      1.6 um   10.8 um      x = 8.520 um
 
 M9 is the kit's top metal, so the chip's straps meet the pins on M9 itself,
 lying on them at the same x and width. The block's IR analyses took the
-pin shapes themselves as ideal supplies (run V2), over their whole length
+pin shapes themselves as ideal supplies (runs V2 and V5), over their whole length
 (record "Static drop of the first power grid"), so a parent that joins
 them at fewer points adds a drop along the pins, which it must budget.
 
@@ -295,8 +300,8 @@ them at fewer points adds a drop along the pins, which it must budget.
 The block's limit of 2.5% of the supply per rail is its own share, from its
 M9 pins to its cells. The drop of the chip's grid up to those pins adds to
 it, so the parent must keep its own drop within the chip's limit less 2.5%.
-The static drop measured on the block is 1.89% on VDD and 1.94% on VSS (run
-V2, with ideal supplies on the 35 pin shapes of each rail and activity from
+The static drop measured on the block is 1.80% on VDD and 1.98% on VSS (run
+V5, with ideal supplies on the 35 pin shapes of each rail and activity from
 the testbench's workload). These figures are estimates (section 8.3), and
 the parent must leave the full 2.5% to the block.
 
@@ -320,8 +325,11 @@ The figures enter three analyses. The grid's pitches were chosen by
 OpenROAD's static analysis of the placed block, with each register file
 drawing its figure (2.40% on VDD and 2.45% on VSS, record "Static drop of
 the first power grid"). The sign-off configuration gives them to the
-sign-off command's power analysis, which found 199.95 mW at TT in all, and
-to its static IR analysis (both run V2). Every figure that rests on them is
+sign-off command's power analysis, which found 209.42 mW at TT in all, of
+which it puts 160.28 mW in the macro group, four times the 38.8 mW of the
+table; the difference was not traced (it may be the register files'
+Liberty power beside the stated figures), so the total may be high. The
+figures also go to its static IR analysis (both run V5). Every figure that rests on them is
 an estimate: the register files' power, the block's total power and the IR
 drops. Timing through the register files also rests on their typical-only
 view, read at every corner with a 10% derate, so the slack of paths through
@@ -374,24 +382,24 @@ models in OpenSTA, where the SS model is also compared with the flat block
 any message while reading. ``make views-check-fails`` shows it refusing an
 abstract with one pin removed.
 
-On run W1 the read-back passed 45 of 51 items and failed on the parasitics
-of every corner. The views of W1 were made from F2's database as it stood
-before finish renamed the 224 output registers that bear their port's name,
-and a SPEF node of such a port's net reads as a pin of the register, so
-those 224 nets are only partly annotated. The finish of the current flow
-renames them, and V2's parasitics passed on that database.
+On run W3, the views of the release database F4, the read-back passed 51 of
+51 items, with every loaded driver annotated in each corner's SPEF. On run
+W1 it had failed on the parasitics of every corner, since those views were
+made before finish renamed the 224 output registers that bear their port's
+name. The read-back's timing lines are for information and show F4's open
+hold misses (worst -100.8 ps at TT in func, -65.5 ps at FF in shift).
 
 10 Not checked
 ==============
 
 The following were not checked:
 
-- the read-back on a database with the renamed output registers;
 - the TT and FF models against flat timing, which was compared at SS only;
 - hold at the boundary with the chip's own tree, and the block's hold
   inside the chip;
 - a capture mode, since the block has only func and shift;
 - antenna data in the abstract, which ``write_abstract_lef`` does not give;
-- DRC and LVS of the GDS view beyond the sign-off runs V1 and V2, which
-  list 9 DRC rules and 263 LVS shorts from the route;
+- DRC and LVS of the GDS view beyond the sign-off run V5, which lists 8
+  DRC rules (81 violations in the 78 windows that its deck ran) and 145
+  LVS shorts from the route, and 1,805 faults in its routing check;
 - dynamic IR drop, and the IR drop with the chip's own supply points.

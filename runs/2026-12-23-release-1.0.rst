@@ -212,8 +212,9 @@ Every failed check beside ``record`` failed on one item alone: a pending
 row under which nothing fails any more. With the scan-reorder fault gone
 the final netlist equals synthesis and the RTL (``rtl`` pairs every
 register now), every gate-level bench run passes, and power and IR drop
-ran again: 209.42 mW at TT from the workload (160.28 mW of it the register
-files' stated figures), a static drop of 1.80% on VDD and 1.98% (13.8 mV) on VSS. Those five rows
+ran again: 209.42 mW at TT from the workload (160.28 mW of it in the macro group,
+against the 38.8 mW stated for the register files; the difference was not
+traced), a static drop of 1.80% on VDD and 1.98% (13.8 mV) on VSS. Those five rows
 are removed. ``record`` failed because ``runs/signoff.csv`` held V3's
 figures; it now holds V5's, copied from its report.
 
