@@ -278,7 +278,67 @@ information::
 The views carry V5's open items: the hold misses, the port-register skew
 and the router's faults stand in the GDS and the timing models.
 
-5 Not run or not checked
+5 Global-route trials on C15's tree
+===================================
+
+Each trial ran the global-route stage (``flow/grt.tcl``, or a copy) on
+C15's database in a build folder of its own, 2 threads each, beside the
+sign-off V5. They judge the clock detours of section 4.3 at the stage where
+they arise. Figures are the stage's own lines, at SS unless named.
+
+================ ============================ ========== ========== ========== ==========
+Run              Change                       Setup      Hold SS    Hold FF    Setup
+                                              at route   at route   at route   repaired
+================ ============================ ========== ========== ========== ==========
+G12 (release)    none, clock nets on M4-M7    -196.2     -100.9     -104.2     -140.5
+G13              clock nets on M5-M7          -234.5     -55.2      -62.1      -113.8
+G14              hold repair at global route  -196.2     -100.9     -104.2     -163.9
+G15              clock nets routed first      --         --         --         --
+G16              clock nets on M6-M7          -207.8     -34.0      -41.1      stopped
+================ ============================ ========== ========== ========== ==========
+
+G13 holds the clock nets to M5, M6 and M7 (``CLOCK_TREE_LAYERS``), where
+the tree is estimated and where M5 and M7 carry 31% and 9% of their
+capacity against M4's 53%. Without overflow (42.17% of the resources
+used), it halves the hold miss and ends the stage 26.7 ps better in setup
+(-113.8 ps, TNS -26.69 ns against -31.76). Its worst core-clock hold path
+at FF is now -27.6 ps (``u_pipe1.u_dec.entries_of[14][12]``, a scan
+input); the worst, -62.1 ps, lies in the AXI read-data registers behind the
+axi_clk trunk, whose second segment still runs 173 um for a 72 um
+half-perimeter. 159 clock nets still run over 1.5 times their
+half-perimeter, but ``clknet_0_clk_east`` falls from 192.7 to 135.7 um and
+``clknet_2_1_0_clk_east`` no longer detours.
+
+G14 keeps G12's layers and repairs hold at global route
+(``GRT_HOLD_REPAIR`` 1, margin 5 ps, ``scan_en`` free). Its repair found
+1,391 endpoints and printed one inserted hold buffer and RSZ-0064 (not all
+repaired), yet the stage ended with 1,386 more instances than G12 and hold
+at -1.9 ps at SS and -47.2 ps at FF. Setup paid for it: -163.9 ps and TNS
+-39.17 ns after repair, against G12's -140.5 ps and -31.76 ns, and the
+stage took 3,806 s against 2,477. The late branches' registers also end
+setup paths that miss, so padding their data side trades setup for hold;
+it treats the symptom of the late clock branches, and the flow does not
+take it.
+
+G15 routed the 3,124 nets that the database marks as clock nets alone
+(``set_nets_to_route``), which took one second without a detour, and was
+to route the signal nets around them in the router's incremental mode. The
+router crashed (signal 11 in ``GlobalRouter::addDirtyNet``) when the first
+signal net was marked for routing, since nets left out of the first route
+have no entry in its incremental state. The approach needs another way in.
+
+G16 holds the clock nets to M6 and M7. The router used all 50 of its
+extra rounds and ended with 1,546 overflowing edges (42.77% of the
+resources used) after 37.9 minutes; hold at route was -34.0 ps at SS and
+-41.1 ps at FF and setup -207.8 ps. With overflow left, the stage was
+stopped before its repair: every leaf pin then climbs to M6 through the
+congested M2 to M5, and the detailed route would meet that overflow.
+
+The flow takes G13's layers (commit following this record). It is judged
+at global route only: the detailed route, the sign-off and the hold
+misses of the axi_clk trunk remain to be run on it.
+
+6 Not run or not checked
 ========================
 
 - The ECO stage (``flow/eco.tcl``) was not run on R5: the flow's default

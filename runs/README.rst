@@ -101,6 +101,10 @@ R5    G12's, eleven rounds      90,095   routing       --        --          -- 
 F4    R5's, extracted           90,095   finish        -124.8    -24.3       -96       --        1481  18,243    2026-12-23-release-1.0
 V5    F4's, whole sign-off      90,095   sign-off      -124.8    -24.3       -102      --        8     18,098    2026-12-23-release-1.0
 W3    F4's views                90,095   views         --        --          --        --        --    --        2026-12-23-release-1.0
+G13   C15's, clocks M5-M7       90,095   global route  -113.8    -26.7       -62       0         --    --        2026-12-23-release-1.0
+G14   C15's, hold repair        90,095   global route  -163.9    -39.2       -47       0         --    --        2026-12-23-release-1.0
+G15   C15's, clocks first       90,095   global route  --        --          --        --        --    --        2026-12-23-release-1.0
+G16   C15's, clocks M6-M7       90,095   global route  -207.8    -54.7       -41       1,546     --    --        2026-12-23-release-1.0
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
