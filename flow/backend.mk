@@ -64,7 +64,13 @@ CTS_HOLD_ITERATIONS  ?= 4000
 # the global route put tree nets on the thin lower layers, which spread the
 # register arrivals from 34 ps at the tree to 89 ps and left hold at -67.6 ps
 # at FF (run G6); on M4 to M7 setup was 11 ps and hold 30 ps better (run G7).
-CLOCK_TREE_LAYERS    ?= M4-M7
+# On M4 to M7 the router later took 170 clock nets round the M3 and M4
+# congestion of pipe 1, the first levels of both trees among them, and hold
+# fell from 0 after the tree to -104.2 ps at FF (run G12). On M5 to M7, where
+# M5 and M7 carry 31% and 9% of their capacity, the same tree routed without
+# overflow with hold at -62.1 ps and setup 26.7 ps better after repair (run
+# G13, judged at global route only).
+CLOCK_TREE_LAYERS    ?= M5-M7
 # Capacity held back for the detailed router, one share for every signal
 # layer or pairs of layer and share. At a flat 0.25 four edges on M2, M4 and
 # M6 stayed over after 50 rounds (run G3); at a flat 0.20 the route was
