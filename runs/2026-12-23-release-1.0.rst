@@ -170,6 +170,14 @@ the router's overflow rounds there (40 extra rounds of 50). The tree is built
 for straight wires on M5, so every detour adds its delay to one branch
 alone.
 
+.. image:: ../doc/img/pcp_grt_congestion_g12.png
+   :width: 640
+   :alt: route-guide usage of G12 on M2, M3, M4 and M5 to M7
+
+The picture (``make congestion-map`` on G12, panels M2, M3, M4 and M5 to
+M7 from the top, red at or over capacity) shows the two squares on M3 and
+M4.
+
 4.4 Detailed route, run R5
 --------------------------
 
