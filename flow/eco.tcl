@@ -27,9 +27,11 @@ set setup_passes [setting ECO_SETUP_PASSES]
 set setup [worst_slack max]
 unset_case_analysis [get_ports scan_en]
 set hold [worst_slack min]
+set slew_pins [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps with scan_en free" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-if {$hold >= 0.0 && ($setup >= 0.0 || $setup_passes == 0)} {
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d pins over their slew limit, with scan_en free" \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew_pins]
+if {$hold >= 0.0 && $slew_pins == 0 && ($setup >= 0.0 || $setup_passes == 0)} {
   puts "eco: nothing to repair, the routed database is kept"
   save_stage 7_eco
   exit
@@ -47,6 +49,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew, capacitance and fan-out on the extracted wires: the earlier stages
+# repair them on estimates only, and the release run's sign-off found 568
+# pins over 160 ps at SS on the routed wires (run V5), worst at a repair
+# buffer of placement. Nets that repair creates get estimated wires
+# (EST-0027) until they are routed.
+repair_design_scan_free
+unset_case_analysis [get_ports scan_en]
+puts [format "eco: %d pins over their slew limit after repair_design" [sta::max_slew_violation_count]]
+set_case_analysis 0 [get_ports scan_en]
 repair_stage [setting ECO_SETUP_MARGIN] $setup_passes [setting ECO_HOLD_MARGIN]
 
 set changed {}
@@ -95,8 +106,35 @@ global_connect
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LAYERS]
-detailed_route -droute_end_iter [setting DRT_ITERATIONS] \
-  -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1
+set route_options [list -droute_end_iter [setting DRT_ITERATIONS] \
+  -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1]
+# On a routed block the router can stop with DRT-1231, a pin without an
+# access point, on nets that the ECO did not touch. Those nets lose their
+# wires too and the route runs once more; a second stop fails the stage.
+if {[catch {detailed_route {*}$route_options} message]} {
+  if {![string match "*1231*" $message] && ![string match "*access point*" $message]} {
+    save_stage 7_eco_failed
+    fail "ECO route stopped: $message"
+  }
+  set stopped 0
+  foreach {whole inst_name pin_name} [regexp -all -inline {([^\s/(){}]+)/([^\s/(){}]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stopped
+    }
+  }
+  if {$stopped == 0} {
+    save_stage 7_eco_failed
+    fail "ECO route stopped and names no routed net: $message"
+  }
+  puts "eco: route stopped ($message); $stopped nets lose their wires and are routed again"
+  detailed_route {*}$route_options
+}
 set markers [drt::detailed_route_num_drvs]
 puts [format "figure %-20s %s" drc_markers $markers]
 if {![design_is_routed]} {
