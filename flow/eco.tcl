@@ -109,31 +109,64 @@ set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LA
 set route_options [list -droute_end_iter [setting DRT_ITERATIONS] \
   -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1]
 # On a routed block the router can stop with DRT-1231, a pin without an
-# access point, on nets that the ECO did not touch. Those nets lose their
-# wires too and the route runs once more; a second stop fails the stage.
-if {[catch {detailed_route {*}$route_options} message]} {
-  if {![string match "*1231*" $message] && ![string match "*access point*" $message]} {
+# access point, on nets that the ECO did not touch (run H2 stopped so on a
+# scan-enable pin). The error returns only its code, so the pins are read
+# from the stage's log; their nets lose their wires and the route runs
+# again, three times at most.
+proc access_stop_pins {log} {
+  set pins {}
+  if {![file readable $log]} {
+    return $pins
+  }
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+proc find_pin_net {block pin} {
+  set cut [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$cut - 1}]]
+  set pin_name  [string range $pin [expr {$cut + 1}] end]
+  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set route_log [file join [setting PNR_DIR] logs 7_eco.log]
+set handled {}
+for {set round 0} {1} {incr round} {
+  if {![catch {detailed_route {*}$route_options} message]} break
+  if {![string match "*1231*" $message] || $round == 3} {
     save_stage 7_eco_failed
     fail "ECO route stopped: $message"
   }
-  set stopped 0
-  foreach {whole inst_name pin_name} [regexp -all -inline {([^\s/(){}]+)/([^\s/(){}]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stopped
+  set cleared 0
+  foreach pin [access_stop_pins $route_log] {
+    if {$pin in $handled} continue
+    lappend handled $pin
+    set net [find_pin_net $block $pin]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    incr cleared
+    puts "eco: route stopped at $pin without an access point; net [$net getName] is routed again"
   }
-  if {$stopped == 0} {
+  if {$cleared == 0} {
     save_stage 7_eco_failed
-    fail "ECO route stopped and names no routed net: $message"
+    fail "ECO route stopped ($message) and the log names no new pin with a net"
   }
-  puts "eco: route stopped ($message); $stopped nets lose their wires and are routed again"
-  detailed_route {*}$route_options
 }
 set markers [drt::detailed_route_num_drvs]
 puts [format "figure %-20s %s" drc_markers $markers]
