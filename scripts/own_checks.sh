@@ -55,7 +55,12 @@ for entry in "$@"; do
     note="time-out after $limit s"
   else
     result=FAIL
-    note=$(grep -i "fail\|error\|miss\|missing\|no rule" "$out/$key.log" | head -1)
+    # A key's log begins with its check refusing a bad input; the note is
+    # taken from what follows the last such refusal, and make's own error
+    # lines are left out.
+    after=$(grep -n "as it must" "$out/$key.log" | tail -1 | cut -d: -f1)
+    note=$(tail -n +$(( ${after:-0} + 1 )) "$out/$key.log" | grep -v '^make\[' |
+      grep -i "fail\|error\|miss\|missing\|no rule" | head -1)
     [[ -n $note ]] || note=$(grep -v '^\s*$' "$out/$key.log" | tail -1)
   fi
   [[ $result == PASS ]] || failed=$(( failed + 1 ))
