@@ -105,6 +105,10 @@ G13   C15's, clocks M5-M7       90,095   global route  -113.8    -26.7       -62
 G14   C15's, hold repair        90,095   global route  -163.9    -39.2       -47       0         --    --        2026-12-23-release-1.0
 G15   C15's, clocks first       90,095   global route  --        --          --        --        --    --        2026-12-23-release-1.0
 G16   C15's, clocks M6-M7       90,095   global route  -207.8    -54.7       -41       1,546     --    --        2026-12-23-release-1.0
+R6    G13's, eleven rounds      90,095   routing       --        --          --        --        2012  18,239    2026-12-24-clock-layers
+F5    R6's, extracted           90,095   finish        -119.5    -23.1       -47       --        2012  18,239    2026-12-24-clock-layers
+V6    F5's, whole sign-off      90,095   sign-off      -119.5    -23.1       -54       --        7     18,095    2026-12-24-clock-layers
+W4    F5's views                90,095   views         --        --          --        --        --    --        2026-12-24-clock-layers
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
