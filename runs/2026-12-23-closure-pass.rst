@@ -117,7 +117,7 @@ derated tracks), but it is not the router's own measure. On G11::
    M4        tiles over 1.0: 53 of 1870 (2.8%)
    M5/M6/M7  tiles over 1.0: 1 of 1870 (0.1%)
 
-.. image:: ../doc/img/pcp_grt_congestion.png
+.. image:: ../doc/img/pcp_grt_congestion_g11.png
    :width: 600
 
 Panels from the top: M2, M3, M4, and the worst of M5 to M7; north up;
