@@ -110,21 +110,17 @@ set route_options [list -droute_end_iter [setting DRT_ITERATIONS] \
   -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1]
 # On a routed block the router can stop with DRT-1231, a pin without an
 # access point, on nets that the ECO did not touch (run H2 stopped so on a
-# scan-enable pin). The error returns only its code, so the pins are read
-# from the stage's log; their nets lose their wires and the route runs
-# again, three times at most.
-proc access_stop_pins {log} {
+# scan-enable pin). The error returns only its code, and the log file is
+# not yet written when it returns (H2's second start), so the router's
+# messages are copied into a string as well; the stopped pins' nets lose
+# their wires and the route runs again, three times at most.
+proc access_stop_pins {text} {
   set pins {}
-  if {![file readable $log]} {
-    return $pins
-  }
-  set channel [open $log]
-  foreach line [split [read $channel] \n] {
+  foreach line [split $text \n] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
       lappend pins $pin
     }
   }
-  close $channel
   return $pins
 }
 
@@ -143,16 +139,18 @@ proc find_pin_net {block pin} {
   return NULL
 }
 
-set route_log [file join [setting PNR_DIR] logs 7_eco.log]
 set handled {}
 for {set round 0} {1} {incr round} {
-  if {![catch {detailed_route {*}$route_options} message]} break
+  utl::teeStringBegin
+  set stopped [catch {detailed_route {*}$route_options} message]
+  set route_text [utl::teeStringEnd]
+  if {!$stopped} break
   if {![string match "*1231*" $message] || $round == 3} {
     save_stage 7_eco_failed
     fail "ECO route stopped: $message"
   }
   set cleared 0
-  foreach pin [access_stop_pins $route_log] {
+  foreach pin [access_stop_pins "$route_text\n$message"] {
     if {$pin in $handled} continue
     lappend handled $pin
     set net [find_pin_net $block $pin]
