@@ -162,4 +162,30 @@ returns only its code and the script found no pin in it. The stage now
 reads the stopped pins from its log, destroys their nets' wires and
 routes again, three times at most (commit e83a3c5); the lookup was
 tried on the stopped database and found ``scan_en_tree_0_418_net``. The
-second start of the stage repeated the repair figures above exactly.
+second start of the stage repeated the repair figures above exactly, but
+stopped at the same pin with no pin found: the log file is not yet
+written when the error returns. The third start (commit 004095f) copies
+the router's messages into a string around each route and reads the pins
+from there. It repeated the repair figures once more, stopped at the same
+pin in the first round, cleared ``scan_en_tree_0_418_net`` and routed
+again: 22,533 violations after the first round and 11,212 after the
+second, then a stop with DRT-1231 at
+``u_pipe1.u_qst.g_newest[82].base[11]/SE`` (``scan_en_tree_0_730_net``),
+and a third route from the start, which was still in its first round
+when this record was written and ends with the session.
+
+What this shows and leaves open:
+
+- Each stop costs a whole route: the router writes nothing back before it
+  ends, so a new route starts from the same database. Three starts of
+  the stage and two stops inside it took about two hours without a routed
+  result, so H2 gives no routed database, no extraction and no sign-off.
+- Both stopped pins are scan-enable pins of scan flops, on nets of the
+  scan-enable tree. The stage's ``repair_design`` runs with ``scan_en``
+  free, so it may have rebuffered that tree, in which case these nets had
+  already lost their wires and clearing them again changes nothing. That
+  was not checked; it is the first thing to read on the next start,
+  together with whether the router's stops repeat at other pins.
+- The ECO route reroutes far more than the 2,022 nets it was given (22,533
+  violations after its first round, against 2,012 markers left by R6),
+  as H1 suggested: the router works over the whole block again.

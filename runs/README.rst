@@ -109,6 +109,7 @@ R6    G13's, eleven rounds      90,095   routing       --        --          -- 
 F5    R6's, extracted           90,095   finish        -119.5    -23.1       -47       --        2012  18,239    2026-12-24-clock-layers
 V6    F5's, whole sign-off      90,095   sign-off      -119.5    -23.1       -54       --        7     18,095    2026-12-24-clock-layers
 W4    F5's views                90,095   views         --        --          --        --        --    --        2026-12-24-clock-layers
+H2    R6's, ECO stage, stopped  90,095   ECO           --        --          +5        --        --    --        2026-12-24-clock-layers
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
