@@ -181,11 +181,15 @@ What this shows and leaves open:
   the stage and two stops inside it took about two hours without a routed
   result, so H2 gives no routed database, no extraction and no sign-off.
 - Both stopped pins are scan-enable pins of scan flops, on nets of the
-  scan-enable tree. The stage's ``repair_design`` runs with ``scan_en``
-  free, so it may have rebuffered that tree, in which case these nets had
-  already lost their wires and clearing them again changes nothing. That
-  was not checked; it is the first thing to read on the next start,
-  together with whether the router's stops repeat at other pins.
+  scan-enable tree (25 loads each). A diagnostic session that repeated the
+  stage's repair on R6 and stopped before the route found both nets
+  untouched: each kept its wire, had no new or resized cell on it and was
+  not among the 2,022 nets to route again (3 scan-enable nets were). So
+  the router stops on nets that the ECO did not change, as the closing
+  guide says, and clearing them is the right step; but the stops come at
+  different pins from start to start, each after up to two rounds.
+  The next start should find such pins before the route rather than one
+  per stop.
 - The ECO route reroutes far more than the 2,022 nets it was given (22,533
   violations after its first round, against 2,012 markers left by R6),
   as H1 suggested: the router works over the whole block again.
