@@ -194,11 +194,19 @@ $(STAMP_DIR)/6_rcx.sha: flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb FORCE
 $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
 	RCX_STAGE=6_route $(OPENROAD_RUN) -log $(PNR_DIR)/logs/6_rcx.log flow/rcx.tcl
 
-$(STAMP_DIR)/7_eco.sha: flow/eco.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
+# The repair and the route are two sessions, so that a stopped route starts
+# again without the repair, and the route holds no timing data.
+$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
-$(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
+$(PNR_DIR)/7_eco_edit.odb: $(STAMP_DIR)/7_eco_edit.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco.log flow/eco.tcl
+
+$(STAMP_DIR)/7_eco.sha: flow/eco_route.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco_edit.odb FORCE
+	$(call stamp,$(DRT_SETTINGS))
+
+$(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
+	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco_route.log flow/eco_route.tcl
 
 $(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call stamp,$(FINISH_SETTINGS))

@@ -11,6 +11,12 @@ set spef [need_file [file join [setting PNR_DIR] 6_route.spef]]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 set block [ord::get_db_block]
+# Every other legalization keeps DETAIL_PAD_SITES free sites right of each
+# cell and more left of the pin-dense masters (load_stage); the ECO's does
+# too, so that a repair buffer does not close on a flop's or a small gate's
+# pins. Without it, run H2 placed its 994 new buffers against any cell.
+set_placement_padding -global -right [setting DETAIL_PAD_SITES 0]
+pad_pin_dense_masters
 
 stage_figures 7_eco_start
 
@@ -33,7 +39,7 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d pins over their s
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew_pins]
 if {$hold >= 0.0 && $slew_pins == 0 && ($setup >= 0.0 || $setup_passes == 0)} {
   puts "eco: nothing to repair, the routed database is kept"
-  save_stage 7_eco
+  save_stage 7_eco_edit
   exit
 }
 
@@ -101,84 +107,6 @@ puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets to ro
 global_route -end_incremental
 global_connect
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LAYERS]
-set route_options [list -droute_end_iter [setting DRT_ITERATIONS] \
-  -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1]
-# On a routed block the router can stop with DRT-1231, a pin without an
-# access point, on nets that the ECO did not touch (run H2 stopped so on a
-# scan-enable pin). The error returns only its code, and the log file is
-# not yet written when it returns (H2's second start), so the router's
-# messages are copied into a string as well; the stopped pins' nets lose
-# their wires and the route runs again, three times at most.
-proc access_stop_pins {text} {
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc find_pin_net {block pin} {
-  set cut [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$cut - 1}]]
-  set pin_name  [string range $pin [expr {$cut + 1}] end]
-  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-set handled {}
-for {set round 0} {1} {incr round} {
-  utl::teeStringBegin
-  set stopped [catch {detailed_route {*}$route_options} message]
-  set route_text [utl::teeStringEnd]
-  if {!$stopped} break
-  if {![string match "*1231*" $message] || $round == 3} {
-    save_stage 7_eco_failed
-    fail "ECO route stopped: $message"
-  }
-  set cleared 0
-  foreach pin [access_stop_pins "$route_text\n$message"] {
-    if {$pin in $handled} continue
-    lappend handled $pin
-    set net [find_pin_net $block $pin]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr cleared
-    puts "eco: route stopped at $pin without an access point; net [$net getName] is routed again"
-  }
-  if {$cleared == 0} {
-    save_stage 7_eco_failed
-    fail "ECO route stopped ($message) and the log names no new pin with a net"
-  }
-}
-set markers [drt::detailed_route_num_drvs]
-puts [format "figure %-20s %s" drc_markers $markers]
-if {![design_is_routed]} {
-  save_stage 7_eco_failed
-  fail "some nets are not routed after the ECO route"
-}
-# As after the detailed route: markers stop the flow unless DRT_ALLOW_MARKERS
-# hands them to sign-off's DRC, which lists them.
-if {$markers > 0} {
-  if {[setting DRT_ALLOW_MARKERS] ne "1"} {
-    save_stage 7_eco_failed
-    fail "$markers routing markers left after the ECO route"
-  }
-  puts "eco: $markers routing markers left for sign-off's DRC to list"
-}
-save_stage 7_eco
+# The detailed route runs in a session of its own (flow/eco_route.tcl): it
+# needs no timing data, and can be started again without the repair.
+save_stage 7_eco_edit
