@@ -11,12 +11,6 @@ set spef [need_file [file join [setting PNR_DIR] 6_route.spef]]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 set block [ord::get_db_block]
-# Every other legalization keeps DETAIL_PAD_SITES free sites right of each
-# cell and more left of the pin-dense masters (load_stage); the ECO's does
-# too, so that a repair buffer does not close on a flop's or a small gate's
-# pins. Without it, run H2 placed its 994 new buffers against any cell.
-set_placement_padding -global -right [setting DETAIL_PAD_SITES 0]
-pad_pin_dense_masters
 
 stage_figures 7_eco_start
 
@@ -76,6 +70,17 @@ foreach inst [$block getInsts] {
   } else {
     lappend changed $inst
   }
+}
+# New and resized cells keep DETAIL_PAD_SITES free sites on both sides, so
+# that a repair buffer does not close on the pins of a cell whose wires
+# stand. Run H2 placed its 994 new buffers against any cell, and its route
+# then stopped twice on a flop's scan-enable pin without an access point.
+# The padding is the cells' own: the routed placement keeps no global
+# padding (20,193 cells break it, run H3's first start), so the global
+# setting would fail check_placement.
+set pad [setting DETAIL_PAD_SITES 0]
+foreach inst $changed {
+  dpl::set_padding_inst $inst $pad $pad
 }
 detailed_placement
 foreach inst [$block getInsts] {
