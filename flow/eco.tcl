@@ -71,17 +71,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-# New and resized cells keep DETAIL_PAD_SITES free sites on both sides, so
-# that a repair buffer does not close on the pins of a cell whose wires
-# stand. Run H2 placed its 994 new buffers against any cell, and its route
-# then stopped twice on a flop's scan-enable pin without an access point.
-# The padding is the cells' own: the routed placement keeps no global
-# padding (20,193 cells break it, run H3's first start), so the global
-# setting would fail check_placement.
-set pad [setting DETAIL_PAD_SITES 0]
-foreach inst $changed {
-  dpl::set_padding_inst $inst $pad $pad
-}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -92,13 +81,78 @@ check_placement
 
 # Every net on a new, resized or moved cell is routed again.
 set nets {}
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend touched $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+set own_nets [dict size $nets]
+
+# So is every net on a pin of an unchanged cell that faces a touched cell in
+# its row across at most ECO_EDGE_GAP um, the pin within ECO_EDGE_REACH um
+# of that edge. The router otherwise stops with DRT-1231 ("Pin ... does not
+# have access point") on such a pin while its old wire stands: run H2 and
+# H3's first start stopped at u_pipe0.u_dec.entries_of[75][11]/SE, whose
+# access point lies 0.135 um from its right edge, against which repair had
+# resized place41261, and H2 later at u_pipe1.u_qst.g_newest[82].base[11]/SE
+# beside the new hold56274. Routed afresh, such a pin gets an access point
+# (H2). Pin access itself leaves no pin without a preferred access point
+# on the changed database (H3), so it cannot name them beforehand.
+set dbu [$block getDbUnitsPerMicron]
+set gap   [expr {round([setting ECO_EDGE_GAP] * $dbu)}]
+set reach [expr {round([setting ECO_EDGE_REACH] * $dbu)}]
+set bin 5000
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
+    dict lappend rows [list [$box yMin] $b] $inst
+  }
+}
+set faced 0
+set neighbours {}
+foreach inst $touched {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set seen {}
+  for {set b [expr {($x0 - $gap) / $bin}]} {$b <= ($x1 + $gap) / $bin} {incr b} {
+    if {![dict exists $rows [list [$box yMin] $b]]} continue
+    foreach other [dict get $rows [list [$box yMin] $b]] {
+      if {$other eq $inst || $other in $seen} continue
+      lappend seen $other
+      set name [$other getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [list [[$other getMaster] getName] [$other getLocation]]} continue
+      set obox [$other getBBox]
+      # The neighbour's facing edge, and the side from which the touched cell lies.
+      if {[$obox xMax] <= $x0 && $x0 - [$obox xMax] <= $gap} {
+        set edge [$obox xMax]
+      } elseif {[$obox xMin] >= $x1 && [$obox xMin] - $x1 <= $gap} {
+        set edge [$obox xMin]
+      } else {
+        continue
+      }
+      dict set neighbours $name 1
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pbox [$iterm getBBox]
+        if {abs([$pbox xMax] - $edge) <= $reach || abs([$pbox xMin] - $edge) <= $reach} {
+          if {![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr faced
+          }
+        }
       }
     }
   }
@@ -108,7 +162,26 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells new or resized, [llength $touched] new, resized or moved;\
+  $own_nets nets on them and $faced more on pins that face them\
+  ([dict size $neighbours] neighbouring cells): [dict size $nets] nets to route again"
+set clock_nets 0
+dict for {name net} $nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+puts "eco: $clock_nets of them are clock nets"
+foreach pin {{u_pipe0.u_dec.entries_of\[75\]\[11\]/SE} {u_pipe1.u_qst.g_newest\[82\].base\[11\]/SE}} {
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst ne "NULL"} {
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    puts "eco: [expr {[dict exists $nets [$net getName]] ? {} : {not }}]rerouted: $pin ([$net getName])"
+  } else {
+    puts "eco: no instance for $pin"
+  }
+}
 global_route -end_incremental
 global_connect
 
