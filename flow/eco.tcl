@@ -98,14 +98,15 @@ set own_nets [dict size $nets]
 
 # So is every net on a pin of an unchanged cell that faces a touched cell in
 # its row across at most ECO_EDGE_GAP um, the pin within ECO_EDGE_REACH um
-# of that edge. The router otherwise stops with DRT-1231 ("Pin ... does not
-# have access point") on such a pin while its old wire stands: run H2 and
-# H3's first start stopped at u_pipe0.u_dec.entries_of[75][11]/SE, whose
-# access point lies 0.135 um from its right edge, against which repair had
-# resized place41261, and H2 later at u_pipe1.u_qst.g_newest[82].base[11]/SE
-# beside the new hold56274. Routed afresh, such a pin gets an access point
-# (H2). Pin access itself leaves no pin without a preferred access point
-# on the changed database (H3), so it cannot name them beforehand.
+# of that edge, since a new neighbour can close on a pin whose old wire
+# stands. This is a guard, not the cure of DRT-1231 ("Pin ... does not have
+# access point"): the pin at which runs H2 and H3 first stopped,
+# u_pipe0.u_dec.entries_of[75][11]/SE, has no new, resized or moved cell
+# within 3 um, and its net's M1 and M2 wires come within 0.108 um of none
+# (H3 diagnostic). Pin access leaves no pin without a preferred access
+# point on the changed database either (H3), so the stopped pins cannot be
+# named before the route; flow/eco_route.tcl routes their nets afresh and
+# starts again.
 set dbu [$block getDbUnitsPerMicron]
 set gap   [expr {round([setting ECO_EDGE_GAP] * $dbu)}]
 set reach [expr {round([setting ECO_EDGE_REACH] * $dbu)}]

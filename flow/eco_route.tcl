@@ -12,15 +12,15 @@ set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TREE_LA
 # Pins without an access point
 # ----------------------------------------------------------------------------
 
-# On a routed block the router stops with DRT-1231 ("Pin ... does not have
-# access point") when one of its workers meets a pin that pin access left
-# without a preferred access point and whose net still has its old wire.
-# Run H2 stopped so twice, on scan-enable pins of nets that its repair had
-# not touched, each time after up to three rounds. Pin access is therefore
-# run first: every standard-cell pin on a net that it leaves without a
-# preferred access point has its net's wire destroyed, so that the route
-# connects it afresh. (The routed database R6 had no such pin, its macros
-# apart, whose pins have none stored.)
+# On a routed block the router can stop with DRT-1231 ("Pin ... does not
+# have access point") on a net that still has its old wire. Run H2 stopped
+# so twice, on scan-enable pins of nets that its repair had not touched.
+# Pin access is run first, and every standard-cell pin that it leaves
+# without a preferred access point has its net's wire destroyed, so that
+# the route connects it afresh. (R6 had no such pin, its macros apart,
+# whose pins have none stored; nor had H3's changed database, whose route
+# stopped at H2's first pin all the same, so this finds only the plain
+# case.)
 proc pins_without_access {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -80,8 +80,9 @@ if {$unrouted == 0} {
 set route_options [list -droute_end_iter [setting DRT_ITERATIONS] \
   -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1]
 
-# Should the router still stop with DRT-1231, the pins that it names lose
-# their nets' wires and the route runs again, three times at most. The error
+# When the router still stops with DRT-1231, the pins that it names lose
+# their nets' wires and the route runs again, three times at most. A stop
+# in the first round costs about 12 minutes on 10 threads (H3). The error
 # returns only its code, and the log file is not yet written when it
 # returns (H2's second start), so the router's messages are copied into a
 # string as well.
