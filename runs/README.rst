@@ -110,6 +110,10 @@ F5    R6's, extracted           90,095   finish        -119.5    -23.1       -47
 V6    F5's, whole sign-off      90,095   sign-off      -119.5    -23.1       -54       --        7     18,095    2026-12-24-clock-layers
 W4    F5's views                90,095   views         --        --          --        --        --    --        2026-12-24-clock-layers
 H2    R6's, ECO stage, stopped  90,095   ECO           --        --          +5        --        --    --        2026-12-24-clock-layers
+H3    R6's, ECO stage           90,095   ECO           --        --          +5        --        14027 18,339    2026-12-24-eco-route
+F6    H3's, extracted           90,095   finish        -213.8    -29.4       +5        --        14027 18,339    2026-12-24-eco-route
+V7    F6's, whole sign-off      90,095   sign-off      -213.8    -30.8       -4.5      --        8     18,194    2026-12-24-eco-route
+W5    F6's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-route
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
