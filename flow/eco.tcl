@@ -158,6 +158,17 @@ foreach inst $touched {
     }
   }
 }
+# With ECO_ROUTE_ALL every signal and clock net loses its wire and the
+# route starts from the guides, as a whole detailed route does: the
+# incremental route of run H3 left 14,027 markers on its tile seams, where
+# R6, a whole route, ended at 2,012 (runs/2026-12-24-eco-route.rst).
+if {[setting ECO_ROUTE_ALL 0] eq "1"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
