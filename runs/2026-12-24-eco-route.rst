@@ -132,7 +132,8 @@ added 994 cells, with placement's; it was not examined further.
   14,027 markers on the router's tile seams, against 2,012 for a whole
   route, and setup falls from -119.5 to -213.8 ps behind the unrouted
   and detoured nets. The stage's database is therefore not adopted.
-- Next attempt, not run: destroy every signal wire after the ECO's edits
+- Next attempt, in the flow since commit fb660e1 (``ECO_ROUTE_ALL = 1``)
+  and not yet run: destroy every signal wire after the ECO's edits
   and route the whole block again from its guides (the sign-off command's
   notes on closing report a clean result so on a smaller block), at
   the cost of a whole detailed route (R6: 8,860 s on 10 threads, 43 GB).
