@@ -106,13 +106,15 @@ ECO_HOLD_MARGIN      ?= 5
 ECO_EDGE_GAP         ?= 0.216
 ECO_EDGE_REACH       ?= 0.27
 # The ECO routes the whole block again from its guides (flow/eco.tcl): its
-# incremental route did not converge (run H3). Not yet run with 1.
+# incremental route did not converge (run H3). First run with 1: H4.
 ECO_ROUTE_ALL        ?= 1
 
-# No setup repair on the routed database: each round costs a detailed route,
-# and a miss of hundreds of ps is not closed by sizing. A hold miss alone
+# Setup repair on the extracted wires takes the worst path, 50 passes at
+# most, as global route does (run G13: -157 to -114 ps, mostly by threshold
+# swaps). With ECO_ROUTE_ALL the whole block is routed again whatever the
+# edits, so the repair costs no extra route. With 0, a hold miss alone
 # starts the ECO.
-ECO_SETUP_PASSES     ?= 0
+ECO_SETUP_PASSES     ?= 50
 # The first full pass finishes from the detailed route. The ECO repairs hold
 # without a bound and reroutes, which is meant for the last few misses, not
 # the thousands that the bounded repair leaves.
