@@ -199,7 +199,7 @@ $(PNR_DIR)/6_route.odb: $(STAMP_DIR)/6_route.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/6_route.log flow/drt.tcl
 
 # The ECO reads the routed database's own extraction.
-$(STAMP_DIR)/6_rcx.sha: flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb FORCE
+$(STAMP_DIR)/6_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb FORCE
 	$(call stamp,$(RCX_SETTINGS))
 
 $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
@@ -207,7 +207,7 @@ $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
 
 # The repair and the route are two sessions, so that a stopped route starts
 # again without the repair, and the route holds no timing data.
-$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
+$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(PNR_DIR)/7_eco_edit.odb: $(STAMP_DIR)/7_eco_edit.sha
@@ -219,13 +219,13 @@ $(STAMP_DIR)/7_eco.sha: flow/eco_route.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco_edit.
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco_route.log flow/eco_route.tcl
 
-$(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb FORCE
+$(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/lib/names.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds &: $(STAMP_DIR)/8_finish.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/8_finish.log flow/finish.tcl
 
-$(STAMP_DIR)/9_rcx.sha: flow/rcx.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
+$(STAMP_DIR)/9_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
 	$(call stamp,$(RCX_SETTINGS))
 
 $(PNR_DIR)/final.spef $(PNR_DIR)/rc/final.nets.csv $(PNR_DIR)/endpoints/final.txt &: $(STAMP_DIR)/9_rcx.sha

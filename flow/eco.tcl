@@ -3,9 +3,12 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] lib names.tcl]
 
 set ::clock_tree_built 1
 load_corners 6_route
+# The names that the routed database's SPEF was written with (flow/rcx.tcl).
+give_spef_names
 set_propagated_clock [all_clocks]
 set spef [need_file [file join [setting PNR_DIR] 6_route.spef]]
 read_spef -corner ss $spef

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] lib names.tcl]
 
 read_db [need_file [stage_path [setting ROUTED_STAGE]]]
 set block [ord::get_db_block]
@@ -16,28 +17,8 @@ set block [ord::get_db_block]
 filler_placement [setting FILL_CELLS]
 check_placement
 global_connect
-rename_clashing_nets
-
-# Output registers carry their port's name, and a SPEF node of the port's net
-# (deq0_rsp_ptr[5]:14) then reads as a pin of that register, which stopped
-# the power analysis. They take a _reg suffix ahead of the bit index.
-set port_names {}
-foreach bterm [$block getBTerms] {
-  dict set port_names [$bterm getName] 1
-}
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $port_names [string map {"\\" ""} $name]]} continue
-  set index [string first "\\\[" $name]
-  if {$index < 0} {
-    $inst rename ${name}_reg
-  } else {
-    $inst rename "[string range $name 0 [expr {$index - 1}]]_reg[string range $name $index end]"
-  }
-  incr renamed
-}
-puts "finish: $renamed registers renamed apart from their ports"
+# Nets apart from instances, registers apart from ports (flow/lib/names.tcl).
+give_spef_names
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -3,9 +3,12 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] lib names.tcl]
 
 set stage [setting RCX_STAGE]
 read_db [need_file [stage_path $stage]]
+# The SPEF's names (flow/lib/names.tcl); the final database has them already.
+give_spef_names
 read_slow_libs
 apply_cell_list
 # Port delays refer to the mean register arrival only once the tree is
