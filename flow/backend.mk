@@ -111,9 +111,9 @@ ECO_ROUTE_ALL        ?= 1
 
 # Setup repair on the extracted wires takes the worst path, 50 passes at
 # most, as global route does (run G13: -157 to -114 ps, mostly by threshold
-# swaps). With ECO_ROUTE_ALL the whole block is routed again whatever the
-# edits, so the repair costs no extra route. With 0, a hold miss alone
-# starts the ECO.
+# swaps), by threshold swaps alone (flow/eco.tcl). With ECO_ROUTE_ALL the
+# whole block is routed again whatever the edits, so the repair costs no
+# extra route. With 0, a hold miss alone starts the ECO.
 ECO_SETUP_PASSES     ?= 50
 # The first full pass finishes from the detailed route. The ECO repairs hold
 # without a bound and reroutes, which is meant for the last few misses, not
