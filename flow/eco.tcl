@@ -44,36 +44,8 @@ if {$hold >= 0.0 && $slew_pins == 0 && ($setup >= 0.0 || $setup_passes == 0)} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup repair by threshold swaps alone, ahead of the incremental global
-# route: a swap keeps the cell's footprint and every pin, so neither the
-# placement nor a global route changes. With the whole move list the repair
-# of run H4's first start resized 1,752 cells (-129.0 to -68.7 ps in its own
-# timing, 1,737 of them threshold swaps), and the incremental global route
-# of their nets then ran for over 45 minutes without an end, so that start
-# was stopped.
-if {$setup_passes > 0} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  without_delay_cells {
-    repair_timing -setup -sequence vt_swap -setup_margin [setting ECO_SETUP_MARGIN] \
-      -repair_tns 0 -max_passes $setup_passes -skip_last_gasp -verbose
-  }
-  kit_hold_slvt_cap
-  set swapped 0
-  foreach inst [$block getInsts] {
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-      incr swapped
-    }
-  }
-  puts [format "eco: %d cells swapped, worst setup %.1f ps after the swaps" \
-    $swapped [expr {[worst_slack max] * 1e12}]]
-}
-
-# Cells that the repairs below leave alone, swapped ones among them, are
-# locked, so legalization moves only the new and the resized ones and the
-# rest of the routing stands.
+# Cells that repair leaves alone are locked, so legalization moves only the
+# new and the resized ones and the rest of the routing stands.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -227,6 +199,39 @@ foreach pin {{u_pipe0.u_dec.entries_of\[75\]\[11\]/SE} {u_pipe1.u_qst.g_newest\[
 }
 global_route -end_incremental
 global_connect
+
+# Setup repair by threshold swaps alone, once the global route of the edits
+# has ended: a swap keeps the cell's footprint and every pin, so neither the
+# placement nor a global route changes. With the whole move list inside the
+# incremental global route, the repair of run H4's first start resized
+# 1,752 cells (-129.0 to -68.7 ps in its own timing, 1,737 of them threshold
+# swaps), and the incremental global route of their nets then ran for over
+# 45 minutes without an end, so that start was stopped; swaps before the
+# incremental global route started stopped OpenROAD with a segmentation
+# fault in the global router's callback (GRouteDbCbk::instItermsDirty).
+# Hold is judged again after the swaps, and a loss is reported, not repaired.
+if {$setup_passes > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  without_delay_cells {
+    repair_timing -setup -sequence vt_swap -setup_margin [setting ECO_SETUP_MARGIN] \
+      -repair_tns 0 -max_passes $setup_passes -skip_last_gasp -verbose
+  }
+  kit_hold_slvt_cap
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set hold [worst_slack min]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: %d cells swapped; worst setup %.1f ps, worst hold %.1f ps with scan_en free, after the swaps" \
+    $swapped [expr {[worst_slack max] * 1e12}] [expr {$hold * 1e12}]]
+}
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl): it
 # needs no timing data, and can be started again without the repair.
