@@ -161,17 +161,6 @@ foreach inst $touched {
     }
   }
 }
-# With ECO_ROUTE_ALL every signal and clock net loses its wire and the
-# route starts from the guides, as a whole detailed route does: the
-# incremental route of run H3 left 14,027 markers on its tile seams, where
-# R6, a whole route, ended at 2,012 (runs/2026-12-24-eco-route.rst).
-if {[setting ECO_ROUTE_ALL 0] eq "1"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -205,11 +194,12 @@ global_connect
 # placement nor a global route changes. With the whole move list inside the
 # incremental global route, the repair of run H4's first start resized
 # 1,752 cells (-129.0 to -68.7 ps in its own timing, 1,737 of them threshold
-# swaps), and the incremental global route of their nets then ran for over
-# 45 minutes without an end, so that start was stopped; swaps before the
-# incremental global route started stopped OpenROAD with a segmentation
-# fault in the global router's callback (GRouteDbCbk::instItermsDirty).
-# Hold is judged again after the swaps, and a loss is reported, not repaired.
+# swaps); that start was stopped after 45 minutes in the incremental global
+# route, whose cause was the destroyed wires (next), not the swaps. Swaps
+# before the incremental global route started stopped OpenROAD with a
+# segmentation fault in the global router's callback
+# (GRouteDbCbk::instItermsDirty). Hold is judged again after the swaps, and
+# a loss is reported, not repaired.
 if {$setup_passes > 0} {
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -231,6 +221,25 @@ if {$setup_passes > 0} {
   set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: %d cells swapped; worst setup %.1f ps, worst hold %.1f ps with scan_en free, after the swaps" \
     $swapped [expr {[worst_slack max] * 1e12}] [expr {$hold * 1e12}]]
+}
+
+# With ECO_ROUTE_ALL every signal and clock net loses its wire and the
+# route starts from the guides, as a whole detailed route does: the
+# incremental route of run H3 left 14,027 markers on its tile seams, where
+# R6, a whole route, ended at 2,012 (runs/2026-12-24-eco-route.rst). The
+# other nets lose their wires only after the incremental global route has
+# ended: destroyed before, they all went to the global router again, which
+# had not ended after 45 minutes in H4's first start and 25 in its second
+# (both stopped). Their guides stay those of the global route.
+if {[setting ECO_ROUTE_ALL 0] eq "1"} {
+  set all 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "eco: $all more nets lose their wires, so that the whole block is routed from its guides"
 }
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl): it
