@@ -114,6 +114,8 @@ H3    R6's, ECO stage           90,095   ECO           --        --          +5 
 F6    H3's, extracted           90,095   finish        -213.8    -29.4       +5        --        14027 18,339    2026-12-24-eco-route
 V7    F6's, whole sign-off      90,095   sign-off      -213.8    -30.8       -4.5      --        8     18,194    2026-12-24-eco-route
 W5    F6's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-route
+H4    R6's, ECO, whole route    90,095   ECO           -75.6     -8.59       +5        --        1251  --        2026-12-24-eco-whole-route
+F7    H4's, extracted           90,095   finish        -128.2    -15.6       +2.5      --        1251  18,340    2026-12-24-eco-whole-route
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
@@ -130,7 +132,9 @@ without overflow.
 W1 wrote the hand-off views of F2's database as it stood before the
 renaming of V2, and read them back.
 
-P2's overflow comes from a trial global route of its placed database. R1's
+H3's and H4's hold, and H4's slack, are the ECO repair's own timing on R6's
+extracted wires, before the ECO's route. P2's overflow comes from a trial global route of
+its placed database. R1's
 DRC figure is the detailed router's marker count after its round 8, while it
 was still running, and R2's after its last round (6). F2's slack is the
 flow's own extracted timing at SS; V1's figures are the sign-off command's
