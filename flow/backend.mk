@@ -115,10 +115,15 @@ ECO_ROUTE_ALL        ?= 1
 # whole block is routed again whatever the edits, so the repair costs no
 # extra route. With 0, a hold miss alone starts the ECO.
 ECO_SETUP_PASSES     ?= 50
-# The first full pass finishes from the detailed route. The ECO repairs hold
-# without a bound and reroutes, which is meant for the last few misses, not
-# the thousands that the bounded repair leaves.
-ROUTED_STAGE         ?= 6_route
+# The flow finishes from the ECO stage: slew, hold and setup (threshold
+# swaps) repaired on the routed database's extraction, and the whole block
+# routed again from its guides. Against finishing from the detailed route
+# (sign-off V6), its sign-off V8 closes hold (+2.0 ps against -53.9), halves
+# the slew misses at SS (227 pins against 514) and leaves 1,251 router
+# markers against 2,012, for a worst setup slack of -128.2 ps against
+# -119.5 (runs/2026-12-24-eco-whole-route.rst). 6_route finishes from the
+# detailed route without the ECO.
+ROUTED_STAGE         ?= 7_eco
 # Fillers of every threshold voltage, since the placer fills each gap with
 # the implant of its neighbours (DPL-0050 with the R fillers alone).
 FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

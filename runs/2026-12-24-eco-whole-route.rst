@@ -14,7 +14,8 @@ guides after the edits (``ECO_ROUTE_ALL = 1``), setup is repaired by
 threshold swaps on the extracted wires (``ECO_SETUP_PASSES = 50``), and
 the SPEF of the routed database is written and read with names that tell
 nets, instances and registers apart. It also gives the finish F7 that
-followed it; the sign-off of F7 (V8) is given in section 6.
+followed it, its sign-off V8 and views W6, and the adoption of the
+stage as the flow's last.
 
 1 How the run was made
 ======================
@@ -145,6 +146,48 @@ the sign-off run, which reads its own copies, went on.
 6 Sign-off, run V8
 ==================
 
-The sign-off command (``signoff run signoff/pcp.toml -j 10``) started on
-F7 at 19:13 and had not ended when this record was written; its verdict
-is not given here.
+``signoff run signoff/pcp.toml -j 10`` on F7 took 45 minutes (19:13 to
+19:58): **SIGNOFF FAIL**, 22 checks pass; open: routing, drc, lvs, slack,
+clocks, electrical; the record check failed on hold alone, which differs
+from V6's figure (the figure file is now rewritten from V8).
+
+============ ======================================================= ==========================
+Check        V8 (H4 and F7)                                          V6 (R6 and F5)
+============ ======================================================= ==========================
+setup, SS    -128.2 ps, 453 endpoints, 18.4 ns in all; worst         -119.5 ps, 590 endpoints,
+             u_pipe1.u_dec.driven_r to u_pipe1.u_qst.r1_newest[2]    23.07 ns
+hold         passes at every corner, worst +2.0 ps                    -47.2 / -53.8 / -53.9 ps
+slew         227 / 65 / 52 pins at SS / TT / FF, worst               514 / 63 / 54 pins
+             place36956/A 340 ps at SS
+clock slew   84.5 ps at TT at u_pipe0.u_dec.head_hot[109]/CLK         85.2 ps, same pin
+port skew    passes                                                  25.7 ps, passes
+routing      3 of 31 items pass; 253 shorts                          2,437 faults, 29 of 32
+drc          8 rules, 94 violations in the windows run               7 rules, 142
+lvs          124 shorts, no opens                                    143 shorts
+power, IR    209.50 mW at TT; 1.80% VDD, 1.98% VSS                   209.41 mW; 1.80%, 1.98%
+============ ======================================================= ==========================
+
+The DRC rules are M4.S.2 (46), M5.S.2 (22), V4.S.1-2-3 (11), M4.S.1 (6),
+V5.S.1-2-3 (4), M4.AUX.3 (2), V3.S.2 (2) and V3.S.1 (1), all at x 89 to
+98 um in pipe 0's square. Equivalence, the comparison with the RTL, every
+gate-level bench run, crossings, parasitics, power and IR drop pass.
+
+The own checks on F7: xcheck, scan shift (8 chains, 3,072 shift cycles),
+SLVT share (12,829 of 116,748 instances, 11.0%), utilization (52.82% at
+the floorplan, 63.45% in the final database) and views-check (51 items,
+W6) pass; RC correlation (5.22% and 16.24% against 5 and 15, on 19,517
+nets) and stage slack fail. The stage-slack table's largest losses
+(1,630.8 ps from placement, 214.0 from the tree, 247.9 from global
+route) lie on endpoints that the hold repair padded and that still meet
+setup, ``s_axi_rdata_reg[5]/SI`` at +69.3 ps and the enables of pipe 0's
+clock gates at about +70 ps, and on the write queue's registers behind
+``lmw1_ready``'s delay cell.
+
+7 Adoption
+==========
+
+V8 is better than V6 on every open class but the worst setup slack, which
+is 8.7 ps worse while 137 fewer endpoints fail: the flow now finishes from
+the ECO stage (``ROUTED_STAGE = 7_eco`` in ``flow/backend.mk``), and
+``runs/signoff.csv``, the pending rows, the README and the routed picture
+(``make picture`` on F7) come from F7 and V8.

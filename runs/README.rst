@@ -116,6 +116,8 @@ V7    F6's, whole sign-off      90,095   sign-off      -213.8    -30.8       -4.
 W5    F6's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-route
 H4    R6's, ECO, whole route    90,095   ECO           -75.6     -8.59       +5        --        1251  --        2026-12-24-eco-whole-route
 F7    H4's, extracted           90,095   finish        -128.2    -15.6       +2.5      --        1251  18,340    2026-12-24-eco-whole-route
+V8    F7's, whole sign-off      90,095   sign-off      -128.2    -18.4       +2.0      --        8     18,195    2026-12-24-eco-whole-route
+W6    F7's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-whole-route
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
