@@ -115,15 +115,29 @@ ECO_ROUTE_ALL        ?= 1
 # whole block is routed again whatever the edits, so the repair costs no
 # extra route. With 0, a hold miss alone starts the ECO.
 ECO_SETUP_PASSES     ?= 50
-# The flow finishes from the ECO stage: slew, hold and setup (threshold
-# swaps) repaired on the routed database's extraction, and the whole block
-# routed again from its guides. Against finishing from the detailed route
-# (sign-off V6), its sign-off V8 closes hold (+2.0 ps against -53.9), halves
-# the slew misses at SS (227 pins against 514) and leaves 1,251 router
-# markers against 2,012, for a worst setup slack of -128.2 ps against
-# -119.5 (runs/2026-12-24-eco-whole-route.rst). 6_route finishes from the
-# detailed route without the ECO.
-ROUTED_STAGE         ?= 7_eco
+# Threshold swaps on the ECO's routed database, timed on its own extraction
+# (flow/eco_swap.tcl): first the drivers of pins over their slew limit,
+# then setup repair on every failing endpoint (SWAP_TNS percent of them),
+# SWAP_PASSES passes an endpoint at most. The ECO's own timing read -75.6 ps
+# after its swaps, on the wires before its route, and the sign-off of its
+# routed result -128.2 ps (runs H4, V8). A swap keeps the footprint and the
+# pins, so it needs no new route, and this stage's timing is the routed
+# database's: on H4's route, -128.2 to -116.6 ps and a total of -18.7 to
+# -2.2 ns at SS, hold +2.0 to +1.4 ps, 227 to 140 slew pins (trial run X1,
+# runs/2026-12-24-eco-swap.rst).
+SWAP_TNS             ?= 100
+SWAP_PASSES          ?= 50
+# The clock-path slew limit of the func SDC at SS, in ps (constraints/pcp_func.sdc).
+SWAP_CLOCK_SLEW      ?= 75
+# The flow finishes from the swap stage, on the ECO stage's repair (slew,
+# hold and setup by threshold swaps on the routed database's extraction)
+# and its whole route from the guides. Against finishing from the detailed
+# route (sign-off V6), V8 of the ECO stage alone closes hold (+2.0 ps
+# against -53.9), halves the slew misses at SS (227 pins against 514) and
+# leaves 1,251 router markers against 2,012, for a worst setup slack of
+# -128.2 ps against -119.5 (runs/2026-12-24-eco-whole-route.rst). 6_route
+# finishes from the detailed route alone, 7_eco from the ECO without swaps.
+ROUTED_STAGE         ?= 7_swap
 # Fillers of every threshold voltage, since the placer fills each gap with
 # the implant of its neighbours (DPL-0050 with the R fillers alone).
 FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -145,7 +159,7 @@ VIEWS_DIR            ?= build/views
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS CTS_GATE_DIRECT CTS_GATE_SPAN CTS_GATE_REACH CTS_GATE_CELL CTS_UNGATED_BUFFER AXI_TRUNK AXI_TRUNK_OFFSET \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
   CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES SWAP_TNS SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
 
@@ -157,6 +171,7 @@ GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMEN
   GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS DRT_ALLOW_MARKERS
 ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
+SWAP_SETTINGS    = $(KIT_SETTINGS) ECO_SETUP_MARGIN SWAP_TNS SWAP_PASSES SWAP_CLOCK_SLEW
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
 RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 
@@ -164,9 +179,9 @@ RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 # Stages
 # ============================================================================
 
-BACKEND_TARGETS = cts grt route eco finish rcx endpoints views correlation
+BACKEND_TARGETS = cts grt route eco swap finish rcx endpoints views correlation
 
-.PHONY: cts cts-tree grt route eco finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
+.PHONY: cts cts-tree grt route eco swap finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
   correlation rc-correlation-fails slack-by-stage-fails
 
 cts-tree: $(PNR_DIR)/4_cts_tree.odb
@@ -174,6 +189,7 @@ cts:    $(PNR_DIR)/4_cts.odb
 grt:    $(PNR_DIR)/5_grt.odb
 route:  $(PNR_DIR)/6_route.odb
 eco:    $(PNR_DIR)/7_eco.odb
+swap:   $(PNR_DIR)/7_swap.odb
 finish: $(PNR_DIR)/final.odb
 rcx:    $(PNR_DIR)/final.spef
 
@@ -223,6 +239,20 @@ $(STAMP_DIR)/7_eco.sha: flow/eco_route.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco_edit.
 
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco_route.log flow/eco_route.tcl
+
+# The ECO's routed database is extracted again, and its threshold swaps are
+# timed on that extraction.
+$(STAMP_DIR)/7_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb FORCE
+	$(call stamp,$(RCX_SETTINGS))
+
+$(PNR_DIR)/7_eco.spef: $(STAMP_DIR)/7_rcx.sha
+	RCX_STAGE=7_eco $(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_rcx.log flow/rcx.tcl
+
+$(STAMP_DIR)/7_swap.sha: flow/eco_swap.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef FORCE
+	$(call stamp,$(SWAP_SETTINGS))
+
+$(PNR_DIR)/7_swap.odb: $(STAMP_DIR)/7_swap.sha
+	SWAP_FROM=7_eco $(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_swap.log flow/eco_swap.tcl
 
 $(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/lib/names.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call stamp,$(FINISH_SETTINGS))

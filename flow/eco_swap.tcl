@@ -1,0 +1,295 @@
+# ============================================================================
+# eco_swap.tcl : threshold swaps on the routed ECO database, timed on its
+# own extraction
+# ============================================================================
+
+# The ECO stage (flow/eco.tcl) repairs on the extraction of the detailed
+# route before it, and then routes the whole block again: its own timing
+# read -75.6 ps after its swaps, and the sign-off of the routed result
+# -128.2 ps (runs H4, V8). A threshold swap keeps the cell's footprint and
+# every pin shape, so it needs no new route, and timing it on the routed
+# database's own extraction gives the figure that sign-off reads. This stage
+# makes only such swaps, in three passes:
+#
+#   1. the drivers of clock pins over the clock-path slew limit, LVT to
+#      SLVT, kept only if hold is no worse than before or still met;
+#   2. the drivers of data pins over their slew limit, LVT to SLVT;
+#   3. setup repair by threshold swaps on every failing endpoint.
+#
+# Then every swapped cell on a failing hold path goes back to its old
+# master, until hold is as good as before or met, and the SLVT share is held
+# at its cap (flow/kit/slvt.tcl). Hold and slew are judged with scan_en
+# free, so that both modes count. No cell is added, moved or resized within
+# its threshold family, so the wires stand.
+
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] lib names.tcl]
+
+set from [setting SWAP_FROM]
+set ::clock_tree_built 1
+load_corners $from
+give_spef_names
+set_propagated_clock [all_clocks]
+set spef [need_file [file join [setting PNR_DIR] $from.spef]]
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set block [ord::get_db_block]
+
+stage_figures 7_swap_start
+
+proc worst_slack {min_max} {
+  set worst 1e30
+  foreach name [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $name] $min_max])}]
+  }
+  return $worst
+}
+
+# Runs a script with scan_en free, as sign-off's shift mode frees it.
+proc scan_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  set status [catch {uplevel 1 $script} result options]
+  set_case_analysis 0 [get_ports scan_en]
+  return -options $options $result
+}
+
+proc hold_worst {} {
+  return [scan_free {worst_slack min}]
+}
+
+proc status {label} {
+  set setup [worst_slack max]
+  set tns 0.0
+  foreach name [sta::scenes] {
+    set tns [expr {min($tns, [sta::total_negative_slack_scene_cmd [sta::find_scene $name] max])}]
+  }
+  set hold [hold_worst]
+  set slew [scan_free {sta::max_slew_violation_count}]
+  puts [format "swap: %-22s worst setup %7.1f ps, TNS %9.1f ps, worst hold %6.1f ps, %d pins over their slew limit" \
+    $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] $slew]
+  return [list $setup $hold $slew]
+}
+
+# The pins over their slew limit, with scan_en free. A line of the report
+# that looks like a violation but does not parse stops the stage.
+proc slew_violators {} {
+  set text [scan_free {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    sta::redirect_string_end
+  }]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      fail "slew report line not understood: $line"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The SLVT twin of an LVT or RVT master that the cell list allows, or "".
+# Delay cells keep their threshold: their delay is what hold repair chose.
+proc slvt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+    return ""
+  }
+  if {[string match HB* $base]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_SL
+  if {$twin in $::kit_dont_use || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+# The instance that drives a pin's net, or "" for a port.
+proc driver_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return [get_full_name [get_cells -of_objects $pin]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_full_name [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+# swapped: instance name -> the master it had before this stage.
+set swapped [dict create]
+proc swap_to_slvt {names} {
+  global swapped
+  set done {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    set twin [slvt_twin $master]
+    if {$twin eq ""} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name $master
+    }
+    lappend done $name
+  }
+  return $done
+}
+
+proc swap_back {names} {
+  global swapped
+  foreach name $names {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+    dict unset swapped $name
+  }
+}
+
+lassign [status before] setup0 hold0 slew0
+# Hold may not end worse than it was, nor below zero if it was met.
+set hold_floor [expr {min($hold0, 0.0)}]
+
+# ----------------------------------------------------------------------------
+# 1. Clock-path slew
+# ----------------------------------------------------------------------------
+
+set clock_drivers {}
+set data_drivers {}
+foreach pin [slew_violators] {
+  set driver [driver_of $pin]
+  if {$driver eq ""} continue
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  set is_clock [expr {[llength $net] > 0 && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+  if {$is_clock} {
+    if {$driver ni $clock_drivers} { lappend clock_drivers $driver }
+  } else {
+    if {$driver ni $data_drivers} { lappend data_drivers $driver }
+  }
+}
+# The register clock pins over the clock-path limit of the func SDC at SS.
+# The slew report above leaves them out: u_pipe0.u_dec.head_hot[109]/CLK,
+# 100.7 ps at SS here and 84.5 ps against 60 at TT in sign-off V8, is not
+# in it (trial run X1).
+set clock_limit [setting SWAP_CLOCK_SLEW]
+set clock_pins 0
+foreach pin [all_registers -clock_pins] {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $slew} {
+      set slew $value
+    }
+  }
+  if {$slew > $clock_limit} {
+    incr clock_pins
+    set driver [driver_of [get_full_name $pin]]
+    puts [format "swap: clock pin %s %.1f ps, over %s ps, driven by %s" [get_full_name $pin] $slew $clock_limit $driver]
+    if {$driver ne "" && $driver ni $clock_drivers} {
+      lappend clock_drivers $driver
+    }
+  }
+}
+puts "swap: [llength $clock_drivers] clock drivers ($clock_pins register clock pins over $clock_limit ps)\
+  and [llength $data_drivers] data drivers of pins over their slew limit"
+
+set clock_swaps [swap_to_slvt $clock_drivers]
+foreach name $clock_swaps {
+  puts "swap: clock driver $name [dict get $swapped $name] to [[[$block findInst $name] getMaster] getName]"
+}
+if {[llength $clock_swaps] > 0} {
+  lassign [status "clock slew swaps"] setup hold slew
+  if {$hold < $hold_floor} {
+    puts [format "swap: hold %.1f ps after the clock swaps, below %.1f ps: they go back" \
+      [expr {$hold * 1e12}] [expr {$hold_floor * 1e12}]]
+    swap_back $clock_swaps
+    set clock_swaps {}
+  }
+}
+
+# ----------------------------------------------------------------------------
+# 2. Data slew
+# ----------------------------------------------------------------------------
+
+set data_swaps [swap_to_slvt $data_drivers]
+status "data slew swaps ([llength $data_swaps])"
+
+# ----------------------------------------------------------------------------
+# 3. Setup
+# ----------------------------------------------------------------------------
+
+# repair_timing's swaps call the global router back on each cell (its
+# incremental state): on a database read from disk that state is empty, and
+# the first swap stopped OpenROAD with a segmentation fault in
+# GRouteDbCbk::instItermsDirty. An incremental global route opened and
+# closed first, as in flow/eco.tcl, gives it that state; with nothing
+# changed it routes nothing.
+global_route -start_incremental
+global_route -end_incremental
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+without_delay_cells {
+  repair_timing -setup -sequence vt_swap -setup_margin [setting ECO_SETUP_MARGIN] \
+    -repair_tns [setting SWAP_TNS] -max_passes [setting SWAP_PASSES] -skip_last_gasp -verbose
+}
+set setup_swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $masters $name]
+  if {$old ne [[$inst getMaster] getName]} {
+    incr setup_swaps
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name $old
+    }
+  }
+}
+status "setup swaps ($setup_swaps)"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Swapped cells on the failing hold paths go back, a round at a time, the
+# clock drivers apart (pass 1 judged them).
+for {set round 1} {$round <= 10} {incr round} {
+  if {[hold_worst] >= $hold_floor} break
+  set paths [scan_free {
+    find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1
+  }]
+  set back {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $swapped $name] && $name ni $clock_swaps && $name ni $back} {
+        lappend back $name
+      }
+    }
+  }
+  puts "swap: hold round $round: [llength $paths] paths below [format %.1f [expr {$hold_floor * 1e12}]] ps,\
+    [llength $back] swapped cells on them go back"
+  if {[llength $back] == 0} break
+  swap_back $back
+}
+
+kit_hold_slvt_cap
+lassign [status after] setup hold slew
+puts "swap: [dict size $swapped] cells keep a new threshold ([llength $clock_swaps] clock drivers)"
+puts [format "figure %-20s %d" swapped_cells [dict size $swapped]]
+if {$hold < $hold_floor} {
+  puts [format "swap: hold %.1f ps stays below %.1f ps" [expr {$hold * 1e12}] [expr {$hold_floor * 1e12}]]
+}
+
+stage_figures 7_swap
+save_stage 7_swap
