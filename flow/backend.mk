@@ -117,16 +117,15 @@ ECO_ROUTE_ALL        ?= 1
 ECO_SETUP_PASSES     ?= 50
 # Threshold swaps on the ECO's routed database, timed on its own extraction
 # (flow/eco_swap.tcl): first the drivers of pins over their slew limit,
-# then setup repair on every failing endpoint (SWAP_TNS percent of them),
-# SWAP_PASSES passes an endpoint at most. The ECO's own timing read -75.6 ps
-# after its swaps, on the wires before its route, and the sign-off of its
-# routed result -128.2 ps (runs H4, V8). A swap keeps the footprint and the
-# pins, so it needs no new route, and this stage's timing is the routed
-# database's: on H4's route, -128.2 to -116.6 ps and a total of -18.7 to
-# -2.2 ns at SS, hold +2.0 to +1.4 ps, 227 to 140 slew pins (trial run X1,
-# runs/2026-12-24-eco-swap.rst).
-SWAP_TNS             ?= 100
-SWAP_PASSES          ?= 50
+# then every LVT or RVT cell on the worst path of each endpoint under the
+# setup margin, SWAP_PASSES rounds at most. The ECO's own timing read
+# -75.6 ps after its swaps, on the wires before its route, and the sign-off
+# of its routed result -128.2 ps (runs H4, V8). A swap keeps the footprint
+# and the pins, so it needs no new route, and this stage's timing is the
+# routed database's. On H4's route (run X3) the first round took the total
+# from -18.4 to -9.4 ns at SS and the worst from -128.2 to -124.7 ps; rounds
+# 2 to 5 gained 0.6 ns together, rounds 6 to 8 under 10 ps each.
+SWAP_PASSES          ?= 5
 # The clock-path slew limit of the func SDC at SS, in ps (constraints/pcp_func.sdc).
 SWAP_CLOCK_SLEW      ?= 75
 # The flow finishes from the swap stage, on the ECO stage's repair (slew,
@@ -159,7 +158,7 @@ VIEWS_DIR            ?= build/views
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS CTS_GATE_DIRECT CTS_GATE_SPAN CTS_GATE_REACH CTS_GATE_CELL CTS_UNGATED_BUFFER AXI_TRUNK AXI_TRUNK_OFFSET \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
   CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES SWAP_TNS SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
 
@@ -171,7 +170,7 @@ GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMEN
   GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS DRT_ALLOW_MARKERS
 ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
-SWAP_SETTINGS    = $(KIT_SETTINGS) ECO_SETUP_MARGIN SWAP_TNS SWAP_PASSES SWAP_CLOCK_SLEW
+SWAP_SETTINGS    = $(KIT_SETTINGS) ECO_SETUP_MARGIN SWAP_PASSES SWAP_CLOCK_SLEW
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
 RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 

@@ -14,13 +14,15 @@
 #   1. the drivers of clock pins over the clock-path slew limit, LVT to
 #      SLVT, kept only if hold is no worse than before or still met;
 #   2. the drivers of data pins over their slew limit, LVT to SLVT;
-#   3. setup repair by threshold swaps on every failing endpoint.
+#   3. every LVT or RVT cell on the worst path of each endpoint under the
+#      setup margin, a round at a time.
 #
 # Then every swapped cell on a failing hold path goes back to its old
 # master, until hold is as good as before or met, and the SLVT share is held
 # at its cap (flow/kit/slvt.tcl). Hold and slew are judged with scan_en
 # free, so that both modes count. No cell is added, moved or resized within
-# its threshold family, so the wires stand.
+# its threshold family, so the wires stand; a net that loses its wire all
+# the same stops the stage.
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] lib names.tcl]
@@ -36,6 +38,20 @@ read_spef -corner ff $spef
 set block [ord::get_db_block]
 
 stage_figures 7_swap_start
+
+# The nets that have a wire now; every one of them must still have it at
+# the end, or the stage fails.
+proc routed_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set routed_before [routed_nets $block]
 
 proc worst_slack {min_max} {
   set worst 1e30
@@ -133,7 +149,7 @@ proc swap_to_slvt {names} {
   set done {}
   foreach name $names {
     set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     set twin [slvt_twin $master]
     if {$twin eq ""} continue
@@ -226,36 +242,52 @@ status "data slew swaps ([llength $data_swaps])"
 # 3. Setup
 # ----------------------------------------------------------------------------
 
-# repair_timing's swaps call the global router back on each cell (its
-# incremental state): on a database read from disk that state is empty, and
-# the first swap stopped OpenROAD with a segmentation fault in
-# GRouteDbCbk::instItermsDirty. An incremental global route opened and
-# closed first, as in flow/eco.tcl, gives it that state; with nothing
-# changed it routes nothing.
-global_route -start_incremental
-global_route -end_incremental
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-without_delay_cells {
-  repair_timing -setup -sequence vt_swap -setup_margin [setting ECO_SETUP_MARGIN] \
-    -repair_tns [setting SWAP_TNS] -max_passes [setting SWAP_PASSES] -skip_last_gasp -verbose
-}
-set setup_swaps 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set old [dict get $masters $name]
-  if {$old ne [[$inst getMaster] getName]} {
-    incr setup_swaps
-    if {![dict exists $swapped $name]} {
-      dict set swapped $name $old
+# Every LVT or RVT cell on the worst path of each endpoint under the setup
+# margin goes to its SLVT twin, a round at a time, until no such path has a
+# cell left to swap or SWAP_PASSES rounds have run. repair_timing is not
+# used: its threshold swaps on this database (run X2) left 1,920 nets on
+# 751 of its 744 swapped cells and their neighbours without a wire, which
+# the sign-off command's parasitics check found (V9), while replace_cell
+# keeps every wire.
+# A path's pins begin with its launch clock's tree, whose buffers keep
+# their threshold here: a swap there moves the clock of every register
+# below it.
+proc drives_clock {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
     }
   }
+  return 0
 }
-status "setup swaps ($setup_swaps)"
 
+set margin [setting ECO_SETUP_MARGIN]
+set seen [dict create]
+for {set round 1} {$round <= [setting SWAP_PASSES]} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  set candidates {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {![drives_clock $name]} {
+        lappend candidates $name
+      }
+    }
+  }
+  set done [swap_to_slvt $candidates]
+  status "setup round $round: [llength $paths] paths under $margin ps, [llength $done] cells swapped"
+  if {[llength $done] == 0} break
+}
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
@@ -265,13 +297,14 @@ status "setup swaps ($setup_swaps)"
 for {set round 1} {$round <= 10} {incr round} {
   if {[hold_worst] >= $hold_floor} break
   set paths [scan_free {
-    find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1
+    find_timing_paths -path_delay min -slack_max [expr {$hold_floor * 1e12}] -group_path_count 2000 -endpoint_path_count 1
   }]
   set back {}
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port]} continue
-      set name [get_full_name [get_cells -of_objects $pin]]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      set name [get_full_name $cell]
       if {[dict exists $swapped $name] && $name ni $clock_swaps && $name ni $back} {
         lappend back $name
       }
@@ -289,6 +322,19 @@ puts "swap: [dict size $swapped] cells keep a new threshold ([llength $clock_swa
 puts [format "figure %-20s %d" swapped_cells [dict size $swapped]]
 if {$hold < $hold_floor} {
   puts [format "swap: hold %.1f ps stays below %.1f ps" [expr {$hold * 1e12}] [expr {$hold_floor * 1e12}]]
+}
+
+set lost {}
+foreach name $routed_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend lost $name
+  }
+}
+puts [format "figure %-20s %d" nets_without_wire [llength $lost]]
+if {[llength $lost] > 0} {
+  save_stage 7_swap_failed
+  fail "[llength $lost] nets lost their wires in the swap stage, first: [lrange $lost 0 4]"
 }
 
 stage_figures 7_swap
