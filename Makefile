@@ -121,7 +121,7 @@ function:
 # synthesis, floorplan, power grid and the bad cases of the floorplan check
 # and of the gates before global placement take one thread each, so these
 # run beside them. Placement uses four threads of its own and waits for both.
-CI_BESIDE_BENCH = synth pdn floorplan-fails place-gates-fail
+CI_BESIDE_BENCH = synth pdn floorplan-fails place-gates-fail swap-gate-fails
 CI_AFTER_BENCH  = place check-floorplan check-cells early
 
 test:

@@ -239,6 +239,17 @@ $(STAMP_DIR)/7_eco.sha: flow/eco_route.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco_edit.
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco_route.log flow/eco_route.tcl
 
+# The swap stage's wire check must refuse a net that lost its wire.
+.PHONY: swap-gate-fails
+swap-gate-fails: $(PNR_DIR)/2_pdn.odb
+	@mkdir -p $(PNR_DIR)/bad
+	@if $(OPENROAD_RUN) tests/cases/wire_gate_bad.tcl > $(PNR_DIR)/bad/gate_wire.log 2>&1; then \
+	  tail -5 $(PNR_DIR)/bad/gate_wire.log; echo "the wire check passed a lost wire"; exit 1; \
+	fi
+	@grep -q "nets lost their wires" $(PNR_DIR)/bad/gate_wire.log \
+	  || { tail -5 $(PNR_DIR)/bad/gate_wire.log; echo "the wire check failed for another reason"; exit 1; }
+	@grep -m1 "^ERROR" $(PNR_DIR)/bad/gate_wire.log
+
 # The ECO's routed database is extracted again, and its threshold swaps are
 # timed on that extraction.
 $(STAMP_DIR)/7_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb FORCE
@@ -247,7 +258,7 @@ $(STAMP_DIR)/7_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR
 $(PNR_DIR)/7_eco.spef: $(STAMP_DIR)/7_rcx.sha
 	RCX_STAGE=7_eco $(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_rcx.log flow/rcx.tcl
 
-$(STAMP_DIR)/7_swap.sha: flow/eco_swap.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef FORCE
+$(STAMP_DIR)/7_swap.sha: flow/eco_swap.tcl flow/lib/names.tcl flow/lib/wires.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef FORCE
 	$(call stamp,$(SWAP_SETTINGS))
 
 $(PNR_DIR)/7_swap.odb: $(STAMP_DIR)/7_swap.sha

@@ -26,6 +26,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] lib names.tcl]
+source [file join [file dirname [info script]] lib wires.tcl]
 
 set from [setting SWAP_FROM]
 set ::clock_tree_built 1
@@ -40,18 +41,8 @@ set block [ord::get_db_block]
 stage_figures 7_swap_start
 
 # The nets that have a wire now; every one of them must still have it at
-# the end, or the stage fails.
-proc routed_nets {block} {
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-set routed_before [routed_nets $block]
+# the end, or the stage fails (flow/lib/wires.tcl).
+set routed_before [routed_net_names $block]
 
 proc worst_slack {min_max} {
   set worst 1e30
@@ -324,18 +315,7 @@ if {$hold < $hold_floor} {
   puts [format "swap: hold %.1f ps stays below %.1f ps" [expr {$hold * 1e12}] [expr {$hold_floor * 1e12}]]
 }
 
-set lost {}
-foreach name $routed_before {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    lappend lost $name
-  }
-}
-puts [format "figure %-20s %d" nets_without_wire [llength $lost]]
-if {[llength $lost] > 0} {
-  save_stage 7_swap_failed
-  fail "[llength $lost] nets lost their wires in the swap stage, first: [lrange $lost 0 4]"
-}
+check_wires_kept $block $routed_before
 
 stage_figures 7_swap
 save_stage 7_swap
