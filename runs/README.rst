@@ -118,6 +118,18 @@ H4    R6's, ECO, whole route    90,095   ECO           -75.6     -8.59       +5 
 F7    H4's, extracted           90,095   finish        -128.2    -15.6       +2.5      --        1251  18,340    2026-12-24-eco-whole-route
 V8    F7's, whole sign-off      90,095   sign-off      -128.2    -18.4       +2.0      --        8     18,195    2026-12-24-eco-whole-route
 W6    F7's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-whole-route
+X1    H4's, swaps, trial        90,095   swap          -116.6    -2.24       +1.4      --        --    --        2026-12-24-eco-swap
+X2    H4's, swaps by repair     90,095   swap          -116.6    -2.24       +1.4      --        --    --        2026-12-24-eco-swap
+F8    X2's, extracted           90,095   finish        --        --          --        --        1251  --        2026-12-24-eco-swap
+W7    F8's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-swap
+V9    F8's sign-off, stopped    90,095   sign-off      -68.3     -0.24       -37.8     --        --    --        2026-12-24-eco-swap
+X3    H4's, swaps by path       90,095   swap          -124.7    -8.84       +2.0      --        --    --        2026-12-24-eco-swap
+X4    H4's, five rounds         90,095   swap          -124.7    -8.85       +2.0      --        --    --        2026-12-24-eco-swap
+F9    X4's, extracted           90,095   finish        -116.3    -6.50       +2.5      --        1251  18,340    2026-12-24-eco-swap
+V10   F9's, whole sign-off      90,095   sign-off      -123.0    -8.61       +2.0      --        8     18,195    2026-12-24-eco-swap
+W8    F9's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-swap
+G17   C15's, first route        90,095   global route  -234.5    -50.7       -62       0         --    --        2026-12-24-eco-swap
+G18   as G17, critical nets     90,095   global route  -234.5    -50.7       -62       0         --    --        2026-12-24-eco-swap
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
@@ -135,7 +147,12 @@ W1 wrote the hand-off views of F2's database as it stood before the
 renaming of V2, and read them back.
 
 H3's and H4's hold, and H4's slack, are the ECO repair's own timing on R6's
-extracted wires, before the ECO's route. P2's overflow comes from a trial global route of
+extracted wires, before the ECO's route. X1 to X4 are the swap stage's own
+timing on H4's extracted wires; X1's and X2's figures are those of nets
+whose wires ``repair_timing`` had destroyed, timed on estimates. V9 was
+stopped when its parasitics check had failed (1,920 nets without wires);
+its figures are those of that run. G17 and G18 are the first global route
+of ``flow/grt.tcl`` alone, before its repairs. P2's overflow comes from a trial global route of
 its placed database. R1's
 DRC figure is the detailed router's marker count after its round 8, while it
 was still running, and R2's after its last round (6). F2's slack is the

@@ -10,8 +10,8 @@ pcp,exceptions,8
 pcp,hold_slack_ns,0.001957
 pcp,max_delays_ns,2.727
 pcp,period_ns,0.909
-pcp,power_mw,209.503
-pcp,setup_slack_ns,-0.1282
+pcp,power_mw,209.569
+pcp,setup_slack_ns,-0.122973
 pcp,synth_cells,90095
 pcp,timed_endpoints,105636
 pcp,wire_length_um,1.25389e+06
