@@ -178,11 +178,19 @@ starts at the port ``lmw1_ready`` and runs through the hold delay cell on
 its trunk (``hold60851``, 180 ps at SS) to ``u_pipe1.u_wq.free[5]``: with
 its cells already SLVT, nothing but that cell is left to take out of it.
 The flow's own timing reads that path at -105.9 ps against sign-off's
--123.0 (in F7 and V8, -104.4 against -121.4): sign-off's register of mean
-arrival, to which the port delays refer, is
-``u_pipe1.u_qst.g_state[17].word[8]`` at 454.6 ps, and the flow's mean
-arrival is 446.5 ps against sign-off's 422.5 ps. This gap is not
-explained yet.
+-123.0 (in F7 and V8, -104.4 against -121.4). The port delays refer to
+the register whose clock arrival lies nearest the mean arrival
+(``at_mean_arrival`` of the sign-off command's SDC helpers), and that
+register is chosen when the SDC is read. The flow's timing sessions read
+the SDC before the SPEF, so their register is chosen on arrivals without
+wires; sign-off reads the parasitics first. A query session on F9 that
+read the SPEF before the SDC chose sign-off's register,
+``u_pipe1.u_qst.g_state[17].word[8]`` (454.6 ps at SS), and timed the path
+at -122.97 ps, as V10 does. The extraction's own report, the ECO and the
+swap stage therefore judged the port paths with the wrong reference; the
+fix, reading the SDC after the parasitics in every session that reads a
+SPEF, changes the extraction of the routed database and so redoes the ECO
+and its route, and is left to the next ECO run.
 
 The own checks on F9: xcheck, scan shift (8 chains, 3,072 shift cycles),
 SLVT share (14,647 of 116,748 instances, 12.5%), utilization (52.82% at
@@ -211,8 +219,9 @@ F9 keeps.
   database loses the wires of the nets it touches.
 - The worst path is now the port ``lmw1_ready``'s, through the hold delay
   cell on its trunk: the ECO's hold repair must pad only the short branch
-  (the write-queue macro's read enable), and the flow's port timing must
-  be brought to sign-off's.
+  (the write-queue macro's read enable), and the flow's sessions must read
+  the SDC after the SPEF, so that port paths are timed as sign-off times
+  them.
 - The slew misses and part of the setup loss come from global-route
   detours in the two hot squares; lower cell cover there, judged at
   global route, comes next.
