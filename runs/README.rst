@@ -130,6 +130,9 @@ V10   F9's, whole sign-off      90,095   sign-off      -123.0    -8.61       +2.
 W8    F9's views                90,095   views         --        --          --        --        --    --        2026-12-24-eco-swap
 G17   C15's, first route        90,095   global route  -234.5    -50.7       -62       0         --    --        2026-12-24-eco-swap
 G18   as G17, critical nets     90,095   global route  -234.5    -50.7       -62       0         --    --        2026-12-24-eco-swap
+P22   as P21, routability       90,095   placement     -140.8    -20.9       --        --        --    --        2026-12-25-routability
+C16   P22's                     90,095   clock tree    -90.5     -8.31       +4.9      --        --    --        2026-12-25-routability
+G19   C16's                     90,095   global route  -169.8    -14.3       -134      0         --    --        2026-12-25-routability
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
