@@ -133,6 +133,9 @@ G18   as G17, critical nets     90,095   global route  -234.5    -50.7       -62
 P22   as P21, routability       90,095   placement     -140.8    -20.9       --        --        --    --        2026-12-25-routability
 C16   P22's                     90,095   clock tree    -90.5     -8.31       +4.9      --        --    --        2026-12-25-routability
 G19   C16's                     90,095   global route  -169.8    -14.3       -134      0         --    --        2026-12-25-routability
+P23   as P21, density 0.62      90,095   placement     -109.4    -17.0       --        --        --    --        2026-12-25-routability
+C17   P23's                     90,095   clock tree    -101.4    -11.5       +4.6      --        --    --        2026-12-25-routability
+G20   C17's                     90,095   global route  -112.9    -8.67       -133      0         --    --        2026-12-25-routability
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
