@@ -99,6 +99,11 @@ DRT_ALLOW_MARKERS    ?= 1
 
 ECO_SETUP_MARGIN     ?= 5
 ECO_HOLD_MARGIN      ?= 5
+# Hold is repaired first by delay cells at the failing endpoints, up to
+# ECO_HOLD_PAD_PASSES rounds, and then by the resizer for what is left
+# (flow/lib/holdpad.tcl); 0 leaves it all to the resizer, as runs H4 and
+# earlier did.
+ECO_HOLD_PAD_PASSES  ?= 3
 # Pins of unchanged cells that face a new, resized or moved cell across at
 # most ECO_EDGE_GAP um of their row, within ECO_EDGE_REACH um of that edge,
 # are routed afresh (flow/eco.tcl). Four sites of gap; the two stopped pins
@@ -158,7 +163,7 @@ VIEWS_DIR            ?= build/views
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS CTS_GATE_DIRECT CTS_GATE_SPAN CTS_GATE_REACH CTS_GATE_CELL CTS_UNGATED_BUFFER AXI_TRUNK AXI_TRUNK_OFFSET \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
   CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
 
@@ -169,7 +174,7 @@ CTS_SETTINGS     = $(KIT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SYNC_FIRST_STAGE
 GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION HOLD_MARGIN HOLD_SHIFT_PATHS \
   GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS DRT_ALLOW_MARKERS
-ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
+ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
 SWAP_SETTINGS    = $(KIT_SETTINGS) ECO_SETUP_MARGIN SWAP_PASSES SWAP_CLOCK_SLEW
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
 RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
@@ -219,7 +224,7 @@ $(PNR_DIR)/6_route.odb: $(STAMP_DIR)/6_route.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/6_route.log flow/drt.tcl
 
 # The ECO reads the routed database's own extraction.
-$(STAMP_DIR)/6_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb FORCE
+$(STAMP_DIR)/6_rcx.sha: flow/rcx.tcl flow/lib/names.tcl flow/lib/routed.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb FORCE
 	$(call stamp,$(RCX_SETTINGS))
 
 $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
@@ -227,7 +232,7 @@ $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
 
 # The repair and the route are two sessions, so that a stopped route starts
 # again without the repair, and the route holds no timing data.
-$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
+$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/holdpad.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(PNR_DIR)/7_eco_edit.odb: $(STAMP_DIR)/7_eco_edit.sha
@@ -252,13 +257,13 @@ swap-gate-fails: $(PNR_DIR)/2_pdn.odb
 
 # The ECO's routed database is extracted again, and its threshold swaps are
 # timed on that extraction.
-$(STAMP_DIR)/7_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb FORCE
+$(STAMP_DIR)/7_rcx.sha: flow/rcx.tcl flow/lib/names.tcl flow/lib/routed.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb FORCE
 	$(call stamp,$(RCX_SETTINGS))
 
 $(PNR_DIR)/7_eco.spef: $(STAMP_DIR)/7_rcx.sha
 	RCX_STAGE=7_eco $(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_rcx.log flow/rcx.tcl
 
-$(STAMP_DIR)/7_swap.sha: flow/eco_swap.tcl flow/lib/names.tcl flow/lib/wires.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef FORCE
+$(STAMP_DIR)/7_swap.sha: flow/eco_swap.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/wires.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef FORCE
 	$(call stamp,$(SWAP_SETTINGS))
 
 $(PNR_DIR)/7_swap.odb: $(STAMP_DIR)/7_swap.sha
@@ -270,7 +275,7 @@ $(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/lib/names.tcl flow/stream_gds.py
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds &: $(STAMP_DIR)/8_finish.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/8_finish.log flow/finish.tcl
 
-$(STAMP_DIR)/9_rcx.sha: flow/rcx.tcl flow/lib/names.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
+$(STAMP_DIR)/9_rcx.sha: flow/rcx.tcl flow/lib/names.tcl flow/lib/routed.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb FORCE
 	$(call stamp,$(RCX_SETTINGS))
 
 $(PNR_DIR)/final.spef $(PNR_DIR)/rc/final.nets.csv $(PNR_DIR)/endpoints/final.txt &: $(STAMP_DIR)/9_rcx.sha
@@ -369,7 +374,7 @@ VIEW_CORNERS = ss tt ff
 VIEW_MODES   = func shift
 VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
-VIEWS_TCL    = flow/views.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
+VIEWS_TCL    = flow/views.tcl flow/lib/routed.tcl $(BACKEND_TCL) $(PNR_DIR)/final.odb
 
 views: $(VIEW_FILES)
 
@@ -381,7 +386,7 @@ $(STAMP_DIR)/views_abstract.sha: $(VIEWS_TCL) FORCE
 $(VIEWS_DIR)/$(TOP).lef: $(STAMP_DIR)/views_abstract.sha
 	VIEW=abstract $(OPENROAD_RUN) -log $(PNR_DIR)/logs/views_abstract.log flow/views.tcl
 
-$(STAMP_DIR)/views_sdc_%.sha: $(VIEWS_TCL) constraints/$(TOP)_%.sdc FORCE
+$(STAMP_DIR)/views_sdc_%.sha: $(VIEWS_TCL) $(PNR_DIR)/final.spef constraints/$(TOP)_%.sdc FORCE
 	$(call stamp,$(KIT_SETTINGS) VIEWS_DIR)
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(STAMP_DIR)/views_sdc_%.sha

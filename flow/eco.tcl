@@ -5,14 +5,12 @@
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] lib names.tcl]
 
-set ::clock_tree_built 1
-load_corners 6_route
-# The names that the routed database's SPEF was written with (flow/rcx.tcl).
-give_spef_names
-set_propagated_clock [all_clocks]
-set spef [need_file [file join [setting PNR_DIR] 6_route.spef]]
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+source [file join [file dirname [info script]] lib routed.tcl]
+source [file join [file dirname [info script]] lib holdpad.tcl]
+
+# The names that the routed database's SPEF was written with (flow/rcx.tcl),
+# its extraction, and then the constraints (flow/lib/routed.tcl).
+load_routed_corners 6_route [file join [setting PNR_DIR] 6_route.spef]
 set block [ord::get_db_block]
 
 stage_figures 7_eco_start
@@ -61,7 +59,36 @@ repair_design_scan_free
 unset_case_analysis [get_ports scan_en]
 puts [format "eco: %d pins over their slew limit after repair_design" [sta::max_slew_violation_count]]
 set_case_analysis 0 [get_ports scan_en]
+# Hold: delay cells at the failing endpoints first (flow/lib/holdpad.tcl),
+# then the resizer's repair for what is left.
+set pads [pad_hold_endpoints [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN] [setting ECO_HOLD_PAD_PASSES]]
 repair_stage [setting ECO_SETUP_MARGIN] 0 [setting ECO_HOLD_MARGIN]
+
+# The resizer's own delay cells, with the worst setup slack through each
+# (scan_en free): one with little slack sits ahead of a long path, as
+# hold60851 of run H4 did. They are listed, not removed, since removing one
+# reopens its hold miss.
+set resizer_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [string match hold_pad_* $name]} continue
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  lappend resizer_cells $name
+}
+unset_case_analysis [get_ports scan_en]
+set tight {}
+foreach name $resizer_cells {
+  set slack [setup_slack_ps $name/Y]
+  if {$slack < 3 * [setting ECO_SETUP_MARGIN]} {
+    lappend tight [list $name $slack]
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $pads delay cells at endpoints, [llength $resizer_cells] from the resizer;\
+  [llength $tight] of the resizer's with under [expr {3 * [setting ECO_SETUP_MARGIN]}] ps of setup slack through them"
+foreach item [lrange [lsort -real -index 1 $tight] 0 19] {
+  puts [format "  %-24s %8.1f ps" {*}$item]
+}
 
 set changed {}
 foreach inst [$block getInsts] {

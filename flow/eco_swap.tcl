@@ -28,14 +28,10 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] lib names.tcl]
 source [file join [file dirname [info script]] lib wires.tcl]
 
+source [file join [file dirname [info script]] lib routed.tcl]
+
 set from [setting SWAP_FROM]
-set ::clock_tree_built 1
-load_corners $from
-give_spef_names
-set_propagated_clock [all_clocks]
-set spef [need_file [file join [setting PNR_DIR] $from.spef]]
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+load_routed_corners $from [file join [setting PNR_DIR] $from.spef]
 set block [ord::get_db_block]
 
 stage_figures 7_swap_start

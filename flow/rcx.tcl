@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] lib names.tcl]
+source [file join [file dirname [info script]] lib routed.tcl]
 
 set stage [setting RCX_STAGE]
 read_db [need_file [stage_path $stage]]
@@ -11,12 +12,7 @@ read_db [need_file [stage_path $stage]]
 give_spef_names
 read_slow_libs
 apply_cell_list
-# Port delays refer to the mean register arrival only once the tree is
-# marked built; without it, outputs lost the whole insertion delay.
-set ::clock_tree_built 1
-read_constraints [setting SDC_FUNC]
 set_kit_rc
-set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -74,7 +70,10 @@ set spef [file join [setting PNR_DIR] $stage.spef]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [need_file [setting RCX_RULES]]
 write_spef $spef
-read_spef $spef
+# The constraints follow the extraction (flow/lib/routed.tcl). Port delays
+# refer to the mean register arrival only once the tree is marked built;
+# without it, outputs lost the whole insertion delay.
+read_extraction_then_constraints $spef {""}
 
 # ----------------------------------------------------------------------------
 # Net RC table

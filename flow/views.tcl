@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] lib routed.tcl]
 
 # VIEW is abstract, sdc, liberty or spef. A constraint file is written for
 # one mode (VIEW_MODE), a timing model and parasitics for one corner
@@ -86,13 +87,16 @@ if {$view eq "abstract"} {
 # The port delays refer to the register nearest the mean clock arrival,
 # which at_mean_arrival of the sign-off command's sdc.tcl finds on the built
 # tree. The written file names that register's clock pin, so it reads
-# without sdc.tcl.
+# without sdc.tcl. The arrivals are those of the final extraction at SS,
+# read ahead of the constraints as sign-off reads them (flow/lib/routed.tcl);
+# without it the register was chosen on unloaded clock wires.
 if {$view eq "sdc"} {
   set mode [setting VIEW_MODE]
   read_slow_libs
   apply_cell_list
-  set ::clock_tree_built 1
-  read_constraints [need_file constraints/${top}_$mode.sdc]
+  set_kit_rc
+  read_extraction_then_constraints [need_file [file join [setting PNR_DIR] final.spef]] {""} \
+    [need_file constraints/${top}_$mode.sdc]
   write_sdc -no_timestamp -digits 3 [file join $views ${top}_$mode.sdc]
   exit
 }
@@ -148,10 +152,7 @@ foreach line [split $text \n] {
 }
 close $channel
 
-set ::clock_tree_built 1
-read_constraints $model_sdc
-set_propagated_clock [all_clocks]
-read_spef [need_file [file join $views ${top}_$corner.spef]]
+read_extraction_then_constraints [need_file [file join $views ${top}_$corner.spef]] {""} $model_sdc
 report_port_registers $corner
 
 set_clock_latency -source 0 [all_clocks]
