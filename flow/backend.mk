@@ -113,6 +113,11 @@ ECO_EDGE_REACH       ?= 0.27
 # The ECO routes the whole block again from its guides (flow/eco.tcl): its
 # incremental route did not converge (run H3). First run with 1: H4.
 ECO_ROUTE_ALL        ?= 1
+# The ECO's route is bounded apart from the detailed route's, so that more
+# rounds there leave 6_route as it is. H4 stopped at eleven rounds (0 to 10)
+# with 1,251 markers, still falling by a quarter a round (2,142, 1,711,
+# 1,251) at 5 to 8 minutes a round on 10 threads.
+ECO_DRT_ITERATIONS   ?= 13
 
 # Setup repair on the extracted wires takes the worst path, 50 passes at
 # most, as global route does (run G13: -157 to -114 ps, mostly by threshold
@@ -163,7 +168,7 @@ VIEWS_DIR            ?= build/views
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS CTS_GATE_DIRECT CTS_GATE_SPAN CTS_GATE_REACH CTS_GATE_CELL CTS_UNGATED_BUFFER AXI_TRUNK AXI_TRUNK_OFFSET \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
   CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_DRT_ITERATIONS ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
 
@@ -239,7 +244,7 @@ $(PNR_DIR)/7_eco_edit.odb: $(STAMP_DIR)/7_eco_edit.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco.log flow/eco.tcl
 
 $(STAMP_DIR)/7_eco.sha: flow/eco_route.tcl $(BACKEND_TCL) $(PNR_DIR)/7_eco_edit.odb FORCE
-	$(call stamp,$(DRT_SETTINGS))
+	$(call stamp,$(DRT_SETTINGS) ECO_DRT_ITERATIONS)
 
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
 	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_eco_route.log flow/eco_route.tcl

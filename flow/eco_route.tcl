@@ -77,7 +77,7 @@ if {$unrouted == 0} {
   exit
 }
 
-set route_options [list -droute_end_iter [setting DRT_ITERATIONS] \
+set route_options [list -droute_end_iter [setting ECO_DRT_ITERATIONS] \
   -output_drc [file join [setting PNR_DIR] reports 7_eco_drc.rpt] -verbose 1]
 
 # When the router still stops with DRT-1231, the pins that it names lose
