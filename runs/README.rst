@@ -136,6 +136,12 @@ G19   C16's                     90,095   global route  -169.8    -14.3       -13
 P23   as P21, density 0.62      90,095   placement     -109.4    -17.0       --        --        --    --        2026-12-25-routability
 C17   P23's                     90,095   clock tree    -101.4    -11.5       +4.6      --        --    --        2026-12-25-routability
 G20   C17's                     90,095   global route  -112.9    -8.67       -133      0         --    --        2026-12-25-routability
+H5    R6's, ECO, hold pads      90,095   ECO           -75.6     -6.21       +5        --        1043  --        2026-12-25-hold-pads
+X5    H5's, five rounds         90,095   swap          -110.7    -2.26       +1.3      --        --    --        2026-12-25-hold-pads
+F10   X5's, extracted           90,095   finish        -110.7    -2.26       +16.9     --        1043  18,305    2026-12-25-hold-pads
+V11   F10's, whole sign-off     90,095   sign-off      -110.7    -2.26       +1.3      --        4     18,160    2026-12-25-hold-pads
+W9    F10's views               90,095   views         --        --          --        --        --    --        2026-12-25-hold-pads
+H6    G20's, ECO edit, trial    90,095   ECO           -82.6     -1.95       -4.1      --        --    --        2026-12-25-hold-pads
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
