@@ -113,6 +113,16 @@ ECO_EDGE_REACH       ?= 0.27
 # The ECO routes the whole block again from its guides (flow/eco.tcl): its
 # incremental route did not converge (run H3). First run with 1: H4.
 ECO_ROUTE_ALL        ?= 1
+# The stage the ECO repairs: the detailed route, timed on its extraction
+# (6_route), or the global route, timed on its estimate (5_grt). The ECO's
+# whole route replaces the detailed route's wires in either case, and its
+# own timing after repair (-75.6 ps on R6's extraction) did not survive
+# them (-128.2 ps in sign-off V8, run H4).
+ECO_FROM             ?= 6_route
+# The clock-path slew limit of the func SDC at SS, in ps, over which the ECO
+# gives a register clock pin's buffer a larger size (flow/eco.tcl).
+ECO_CLOCK_SLEW       ?= 75
+ECO_INPUTS = $(PNR_DIR)/$(ECO_FROM).odb $(if $(filter 6_route,$(ECO_FROM)),$(PNR_DIR)/6_route.spef)
 # The ECO's route is bounded apart from the detailed route's, so that more
 # rounds there leave 6_route as it is. H4 stopped at eleven rounds (0 to 10)
 # with 1,251 markers, still falling by a quarter a round (2,142, 1,711,
@@ -168,7 +178,7 @@ VIEWS_DIR            ?= build/views
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS CTS_GATE_DIRECT CTS_GATE_SPAN CTS_GATE_REACH CTS_GATE_CELL CTS_UNGATED_BUFFER AXI_TRUNK AXI_TRUNK_OFFSET \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
   CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_DRT_ITERATIONS ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_FROM ECO_CLOCK_SLEW ECO_DRT_ITERATIONS ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
 
@@ -179,7 +189,7 @@ CTS_SETTINGS     = $(KIT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SYNC_FIRST_STAGE
 GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION HOLD_MARGIN HOLD_SHIFT_PATHS \
   GRT_SETUP_MARGIN GRT_SETUP_PASSES GRT_HOLD_REPAIR
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS DRT_ALLOW_MARKERS
-ECO_SETTINGS     = $(DRT_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
+ECO_SETTINGS     = $(DRT_SETTINGS) ECO_FROM ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_PAD_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
 SWAP_SETTINGS    = $(KIT_SETTINGS) ECO_SETUP_MARGIN SWAP_PASSES SWAP_CLOCK_SLEW
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
 RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
@@ -237,7 +247,7 @@ $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
 
 # The repair and the route are two sessions, so that a stopped route starts
 # again without the repair, and the route holds no timing data.
-$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/holdpad.tcl $(BACKEND_TCL) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef FORCE
+$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/holdpad.tcl $(BACKEND_TCL) $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(PNR_DIR)/7_eco_edit.odb: $(STAMP_DIR)/7_eco_edit.sha

@@ -36,3 +36,21 @@ proc load_routed_corners {stage spef} {
   give_spef_names
   read_extraction_then_constraints [need_file $spef] {ss ff}
 }
+
+# Both corners of a globally routed stage, with the global route's estimate
+# read ahead of the constraints, as the extraction is in load_routed_corners.
+# The resizer estimates the nets that repair changes from then on.
+proc load_estimated_corners {stage} {
+  read_db [need_file [stage_path $stage]]
+  read_corner_libs
+  apply_cell_list
+  set_kit_rc
+  give_spef_names
+  if {![grt::have_routes]} {
+    fail "$stage holds no global routes to estimate from"
+  }
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_constraints [setting SDC_FUNC]
+  set_propagated_clock [all_clocks]
+}
