@@ -247,7 +247,7 @@ $(PNR_DIR)/6_route.spef: $(STAMP_DIR)/6_rcx.sha
 
 # The repair and the route are two sessions, so that a stopped route starts
 # again without the repair, and the route holds no timing data.
-$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/holdpad.tcl $(BACKEND_TCL) $(ECO_INPUTS) FORCE
+$(STAMP_DIR)/7_eco_edit.sha: flow/eco.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/holdpad.tcl flow/lib/clock_sizes.tcl $(BACKEND_TCL) $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(PNR_DIR)/7_eco_edit.odb: $(STAMP_DIR)/7_eco_edit.sha
