@@ -69,8 +69,9 @@ wdata_in[15]``, -1.7 ps after the pads, and ``u_pipe1.ret_word[44]`` and
 3 Run H5: the ECO with pads
 ===========================
 
-``make THREADS=10 rcx`` at commit af5278a, on the build that held R6 and
-H4, extracted R6 again (``6_rcx``; its figures equal the earlier
+``make THREADS=10 rcx``, on the build that held R6 and H4, started at
+commit 07a5b40 and was started again at af5278a, which adds only the
+route's bound, as the route began; it extracted R6 again (``6_rcx``; its figures equal the earlier
 extraction's: -119.5 ps, -23.07 ns, hold -47.2 ps at SS) and ran the ECO
 (598 s) and its route. The ECO's figures, against H4's:
 
