@@ -1,18 +1,22 @@
 # ============================================================================
-# clock_sizes.tcl : larger clock buffers for register clock pins over the limit
+# clock_sizes.tcl : larger clock drivers for register clock pins over the limit
 # ============================================================================
 
-# Clock buffers whose register clock pins are over the clock-path limit of
-# the func SDC at SS (ECO_CLOCK_SLEW ps) take a buffer of their threshold
-# with at least twice their drive: repair_design leaves the tree alone,
-# and the swap stage can only change a threshold, which took
-# u_pipe0.u_dec.head_hot[109]/CLK from 100.7 ps at SS to 81.2 ps at TT
-# against 60 (runs X4, V10). Clock gates keep their size. The limit is in
-# ps; returns the number of buffers resized. A probe session on G20's
-# global route with a limit of 38 ps took five BUFx4 to BUFx8 and left
-# the clock gates and the macros' BUFx16f, which have no larger size.
+# Clock buffers and clock gates whose register clock pins are over the
+# clock-path limit at SS (ECO_CLOCK_SLEW ps) take a cell of their kind and
+# threshold with at least twice their drive, or the largest of the kind
+# where none is: repair_design leaves the tree alone, and the swap stage can
+# only change a threshold, which took u_pipe0.u_dec.head_hot[109]/CLK from
+# 100.7 ps at SS to 81.2 ps at TT against 60 (runs X4, V10). The limit is in
+# ps; returns the number of drivers resized. A probe session on G20's
+# global route with a limit of 38 ps took five BUFx4 to BUFx8 and left the
+# macros' BUFx16f, which have no larger size. The ECO of run H7 found the
+# clock gate of u_pipe1.u_dec.entries_of[77] (ICGx4) at 83.3 ps at SS and
+# left it, as gates then kept their size; ICGx8DC has twice its drive on
+# twice its width.
 proc upsize_clock_drivers {limit} {
   set clock_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+  set gate_sizes  {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
   set clock_drivers {}
   set resized 0
   foreach pin [all_registers -clock_pins] {
@@ -37,23 +41,32 @@ proc upsize_clock_drivers {limit} {
   }
   foreach name $clock_drivers {
     set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
-      puts "eco: clock driver $name ($master) is not a buffer of the list, left as it is"
+    if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+      set sizes $clock_sizes
+    } elseif {[regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+      set sizes $gate_sizes
+    } else {
+      puts "eco: clock driver $name ($master) is neither a buffer nor a gate of the lists, left as it is"
       continue
     }
-    regexp {x([0-9]+)} $size -> drive
+    set drive [cell_drive $size]
     set larger ""
-    foreach candidate $clock_sizes {
-      regexp {x([0-9]+)} $candidate -> candidate_drive
-      if {$candidate_drive < 2 * $drive} continue
+    set largest ""
+    foreach candidate $sizes {
+      set candidate_drive [cell_drive $candidate]
+      if {$candidate_drive <= $drive} continue
       set cell [get_lib_cells -quiet */${candidate}_ASAP7_75t_$vt]
-      if {[llength $cell] > 0 && "${candidate}_ASAP7_75t_$vt" ni $::kit_dont_use} {
-        set larger [lindex $cell 0]
-        break
+      if {[llength $cell] == 0 || "${candidate}_ASAP7_75t_$vt" in $::kit_dont_use} continue
+      set largest [lindex $cell 0]
+      if {$larger eq "" && $candidate_drive >= 2 * $drive} {
+        set larger $largest
       }
     }
     if {$larger eq ""} {
-      puts "eco: clock driver $name ($master) has no larger buffer, left as it is"
+      set larger $largest
+    }
+    if {$larger eq ""} {
+      puts "eco: clock driver $name ($master) has no larger cell, left as it is"
       continue
     }
     replace_cell [get_cells $name] $larger
@@ -61,4 +74,15 @@ proc upsize_clock_drivers {limit} {
     puts "eco: clock driver $name from $master to [get_name $larger]"
   }
   return $resized
+}
+
+# The drive of a kit cell name's size field: BUFx12f 12, ICGx2p67DC 2.67.
+proc cell_drive {size} {
+  if {![regexp {x([0-9]+)(?:p([0-9]+))?} $size -> whole fraction]} {
+    error "cell_drive: no drive in $size"
+  }
+  if {$fraction eq ""} {
+    return $whole
+  }
+  return [expr {$whole + double("0.$fraction")}]
 }
