@@ -1247,15 +1247,17 @@ netlist, with their derivation.
      - the outline of section 7.1; empty rows derive a new outline from the
        netlist's area
    * - placement
-     - ``PLACE_DENSITY`` 0.70 of the padded area, each cell padded by one
-       site on both sides (``PLACE_PAD_SITES``), timing-driven, margin
-       90 ps
+     - ``PLACE_DENSITY`` 0.62 of the padded area, which the placer raises
+       to its uniform density of 0.63, each cell padded by one site on
+       both sides (``PLACE_PAD_SITES``), timing-driven, margin 90 ps
      - the repairs after global placement grew the cell area by 25 to 40%
        in the critical logic, and the decoder and queue-state areas reached
        80% cover, where the router's markers lay (run R2); one site on each
        side adds about 18% to the average cell and more to the small cells
        of that logic, so the cells cover about 59% of each area before
-       repair; the margin of section 8.2
+       repair; spreading to the uniform density thinned the global route's
+       overflow in the two hot areas by a third and the router's markers
+       from 1,028 to 278 (runs G20, H7, V12); the margin of section 8.2
    * - every legalization
      - one free site on the right of each cell (``DETAIL_PAD_SITES``)
      - both placements of the current netlist, with and without it,

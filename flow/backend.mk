@@ -117,11 +117,16 @@ ECO_ROUTE_ALL        ?= 1
 # (6_route), or the global route, timed on its estimate (5_grt). The ECO's
 # whole route replaces the detailed route's wires in either case, and its
 # own timing after repair (-75.6 ps on R6's extraction) did not survive
-# them (-128.2 ps in sign-off V8, run H4).
-ECO_FROM             ?= 6_route
-# The clock-path slew limit of the func SDC at SS, in ps, over which the ECO
-# gives a register clock pin's buffer a larger size (flow/eco.tcl).
-ECO_CLOCK_SLEW       ?= 75
+# them (-128.2 ps in sign-off V8, run H4). From the global route the first
+# detailed route is left out, and the ECO's own -82.6 ps came out at
+# -77.2 ps on its routed wires (H7).
+ECO_FROM             ?= 5_grt
+# The clock-pin slew at SS, in ps, over which the ECO gives a register clock
+# pin's buffer or clock gate a larger size (flow/lib/clock_sizes.tcl).
+# Sign-off's limit is 60 ps at TT: the gate pin that H7 left read 83.3 ps on
+# the global route's estimate, 86.1 ps at SS on its routed wires and
+# 68.2 ps at TT (V12), so 60 ps at TT is about 73 ps at SS on the estimate.
+ECO_CLOCK_SLEW       ?= 70
 ECO_INPUTS = $(PNR_DIR)/$(ECO_FROM).odb $(if $(filter 6_route,$(ECO_FROM)),$(PNR_DIR)/6_route.spef)
 # The ECO's route is bounded apart from the detailed route's, so that more
 # rounds there leave 6_route as it is. H4 stopped at eleven rounds (0 to 10)

@@ -90,8 +90,13 @@ PLACE_ONLY_GOALS         = test ci function kit synth floorplan pdn place check-
 # placement therefore pads every cell by PLACE_PAD_SITES sites on each side,
 # which weighs most on the small cells of that logic, and spreads to the
 # padded density; every legalization keeps DETAIL_PAD_SITES free sites on
-# each cell's right for pin access.
-PLACE_DENSITY            ?= 0.70
+# each cell's right for pin access. A target of 0.62 in place of 0.70 thinned
+# the hot squares' global-route overflow (G20: 101 M3 tiles over capacity
+# against 149) at no setup cost, and the whole run on it (H7, V12) left 278
+# router markers against 1,028 and -71.8 ps against -110.7 ps. The placer
+# raises any target under its uniform density, 0.63 here with the padding,
+# to that density (GPL-0302), so 0.56 placed as 0.62 did (P24).
+PLACE_DENSITY            ?= 0.62
 PLACE_PAD_SITES          ?= 1
 DETAIL_PAD_SITES         ?= 1
 PIN_PAD_DENSITY          ?= 56
