@@ -142,6 +142,14 @@ F10   X5's, extracted           90,095   finish        -110.7    -2.26       +16
 V11   F10's, whole sign-off     90,095   sign-off      -110.7    -2.26       +1.3      --        4     18,160    2026-12-25-hold-pads
 W9    F10's views               90,095   views         --        --          --        --        --    --        2026-12-25-hold-pads
 H6    G20's, ECO edit, trial    90,095   ECO           -82.6     -1.95       -4.1      --        --    --        2026-12-25-hold-pads
+H7    G20's, ECO, whole route   90,095   ECO           -82.6     -1.95       -4.1      --        277   --        2026-12-25-thin-placement
+X6    H7's, five rounds         90,095   swap          -71.8     -0.45       -10.7     --        --    --        2026-12-25-thin-placement
+F11   X6's, extracted           90,095   finish        -71.8     -0.45       +14.3     --        277   18,523    2026-12-25-thin-placement
+V12   F11's, whole sign-off     90,095   sign-off      -71.8     -0.45       -10.5     --        3     18,378    2026-12-25-thin-placement
+W10   F11's views               90,095   views         --        --          --        --        --    --        2026-12-25-thin-placement
+P24   as P23, density 0.56      90,095   placement     -109.4    -17.0       --        --        --    --        2026-12-25-thin-placement
+C18   P24's                     90,095   clock tree    -101.4    -11.5       +4.6      --        --    --        2026-12-25-thin-placement
+G21   C18's                     90,095   global route  -112.9    -8.67       -133      0         --    --        2026-12-25-thin-placement
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
@@ -163,7 +171,11 @@ extracted wires, before the ECO's route. X1 to X4 are the swap stage's own
 timing on H4's extracted wires; X1's and X2's figures are those of nets
 whose wires ``repair_timing`` had destroyed, timed on estimates. V9 was
 stopped when its parasitics check had failed (1,920 nets without wires);
-its figures are those of that run. G17 and G18 are the first global route
+its figures are those of that run. H7's slack and hold are the ECO's own
+timing on G20's global-route estimate, before its route, and X6's the swap
+stage's on H7's extracted wires. P24, C18 and G21 repeat P23, C17 and G20
+figure for figure: the placer raised the target of 0.56 to its uniform
+density, 0.63, as it had raised P23's 0.62. G17 and G18 are the first global route
 of ``flow/grt.tcl`` alone, before its repairs. P2's overflow comes from a trial global route of
 its placed database. R1's
 DRC figure is the detailed router's marker count after its round 8, while it
