@@ -107,24 +107,33 @@ foreach item [lrange [lsort -real -index 1 $tight] 0 19] {
   puts [format "  %-24s %8.1f ps" {*}$item]
 }
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+# Legalizes the cells that are new or have another master than in the dict
+# kept (name to master and location), with every other placed cell locked
+# where it stands; returns the new or changed cells.
+proc legalize_changed {kept} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $kept $name] && [lindex [dict get $kept $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
     }
-  } else {
-    lappend changed $inst
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  check_placement
+  return $changed
 }
-check_placement
+
+set changed [legalize_changed $before]
 
 # Every net on a new, resized or moved cell is routed again.
 set nets {}
@@ -265,6 +274,30 @@ if {$setup_passes > 0} {
   set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: %d cells swapped; worst setup %.1f ps, worst hold %.1f ps with scan_en free, after the swaps" \
     $swapped [expr {[worst_slack max] * 1e12}] [expr {$hold * 1e12}]]
+
+  # The swaps speed up short paths too: in run H7 they left the ren_in pins
+  # of pipe 1's write-queue register files at +1.2 and +5.9 ps after the
+  # pads had passed them, and its route moved those two by -12 ps (sign-off
+  # V12: -10.5 ps at FF). A last round of pads (ECO_HOLD_LATE_PASSES) takes
+  # the endpoints under the hold margin after the swaps, in an incremental
+  # global route of its own, so that the new nets have guides.
+  set late_passes [setting ECO_HOLD_LATE_PASSES]
+  if {$late_passes > 0 && $hold * 1e12 < [setting ECO_HOLD_MARGIN]} {
+    set kept [dict create]
+    foreach inst [$block getInsts] {
+      dict set kept [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    set late [pad_hold_endpoints [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN] $late_passes hold_pad_late]
+    legalize_changed $kept
+    global_route -end_incremental
+    global_connect
+    unset_case_analysis [get_ports scan_en]
+    set hold [worst_slack min]
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "eco: %d delay cells at endpoints after the swaps; worst setup %.1f ps, worst hold %.1f ps with scan_en free" \
+      $late [expr {[worst_slack max] * 1e12}] [expr {$hold * 1e12}]]
+  }
 }
 
 # With ECO_ROUTE_ALL every signal and clock net loses its wire and the

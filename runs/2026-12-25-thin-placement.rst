@@ -183,7 +183,40 @@ a thinner one needs less padding, a larger outline or local screens.
   limit becomes 70 ps at SS: sign-off's 60 ps at TT was 68.2 ps where the
   same pin read 86.1 ps at SS on its routed wires and 83.3 ps on the
   global route's estimate.
-- Not yet in the flow: a last round of hold pads after the ECO's setup
-  swaps, for the endpoints left under the margin after them (the two
-  ``ren_in`` pins above, and ``s_axi_rdata_reg[30]/SI`` at -4.1 ps in the
-  ECO's timing).
+- A last round of hold pads after the ECO's setup swaps
+  (``ECO_HOLD_LATE_PASSES = 2``), for the endpoints left under the margin
+  after them, in an incremental global route of its own (section 8).
+
+8 Hold pads after the swaps (probe on G21)
+==========================================
+
+The ECO's setup swaps run after the incremental global route of its
+edits has ended, since swaps inside it had stopped OpenROAD (record
+``2026-12-24-eco-whole-route``); the pads run before them. The ECO now
+opens a second incremental global route after the swaps, pads the
+endpoints under the hold margin there, legalizes the new cells with every
+other cell locked, and ends it, so that the new nets have guides for the
+whole route. In the third work tree (G21, equal to G20), ``make
+THREADS=10 PLACE_DENSITY=0.56 build/pnr/7_eco_edit.odb`` with the flow of
+this record ran the ECO alone (525 s): the clock sizing took three
+ICGx4 gates to ICGx8DC at the 70 ps limit (``u_pipe1.u_dec.g_queue[77]``,
+``g_queue[24]`` and ``u_pipe1.u_qst.g_newest[9]``); the first pads, 863
+cells in three rounds; 1,792 swaps to -82.6 ps and -4.1 ps of hold, as in
+H7; then three endpoints under the 5 ps margin, each padded with an
+HB1xp67 (``s_axi_rdata_reg[30]/SI``, ``u_pipe1.u_wq.u_low...ren_in`` and
+``u_pipe0.u_pft.g_slot[0]...raddr_in[3]``), which left hold at +5.0 ps
+and setup at -82.6 ps in the ECO's timing, without a fault in the second
+incremental global route. Its route was not run.
+
+This does not by itself close V12's hold misses. The hold path to
+``u_pipe1.u_wq.u_high...ren_in`` that the ECO saw at +5.9 ps starts at the
+register ``u_pipe1.u_wq.stored[5]``; the one that fails in V12 starts at
+the port ``lmw1_ready``, whose input delay counts from the clock arrival of
+the port registers' reference register, so the port path fell from at
+least +5.9 ps (the endpoint's worst in the ECO's timing) to -6.3 ps. The
+register file's clock pin arrives 27 ps later on the global route's
+estimate than on the routed wires (321.6 against 294.5 ps at FF), and the
+reference register's arrival moves by a different amount; the median
+endpoint moved by -0.1 ps and the 1st percentile by -3.7 ps. Raising the margin for every endpoint would pad about 1,450
+more endpoints between 5 and 8 ps; a pad on the routed database, with
+the few touched nets routed again, is the cure that follows the cause.

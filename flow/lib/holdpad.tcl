@@ -71,7 +71,7 @@ proc setup_slack_ps {pin_name} {
   return $slack
 }
 
-proc pad_hold_endpoints {setup_margin hold_margin passes} {
+proc pad_hold_endpoints {setup_margin hold_margin passes {prefix hold_pad}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set padded 0
@@ -116,7 +116,7 @@ proc pad_hold_endpoints {setup_margin hold_margin passes} {
       insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
         -load_pins [get_pins $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_pad_$count -net_name hold_pad_${count}_net
+        -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
       incr done
     }
     incr padded $done
