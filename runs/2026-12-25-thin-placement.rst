@@ -157,8 +157,13 @@ Three misses are new or moved:
   pin then read 69.4 ps at SS on the estimate.
 - The worst slew pins are now the inputs of the axi_clk trunk's buffers
   (``clkbuf_0_clk_axi_trunk_056418/A`` 219 ps, ``clk_axi_trunk_156480/A``
-  191 ps, nearly the same at every corner, so set by the wire); not
-  investigated.
+  191 ps, nearly the same at every corner, so set by the wire). A query of
+  F11's database found the trunk's last buffer ``clk_axi_trunk_456483``
+  (BUFx16f at x 98.6, y 84.0 um) driving the axi_clk tree's root
+  ``clkbuf_0_clk_axi_trunk_056418`` at x 23.1, y 37.0 um, about 122 um of
+  wire without a repeater, and the trunk's first stage spanning 64 um (x
+  4.4 to 68.5 um). The trunk's shape comes from the tree stage
+  (``flow/cts.tcl``), so its cure reruns from the tree.
 
 6 A placement at density 0.56 (P24, C18, G21)
 ==============================================
