@@ -15,7 +15,9 @@
 #      SLVT, kept only if hold is no worse than before or still met;
 #   2. the drivers of data pins over their slew limit, LVT to SLVT;
 #   3. every LVT or RVT cell on the worst path of each endpoint under the
-#      setup margin, a round at a time.
+#      setup margin, a round at a time;
+#   4. slower thresholds on the fastest path of each endpoint under the
+#      hold margin, where the setup margin allows.
 #
 # Then every swapped cell on a failing hold path goes back to its old
 # master, until hold is as good as before or met, and the SLVT share is held
@@ -283,27 +285,146 @@ for {set round 1} {$round <= [setting SWAP_PASSES]} {incr round} {
 # clock drivers apart (pass 1 judged them).
 for {set round 1} {$round <= 10} {incr round} {
   if {[hold_worst] >= $hold_floor} break
-  set paths [scan_free {
-    find_timing_paths -path_delay min -slack_max [expr {$hold_floor * 1e12}] -group_path_count 2000 -endpoint_path_count 1
-  }]
-  set back {}
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] != 1} continue
-      set name [get_full_name $cell]
-      if {[dict exists $swapped $name] && $name ni $clock_swaps && $name ni $back} {
-        lappend back $name
+  # The cells are named with scan_free in force: the path objects do not
+  # outlive the case analysis set again after them (a probe on F11 stopped
+  # in the timer when a later pass read them).
+  lassign [scan_free {
+    set back {}
+    set paths [find_timing_paths -path_delay min -slack_max [expr {$hold_floor * 1e12}] \
+                 -group_path_count 2000 -endpoint_path_count 1]
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1} continue
+        set name [get_full_name $cell]
+        if {[dict exists $swapped $name] && $name ni $clock_swaps && $name ni $back} {
+          lappend back $name
+        }
       }
     }
-  }
-  puts "swap: hold round $round: [llength $paths] paths below [format %.1f [expr {$hold_floor * 1e12}]] ps,\
+    list [llength $paths] $back
+  }] path_count back
+  puts "swap: hold round $round: $path_count paths below [format %.1f [expr {$hold_floor * 1e12}]] ps,\
     [llength $back] swapped cells on them go back"
   if {[llength $back] == 0} break
   swap_back $back
 }
 
 kit_hold_slvt_cap
+
+# ----------------------------------------------------------------------------
+# 4. Hold by slower thresholds
+# ----------------------------------------------------------------------------
+
+# An endpoint under the hold margin with scan_en free gets slower cells on
+# its fastest path, from the endpoint back towards the launch: SLVT to
+# LVT, LVT to RVT, one step a cell and a turn, since a swap keeps the
+# footprint and every pin shape while a delay cell would need a new route.
+# On F11, sign-off V12's two hold misses (lmw1_ready to the ren_in pins of
+# pipe 1's write-queue register files, -10.7 and -6.3 ps at FF) each end
+# in a BUFx2 that drives that pin alone, behind an inverter and a buffer
+# that drive the pins only (runs/2026-12-25-thin-placement.rst). A swap
+# stands only if every path through the cell's outputs keeps the setup
+# margin, with scan_en free, so that no endpoint's setup falls under it;
+# registers, macros and clock drivers keep their threshold.
+proc slower_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
+  if {$twin in $::kit_dont_use || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+# The pass runs with scan_en free throughout: every change of the case
+# analysis times the whole block again (about 20 s here), while a swap is
+# timed incrementally. The first form of this pass freed scan_en for each
+# query and took about a minute a swap on H8.
+
+# The worst setup slack in ps of the paths through a cell's outputs, or
+# 1e30 when none is constrained.
+proc output_setup_slack {name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The hold slack in ps at an endpoint pin or port, or 1e30 when no hold
+# path ends there.
+proc endpoint_hold_slack {name} {
+  set object [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+  set ends [find_timing_paths -path_delay min -to $object -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e30
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+set hold_margin [setting SWAP_HOLD_MARGIN]
+set slowed [dict create]
+set refused [dict create]
+unset_case_analysis [get_ports scan_en]
+for {set round 1} {$round <= [setting SWAP_HOLD_PASSES]} {incr round} {
+  # Names first: a swap invalidates the path objects.
+  set work {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 2000 -endpoint_path_count 1] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      set name [get_full_name $cell]
+      if {$name ni $cells} {
+        lappend cells $name
+      }
+    }
+    lappend work [list [get_full_name [$path_end pin]] $cells]
+  }
+  if {[llength $work] == 0} break
+  set done 0
+  foreach item $work {
+    lassign $item end cells
+    foreach name $cells {
+      if {[endpoint_hold_slack $end] >= $hold_margin} break
+      if {[dict exists $refused $name] || [drives_clock $name]} continue
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      set twin [slower_twin [$master getName]]
+      if {$twin eq ""} continue
+      if {[output_setup_slack $name] < $margin} {
+        dict set refused $name 1
+        continue
+      }
+      set old [$master getName]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+      if {[output_setup_slack $name] < $margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+        dict set refused $name 1
+        continue
+      }
+      if {![dict exists $slowed $name]} {
+        dict set slowed $name $old
+      }
+      incr done
+      puts [format "swap: hold %s, %s %s to %s" $end $name $old $twin]
+    }
+  }
+  puts [format "swap: hold round %d: %d endpoints under %s ps, %d cells slowed, worst hold %.1f ps" \
+    $round [llength $work] $hold_margin $done [expr {[worst_slack min] * 1e12}]]
+  if {$done == 0} break
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "figure %-20s %d" slowed_cells [dict size $slowed]]
+
 lassign [status after] setup hold slew
 puts "swap: [dict size $swapped] cells keep a new threshold ([llength $clock_swaps] clock drivers)"
 puts [format "figure %-20s %d" swapped_cells [dict size $swapped]]
