@@ -150,6 +150,13 @@ W10   F11's views               90,095   views         --        --          -- 
 P24   as P23, density 0.56      90,095   placement     -109.4    -17.0       --        --        --    --        2026-12-25-thin-placement
 C18   P24's                     90,095   clock tree    -101.4    -11.5       +4.6      --        --    --        2026-12-25-thin-placement
 G21   C18's                     90,095   global route  -112.9    -8.67       -133      0         --    --        2026-12-25-thin-placement
+H8    G20's, gate sizing, pads  90,095   ECO           -82.6     --          +5.0      --        255   --        2026-12-25-hold-swaps
+X7    H8's, hold pass           90,095   swap          -69.8     -0.46       +0.3      --        --    --        2026-12-25-hold-swaps
+F12   X7's, extracted           90,095   finish        -69.8     -0.46       +14.3     --        255   18,525    2026-12-25-hold-swaps
+V13   F12's, whole sign-off     90,095   sign-off      -69.8     -0.46       +0.3      --        2     18,380    2026-12-25-hold-swaps
+W11   F12's views               90,095   views         --        --          --        --        --    --        2026-12-25-hold-swaps
+C19   P23's, axi_clk turn, tree 90,095   clock tree    -324.1    -66.1       -84       --        --    --        2026-12-25-hold-swaps
+H9    G20's, slew margin 15     90,095   ECO           -82.6     --          +5.0      --        --    --        2026-12-25-hold-swaps
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on

@@ -2,16 +2,16 @@ name,figure,value
 pcp,bench_cycles,6000
 pcp,bench_deq_per_cycle,2
 pcp,bench_enq_per_cycle,2
-pcp,cell_area_um2,18378
+pcp,cell_area_um2,18379.8
 pcp,core_area_um2,35517.2
 pcp,die_area_um2,37164.1
 pcp,excepted_endpoints,4
 pcp,exceptions,8
-pcp,hold_slack_ns,-0.010474
+pcp,hold_slack_ns,0.000278
 pcp,max_delays_ns,2.727
 pcp,period_ns,0.909
-pcp,power_mw,210.488
-pcp,setup_slack_ns,-0.071847
+pcp,power_mw,210.502
+pcp,setup_slack_ns,-0.069838
 pcp,synth_cells,90095
 pcp,timed_endpoints,106174
-pcp,wire_length_um,1.28322e+06
+pcp,wire_length_um,1.2833e+06
