@@ -65,9 +65,13 @@ global_route -start_incremental
 # repair them on estimates only, and the release run's sign-off found 568
 # pins over 160 ps at SS on the routed wires (run V5), worst at a repair
 # buffer of placement. Nets that repair creates get estimated wires
-# (EST-0027) until they are routed.
-repair_design_scan_free
+# (EST-0027) until they are routed. The repair keeps ECO_SLEW_MARGIN
+# percent below each limit: on the global route's estimate H8's repair
+# left 2 pins over, and its routed wires had 409 over at SS before the swap
+# stage and 56 in sign-off V13, 49 of them within 15% of the limit
+# (runs/2026-12-25-hold-swaps.rst).
 unset_case_analysis [get_ports scan_en]
+without_delay_cells {repair_design -slew_margin [setting ECO_SLEW_MARGIN]}
 puts [format "eco: %d pins over their slew limit after repair_design" [sta::max_slew_violation_count]]
 set_case_analysis 0 [get_ports scan_en]
 
