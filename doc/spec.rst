@@ -1053,12 +1053,9 @@ registers of a gate that spread wider are split by 25 um tiles, and each
 tile's group gets a copy of the gate beside it, on the same clock, enable
 and test enable. An ungated register hangs one buffer (BUFx4) below its leaf
 buffer, so every register is one cell below a leaf and no branch needs
-delay cells to balance it. ``axi_clk`` runs on a path as long as the west
-branch's, with the same buffers at the same spacing: east along a track band
-above the trunk and back one band higher, so that it ends above the mean of
-its registers at the west end; then on a small tree of its own, so its
-registers are clocked with the core clock's at every corner. Its nets, like
-the trunk's and the branches', carry a double-spacing rule.
+delay cells to balance it. ``axi_clk`` runs on a copy of the west branch's
+path, with the same buffers at the same spacing, and then on a small tree of
+its own, so its registers are clocked with the core clock's at every corner.
 
 The following table gives the clock budget at the slow corner, derived from
 the outline and the kit's buffers. A BUFx16f stage every 90 um of M6 takes
@@ -1282,9 +1279,8 @@ netlist, with their derivation.
    * - clock tree
      - trunk of ``BUFx16f`` every 90 um; gates ``ICGx4`` driving at most
        16 registers within 30 um, wider ones copied per 25 um tile;
-       ungated registers behind ``BUFx4``; ``axi_clk`` on a path of the
-       west branch's length that turns back to end above its registers;
-       builder without balancing (``-no_insertion_delay``)
+       ungated registers behind ``BUFx4``; ``axi_clk`` on a copy of the
+       west branch; builder without balancing (``-no_insertion_delay``)
      - the budget of section 7.5; 26 to 34 ps of arrival spread (runs C9
        to C12)
    * - repair after the tree

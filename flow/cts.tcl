@@ -116,46 +116,21 @@ set east_root [buffer_chain $trunk_end clk_east \
   [list $x_mid $trunk_y [expr {$x_mid + $quarter}] $trunk_y] $east_loads 0]
 puts "cts: trunk to $trunk_end, roots $west_root with [llength $west_loads] sinks and $east_root with [llength $east_loads]"
 
-# axi_clk follows a path as long as the west branch's, with the same
-# buffers at the same spacing, a track band above the trunk. Its tree then
-# starts near the core clock's root arrival at every corner, where a chain
+# axi_clk follows a copy of the west branch's path: the same buffers at the
+# same spacing over the same length, a track band above the trunk. Its tree
+# then starts at the core clock's root arrival at every corner, where a chain
 # of small delay cells tracked it only at the slow corner (the lock-up latch
-# of chain 1 missed hold at FF by 56 ps in run V2). The path runs east and
-# turns back one more track band up, so that it ends above its registers
-# at the west end: a copy of the west branch's own path ended at a quarter
-# of the strip, and its last buffer then drove the axi_clk tree's root over
-# about 122 um of wire, the worst slew of sign-off V12 (219 ps at SS).
+# of chain 1 missed hold at FF by 56 ps in run V2).
 set axi_root ""
 set axi_port [$block findBTerm axi_clk]
 if {$axi_port ne "NULL" && [setting AXI_TRUNK 0]} {
   set axi_box [$axi_port getBBox]
   set axi_x   [expr {max([$axi_box xMax], [$core xMin])}]
   set axi_y   [expr {([$axi_box yMin] + [$axi_box yMax]) / 2}]
-  set band    [expr {round([setting AXI_TRUNK_OFFSET] * $dbu)}]
-  set axi_trunk_y [expr {$trunk_y + $band}]
-  set back_y  [expr {$axi_trunk_y + $band}]
-  # The mean x of the axi_clk sinks, within the core.
-  set sum 0.0
-  set sinks 0
-  foreach iterm [[$axi_port getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 0]}]
-    incr sinks
-  }
-  if {$sinks == 0} {
-    fail "axi_clk has no sink"
-  }
-  set axi_end [expr {max($axi_x, min(round($sum / $sinks), [$core xMax]))}]
-  # The west branch's length from the axi_clk pin, less the climb and the
-  # step between the bands, split between the way out and the way back.
-  set climb   [expr {abs($axi_trunk_y - $axi_y)}]
-  set length  [expr {$climb + ($x_mid - $axi_x) + $quarter}]
-  set turn_x  [expr {round(($length - $climb - $band + $axi_x + $axi_end) / 2.0)}]
-  set turn_x  [expr {max($turn_x, $axi_end)}]
+  set axi_trunk_y [expr {$trunk_y + round([setting AXI_TRUNK_OFFSET] * $dbu)}]
   set axi_root [buffer_chain [[$axi_port getNet] getName] clk_axi_trunk \
-    [list $axi_x $axi_y $axi_x $axi_trunk_y $turn_x $axi_trunk_y $turn_x $back_y $axi_end $back_y] all 1]
-  puts [format "cts: axi_clk trunk to %s, out to x %.1f um and back to x %.1f um, the mean of its %d sinks" \
-    $axi_root [expr {double($turn_x) / $dbu}] [expr {double($axi_end) / $dbu}] $sinks]
+    [list $axi_x $axi_y $axi_x $axi_trunk_y $x_mid $axi_trunk_y [expr {$x_mid - $quarter}] $axi_trunk_y] all 1]
+  puts "cts: axi_clk trunk to $axi_root"
 }
 
 # The trunk is placed where it was drawn, then held.

@@ -122,15 +122,9 @@ global_connect
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Double spacing on the trunk, the two branches and the axi_clk trunk
-# alone, set after repair, which then never meets a rule on a net that it
-# buffers. Without the rule, the axi_clk trunk's nets detoured at route:
-# on F11 its first net has 203 um of wire for 73 um between its buffers,
-# and the net to the axi_clk tree's root 191 um for 122 um, while the core
-# clock's trunk nets, on the rule, have 63 and 70 um for 61 and 64 um; the
-# two axi_clk pins behind them lead sign-off V12's slew misses (191 and
-# 219 ps at SS).
-set trunk_cells [get_cells {clk_trunk_* clk_west_* clk_east_* clk_axi_trunk_*}]
+# Double spacing on the trunk and the two branches alone, set after repair,
+# which then never meets a rule on a net that it buffers.
+set trunk_cells [get_cells {clk_trunk_* clk_west_* clk_east_*}]
 create_ndr -name clock_trunk -spacing *2 -width *1
 foreach net [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]] {
   assign_ndr -ndr clock_trunk -net [get_name $net]

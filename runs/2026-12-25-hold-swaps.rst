@@ -15,8 +15,9 @@ drive and pads the endpoints that its setup swaps leave under the hold
 margin in a second incremental global route (both probed on G20 and G21
 only). This record gives the whole run from the same global route (G20):
 the ECO and its whole route (H8), the swap stage with a new hold pass
-(X7), finish (F12), the views (W11) and the sign-off (V13), and three
-probes for the next run (C19, H9 and the first form of the hold pass).
+(X7), finish (F12), the views (W11) and the sign-off (V13), two probes
+for the next run (C19, H9), and the tree and global route of the turned
+axi_clk trunk (C20, G22), which overflowed.
 
 1 How the run was made
 ======================
@@ -184,11 +185,32 @@ buffers in 345 nets (H8: 17 buffers); the ECO then changed 1,682 cells and
 in its own timing. The extra cells may cost routing in the hot squares;
 it has not been routed.
 
-7 Changes that follow
+7 Runs C20 and G22: the turned trunk to global route
+====================================================
+
+The turned trunk, its nets on the trunk rule and the ECO's slew margin
+were committed (c3bd432), and ``make THREADS=10 grt`` ran the tree (C20,
+444 s, the figures of C19), its repair (432 s: -101.4 ps and -11.59 ns at
+SS, hold +14.6 ps at SS and +4.6 ps at FF, equal to C17; 13 trunk and
+branch nets on the rule) and the global route (G22). The global route
+ran all 50 of its extra iterations (G20 and G21 needed 22) and ended with
+overflow: 294 in all, 257 of them on M6, the trunk's layer, against none
+on G20, after 34 min 55 s. The trunk's two runs along the band above the
+macro row now overlap from x 9 to 147 um, where the old path's overlapped
+from x 98 to 193 um, and five more nets there take double spacing; which
+of the two overfills M6 was not separated. The tree-stage changes were
+therefore taken out of the flow again (the ECO's slew margin stays, not
+yet routed), and the axi_clk trunk's slew stays open in
+``signoff/pending``. A shorter trunk to the registers, with the arrival
+made up by delay cells at the pin, would leave the band, but the delay
+cells track the core clock at the slow corner only (run V2); a trunk on
+its own band, or the rule without the turn, are the next attempts.
+
+8 Changes that follow
 =====================
 
 - Commit db27496 (before V13): the swap stage's hold pass, in the flow.
-- After V13, not yet in a routed run: the axi_clk trunk's turn in
-  ``flow/cts.tcl`` and its nets on the trunk rule in
-  ``flow/cts_repair.tcl`` (probe C19), and ``ECO_SLEW_MARGIN = 15`` in the
-  ECO's repair (probe H9). They rerun the flow from the tree.
+- ``ECO_SLEW_MARGIN = 15`` in the ECO's repair (probe H9), in the flow and
+  not yet routed.
+- The axi_clk trunk's turn and its nets on the trunk rule (C19, C20, G22)
+  were taken out again after G22's overflow.

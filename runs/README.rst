@@ -157,6 +157,8 @@ V13   F12's, whole sign-off     90,095   sign-off      -69.8     -0.46       +0.
 W11   F12's views               90,095   views         --        --          --        --        --    --        2026-12-25-hold-swaps
 C19   P23's, axi_clk turn, tree 90,095   clock tree    -324.1    -66.1       -84       --        --    --        2026-12-25-hold-swaps
 H9    G20's, slew margin 15     90,095   ECO           -82.6     --          +5.0      --        --    --        2026-12-25-hold-swaps
+C20   P23's, as C19, repaired   90,095   clock tree    -101.4    -11.6       +4.6      --        --    --        2026-12-25-hold-swaps
+G22   C20's, before repair      90,095   global route  -274.1    -30.4       -46.6     294       --    --        2026-12-25-hold-swaps
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
