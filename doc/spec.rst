@@ -1125,7 +1125,10 @@ Each stage's settings carry a fixed setup margin, which its timing repair
 keeps as slack for what the later stages and extraction still take away. The
 following table derives the margins at the slow corner for a critical path of
 about 850 ps crossing the strip, of which about a fifth (170 ps) is wire
-delay.
+delay. The RC terms are the 95th percentile of the wire-capacitance error of
+the estimate that the checkpoint times with (section 8.4), applied to those
+170 ps: 38.6% for the Steiner estimate and 29.9% for the global-route
+estimate, measured on run F12.
 
 .. list-table::
    :header-rows: 1
@@ -1142,18 +1145,19 @@ delay.
    * - placement
      - Steiner wires with the fitted signal value, ideal clocks
      - clock tree (35 ps: 20 ps of local skew and 5% of 150 ps of unshared
-       latency), detours (20 ps), the 15% tail of the RC estimate on 170 ps
-       (25 ps), legalization and hold buffers (10 ps)
-     - 90 ps
+       latency), detours (20 ps), the Steiner estimate's tail (66 ps),
+       legalization and hold buffers (10 ps)
+     - 131 ps
    * - clock tree
      - propagated clocks on Steiner wires
-     - detours (20 ps), RC estimate (25 ps), legalization (10 ps)
-     - 55 ps
+     - detours (20 ps), the Steiner estimate's tail (66 ps), legalization
+       (10 ps)
+     - 96 ps
    * - global route
      - global-route wires with the fitted layer values
-     - the RC fit's 15% tail on 170 ps of wire (25 ps), the detailed
-       router's jogs and vias (5 ps)
-     - 30 ps
+     - the global-route estimate's tail (51 ps), the detailed router's jogs
+       and vias (5 ps)
+     - 56 ps
 
 A checkpoint's endpoint slack minus its margin then bounds the signed-off
 slack. The margins are checked by the table of the 2,000 worst setup
@@ -1173,11 +1177,13 @@ them.
      - Measured
    * - On routed nets over 20 um, estimated capacitance is within 5% of
        extraction at the median and 15% at the 95th percentile.
-     - load 10.8% and 21.8%, wire alone 15.7% and 26.3% (run E1 on
-       run F2's database, before the fit)
+     - not met: wire capacitance of the global-route estimate 8.03% and
+       29.89%, of the Steiner estimate 9.37% and 38.61% (run F12)
    * - For the 2,000 worst setup endpoints, the slack lost from each
        checkpoint to extracted sign-off stays inside that stage's margin.
-     - not yet measured
+     - not met: 1,638.5, 339.2 and 457.5 ps after placement, the tree and
+       global route, against the earlier margins of 90, 55 and 30 ps (run
+       F12)
 
 8.4 RC estimate and correlation
 -------------------------------
@@ -1191,29 +1197,27 @@ writes from the net table of the last extracted database, and the kit
 reads them when it is built. A change of the factors therefore rebuilds
 every stage from placement.
 
-The estimate serves timing, so the compared quantity is the load that the
-timer sees on the driver: the wire capacitance and the input capacitance of
-the load pins, with an output port's set load. The pins are the same in
-both, so only the wire differs, but the error is taken relative to the
-extracted load. The error of the wire alone is reported beside it, because
-it shows the RC values without the pins. The extracted wire capacitance is
-the SPEF total of the net, in which every coupling capacitance counts in
-full. OpenRCX grounds couplings under 0.1 fF, and the SPEF reader grounds
-the rest with a factor of 1.
+The compared quantity is a net's wire capacitance, as each stage's timing
+estimates it, against extraction. The extracted wire capacitance is the
+SPEF total of the net, in which every coupling capacitance counts in full.
+OpenRCX grounds couplings under 0.1 fF, and the SPEF reader grounds the
+rest with a factor of 1.
 
 The check takes every routed signal and clock net over 20 um of routed
-wire. Its estimate is the kit's per-layer values times each layer's routed
-length, so that the values are judged apart from the global router's
-detours and layer choices, whose own estimate is reported beside it. The
-following table gives the limits.
+wire and holds two estimates to the limits: the kit's per-layer values on
+the net's global routes, which global route and the stages after it time
+with, and the Steiner value on its tree, which placement and the tree stage
+time with. The following table gives the limits and what is reported beside
+them.
 
-=============================== ========== ================
-Quantity                        Median     95th percentile
-=============================== ========== ================
-load, wire and pins (checked)   5%         15%
-wire alone                      reported   reported
-global-route estimate           reported   reported
-=============================== ========== ================
+===================================== ========== ================
+Quantity                              Median     95th percentile
+===================================== ========== ================
+wire, global-route estimate (checked) 5%         15%
+wire, Steiner estimate (checked)      5%         15%
+wire, layer values, routed lengths    reported   reported
+load, wire and load pins              reported   reported
+===================================== ========== ================
 
 OpenRCX's capacitance per um depends far more on a wire's neighbours than
 on its layer, and per-layer values cannot follow that. On run F2's
@@ -1249,7 +1253,7 @@ netlist, with their derivation.
    * - placement
      - ``PLACE_DENSITY`` 0.62 of the padded area, which the placer raises
        to its uniform density of 0.63, each cell padded by one site on
-       both sides (``PLACE_PAD_SITES``), timing-driven, margin 90 ps
+       both sides (``PLACE_PAD_SITES``), timing-driven, margin 131 ps
      - the repairs after global placement grew the cell area by 25 to 40%
        in the critical logic, and the decoder and queue-state areas reached
        80% cover, where the router's markers lay (run R2); one site on each
@@ -1287,14 +1291,14 @@ netlist, with their derivation.
      - the macro input pins of every net with other loads behind a buffer
        of their own; hold margin 5 ps at both corners with ``scan_en``
        free; slew and setup repaired again after legalization; margin
-       55 ps; the kit's delay cells (HB*) serve hold repair alone, here
+       96 ps; the kit's delay cells (HB*) serve hold repair alone, here
        and at every later stage
      - a 10 ps hold margin padded 5,175 endpoints and lost 250 ps of setup
        to legalization (run C9); delay cells that the slew and setup
        repairs had used as repeaters lay on the worst paths of run G11
    * - global route
      - adjustment M2 0.30, M3 to M4 0.20, M5 to M7 0.15; clock nets on M4
-       to M7; setup repair only; margin 30 ps
+       to M7; setup repair only; margin 56 ps
      - markers of runs R1 and R2 on M2 to M4; clock arrival spread of run
        G6 on M2 to M7
    * - detailed route

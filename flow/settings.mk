@@ -32,25 +32,27 @@ FLOORPLAN_SETUP_MARGIN ?= 180
 # ============================================================================
 
 # Steiner wires with ideal clocks. The tree adds about 35 ps (20 ps of local
-# skew and 5% on 150 ps of unshared latency), detours 20 ps, the RC estimate
-# 25 ps (15% of 170 ps), and legalization and hold buffers 10 ps.
-PLACE_SETUP_MARGIN ?= 90
+# skew and 5% on 150 ps of unshared latency), detours 20 ps, the Steiner
+# estimate's wire capacitance 66 ps (its 38.6% tail on 170 ps), and
+# legalization and hold buffers 10 ps.
+PLACE_SETUP_MARGIN ?= 131
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
 # Propagated clocks on Steiner wires. The placement terms less the tree's
-# 35 ps: detours 20, RC estimate 25 and legalization 10.
-CTS_SETUP_MARGIN ?= 55
+# 35 ps: detours 20, Steiner estimate 66 and legalization 10.
+CTS_SETUP_MARGIN ?= 96
 
 # ============================================================================
 # Global route
 # ============================================================================
 
-# Global-route wires with the layer RC. Left are the RC fit's 15% tail on
-# 170 ps of wire (25 ps) and the detailed router's jogs and vias (5 ps).
-GRT_SETUP_MARGIN ?= 30
+# Global-route wires with the layer RC. Left are the global-route estimate's
+# 29.9% tail on 170 ps of wire (51 ps) and the detailed router's jogs and
+# vias (5 ps).
+GRT_SETUP_MARGIN ?= 56
 
 export PREFETCH_DEPTH SYNTH_DELAY_TARGET
 export FLOORPLAN_SETUP_MARGIN PLACE_SETUP_MARGIN CTS_SETUP_MARGIN GRT_SETUP_MARGIN

@@ -265,12 +265,14 @@ def main():
     if agreement > 1.0:
         fail(f"the kit's values reproduce the tool's estimate only within {agreement:.1f} % at the median")
 
-    # The measured estimate is the kit's per-layer values on each net's
-    # routed wire. The tool's estimate on the global routes and the Steiner
-    # estimate of placement are shown beside it.
-    kit = figures(nets, lambda net: on_layers(net, caps))
+    # The checked estimates are the ones the flow times with: the kit's
+    # per-layer values on each net's global routes, from global route on,
+    # and the Steiner value on its tree, at placement and in the tree stage.
+    # Each is held to the extracted wire capacitance. The same values on the
+    # routed lengths, and the load with its pins, are shown beside them.
     tool = figures(nets, lambda net: net["estimate"])
     tree = figures(nets, lambda net: on_steiner(net, steiner))
+    kit = figures(nets, lambda net: on_layers(net, caps))
 
     # Fitted values as written, rounded to the factors' three places.
     layer_scales = fit_layers(nets, caps)
@@ -284,31 +286,35 @@ def main():
     fitted_tool = figures(nets, lambda net: on_layers(net, fitted_caps, "global"))
     fitted_tree = figures(nets, lambda net: on_steiner(net, fitted_steiner))
 
-    median, tail = kit["load"]
-    status = "PASS" if median <= args.median and tail <= args.p95 else "FAIL"
+    checked = {"global route": tool["wire"], "placement": tree["wire"]}
+    verdicts = {stage: "PASS" if pair[0] <= args.median and pair[1] <= args.p95 else "FAIL"
+                for stage, pair in checked.items()}
+    status = "PASS" if all(verdict == "PASS" for verdict in verdicts.values()) else "FAIL"
     pins = sum(net["pins"] for net in nets) / sum(net["pins"] + net["extracted"] for net in nets)
     lines = [
-        "Net load capacitance from the per-layer RC values against OpenRCX extraction",
+        "Net wire capacitance of the flow's RC estimates against OpenRCX extraction",
         "",
         f"written by      scripts/rc_fit.py (make rc-correlation)",
         f"source          {args.nets}",
         f"date            {datetime.date.today().isoformat()}",
         f"nets            {len(nets)} routed nets over {args.min_length:g} um",
-        f"compared        load: wire and load pins, {100.0 * pins:.1f} % of it pins; wire alone beside it",
-        f"estimate        kit values times each layer's routed length",
-        f"limits          {args.median:g} % median, {args.p95:g} % 95th percentile, on the load",
+        f"compared        wire capacitance; the load (wire and load pins, {100.0 * pins:.1f} % of it pins) beside it",
+        f"estimates       kit values on the global routes (global route), on the Steiner trees (placement)",
+        f"limits          {args.median:g} % median, {args.p95:g} % 95th percentile, on the wire, each estimate",
+        f"global route    {verdicts['global route']}",
+        f"placement       {verdicts['placement']}",
         f"result          {status}",
         "",
         "Absolute error in percent of extraction (load, or wire alone):",
         "",
         f"{'estimate':<44} {'load_med':>8} {'load_p95':>9} {'wire_med':>8} {'wire_p95':>9} {'wire_bias_%':>11}",
     ]
-    for label, entry in [("kit values, routed lengths (checked)", kit),
-                         ("kit values, global routes (tool)", tool),
-                         ("kit values, Steiner trees", tree),
-                         ("fitted values, routed lengths (predicted)", fitted),
+    for label, entry in [("kit values, global routes (checked)", tool),
+                         ("kit values, Steiner trees (checked)", tree),
+                         ("kit values, routed lengths", kit),
                          ("fitted values, global routes (predicted)", fitted_tool),
-                         ("fitted values, Steiner trees (predicted)", fitted_tree)]:
+                         ("fitted values, Steiner trees (predicted)", fitted_tree),
+                         ("fitted values, routed lengths (predicted)", fitted)]:
         lines.append(f"{label:<44} {percent_pair(entry['load'])} {percent_pair(entry['wire'])} "
                      f"{entry['bias']:+11.2f}")
     lines += ["", "Per-layer capacitance in fF/um, and the fitted scale:", "",
@@ -325,10 +331,11 @@ def main():
                      f"{fitted_steiner[kind]:9.5f} {sum(net['steiner'] for net in chosen):10.1f} "
                      f"{sum(net['length'] for net in chosen):10.1f}")
 
-    lines += ["", f"The {args.rows} nets with the largest load error, capacitance in fF:", "",
+    lines += ["", f"The {args.rows} nets with the largest wire error of the global-route estimate, "
+              f"capacitance in fF:", "",
               f"{'net':<60} {'kind':<6} {'length_um':>9} {'pins':>7} {'estimate':>9} {'global':>9} "
               f"{'extracted':>9} {'load_%':>8} {'wire_%':>8} {'global_%':>8}"]
-    ranked = sorted(nets, key=lambda net: -abs(load_error(net, on_layers(net, caps))))
+    ranked = sorted(nets, key=lambda net: -abs(wire_error(net, net["estimate"])))
     for net in ranked[:args.rows]:
         estimate = on_layers(net, caps)
         lines.append(f"{net['name']:<60} {net['kind']:<6} {net['length']:9.1f} {net['pins']:7.3f} "
@@ -338,12 +345,14 @@ def main():
     with open(args.table, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
-    print(f"rc_fit: {len(nets)} nets, load {median:.2f} % median, {tail:.2f} % 95th percentile "
-          f"(limits {args.median:g} and {args.p95:g}): {status}")
-    print(f"rc_fit: wire alone {kit['wire'][0]:.2f} % median, {kit['wire'][1]:.2f} % 95th percentile, "
-          f"bias {kit['bias']:+.2f} %")
-    print(f"rc_fit: after the fit, load {fitted['load'][0]:.2f} % and {fitted['load'][1]:.2f} %, "
-          f"wire {fitted['wire'][0]:.2f} % and {fitted['wire'][1]:.2f} % (predicted)")
+    for stage, pair in checked.items():
+        print(f"rc_fit: {len(nets)} nets, wire at {stage} {pair[0]:.2f} % median, {pair[1]:.2f} % "
+              f"95th percentile (limits {args.median:g} and {args.p95:g}): {verdicts[stage]}")
+    print(f"rc_fit: load at global route {tool['load'][0]:.2f} % and {tool['load'][1]:.2f} %, "
+          f"wire on routed lengths {kit['wire'][0]:.2f} % and {kit['wire'][1]:.2f} %")
+    print(f"rc_fit: after the fit, wire at global route {fitted_tool['wire'][0]:.2f} % and "
+          f"{fitted_tool['wire'][1]:.2f} %, at placement {fitted_tree['wire'][0]:.2f} % and "
+          f"{fitted_tree['wire'][1]:.2f} % (predicted)")
     print(f"rc_fit: table {args.table}")
 
     # A fit is written whatever the estimate in use gave. The check counts
