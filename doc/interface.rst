@@ -14,7 +14,12 @@ The PCP is clocked by ``clk`` (core, 1.1 GHz) and ``axi_clk`` (AXI4-Lite,
 edges aligned at the ports. Every port is sampled and driven on the rising
 edge of its clock. Every output is driven straight from a register, except
 that the ready outputs are also forced low by their own domain's reset
-(section 6).
+(section 6). Every functional input is registered behind at most the gating
+of its handshake, except two. ``lmwP_ready`` selects, in its own cycle, the
+write queue's register-file read enables, its count of stored words and the
+load of the register that drives ``lmwP_word``. ``lmrP_word`` passes the
+multiplexer that can replace it with a word loaded from the write queue
+before it reaches its register.
 
 A queue number is ``{port[4:0], class[2:0]}``. Pipe ``P`` owns the 128 queues
 whose bit 7 equals ``P``. Enqueue input ``P``, dequeue port ``P``, link write
@@ -192,8 +197,12 @@ and ``deqP_ready`` are both high, and ``deqP_queue`` is sampled there.
 ``deqP_ready`` is driven from a register. It falls while the port's request
 queue is full of requests that wait for their pointers, for up to 3 cycles
 after a write of QSEL while the snapshot reads the pipe's tables, and during a
-core reset and table initialization. Under the sustained workload it stays
-high.
+core reset and table initialization. Outside a snapshot, a reset and an
+initialization, it stays high while no request waits for the link read of its
+pointer's run. A queue that is asked for faster than its prefetch queue and
+its chain of link reads can refill it (PCP specification, section 3.11) makes
+a request wait, and at one request a cycle that wait lowers ``deqP_ready``,
+however widely the rest of the traffic is spread.
 
 Every accepted request is answered exactly once, by one cycle with
 ``deqP_rsp_valid`` high. Answers leave each port in the order of its requests.
@@ -262,7 +271,9 @@ them, over both write ports, and to return a word to any read issued at a
 later edge than the write's acceptance.
 
 The PCP never writes to a link address whose word it has not yet read back,
-so no live link entry is overwritten.
+so no live link entry is overwritten. A word counts as read back from the
+edge after its read data is sampled, edge ``n + 5`` for a read issued at
+edge ``n``.
 
 4.5 Link read
 -------------
@@ -282,14 +293,22 @@ The slave serves one transfer at a time. A write is taken when ``AWVALID`` and
 ``WVALID`` are both high: ``AWREADY`` and ``WREADY`` are then high together
 for one cycle, and ``BVALID`` follows. A read address is taken when no write
 is in progress. When a write and a read arrive in the same cycle, the write
-goes first, so a read of the written address returns the new value. Byte
-strobes are honoured on read-write registers.
+goes first, so a read of the written address returns the new value. Address
+bits 1:0 are ignored, and an unaligned address reaches the register of its
+word. Byte strobes are honoured on every writable register, ERROR included,
+and a write changes only the bytes whose strobes are set.
 
 Registers live in the core domain. A read of a counter returns its value at
-one edge; counters are 32 bits wide and wrap.
+one edge; counters are 32 bits wide and wrap. A counter or ERROR bit takes in
+its event up to three ``clk`` edges after the event at the port. An
+allocation is taken in three edges after its acceptance, an answer or a link
+read one edge after the edge at which it is sampled, and a link write two
+edges after its transfer. When a W1C write clears an ERROR bit at the edge at
+which an event of that bit is taken in, the bit stays set.
 
 ``BRESP`` and ``RRESP`` are OKAY (0) for a mapped address and SLVERR (2) for
-an unmapped one, and SLVERR for a transfer that a core reset interrupts.
+an unmapped one, and SLVERR for a transfer that a core reset interrupts. A
+read answered SLVERR returns zero data.
 
 5 Registers
 ===========
@@ -328,9 +347,16 @@ Offset Name          Type Description
                           queue, modulo 2^17
 ====== ============= ==== ===================================================
 
-A write to QSEL clears VALID in QENQ and QDEQ. The snapshot is taken when the
-pipe's queue-state tables have a free read cycle, and VALID is then set in
-both. Under full dequeue traffic the snapshot waits at most 32 cycles.
+Every write to QSEL, whatever its strobes, clears VALID in QENQ and QDEQ and
+starts a snapshot of the queue that QSEL holds after the write. The snapshot
+is taken when the pipe's queue-state tables have a free read cycle, and VALID
+is then set in both. Under full dequeue traffic the snapshot waits at most 32
+cycles.
+
+CTRL.INIT clears the per-queue counts with the pipes. A snapshot asked for
+during an initialization, or still waiting when CTRL.INIT is written, is
+taken after the initialization ends, and its 32 cycles count from that end.
+A snapshot that is already VALID keeps its values.
 
 6 Resets and initialization
 ===========================
@@ -345,10 +371,22 @@ the first edge at which the pin is seen high.
 
 A core reset (``rst_n``) clears every queue, counter, register and both
 pipes' state. Requests still unanswered are not answered. When it ends, table
-initialization runs for 128 ``clk`` cycles with ``STATUS.INIT_BUSY`` high,
-and ``enqP_ready`` and ``deqP_ready`` rise in the first cycle after it. A
+initialization runs for 128 ``clk`` cycles with ``STATUS.INIT_BUSY`` high. A
 write of CTRL.INIT has the same effect on the pipes, but keeps the counters
 and registers.
+
+Initialization counts from the last edge at which the core logic is cleared
+by the reset. For a write of CTRL.INIT it counts from the edge at which the
+write clears the pipes and lowers ``enqP_ready`` and ``deqP_ready``, which is
+the second ``clk`` edge after the write's handshake and the edge at which
+``BVALID`` is raised. The readies rise at the 128th edge after the edge
+counted from, so the first transfer is taken at the 129th. A CTRL.INIT
+written during an initialization starts it again.
+
+An allocation or request accepted at the edge at which CTRL.INIT lowers the
+readies is cleared with the pipes, as if it had been accepted just before
+the write. The allocation is still counted (``ENQ_COUNT`` or ``ENQ_DROP``),
+and the request is not answered.
 
 An AXI reset (``axi_rst_n``) alone ends the AXI transfer in progress without
 a response, and leaves queues, traffic, counters and registers untouched. A
