@@ -275,8 +275,10 @@ memory exists.
 
 ``PREFETCH_DEPTH`` is a parameter of ``pcp``, passed to both pipes, in the
 range 2 to 6. It is set to the value whose synthesized cell count comes
-nearest 48,000, and that rule gives 2, the default of the RTL. Throughput
-does not depend on it. Only the link latency that the prefetch hides changes.
+nearest 48,000, and that rule gives 2, the default of the RTL. The depth
+sets how many requests in quick succession a queue can take before one of
+them waits for the queue's chain of link reads (section 3.11), and at one
+request a cycle such a wait lowers ``deqP_ready`` (section 4.2).
 ``STATUS`` reports the value. The block is still far above the planned size
 at depth 2 (section 9.3).
 
@@ -691,10 +693,11 @@ loaded from the write queue, and the limit of 7 edges after the write.
 -----------------------
 
 The sustained rate of two enqueues and two dequeues per cycle holds for
-traffic spread over many queues. A single queue is limited by the chain of
-link reads, because the address of each far word is found in the word before
-it and each queue has one read in flight. The following table gives the
-single-queue rates.
+traffic spread over many queues, as long as no queue is asked for faster than
+its prefetch queue and its link reads refill it. A single queue is limited by
+the chain of link reads, because the address of each far word is found in
+the word before it and each queue has one read in flight. The following table
+gives the single-queue rates.
 
 .. list-table::
    :header-rows: 1
