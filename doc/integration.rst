@@ -122,12 +122,20 @@ new AXI transfers         refused until the       refused until the       taken
 3 Port timing
 =============
 
-Every input is registered before any logic, and every output comes from a
-register. Port delays count from the mean clock arrival at the block's port
-registers of the port's clock (section 1.2), and the SDC views name the
-register nearest that mean as the reference pin of each delay. The
-following table gives the delay allowed outside the block in func, and what
-is left inside after the setup uncertainty. Minimum delays are 0.
+Every output comes from a register, the readies through one gate with their
+domain's synchronized reset. Every functional input is registered behind at
+most the gating of its handshake, except two, whose paths continue through
+logic inside the block. ``lmwP_ready`` selects, in its own cycle, the write
+queue's register-file read enables, its count of stored words and the load
+of the register that drives ``lmwP_word``. ``lmrP_word`` passes the
+multiplexer that can replace it with a word loaded from the write queue
+before it reaches its register.
+
+Port delays count from the mean clock arrival at the block's port registers
+of the port's clock (section 1.2), and the SDC views name the register
+nearest that mean as the reference pin of each delay. The following table
+gives the delay allowed outside the block in func, and what is left inside
+after the setup uncertainty. Minimum delays are 0.
 
 ============= ============================================= ======== ======= ======= ===========
 Group         Ports                                         Clock    Input   Output  Left inside
