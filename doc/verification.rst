@@ -476,12 +476,23 @@ request in every cycle. Allocations come in bursts to one queue, half of
 them 6 to 12 long from consecutive free pointers, which form runs of eight,
 and half 1 to 3 long from the pointers freed longest ago, which form runs of
 one. A queue is requested only when its oldest pointer has waited 64 cycles,
-and at most twice in 20 cycles, which a prefetch queue of depth two can
-sustain. ``lmwP_ready`` stays high. After 1,500 cycles of warm-up the run
-counts allocations taken and requests answered with a pointer over 6,000
-cycles, prints ``FIGURE enq_per_cycle``, ``FIGURE deq_per_cycle`` and
-``FIGURE cycles``, and then drains every queue. The following table gives
-the figures measured on the RTL of this checkout.
+and at most twice in 20 cycles. ``lmwP_ready`` stays high. The age lets the
+refill engine fill a queue's prefetch queue and slots before its first
+request, and the spacing holds a queue's requests to the rate of its chain
+of link reads, one far word in about 10 cycles (PCP specification, section
+3.11), but only on average. With one request a cycle, a pair of requests to
+a queue whose far words hold runs of one can still make one of them wait for
+a link read and lower ``deqP_ready``. The figures, and the check that
+``deqP_ready`` stays high throughout, therefore rest on this traffic as
+measured and not on the spacing. Each pipe starts a burst about every 5.5
+cycles on a queue drawn from 128, so a queue receives a burst about once in
+700 cycles on average.
+
+After 1,500 cycles of warm-up the run counts allocations taken and requests
+answered with a pointer over 6,000 cycles, prints ``FIGURE enq_per_cycle``,
+``FIGURE deq_per_cycle`` and ``FIGURE cycles``, and then drains every
+queue. The following table gives the figures measured on the RTL of this
+checkout.
 
 ==================== ======= ======
 Figure               Goal    Result
