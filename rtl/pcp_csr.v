@@ -112,7 +112,7 @@ module pcp_csr #(
 
   // The request fields come from axi_clk flops and are timed as one clk
   // cycle. A request seen during a core reset is acknowledged with an error
-  // and has no effect.
+  // and zero data and has no effect.
   wire pending = request ^ acknowledge;
   wire access  = pending & ~core_rst;
   wire writing = access & request_write;
@@ -299,7 +299,7 @@ module pcp_csr #(
   always @(posedge clk) begin
     if (pending) begin
       response_error <= core_rst | ~mapped;
-      response_data  <= read_value;
+      response_data  <= core_rst ? 32'd0 : read_value;
     end
   end
 
