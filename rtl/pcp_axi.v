@@ -33,6 +33,7 @@ module pcp_axi (
   output wire [9:0]  request_addr,
   output wire [7:0]  request_data,
   output wire        request_strb,
+  output wire        request_refused,
   input  wire        acknowledge,
   input  wire        response_error,
   input  wire [31:0] response_data
@@ -57,6 +58,7 @@ module pcp_axi (
   reg  [9:0]  address;
   reg  [7:0]  write_data;
   reg         write_strobe;
+  reg         refused;
 
   // ==========================================================================
   // Transfer acceptance
@@ -74,7 +76,10 @@ module pcp_axi (
   // The readies are also forced low by the AXI reset, so that no handshake
   // completes at an edge at which this logic is cleared. The core reset is
   // too late in the axi_clk cycle to gate a port, so a handshake in the first
-  // axi_clk cycle of a core reset is answered SLVERR instead.
+  // axi_clk cycle of a core reset is still taken, but marked refused. The
+  // core answers a refused request SLVERR without effect, because after a
+  // reset pin low over only two clk edges the core reset has already fallen
+  // when the request arrives.
   wire port_open   = ~axi_rst;
   wire write_taken = s_axi_awvalid & s_axi_wvalid & port_open;
   wire read_taken  = s_axi_arvalid & port_open;
@@ -163,10 +168,13 @@ module pcp_axi (
   always @(posedge axi_clk) begin
     if (axi_rst) begin
       kind_write <= 1'b0;
+      refused    <= 1'b0;
     end else if (state == WRITE_TAKE && write_taken) begin
       kind_write <= 1'b1;
+      refused    <= core_rst;
     end else if (state == READ_TAKE && read_taken) begin
       kind_write <= 1'b0;
+      refused    <= core_rst;
     end
   end
 
@@ -198,5 +206,7 @@ module pcp_axi (
   assign request_addr  = address;
   assign request_data  = write_data;
   assign request_strb  = write_strobe;
+
+  assign request_refused = refused;
 
 endmodule

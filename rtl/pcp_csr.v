@@ -75,46 +75,50 @@ module pcp_csr #(
   wire [9:0]  request_addr;
   wire [7:0]  request_data;
   wire        request_strb;
+  wire        request_refused;
   reg         acknowledge;
   reg         response_error;
   reg  [31:0] response_data;
 
   pcp_axi u_axi (
-    .axi_clk        (axi_clk),
-    .axi_rst        (axi_rst),
-    .core_rst       (core_rst),
-    .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
-    .s_axi_awaddr   (s_axi_awaddr),
-    .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
-    .s_axi_wdata    (s_axi_wdata),
-    .s_axi_wstrb    (s_axi_wstrb),
-    .s_axi_bvalid   (s_axi_bvalid),
-    .s_axi_bready   (s_axi_bready),
-    .s_axi_bresp    (s_axi_bresp),
-    .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
-    .s_axi_araddr   (s_axi_araddr),
-    .s_axi_rvalid   (s_axi_rvalid),
-    .s_axi_rready   (s_axi_rready),
-    .s_axi_rdata    (s_axi_rdata),
-    .s_axi_rresp    (s_axi_rresp),
-    .request        (request),
-    .request_write  (request_write),
-    .request_addr   (request_addr),
-    .request_data   (request_data),
-    .request_strb   (request_strb),
-    .acknowledge    (acknowledge),
-    .response_error (response_error),
-    .response_data  (response_data)
+    .axi_clk         (axi_clk),
+    .axi_rst         (axi_rst),
+    .core_rst        (core_rst),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .request         (request),
+    .request_write   (request_write),
+    .request_addr    (request_addr),
+    .request_data    (request_data),
+    .request_strb    (request_strb),
+    .request_refused (request_refused),
+    .acknowledge     (acknowledge),
+    .response_error  (response_error),
+    .response_data   (response_data)
   );
 
   // The request fields come from axi_clk flops and are timed as one clk
-  // cycle. A request seen during a core reset is acknowledged with an error
-  // and zero data and has no effect.
+  // cycle. A request seen during a core reset, or taken by the AXI side
+  // while the core reset was high, is acknowledged with an error and zero
+  // data and has no effect.
   wire pending = request ^ acknowledge;
-  wire access  = pending & ~core_rst;
+  wire refuse  = core_rst | request_refused;
+  wire access  = pending & ~refuse;
   wire writing = access & request_write;
 
   wire mapped = (request_addr <= ADDR_LAST)
@@ -298,8 +302,8 @@ module pcp_csr #(
 
   always @(posedge clk) begin
     if (pending) begin
-      response_error <= core_rst | ~mapped;
-      response_data  <= core_rst ? 32'd0 : read_value;
+      response_error <= refuse | ~mapped;
+      response_data  <= refuse ? 32'd0 : read_value;
     end
   end
 
