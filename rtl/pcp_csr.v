@@ -207,10 +207,11 @@ module pcp_csr #(
   // Queue snapshot
   // ==========================================================================
 
-  // A snapshot is sent to the owning pipe only when that pipe has no other
-  // one outstanding and is not initializing. A newer QSEL write or an
-  // initialization makes the outstanding answer stale, and the request is
-  // then sent again.
+  // A snapshot is sent to the owning pipe as soon as that pipe is not
+  // initializing, also while an older one is outstanding, so that waits do
+  // not add up. The pipe then drops the older one, and the done it may still
+  // show in the cycle of the new request is ignored. An initialization drops
+  // the outstanding request, which is sent again after it.
   reg  [7:0]  queue_select;
   reg         snap_wanted;
   reg         snap_busy;
@@ -221,8 +222,8 @@ module pcp_csr #(
   reg  [16:0] snap_deq;
 
   wire snap_target_idle = ~init_busy[queue_select[7]] & ~busy[queue_select[7]] & ~init_pulse;
-  wire snap_send        = snap_wanted & ~snap_busy & snap_target_idle;
-  wire snap_answer      = snap_busy & snap_done[snap_pipe];
+  wire snap_send        = snap_wanted & snap_target_idle;
+  wire snap_answer      = snap_busy & ~|snap_pulse & snap_done[snap_pipe];
 
   always @(posedge clk) begin
     if (core_rst) begin

@@ -672,6 +672,12 @@ module pcp_qst (
   reg [16:0] snap_claimed;
   reg [16:0] snap_enqueued;
 
+  // A request that replaces a waiting one keeps its age, so that the wait
+  // is counted from the older request and never restarts. A replaced
+  // snapshot already being read is dropped, and only the newest one is
+  // answered.
+  wire snap_fresh = ~snap_wait | snap_go;
+
   always @(posedge clk) begin
     if (reset) begin
       snap_wait <= 1'b0;
@@ -683,17 +689,19 @@ module pcp_qst (
       snap_deq  <= 17'd0;
       snap_held <= 7'd0;
     end else begin
-      snap_read <= snap_go;
-      snap_sum  <= snap_read;
-      snap_done <= snap_sum;
+      snap_read <= snap_go & ~snap_req;
+      snap_sum  <= snap_read & ~snap_req;
+      snap_done <= snap_sum & ~snap_req;
       if (snap_req) begin
         snap_wait <= 1'b1;
         snap_held <= snap_queue;
-        snap_age  <= 5'd0;
       end else if (snap_go) begin
         snap_wait <= 1'b0;
+      end
+      if (snap_req & snap_fresh) begin
+        snap_age <= 5'd0;
       end else if (snap_wait & ~snap_age[4]) begin
-        snap_age  <= snap_age + 5'd1;
+        snap_age <= snap_age + 5'd1;
       end
       if (snap_sum) begin
         snap_enq <= snap_enqueued;
