@@ -350,8 +350,9 @@ Offset Name          Type Description
 Every write to QSEL, whatever its strobes, clears VALID in QENQ and QDEQ and
 starts a snapshot of the queue that QSEL holds after the write. The snapshot
 is taken when the pipe's queue-state tables have a free read cycle, and VALID
-is then set in both. Under full dequeue traffic the snapshot waits at most 32
-cycles.
+is then set in both. Under full dequeue traffic ``VALID`` is set within 32
+cycles of the last write of QSEL, also when that write replaces a snapshot
+still outstanding in either pipe.
 
 CTRL.INIT clears the per-queue counts with the pipes. A snapshot asked for
 during an initialization, or still waiting when CTRL.INIT is written, is
@@ -395,7 +396,9 @@ to its register.
 
 The AXI port accepts nothing while either domain is in reset, except that a
 handshake completing in the first ``axi_clk`` cycle of a core reset is taken
-and answered SLVERR without effect. A transfer that the AXI port has taken and
+and answered SLVERR without effect. This holds for every reset length,
+including ``rst_n`` low over only two ``clk`` edges, where the handshake at
+the ``axi_clk`` edge after them is such a transfer. A transfer that the AXI port has taken and
 that a core reset interrupts is answered SLVERR, and both sides of the
 crossing return to idle before the next transfer is taken.
 

@@ -780,6 +780,15 @@ subtraction takes its own cycle. A snapshot that has waited 16 cycles lowers
 ``deqP_ready`` for up to 3 cycles to free a read cycle, so ``VALID`` is set
 well within the 32 cycles that the PCP interface allows (section 5).
 
+A newer write of ``QSEL`` is sent to its pipe at once, also while an older
+snapshot is outstanding. The pipe drops the older one, even in its read
+stages, and the register block ignores an answer to a replaced request. A
+request that replaces one still waiting in the same pipe keeps its wait, so
+the 16 cycles count from the older request and waits never add up. A
+snapshot replaced by a write for the other pipe's queue is still read in its
+own pipe, and its answer is ignored. A snapshot asked for during table
+initialization is sent when the initialization ends.
+
 5 Initialization and resets
 ===========================
 
@@ -871,9 +880,17 @@ A write whose address and data the AXI port took before an AXI reset is still
 applied, and a read that the core side took completes with its data
 discarded. The AXI reset itself changes no register. If clearing the AXI
 side shows the core a request, that request is a read, which has no effect,
-and the AXI port takes no transfer until both sides are idle. After a core reset the AXI side answers every transfer
-outstanding at the core with ``SLVERR`` (zero data for a read) and waits for
-both sides to be idle before it takes the next (PCP design review, S5).
+and the AXI port takes no transfer until both sides are idle. After a core
+reset the AXI side answers every transfer outstanding at the core with
+``SLVERR`` (zero data for a read) and waits for both sides to be idle before
+it takes the next (PCP design review, S5).
+
+The AXI side marks a transfer whose handshake completes while the
+synchronized core reset is high as refused, and the core answers a refused
+request ``SLVERR`` with zero data and no effect, even when its own reset has
+ended by the time it serves the request. With ``rst_n`` low over only two
+``clk`` edges, the handshake at the first ``axi_clk`` edge after them is
+such a transfer.
 
 6 Clocks, modes and scan
 ========================
