@@ -66,7 +66,11 @@
       "+test=reset_axi",
       "+test=init",
       "+test=regs",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_data",
+      "+test=reset_short",
+      "+test=snapshot_series",
+      "+test=spread +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

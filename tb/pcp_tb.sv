@@ -437,7 +437,7 @@ module pcp_tb;
   bit          enq_taken [2];
   bit          deq_taken [2];
 
-  typedef enum int {GEN_NONE, GEN_RANDOM, GEN_WORKLOAD} gen_t;
+  typedef enum int {GEN_NONE, GEN_RANDOM, GEN_WORKLOAD, GEN_SPREAD} gen_t;
   gen_t        gen_mode;
   bit          force_offer;
 
@@ -829,10 +829,75 @@ module pcp_tb;
     return o;
   endfunction
 
+  // Spread traffic: every cycle one allocation per pipe to a random one of
+  // spread_queues queues, each pointer 16 to 215 above the last so that
+  // every run holds one pointer, and one request for the queue enqueued
+  // spread_lag cycles earlier, which therefore always holds a pointer.
+  int          spread_queues;
+  int          spread_lag;
+  int          spread_last [2];
+  int          spread_queue [2][$];
+  int          spread_edge [2][$];
+
+  initial begin
+    spread_queues  = 128;
+    spread_lag     = 600;
+    spread_last[0] = 0;
+    spread_last[1] = 32768;
+  end
+
+  always @(posedge clk) begin
+    if (gen_mode == GEN_SPREAD) begin
+      if (enq0_valid && enq0_ready) begin
+        spread_queue[0].push_back(int'(enq0_queue));
+        spread_edge[0].push_back(cycle);
+      end
+      if (enq1_valid && enq1_ready) begin
+        spread_queue[1].push_back(int'(enq1_queue));
+        spread_edge[1].push_back(cycle);
+      end
+    end
+  end
+
+  function automatic logic [15:0] alloc_gap(input int pipe);
+    for (int i = 0; i < 400; i++) begin
+      logic [15:0] p;
+      p = 16'(spread_last[pipe] + (i < 200 ? range(16, 215) : 16 + i - 200));
+      if (pool_free[p]) begin
+        spread_last[pipe] = int'(p);
+        return take(p);
+      end
+    end
+    fail("bench fault: no free pointer 16 to 215 above the last");
+    return alloc_far(pipe);
+  endfunction
+
+  function automatic op_t spread_enq(input int pipe);
+    op_t o;
+    o       = idle_op();
+    o.go    = 1'b1;
+    o.queue = qn(pipe, range(0, spread_queues - 1));
+    o.ptr   = alloc_gap(pipe);
+    o.hold  = 1'b1;
+    return o;
+  endfunction
+
+  function automatic op_t spread_deq(input int pipe);
+    op_t o;
+    o = idle_op();
+    if (spread_edge[pipe].size() == 0 || spread_edge[pipe][0] > cycle - spread_lag) return o;
+    void'(spread_edge[pipe].pop_front());
+    o.go    = 1'b1;
+    o.queue = 8'(spread_queue[pipe].pop_front());
+    o.hold  = 1'b1;
+    return o;
+  endfunction
+
   function automatic op_t generate_enq(input int pipe);
     case (gen_mode)
       GEN_RANDOM:   return random_enq(pipe);
       GEN_WORKLOAD: return workload_enq(pipe);
+      GEN_SPREAD:   return spread_enq(pipe);
       default:      return idle_op();
     endcase
   endfunction
@@ -841,6 +906,7 @@ module pcp_tb;
     case (gen_mode)
       GEN_RANDOM:   return random_deq(pipe);
       GEN_WORKLOAD: return workload_deq(pipe);
+      GEN_SPREAD:   return spread_deq(pipe);
       default:      return idle_op();
     endcase
   endfunction
@@ -2303,6 +2369,256 @@ module pcp_tb;
   endtask
 
   // ==========================================================================
+  // Test: AXI transfers cut by a core reset
+  // ==========================================================================
+
+  // A read handshaken at the second edge of a core reset (after < 0), or
+  // taken "after" cycles before the pin falls, with the pin low over width
+  // edges. An OKAY read returns the value before the reset.
+  task automatic reset_read(input logic [11:0] addr, input logic [31:0] value, input int after, input int width);
+    logic [31:0] data;
+    int          resp;
+    fork
+      axi.read(addr, data, resp);
+      begin
+        if (after < 0) begin
+          forever begin
+            @(negedge clk);
+            if (axi_clk && s_axi_arready && s_axi_arvalid) break;
+          end
+          #1ps;
+          rst_n     = 1'b0;
+          core_fall = cycle;
+        end else begin
+          int mark;
+          mark = axi.last_accept;
+          while (axi.last_accept == mark) @(negedge clk);
+          cycles(after);
+          core_reset_pin(1'b0, 3);
+          @(negedge clk);
+        end
+        cycles(width - 1);
+        core_reset_pin(1'b1, 5);
+      end
+    join
+    if (resp == RESP_NONE) fail($sformatf("read of %03h cut by a core reset got no response", addr));
+    if (resp == RESP_SLVERR && data != 0) begin
+      fail($sformatf("read of %03h taken at cycle %0d, core reset pin low from cycle %0d: SLVERR with RDATA %08h, expected 0",
+                     addr, axi.last_accept, core_fall + 1, data));
+    end
+    if (resp == RESP_OKAY && data != value) begin
+      fail($sformatf("read of %03h taken at cycle %0d, core reset pin low from cycle %0d: OKAY with RDATA %08h, expected %08h",
+                     addr, axi.last_accept, core_fall + 1, data, value));
+    end
+    if (after < 0 && resp != RESP_SLVERR) begin
+      fail($sformatf("read of %03h taken at cycle %0d, the second edge of the core reset: response %0d, expected SLVERR",
+                     addr, axi.last_accept, resp));
+    end
+    wait_run(400);
+  endtask
+
+  // registers with a known nonzero value at the next read
+  task automatic load_registers();
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 5; i++) step(p, qn(p, i), alloc_seq(p), -1);
+      for (int i = 0; i < 3; i++) step(p, -1, '0, qn(p, i));
+    end
+    quiet();
+    expect_write(REG_QSEL, 32'h5A, 4'hF, RESP_OKAY);
+  endtask
+
+  task automatic test_reset_data();
+    logic [11:0] addr  [4];
+    logic [31:0] value [4];
+    axi.slverr_zero = 1'b1;
+    for (int width = 3; width <= 6; width += 3) begin
+      for (int after = -1; after < 4; after++) begin
+        for (int r = 0; r < 4; r++) begin
+          load_registers();
+          addr  = '{REG_ID, REG_QSEL, REG_ENQ0_COUNT, REG_DEQ1_COUNT};
+          value = '{ID_VALUE, 32'h5A, 32'(score.enq_count[0]), 32'(score.deq_count[1])};
+          reset_read(addr[r], value[r], after, width);
+        end
+      end
+    end
+    cycles(100);
+    finish_checks();
+  endtask
+
+  // A write of QSEL or a read of ID offered from the edge before a core
+  // reset that holds the pin low over "width" edges. The issue's case has
+  // the handshake two AXI edges after the fall, which must be answered
+  // SLVERR without effect while the core reset lasts; a handshake after
+  // the release is an ordinary transfer.
+  task automatic reset_short_case(input bit is_write, input int width);
+    logic [31:0] data;
+    int          resp;
+    int          release_edge;
+    expect_write(REG_QSEL, 32'h0, 4'hF, RESP_OKAY);
+    fork
+      begin
+        if (is_write) axi.write(REG_QSEL, 32'h5A, 4'hF, resp);
+        else          axi.read(REG_ID, data, resp);
+      end
+      begin
+        @(posedge axi_clk);
+        #(pin_delay_ps(3) * 1.0ps);
+        rst_n     = 1'b0;
+        core_fall = cycle;
+        @(negedge clk);
+        cycles(width - 1);
+        core_reset_pin(1'b1, 5);
+      end
+    join
+    release_edge = core_rise + 2;
+    note($sformatf("%s with the core reset pin low over %0d edges from cycle %0d: taken at cycle %0d, response %0d",
+                   is_write ? "QSEL write" : "ID read", width, core_fall + 1, axi.last_accept, resp));
+    if (axi.last_accept <= release_edge) begin
+      if (resp != RESP_SLVERR) begin
+        fail($sformatf("%s taken at cycle %0d, in the core reset from cycle %0d to %0d: response %0d, expected SLVERR",
+                       is_write ? "QSEL write" : "ID read", axi.last_accept, core_fall + 1, core_rise, resp));
+      end
+      if (!is_write && data != 0) begin
+        fail($sformatf("ID read taken at cycle %0d, in the core reset from cycle %0d to %0d: RDATA %08h, expected 0",
+                       axi.last_accept, core_fall + 1, core_rise, data));
+      end
+    end else begin
+      if (resp != RESP_OKAY || (!is_write && data != ID_VALUE)) begin
+        fail($sformatf("%s taken at cycle %0d, after the core reset: response %0d, data %08h",
+                       is_write ? "QSEL write" : "ID read", axi.last_accept, resp, data));
+      end
+    end
+    wait_run(400);
+    expect_read(REG_QSEL, (is_write && axi.last_accept > release_edge) ? 32'h5A : 32'h0,
+                $sformatf("QSEL after a write in a core reset over %0d edges", width));
+  endtask
+
+  task automatic test_reset_short();
+    axi.slverr_zero = 1'b1;
+    for (int width = 2; width <= 3; width++) begin
+      reset_short_case(1'b1, width);
+      reset_short_case(1'b0, width);
+    end
+    load_registers();
+    cycles(100);
+    finish_checks();
+  endtask
+
+  // ==========================================================================
+  // Test: QSEL snapshots under full dequeue traffic
+  // ==========================================================================
+
+  // QENQ read back to back after the QSEL write answered at cycle "answered";
+  // a read taken 32 cycles or more after it must show VALID.
+  task automatic snapshot_after(input int q, input int answered, input int enq_low, input int deq_low);
+    logic [31:0] data;
+    int          resp;
+    bit          late;
+    late = 1'b0;
+    forever begin
+      axi.read(REG_QENQ, data, resp);
+      if (data[31]) break;
+      if (axi.last_accept - answered >= 32 && !late) begin
+        fail($sformatf("QENQ of queue %02h read at cycle %0d, %0d cycles after the last QSEL write was answered at cycle %0d: VALID 0",
+                       q, axi.last_accept, axi.last_accept - answered, answered));
+        late = 1'b1;
+      end
+      if (axi.last_accept - answered > 200) break;
+    end
+    note($sformatf("QENQ of queue %02h VALID at the read taken at cycle %0d, %0d cycles after the QSEL write was answered",
+                   q, axi.last_accept, axi.last_accept - answered));
+    if (!data[31] || data[30:17] != 0 || int'(data[16:0]) < enq_low || int'(data[16:0]) > score.queue_enq_count(q)) begin
+      fail($sformatf("QENQ of queue %02h reads %08h, expected VALID and a count of %0d to %0d",
+                     q, data, enq_low, score.queue_enq_count(q)));
+    end
+    axi.read(REG_QDEQ, data, resp);
+    if (!data[31] || data[30:17] != 0 || int'(data[16:0]) < deq_low || int'(data[16:0]) > score.queue_deq_count(q)) begin
+      fail($sformatf("QDEQ of queue %02h reads %08h, expected VALID and a count of %0d to %0d",
+                     q, data, deq_low, score.queue_deq_count(q)));
+    end
+  endtask
+
+  // QSEL written "count" times with queues of pipe 1, the answers 14 and 16
+  // cycles apart
+  task automatic snapshot_series(input int count, input int first);
+    int gaps [3];
+    int answered;
+    int started;
+    int took;
+    int q;
+    int enq_low;
+    int deq_low;
+    gaps = '{0, 14, 16};
+    answered = cycle;
+    took     = 0;
+    for (int k = 0; k < count; k++) begin
+      q = int'(qn(1, first + 5 * k));
+      if (k > 0) while (cycle < answered + gaps[k] - took) @(negedge clk);
+      enq_low = score.queue_enq_count(q) - 6;
+      deq_low = score.queue_deq_count(q) - 6;
+      started = cycle;
+      expect_write(REG_QSEL, 32'(q), 4'hF, RESP_OKAY);
+      took = cycle - started;
+      note($sformatf("QSEL write %0d of %0d, queue %02h, answered at cycle %0d", k + 1, count, q, cycle));
+      answered = cycle;
+    end
+    snapshot_after(q, answered, enq_low, deq_low);
+  endtask
+
+  task automatic test_snapshot_series();
+    lmw_mode[0]   = LMW_HIGH;
+    lmw_mode[1]   = LMW_HIGH;
+    spread_queues = 24;
+    spread_lag    = 100;
+    gen_mode      = GEN_SPREAD;
+    cycles(300);
+    snapshot_series(1, 2);
+    cycles(60);
+    snapshot_series(3, 1);
+    cycles(60);
+    snapshot_series(3, 3);
+    cycles(60);
+    gen_mode = GEN_NONE;
+    finish_checks();
+  endtask
+
+  // ==========================================================================
+  // Test: enqueue rate under spread traffic
+  // ==========================================================================
+
+  // Two draws of 8,000 cycles, each from empty queues, with lmwP_ready high
+  task automatic test_spread();
+    lmw_mode[0] = LMW_HIGH;
+    lmw_mode[1] = LMW_HIGH;
+    if (depth != 2) note($sformatf("PREFETCH_DEPTH is %0d; the case is set for depth 2", depth));
+    for (int draw = 0; draw < 2; draw++) begin
+      int enq_start;
+      int low_start [2];
+      int start;
+      seed_random(seed + 1000 * draw);
+      for (int p = 0; p < 2; p++) begin
+        spread_queue[p].delete();
+        spread_edge[p].delete();
+        low_start[p] = enq_ready_low[p];
+      end
+      spread_queues        = 128;
+      spread_lag           = 600;
+      enq_start            = score.enq_count[0] + score.enq_count[1];
+      start                = cycle;
+      score.hold_enq_ready = 1'b1;
+      gen_mode             = GEN_SPREAD;
+      cycles(8000);
+      gen_mode             = GEN_NONE;
+      score.hold_enq_ready = 1'b0;
+      note($sformatf("spread draw %0d: %0.4f enqueues a cycle over %0d cycles, enq0_ready low %0d cycles, enq1_ready low %0d",
+                     draw + 1, real'(score.enq_count[0] + score.enq_count[1] - enq_start) / real'(cycle - start),
+                     cycle - start, enq_ready_low[0] - low_start[0], enq_ready_low[1] - low_start[1]));
+      drain();
+    end
+    finish_checks();
+  endtask
+
+  // ==========================================================================
   // Sequencing and verdict
   // ==========================================================================
 
@@ -2324,6 +2640,10 @@ module pcp_tb;
       "init":       test_init();
       "regs":       test_regs();
       "workload":   test_workload();
+      "reset_data": test_reset_data();
+      "reset_short": test_reset_short();
+      "snapshot_series": test_snapshot_series();
+      "spread":     test_spread();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -38,11 +38,13 @@ module pcp_tb_axi
   // ==========================================================================
 
   // W lags AW by w_lag cycles (AW lags W when negative); bready and rready
-  // rise resp_delay cycles after the transfer is taken.
+  // rise resp_delay cycles after the transfer is taken. slverr_zero also
+  // requires zero RDATA with the SLVERR of a read that a core reset cut.
   int  w_lag;
   int  resp_delay;
   bit  hold_in_reset;
   int  last_accept;
+  bit  slverr_zero;
 
   initial begin
     s_axi_awvalid = 1'b0;
@@ -58,6 +60,7 @@ module pcp_tb_axi
     resp_delay    = 0;
     hold_in_reset = 1'b0;
     last_accept   = 0;
+    slverr_zero   = 1'b0;
   end
 
   // drive half a core cycle after an AXI edge
@@ -231,7 +234,7 @@ module pcp_tb_axi
   // A response decided after a core reset acted must be SLVERR; one
   // decided before it follows the address map.
   function automatic void check_response(input string what, input logic [11:0] addr, input int taken,
-                                         input logic [1:0] resp);
+                                         input logic [1:0] resp, input logic [31:0] data);
     int decided;
     int acted;
     decided = cycle - 2;
@@ -244,6 +247,10 @@ module pcp_tb_axi
       end
       if (resp != RESP_SLVERR && resp != RESP_OKAY) begin
         fail($sformatf("AXI %s of %03h: response %0d", what, addr, resp));
+      end
+      if (slverr_zero && what == "read" && resp == RESP_SLVERR && data != 0) begin
+        fail($sformatf("AXI read of %03h taken at cycle %0d and interrupted by the core reset of cycle %0d: SLVERR with RDATA %08h, expected 0",
+                       addr, taken, acted, data));
       end
       return;
     end
@@ -354,11 +361,11 @@ module pcp_tb_axi
       end
       if (s_axi_bvalid && write_busy && !aw_take && !b_seen) begin
         b_seen = 1'b1;
-        check_response("write", write_addr, write_edge, s_axi_bresp);
+        check_response("write", write_addr, write_edge, s_axi_bresp, 32'h0);
       end
       if (s_axi_rvalid && read_busy && !ar_take && !r_seen) begin
         r_seen = 1'b1;
-        check_response("read", read_addr, read_edge, s_axi_rresp);
+        check_response("read", read_addr, read_edge, s_axi_rresp, s_axi_rdata);
       end
       b_hold     = s_axi_bvalid && !s_axi_bready;
       r_hold     = s_axi_rvalid && !s_axi_rready;
