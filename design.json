@@ -66,11 +66,7 @@
       "+test=reset_axi",
       "+test=init",
       "+test=regs",
-      "+test=workload",
-      "+test=reset_data",
-      "+test=reset_short",
-      "+test=snapshot_series",
-      "+test=spread +seed=1"
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

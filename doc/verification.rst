@@ -300,7 +300,13 @@ Plusargs                     Cases                                          Cycl
                              transfers in the first cycle after
                              initialization; AXI reads and writes taken
                              at the edge at which a core reset acts, and
-                             2 to 7 cycles before it
+                             2 to 7 cycles before it; reads of four
+                             registers handshaken up to 3 cycles before
+                             and at the second edge of resets of 3 and 6
+                             edges, each SLVERR with zero data; a QSEL
+                             write and an ID read handshaken in the first
+                             ``axi_clk`` cycle of resets of 2 and 3 edges,
+                             answered SLVERR without effect
 ``+test=reset_axi``          AXI resets with BREADY or RREADY held low,      2,077    0.2
                              between a write handshake and its response,
                              and with a request held across the reset,
@@ -317,8 +323,15 @@ Plusargs                     Cases                                          Cycl
                              edge, ERROR clearing, snapshots at rest and
                              under full dequeue traffic, a second QSEL
                              write in each pipe while the first snapshot
-                             waits
-``+test=workload``           the sustained workload of section 4             9,055    0.8
+                             waits; three QSEL writes 14 and 16 cycles
+                             apart on pipe 1 under traffic on 24 queues
+                             a pipe, VALID within 32 cycles of the last
+``+test=workload``           the sustained workload of section 4, then two   9,055    0.8
+                             draws of 8,000 cycles of one allocation a
+                             cycle per pipe to any of its 128 queues,
+                             every run of one pointer, each queue asked
+                             for 600 cycles after its allocation, with
+                             ``enqP_ready`` held high throughout
 ============================ ============================================= ======= ======
 
 The held slot macro of ``slots`` is built from sets of fifteen queues and

@@ -2635,15 +2635,21 @@ module pcp_tb;
       "link":       test_link();
       "slots":      test_slots();
       "random":     test_random();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_data();
+        test_reset_short();
+      end
       "reset_axi":  test_reset_axi();
       "init":       test_init();
-      "regs":       test_regs();
-      "workload":   test_workload();
-      "reset_data": test_reset_data();
-      "reset_short": test_reset_short();
-      "snapshot_series": test_snapshot_series();
-      "spread":     test_spread();
+      "regs": begin
+        test_regs();
+        test_snapshot_series();
+      end
+      "workload": begin
+        test_workload();
+        test_spread();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
