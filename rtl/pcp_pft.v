@@ -39,60 +39,107 @@ module pcp_pft #(
   // Slot write buffer
   // ==========================================================================
 
-  // A ring of entries that never move: each is written once from the E2
-  // close and read at the head. Macro index is {slot, bank}: 0 A0, 1 A1,
-  // 2 B0, 3 B1.
-  localparam IW = 3;
+  // Macro index is {slot, bank}: 0 A0, 1 A1, 2 B0, 3 B1. An entry is live
+  // in the held mask of its macro, and each macro drains its own oldest
+  // entry, so a macro held by link returns delays only its own entries.
+  reg  [4*BUFFER-1:0] held;
+  wire [5:0]        buf_addr [0:BUFFER-1];
+  wire [62:0]       buf_word [0:BUFFER-1];
 
-  reg  [BUFFER-1:0] buf_live;
-  wire [1:0]        buf_macro [0:BUFFER-1];
-  wire [5:0]        buf_addr  [0:BUFFER-1];
-  wire [62:0]       buf_word  [0:BUFFER-1];
-  reg  [IW-1:0]     buf_head;
-  reg  [IW-1:0]     buf_tail;
-  reg  [3:0]        buf_count;
-
-  wire       head_here  = (buf_count != 4'd0);
-  wire       head_alive = head_here & buf_live[buf_head];
-  wire [1:0] head_macro = buf_macro[buf_head];
-  wire [5:0] head_addr  = buf_addr[buf_head];
-  wire [62:0] head_word = buf_word[buf_head];
+  wire [BUFFER-1:0] live = held[0 +: BUFFER] | held[BUFFER +: BUFFER] |
+                           held[2*BUFFER +: BUFFER] | held[3*BUFFER +: BUFFER];
 
   wire [1:0] ret_macro = {ret_slot, ret_queue[6]};
   wire [1:0] sw_macro  = {sw_slot, sw_queue[6]};
   wire [1:0] inv_macro = {inv_slot, inv_queue[6]};
 
-  // Write port order: link return, then one of buffer head and E2 close.
-  // The close goes to the buffer while the head drains, to keep one data
-  // path for both.
-  wire head_drain = head_alive & ~(ret_valid & (ret_macro == head_macro));
-  wire sw_blocked = (ret_valid & (ret_macro == sw_macro)) | head_drain;
-  wire sw_direct  = sw_valid & ~sw_blocked;
-  wire buf_push   = sw_valid & sw_blocked;
-  wire buf_pop    = head_here & (head_drain | ~head_alive);
+  // Entry age
+  // Bit i*BUFFER+j is set when entry i was pushed before entry j. A pair
+  // takes its order at the later push, so no reset is needed.
+  wire [BUFFER-1:0]        push_at;
+  wire [BUFFER*BUFFER-1:0] older;
+
+  genvar row;
+  genvar col;
+  generate
+    for (row = 0; row < BUFFER; row = row + 1) begin : g_age_row
+      assign older[row*BUFFER+row] = 1'b0;
+      for (col = row + 1; col < BUFFER; col = col + 1) begin : g_age
+        reg first;
+
+        always @(posedge clk) begin
+          if (push_at[col]) begin
+            first <= 1'b1;
+          end else if (push_at[row]) begin
+            first <= 1'b0;
+          end
+        end
+
+        assign older[row*BUFFER+col] = first;
+        assign older[col*BUFFER+row] = ~first;
+      end
+    end
+  endgenerate
+
+  // Oldest live entry of each macro
+  reg  [4*BUFFER-1:0] pick;
+  wire [3:0]          waiting;
+
+  always @(*) begin : oldest
+    integer m;
+    integer n;
+    integer k;
+    for (m = 0; m < 4; m = m + 1) begin
+      for (n = 0; n < BUFFER; n = n + 1) begin
+        pick[m*BUFFER+n] = held[m*BUFFER+n];
+        for (k = 0; k < BUFFER; k = k + 1) begin
+          if (held[m*BUFFER+k] & older[k*BUFFER+n]) begin
+            pick[m*BUFFER+n] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign waiting = {|held[3*BUFFER +: BUFFER], |held[2*BUFFER +: BUFFER],
+                    |held[BUFFER +: BUFFER], |held[0 +: BUFFER]};
+
+  // Write port order for each macro: link return, its oldest entry, then
+  // the E2 close. A close meeting either of the others waits in the buffer.
+  wire [3:0] ret_hit = {4{ret_valid}} & (4'd1 << ret_macro);
+  wire [3:0] drain   = waiting & ~ret_hit;
+  wire [3:0] busy    = ret_hit | waiting;
+  wire       buf_push = sw_valid & busy[sw_macro];
+
+  // First free entry
+  reg [BUFFER-1:0] free_first;
+
+  always @(*) begin : first_free
+    integer n;
+    free_first = {BUFFER{1'b0}};
+    for (n = BUFFER - 1; n >= 0; n = n - 1) begin
+      if (~live[n]) begin
+        free_first = {BUFFER{1'b0}};
+        free_first[n] = 1'b1;
+      end
+    end
+  end
+
+  assign push_at = {BUFFER{buf_push}} & free_first;
 
   always @(posedge clk) begin : buffer_update
-    integer i;
-    if (reset) begin
-      buf_count <= 4'd0;
-      buf_head  <= {IW{1'b0}};
-      buf_tail  <= {IW{1'b0}};
-      buf_live  <= {BUFFER{1'b0}};
-    end else begin
-      buf_count <= buf_count + {3'd0, buf_push} - {3'd0, buf_pop};
-      if (buf_pop) begin
-        buf_head <= buf_head + 1'b1;
-      end
-      if (buf_push) begin
-        buf_tail <= buf_tail + 1'b1;
-      end
-      for (i = 0; i < BUFFER; i = i + 1) begin
-        if (buf_push & (buf_tail == i[IW-1:0])) begin
-          buf_live[i] <= 1'b1;
-        end else if (buf_pop & (buf_head == i[IW-1:0])) begin
-          buf_live[i] <= 1'b0;
-        end else if (inv_valid & (buf_macro[i] == inv_macro) & (buf_addr[i] == inv_queue[5:0])) begin
-          buf_live[i] <= 1'b0;
+    integer m;
+    integer n;
+    for (m = 0; m < 4; m = m + 1) begin
+      for (n = 0; n < BUFFER; n = n + 1) begin
+        if (reset) begin
+          held[m*BUFFER+n] <= 1'b0;
+        end else if (push_at[n]) begin
+          held[m*BUFFER+n] <= (sw_macro == m[1:0]);
+        end else if (drain[m] & pick[m*BUFFER+n]) begin
+          held[m*BUFFER+n] <= 1'b0;
+        end else if (inv_valid & (inv_macro == m[1:0]) & (buf_addr[n] == inv_queue[5:0])) begin
+          held[m*BUFFER+n] <= 1'b0;
         end
       end
     end
@@ -102,35 +149,40 @@ module pcp_pft #(
   generate
     for (e = 0; e < BUFFER; e = e + 1) begin : g_entry
       wire       gclk;
-      reg [70:0] entry;
+      reg [68:0] entry;
 
       pcp_icg u_icg (
         .clk     (clk),
-        .en      (buf_push & (buf_tail == e)),
+        .en      (push_at[e]),
         .test_en (scan_en),
         .gclk    (gclk)
       );
 
       always @(posedge gclk) begin
-        entry <= {sw_macro, sw_queue[5:0], sw_word};
+        entry <= {sw_queue[5:0], sw_word};
       end
 
-      assign buf_macro[e] = entry[70:69];
-      assign buf_addr[e]  = entry[68:63];
-      assign buf_word[e]  = entry[62:0];
+      assign buf_addr[e] = entry[68:63];
+      assign buf_word[e] = entry[62:0];
     end
   endgenerate
 
-  assign buffer_used = buf_count;
+  // Entries in use
+  reg [3:0] used;
+
+  always @(*) begin : count_used
+    integer n;
+    used = 4'd0;
+    for (n = 0; n < BUFFER; n = n + 1) begin
+      used = used + {3'd0, live[n]};
+    end
+  end
+
+  assign buffer_used = used;
 
   // ==========================================================================
   // Slot macros
   // ==========================================================================
-
-  wire [1:0]  other_macro = head_drain ? head_macro : sw_macro;
-  wire [5:0]  other_addr  = head_drain ? head_addr : sw_queue[5:0];
-  wire [62:0] other_word  = head_drain ? head_word : sw_word;
-  wire        other_valid = head_drain | sw_direct;
 
   reg  [3:0]  wen;
   reg  [5:0]  waddr [0:3];
@@ -141,18 +193,28 @@ module pcp_pft #(
   wire [63:0] rdata [0:3];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The entry choice is one-hot from flops, so the late close only enters
+  // the enable and the last data select.
   always @(*) begin : write_ports
     integer m;
+    integer n;
     for (m = 0; m < 4; m = m + 1) begin
-      if (ret_valid & (ret_macro == m[1:0])) begin
-        wen[m]   = 1'b1;
+      waddr[m] = 6'd0;
+      wdata[m] = 63'd0;
+      for (n = 0; n < BUFFER; n = n + 1) begin
+        if (pick[m*BUFFER+n]) begin
+          waddr[m] = waddr[m] | buf_addr[n];
+          wdata[m] = wdata[m] | buf_word[n];
+        end
+      end
+      if (ret_hit[m]) begin
         waddr[m] = ret_queue[5:0];
         wdata[m] = ret_word;
-      end else begin
-        wen[m]   = other_valid & (other_macro == m[1:0]);
-        waddr[m] = other_addr;
-        wdata[m] = other_word;
+      end else if (~waiting[m]) begin
+        waddr[m] = sw_queue[5:0];
+        wdata[m] = sw_word;
       end
+      wen[m] = busy[m] | (sw_valid & (sw_macro == m[1:0]));
     end
   end
 
@@ -204,7 +266,7 @@ module pcp_pft #(
       if (~find_hit[c]) begin
         find_word[c] = 63'd0;
         for (i = 0; i < BUFFER; i = i + 1) begin
-          if (buf_live[i] & (buf_addr[i] == rd_queue[5:0]) & (buf_macro[i] == {c[0], rd_queue[6]})) begin
+          if (held[{c[0], rd_queue[6]}*BUFFER+i] & (buf_addr[i] == rd_queue[5:0])) begin
             find_hit[c]  = 1'b1;
             find_word[c] = find_word[c] | buf_word[i];
           end
@@ -256,7 +318,7 @@ module pcp_pft #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (~reset) begin
-      assert (~(buf_push & (buf_count == BUFFER) & ~buf_pop))
+      assert (~(buf_push & (&live)))
         else $error("pcp_pft: slot write into a full slot-write buffer");
     end
   end
