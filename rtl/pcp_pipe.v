@@ -429,12 +429,13 @@ module pcp_pipe #(
   // ==========================================================================
 
   // Five appends can still close after this decision: E0 to E2 and the two
-  // transfers taken before a falling ready reaches the port.
+  // transfers taken before a falling ready reaches the port. Each pushes at
+  // most one word, so a buffer holding three takes them all.
   always @(posedge clk) begin
     if (hold) begin
       enq_ready <= 1'b0;
     end else begin
-      enq_ready <= (wq_free >= 6'd6) & (buffer_used <= BUFFER - 6);
+      enq_ready <= (wq_free >= 6'd6) & (buffer_used <= BUFFER - 5);
     end
   end
 
