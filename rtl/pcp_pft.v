@@ -39,24 +39,50 @@ module pcp_pft #(
   // Slot write buffer
   // ==========================================================================
 
-  // Macro index is {slot, bank}: 0 A0, 1 A1, 2 B0, 3 B1. An entry is live
-  // in the held mask of its macro, and each macro drains its own oldest
-  // entry, so a macro held by link returns delays only its own entries.
-  reg  [4*BUFFER-1:0] held;
-  wire [5:0]        buf_addr [0:BUFFER-1];
-  wire [62:0]       buf_word [0:BUFFER-1];
-
-  wire [BUFFER-1:0] live = held[0 +: BUFFER] | held[BUFFER +: BUFFER] |
-                           held[2*BUFFER +: BUFFER] | held[3*BUFFER +: BUFFER];
+  // Macro index is {slot, bank}: 0 A0, 1 A1, 2 B0, 3 B1. Each macro drains
+  // its own oldest entry, so a macro held by link returns delays only its
+  // own entries.
+  reg  [BUFFER-1:0] live;
+  wire [1:0]        buf_macro [0:BUFFER-1];
+  wire [5:0]        buf_addr  [0:BUFFER-1];
+  wire [62:0]       buf_word  [0:BUFFER-1];
 
   wire [1:0] ret_macro = {ret_slot, ret_queue[6]};
   wire [1:0] sw_macro  = {sw_slot, sw_queue[6]};
   wire [1:0] inv_macro = {inv_slot, inv_queue[6]};
 
+  // Live entries of each macro
+  reg [4*BUFFER-1:0] held;
+
+  always @(*) begin : held_masks
+    integer m;
+    integer n;
+    for (m = 0; m < 4; m = m + 1) begin
+      for (n = 0; n < BUFFER; n = n + 1) begin
+        held[m*BUFFER+n] = live[n] & (buf_macro[n] == m[1:0]);
+      end
+    end
+  end
+
+  // First free entry
+  reg [BUFFER-1:0] free_first;
+
+  always @(*) begin : first_free
+    integer n;
+    free_first = {BUFFER{1'b0}};
+    for (n = BUFFER - 1; n >= 0; n = n - 1) begin
+      if (~live[n]) begin
+        free_first = {BUFFER{1'b0}};
+        free_first[n] = 1'b1;
+      end
+    end
+  end
+
   // Entry age
-  // Bit i*BUFFER+j is set when entry i was pushed before entry j. A pair
-  // takes its order at the later push, so no reset is needed.
-  wire [BUFFER-1:0]        push_at;
+  // Bit i*BUFFER+j is set when entry i is older than entry j. The first
+  // free entry is made the youngest in every cycle, whether or not a close
+  // takes it, which keeps the late push off these flops and never reorders
+  // two live entries.
   wire [BUFFER*BUFFER-1:0] older;
 
   genvar row;
@@ -68,9 +94,9 @@ module pcp_pft #(
         reg first;
 
         always @(posedge clk) begin
-          if (push_at[col]) begin
+          if (free_first[col]) begin
             first <= 1'b1;
-          end else if (push_at[row]) begin
+          end else if (free_first[row]) begin
             first <= 1'b0;
           end
         end
@@ -109,39 +135,36 @@ module pcp_pft #(
   wire [3:0] ret_hit = {4{ret_valid}} & (4'd1 << ret_macro);
   wire [3:0] drain   = waiting & ~ret_hit;
   wire [3:0] busy    = ret_hit | waiting;
-  wire       buf_push = sw_valid & busy[sw_macro];
 
-  // First free entry
-  reg [BUFFER-1:0] free_first;
+  // The close's slot is decided late in E2 and its bank comes from a
+  // register, so the slot selects last.
+  wire [1:0] busy_bank = sw_queue[6] ? {busy[3], busy[1]} : {busy[2], busy[0]};
+  wire       buf_push  = sw_valid & busy_bank[sw_slot];
 
-  always @(*) begin : first_free
+  wire [BUFFER-1:0] push_at = {BUFFER{buf_push}} & free_first;
+
+  // An entry leaves when its macro writes it, or without a write when the
+  // word of its slot retires.
+  reg [BUFFER-1:0] leave;
+
+  always @(*) begin : entry_leave
+    integer m;
     integer n;
-    free_first = {BUFFER{1'b0}};
-    for (n = BUFFER - 1; n >= 0; n = n - 1) begin
-      if (~live[n]) begin
-        free_first = {BUFFER{1'b0}};
-        free_first[n] = 1'b1;
+    for (n = 0; n < BUFFER; n = n + 1) begin
+      leave[n] = inv_valid & (buf_macro[n] == inv_macro) & (buf_addr[n] == inv_queue[5:0]);
+      for (m = 0; m < 4; m = m + 1) begin
+        if (drain[m] & pick[m*BUFFER+n]) begin
+          leave[n] = 1'b1;
+        end
       end
     end
   end
 
-  assign push_at = {BUFFER{buf_push}} & free_first;
-
-  always @(posedge clk) begin : buffer_update
-    integer m;
-    integer n;
-    for (m = 0; m < 4; m = m + 1) begin
-      for (n = 0; n < BUFFER; n = n + 1) begin
-        if (reset) begin
-          held[m*BUFFER+n] <= 1'b0;
-        end else if (push_at[n]) begin
-          held[m*BUFFER+n] <= (sw_macro == m[1:0]);
-        end else if (drain[m] & pick[m*BUFFER+n]) begin
-          held[m*BUFFER+n] <= 1'b0;
-        end else if (inv_valid & (inv_macro == m[1:0]) & (buf_addr[n] == inv_queue[5:0])) begin
-          held[m*BUFFER+n] <= 1'b0;
-        end
-      end
+  always @(posedge clk) begin
+    if (reset) begin
+      live <= {BUFFER{1'b0}};
+    end else begin
+      live <= push_at | (live & ~leave);
     end
   end
 
@@ -149,7 +172,7 @@ module pcp_pft #(
   generate
     for (e = 0; e < BUFFER; e = e + 1) begin : g_entry
       wire       gclk;
-      reg [68:0] entry;
+      reg [70:0] entry;
 
       pcp_icg u_icg (
         .clk     (clk),
@@ -159,11 +182,12 @@ module pcp_pft #(
       );
 
       always @(posedge gclk) begin
-        entry <= {sw_queue[5:0], sw_word};
+        entry <= {sw_macro, sw_queue[5:0], sw_word};
       end
 
-      assign buf_addr[e] = entry[68:63];
-      assign buf_word[e] = entry[62:0];
+      assign buf_macro[e] = entry[70:69];
+      assign buf_addr[e]  = entry[68:63];
+      assign buf_word[e]  = entry[62:0];
     end
   endgenerate
 
