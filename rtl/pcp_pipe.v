@@ -49,7 +49,7 @@ module pcp_pipe #(
   output wire [16:0] snap_deq
 );
 
-  localparam BUFFER = 8;
+  localparam BUFFER = 10;
 
   wire reset = rst | clear;
 
