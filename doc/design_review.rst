@@ -84,7 +84,7 @@ or run that covers it.
        loses pointers.
      - high
      - Link returns have first claim. Slot writes that collide wait in a
-       buffer of eight entries, budgeted in ``enqP_ready`` (S3).
+       buffer of ten entries, budgeted in ``enqP_ready`` (S3).
      - Pipeline model. Bench run test=slots (link returns of ten queues
        meeting closes of open head words in one slot bank).
    * - R7
@@ -184,8 +184,9 @@ table gives them.
      - high
      - Fixed by the slot-buffer budget in ``enqP_ready``. Appends write no
        slot and no refresh exists, so a close makes at most one slot write.
-       ``enqP_ready`` is high only while the buffer of eight holds at most
-       two entries, which leaves room for the five appends that can still
+       Each slot macro writes its own oldest waiting entry, and
+       ``enqP_ready`` is high only while the buffer of ten holds at most
+       five entries, which leaves room for the five appends that can still
        close.
      - Bench run test=slots (link returns and closes in one slot bank with
        ``lmwP_ready`` low for stretches). Assertions in ``pcp_pft`` and
@@ -436,7 +437,7 @@ and placement was not run.
      - Inspection of ``pcp_wq``.
    * - W10
      - A load meets a close into a slot, the slot-write buffer's oldest
-       entry or a live entry for the target slot.
+       entry for that macro or a live entry for the target slot.
      - none
      - Handled. The load takes the macro's write port as a link return,
        and the close or the buffer entry waits. No close goes to the

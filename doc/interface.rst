@@ -187,7 +187,8 @@ The PCP does not check this.
 is otherwise low only while the pipe's write queue, or its buffer of prefetch
 slot writes, is too full to take the closes of every allocation that could
 still be accepted. With ``lmwP_ready`` held high and traffic spread over many
-queues (the sustained workload), it stays high.
+queues (the sustained workload), it stays high. Only link returns and closes
+that meet one slot macro on six or more edges in a row can lower it then.
 
 4.2 Dequeue
 -----------

@@ -280,7 +280,7 @@ sets how many requests in quick succession a queue can take before one of
 them waits for the queue's chain of link reads (section 3.11), and at one
 request a cycle such a wait lowers ``deqP_ready`` (section 4.2).
 ``STATUS`` reports the value. The block is still far above the planned size
-at depth 2 (section 9.3).
+at depth 2 (section 9.2).
 
 3 Pipelines
 ===========
@@ -357,24 +357,30 @@ A close therefore makes at most one slot write.
 3.3 Slot-write buffer
 ---------------------
 
-Link returns cannot wait and have first claim on a slot macro's write port.
-A close into a slot is written into the macro in its own cycle unless a link
-return takes that macro or the buffer's oldest entry is draining, and it then
-goes into the slot-write buffer. The buffer and the close share one write
-path into the macros.
+Each of the four slot macros of a pipe (slot A and slot B in each bank) has
+its own write port. In every cycle the port writes, in this order of
+priority, a link return to that macro, the oldest entry of the slot-write
+buffer that waits for that macro, or the close of that cycle into that
+macro. Link returns cannot wait. A close that meets a link return or a
+waiting entry of its macro goes into the buffer. Writes to different macros
+proceed in the same cycle, so a macro held by link returns delays only its
+own entries.
 
-The buffer is a ring of eight entries that never shift, each holding the
-macro, the queue and the word. In every cycle its oldest entry is written
-unless a link return takes the same macro. An entry is cleared when the word
-of its slot retires, and a cleared entry leaves the ring without a write. A
+The buffer holds ten entries, each with its macro, queue and word. A close
+takes the lowest free entry. Entries never move, and their order is kept as
+one bit for each pair of entries, so the oldest entry of each macro is
+chosen from flops. An entry is cleared when its macro writes it, or when
+the word of its slot retires, in which case it leaves without a write. A
 refill read of a slot takes the word from a same-cycle link return, from the
-close of that cycle or from a live buffer entry before the macro's data, so
-no read depends on a write that has not landed.
+close of that cycle or from a waiting entry before the macro's data, so no
+read depends on a write that has not landed.
 
-At most five appends can still close after ``enqP_ready`` is decided (those in
-E0 to E2 and two transfers taken before a falling ready reaches the port), and
-``enqP_ready`` is high only while the buffer holds at most two entries, so the
-buffer never overflows (PCP design review, S3).
+At most five appends can still close after ``enqP_ready`` is decided (those
+in E0 to E2 and two transfers taken before a falling ready reaches the
+port), and each close adds at most one entry. ``enqP_ready`` is high only
+while the buffer holds at most five entries, so it never holds more than
+ten. The bound counts no write at all, so it holds however long link returns
+keep a macro busy (PCP design review, S3).
 
 3.4 Write queue
 ---------------
@@ -719,14 +725,18 @@ gives the single-queue rates.
 
 ``enqP_ready`` is a register. It is low during a core reset and table
 initialization. Otherwise it is loaded high only when the write queue has at
-least 6 free entries and the slot-write buffer holds at most 2 of its 8.
+least 6 free entries and the slot-write buffer holds at most 5 of its 10.
 Five appends can still close after the decision, those in E0 to E2 and the
 two that the current and the new value can admit, so no push into the write
 queue or the buffer finds it full.
 
 With ``lmwP_ready`` held high the write queue never lowers ``enqP_ready``. The
-buffer lowers it when link returns hold one slot macro's write port while
-closes wait for that macro (section 9.2).
+buffer lowers it only while six or more entries wait, which needs link
+returns to take one slot macro's port on six or more edges in a row while
+closes go to the same macro. In two simulations of 400,000 cycles of the
+spread traffic of the ``workload`` run (PCP verification, section 3), made
+outside the testbench on the RTL of this section, each pipe's buffer held
+at most four entries and ``enqP_ready`` never fell.
 
 4.2 Dequeue ready
 -----------------
@@ -994,7 +1004,7 @@ utilization at floorplan    52.13%
 =========================== ===============================
 
 The cell area is 14,173 um2 against the planned 11,020 um2, because the
-netlist is far above the planned 48,000 cells (section 9.3). Later RTL
+netlist is far above the planned 48,000 cells (section 9.2). Later RTL
 changes need a reason from a report, a review or a failing test, and the
 outline stays as given here. The flow pins the 349 rows, and a later netlist
 may fill the outline up to two points above the 52% target before the
@@ -1353,18 +1363,7 @@ macros keep their single reader. The bound can't hold while ``lmwP_ready``
 holds the word back, because its base must not be answered before the link
 memory has accepted its write.
 
-9.2 Enqueue ready with the link write port free
------------------------------------------------
-
-The PCP interface (section 4.1) states that ``enqP_ready`` stays high while
-``lmwP_ready`` is held high under spread traffic. Link returns that hold one
-slot macro's write port for several cycles in a row while closes wait for it
-can put more than two entries into the slot-write buffer and lower
-``enqP_ready`` for those cycles. No slot write is lost, but the statement does
-not hold in that case. The buffer drains only its oldest entry, so a wait on
-one macro also holds entries for the others.
-
-9.3 Size
+9.2 Size
 --------
 
 The block is far above the planned 48,000 cells. The following table gives
@@ -1391,7 +1390,7 @@ them flops, most of which are the next-loaded bits, for 90,095 cells at depth
 2 (runs S9 and S11, recorded in "Load from the write queue: size and
 timing").
 
-9.4 Timing
+9.3 Timing
 ----------
 
 The frozen RTL meets the 909 ps period without wires with 46.5 ps to spare
