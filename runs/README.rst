@@ -159,6 +159,11 @@ C19   P23's, axi_clk turn, tree 90,095   clock tree    -324.1    -66.1       -84
 H9    G20's, slew margin 15     90,095   ECO           -82.6     --          +5.0      --        --    --        2026-12-25-hold-swaps
 C20   P23's, as C19, repaired   90,095   clock tree    -101.4    -11.6       +4.6      --        --    --        2026-12-25-hold-swaps
 G22   C20's, before repair      90,095   global route  -274.1    -30.4       -46.6     294       --    --        2026-12-25-hold-swaps
+S12   repairs, 6696bd5          94,756   synthesis     +60.0     0.0         --        --        --    --        2026-12-26-rtl-repairs
+P25   S12, margins 131/96/56    94,756   placement     -116.5    -7.51       --        --        --    --        2026-12-26-rtl-repairs
+C21   P25's                     94,756   clock tree    -80.6     -2.09       +4.2      --        --    18,728    2026-12-26-rtl-repairs
+G23   C21's                     94,756   global route  -70.7     -0.40       -6.2      0         --    18,813    2026-12-26-rtl-repairs
+H10   G23's                     94,756   ECO           -28.7     --          +5.0      --        --    --        2026-12-26-rtl-repairs
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on

@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. 2026-12-26-rtl-repairs.rst : four RTL repairs, their bench cases and the new layout run
+.. ==========================================================================
+
+=============================================================================
+RTL repairs, their bench cases and the layout from synthesis (S12 onward)
+=============================================================================
+
+Four faults were seen at the ports of the RTL of commit c21f2b7 (the RTL
+of c7db221, laid out through run F12). Each was mended in the RTL, each
+has a bench case that fails on the old RTL and passes on the new one, and
+the repaired RTL (commit 6696bd5) went through the flow from synthesis
+with the stage margins derived again from the RC estimates' real tails
+(specification, section 8.2).
+
+1 Faults and repairs
+====================
+
+The faults and their causes:
+
+1. A read answered SLVERR after a core reset returned the register's data
+   (ID read 0x5043_5001). ``pcp_csr`` loaded the response data whenever a
+   request was pending, also while ``core_rst`` was high. It now loads
+   zero for a refused request.
+2. A write or read handshaken in the first ``axi_clk`` cycle of a core
+   reset with ``rst_n`` low over only two edges was answered OKAY and took
+   effect (QSEL read 0x5A after the initialization). ``pcp_axi`` toggled
+   the request without looking at ``core_rst``, and the toggle reached the
+   core after its reset had ended. ``pcp_axi`` now marks a request
+   handshaken while ``core_rst`` is high as refused, and ``pcp_csr``
+   answers it SLVERR with zero data and no effect.
+3. A QSEL snapshot that replaced a waiting one was VALID about 40 edges
+   after the last write. ``pcp_csr`` sent a newer snapshot only after the
+   older one was answered, and ``pcp_qst`` restarted the 16-cycle wait at
+   every request. The newer request now goes to the pipe at once, the pipe
+   drops the older one and keeps its wait.
+4. ``enqP_ready`` fell with ``lmwP_ready`` high under spread traffic
+   (specification 9.2 listed it). The slot-write buffer drained only its
+   oldest entry, which a link return to its macro blocked. Each slot macro
+   now writes its own oldest entry, the buffer holds ten entries and
+   ``enqP_ready`` stays high while it holds at most five.
+
+Item 4 went through three forms, each simulated outside the bench on the
+spread case (``PREFETCH_DEPTH`` 2, 8,000 cycles, 12 seeds, both pipes) and
+in two runs of 400,000 cycles (seeds 31 and 32):
+
+======================================== ============ ============ ==========
+Buffer                                   Seeds low    Low cycles   Low cycles
+                                         (8,000)      (8,000)      (400,000)
+======================================== ============ ============ ==========
+ring of 8, oldest only, ready at <= 2    10 of 12     48           --
+per macro, 8 entries, ready at <= 3      0 of 12      0            5
+per macro, 10 entries, ready at <= 5     0 of 12      0            0
+======================================== ============ ============ ==========
+
+With ten entries each pipe's buffer held at most four entries in the long
+runs. A fall needs link returns and closes on one slot macro on six or
+more edges in a row, so the ten-entry form was taken. Synthesis without
+wires (run S12) gives 94,756 cells (90,095 in S11, 92,886 with eight
+entries) and a worst slack of +60.0 ps (+67.9 ps in S11), on
+``u_pipe1.d1_queue[4]`` to ``u_pipe1.op_open_queue[1]``, outside the
+buffer.
+
+2 Bench cases
+=============
+
+The bench keeps the sign-off's limit of 12 runs, so the cases join
+existing runs: ``reset_core`` (faults 1 and 2), ``regs`` (fault 3) and
+``workload`` (fault 4, two draws of 8,000 cycles after the workload's own
+figures). On the RTL of c21f2b7 with the new bench (``signoff run
+--only bench``)::
+
+   fail run/test=reset_core: BENCH FAIL: 24 errors, after: ERROR cycle 4221: AXI read of 000 taken at cycle 4217 and interrupted by the core reset of cycle 4217: SLVERR with RDATA 50435001, expected 0
+   fail run/test=regs: BENCH FAIL: 2 errors, after: ERROR cycle 4167: QENQ of queue 8b read at cycle 4163, 36 cycles after the last QSEL write was answered at cycle 4127: VALID 0
+   fail run/test=workload: BENCH FAIL: 6 errors, after: ERROR cycle 11373: enq0_ready falls under spread traffic with lmw0_ready held high
+
+The errors of ``reset_core`` include ``QSEL write taken at cycle 11637,
+in the core reset from cycle 11634 to 11635: response 0, expected
+SLVERR`` and ``QSEL after a write in a core reset over 2 edges (050)
+reads 0000005a``. On the repaired RTL the sign-off function checks
+(``make function``) pass: bench 16 of 16 items, coverage 100% of lines
+and branches, mutants 28 of 30 caught (2 more proved equivalent) and 19 of 20
+control.
+
+3 Layout from synthesis
+=======================
+
+In the main work tree at commit 6696bd5 (the repaired RTL, with the stage
+margins of 131, 96 and 56 ps), ``make THREADS=10 rcx`` ran synthesis
+(S12), floorplan, power grid, placement (P25), the tree (C21), global
+route (G23) and the ECO's edit (H10). It was stopped as the ECO's whole
+route started, and ``make THREADS=12 rcx`` then ran that route on 12
+threads in place of 10, since the thread count is no setting of a stage's
+result. The stages' checkpoints and figures:
+
+======= ========== ========== ========== ========== ==========================
+Run     Time s     WNS ps     TNS ns     Hold ps    Against the last run
+======= ========== ========== ========== ========== ==========================
+P25     1,879      -116.5     -7.51      --         P23 -109.4 / -17.0
+C21     507 + 570  -80.6      -2.09      +13.4 SS,  C17 -101.4 / -11.5,
+                                         +4.2 FF    +4.6 FF
+G23     637        -70.7      -0.40      +9.6 SS,   G20 -112.9 / -8.67,
+                                         -6.2 FF    -133 FF
+H10     513        -28.7      --         +5.0       H8 -82.6, +5.0
+======= ========== ========== ========== ========== ==========================
+
+The placement's repair kept the larger margin: at 131 ps it found 2,032
+endpoints under the margin and ended at -107.0 ps in its own timing,
+2,704 cells swapped to a faster threshold (2.5% SLVT). Placement took 31
+minutes against 17 for P21, most of it in the timing-driven global
+placement's two repair rounds. The tree and its repair gained most:
+-80.6 ps after the repair against -101.4 for C17. Global route ran
+without overflow (42.2% of the resources used, M2 59.6% at most) and
+its repair ended at -70.7 ps (-117.5 ps before it); its worst endpoints:
+
+::
+
+   -70.7 u_pipe1.ret_queue[0] -> u_pipe1.u_dec.r2_hit
+   -57.4 u_pipe0.u_dec.fifo_queue[0][0] -> deq0_rsp_ptr[1]
+   -46.4 u_pipe0.ret_queue[1] -> u_pipe0.u_dec.r2_hit
+   -42.8 u_pipe1.u_dec.fifo_queue[0][6] -> deq1_rsp_ptr[0]
+   -15.5 u_pipe0.u_dec.driven_r -> u_pipe0.u_qst.r1_newest[11]
+
+The ECO repaired no slew pin (none over its limit after the 15% margin),
+took 14 clock gates from ICGx4 to ICGx8DC, 11 of them on entries of the
+slot-write buffers (10 in pipe 0), where each entry's 71 flops hang on one
+gate and its copies,
+put 512 delay cells at hold endpoints and swapped 866 cells to a faster
+threshold, ending at -28.7 ps and +5.0 ps hold in its own timing. 5,546
+nets are routed again, 366 of them clock nets.
