@@ -1912,11 +1912,128 @@ module pcp_tb;
     drain();
   endtask
 
+  // Eight free pointers that form one full run: a base found upward from
+  // target, then seven distinct offsets taken from pattern, one nibble
+  // each. Offsets 0 and -1 never occur, so the complement of a pattern is
+  // a legal pattern too.
+  function automatic void alloc_run(input int target, input logic [27:0] pattern, output logic [15:0] ptr [8]);
+    for (int i = 0; i < 65536; i++) begin
+      logic [15:0] base;
+      bit          ok;
+      base = 16'(target + i);
+      ok   = pool_free[base];
+      for (int k = 0; k < 7; k++) ok &= pool_free[16'(base + {{12{pattern[4*k+3]}}, pattern[4*k +: 4]})];
+      if (ok) begin
+        ptr[0] = take(base);
+        for (int k = 0; k < 7; k++) ptr[k + 1] = take(16'(base + {{12{pattern[4*k+3]}}, pattern[4*k +: 4]}));
+        return;
+      end
+    end
+    fail("bench fault: pointer pool exhausted");
+  endfunction
+
+  // seven distinct offsets out of 1 to 7 and -8 to -2
+  function automatic logic [27:0] offset_pattern();
+    logic [3:0] pick [14];
+    for (int v = 0; v < 14; v++) pick[v] = 4'(v + 1);
+    for (int v = 13; v > 0; v--) begin
+      int         j;
+      logic [3:0] t;
+      j       = range(0, v);
+      t       = pick[v];
+      pick[v] = pick[j];
+      pick[j] = t;
+    end
+    return {pick[6], pick[5], pick[4], pick[3], pick[2], pick[1], pick[0]};
+  endfunction
+
+  function automatic logic [15:0] alloc_from(input int target);
+    for (int i = 0; i < 65536; i++) begin
+      if (pool_free[16'(target + i)]) return take(16'(target + i));
+    end
+    fail("bench fault: pointer pool exhausted");
+    return '0;
+  endfunction
+
+  // Fill the slot-write buffer of every pipe with closes into one slot
+  // macro of the bank. Fifteen queues of runs of one are requested upward,
+  // one a cycle, so their link reads return into one slot on fifteen edges
+  // in a row, while sixteen queues close full words into the same slot. The
+  // first burst closes open head words into slot A, the second closes the
+  // next words behind them into slot B, as the same fifteen queues read
+  // into slot B. The second round repeats both with every word bit of the
+  // first inverted as far as the free pointers allow.
+  int          deep_close_at = 12;
+  int          deep_target [2][16][3];
+  logic [27:0] deep_pattern [2][16][2];
+
+  task automatic slots_deep(input int bank, input int round);
+    logic [15:0] head_run [2][16][8];
+    logic [15:0] next_run [2][16][8];
+    int          first;
+    first = 64 * bank;
+
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (round == 0) begin
+          for (int w = 0; w < 3; w++) deep_target[p][c][w] = range(0, 65535);
+          for (int w = 0; w < 2; w++) deep_pattern[p][c][w] = offset_pattern();
+        end
+        alloc_run(round ? ~deep_target[p][c][0] & 16'hFFFF : deep_target[p][c][0],
+                  round ? ~deep_pattern[p][c][0] : deep_pattern[p][c][0], head_run[p][c]);
+        alloc_run(round ? ~deep_target[p][c][1] & 16'hFFFF : deep_target[p][c][1],
+                  round ? ~deep_pattern[p][c][1] : deep_pattern[p][c][1], next_run[p][c]);
+      end
+    end
+
+    // queues of runs of one, and open head words
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 7; i++) begin
+        for (int k = 0; k < 15; k++) step(p, qn(p, first + k), alloc_far(p), -1);
+      end
+      for (int c = 0; c < 16; c++) begin
+        for (int i = 0; i < 8; i++) step(p, qn(p, first + 16 + c), head_run[p][c][i], -1);
+      end
+    end
+    quiet();
+    cycles(20);
+
+    // burst into slot A
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 15; k++) at(k, 1, p, qn(p, first + k), '0);
+      for (int c = 0; c < 16; c++) at(deep_close_at + c, 0, p, qn(p, first + 16 + c), next_run[p][c][0]);
+    end
+    quiet();
+
+    // next words
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 16; c++) begin
+        for (int i = 1; i < 8; i++) step(p, qn(p, first + 16 + c), next_run[p][c][i], -1);
+      end
+    end
+    quiet();
+    cycles(20);
+
+    // burst into slot B
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 15; k++) at(k, 1, p, qn(p, first + k), '0);
+      for (int c = 0; c < 16; c++) begin
+        at(deep_close_at + c, 0, p, qn(p, first + 16 + c),
+           alloc_from(round ? ~deep_target[p][c][2] & 16'hFFFF : deep_target[p][c][2]));
+      end
+    end
+    quiet();
+    drain();
+  endtask
+
   task automatic test_slots();
     int gaps [9];
     // one buffered close per set, so the eight sets meet every buffer entry
     for (int bank = 0; bank < 2; bank++) begin
       for (int set = 0; set < 4; set++) slots_held(64 * bank + 16 * set, 15, 14);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < 2; bank++) slots_deep(bank, round);
     end
     slots_one_bank();
     gaps = '{0, 1, 2, 3, 5, 8, 12, 17, 24};
