@@ -277,11 +277,16 @@ Plusargs                     Cases                                          Cycl
                              spacings, five of them with an append to
                              the queue 1 or 2 edges before the request,
                              in each pipe and bank
-``+test=slots``              link returns holding one slot macro while a    22,575    2.0
+``+test=slots``              link returns holding one slot macro while a    25,923    2.2
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
                              its next word returned into the same slot, at
-                             each of the eight buffer entries; one tail
+                             each of the eight buffer entries; fifteen
+                             link returns into one slot macro on
+                             consecutive edges while sixteen queues close
+                             full words into it, filling the buffer, for
+                             each macro of both pipes, twice with every
+                             offset bit inverted; one tail
                              bank per pipe with seven scattered pointers
                              per queue; an open next word closed 0 to 24
                              cycles after its head retires; link returns
@@ -539,7 +544,8 @@ S1     ``slots`` (one bank per pipe), ``enqP_ready`` check
 S2     ``link`` (head run held in the write queue, answer timed against
        the bound of the interface, section 4.3)
 S3     ``slots`` (returns, closes and ``lmwP_ready`` low in one bank, a
-       close held in each buffer entry)
+       close held in each buffer entry, the buffer filled with closes of
+       one slot macro for each macro)
 S4     ``reset_axi`` (AXI reset at several phases around a write)
 S5     ``reset_core`` (SLVERR for reads and writes)
 ====== ===================================================================
@@ -624,6 +630,23 @@ pipe 0                                       overwrote the returned one
 entry 6 of slot A stuck at 0,                of a word read from the buffer
 pipe 1                                       cleared
 =============================== ============ ==================================
+
+With the slot-write buffer of ten entries drained per slot macro, the same
+check left two survivors in ``u_pft``, because spread traffic holds at most
+four entries and no run reached entries 5 and 6. The filled buffer of
+``slots`` now catches both. The following table gives them with the first
+error of ``slots``.
+
+=============================== ==================================
+Mutant                          First error in ``slots``
+=============================== ==================================
+``u_pft.pick`` entry 6 of slot  link read of an address that holds
+A bank 0 stuck at 0 in the      no word, then wrong pointers of
+write address, pipe 1           queue 0x80
+``u_pft.buf_word`` bit 34 of    wrong pointer of queue 0x54, 8
+entry 5 stuck at 0 in the data  below the expected one (the sign
+of slot B bank 1, pipe 0        bit of offset 3 cleared)
+=============================== ==================================
 
 Three more survived until the refill timing checks were added. Each changes
 only when answers and link reads come, never their content or order. Each is
