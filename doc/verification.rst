@@ -280,8 +280,8 @@ Plusargs                     Cases                                          Cycl
 ``+test=slots``              link returns holding one slot macro while a    25,923    2.2
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
-                             its next word returned into the same slot, at
-                             each of the eight buffer entries; fifteen
+                             its next word returned into the same slot, in
+                             four sets of queues in each bank; fifteen
                              link returns into one slot macro on
                              consecutive edges while sixteen queues close
                              full words into it, filling the buffer, for
