@@ -2563,8 +2563,8 @@ module pcp_tb;
   endtask
 
   // A write of QSEL or a read of ID offered from the edge before a core
-  // reset that holds the pin low over "width" edges. The issue's case has
-  // the handshake two AXI edges after the fall, which must be answered
+  // reset that holds the pin low over "width" edges. With two edges the
+  // handshake comes two AXI edges after the fall, which must be answered
   // SLVERR without effect while the core reset lasts; a handshake after
   // the release is an ordinary transfer.
   task automatic reset_short_case(input bit is_write, input int width);
