@@ -128,3 +128,79 @@ gate and its copies,
 put 512 delay cells at hold endpoints and swapped 866 cells to a faster
 threshold, ending at -28.7 ps and +5.0 ps hold in its own timing. 5,546
 nets are routed again, 366 of them clock nets.
+
+4 Eight entries again
+=====================
+
+CI's floorplan check on a fresh clone of commit 1cf4116 (``.ci/run`` with
+an empty HOME) failed on the ten-entry buffer::
+
+   utilization      54.38 % at the floorplan (target 52 %),  61.13 % now
+   miss: floorplan utilization 54.38 % is outside 52 to 54 % in the frozen outline of 349 rows
+
+The specification (section 7.1) lets a later netlist fill the frozen
+outline up to two points over the 52% target, and the die area is a
+locked goal, so the outline cannot grow. The buffer of eight entries with
+the ready at three gives 53.63% (``make floorplan`` on a scratch tree), so
+the RTL went back to it (commit af6388b). The rare fall of ``enqP_ready``
+that ten entries removed is listed (specification, section 9.2, and
+``signoff/pending``). The layout run of sections 3 and 5 had by then
+reached the ECO's route with ten entries, and was carried to sign-off as a
+measure of the repaired RTL at the new margins. A second run of the
+eight-entry RTL started from synthesis in a scratch tree.
+
+5 The ten-entry run through its route and swaps (H10, X8)
+=========================================================
+
+The ECO's whole route took 6,917 s on 12 threads (H8: 7,498 s on 10), with
+a peak of 44.1 GB, beside CI's and the function checks' runs. Its markers
+after each of its fourteen rounds, against H8's:
+
+====== ======= ======= ======= ======= ======= ======= =======
+Round  0       1       2       3       4       5       6
+====== ======= ======= ======= ======= ======= ======= =======
+H10    84,812  25,971  23,432  3,139   1,398   1,111   730
+H8     82,333  26,043  25,972  4,420   2,369   1,571   1,309
+====== ======= ======= ======= ======= ======= ======= =======
+
+====== ======= ======= ======= ======= ======= ======= =======
+Round  7       8       9       10      11      12      13
+====== ======= ======= ======= ======= ======= ======= =======
+H10    586     469     359     132     87      72      62
+====== ======= ======= ======= ======= ======= ======= =======
+
+On its own extraction the routed ECO gave -35.6 ps and -0.078 ns at SS,
+with hold +10.1 ps at SS (H8: -77.4 ps and -1.46 ns). The swap stage (X8)
+found 9 pins over their slew limit and one data driver to swap, then
+swapped 154 cells in five setup rounds to -20.4 ps and -0.032 ns; its
+hold pass found 247 endpoints under the 5 ps margin at a worst of
+-3.9 ps and slowed 9 cells, which did not move the worst one::
+
+   swap: before                 worst setup   -35.6 ps, TNS     -78.0 ps, worst hold   -3.9 ps, 9 pins over their slew limit
+   swap: after                  worst setup   -20.4 ps, TNS     -31.9 ps, worst hold   -3.9 ps, 0 pins over their slew limit
+
+6 The eight-entry run to the ECO (S13 to H11)
+=============================================
+
+In a scratch tree at commit af6388b, ``make THREADS=6 rcx`` ran beside the
+ten-entry run's route and sign-off, and was stopped as its whole route
+started, since the route could not end inside the session. Synthesis gave
+92,777 cells at -3.4 ps without wires (``u_pipe1.u_dec.driven_r`` to
+``u_pipe1.op_open_queue[5]``) and 53.63% at the floorplan:
+
+======= ========== ========== ========== ========== ==========================
+Run     Time s     WNS ps     TNS ns     Hold ps    Ten entries
+======= ========== ========== ========== ========== ==========================
+P26     1,775      -95.2      -15.14     --         P25 -116.5 / -7.51
+C22     621 + 533  -88.8      -10.19     +13.0 SS,  C21 -80.6 / -2.09
+                                         +3.8 FF
+G24     773        -49.0      -1.96      -0.7 SS,   G23 -70.7 / -0.40
+                                         -17.1 FF
+H11     793        -23.5      --         +5.0       H10 -28.7
+======= ========== ========== ========== ========== ==========================
+
+Global route ran without overflow (41.7% of the resources used). The ECO
+repaired the 5 pins over their slew limit, sized 5 clock gates up, put
+647 delay cells at hold endpoints and swapped 1,584 cells, and left 6,311
+nets to route again. Its edited database (``7_eco_edit.odb``) is the
+point from which the next run of this RTL can route.

@@ -163,7 +163,13 @@ S12   repairs, 6696bd5          94,756   synthesis     +60.0     0.0         -- 
 P25   S12, margins 131/96/56    94,756   placement     -116.5    -7.51       --        --        --    --        2026-12-26-rtl-repairs
 C21   P25's                     94,756   clock tree    -80.6     -2.09       +4.2      --        --    18,728    2026-12-26-rtl-repairs
 G23   C21's                     94,756   global route  -70.7     -0.40       -6.2      0         --    18,813    2026-12-26-rtl-repairs
-H10   G23's                     94,756   ECO           -28.7     --          +5.0      --        --    --        2026-12-26-rtl-repairs
+H10   G23's                     94,756   ECO           -28.7     --          +5.0      --        62    --        2026-12-26-rtl-repairs
+X8    H10's routed, swaps       94,756   swap          -20.4     -0.03       -3.9      --        --    --        2026-12-26-rtl-repairs
+S13   eight entries, af6388b    92,777   synthesis     -3.4      -0.00       --        --        --    --        2026-12-26-rtl-repairs
+P26   S13, margins 131/96/56    92,777   placement     -95.2     -15.1       --        --        --    --        2026-12-26-rtl-repairs
+C22   P26's                     92,777   clock tree    -88.8     -10.2       +3.8      --        --    18,398    2026-12-26-rtl-repairs
+G24   C22's                     92,777   global route  -49.0     -1.96       -17.1     0         --    18,486    2026-12-26-rtl-repairs
+H11   G24's, stopped            92,777   ECO           -23.5     --          +5.0      --        --    --        2026-12-26-rtl-repairs
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
