@@ -84,7 +84,7 @@ or run that covers it.
        loses pointers.
      - high
      - Link returns have first claim. Slot writes that collide wait in a
-       buffer of ten entries, budgeted in ``enqP_ready`` (S3).
+       buffer of eight entries, budgeted in ``enqP_ready`` (S3).
      - Pipeline model. Bench run test=slots (link returns of ten queues
        meeting closes of open head words in one slot bank).
    * - R7
@@ -185,8 +185,8 @@ table gives them.
      - Fixed by the slot-buffer budget in ``enqP_ready``. Appends write no
        slot and no refresh exists, so a close makes at most one slot write.
        Each slot macro writes its own oldest waiting entry, and
-       ``enqP_ready`` is high only while the buffer of ten holds at most
-       five entries, which leaves room for the five appends that can still
+       ``enqP_ready`` is high only while the buffer of eight holds at most
+       three entries, which leaves room for the five appends that can still
        close.
      - Bench run test=slots (link returns and closes in one slot bank with
        ``lmwP_ready`` low for stretches). Assertions in ``pcp_pft`` and

@@ -187,8 +187,9 @@ The PCP does not check this.
 is otherwise low only while the pipe's write queue, or its buffer of prefetch
 slot writes, is too full to take the closes of every allocation that could
 still be accepted. With ``lmwP_ready`` held high and traffic spread over many
-queues (the sustained workload), it stays high. Only link returns and closes
-that meet one slot macro on six or more edges in a row can lower it then.
+queues (the sustained workload), it stays high, except for a cycle or two
+when link returns and closes meet one slot macro on four or more edges in a
+row (PCP specification, section 9.2).
 
 4.2 Dequeue
 -----------

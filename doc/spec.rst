@@ -280,7 +280,7 @@ sets how many requests in quick succession a queue can take before one of
 them waits for the queue's chain of link reads (section 3.11), and at one
 request a cycle such a wait lowers ``deqP_ready`` (section 4.2).
 ``STATUS`` reports the value. The block is still far above the planned size
-at depth 2 (section 9.2).
+at depth 2 (section 9.3).
 
 3 Pipelines
 ===========
@@ -366,7 +366,7 @@ waiting entry of its macro goes into the buffer. Writes to different macros
 proceed in the same cycle, so a macro held by link returns delays only its
 own entries.
 
-The buffer holds ten entries, each with its macro, queue and word. A close
+The buffer holds eight entries, each with its macro, queue and word. A close
 takes the lowest free entry. Entries never move, and their order is kept as
 one bit for each pair of entries, so the oldest entry of each macro is
 chosen from flops. An entry is cleared when its macro writes it, or when
@@ -378,8 +378,8 @@ read depends on a write that has not landed.
 At most five appends can still close after ``enqP_ready`` is decided (those
 in E0 to E2 and two transfers taken before a falling ready reaches the
 port), and each close adds at most one entry. ``enqP_ready`` is high only
-while the buffer holds at most five entries, so it never holds more than
-ten. The bound counts no write at all, so it holds however long link returns
+while the buffer holds at most three entries, so it never holds more than
+eight. The bound counts no write at all, so it holds however long link returns
 keep a macro busy (PCP design review, S3).
 
 3.4 Write queue
@@ -725,18 +725,19 @@ gives the single-queue rates.
 
 ``enqP_ready`` is a register. It is low during a core reset and table
 initialization. Otherwise it is loaded high only when the write queue has at
-least 6 free entries and the slot-write buffer holds at most 5 of its 10.
+least 6 free entries and the slot-write buffer holds at most 3 of its 8.
 Five appends can still close after the decision, those in E0 to E2 and the
 two that the current and the new value can admit, so no push into the write
 queue or the buffer finds it full.
 
 With ``lmwP_ready`` held high the write queue never lowers ``enqP_ready``. The
-buffer lowers it only while six or more entries wait, which needs link
-returns to take one slot macro's port on six or more edges in a row while
-closes go to the same macro. In two simulations of 400,000 cycles of the
+buffer lowers it only while four or more entries wait, which needs link
+returns to take one slot macro's port on four or more edges in a row while
+closes go to the same macro. In twelve simulations of 8,000 cycles of the
 spread traffic of the ``workload`` run (PCP verification, section 3), made
-outside the testbench on the RTL of this section, each pipe's buffer held
-at most four entries and ``enqP_ready`` never fell.
+outside the testbench on the RTL of this section, ``enqP_ready`` never
+fell. In two of 400,000 cycles it fell for 5 cycles in all, at such
+collisions (section 9.2).
 
 4.2 Dequeue ready
 -----------------
@@ -1004,7 +1005,7 @@ utilization at floorplan    52.13%
 =========================== ===============================
 
 The cell area is 14,173 um2 against the planned 11,020 um2, because the
-netlist is far above the planned 48,000 cells (section 9.2). Later RTL
+netlist is far above the planned 48,000 cells (section 9.3). Later RTL
 changes need a reason from a report, a review or a failing test, and the
 outline stays as given here. The flow pins the 349 rows, and a later netlist
 may fill the outline up to two points above the 52% target before the
@@ -1363,7 +1364,19 @@ macros keep their single reader. The bound can't hold while ``lmwP_ready``
 holds the word back, because its base must not be answered before the link
 memory has accepted its write.
 
-9.2 Size
+9.2 Enqueue ready under spread traffic
+--------------------------------------
+
+``enqP_ready`` can still fall under spread traffic with ``lmwP_ready`` high,
+when link returns and closes meet one slot macro on four or more edges in a
+row (section 4.1): 5 cycles in 1.6 million pipe-cycles of the simulations of
+that section, none in 16,000 cycles of the ``workload`` run. No drain order
+avoids it, because the macro has one write port. A buffer of ten entries
+with the ready at five removed it in the same simulations, but its 1,870
+more cells take the floorplan utilization to 54.38%, over the 54% to which
+a later netlist may fill the frozen outline (section 7.1).
+
+9.3 Size
 --------
 
 The block is far above the planned 48,000 cells. The following table gives
@@ -1390,7 +1403,7 @@ them flops, most of which are the next-loaded bits, for 90,095 cells at depth
 2 (runs S9 and S11, recorded in "Load from the write queue: size and
 timing").
 
-9.3 Timing
+9.4 Timing
 ----------
 
 The frozen RTL meets the 909 ps period without wires with 46.5 ps to spare

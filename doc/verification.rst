@@ -631,7 +631,7 @@ entry 6 of slot A stuck at 0,                of a word read from the buffer
 pipe 1                                       cleared
 =============================== ============ ==================================
 
-With the slot-write buffer of ten entries drained per slot macro, the same
+With the slot-write buffer drained per slot macro, the same
 check left two survivors in ``u_pft``, because spread traffic holds at most
 four entries and no run reached entries 5 and 6. The filled buffer of
 ``slots`` now catches both. The following table gives them with the first

@@ -49,7 +49,7 @@ module pcp_pipe #(
   output wire [16:0] snap_deq
 );
 
-  localparam BUFFER = 10;
+  localparam BUFFER = 8;
 
   wire reset = rst | clear;
 
@@ -430,7 +430,7 @@ module pcp_pipe #(
 
   // Five appends can still close after this decision: E0 to E2 and the two
   // transfers taken before a falling ready reaches the port. Each pushes at
-  // most one word, so a buffer holding three takes them all.
+  // most one word, so a buffer with five free entries takes them all.
   always @(posedge clk) begin
     if (hold) begin
       enq_ready <= 1'b0;
