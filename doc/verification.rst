@@ -247,12 +247,12 @@ behind two closed words of its queue. Timing it added 38 answers in
 The runs are listed in the following table with the cases that each covers.
 Cycles count the whole run, reset and final drain included. Wall times are
 those of the sign-off bench check of the function run of section 6.1, on
-the project machine beside a layout run. All runs together take about 20 s.
+the project machine beside a layout run. All runs together take about 21 s.
 
 ============================ ============================================= ======= ======
 Plusargs                     Cases                                          Cycles Time s
 ============================ ============================================= ======= ======
-``+test=queue``              a queue of 4,096 pointers in each pipe with    28,681    3.5
+``+test=queue``              a queue of 4,096 pointers in each pipe with    28,681    3.7
                              a request one cycle after each append;
                              enqueue then request one cycle later, runs
                              of one and of eight, each bank and pipe;
@@ -266,7 +266,7 @@ Plusargs                     Cases                                          Cycl
                              other-pipe transfers; empty requests; the
                              ordering-model counterexamples with sweeps;
                              the refill timing sequences of section 2
-``+test=link``               write queue full with ``lmw0_ready`` low for   22,737    2.7
+``+test=link``               write queue full with ``lmw0_ready`` low for   22,737    2.2
                              hundreds of cycles; one queue closing a word
                              every cycle while its old words wait for
                              link reads; a head run held in the write
@@ -277,7 +277,7 @@ Plusargs                     Cases                                          Cycl
                              spacings, five of them with an append to
                              the queue 1 or 2 edges before the request,
                              in each pipe and bank
-``+test=slots``              link returns holding one slot macro while a    25,923    3.1
+``+test=slots``              link returns holding one slot macro while a    25,795    3.1
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
                              its next word returned into the same slot, in
@@ -295,12 +295,12 @@ Plusargs                     Cases                                          Cycl
 ``+test=random +seed=1``     spread random traffic, ``lmwP_ready``          11,315    0.8
                              toggling, pointer reuse across queues and
                              pipes
-``+test=random +seed=2``     three hot queues per pipe, the newest freed    29,629    2.6
+``+test=random +seed=2``     three hot queues per pipe, the newest freed    29,629    3.2
                              pointer reused first
-``+test=random +seed=3``     ``lmwP_ready`` low for long stretches           9,213    1.0
-``+test=random +seed=4``     rates, hot queues, pointer sources and         11,517    0.9
+``+test=random +seed=3``     ``lmwP_ready`` low for long stretches           9,213    1.1
+``+test=random +seed=4``     rates, hot queues, pointer sources and         11,517    1.6
                              ``lmwP_ready`` stretches drawn from the seed
-``+test=reset_core``         core resets of 1, 3 and 17 cycles in           12,563    0.9
+``+test=reset_core``         core resets of 1, 3 and 17 cycles in           12,563    1.4
                              mid-traffic; an AXI read held across each;
                              transfers in the first cycle after
                              initialization; AXI reads and writes taken
@@ -331,7 +331,7 @@ Plusargs                     Cases                                          Cycl
                              waits; three QSEL writes 14 and 16 cycles
                              apart on pipe 1 under traffic on 24 queues
                              a pipe, VALID within 32 cycles of the last
-``+test=workload``           the sustained workload of section 4, then two  28,889    3.6
+``+test=workload``           the sustained workload of section 4, then two  28,889    2.5
                              draws of 8,000 cycles of one allocation a
                              cycle per pipe to any of its 128 queues,
                              every run of one pointer, each queue asked
@@ -560,7 +560,7 @@ Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
 following table gives the figures of the coverage check in the function run
 ``signoff run signoff/pcp.toml --only lock,design,bench,coverage,mutants -j 3``
-on the RTL and testbench of commit 7567e4c, in which the bench check passed
+on the RTL and testbench of commit af6388b, in which the bench check passed
 16 of 16 items.
 
 ========== ============ ========= =====
@@ -596,7 +596,7 @@ the state case                 encoded states
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
 following table gives the verdicts of the mutant check in the function run
-of section 6.1, on commit 7567e4c. Two more mutants of the draw over all
+of section 6.1, on commit af6388b. Two more mutants of the draw over all
 modules were proved equivalent and replaced. The one survivor is
 ``snap_req`` stuck at 1 as the condition of the update of
 ``u_qst.snap_held`` in pipe 1, argued below.
@@ -604,7 +604,7 @@ modules were proved equivalent and replaced. The one survivor is
 =========== ====== ====== ======== ============
 Draw        Caught Hung   Survived Bar (caught)
 =========== ====== ====== ======== ============
-all         24     6      0        26 of 30
+all         23     7      0        26 of 30
 control     12     7      1        14 of 20
 =========== ====== ====== ======== ============
 
