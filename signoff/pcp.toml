@@ -68,8 +68,8 @@ reason = "scan flops are swapped in at the floorplan, stitched by location after
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_1"]
-reason = "the lock-up latch where chain 1 passes from its axi_clk flops to its clk flops, inserted with the scan chains"
+names  = ["scan_lockup_3"]
+reason = "the lock-up latch where chain 3 passes from its axi_clk flops to its clk flops, inserted with the scan chains, which name it after its chain"
 
 [[allow]]
 what   = "constant_output"
