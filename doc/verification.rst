@@ -560,7 +560,7 @@ Line and branch coverage are measured by the sign-off command over the
 twelve runs together, with the instances of a module counted as one. The
 following table gives the figures of the coverage check in the function run
 ``signoff run signoff/pcp.toml --only lock,design,bench,coverage,mutants -j 3``
-on the RTL and testbench of commit af6388b, in which the bench check passed
+on the RTL and testbench of commit c731f02, in which the bench check passed
 16 of 16 items.
 
 ========== ============ ========= =====
@@ -596,7 +596,7 @@ the state case                 encoded states
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and a mutant is caught when a run fails or hangs. The
 following table gives the verdicts of the mutant check in the function run
-of section 6.1, on commit af6388b. Two more mutants of the draw over all
+of section 6.1, on commit c731f02. Two more mutants of the draw over all
 modules were proved equivalent and replaced. The one survivor is
 ``snap_req`` stuck at 1 as the condition of the update of
 ``u_qst.snap_held`` in pipe 1, argued below.

@@ -142,7 +142,7 @@ The specification (section 7.1) lets a later netlist fill the frozen
 outline up to two points over the 52% target, and the die area is a
 locked goal, so the outline cannot grow. The buffer of eight entries with
 the ready at three gives 53.63% (``make floorplan`` on a scratch tree), so
-the RTL went back to it (commit af6388b). The rare fall of ``enqP_ready``
+the RTL went back to it (commit c731f02). The rare fall of ``enqP_ready``
 that ten entries removed is listed (specification, section 9.2, and
 ``signoff/pending``). The layout run of sections 3 and 5 had by then
 reached the ECO's route with ten entries, and was carried to sign-off as a
@@ -182,7 +182,7 @@ hold pass found 247 endpoints under the 5 ps margin at a worst of
 6 The eight-entry run to the ECO (S13 to H11)
 =============================================
 
-In a scratch tree at commit af6388b, ``make THREADS=6 rcx`` ran beside the
+In a scratch tree at commit c731f02, ``make THREADS=6 rcx`` ran beside the
 ten-entry run's route and sign-off, and was stopped as its whole route
 started, since the route could not end inside the session. Synthesis gave
 92,777 cells at -3.4 ps without wires (``u_pipe1.u_dec.driven_r`` to
