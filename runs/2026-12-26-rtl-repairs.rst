@@ -204,3 +204,54 @@ repaired the 5 pins over their slew limit, sized 5 clock gates up, put
 647 delay cells at hold endpoints and swapped 1,584 cells, and left 6,311
 nets to route again. Its edited database (``7_eco_edit.odb``) is the
 point from which the next run of this RTL can route.
+
+7 Sign-off V14 and the own checks on F13
+========================================
+
+``make -j2 signoff THREADS=12`` at commit 6696bd5's content ran finish
+(F13), its extraction, the views (W12), the sign-off command (V14) and
+the own checks. The verdict::
+
+   SIGNOFF FAIL pcp (not signed off): 22 passed; failed: structure, slack, electrical, record; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failures, and what follows from each:
+
+- ``slack``: setup at SS -20.4 ps on 3 endpoints (answer FIFO to
+  ``deq0_rsp_ptr_reg[1]``, ``deq1_rsp_ptr_reg[0]``, ``u_pipe1.u_dec.r2_hit``),
+  within the narrowed pending row; hold at FF -3.9 ps on 5 shift endpoints
+  (``u_pipe0.u_dec.entries_of[67][10]`` to ``entries_of[119][5]/SI``) in
+  both modes, which no pending row covered, so the run failed on it as it
+  must. Both are now listed by item.
+- ``electrical``: only the pending row ``pcp:electrical:slew/*``, under
+  which nothing failed. Slew, capacitance and fanout pass at every corner
+  in both modes (worst slew 159.9 ps at SS against 160). The row is removed.
+- ``structure``: the lock-up latch is ``scan_lockup_4`` in this netlist
+  and the configuration listed ``scan_lockup_1``. The stitching names it
+  after its chain; the eight-entry netlist's is ``scan_lockup_3``, which
+  the configuration now lists.
+- ``record``: cell area, setup slack and cell count moved with the RTL.
+  ``runs/signoff.csv`` now holds V14's figures.
+
+Open, against V13: 62 router markers (255), 14 shorts in the routing
+check (49), DRC 2 rules and 3 violations (2 and 8), LVS 12 shorts (34).
+Clock slew 50.9 ps at TT, port-register skew 21.6 ps at SS, power
+212.33 mW at TT, IR drop 1.80% and 1.98%.
+
+The own checks::
+
+   xcheck          PASS     62 s  XCHECK PASS
+   scan_shift      PASS    243 s  SCAN PASS 8 chains, 3117 shift cycles
+   slvt_share      PASS      7 s  check_cells: 121263 instances, 12760 SLVT (10.5%, cap 25%)
+   utilization     FAIL     71 s  miss: floorplan utilization 54.38 % is outside 52 to 54 % in the frozen outline of 349 rows
+   rc_correlation  FAIL      2 s  rc_fit: 20196 nets, wire at global route 8.05 % median, 29.87 % 95th percentile (limits 5 and 15): FAIL
+   slack_by_stage  FAIL      0 s  slack_by_stage: place: largest loss 683.7 ps against 131, 9 misses
+
+``make views-check`` passed 51 items. The utilization miss is the
+ten-entry buffer's (section 4). The RC check's Steiner estimate gave 8.21%
+and 34.07% (F12: 9.37% and 38.61%). The tree's margin of 96 ps held on
+every endpoint (largest loss 82.9 ps); placement's did not at a scan input
+behind hold pads and at seven enables of the slot-write buffers' clock
+gates, and global route's at two register-file inputs.
+
+Not run in this record: a sign-off of the eight-entry RTL, which has no
+routed database yet; ``make model``; the release bars.

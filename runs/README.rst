@@ -165,6 +165,9 @@ C21   P25's                     94,756   clock tree    -80.6     -2.09       +4.
 G23   C21's                     94,756   global route  -70.7     -0.40       -6.2      0         --    18,813    2026-12-26-rtl-repairs
 H10   G23's                     94,756   ECO           -28.7     --          +5.0      --        62    --        2026-12-26-rtl-repairs
 X8    H10's routed, swaps       94,756   swap          -20.4     -0.03       -3.9      --        --    --        2026-12-26-rtl-repairs
+F13   X8's, extracted           94,756   finish        -20.4     -0.03       +10.1     --        62    18,907    2026-12-26-rtl-repairs
+V14   F13's, whole sign-off     94,756   sign-off      -20.4     -0.03       -3.9      --        3     18,762    2026-12-26-rtl-repairs
+W12   F13's views               94,756   views         --        --          --        --        --    --        2026-12-26-rtl-repairs
 S13   eight entries, c731f02    92,777   synthesis     -3.4      -0.00       --        --        --    --        2026-12-26-rtl-repairs
 P26   S13, margins 131/96/56    92,777   placement     -95.2     -15.1       --        --        --    --        2026-12-26-rtl-repairs
 C22   P26's                     92,777   clock tree    -88.8     -10.2       +3.8      --        --    18,398    2026-12-26-rtl-repairs
