@@ -1208,13 +1208,13 @@ them.
      - Measured
    * - On routed nets over 20 um, estimated capacitance is within 5% of
        extraction at the median and 15% at the 95th percentile.
-     - not met: wire capacitance of the global-route estimate 8.03% and
-       29.89%, of the Steiner estimate 9.37% and 38.61% (run F12)
+     - not met: wire capacitance of the global-route estimate 8.05% and
+       29.87%, of the Steiner estimate 8.21% and 34.07% (run F13)
    * - For the 2,000 worst setup endpoints, the slack lost from each
        checkpoint to extracted sign-off stays inside that stage's margin.
-     - not met: 1,638.5, 339.2 and 457.5 ps after placement, the tree and
-       global route, against the earlier margins of 90, 55 and 30 ps (run
-       F12)
+     - met after the tree (82.9 ps against 96); not met after placement
+       (683.7 ps against 131, 9 endpoints) and global route (76.5 ps
+       against 56, 2 endpoints) (run F13)
 
 8.4 RC estimate and correlation
 -------------------------------
