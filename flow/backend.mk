@@ -143,8 +143,11 @@ ECO_INPUTS = $(PNR_DIR)/$(ECO_FROM).odb $(if $(filter 6_route,$(ECO_FROM)),$(PNR
 # The ECO's route is bounded apart from the detailed route's, so that more
 # rounds there leave 6_route as it is. H4 stopped at eleven rounds (0 to 10)
 # with 1,251 markers, still falling by a quarter a round (2,142, 1,711,
-# 1,251) at 5 to 8 minutes a round on 10 threads.
-ECO_DRT_ITERATIONS   ?= 13
+# 1,251) at 5 to 8 minutes a round on 10 threads. H10 ended at 62 after
+# fourteen rounds (0 to 13), still falling by a sixth a round (132, 87, 72,
+# 62), its last two rounds taking about 3 minutes each on 12 threads: five
+# more rounds are about a quarter of an hour.
+ECO_DRT_ITERATIONS   ?= 18
 
 # Setup repair on the extracted wires takes the worst path, 50 passes at
 # most, as global route does (run G13: -157 to -114 ps, mostly by threshold
