@@ -82,7 +82,7 @@ upsize_clock_drivers [setting ECO_CLOCK_SLEW]
 
 # Hold: delay cells at the failing endpoints first (flow/lib/holdpad.tcl),
 # then the resizer's repair for what is left.
-set pads [pad_hold_endpoints [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN] [setting ECO_HOLD_PAD_PASSES] hold_pad [setting ECO_SI_HOLD_MARGIN]]
+set pads [pad_hold_endpoints [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN] [setting ECO_HOLD_PAD_PASSES]]
 repair_stage [setting ECO_SETUP_MARGIN] 0 [setting ECO_HOLD_MARGIN]
 
 # The resizer's own delay cells, with the worst setup slack through each
@@ -286,13 +286,13 @@ if {$setup_passes > 0} {
   # the endpoints under the hold margin after the swaps, in an incremental
   # global route of its own, so that the new nets have guides.
   set late_passes [setting ECO_HOLD_LATE_PASSES]
-  if {$late_passes > 0 && [llength [hold_failing_endpoints [setting ECO_HOLD_MARGIN] [setting ECO_SI_HOLD_MARGIN]]] > 0} {
+  if {$late_passes > 0 && $hold * 1e12 < [setting ECO_HOLD_MARGIN]} {
     set kept [dict create]
     foreach inst [$block getInsts] {
       dict set kept [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    set late [pad_hold_endpoints [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN] $late_passes hold_pad_late [setting ECO_SI_HOLD_MARGIN]]
+    set late [pad_hold_endpoints [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN] $late_passes hold_pad_late]
     legalize_changed $kept
     global_route -end_incremental
     global_connect

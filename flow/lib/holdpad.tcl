@@ -17,12 +17,6 @@
 # slow delay fits the endpoint's setup slack less the setup margin; failing
 # that, with the largest cell that fits. The resizer then repairs only what
 # is left.
-#
-# Scan inputs (pins named SI) take a margin of their own, the larger one:
-# a shift path from one flop's QN to the next one's SI has no logic whose
-# threshold the swap stage could slow, and on the ten-entry run one such
-# path went from +5.0 ps at the ECO (H10, global-route estimate) to -3.9 ps
-# at FF on its routed wires (X8, sign-off V14), 8.9 ps lost.
 
 # Delay cells of the cell list, from least to most delay: {master fast slow}
 # in ps, the mean arc delay of each master measured in place of 300 delay
@@ -54,22 +48,13 @@ proc hold_pad_master {need room} {
 
 # The endpoints that fail hold by less than the margin (ps), with scan_en
 # free: a list of {pin_name slack_ps}.
-# With a scan-input margin, a pin named SI is held to that one instead.
-proc hold_failing_endpoints {margin {si_margin ""}} {
+proc hold_failing_endpoints {margin} {
   set ends {}
-  if {$si_margin eq ""} {
-    set si_margin $margin
-  }
-  set widest [expr {max($margin, $si_margin)}]
   unset_case_analysis [get_ports scan_en]
-  foreach path [find_timing_paths -path_delay min -slack_max $widest \
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set name [get_full_name [$path pin]]
-    set slack [expr {[$path slack] * 1e12}]
-    set bound [expr {[string match */SI $name] ? $si_margin : $margin}]
-    if {$slack < $bound} {
-      lappend ends [list $name $slack $bound]
-    }
+    set pin [$path pin]
+    lappend ends [list [get_full_name $pin] [expr {[$path slack] * 1e12}]]
   }
   set_case_analysis 0 [get_ports scan_en]
   return $ends
@@ -86,19 +71,19 @@ proc setup_slack_ps {pin_name} {
   return $slack
 }
 
-proc pad_hold_endpoints {setup_margin hold_margin passes {prefix hold_pad} {si_margin ""}} {
+proc pad_hold_endpoints {setup_margin hold_margin passes {prefix hold_pad}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set padded 0
   set count 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [hold_failing_endpoints $hold_margin $si_margin]
+    set ends [hold_failing_endpoints $hold_margin]
     if {[llength $ends] == 0} break
     # The setup slack of every endpoint before any pad of this pass.
     unset_case_analysis [get_ports scan_en]
     set rooms {}
     foreach end $ends {
-      lassign $end pin slack bound
+      lassign $end pin slack
       lappend rooms [expr {[setup_slack_ps $pin] - $setup_margin}]
     }
     set_case_analysis 0 [get_ports scan_en]
@@ -106,13 +91,13 @@ proc pad_hold_endpoints {setup_margin hold_margin passes {prefix hold_pad} {si_m
     set no_room 0
     set ports 0
     foreach end $ends room $rooms {
-      lassign $end pin slack bound
+      lassign $end pin slack
       set cut [string last / $pin]
       if {$cut < 0} {
         incr ports
         continue
       }
-      set master [hold_pad_master [expr {$bound - $slack}] $room]
+      set master [hold_pad_master [expr {$hold_margin - $slack}] $room]
       if {$master eq ""} {
         incr no_room
         continue
@@ -135,11 +120,11 @@ proc pad_hold_endpoints {setup_margin hold_margin passes {prefix hold_pad} {si_m
       incr done
     }
     incr padded $done
-    puts "hold pads: pass $pass, [llength $ends] endpoints under the $hold_margin ps hold margin (scan inputs [expr {$si_margin eq "" ? $hold_margin : $si_margin}] ps);\
+    puts "hold pads: pass $pass, [llength $ends] endpoints under the $hold_margin ps hold margin;\
       $done padded, $no_room without setup room for the least delay cell, $ports ports left to the resizer"
     if {$done == 0} break
   }
-  set left [hold_failing_endpoints $hold_margin $si_margin]
+  set left [hold_failing_endpoints $hold_margin]
   puts "hold pads: $padded delay cells at endpoints; [llength $left] endpoints still under the margin"
   return $padded
 }
