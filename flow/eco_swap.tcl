@@ -242,7 +242,10 @@ status "data slew swaps ([llength $data_swaps])"
 # their threshold here: a swap there moves the clock of every register
 # below it.
 proc drives_clock {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  # Found through the timer: the database keeps the escapes of bus indices
+  # in its names, so findInst missed every cell with an index in its name
+  # (the scan flops among them) and counted it as a clock driver.
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   if {$inst eq "NULL"} {
     return 1
   }
@@ -326,7 +329,17 @@ kit_hold_slvt_cap
 # that drive the pins only (runs/2026-12-25-thin-placement.rst). A swap
 # stands only if every path through the cell's outputs keeps the setup
 # margin, with scan_en free, so that no endpoint's setup falls under it;
-# registers, macros and clock drivers keep their threshold.
+# macros, latches, clock gates and clock drivers keep their threshold.
+#
+# A shift path from one scan flop's QN straight to the next one's SI has no
+# cell between them: on F13 the five hold misses of sign-off V14 (-3.9 ps at
+# FF, u_pipe0.u_dec.entries_of[67][10]/QN to entries_of[119][5]/SI) were such
+# paths, and this pass slowed nothing on them. A scan flop may therefore take
+# the slower threshold too, and its swap stands only if, besides the setup
+# margin through its outputs, the setup slack at its own inputs keeps the
+# margin (a slower flop needs more setup), the endpoint's hold improves, and
+# the hold slack at its own inputs stays at least the lower of its old value
+# and the hold margin.
 proc slower_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
     return ""
@@ -354,6 +367,27 @@ proc output_setup_slack {name} {
     }
   }
   return $worst
+}
+
+# The worst setup (max) or hold (min) slack in ps at a scan flop's data
+# inputs (D and SI), or 1e30 when none is constrained. The clock pin is no
+# endpoint, and the scan enable SE, which each sign-off mode holds constant,
+# reads about -130 ps of setup here with scan_en free (F13).
+proc input_slack {name min_max} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {D SI}} continue
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A scan flop, whose threshold the hold pass may slow.
+proc scan_flop {master} {
+  return [string match SDFH* [$master getName]]
 }
 
 # The hold slack in ps at an endpoint pin or port, or 1e30 when no hold
@@ -397,16 +431,27 @@ for {set round 1} {$round <= [setting SWAP_HOLD_PASSES]} {incr round} {
       set inst [sta::sta_to_db_inst [get_cells $name]]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
+      set flop [scan_flop $master]
+      if {[$master isBlock] || ([$master isSequential] && !$flop)} continue
       set twin [slower_twin [$master getName]]
       if {$twin eq ""} continue
       if {[output_setup_slack $name] < $margin} {
         dict set refused $name 1
         continue
       }
+      if {$flop} {
+        set end_before [endpoint_hold_slack $end]
+        set in_hold_before [input_slack $name min]
+      }
       set old [$master getName]
       replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
-      if {[output_setup_slack $name] < $margin} {
+      set undo [expr {[output_setup_slack $name] < $margin}]
+      if {!$undo && $flop} {
+        set undo [expr {[input_slack $name max] < $margin
+                        || [endpoint_hold_slack $end] <= $end_before
+                        || [input_slack $name min] < min($in_hold_before, $hold_margin)}]
+      }
+      if {$undo} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
         dict set refused $name 1
         continue
