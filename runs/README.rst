@@ -172,7 +172,11 @@ S13   eight entries, c731f02    92,777   synthesis     -3.4      -0.00       -- 
 P26   S13, margins 131/96/56    92,777   placement     -95.2     -15.1       --        --        --    --        2026-12-26-rtl-repairs
 C22   P26's                     92,777   clock tree    -88.8     -10.2       +3.8      --        --    18,398    2026-12-26-rtl-repairs
 G24   C22's                     92,777   global route  -49.0     -1.96       -17.1     0         --    18,486    2026-12-26-rtl-repairs
-H11   G24's, stopped            92,777   ECO           -23.5     --          +5.0      --        --    --        2026-12-26-rtl-repairs
+H11   G24's, 19-round route     92,777   ECO           -23.5     --          +5.0      --        44    --        2026-12-26-eight-entry-route
+H12   G24's, SI margin, stopped 92,777   ECO           --        --          --        --        --    --        2026-12-26-eight-entry-route
+X9    H10's routed, flop swaps  94,756   swap          -20.4     -0.03       -0.1      --        --    --        2026-12-26-eight-entry-route
+X10   H11's routed, swaps       92,777   swap          -0.3      -0.00       +4.0      --        --    --        2026-12-26-eight-entry-route
+F14   X10's, extracted          92,777   finish        -0.3      -0.00       +8.7      --        44    18,593    2026-12-26-eight-entry-route
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
