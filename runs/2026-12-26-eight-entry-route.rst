@@ -112,3 +112,42 @@ over their slew limit there. Finish (F14) and its extraction gave
 -0.3 ps at SS and +8.7 ps of hold at SS, 18,593.1 um2 of cells, and
 port registers within 22.1 ps of their mean arrival on ``clk`` and
 5.2 ps on ``axi_clk``.
+
+5 Sign-off V15 and the own checks on F14
+========================================
+
+``make -j2 signoff THREADS=12`` at commit 98cc701's content (RTL of
+c731f02) ran the views (W13), the sign-off command (V15) and the own
+checks, after F14. The verdict::
+
+   SIGNOFF FAIL pcp (not signed off): 23 passed; failed: slack, electrical, record; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failures, and what follows from each:
+
+- ``slack``: setup at SS -0.255 ps on 1 of 52,613 endpoints
+  (``u_pipe0.u_dec.fifo_queue[0][4]`` to ``deq0_rsp_ptr_reg[5]``), under
+  its pending row; every cell between the two LVT flops of that path is
+  SLVT. Hold is met at every corner (+3.95 ps at FF, +8.7 ps at SS), so
+  the two hold rows were pending with nothing under them, which fails the
+  check as it must. They are removed.
+- ``electrical``: slew over the 160 ps limit on 5 pins at SS (worst
+  ``_130255_/A2`` 173.6 ps, on the net of ``_130253_``, a NAND2xp5 already
+  SLVT that drives four inputs) and on 7 pins at FF (worst
+  ``_120115_/A2`` 164.4 ps), the same in both modes. The swap stage saw
+  17 pins with scan_en free and mended 5 by threshold swaps; the rest need
+  a larger driver on the routed database. V14 met slew everywhere.
+- ``record``: setup slack and cell count moved with the RTL and the flow;
+  ``runs/signoff.csv`` now holds V15's figures.
+
+``structure`` passes with the lock-up latch ``scan_lockup_3``. Open: 44
+router markers, of which the routing check fails 8 rule items (mostly at
+x 316 to 324 um, y 20 to 28 um in pipe 1 and at x 97 um in pipe 0) and 4
+shorts (V14: 14); DRC 3 rules with 12 violations (M4.AUX.3 4, M4.S.1 6,
+M4.S.2 2; V14 2 and 3); LVS 4 shorts (V14: 12), among them VDD to
+net46324 and VSS to net46355. The pending rows of routing, DRC and LVS
+now name these items (``rules/*`` and ``shorts``, ``rule/*``,
+``shorts``) in place of the whole checks. Clock slew 51.1 ps at TT,
+port-register skew 18.3 ps at SS, power 211.52 mW at TT, IR drop 1.80%
+and 1.98%. The function checks in the same run: bench 16 of 16,
+coverage 100% of lines and branches, mutants 100% and 95% of control
+(the ``snap_held`` survivor).
