@@ -1208,13 +1208,13 @@ them.
      - Measured
    * - On routed nets over 20 um, estimated capacitance is within 5% of
        extraction at the median and 15% at the 95th percentile.
-     - not met: wire capacitance of the global-route estimate 8.05% and
-       29.87%, of the Steiner estimate 8.21% and 34.07% (run F13)
+     - not met: wire capacitance of the global-route estimate 7.82% and
+       30.68%, of the Steiner estimate 8.21% and 34.15% (run F14)
    * - For the 2,000 worst setup endpoints, the slack lost from each
        checkpoint to extracted sign-off stays inside that stage's margin.
-     - met after the tree (82.9 ps against 96); not met after placement
-       (683.7 ps against 131, 9 endpoints) and global route (76.5 ps
-       against 56, 2 endpoints) (run F13)
+     - met after the tree (56.9 ps against 96) and global route (54.7 ps
+       against 56); not met after placement (687.9 ps against 131, 7
+       endpoints) (run F14)
 
 8.4 RC estimate and correlation
 -------------------------------

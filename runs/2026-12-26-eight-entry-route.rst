@@ -151,3 +151,26 @@ port-register skew 18.3 ps at SS, power 211.52 mW at TT, IR drop 1.80%
 and 1.98%. The function checks in the same run: bench 16 of 16,
 coverage 100% of lines and branches, mutants 100% and 95% of control
 (the ``snap_held`` survivor).
+
+The own checks::
+
+   xcheck          PASS     52 s  XCHECK PASS
+   scan_shift      PASS    237 s  SCAN PASS 8 chains, 3076 shift cycles
+   slvt_share      PASS      7 s  check_cells: 119338 instances, 10900 SLVT (9.1%, cap 25%)
+   utilization     PASS     70 s  utilization      53.63 % at the floorplan (target 52 %),  64.16 % in the final database
+   rc_correlation  FAIL      3 s  rc_fit: 20108 nets, wire at global route 7.82 % median, 30.68 % 95th percentile (limits 5 and 15): FAIL
+   slack_by_stage  FAIL      0 s  slack_by_stage: place: largest loss 687.9 ps against 131, 7 misses
+   views_check     FAIL    437 s  fail finish                 the part stopped early, see build/views/check/flat.log
+
+The views read-back failed because a second ``make views-check``, started
+by hand in the same tree, ran beside it and wrote the same logs in
+``build/views/check``. Run alone on the same views afterwards, ``make
+views-check`` passed 51 of 51 items (W13). The RC check's Steiner
+estimate gave 8.21% and 34.15% (F13: 8.21% and 34.07%). The margins of
+the tree (largest loss 56.9 ps against 96) and of global route (54.7 ps
+against 56) held on every endpoint; placement's did not at two scan
+inputs behind hold pads, four enables of pipe 1's slot-write buffer
+clock gates and ``u_pipe0.u_enc.e0_valid``.
+
+Not run in this record: ``make model``; a local CI on a clean checkout
+ran at commit 4ff0cb5 (section 6); the release bars.

@@ -177,6 +177,8 @@ H12   G24's, SI margin, stopped 92,777   ECO           --        --          -- 
 X9    H10's routed, flop swaps  94,756   swap          -20.4     -0.03       -0.1      --        --    --        2026-12-26-eight-entry-route
 X10   H11's routed, swaps       92,777   swap          -0.3      -0.00       +4.0      --        --    --        2026-12-26-eight-entry-route
 F14   X10's, extracted          92,777   finish        -0.3      -0.00       +8.7      --        44    18,593    2026-12-26-eight-entry-route
+V15   F14's, whole sign-off     92,777   sign-off      -0.3      -0.00       +3.95     --        12    18,448    2026-12-26-eight-entry-route
+W13   F14's views               92,777   views         --        --          --        --        --    --        2026-12-26-eight-entry-route
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
