@@ -172,5 +172,15 @@ against 56) held on every endpoint; placement's did not at two scan
 inputs behind hold pads, four enables of pipe 1's slot-write buffer
 clock gates and ``u_pipe0.u_enc.e0_valid``.
 
-Not run in this record: ``make model``; a local CI on a clean checkout
-ran at commit 4ff0cb5 (section 6); the release bars.
+Not run in this record: ``make model``; the release bars.
+
+6 CI on a clean checkout
+========================
+
+``.ci/run`` on a fresh clone of commit 4ff0cb5 with an empty HOME, beside
+the views read-back, ended with exit code 0 in about 27 minutes: the
+function checks (design 14 of 14, bench 16 of 16 in 507 s, coverage 5 of 5,
+mutants 2 of 2), synthesis, floorplan and the floorplan check, power grid,
+placement, the bad cases of the floorplan check, of the gates before
+placement and of the swap stage's wire check, and the early run on the
+placed database (placement, exceptions, constrained, sdc pass).
