@@ -162,8 +162,8 @@ The own checks::
    slack_by_stage  FAIL      0 s  slack_by_stage: place: largest loss 687.9 ps against 131, 7 misses
    views_check     FAIL    437 s  fail finish                 the part stopped early, see build/views/check/flat.log
 
-The views read-back failed because a second ``make views-check``, started
-by hand in the same tree, ran beside it and wrote the same logs in
+The views read-back failed because a second ``make views-check``, run
+in the same tree at the same time, wrote the same logs in
 ``build/views/check``. Run alone on the same views afterwards, ``make
 views-check`` passed 51 of 51 items (W13). The RC check's Steiner
 estimate gave 8.21% and 34.15% (F13: 8.21% and 34.07%). The margins of
