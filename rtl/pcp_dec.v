@@ -79,6 +79,7 @@ module pcp_dec #(
   output wire         op_fetch_slot,
   input  wire         r1_link_a,
   input  wire         r1_look_hit,
+  input  wire         buffer_empty,
   output wire [15:0]  near_a,
   output wire [15:0]  near_b,
   output wire         near_pick_a,
@@ -110,7 +111,8 @@ module pcp_dec #(
   output wire         ret_valid,
   output wire [6:0]   ret_queue,
   output wire         ret_slot,
-  output reg  [62:0]  ret_word
+  output reg  [62:0]  ret_word,
+  output wire [2:0]   ret_due
 );
 
   localparam       DEPTH    = PREFETCH_DEPTH;
@@ -621,7 +623,7 @@ module pcp_dec #(
     r2_count_open <= {1'b0, open_word_r1[18:16]} + 4'd1;
     r2_hit        <= r1_look_hit;
     r2_hit_a      <= r1_link_a;
-    r2_bus_free   <= ~tag_valid[3];
+    r2_bus_free   <= ~tag_valid[3] & buffer_empty;
     op_head_pop   <= (p_queue_next == r1_queue);
     e_head_pop    <= (p_queue_next == e1_queue);
   end
@@ -1155,5 +1157,18 @@ module pcp_dec #(
   assign ret_valid = tag_valid[5];
   assign ret_queue = tag_queue[5];
   assign ret_slot  = tag_slot[5];
+
+  // Returns due in this cycle and the next three
+  reg [2:0] due;
+
+  always @(*) begin : due_count
+    integer i;
+    due = 3'd0;
+    for (i = 2; i < 6; i = i + 1) begin
+      due = due + {2'd0, tag_valid[i]};
+    end
+  end
+
+  assign ret_due = due;
 
 endmodule
