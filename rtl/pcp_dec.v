@@ -79,7 +79,7 @@ module pcp_dec #(
   output wire         op_fetch_slot,
   input  wire         r1_link_a,
   input  wire         r1_look_hit,
-  input  wire         buffer_empty,
+  input  wire [3:0]   buffer_used,
   output wire [15:0]  near_a,
   output wire [15:0]  near_b,
   output wire         near_pick_a,
@@ -111,8 +111,7 @@ module pcp_dec #(
   output wire         ret_valid,
   output wire [6:0]   ret_queue,
   output wire         ret_slot,
-  output reg  [62:0]  ret_word,
-  output wire [2:0]   ret_due
+  output reg  [62:0]  ret_word
 );
 
   localparam       DEPTH    = PREFETCH_DEPTH;
@@ -585,6 +584,23 @@ module pcp_dec #(
   reg [6:0]  tag_queue [0:5];
   reg [5:0]  tag_slot;
 
+  // Return budget
+  // A link read or load is held back while the slot-write buffer's entries,
+  // the returns on the tag line and one that R2 may issue now reach eight.
+  // A close adds an entry only as a return lands, so the sum never passes
+  // eight and the buffer never fills.
+  reg [2:0] line_used;
+
+  always @(*) begin : line_count
+    integer i;
+    line_used = 3'd0;
+    for (i = 0; i < 6; i = i + 1) begin
+      line_used = line_used + {2'd0, tag_valid[i]};
+    end
+  end
+
+  wire r1_line_full = ({1'b0, buffer_used} + {2'd0, line_used} + {4'd0, op_valid}) > 5'd7;
+
   // A refill for a waiting answer keeps the prefetch-queue bus against a
   // cut-through, as a request's own refill does, so that appends to other
   // queues of its bank cannot cancel it again and again.
@@ -621,9 +637,9 @@ module pcp_dec #(
     r2_count_a    <= {1'b0, word_a[18:16]} + 4'd1;
     r2_count_b    <= {1'b0, word_b[18:16]} + 4'd1;
     r2_count_open <= {1'b0, open_word_r1[18:16]} + 4'd1;
-    r2_hit        <= r1_look_hit;
+    r2_hit        <= r1_look_hit | r1_line_full;
     r2_hit_a      <= r1_link_a;
-    r2_bus_free   <= ~tag_valid[3] & buffer_empty;
+    r2_bus_free   <= ~tag_valid[3] & ~r1_line_full;
     op_head_pop   <= (p_queue_next == r1_queue);
     e_head_pop    <= (p_queue_next == e1_queue);
   end
@@ -1157,18 +1173,5 @@ module pcp_dec #(
   assign ret_valid = tag_valid[5];
   assign ret_queue = tag_queue[5];
   assign ret_slot  = tag_slot[5];
-
-  // Returns due in this cycle and the next three
-  reg [2:0] due;
-
-  always @(*) begin : due_count
-    integer i;
-    due = 3'd0;
-    for (i = 2; i < 6; i = i + 1) begin
-      due = due + {2'd0, tag_valid[i]};
-    end
-  end
-
-  assign ret_due = due;
 
 endmodule

@@ -64,19 +64,8 @@ module pcp_pft #(
     end
   end
 
-  // First free entry
   reg [BUFFER-1:0] free_first;
-
-  always @(*) begin : first_free
-    integer n;
-    free_first = {BUFFER{1'b0}};
-    for (n = BUFFER - 1; n >= 0; n = n - 1) begin
-      if (~live[n]) begin
-        free_first = {BUFFER{1'b0}};
-        free_first[n] = 1'b1;
-      end
-    end
-  end
+  reg [BUFFER-1:0] drained;
 
   // Entry age
   // Bit i*BUFFER+j is set when entry i is older than entry j. The first
@@ -136,6 +125,33 @@ module pcp_pft #(
   wire [3:0] drain   = waiting & ~ret_hit;
   wire [3:0] busy    = ret_hit | waiting;
 
+  // Entries that their macro writes at this edge
+  always @(*) begin : entry_drain
+    integer m;
+    integer n;
+    for (n = 0; n < BUFFER; n = n + 1) begin
+      drained[n] = 1'b0;
+      for (m = 0; m < 4; m = m + 1) begin
+        drained[n] = drained[n] | (drain[m] & pick[m*BUFFER+n]);
+      end
+    end
+  end
+
+  // First free entry
+  // An entry that drains at this edge can take the close at once, so a
+  // close that waits behind a drain never needs a ninth entry. Both terms
+  // come from flops.
+  always @(*) begin : first_free
+    integer n;
+    free_first = {BUFFER{1'b0}};
+    for (n = BUFFER - 1; n >= 0; n = n - 1) begin
+      if (~live[n] | drained[n]) begin
+        free_first = {BUFFER{1'b0}};
+        free_first[n] = 1'b1;
+      end
+    end
+  end
+
   // The close's slot is decided late in E2 and its bank comes from a
   // register, so the slot selects last.
   wire [1:0] busy_bank = sw_queue[6] ? {busy[3], busy[1]} : {busy[2], busy[0]};
@@ -148,15 +164,9 @@ module pcp_pft #(
   reg [BUFFER-1:0] leave;
 
   always @(*) begin : entry_leave
-    integer m;
     integer n;
     for (n = 0; n < BUFFER; n = n + 1) begin
-      leave[n] = inv_valid & (buf_macro[n] == inv_macro) & (buf_addr[n] == inv_queue[5:0]);
-      for (m = 0; m < 4; m = m + 1) begin
-        if (drain[m] & pick[m*BUFFER+n]) begin
-          leave[n] = 1'b1;
-        end
-      end
+      leave[n] = drained[n] | (inv_valid & (buf_macro[n] == inv_macro) & (buf_addr[n] == inv_queue[5:0]));
     end
   end
 
@@ -342,7 +352,7 @@ module pcp_pft #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (~reset) begin
-      assert (~(buf_push & (&live)))
+      assert (~(buf_push & (&(live & ~drained))))
         else $error("pcp_pft: slot write into a full slot-write buffer");
     end
   end

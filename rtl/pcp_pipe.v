@@ -168,7 +168,6 @@ module pcp_pipe #(
 
   wire [5:0]   wq_free;
   wire [3:0]   buffer_used;
-  wire [2:0]   ret_due;
 
   wire [6:0]   snap_held;
   wire [3:0]   snap_pending;
@@ -378,7 +377,7 @@ module pcp_pipe #(
     .op_cancel     (op_cancel),
     .r1_link_a     (r1_link_a),
     .r1_look_hit   (look_hit),
-    .buffer_empty  (buffer_used == 4'd0),
+    .buffer_used   (buffer_used),
     .near_a        (near_a),
     .near_b        (near_b),
     .near_pick_a   (near_pick_a),
@@ -403,8 +402,7 @@ module pcp_pipe #(
     .ret_valid     (ret_valid),
     .ret_queue     (ret_queue),
     .ret_slot      (ret_slot),
-    .ret_word      (ret_word),
-    .ret_due       (ret_due)
+    .ret_word      (ret_word)
   );
 
   pcp_wq u_wq (
@@ -431,17 +429,16 @@ module pcp_pipe #(
   // Enqueue ready
   // ==========================================================================
 
-  // Appends close in this cycle and the next four after a high ready: E2 to
-  // E0, the transfer at this edge and the one that this decision admits. A
-  // close adds a buffer entry only in a cycle in which a link return lands,
-  // and a close that waits needs a free entry even when its macro drains
-  // one at the same edge. The returns due before the last of those closes
-  // therefore bound what the buffer must still take.
+  // Five appends can still close after this decision: E0 to E2 and the two
+  // transfers taken before a falling ready reaches the port. Each pushes at
+  // most one word, so a queue with six free entries takes them all. The
+  // slot-write buffer needs no margin here, because the refill engine's
+  // return budget keeps it from filling.
   always @(posedge clk) begin
     if (hold) begin
       enq_ready <= 1'b0;
     end else begin
-      enq_ready <= (wq_free >= 6'd6) & ({1'b0, buffer_used} + {2'd0, ret_due} < BUFFER);
+      enq_ready <= (wq_free >= 6'd6);
     end
   end
 
