@@ -84,7 +84,7 @@ or run that covers it.
        loses pointers.
      - high
      - Link returns have first claim. Slot writes that collide wait in a
-       buffer of eight entries, budgeted in ``enqP_ready`` (S3).
+       buffer of eight entries, kept from filling by a return budget (S3).
      - Pipeline model. Bench run test=slots (link returns of ten queues
        meeting closes of open head words in one slot bank).
    * - R7
@@ -182,12 +182,12 @@ table gives them.
        entry, which is lost. A close of an open head word also writes two
        slots.
      - high
-     - Fixed by the slot-buffer budget in ``enqP_ready``. Appends write no
-       slot and no refresh exists, so a close makes at most one slot write.
-       Each slot macro writes its own oldest waiting entry, and
-       ``enqP_ready`` is high only while the buffer of eight holds at most
-       three entries, which leaves room for the five appends that can still
-       close.
+     - Fixed by a return budget in the refill engine. Appends write no
+       slot and no refresh exists, so a close makes at most one slot write,
+       and it adds an entry only in a cycle in which a link return lands.
+       Each slot macro writes its own oldest waiting entry. Link reads and
+       loads are held back while the buffer's entries and the returns in
+       flight reach eight, so the buffer of eight never fills.
      - Bench run test=slots (link returns and closes in one slot bank with
        ``lmwP_ready`` low for stretches). Assertions in ``pcp_pft`` and
        ``pcp_wq`` stop a simulation on a push into a full buffer or write

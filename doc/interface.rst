@@ -184,12 +184,9 @@ A pointer must not be enqueued again until a dequeue answer has returned it.
 The PCP does not check this.
 
 ``enqP_ready`` is low during a core reset and during table initialization. It
-is otherwise low only while the pipe's write queue, or its buffer of prefetch
-slot writes, is too full to take the closes of every allocation that could
-still be accepted. With ``lmwP_ready`` held high and traffic spread over many
-queues (the sustained workload), it stays high, except for a cycle or two
-when link returns and closes meet one slot macro on four or more edges in a
-row (PCP specification, section 9.2).
+is otherwise low only while the pipe's write queue is too full to take the
+closes of every allocation that could still be accepted. With ``lmwP_ready``
+held high it stays high.
 
 4.2 Dequeue
 -----------

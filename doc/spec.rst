@@ -280,7 +280,7 @@ sets how many requests in quick succession a queue can take before one of
 them waits for the queue's chain of link reads (section 3.11), and at one
 request a cycle such a wait lowers ``deqP_ready`` (section 4.2).
 ``STATUS`` reports the value. The block is still far above the planned size
-at depth 2 (section 9.3).
+at depth 2 (section 9.2).
 
 3 Pipelines
 ===========
@@ -375,12 +375,16 @@ refill read of a slot takes the word from a same-cycle link return, from the
 close of that cycle or from a waiting entry before the macro's data, so no
 read depends on a write that has not landed.
 
-At most five appends can still close after ``enqP_ready`` is decided (those
-in E0 to E2 and two transfers taken before a falling ready reaches the
-port), and each close adds at most one entry. ``enqP_ready`` is high only
-while the buffer holds at most three entries, so it never holds more than
-eight. The bound counts no write at all, so it holds however long link returns
-keep a macro busy (PCP design review, S3).
+A close adds an entry only in a cycle in which a link return lands.
+Without a return, a close to a macro with waiting entries takes the entry
+that the macro drains at the same edge, and a close to an idle macro is
+written at once. The refill engine therefore keeps a return budget of eight
+for the buffer. R1 holds a link read or a load back (section 3.8) while the
+entries held, the returns on the six stages of the tag line and one that R2
+may issue in the same cycle reach eight. The entries plus the returns in
+flight never pass eight, so the buffer never fills, however long link
+returns keep a macro busy (PCP design review, S3), and ``enqP_ready`` keeps
+no margin for it (section 4.1).
 
 3.4 Write queue
 ---------------
@@ -409,7 +413,8 @@ cycle it is driven on the link-return bus and written into the slot exactly
 as a link return, with first claim on the slot macro's write port and the
 same forwarding to refill reads. The load is made only when no link return is
 due in that cycle, which R1 sees as tag stage 3 of the link reads (section
-3.8), so the bus never carries two words. A word still in the macros is not
+3.8), so the bus never carries two words, and only within the return budget
+of section 3.3. A word still in the macros is not
 loaded. It is found again once it has moved up, which keeps the read port and
 its late choice from ``lmwP_ready`` as they are.
 
@@ -551,7 +556,8 @@ whose next word is closed can also start the read of the word after it. R2
 issues the read on ``lmrP_valid`` with ``lmrP_addr`` equal to the next base
 of the word before it, fixes the other slot as its target and sets the
 queue's fetch-in-flight bit. The read is held back while its address is in
-the write queue's address copy, as looked up in R1 (section 3.4). The slot
+the write queue's address copy, as looked up in R1 (section 3.4), and while
+the return budget of section 3.3 is spent. The slot
 whose next base is looked up is the one that the state read in R0 names. A
 write of the queue's state between R0 and R2 that names the other slot
 holds the read back too, and the queue is picked again. Each queue has at
@@ -570,7 +576,8 @@ instead, when all of the following hold:
   and the next-loaded bit is clear;
 - the word is in the head or skid register in R2 (section 3.4);
 - the state read in R0 still names the slot whose next base was looked up;
-- no link return is due in the next cycle.
+- no link return is due in the next cycle;
+- the return budget of section 3.3 is not spent.
 
 The load itself only sets the next-loaded bit, and the step expands the
 head as any other. The head stays, no fetch-in-flight bit is set, no link
@@ -725,19 +732,13 @@ gives the single-queue rates.
 
 ``enqP_ready`` is a register. It is low during a core reset and table
 initialization. Otherwise it is loaded high only when the write queue has at
-least 6 free entries and the slot-write buffer holds at most 3 of its 8.
-Five appends can still close after the decision, those in E0 to E2 and the
-two that the current and the new value can admit, so no push into the write
-queue or the buffer finds it full.
+least 6 free entries. Five appends can still close after the decision, those
+in E0 to E2 and the two that the current and the new value can admit, so no
+push into the write queue finds it full. The slot-write buffer never fills
+(section 3.3), so it never lowers ``enqP_ready``.
 
-With ``lmwP_ready`` held high the write queue never lowers ``enqP_ready``. The
-buffer lowers it only while four or more entries wait, which needs link
-returns to take one slot macro's port on four or more edges in a row while
-closes go to the same macro. In twelve simulations of 8,000 cycles of the
-spread traffic of the ``workload`` run (PCP verification, section 3), made
-outside the testbench on the RTL of this section, ``enqP_ready`` never
-fell. In two of 400,000 cycles it fell for 5 cycles in all, at such
-collisions (section 9.2).
+With ``lmwP_ready`` held high the write queue never lowers ``enqP_ready``
+either, so it stays high at any traffic and any prefetch depth.
 
 4.2 Dequeue ready
 -----------------
@@ -1005,7 +1006,7 @@ utilization at floorplan    52.13%
 =========================== ===============================
 
 The cell area is 14,173 um2 against the planned 11,020 um2, because the
-netlist is far above the planned 48,000 cells (section 9.3). Later RTL
+netlist is far above the planned 48,000 cells (section 9.2). Later RTL
 changes need a reason from a report, a review or a failing test, and the
 outline stays as given here. The flow pins the 349 rows, and a later netlist
 may fill the outline up to two points above the 52% target before the
@@ -1364,19 +1365,7 @@ macros keep their single reader. The bound can't hold while ``lmwP_ready``
 holds the word back, because its base must not be answered before the link
 memory has accepted its write.
 
-9.2 Enqueue ready under spread traffic
---------------------------------------
-
-``enqP_ready`` can still fall under spread traffic with ``lmwP_ready`` high,
-when link returns and closes meet one slot macro on four or more edges in a
-row (section 4.1): 5 cycles in 1.6 million pipe-cycles of the simulations of
-that section, none in 16,000 cycles of the ``workload`` run. No drain order
-avoids it, because the macro has one write port. A buffer of ten entries
-with the ready at five removed it in the same simulations, but its 1,870
-more cells take the floorplan utilization to 54.38%, over the 54% to which
-a later netlist may fill the frozen outline (section 7.1).
-
-9.3 Size
+9.2 Size
 --------
 
 The block is far above the planned 48,000 cells. The following table gives
@@ -1403,7 +1392,7 @@ them flops, most of which are the next-loaded bits, for 90,095 cells at depth
 2 (runs S9 and S11, recorded in "Load from the write queue: size and
 timing").
 
-9.4 Timing
+9.3 Timing
 ----------
 
 The frozen RTL meets the 909 ps period without wires with 46.5 ps to spare
