@@ -830,10 +830,13 @@ module pcp_tb;
   endfunction
 
   // Spread traffic: every cycle one allocation per pipe to a random one of
-  // spread_queues queues, each pointer 16 to 215 above the last so that
-  // every run holds one pointer, and one request for the queue enqueued
-  // spread_lag cycles earlier, which therefore always holds a pointer.
+  // spread_queues queues, or of the 64 queues of tail-table bank
+  // spread_bank when it is not negative, each pointer 16 to 215 above the
+  // last so that every run holds one pointer, and one request for the queue
+  // enqueued spread_lag cycles earlier, which therefore always holds a
+  // pointer.
   int          spread_queues;
+  int          spread_bank;
   int          spread_lag;
   int          spread_last [2];
   int          spread_queue [2][$];
@@ -841,6 +844,7 @@ module pcp_tb;
 
   initial begin
     spread_queues  = 128;
+    spread_bank    = -1;
     spread_lag     = 600;
     spread_last[0] = 0;
     spread_last[1] = 32768;
@@ -876,7 +880,8 @@ module pcp_tb;
     op_t o;
     o       = idle_op();
     o.go    = 1'b1;
-    o.queue = qn(pipe, range(0, spread_queues - 1));
+    if (spread_bank < 0) o.queue = qn(pipe, range(0, spread_queues - 1));
+    else                 o.queue = qn(pipe, 64 * spread_bank + range(0, 63));
     o.ptr   = alloc_gap(pipe);
     o.hold  = 1'b1;
     return o;
@@ -2703,15 +2708,19 @@ module pcp_tb;
   // Test: enqueue rate under spread traffic
   // ==========================================================================
 
-  // Two draws of 8,000 cycles, each from empty queues, with lmwP_ready high
+  // Two draws of 8,000 cycles over all queues, then one of 20,000 cycles in
+  // each tail-table bank, each from empty queues, with lmwP_ready high. A
+  // bank draw sends every close and link return of a pipe to the two slot
+  // macros of that bank.
   task automatic test_spread();
     lmw_mode[0] = LMW_HIGH;
     lmw_mode[1] = LMW_HIGH;
     if (depth != 2) note($sformatf("PREFETCH_DEPTH is %0d; the case is set for depth 2", depth));
-    for (int draw = 0; draw < 2; draw++) begin
-      int enq_start;
-      int low_start [2];
-      int start;
+    for (int draw = 0; draw < 4; draw++) begin
+      int    enq_start;
+      int    low_start [2];
+      int    start;
+      string bank;
       seed_random(seed + 1000 * draw);
       for (int p = 0; p < 2; p++) begin
         spread_queue[p].delete();
@@ -2719,16 +2728,18 @@ module pcp_tb;
         low_start[p] = enq_ready_low[p];
       end
       spread_queues        = 128;
-      spread_lag           = 600;
+      spread_bank          = draw < 2 ? -1 : draw - 2;
+      spread_lag           = draw < 2 ? 600 : 210;
       enq_start            = score.enq_count[0] + score.enq_count[1];
       start                = cycle;
       score.hold_enq_ready = 1'b1;
       gen_mode             = GEN_SPREAD;
-      cycles(8000);
+      cycles(draw < 2 ? 8000 : 20000);
       gen_mode             = GEN_NONE;
       score.hold_enq_ready = 1'b0;
-      note($sformatf("spread draw %0d: %0.4f enqueues a cycle over %0d cycles, enq0_ready low %0d cycles, enq1_ready low %0d",
-                     draw + 1, real'(score.enq_count[0] + score.enq_count[1] - enq_start) / real'(cycle - start),
+      bank = spread_bank < 0 ? "" : $sformatf(" in bank %0d", spread_bank);
+      note($sformatf("spread draw %0d%s: %0.4f enqueues a cycle over %0d cycles, enq0_ready low %0d cycles, enq1_ready low %0d",
+                     draw + 1, bank, real'(score.enq_count[0] + score.enq_count[1] - enq_start) / real'(cycle - start),
                      cycle - start, enq_ready_low[0] - low_start[0], enq_ready_low[1] - low_start[1]));
       drain();
     end
