@@ -130,8 +130,6 @@ module pcp_tb_score
   // Run control and statistics
   // ==========================================================================
 
-  localparam int SLACK = 4;
-
   bit          pending;
   bit          pending_core;
   int          init_edge;
@@ -300,25 +298,23 @@ module pcp_tb_score
   // Link word of a queue, by the compression rule
   // ==========================================================================
 
-  // A fully answered word still stands ahead while the word after it is a
-  // link word with no pointer answered yet, because the head leaves the
-  // queue only once its successor is known (interface, link word section).
-  function automatic bit held_by_successor(input int q, input int index);
+  // A fully answered word can still stand ahead until a pointer of the word
+  // after it, closed or open, has been answered. The head leaves only once
+  // its successor is known on the block, which refill timing decides, but it
+  // must have left before any pointer of the successor is expanded
+  // (interface, link word section).
+  function automatic bit successor_answered(input int q, input int index);
     int next;
-    if (index + 1 >= closed_words[q].size()) return 1'b0;
-    next = closed_words[q][index + 1];
-    if (words[next].unanswered != words[next].count + 1) return 1'b0;
-    if (words[next].status == WORD_WRITTEN) return 1'b1;
-    return words[next].status == WORD_PENDING && words[next].ahead >= 2;
+    next = index + 1 < closed_words[q].size() ? closed_words[q][index + 1] : open_word[q];
+    if (next < 0) return 1'b0;
+    return words[next].unanswered <= words[next].count;
   endfunction
 
-  function automatic int words_ahead(input int q, input int at_cycle);
+  function automatic int words_ahead(input int q);
     int n;
     n = 0;
     foreach (closed_words[q][i]) begin
-      int id;
-      id = closed_words[q][i];
-      if (words[id].unanswered > 0 || words[id].last_answer > at_cycle - SLACK || held_by_successor(q, i)) n++;
+      if (words[closed_words[q][i]].unanswered > 0 || !successor_answered(q, i)) n++;
     end
     return n;
   endfunction
@@ -346,18 +342,13 @@ module pcp_tb_score
   function automatic void close_word(input int q, input logic [15:0] next_base, input int at_cycle);
     int id;
     id = open_word[q];
-    words[id].ahead      = words_ahead(q, at_cycle);
+    words[id].ahead      = words_ahead(q);
     words[id].value      = {1'b1, next_base, words[id].offsets, 3'(words[id].count), words[id].base};
     words[id].status     = WORD_PENDING;
     words[id].close_edge = at_cycle;
+    while (closed_words[q].size() > 0 && successor_answered(q, 0)) void'(closed_words[q].pop_front());
     closed_words[q].push_back(id);
     awaiting_link[q[7]].push_back(id);
-    while (closed_words[q].size() > 0) begin
-      int front;
-      front = closed_words[q][0];
-      if (words[front].unanswered > 0 || words[front].last_answer > at_cycle - 16 || held_by_successor(q, 0)) break;
-      void'(closed_words[q].pop_front());
-    end
   endfunction
 
   function automatic int append(input int q, input logic [15:0] ptr, input int at_cycle);
