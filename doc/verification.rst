@@ -89,10 +89,10 @@ link word content                            each written word is the next      
                                              the compression rule forms it
 link word choice                             no word written that closed as its   3
                                              queue's head or next word, or that
-                                             holds an answered pointer; a word
-                                             stands ahead while it holds a
-                                             pointer not answered 4 cycles
-                                             before the close
+                                             holds an answered pointer; a closed
+                                             word stands ahead until a pointer
+                                             of the word after it, closed or
+                                             open, has been answered
 link memory                                  no write to an address whose word    4.4, 4.5
                                              was not read back; no read of an
                                              address without a word, or before
@@ -133,6 +133,39 @@ registers and counters                       ID, CTRL, STATUS, ERROR as W1C, 14 
                                              snapshot; VALID after CTRL.INIT
 ============================================ ==================================== =======
 
+The link word choice check counts, at each close, the closed words of the
+queue that can still stand ahead of the closing word, and fails a written
+word that closed with fewer than two. A closed word counts until a pointer of
+the word after it, closed or open, has been answered. The interface
+specification (section 3) lets a fully answered head word stay until the
+word after it is known on the block, which refill timing decides. A word's
+pointers are expanded only once it is the head (PCP specification, section
+3.6), so the word before it has left by the time one of them is answered.
+
+The testbench of commit ea2f25e stopped counting a fully answered word 4
+cycles after its last answer, unless the word after it was a link word with
+no pointer answered. Its two bank draws in ``workload`` (section 4) showed
+that count to be too narrow. At seed 1 on the RTL of commit a1520fc, the
+head word of queue 0xA4 (base 0x25B8) had its last pointer answered at cycle
+29879. Its next word 0x3806 had closed at cycle 29876 and was kept on the
+block. The word 0x89DD closed behind both at cycle 29886, and its write at
+cycle 29890 failed under that count. The following table gives the errors
+of the check in ``+test=workload`` with each testbench, built with Verilator
+at ``-O0``. The runs on the RTL of commit db48dad, before a1520fc, failed
+only on ``enqP_ready``.
+
+==== ====================== ====================== ======================
+Seed Testbench ea2f25e,     Testbench 93dd9ed,     Testbench 93dd9ed,
+     RTL a1520fc            RTL a1520fc            RTL db48dad
+==== ====================== ====================== ======================
+1    3                      0                      0
+2    1                      0                      0
+3    3                      0                      0
+4    2                      0                      0
+5    1                      0                      0
+6    1                      0                      0
+==== ====================== ====================== ======================
+
 Three checks of ``queue`` hold the refill engine to timing rules of the PCP
 specification that the interface does not state. Each applies to a timed
 sequence of its own, logged at the ports. The following table gives them
@@ -165,15 +198,20 @@ refill rate                 one request to each of 16 queues in 16       3.6
                             both pipes in both orders
 =========================== ============================================ =======
 
-The snapshot checks, the check of a withdrawn AXI transfer and the latency
-check of runs written to the link memory were each seen to fail on a faulty copy of the RTL. Each fault is kept
+The snapshot checks, the check of a withdrawn AXI transfer, the latency
+check of runs written to the link memory and the link word choice check were
+each seen to fail on a faulty copy of the RTL. Each fault is kept
 as a patch in ``tests/cases``, which is applied to a copy of ``rtl/`` before
 the bench is built and the run is repeated. The head-run patch applies to
 the RTL that loads far words from the write queue (commit d9195af), and it
 gives the same answers as the RTL before the load (section 3). The
 loaded-bit patch clears the next-loaded bit of a queue at every append, the
-fault of PCP design review row W13 (section 3). The following table gives
-them with the first error of each run.
+fault of PCP design review row W13 (section 3). The next-word patch pushes a
+word that closes as its queue's next word into the write queue as well as
+into its slot, so that it is also written to the link memory. On commit
+93dd9ed it fails all twelve runs, seven of them first on a word written that
+closed as its queue's next word. The following table gives the patches with
+the first error of each run.
 
 ==================================== ============== ==============================
 Patch                                Run            First error
@@ -192,6 +230,9 @@ Patch                                Run            First error
                                                     before its request answered
                                                     16 cycles after it, with the
                                                     write 2 edges after it
+``tb_next_word_written.patch``       ``workload``   word of queue 0xC8 written 4
+                                                    edges after it closed as the
+                                                    queue's next word
 ==================================== ============== ==============================
 
 2.1 Runs written to the link memory
@@ -247,7 +288,8 @@ behind two closed words of its queue. Timing it added 38 answers in
 The runs are listed in the following table with the cases that each covers.
 Cycles count the whole run, reset and final drain included. Wall times are
 those of the sign-off bench check of the function run of section 6.1, on
-the project machine beside a layout run. All runs together take about 21 s.
+the project machine beside a layout run. All runs together took about 21 s
+there.
 
 ============================ ============================================= ======= ======
 Plusargs                     Cases                                          Cycles Time s
@@ -331,13 +373,22 @@ Plusargs                     Cases                                          Cycl
                              waits; three QSEL writes 14 and 16 cycles
                              apart on pipe 1 under traffic on 24 queues
                              a pipe, VALID within 32 cycles of the last
-``+test=workload``           the sustained workload of section 4, then two  28,889    2.5
+``+test=workload``           the sustained workload of section 4, then two  71,027    6.4
                              draws of 8,000 cycles of one allocation a
                              cycle per pipe to any of its 128 queues,
-                             every run of one pointer, each queue asked
-                             for 600 cycles after its allocation, with
-                             ``enqP_ready`` held high throughout
+                             each queue asked for 600 cycles after its
+                             allocation, and one draw of 20,000 cycles
+                             in each tail-table bank, each queue asked
+                             for 210 cycles after its allocation, every
+                             run of one pointer, with ``enqP_ready``
+                             held high throughout
 ============================ ============================================= ======= ======
+
+The row of ``workload`` is from the run ``+test=workload`` on commit
+93dd9ed instead, built with Verilator at ``-O1`` on the project machine
+beside a layout run, because the function run predates the bank draws.
+Three such runs took 5.8 to 7.6 s, and the twelve runs of that build took
+23.5 s one after another.
 
 The held slot macro of ``slots`` is built from sets of fifteen queues and
 one victim queue in one bank, each holding runs of one: two pointers in the
@@ -518,6 +569,20 @@ Figure               Goal    Result
 ``enq_per_cycle``    2.000   2.000
 ``deq_per_cycle``    2.000   2.000
 ==================== ======= ======
+
+After the drain the run makes four draws of spread traffic, each from empty
+queues with ``lmwP_ready`` high, and fails if ``enqP_ready`` falls in any of
+them. Each pipe offers one allocation a cycle to a random queue, every
+pointer 16 to 215 above the last so that each run holds one pointer, and
+requests the queue enqueued a fixed number of cycles earlier. The first two
+draws take 8,000 cycles over the 128 queues of a pipe, with requests 600
+cycles behind. The last two take 20,000 cycles in the 64 queues of
+tail-table bank 0 and then bank 1, with requests 210 cycles behind, so that
+every close and link return of a pipe goes to the two slot macros of one
+bank. Each draw prints its enqueue rate and the cycles for which each
+``enqP_ready`` was low. In ``+test=workload`` at seeds 1 to 6 on commit
+93dd9ed, every draw took 2.0000 enqueues a cycle with neither ready low, and
+every run passed, ending between cycles 70,787 and 71,191.
 
 5 Review cases
 ==============
