@@ -159,8 +159,8 @@ Words that close as the head or next word stay inside the PCP. A head word
 leaves the queue after its last pointer has moved into the prefetch queue and
 once the word after it is known on the block, which depends on refill timing
 and, for a word of the link memory, on ``lmwP_ready`` and the read. A fully
-answered word therefore still stands ahead while the word after it is a link
-word none of whose pointers has been answered. The port events alone do not
+answered word can therefore still stand ahead until a pointer of the word
+after it has been answered. The port events alone do not
 fix which runs are written. They do fix that every written word is a closed run of one queue,
 exactly as the rule above forms it, and that a run holding a pointer already
 answered, or the run that was open when the queue was last empty, is never

@@ -580,9 +580,11 @@ cycles behind. The last two take 20,000 cycles in the 64 queues of
 tail-table bank 0 and then bank 1, with requests 210 cycles behind, so that
 every close and link return of a pipe goes to the two slot macros of one
 bank. Each draw prints its enqueue rate and the cycles for which each
-``enqP_ready`` was low. In ``+test=workload`` at seeds 1 to 6 on commit
-93dd9ed, every draw took 2.0000 enqueues a cycle with neither ready low, and
-every run passed, ending between cycles 70,787 and 71,191.
+``enqP_ready`` was low. In ``+test=workload`` at seeds 1 to 6 with the
+testbench of commit 93dd9ed, on the RTL of commit a1520fc and again on that
+of commit ce08836 (built at ``-O0``), every draw took 2.0000 enqueues a cycle
+with neither ready low, and every run passed. On the RTL of commit db48dad
+the bank draws fail at seeds 1 to 3, with 3 to 10 low cycles per run.
 
 5 Review cases
 ==============
