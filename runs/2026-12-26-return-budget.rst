@@ -105,10 +105,20 @@ The RTL of ce08836 went through the flow from synthesis with the flow and
 margins of run S13 onward (commit 98cc701):
 
 ===== ============================================= =================
-Run   Result                                        Against S13 to F14
+Run   Result                                        Against S13 to G24
 ===== ============================================= =================
-S14   92,908 cells, floorplan utilization 53.72%    92,777, 53.63%
+S14   92,888 cells, worst slack +13.2 ps without    92,777, -3.4 ps,
+      wires, floorplan utilization 53.72%           53.63%
+P27   -83.1 ps, TNS -10.49 ns at SS                 P26 -95.2, -15.14
+C23   -69.8 ps, TNS -5.42 ns; hold +0.6 ps SS,      C22 -88.8, -10.19;
+      -30.2 ps FF                                   +13.0, +3.8
+G25   -54.1 ps, TNS -1.53 ns; hold -5.4 ps SS,      G24 -49.0, -1.96;
+      -29.3 ps FF; no overflow                      -0.7, -17.1
 ===== ============================================= =================
+
+The hold at FF after the tree is 34 ps worse than C22's. The ECO stage
+that follows global route repairs hold on the route's estimate with delay
+cells (as H11 did from G24's -17.1 ps at FF).
 
 5 Not run
 =========

@@ -179,6 +179,10 @@ X10   H11's routed, swaps       92,777   swap          -0.3      -0.00       +4.
 F14   X10's, extracted          92,777   finish        -0.3      -0.00       +8.7      --        44    18,593    2026-12-26-eight-entry-route
 V15   F14's, whole sign-off     92,777   sign-off      -0.3      -0.00       +3.95     --        12    18,448    2026-12-26-eight-entry-route
 W13   F14's views               92,777   views         --        --          --        --        --    --        2026-12-26-eight-entry-route
+S14   return budget, ce08836    92,888   synthesis     +13.2     0.0         --        --        --    --        2026-12-26-return-budget
+P27   S14, margins 131/96/56    92,888   placement     -83.1     -10.5       --        --        --    --        2026-12-26-return-budget
+C23   P27's                     92,888   clock tree    -69.8     -5.42       -30.2     --        --    18,533    2026-12-26-return-budget
+G25   C23's                     92,888   global route  -54.1     -1.53       -29.3     0         --    18,618    2026-12-26-return-budget
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
