@@ -168,6 +168,21 @@ SWAP_CLOCK_SLEW      ?= 75
 # rounds at most, where every path through the cell keeps the setup margin.
 SWAP_HOLD_MARGIN     ?= 5
 SWAP_HOLD_PASSES     ?= 3
+# Larger drivers on the swap stage's database (flow/eco_size.tcl) for the
+# pins that stay over their slew limit there, since an SLVT driver has no
+# faster threshold (sign-off V15: 5 pins at SS, 7 at FF, worst 173.6 ps on
+# the net of an SLVT NAND2xp5). Each driver takes the smallest larger size
+# of its kind and threshold that leaves every pin on its nets
+# SIZE_SLEW_MARGIN percent under the limit on the old wires, is legalized
+# alone within SIZE_MAX_MOVE um, and its nets alone are routed again. The
+# stage fails when a miss stays, the router's markers rise, or setup or
+# hold ends more than SIZE_TOLERANCE ps worse than before; more than
+# SIZE_MAX_CELLS drivers are left to the ECO's repair.
+SIZE_SLEW_MARGIN     ?= 10
+SIZE_MAX_MOVE        ?= 5
+SIZE_MAX_CELLS       ?= 20
+SIZE_TOLERANCE       ?= 1
+SIZE_DRT_ITERATIONS  ?= 18
 # The flow finishes from the swap stage, on the ECO stage's repair (slew,
 # hold and setup by threshold swaps on the routed database's extraction)
 # and its whole route from the guides. Against finishing from the detailed
@@ -176,6 +191,8 @@ SWAP_HOLD_PASSES     ?= 3
 # leaves 1,251 router markers against 2,012, for a worst setup slack of
 # -128.2 ps against -119.5 (runs/2026-12-24-eco-whole-route.rst). 6_route
 # finishes from the detailed route alone, 7_eco from the ECO without swaps.
+# 7_size adds the size stage's larger drivers; it has not yet run through
+# its route on a full database, so the flow still finishes from 7_swap.
 ROUTED_STAGE         ?= 7_swap
 # Fillers of every threshold voltage, since the placer fills each gap with
 # the implant of its neighbours (DPL-0050 with the R fillers alone).
@@ -198,7 +215,8 @@ VIEWS_DIR            ?= build/views
 BACKEND_SETTINGS = PLACED_STAGE TRUNK_BUFFER TRUNK_STEP TRUNK_OFFSET CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS CTS_GATE_DIRECT CTS_GATE_SPAN CTS_GATE_REACH CTS_GATE_CELL CTS_UNGATED_BUFFER AXI_TRUNK AXI_TRUNK_OFFSET \
   CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_DELAY_BUFFER CTS_TOLERANCE CTS_PORT_WINDOW SCAN_REORDER SCAN_REORDER_WINDOW HOLD_MARGIN HOLD_SHIFT_PATHS \
   CTS_SETUP_PASSES CTS_HOLD_ITERATIONS CLOCK_TREE_LAYERS GRT_ADJUSTMENT GRT_ALLOW_CONGESTION GRT_SETUP_PASSES GRT_HOLD_REPAIR DRT_ITERATIONS DRT_ALLOW_MARKERS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_PAD_PASSES ECO_HOLD_LATE_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_FROM ECO_CLOCK_SLEW ECO_DRT_ITERATIONS ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW SWAP_HOLD_MARGIN SWAP_HOLD_PASSES ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_PAD_PASSES ECO_HOLD_LATE_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_FROM ECO_CLOCK_SLEW ECO_DRT_ITERATIONS ECO_SETUP_PASSES SWAP_PASSES SWAP_CLOCK_SLEW SWAP_HOLD_MARGIN SWAP_HOLD_PASSES \
+  SIZE_SLEW_MARGIN SIZE_MAX_MOVE SIZE_MAX_CELLS SIZE_TOLERANCE SIZE_DRT_ITERATIONS ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY \
   RCX_RULES VIEWS_DIR KIT_DIR
 export $(BACKEND_SETTINGS)
 
@@ -211,6 +229,8 @@ GRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS GRT_ADJUSTMEN
 DRT_SETTINGS     = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS DRT_ITERATIONS DRT_ALLOW_MARKERS
 ECO_SETTINGS     = $(DRT_SETTINGS) ECO_FROM ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_PAD_PASSES ECO_HOLD_LATE_PASSES ECO_EDGE_GAP ECO_EDGE_REACH ECO_ROUTE_ALL ECO_SETUP_PASSES HOLD_SHIFT_PATHS
 SWAP_SETTINGS    = $(KIT_SETTINGS) ECO_SETUP_MARGIN SWAP_PASSES SWAP_CLOCK_SLEW SWAP_HOLD_MARGIN SWAP_HOLD_PASSES
+SIZE_SETTINGS    = $(KIT_SETTINGS) SIGNAL_LAYERS CLOCK_TREE_LAYERS RCX_RULES SIZE_SLEW_MARGIN SIZE_MAX_MOVE SIZE_MAX_CELLS \
+  SIZE_TOLERANCE SIZE_DRT_ITERATIONS
 FINISH_SETTINGS  = $(KIT_SETTINGS) ROUTED_STAGE FILL_CELLS GDS_ALLOW_EMPTY
 RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 
@@ -218,9 +238,9 @@ RCX_SETTINGS     = $(KIT_SETTINGS) RCX_RULES
 # Stages
 # ============================================================================
 
-BACKEND_TARGETS = cts grt route eco swap finish rcx endpoints views correlation
+BACKEND_TARGETS = cts grt route eco swap size finish rcx endpoints views correlation
 
-.PHONY: cts cts-tree grt route eco swap finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
+.PHONY: cts cts-tree grt route eco swap size finish rcx endpoints views picture rc-correlation rc-fit slack-by-stage \
   correlation rc-correlation-fails slack-by-stage-fails
 
 cts-tree: $(PNR_DIR)/4_cts_tree.odb
@@ -229,6 +249,7 @@ grt:    $(PNR_DIR)/5_grt.odb
 route:  $(PNR_DIR)/6_route.odb
 eco:    $(PNR_DIR)/7_eco.odb
 swap:   $(PNR_DIR)/7_swap.odb
+size:   $(PNR_DIR)/7_size.odb
 finish: $(PNR_DIR)/final.odb
 rcx:    $(PNR_DIR)/final.spef
 
@@ -303,6 +324,15 @@ $(STAMP_DIR)/7_swap.sha: flow/eco_swap.tcl flow/lib/names.tcl flow/lib/routed.tc
 
 $(PNR_DIR)/7_swap.odb: $(STAMP_DIR)/7_swap.sha
 	SWAP_FROM=7_eco $(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_swap.log flow/eco_swap.tcl
+
+# The swaps keep every wire, so the size stage times the swapped database on
+# the ECO's extraction, and writes its own after its route.
+$(STAMP_DIR)/7_size.sha: flow/eco_size.tcl flow/lib/names.tcl flow/lib/routed.tcl flow/lib/wires.tcl $(BACKEND_TCL) \
+    $(PNR_DIR)/7_swap.odb $(PNR_DIR)/7_eco.spef FORCE
+	$(call stamp,$(SIZE_SETTINGS))
+
+$(PNR_DIR)/7_size.odb $(PNR_DIR)/7_size.spef &: $(STAMP_DIR)/7_size.sha
+	SIZE_FROM=7_swap SIZE_SPEF=7_eco SIZE_MARKERS_FROM=$(PNR_DIR)/reports/7_eco_drc.rpt $(OPENROAD_RUN) -log $(PNR_DIR)/logs/7_size.log flow/eco_size.tcl
 
 $(STAMP_DIR)/8_finish.sha: flow/finish.tcl flow/lib/names.tcl flow/stream_gds.py $(BACKEND_TCL) $(PNR_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call stamp,$(FINISH_SETTINGS))
