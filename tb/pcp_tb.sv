@@ -398,6 +398,18 @@ module pcp_tb;
     return '0;
   endfunction
 
+  // pointers 37 apart with one address bit forced low
+  function automatic logic [15:0] alloc_far_clear(input int pipe, input int bit_index);
+    for (int i = 0; i < 65536; i++) begin
+      logic [15:0] p;
+      stride[pipe] = (stride[pipe] + 37) % 65536;
+      p = 16'(stride[pipe]);
+      if (!p[bit_index] && pool_free[p]) return take(p);
+    end
+    fail("bench fault: pointer pool exhausted");
+    return '0;
+  endfunction
+
   // the pointer freed longest ago, which scatters runs
   function automatic logic [15:0] alloc_reuse(input int pipe);
     while (pool_fifo.size() > 0) begin
@@ -1917,6 +1929,46 @@ module pcp_tb;
     drain();
   endtask
 
+  // The victim's open head word closes into slot A while link returns hold
+  // that macro, and the request made with its first append retires the word
+  // at once, so the buffered close must leave without a write. The next two
+  // appends close a word into slot B and then one into slot A behind the
+  // returns, and the refill that reads it must not also find the retired
+  // word. The retired base has bit 10 set and the newer one has it clear, so
+  // a mix of the two is never the expected pointer.
+  task automatic slots_retired(input int first, input int close_at);
+    int victim;
+    victim = first + 15;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < depth + 4; i++) begin
+        for (int k = 0; k < 15; k++) step(p, qn(p, first + k), alloc_far(p), -1);
+      end
+      for (int i = 0; i < depth; i++) step(p, qn(p, victim), alloc_far(p), -1);
+      step(p, qn(p, victim), alloc_far_bit(p, 10), -1);
+    end
+    quiet();
+    cycles(20);
+
+    // victim requested in the depth + 1 cycles up to its first append
+    for (int p = 0; p < 2; p++) begin
+      int k;
+      k = 0;
+      for (int c = 0; c < 16 + depth; c++) begin
+        if (c >= close_at - depth && c <= close_at) begin
+          at(c, 1, p, qn(p, victim), '0);
+        end else begin
+          at(c, 1, p, qn(p, first + k), '0);
+          k++;
+        end
+      end
+      at(close_at, 0, p, qn(p, victim), alloc_far(p));
+      at(close_at + 1, 0, p, qn(p, victim), alloc_far_clear(p, 10));
+      at(close_at + 2, 0, p, qn(p, victim), alloc_far(p));
+    end
+    quiet();
+    drain();
+  endtask
+
   // Eight free pointers that form one full run: a base found upward from
   // target, then seven distinct offsets taken from pattern, one nibble
   // each. Offsets 0 and -1 never occur, so the complement of a pattern is
@@ -2033,6 +2085,8 @@ module pcp_tb;
 
   task automatic test_slots();
     int gaps [9];
+    // first, while every queue still has its head in slot A from reset
+    for (int bank = 0; bank < 2; bank++) slots_retired(64 * bank, 14);
     // one buffered close per set, so the eight sets meet every buffer entry
     for (int bank = 0; bank < 2; bank++) begin
       for (int set = 0; set < 4; set++) slots_held(64 * bank + 16 * set, 15, 14);
