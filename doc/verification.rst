@@ -319,7 +319,10 @@ Plusargs                     Cases                                          Cycl
                              spacings, five of them with an append to
                              the queue 1 or 2 edges before the request,
                              in each pipe and bank
-``+test=slots``              link returns holding one slot macro while a    25,795    3.1
+``+test=slots``              a close held in slot A by link returns whose   26,437    2.5
+                             word retires at once, then the queue's next
+                             close into slot A, in each bank; link
+                             returns holding one slot macro while a
                              close into it waits in the slot-write buffer,
                              is expanded from it, retires there and has
                              its next word returned into the same slot, in
@@ -388,7 +391,11 @@ The row of ``workload`` is from the run ``+test=workload`` on commit
 93dd9ed instead, built with Verilator at ``-O1`` on the project machine
 beside a layout run, because the function run predates the bank draws.
 Three such runs took 5.8 to 7.6 s, and the twelve runs of that build took
-23.5 s one after another.
+23.5 s one after another. The row of ``slots`` is likewise from the run
+``+test=slots`` on commit c1db98b, built at ``-O1`` on the project machine
+beside other runs, because the function run predates the retired-word case.
+Three such runs took 2.0 to 2.5 s, and the twelve runs of that build took
+24.4 s one after another.
 
 The held slot macro of ``slots`` is built from sets of fifteen queues and
 one victim queue in one bank, each holding runs of one: two pointers in the
@@ -400,6 +407,20 @@ stretch. Its base has address bit 10 set. Each set leaves one entry in the
 buffer, so the eight sets in turn reach every entry in both pipes. The
 victim's close is timed on the RTL of this checkout, and a change of the
 refill or link-return latency can move it out of the stretch.
+
+The retired-word case of ``slots`` runs first, while every queue still has
+its head in slot A from reset. Its fifteen queues hold runs of one as above,
+and its victim holds two pointers in the prefetch queue and one in its open
+head word. The victim is requested in the three cycles ending with its first
+append. That append closes the head word into slot A while the returns hold
+the macro, and the refill of the last request expands the word and retires
+it at once, so the buffered close must leave without a write. The next two
+appends close a word into slot B and then one into slot A, which waits
+behind the returns too, and the refill that reads it must find that word
+alone. The retired base has address bit 10 set and the newer one has it
+clear. The last request is timed on the RTL of this checkout so that its
+refill meets the close, and a change of the refill latency can move it away,
+as for the held slot macro.
 
 The timed head run of ``link`` is built in one queue of runs of one
 (``p1`` to ``p7``) with the rest of the pipe empty. The words of ``p3`` to
@@ -680,9 +701,26 @@ of 30, and 13 caught, 6 hung and the same survivor of 20. Without the
 refill timing checks of ``queue`` (section 2) it left four survivors there,
 28 of 30 and 18 of 20 caught.
 
+On the RTL of commit ce08836, which adds the return budget, the testbench
+of commit 0efbd52 let one more mutant of the draw over all modules survive.
+The retired-word case of ``slots`` was added for it in commit c1db98b. The
+following table gives the verdicts of the mutant check alone
+(``signoff run signoff/pcp.toml --only mutants -j 4``) on that commit. Two
+more mutants of the draw over all modules were again proved equivalent and
+replaced, and the survivor is the same.
+
+=========== ====== ====== ======== ============
+Draw        Caught Hung   Survived Bar (caught)
+=========== ====== ====== ======== ============
+all         24     6      0        26 of 30
+control     12     7      1        14 of 20
+=========== ====== ====== ======== ============
+
 Three mutants of this draw survived the bench before the deep queue of
-``queue`` and the held slot macro of ``slots`` were added. The following
-table gives them with the first error of the run that now catches each.
+``queue`` and the held slot macro of ``slots`` were added, and a fourth
+survived on the RTL of commit ce08836 until the retired-word case of
+``slots`` was added. The following table gives them with the first error of
+the run that caught each.
 
 =============================== ============ ==================================
 Mutant                          Run          First error
@@ -696,6 +734,9 @@ pipe 0                                       overwrote the returned one
 ``u_pft.find_word`` bit 10 of   ``slots``    wrong pointer, bit 10 of the base
 entry 6 of slot A stuck at 0,                of a word read from the buffer
 pipe 1                                       cleared
+``u_pft.leave``, queue compare  ``slots``    wrong pointer of queue 0x0F, the
+of a retiring slot word stuck                retired word's base ORed into the
+at 0, pipe 0                                 newer one (0x5D7B for 0x500B)
 =============================== ============ ==================================
 
 With the slot-write buffer drained per slot macro, the same
