@@ -116,13 +116,19 @@ G25   -54.1 ps, TNS -1.53 ns; hold -5.4 ps SS,      G24 -49.0, -1.96;
       -29.3 ps FF; no overflow                      -0.7, -17.1
 ===== ============================================= =================
 
-The hold at FF after the tree is 34 ps worse than C22's. The ECO stage
-that follows global route repairs hold on the route's estimate with delay
-cells (as H11 did from G24's -17.1 ps at FF).
+The hold at FF after the tree is 34 ps worse than C22's. The ECO's edit
+(H13) repaired it on the global route's estimate with 593 delay cells at
+endpoints (H11: 647) and 1,290 threshold swaps, to -14.9 ps of setup and
++5.0 ps of hold with ``scan_en`` free, and wrote its database in 605 s.
+Its whole route of 19 rounds on 12 threads started at once (round 0: 82,385
+violations, round 1: 25,588, each about 20 minutes) and was stopped
+unfinished, so the swap stage, finish and sign-off of this RTL have not
+run. The run resumes from the edit's database.
 
 5 Not run
 =========
 
-The Murphi pipeline model still has the older buffer and ready rule
+The ECO's whole route of H13 and everything after it (swap stage, finish,
+sign-off, views) have not run on the RTL of ce08836. The Murphi pipeline model still has the older buffer and ready rule
 (``model_slot_buffer`` in ``signoff/pending``). The longer draws ran only
 outside the bench, on copies built without optimization.
