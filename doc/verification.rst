@@ -403,8 +403,10 @@ prefetch queue, the head and next words in their slots and one far word in
 the link memory. A request a cycle to the fifteen queues retires their head
 words and returns their far words into slot A for about sixteen cycles in a
 row, and the victim's open head word closes into the same macro in that
-stretch. Its base has address bit 10 set. Each set leaves one entry in the
-buffer, so the eight sets in turn reach every entry in both pipes. The
+stretch. Its base has address bit 10 set. On the RTL of commit ce08836,
+whose return budget drains the buffer between sets, every set's close waits
+in entry 0, and the run as a whole still holds all eight entries live at
+once in both pipes (a probe bound into the buffer on commit c1db98b). The
 victim's close is timed on the RTL of this checkout, and a change of the
 refill or link-return latency can move it out of the stretch.
 
