@@ -406,7 +406,7 @@ row, and the victim's open head word closes into the same macro in that
 stretch. Its base has address bit 10 set. On the RTL of commit ce08836,
 whose return budget drains the buffer between sets, every set's close waits
 in entry 0, and the run as a whole still holds all eight entries live at
-once in both pipes (a probe bound into the buffer on commit c1db98b). The
+once (a probe bound into the buffer on commit c1db98b). The
 victim's close is timed on the RTL of this checkout, and a change of the
 refill or link-return latency can move it out of the stretch.
 
