@@ -705,9 +705,10 @@ loaded from the write queue, and the limit of 7 edges after the write.
 3.11 Single-queue rates
 -----------------------
 
-The sustained rate of two enqueues and two dequeues per cycle holds for
-traffic spread over many queues, as long as no queue is asked for faster than
-its prefetch queue and its link reads refill it. A single queue is limited by
+The sustained rate of two enqueues and two dequeues per cycle is meant to
+hold for traffic spread over many queues, as long as no queue is asked for
+faster than its prefetch queue and its link reads refill it. With runs of
+one pointer the dequeue rate falls short of it (section 9.4). A single queue is limited by
 the chain of link reads, because the address of each far word is found in
 the word before it and each queue has one read in flight. The following table
 gives the single-queue rates.
@@ -1437,3 +1438,34 @@ the load leaves unchanged, and the spread between P13 and P14, whose
 netlists differ by one gate on a few paths, shows how much of the change is
 placement alone.
 
+9.4 Dequeue rate with runs of one pointer
+-----------------------------------------
+
+Open. The refill engine takes one step a cycle, and a step retires at most
+one word and issues at most one link read (section 3.6). When every run
+holds one pointer and most of each queue's backlog lies in the link memory,
+nearly every answer needs a step and a link read of its own, so the engine
+and the link read port are both needed in almost every cycle. The engine
+falls behind, a queue then waits 30 cycles or more for its step, and
+requests wait for pointers whose words are on the block or could have been
+read. The following table gives the rates of a probe on the RTL of commit
+ce08836 at depth 2, with the testbench's spread traffic (``lmwP_ready``
+high, seeds 1 to 3), counted over the 18,800 or 19,400 cycles from the
+first request.
+
+============================================ ================ ===============
+Traffic of each pipe                         Requests a cycle Refused cycles
+============================================ ================ ===============
+128 queues, requests 1,200 cycles after the  0.9837 to 0.9876 233 to 306
+enqueue
+64 queues of bank 0, requests 600 cycles     0.9642 to 0.9691 599 to 695
+after the enqueue
+============================================ ================ ===============
+
+In the first form the probe saw a step in every cycle, 98% of them retiring
+a word, and a link read in 96 to 98% of the cycles. Driving a refill from every
+request whose prefetch queue has room made both forms worse (about 0.97 and
+0.93). A mend needs a step that can retire two words and link reads that are
+issued without a step, from a link return with the next address kept for
+each queue, so that the engine has cycles to spare. The workload run of the
+testbench, whose runs hold several pointers, takes 2.000 requests a cycle.
