@@ -183,7 +183,11 @@ S14   return budget, ce08836    92,888   synthesis     +13.2     0.0         -- 
 P27   S14, margins 131/96/56    92,888   placement     -83.1     -10.5       --        --        --    --        2026-12-26-return-budget
 C23   P27's                     92,888   clock tree    -69.8     -5.42       -30.2     --        --    18,533    2026-12-26-return-budget
 G25   C23's                     92,888   global route  -54.1     -1.53       -29.3     0         --    18,618    2026-12-26-return-budget
-H13   G25's, route stopped      92,888   ECO edit      -14.9     --          +5.0      --        --    --        2026-12-26-return-budget
+H13   G25's, 19-round route     92,888   ECO           -14.9     --          +5.0      --        23    --        2026-12-27-return-budget-route
+X11   H13's routed, swaps       92,888   swap          -5.7      -0.01       +3.3      --        --    --        2026-12-27-return-budget-route
+F15   X11's, extracted          92,888   finish        -5.7      -0.01       +13.6     --        23    18,712    2026-12-27-return-budget-route
+V16   F15's, whole sign-off     92,888   sign-off      -5.7      -0.01       +3.27     --        5     18,567    2026-12-27-return-budget-route
+W14   F15's views               92,888   views         --        --          --        --        --    --        2026-12-27-return-budget-route
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
