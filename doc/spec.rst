@@ -1210,13 +1210,13 @@ them.
      - Measured
    * - On routed nets over 20 um, estimated capacitance is within 5% of
        extraction at the median and 15% at the 95th percentile.
-     - not met: wire capacitance of the global-route estimate 7.82% and
-       30.68%, of the Steiner estimate 8.21% and 34.15% (run F14)
+     - not met: wire capacitance of the global-route estimate 7.97% and
+       30.75%, of the Steiner estimate 8.29% and 34.91% (run F15)
    * - For the 2,000 worst setup endpoints, the slack lost from each
        checkpoint to extracted sign-off stays inside that stage's margin.
-     - met after the tree (56.9 ps against 96) and global route (54.7 ps
-       against 56); not met after placement (687.9 ps against 131, 7
-       endpoints) (run F14)
+     - met after the tree (68.1 ps against 96); not met after global route
+       (81.3 ps against 56, 5 endpoints, the write queue's macro enables)
+       and placement (681.8 ps against 131, 20 endpoints) (run F15)
 
 8.4 RC estimate and correlation
 -------------------------------
