@@ -106,3 +106,30 @@ V15's figures, and was not written again.
 
 The pending rows of slack, electrical, routing, DRC and LVS now carry
 V16's figures.
+
+4 Own checks and views
+======================
+
+The own checks ran after the sign-off command on F15 and its views (W14)::
+
+   xcheck          PASS     61 s  XCHECK PASS
+   scan_shift      PASS    263 s  SCAN PASS 8 chains, 3076 shift cycles
+   slvt_share      PASS      8 s  check_cells: 119792 instances, 12264 SLVT (10.2%, cap 25%)
+   utilization     PASS     74 s  utilization      53.72 % at the floorplan (target 52 %),  64.50 % in the final database
+   rc_correlation  FAIL      4 s  rc_fit: 20224 nets, wire at global route 7.97 % median, 30.75 % 95th percentile (limits 5 and 15): FAIL
+   slack_by_stage  FAIL      0 s  slack_by_stage: place: largest loss 681.8 ps against 131, 20 misses
+   views_check     PASS    480 s  views-check: PASS, 51 items
+
+The two misses stand under their pending rows. The global route's margin
+of 56 ps is passed by the read and write enables of the write queue's
+macros (58.6 to 81.3 ps lost, 38.4 to 69.7 ps left), which F14 held to
+54.7 ps; the placement losses are again a scan input behind hold pads and
+clock-gate enables that their clock trees moved.
+
+5 Not run
+=========
+
+The size stage, which would give ``place39167`` a larger cell for the 20
+slew misses, did not run: its incremental route, a new finish and a new
+sign-off did not fit after V16. ``runs/signoff.csv`` was not rewritten
+with V16's figures; the ``record`` check passed against V15's.
