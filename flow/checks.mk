@@ -19,7 +19,7 @@ FLOORPLAN_BAD     ?= tests/cases/fp_bad_floorplan.py
 FLOORPLAN_GOOD    ?= $(PNR_DIR)/1_floorplan.odb
 OWN_CHECK_TIMEOUT ?= 7200
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-final xcheck-fails scan-shift scan-shift-fails \
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-final xcheck-fails scan-shift scan-shift-fails deq-rate \
   slvt-share slvt-share-fails floorplan-final floorplan-fails own-checks
 
 # ============================================================================
@@ -51,6 +51,15 @@ xcheck-fails:
 	@grep -m2 "^XCHECK MISS s_axi_\(aw\|w\)ready" $(CHECKS_DIR)/xcheck_bad/check.log \
 	  || { cat $(CHECKS_DIR)/xcheck_bad/check.log; echo "xcheck failed for another reason"; exit 1; }
 	@echo "xcheck refused the ready flop without reset, as it must"
+
+# ============================================================================
+# Dequeue rate under spread traffic
+# ============================================================================
+
+# The testbench's run deq_rate on the RTL, outside the sign-off bench's runs
+# because it fails on this RTL (specification, section 9.4).
+deq-rate:
+	scripts/deq_rate.sh
 
 # ============================================================================
 # Scan shift
@@ -147,7 +156,8 @@ OWN_CHECKS = \
   utilization="-o $(FLOORPLAN_GOOD) floorplan-final floorplan-fails" \
   rc_correlation="-o $(PNR_DIR)/rc/final.nets.csv rc-correlation rc-correlation-fails" \
   slack_by_stage="$(addprefix -o ,$(ENDPOINT_FILES)) slack-by-stage slack-by-stage-fails" \
-  views_check="views-check views-check-fails"
+  views_check="views-check views-check-fails" \
+  deq_rate_spread="deq-rate"
 
 own-checks:
 	@MAKE="$(MAKE)" OWN_CHECK_TIMEOUT=$(OWN_CHECK_TIMEOUT) scripts/own_checks.sh $(CHECKS_DIR)/own $(OWN_CHECKS)

@@ -2801,6 +2801,133 @@ module pcp_tb;
   endtask
 
   // ==========================================================================
+  // Test: dequeue rate under spread traffic
+  // ==========================================================================
+
+  // Refused cycles of a form and port that no fast request explains
+  localparam int UNJUSTIFIED_LIMIT = 0;
+
+  // A queue regains one request of credit every CREDIT_CYCLES cycles, up to
+  // the prefetch depth. Credit is kept in cycles so that the regain needs no
+  // timer per queue.
+  localparam int CREDIT_CYCLES = 12;
+
+  bit          rate_on;
+  bit          rate_offered [2];
+  int          rate_cycles [2];
+  int          rate_accepted [2];
+  int          rate_refused [2];
+  int          rate_justified [2];
+  int          rate_fast [2];
+  logic [2:0]  head_fast [2];
+  bit          unanswered_fast [2][$];
+  int          credit [256];
+  int          credit_edge [256];
+
+  initial rate_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rate_on) begin
+      for (int p = 0; p < 2; p++) begin
+        logic       valid;
+        logic       ready;
+        logic [7:0] queue;
+        valid = p ? deq1_valid : deq0_valid;
+        ready = p ? deq1_ready : deq0_ready;
+        queue = p ? deq1_queue : deq0_queue;
+
+        // oldest unanswered request in this cycle and the two before
+        head_fast[p] = {head_fast[p][1:0], unanswered_fast[p].size() > 0 && unanswered_fast[p][0]};
+        if ((p ? deq1_rsp_valid : deq0_rsp_valid) && unanswered_fast[p].size() > 0) begin
+          void'(unanswered_fast[p].pop_front());
+        end
+
+        // port counts
+        if (valid) rate_offered[p] = 1'b1;
+        if (rate_offered[p]) begin
+          rate_cycles[p]++;
+          if (valid && ready) rate_accepted[p]++;
+          if (valid && !ready) begin
+            rate_refused[p]++;
+            if (head_fast[p] != 0) rate_justified[p]++;
+          end
+        end
+
+        // queue credit
+        if (valid && ready) begin
+          int q;
+          bit is_fast;
+          q              = int'(queue);
+          credit[q]      = credit[q] + cycle - credit_edge[q];
+          credit_edge[q] = cycle;
+          if (credit[q] > depth * CREDIT_CYCLES) credit[q] = depth * CREDIT_CYCLES;
+          is_fast = credit[q] < CREDIT_CYCLES;
+          if (!is_fast) credit[q] -= CREDIT_CYCLES;
+          if (is_fast) rate_fast[p]++;
+          unanswered_fast[p].push_back(is_fast);
+        end
+      end
+    end
+  end
+
+  // Two forms of 20,000 cycles from drained queues with lmwP_ready high:
+  // each pipe over its 128 queues with requests 1,200 cycles behind the
+  // enqueue, then over the 64 queues of tail-table bank 0 at 600 cycles.
+  // A refused cycle is justified when, in that cycle or one of the two
+  // before it, the oldest unanswered request of its port had been taken
+  // without credit. The two extra cycles allow for the registered deqP_ready.
+  task automatic test_deq_rate();
+    lmw_mode[0] = LMW_HIGH;
+    lmw_mode[1] = LMW_HIGH;
+    for (int form = 0; form < 2; form++) begin
+      string traffic;
+      seed_random(seed + 1000 * (form + 4));
+      for (int p = 0; p < 2; p++) begin
+        spread_queue[p].delete();
+        spread_edge[p].delete();
+        unanswered_fast[p].delete();
+        head_fast[p]      = '0;
+        rate_offered[p]   = 1'b0;
+        rate_cycles[p]    = 0;
+        rate_accepted[p]  = 0;
+        rate_refused[p]   = 0;
+        rate_justified[p] = 0;
+        rate_fast[p]      = 0;
+      end
+      for (int q = 0; q < 256; q++) begin
+        credit[q]      = depth * CREDIT_CYCLES;
+        credit_edge[q] = cycle;
+      end
+      spread_queues        = 128;
+      spread_bank          = form == 0 ? -1 : 0;
+      spread_lag           = form == 0 ? 1200 : 600;
+      score.hold_enq_ready = 1'b1;
+      rate_on              = 1'b1;
+      gen_mode             = GEN_SPREAD;
+      cycles(20000);
+      gen_mode             = GEN_NONE;
+      rate_on              = 1'b0;
+      score.hold_enq_ready = 1'b0;
+
+      // verdict per port
+      traffic = form == 0 ? "128 queues, lag 1200" : "bank 0, lag 600";
+      for (int p = 0; p < 2; p++) begin
+        int unjustified;
+        unjustified = rate_refused[p] - rate_justified[p];
+        note($sformatf("dequeue rate, %s: deq%0d %0.4f requests a cycle over %0d cycles, refused %0d cycles, justified %0d, unjustified %0d, fast requests %0d",
+                       traffic, p, real'(rate_accepted[p]) / real'(rate_cycles[p]), rate_cycles[p],
+                       rate_refused[p], rate_justified[p], unjustified, rate_fast[p]));
+        if (unjustified > UNJUSTIFIED_LIMIT) begin
+          fail($sformatf("deq%0d_ready refused %0d cycles under spread traffic (%s) while no fast request waited, limit %0d",
+                         p, unjustified, traffic, UNJUSTIFIED_LIMIT));
+        end
+      end
+      drain();
+    end
+    finish_checks();
+  endtask
+
+  // ==========================================================================
   // Sequencing and verdict
   // ==========================================================================
 
@@ -2832,6 +2959,7 @@ module pcp_tb;
         test_workload();
         test_spread();
       end
+      "deq_rate":   test_deq_rate();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
