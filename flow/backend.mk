@@ -191,8 +191,9 @@ SIZE_DRT_ITERATIONS  ?= 18
 # leaves 1,251 router markers against 2,012, for a worst setup slack of
 # -128.2 ps against -119.5 (runs/2026-12-24-eco-whole-route.rst). 6_route
 # finishes from the detailed route alone, 7_eco from the ECO without swaps.
-# 7_size adds the size stage's larger drivers; it has not yet run through
-# its route on a full database, so the flow still finishes from 7_swap.
+# 7_size adds the size stage's larger drivers; on the full database (run
+# Z1) its largest driver left the one net over the limit, so the flow still
+# finishes from 7_swap.
 ROUTED_STAGE         ?= 7_swap
 # Fillers of every threshold voltage, since the placer fills each gap with
 # the implant of its neighbours (DPL-0050 with the R fillers alone).
