@@ -1441,31 +1441,43 @@ placement alone.
 9.4 Dequeue rate with runs of one pointer
 -----------------------------------------
 
-Open. The refill engine takes one step a cycle, and a step retires at most
-one word and issues at most one link read (section 3.6). When every run
-holds one pointer and most of each queue's backlog lies in the link memory,
-nearly every answer needs a step and a link read of its own, so the engine
-and the link read port are both needed in almost every cycle. The engine
-falls behind, a queue then waits 30 cycles or more for its step, and
-requests wait for pointers whose words are on the block or could have been
-read. The following table gives the rates of a probe on the RTL of commit
-ce08836 at depth 2, with the testbench's spread traffic (``lmwP_ready``
-high, seeds 1 to 3), counted over the 18,800 or 19,400 cycles from the
-first request.
+Open. When every run holds one pointer and the backlog of each queue lies
+in the link memory, every answer needs a link read of its own, so the rate
+of a dequeue port cannot pass the share of cycles in which its link read
+port issues a read. The refill engine takes one step a cycle, and a step
+retires at most one word and issues at most one link read (section 3.6), so
+the read port idles in every cycle whose step has no read to issue, and the
+answers lost with those cycles are not made up. The testbench's run
+``deq_rate`` (PCP verification, section 4) measures both forms of such
+traffic at depth 2, and the following table gives its result on the RTL of
+commit ce08836 at seed 1.
 
 ============================================ ================ ===============
 Traffic of each pipe                         Requests a cycle Refused cycles
 ============================================ ================ ===============
-128 queues, requests 1,200 cycles after the  0.9837 to 0.9876 233 to 306
+128 queues, requests 1,200 cycles after the  0.9865 to 0.9884 219 and 254
 enqueue
-64 queues of bank 0, requests 600 cycles     0.9642 to 0.9691 599 to 695
+64 queues of bank 0, requests 600 cycles     0.9677 to 0.9704 627 and 574
 after the enqueue
 ============================================ ================ ===============
 
-In the first form the probe saw a step in every cycle, 98% of them retiring
-a word, and a link read in 96 to 98% of the cycles. Driving a refill from every
-request whose prefetch queue has room made both forms worse (about 0.97 and
-0.93). A mend needs a step that can retire two words and link reads that are
-issued without a step, from a link return with the next address kept for
-each queue, so that the engine has cycles to spare. The workload run of the
+Of the refused cycles, 196 to 218 in the first form and 385 to 416 in the
+second came while no request of the port had been asked for faster than its
+prefetch queue and link reads refill it, so the run fails. A probe of the
+same traffic saw a step in every cycle, a link read in 97.6% of the cycles
+and 0.993 reads an answer in the first form, and a read in 96.9% of the
+cycles and one read an answer in the second. The rate is therefore that of
+the read port, which the engine leaves idle in 2 to 3% of the cycles.
+
+Two changes were tried and not kept (record "Dequeue rate under spread
+traffic"). A step that retires the head and the next word together, with
+the read of the word after them chained to the link return of the first,
+raised the first form to 0.9872 to 0.9894 and the second to 0.9686 to
+0.9724 (seeds 1 to 3), because each chained read took the port from a step.
+Holding the chained read in a register until a cycle without a step's read
+lowered both forms to 0.79. A mend needs link reads issued from a queue of
+due reads, so that the port issues a read in every cycle in which any queue
+has one due, beside the two-word step and the chained reads. Even then the
+second form, which needs a read for every answer, reaches one request a
+cycle only while the read port never idles. The workload run of the
 testbench, whose runs hold several pointers, takes 2.000 requests a cycle.

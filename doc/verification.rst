@@ -609,6 +609,22 @@ of commit ce08836 (built at ``-O0``), every draw took 2.0000 enqueues a cycle
 with neither ready low, and every run passed. On the RTL of commit db48dad
 the bank draws fail at seeds 1 to 3, with 3 to 10 low cycles per run.
 
+The run ``+test=deq_rate``, outside the sign-off bench's twelve runs, takes
+the dequeue rate under the same kind of traffic, in two forms of 20,000
+cycles from empty queues: each pipe over its 128 queues with requests 1,200
+cycles behind the allocation, and over the 64 queues of tail-table bank 0
+with requests 600 cycles behind. Each queue has a credit of
+``PREFETCH_DEPTH`` requests and regains one every 12 cycles, and a request
+taken without credit is fast. A cycle in which ``deqP_valid`` is high and
+``deqP_ready`` low is justified when, in that cycle or one of the two
+before, the oldest unanswered request of the port was fast. The run fails
+on any other refused cycle, and ``enqP_ready`` must stay high throughout.
+``make deq-rate`` builds the testbench at ``-O0`` and runs it at seed 1. On
+the RTL of commit ce08836 it fails in both forms at seeds 1 to 3, with 188 to
+242 unjustified refused cycles a port in the first form and 385 to 426 in
+the second (PCP specification, section 9.4, and record "Dequeue rate under
+spread traffic"). It joins the ``workload`` run once it passes.
+
 5 Review cases
 ==============
 
