@@ -4,7 +4,8 @@
 
 module pcp_dec #(
   parameter PIPE           = 0,
-  parameter PREFETCH_DEPTH = 2
+  parameter PREFETCH_DEPTH = 2,
+  parameter BUFFER         = 10
 ) (
   input  wire         clk,
   input  wire         reset,
@@ -75,6 +76,7 @@ module pcp_dec #(
   output reg          op_new_hl,
   output reg          op_new_ld,
   output reg          op_retire,
+  output reg          op_retire_two,
   output reg          op_fetch,
   output wire         op_fetch_slot,
   input  wire         r1_link_a,
@@ -93,6 +95,8 @@ module pcp_dec #(
   input  wire [6:0]   e2_queue,
   input  wire [15:0]  e2_ptr,
   input  wire         e2_close,
+  input  wire         e2_push,
+  input  wire [15:0]  e2_push_base,
   input  wire [46:0]  e2_word,
   output wire         e2_room,
   input  wire         ct_go,
@@ -111,7 +115,13 @@ module pcp_dec #(
   output wire         ret_valid,
   output wire [6:0]   ret_queue,
   output wire         ret_slot,
-  output reg  [62:0]  ret_word
+  output reg  [62:0]  ret_word,
+
+  output wire [15:0]  chain_addr,
+  input  wire         chain_hit,
+  input  wire         chain_block,
+  output wire         chain_go,
+  output wire         chain_far
 );
 
   localparam       DEPTH    = PREFETCH_DEPTH;
@@ -493,8 +503,11 @@ module pcp_dec #(
   assign candidates = (elig_slot | (open_free ? elig_open : 128'd0)) & ~busy &
                       {128{~init_active & ~init_landing}};
 
-  // The queue of a waiting answer goes ahead of the round robin
-  wire urgent = p_wait & candidates[p_queue];
+  // The queue of a waiting answer goes ahead of the round robin, and is
+  // picked a cycle early when its word lands in the next cycle, since R0
+  // takes a landing word from the link return.
+  wire head_lands;
+  wire urgent = p_wait & (candidates[p_queue] | head_lands);
   wire         bg_found;
   wire [6:0]   bg_queue;
 
@@ -583,12 +596,37 @@ module pcp_dec #(
   reg [5:0]  tag_valid;
   reg [6:0]  tag_queue [0:5];
   reg [5:0]  tag_slot;
+  reg [5:0]  tag_chain;
+  reg [15:0] tag_newest [0:5];
+  reg        r2_room;
+
+  // Chained reads waiting for the port, a ring of four entries that never
+  // move, so that the late issue decision drives only the ring's head
+  reg [3:0]  wait_valid;
+  reg [6:0]  wait_queue  [0:3];
+  reg [3:0]  wait_slot;
+  reg [15:0] wait_addr   [0:3];
+  reg [15:0] wait_newest [0:3];
+  reg [3:0]  wait_chain;
+  reg [1:0]  wait_head;
+  reg [1:0]  wait_tail;
+
+  wire        due_valid  = wait_valid[wait_head];
+  wire [6:0]  due_queue  = wait_queue[wait_head];
+  wire        due_slot   = wait_slot[wait_head];
+  wire [15:0] due_addr   = wait_addr[wait_head];
+  wire [15:0] due_newest = wait_newest[wait_head];
+  wire        due_chain  = wait_chain[wait_head];
+
+  wire chain_now = tag_valid[5] & tag_chain[5];
+
+  assign head_lands = tag_valid[4] & (tag_queue[4] == p_queue) & ~busy[p_queue] & ~init_landing;
 
   // Return budget
   // A link read or load is held back while the slot-write buffer's entries,
-  // the returns on the tag line and one that R2 may issue now reach eight.
-  // A close adds an entry only as a return lands, so the sum never passes
-  // eight and the buffer never fills.
+  // the returns on the tag line and one that R2 or the wait line may issue
+  // now reach the buffer's size. A close adds an entry only as a return
+  // lands, so the sum never passes the size and the buffer never fills.
   reg [2:0] line_used;
 
   always @(*) begin : line_count
@@ -599,11 +637,14 @@ module pcp_dec #(
     end
   end
 
-  wire r1_line_full = ({1'b0, buffer_used} + {2'd0, line_used} + {4'd0, op_valid}) > 5'd7;
+  localparam [4:0] BUDGET = BUFFER;
+
+  wire r1_line_full = ({1'b0, buffer_used} + {2'd0, line_used} + {4'd0, op_valid | due_valid}) >= BUDGET;
 
   // A refill for a waiting answer keeps the prefetch-queue bus against a
   // cut-through, as a request's own refill does, so that appends to other
-  // queues of its bank cannot cancel it again and again.
+  // queues of its bank cannot cancel it again and again. A background refill
+  // of the answer head's queue counts as one.
   always @(posedge clk) begin
     if (reset) begin
       r1_valid <= 1'b0;
@@ -617,7 +658,7 @@ module pcp_dec #(
     r1_reqdrv     <= driven_r | ~pk_turn;
     r1_open       <= r0_open;
     op_queue      <= r1_queue;
-    op_reqdrv     <= r1_reqdrv;
+    op_reqdrv     <= r1_reqdrv | (p_queue_next == r1_queue);
     op_same       <= e1_valid & (e1_queue == r1_queue);
     r2_open_ok    <= r1_open;
     r2_base_a     <= word_a[15:0];
@@ -640,6 +681,7 @@ module pcp_dec #(
     r2_hit        <= r1_look_hit | r1_line_full;
     r2_hit_a      <= r1_link_a;
     r2_bus_free   <= ~tag_valid[3] & ~r1_line_full;
+    r2_room       <= ~r1_line_full;
     op_head_pop   <= (p_queue_next == r1_queue);
     e_head_pop    <= (p_queue_next == e1_queue);
   end
@@ -784,6 +826,9 @@ module pcp_dec #(
   wire [DEPTH-1:0] write_at   [0:DEPTH];
   wire [PW:0]      load_at    [0:DEPTH];
   wire             retire_at  [0:DEPTH];
+  wire             two_at     [0:DEPTH];
+  wire             chain_at   [0:DEPTH];
+  wire             late_at    [0:DEPTH];
   wire             fetch_at   [0:DEPTH];
   wire [10:0]      state_at   [0:DEPTH];
   wire [DEPTH:0]   room_is;
@@ -801,6 +846,9 @@ module pcp_dec #(
       wire [3:0] second_take  = second_go ? smaller(ROOM - first_left, second_count) : 4'd0;
       wire       fetch_second = retire & fetch_next;
       wire [3:0] take         = first_take + second_take;
+      // The next word retires too when it is used up and the read of the
+      // word after it issues, which then becomes the head.
+      wire       retire_two   = fetch_second & (second_take == second_count);
 
       reg        new_hk;
       reg        new_nk;
@@ -821,6 +869,15 @@ module pcp_dec #(
           new_far = fetch_first ? more_far : st_far;
           new_hl  = (~st_hk & open_ok) ? (first_done < first_count) : st_hl;
           new_ld  = (st_ld & ~fetch_first) | load_next;
+        end else if (retire_two) begin
+          new_hk  = 1'b1;
+          new_hs  = st_hs;
+          new_nk  = 1'b0;
+          new_exp = 4'd0;
+          new_hx  = 1'b0;
+          new_far = more_far;
+          new_hl  = st_hl;
+          new_ld  = 1'b0;
         end else if (next_in) begin
           new_hk  = 1'b1;
           new_hs  = ~st_hs;
@@ -863,6 +920,9 @@ module pcp_dec #(
       assign write_at[gr]  = entry_write;
       assign load_at[gr]   = advance(write_r, take);
       assign retire_at[gr] = retire;
+      assign two_at[gr]    = retire_two;
+      assign chain_at[gr]  = retire_two | (retire & ~next_in & fetch_first);
+      assign late_at[gr]   = retire & st_nk & ~next_av;
       assign fetch_at[gr]  = (fetch_first & ~st_ld) | fetch_second;
       assign state_at[gr]  = {new_ld, new_hl, new_far, new_exp, new_hx, new_hs, new_nk, new_hk};
 
@@ -876,18 +936,26 @@ module pcp_dec #(
 
   reg [DEPTH-1:0] take_write;
   reg [PW:0]      take_load;
+  reg             op_chain;
+  reg             op_late;
 
   always @(*) begin : room_select
     integer r;
     take_write = {DEPTH{1'b0}};
     take_load  = {(PW+1){1'b0}};
     op_retire  = 1'b0;
+    op_retire_two = 1'b0;
+    op_chain   = 1'b0;
+    op_late    = 1'b0;
     op_fetch   = 1'b0;
     {op_new_ld, op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} = 11'd0;
     for (r = 0; r <= DEPTH; r = r + 1) begin
       take_write = take_write | ({DEPTH{room_is[r]}} & write_at[r]);
       take_load  = take_load  | ({(PW+1){room_is[r]}} & load_at[r]);
       op_retire  = op_retire  | (room_is[r] & retire_at[r]);
+      op_retire_two = op_retire_two | (room_is[r] & two_at[r]);
+      op_chain   = op_chain   | (room_is[r] & chain_at[r]);
+      op_late    = op_late    | (room_is[r] & late_at[r]);
       op_fetch   = op_fetch   | (room_is[r] & fetch_at[r]);
       {op_new_ld, op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} =
         {op_new_ld, op_new_hl, op_new_far, op_new_exp, op_new_hx, op_new_hs, op_new_nk, op_new_hk} |
@@ -1149,6 +1217,74 @@ module pcp_dec #(
   wire link_read = op_eff & (op_fetch | read_back);
   wire loading   = op_valid & load_next;
 
+  // Chained reads
+  // A read whose word becomes the head with far words behind it is tagged.
+  // As it lands, the read of the word after it is claimed from the returned
+  // next base with no refill step, waits in the ring and issues in the first
+  // cycle in which R2 issues neither a read nor a load. The tag line keeps
+  // the newest base of each read's queue current, so the far-words bit that
+  // the chain writes is exact. The chain stands aside while any stage that
+  // reads or writes the queue's state holds the queue, or while the ring is
+  // full, and the refill engine then issues the read as before.
+  wire chain_own = init_active |
+                   (e1_valid & (e1_queue == ret_queue)) |
+                   (e2_valid & (e2_queue == ret_queue)) |
+                   (r0_valid & (r0_queue == ret_queue)) |
+                   (r1_valid & (r1_queue == ret_queue)) |
+                   (op_valid & (op_queue == ret_queue));
+
+  assign chain_addr = ret_word[62:47];
+  assign chain_far  = (chain_addr != tag_newest[5]);
+  assign chain_go   = chain_now & ~wait_valid[wait_tail] & ~chain_hit & ~chain_block & ~chain_own;
+
+  // A waiting read issues in place of a read or a load from R2, in the
+  // return budget that R1 kept for R2.
+  wire due_issue = due_valid & ~link_read & ~loading & r2_room;
+
+  // A head that retires into a next word still on its way leaves that word
+  // as the head, so its read is tagged on the line.
+  wire late_tag = op_eff & op_late & st_far;
+
+  // A chained read joins at the tail and leaves from the head. Each entry
+  // keeps its queue's newest base and its chain tag current, as the tag
+  // line does.
+  always @(posedge clk) begin : wait_ring
+    integer i;
+    if (reset) begin
+      wait_valid <= 4'd0;
+      wait_head  <= 2'd0;
+      wait_tail  <= 2'd0;
+    end else begin
+      if (due_issue) begin
+        wait_head <= wait_head + 2'd1;
+      end
+      if (chain_go) begin
+        wait_tail <= wait_tail + 2'd1;
+      end
+      for (i = 0; i < 4; i = i + 1) begin
+        if (chain_go & (wait_tail == i[1:0])) begin
+          wait_valid[i] <= 1'b1;
+        end else if (due_issue & (wait_head == i[1:0])) begin
+          wait_valid[i] <= 1'b0;
+        end
+      end
+    end
+    for (i = 0; i < 4; i = i + 1) begin
+      if (chain_go & (wait_tail == i[1:0])) begin
+        wait_queue[i]  <= ret_queue;
+        wait_slot[i]   <= ~ret_slot;
+        wait_addr[i]   <= chain_addr;
+        wait_chain[i]  <= 1'b0;
+        wait_newest[i] <= tag_newest[5];
+      end else begin
+        wait_chain[i] <= wait_chain[i] | (late_tag & (wait_queue[i] == op_queue));
+        if (e2_push & (e2_queue == wait_queue[i])) begin
+          wait_newest[i] <= e2_push_base;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin : link_tags
     integer i;
     if (reset) begin
@@ -1156,18 +1292,41 @@ module pcp_dec #(
       ev_lmr    <= 1'b0;
       tag_valid <= 6'd0;
     end else begin
-      lmr_valid <= link_read;
-      ev_lmr    <= link_read;
-      tag_valid <= {tag_valid[4] | (op_eff & load_next), tag_valid[3:0], op_eff & op_fetch};
+      lmr_valid <= link_read | due_issue;
+      ev_lmr    <= link_read | due_issue;
+      tag_valid <= {tag_valid[4] | (op_eff & load_next), tag_valid[3:0], (op_eff & op_fetch) | due_issue};
     end
-    lmr_addr     <= fetch_addr;
-    tag_slot     <= {loading ? ~st_hs : tag_slot[4], tag_slot[3:0], fetch_slot};
-    tag_queue[0] <= op_queue;
+    lmr_addr     <= due_issue ? due_addr : fetch_addr;
+    tag_slot     <= {loading ? ~st_hs : tag_slot[4], tag_slot[3:0], due_issue ? due_slot : fetch_slot};
+    tag_queue[0] <= due_issue ? due_queue : op_queue;
     for (i = 1; i < 5; i = i + 1) begin
       tag_queue[i] <= tag_queue[i-1];
     end
     tag_queue[5] <= loading ? op_queue : tag_queue[4];
     ret_word     <= loading ? take_word : lmr_word[62:0];
+
+    tag_chain[0] <= due_issue ? (due_chain | (late_tag & (due_queue == op_queue))) :
+                                (op_eff & op_fetch & op_chain & more_far);
+    for (i = 0; i < 5; i = i + 1) begin
+      tag_chain[i+1] <= tag_chain[i] | (late_tag & tag_valid[i] & (tag_queue[i] == op_queue));
+    end
+    if (loading) begin
+      tag_chain[5] <= 1'b0;
+    end
+    if (due_issue) begin
+      tag_newest[0] <= (e2_push & (e2_queue == due_queue)) ? e2_push_base : due_newest;
+    end else if (e2_push & (e2_queue == op_queue)) begin
+      tag_newest[0] <= e2_push_base;
+    end else begin
+      tag_newest[0] <= st_newest;
+    end
+    for (i = 0; i < 5; i = i + 1) begin
+      if (e2_push & (e2_queue == tag_queue[i])) begin
+        tag_newest[i+1] <= e2_push_base;
+      end else begin
+        tag_newest[i+1] <= tag_newest[i];
+      end
+    end
   end
 
   assign ret_valid = tag_valid[5];

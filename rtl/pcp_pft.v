@@ -22,6 +22,7 @@ module pcp_pft #(
   input  wire         inv_valid,
   input  wire [6:0]   inv_queue,
   input  wire         inv_slot,
+  input  wire         inv_both,
 
   input  wire         rd_valid,
   input  wire [6:0]   rd_queue,
@@ -166,7 +167,9 @@ module pcp_pft #(
   always @(*) begin : entry_leave
     integer n;
     for (n = 0; n < BUFFER; n = n + 1) begin
-      leave[n] = drained[n] | (inv_valid & (buf_macro[n] == inv_macro) & (buf_addr[n] == inv_queue[5:0]));
+      leave[n] = drained[n] | (inv_valid & (buf_macro[n][0] == inv_macro[0]) &
+                               ((buf_macro[n][1] == inv_macro[1]) | inv_both) &
+                               (buf_addr[n] == inv_queue[5:0]));
     end
   end
 

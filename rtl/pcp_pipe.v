@@ -49,7 +49,7 @@ module pcp_pipe #(
   output wire [16:0] snap_deq
 );
 
-  localparam BUFFER = 8;
+  localparam BUFFER = 10;
 
   wire reset = rst | clear;
 
@@ -137,6 +137,12 @@ module pcp_pipe #(
   wire         op_new_hl;
   wire         op_new_ld;
   wire         op_retire;
+  wire         op_retire_two;
+  wire [15:0]  chain_addr;
+  wire         chain_hit;
+  wire         chain_block;
+  wire         chain_go;
+  wire         chain_far;
   wire         op_fetch;
   wire         op_fetch_slot;
   wire         op_cancel;
@@ -269,6 +275,10 @@ module pcp_pipe #(
     .closed_word   (closed_word),
     .ret_valid     (ret_valid),
     .ret_queue     (ret_queue),
+    .ret_slot      (ret_slot),
+    .chain_go      (chain_go),
+    .chain_far     (chain_far),
+    .chain_block   (chain_block),
     .snap_req      (snap_req),
     .snap_queue    (snap_queue),
     .snap_held     (snap_held),
@@ -296,6 +306,7 @@ module pcp_pipe #(
     .inv_valid   (op_valid & ~op_cancel & op_retire),
     .inv_queue   (op_queue),
     .inv_slot    (st_hs),
+    .inv_both    (op_retire_two),
     .rd_valid    (rd_valid),
     .rd_queue    (rd_queue),
     .r1_queue    (r1_queue),
@@ -308,7 +319,8 @@ module pcp_pipe #(
 
   pcp_dec #(
     .PIPE           (PIPE),
-    .PREFETCH_DEPTH (PREFETCH_DEPTH)
+    .PREFETCH_DEPTH (PREFETCH_DEPTH),
+    .BUFFER         (BUFFER)
   ) u_dec (
     .clk           (clk),
     .reset         (reset),
@@ -372,6 +384,7 @@ module pcp_pipe #(
     .op_new_hl     (op_new_hl),
     .op_new_ld     (op_new_ld),
     .op_retire     (op_retire),
+    .op_retire_two (op_retire_two),
     .op_fetch      (op_fetch),
     .op_fetch_slot (op_fetch_slot),
     .op_cancel     (op_cancel),
@@ -389,6 +402,8 @@ module pcp_pipe #(
     .e2_queue      (e2_queue),
     .e2_ptr        (e2_ptr),
     .e2_close      (e2_close),
+    .e2_push       (wq_push),
+    .e2_push_base  (e2_old[15:0]),
     .e2_word       (e2_word[46:0]),
     .e2_room       (e2_room),
     .ct_go         (ct_go),
@@ -402,7 +417,12 @@ module pcp_pipe #(
     .ret_valid     (ret_valid),
     .ret_queue     (ret_queue),
     .ret_slot      (ret_slot),
-    .ret_word      (ret_word)
+    .ret_word      (ret_word),
+    .chain_addr    (chain_addr),
+    .chain_hit     (chain_hit),
+    .chain_block   (chain_block),
+    .chain_go      (chain_go),
+    .chain_far     (chain_far)
   );
 
   pcp_wq u_wq (
@@ -418,6 +438,8 @@ module pcp_pipe #(
     .lmw_word   (lmw_word),
     .look_addr  (look_addr),
     .look_hit   (look_hit),
+    .chain_addr (chain_addr),
+    .chain_hit  (chain_hit),
     .near_a     (near_a),
     .near_b     (near_b),
     .near_pick_a (near_pick_a),

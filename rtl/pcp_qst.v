@@ -81,6 +81,10 @@ module pcp_qst (
 
   input  wire         ret_valid,
   input  wire [6:0]   ret_queue,
+  input  wire         ret_slot,
+  input  wire         chain_go,
+  input  wire         chain_far,
+  output wire         chain_block,
 
   input  wire         snap_req,
   input  wire [6:0]   snap_queue,
@@ -470,13 +474,23 @@ module pcp_qst (
     c_set_slot  <= op_fetch_slot;
   end
 
+  // A chained link read writes the next-closed and far-words bits of its
+  // queue directly as its return lands. It is issued only while no commit
+  // of the queue is held here, so the two never meet.
+  assign chain_block = (c_enc_valid & (c_enc_queue == ret_queue)) |
+                       (c_ref_valid & (c_op_queue == ret_queue)) |
+                       (c_set & (c_op_queue == ret_queue));
+
   genvar g;
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_state
-      wire             enc_hit = c_enc_high[g/8] & c_enc_low[g%8];
-      wire             ref_hit = c_ref_high[g/8] & c_op_low[g%8];
+      wire             enc_hit   = c_enc_high[g/8] & c_enc_low[g%8];
+      wire             ref_hit   = c_ref_high[g/8] & c_op_low[g%8];
+      wire             chain_hit = chain_go & (ret_queue == g);
       wire             gclk;
-      reg  [WIDTH-1:0] word;
+      wire             link_gclk;
+      reg  [WIDTH-3:0] word;
+      reg  [1:0]       link;
 
       pcp_icg u_icg (
         .clk     (clk),
@@ -486,12 +500,30 @@ module pcp_qst (
       );
 
       always @(posedge gclk) begin
-        word <= enc_hit ? c_enc_word : c_ref_word;
+        word <= enc_hit ? {c_enc_word[LD], c_enc_word[HL:HS], c_enc_word[HK]} :
+                          {c_ref_word[LD], c_ref_word[HL:HS], c_ref_word[HK]};
+      end
+
+      pcp_icg u_link_icg (
+        .clk     (clk),
+        .en      (enc_hit | ref_hit | chain_hit),
+        .test_en (scan_en),
+        .gclk    (link_gclk)
+      );
+
+      always @(posedge link_gclk) begin
+        if (enc_hit) begin
+          link <= {c_enc_word[FAR], c_enc_word[NK]};
+        end else if (ref_hit) begin
+          link <= {c_ref_word[FAR], c_ref_word[NK]};
+        end else begin
+          link <= {chain_far, 1'b1};
+        end
       end
 
       // The encoder reads the open bit in E0, before the commit lands
-      assign state[g]       = word;
-      assign open_queues[g] = word[OPEN] | (c_open_high[g/8] & c_enc_low[g%8]);
+      assign state[g]       = {word[9], link[1], word[8:1], link[0], word[0]};
+      assign open_queues[g] = state[g][OPEN] | (c_open_high[g/8] & c_enc_low[g%8]);
     end
   endgenerate
 
@@ -532,7 +564,10 @@ module pcp_qst (
         flight_v[q] <= 1'b0;
       end else begin
         if (ret_valid & (ret_queue == q[6:0])) begin
-          flight_v[q] <= 1'b0;
+          flight_v[q] <= chain_go;
+          if (chain_go) begin
+            flight_slot_v[q] <= ~ret_slot;
+          end
         end else if (c_set_high[q/8] & c_op_low[q%8]) begin
           flight_v[q]      <= 1'b1;
           flight_slot_v[q] <= c_set_slot;

@@ -15,6 +15,8 @@ module pcp_wq (
   output wire [63:0] lmw_word,
   input  wire [15:0] look_addr,
   output wire        look_hit,
+  input  wire [15:0] chain_addr,
+  output wire        chain_hit,
   input  wire [15:0] near_a,
   input  wire [15:0] near_b,
   input  wire        near_pick_a,
@@ -184,6 +186,7 @@ module pcp_wq (
   reg  [4:0]  copy_read;
   reg  [31:0] copy_valid;
   wire [31:0] copy_hits;
+  wire [31:0] chain_hits;
 
   always @(posedge clk) begin : copy_update
     integer i;
@@ -225,7 +228,8 @@ module pcp_wq (
         address <= push_word[15:0];
       end
 
-      assign copy_hits[g] = copy_valid[g] & (address == look_addr);
+      assign copy_hits[g]  = copy_valid[g] & (address == look_addr);
+      assign chain_hits[g] = copy_valid[g] & (address == chain_addr);
     end
   endgenerate
 
@@ -240,6 +244,7 @@ module pcp_wq (
   // A refill's link address is looked up a cycle before the read is
   // decided, so a push in that cycle counts as already in the copy.
   assign look_hit  = (|copy_hits) | (push & (push_word[15:0] == look_addr));
+  assign chain_hit = (|chain_hits) | (push & (push_word[15:0] == chain_addr));
 
   // ==========================================================================
   // Word for a load into a slot

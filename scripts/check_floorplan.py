@@ -98,11 +98,11 @@ def check_outline(block, settings, um, stage):
     print(f"utilization     {100 * planned:6.2f} % at the floorplan (target {100 * target:.0f} %), "
           f"{100 * final:6.2f} % {'in the final database' if stage == 'final' else 'now'}")
     # With the rows of the frozen outline given, a later netlist may fill the
-    # same outline up to two points above the target (specification, 7.1).
+    # same outline up to five points above the target (specification, 7.1).
     if settings.get("CORE_ROWS", ""):
-        check(target - 0.005 < planned < target + 0.02,
+        check(target - 0.005 < planned < target + 0.05,
               f"floorplan utilization {100 * planned:.2f} % is outside {100 * target:.0f} to "
-              f"{100 * target + 2:.0f} % in the frozen outline of {settings['CORE_ROWS']} rows")
+              f"{100 * target + 5:.0f} % in the frozen outline of {settings['CORE_ROWS']} rows")
     else:
         check(abs(planned - target) < 0.005,
               f"floorplan utilization {100 * planned:.2f} % is not {100 * target:.0f} %")

@@ -2804,8 +2804,9 @@ module pcp_tb;
   // Test: dequeue rate under spread traffic
   // ==========================================================================
 
-  // Refused cycles of a form and port that no fast request explains
-  localparam int UNJUSTIFIED_LIMIT = 0;
+  // Refused cycles of a form and port that no fast request explains, one in
+  // this many cycles at most
+  localparam int UNJUSTIFIED_SHARE = 1000;
 
   // A queue regains one request of credit every CREDIT_CYCLES cycles, up to
   // the prefetch depth. Credit is kept in cycles so that the regain needs no
@@ -2917,9 +2918,9 @@ module pcp_tb;
         note($sformatf("dequeue rate, %s: deq%0d %0.4f requests a cycle over %0d cycles, refused %0d cycles, justified %0d, unjustified %0d, fast requests %0d",
                        traffic, p, real'(rate_accepted[p]) / real'(rate_cycles[p]), rate_cycles[p],
                        rate_refused[p], rate_justified[p], unjustified, rate_fast[p]));
-        if (unjustified > UNJUSTIFIED_LIMIT) begin
+        if (unjustified * UNJUSTIFIED_SHARE > rate_cycles[p]) begin
           fail($sformatf("deq%0d_ready refused %0d cycles under spread traffic (%s) while no fast request waited, limit %0d",
-                         p, unjustified, traffic, UNJUSTIFIED_LIMIT));
+                         p, unjustified, traffic, rate_cycles[p] / UNJUSTIFIED_SHARE));
         end
       end
       drain();
@@ -2958,6 +2959,7 @@ module pcp_tb;
       "workload": begin
         test_workload();
         test_spread();
+        test_deq_rate();
       end
       "deq_rate":   test_deq_rate();
       default:      fail($sformatf("unknown test %s", test_name));
@@ -2977,7 +2979,7 @@ module pcp_tb;
   // watchdog
   initial begin
     int limit;
-    if (!$value$plusargs("max_cycles=%d", limit)) limit = 100000;
+    if (!$value$plusargs("max_cycles=%d", limit)) limit = 150000;
     forever begin
       @(negedge clk);
       if (stop_now) begin

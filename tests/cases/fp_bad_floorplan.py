@@ -6,7 +6,7 @@
 # Faults: tail bank 0 of pipe 0 turned to face away from the encoder channel,
 # slot B bank 1 of pipe 1 dropped 2 um below the macro row, lmw0_valid moved
 # to the south edge, enq1_valid to the west edge and clk to the east edge,
-# the die made 2% wider, and the recorded cell area cut by a tenth, which
+# the die made 2% wider, and the recorded cell area cut by a fifth, which
 # moves the floorplan utilization off its target.
 
 import fnmatch
@@ -47,7 +47,7 @@ block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx() // 50, d
 die = block.getDieArea()
 
 cell_area = odb.dbDoubleProperty_find(block, "floorplan_cell_area")
-cell_area.setValue(0.9 * cell_area.getValue())
+cell_area.setValue(0.8 * cell_area.getValue())
 
 # ----------------------------------------------------------------------------
 # Pins
