@@ -1238,6 +1238,36 @@ module pcp_tb;
     drain();
   endtask
 
+  // An open head word whose later pointers lie below its base across a
+  // multiple of 16. Cut-through fills the prefetch queue with the first two,
+  // so the refill engine expands the others from the enqueue-state copy.
+  task automatic queue_open_borrow();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int p = 0; p < 2; p++) begin
+        logic [15:0] span;
+        logic [15:0] base;
+        int          q;
+        q    = int'(qn(p, bank * 64 + 21));
+        span = alloc_span(p, 48);
+        base = {span[15:4] + 12'd2, 4'h2};
+        for (int k = 0; k < 48; k++) begin
+          logic [15:0] ptr;
+          ptr = span + 16'(k);
+          if (ptr != base && ptr != base - 16'd7 && ptr != base - 16'd4 && ptr != base - 16'd8) release_ptr(ptr);
+        end
+        step(p, q, base, -1);
+        step(p, q, base - 16'd7, -1);
+        step(p, q, base - 16'd4, -1);
+        step(p, q, base - 16'd8, -1);
+        idle(p, 8);
+        repeat (4) step(p, -1, '0, q);
+        idle(p, 12);
+      end
+      quiet();
+      drain();
+    end
+  endtask
+
   task automatic queue_errors();
     for (int p = 0; p < 2; p++) begin
       step(p, qn(1 - p, 5), alloc_far(p), qn(1 - p, 5));
@@ -1362,6 +1392,7 @@ module pcp_tb;
     end
     queue_wrap(0);
     queue_wrap(1);
+    queue_open_borrow();
     queue_errors();
     queue_model_cases();
     refill_pairs();
