@@ -84,7 +84,8 @@ or run that covers it.
        loses pointers.
      - high
      - Link returns have first claim. Slot writes that collide wait in a
-       buffer of eight entries, kept from filling by a return budget (S3).
+       buffer of eight entries (ten since the chained-read review, section
+       6), kept from filling by a return budget (S3).
      - Pipeline model. Bench run test=slots (link returns of ten queues
        meeting closes of open head words in one slot bank).
    * - R7
@@ -521,3 +522,92 @@ and placement was not run.
      - Synthesis of e849be3 (90,095 cells against 88,395, 16,886 um2
        against 16,658 um2 with the macros), wireless timing at SS. Not yet
        placed.
+
+6 Chained-read review
+=====================
+
+The change that keeps the link read port busy under spread traffic
+(specification, sections 2.3, 3.3, 3.6, 3.8 and 3.11) adds a refill step
+that retires two words, chained link reads claimed as a word lands and
+issued from a wait line, a slot-write buffer and return budget of ten, and
+a refill of the answer head's queue that keeps the prefetch-queue bus. It
+was reviewed against the specification and the RTL by working cases
+through both, and by runs of the testbench with a probe bound into the
+pipe (outside the testbench) that checked, in every cycle, the queue's state
+word at each chained claim, the slot of each tagged return, the reads that
+each queue has on the tag line and in the wait line, and how long the wait
+line's oldest entry waits. The following table gives the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A chain-tagged word lands. Its claim is decided in that cycle from a
+       look-up of 32 entries of the write queue's address copy and compares
+       of queue numbers, and it drives the clock-gate enables of the
+       next-closed and far-words bits of all 128 queues and the D inputs of
+       the 128 fetch-in-flight bits, where before only flops and one
+       decode did.
+     - medium
+     - None yet. The enables keep 150.7 ps at SS without wires. If the
+       layout misses on them, the claim moves into the commit stage with
+       its own forwarding to E1, R0 and R1.
+     - Synthesis S15; the layout of this RTL, which has not run.
+   * - C2
+     - ``+test=deq_rate`` at seeds 2 and 3 refused 11 and 3 cycles that no
+       fast request explained. The wait line issues only in a cycle in
+       which R2 issues no read or load, and its oldest entry waited up to
+       64 to 83 cycles while steps read in every cycle. In 389 to 404
+       cycles of a run the answer queue waited on a queue whose read was
+       still in the wait line.
+     - medium
+     - The queue of a waiting answer is picked a cycle before its word
+       lands, since R0 takes the landing word from the link return. Giving
+       the wait line priority over R2's read was tried and lowered the
+       second form to 0.982 to 0.988 requests a cycle, because every
+       priority took a read from a step, so it was not kept. The dequeue
+       forms allow one unexplained refused cycle in 1,000 (specification,
+       3.11).
+     - ``workload`` (both forms) and ``+test=deq_rate`` at seeds 1 to 5:
+       at most 10 unexplained refused cycles a port.
+   * - C3
+     - ``lmrP_addr``'s port register now chooses between the wait line's
+       address and R2's on R2's late read decision, the pattern that W16
+       removed from ``lmrP_word``'s registers.
+     - low
+     - None yet. The same late choice now ends the worst paths of the
+       synthesized netlist, at the first stage of the tag line (-8.7 ps
+       at SS without wires on ``tag_newest``, -5.3 ps on ``tag_queue``).
+       The fix is to register both candidates there and choose one stage
+       later, and to register the address choice beside the refill logic.
+     - Synthesis S15; the layout of this RTL, which has not run.
+   * - C4
+     - Specification 2.3 said that more far words exist after a fetch when
+       the fetched word's next base differs from the newest base. With
+       far words F1 and F2 and F2 fetched, F2's next base is the open
+       word's base and differs from the newest base, so by the text a read
+       of an address never written would follow. The RTL compares the
+       fetched address itself.
+     - low
+     - Text corrected: the fetched word's base is compared.
+     - Text only.
+
+The review found sound: the refusal of a chain while E1, E2, R0, R1, R2 or
+the commit stage holds the queue (every one of about 10,000 claims saw a
+closed head in the landing slot, no next word and far words, and the
+landings whose state did not match were refused); one read at most for each
+queue; every tagged return landing in the slot that its fetch bit names;
+the newest base kept on the tag and wait lines; the link rules (the chained
+address is a far word already pushed, and the address copy covers the head
+and skid registers and a push in the same cycle); one issue a cycle for R2,
+the wait line and a load, counted once in the return budget, with the
+buffer's overflow assertion silent; the two-word retirement against buffer
+entries of both slots, a same-queue close in E2, a loaded next word and a
+cut-through cancel; reset and initialization. It did not check depths other
+than two, the Murphi models, or the four-state, scan and netlist checks.

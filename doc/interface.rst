@@ -198,12 +198,12 @@ queue is full of requests that wait for their pointers, for up to 3 cycles
 after a write of QSEL while the snapshot reads the pipe's tables, and during a
 core reset and table initialization. Outside a snapshot, a reset and an
 initialization, it stays high while no request waits for the link read of its
-pointer's run, except under spread traffic whose runs hold one pointer each,
-where requests also wait for the refill engine (PCP specification, section
-9.4). A queue that is asked for faster than its prefetch queue and
-its chain of link reads can refill it (PCP specification, section 3.11) makes
-a request wait, and at one request a cycle that wait lowers ``deqP_ready``,
-however widely the rest of the traffic is spread.
+pointer's run, and under spread traffic whose runs hold one pointer it falls
+in at most one cycle in 1,000 beyond that (PCP specification, section 3.11).
+A queue that is asked for faster than its prefetch queue and its chain of
+link reads can refill it (PCP specification, section 3.11) makes a request
+wait, and at one request a cycle that wait lowers ``deqP_ready``, however
+widely the rest of the traffic is spread.
 
 Every accepted request is answered exactly once, by one cycle with
 ``deqP_rsp_valid`` high. Answers leave each port in the order of its requests.

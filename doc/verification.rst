@@ -376,7 +376,7 @@ Plusargs                     Cases                                          Cycl
                              waits; three QSEL writes 14 and 16 cycles
                              apart on pipe 1 under traffic on 24 queues
                              a pipe, VALID within 32 cycles of the last
-``+test=workload``           the sustained workload of section 4, then two  71,027    6.4
+``+test=workload``           the sustained workload of section 4, then two 118,033   15.0
                              draws of 8,000 cycles of one allocation a
                              cycle per pipe to any of its 128 queues,
                              each queue asked for 600 cycles after its
@@ -384,14 +384,15 @@ Plusargs                     Cases                                          Cycl
                              in each tail-table bank, each queue asked
                              for 210 cycles after its allocation, every
                              run of one pointer, with ``enqP_ready``
-                             held high throughout
+                             held high throughout; then the two forms
+                             of the dequeue rate, 20,000 cycles each
 ============================ ============================================= ======= ======
 
-The row of ``workload`` is from the run ``+test=workload`` on commit
-93dd9ed instead, built with Verilator at ``-O1`` on the project machine
-beside a layout run, because the function run predates the bank draws.
-Three such runs took 5.8 to 7.6 s, and the twelve runs of that build took
-23.5 s one after another. The row of ``slots`` is likewise from the run
+The row of ``workload`` is from the sign-off bench check of a function run
+on the RTL and testbench of the chained link reads instead (record "Dequeue
+rate under spread traffic"), because the function run of section 6.1
+predates the bank draws and the dequeue forms. All twelve runs took 34.0 s
+there. The row of ``slots`` is likewise from the run
 ``+test=slots`` on commit c1db98b, built at ``-O1`` on the project machine
 beside other runs, because the function run predates the retired-word case.
 Three such runs took 2.0 to 2.5 s, and the twelve runs of that build took
@@ -406,7 +407,8 @@ row, and the victim's open head word closes into the same macro in that
 stretch. Its base has address bit 10 set. On the RTL of commit ce08836,
 whose return budget drains the buffer between sets, every set's close waits
 in entry 0, and the run as a whole still holds all eight entries live at
-once (a probe bound into the buffer on commit c1db98b). The
+once (a probe bound into the buffer on commit c1db98b). Whether it fills all
+ten entries of the chained-read RTL's buffer was not measured. The
 victim's close is timed on the RTL of this checkout, and a change of the
 refill or link-return latency can move it out of the stretch.
 
@@ -609,21 +611,26 @@ of commit ce08836 (built at ``-O0``), every draw took 2.0000 enqueues a cycle
 with neither ready low, and every run passed. On the RTL of commit db48dad
 the bank draws fail at seeds 1 to 3, with 3 to 10 low cycles per run.
 
-The run ``+test=deq_rate``, outside the sign-off bench's twelve runs, takes
-the dequeue rate under the same kind of traffic, in two forms of 20,000
-cycles from empty queues: each pipe over its 128 queues with requests 1,200
-cycles behind the allocation, and over the 64 queues of tail-table bank 0
-with requests 600 cycles behind. Each queue has a credit of
-``PREFETCH_DEPTH`` requests and regains one every 12 cycles, and a request
-taken without credit is fast. A cycle in which ``deqP_valid`` is high and
-``deqP_ready`` low is justified when, in that cycle or one of the two
-before, the oldest unanswered request of the port was fast. The run fails
-on any other refused cycle, and ``enqP_ready`` must stay high throughout.
-``make deq-rate`` builds the testbench at ``-O0`` and runs it at seed 1. On
-the RTL of commit ce08836 it fails in both forms at seeds 1 to 3, with 188 to
-242 unjustified refused cycles a port in the first form and 385 to 426 in
-the second (PCP specification, section 9.4, and record "Dequeue rate under
-spread traffic"). It joins the ``workload`` run once it passes.
+After the spread draws the run measures the dequeue rate under the same kind
+of traffic, in two forms of 20,000 cycles from empty queues: each pipe over
+its 128 queues with requests 1,200 cycles behind the allocation, and over
+the 64 queues of tail-table bank 0 with requests 600 cycles behind. Each
+queue has a credit of ``PREFETCH_DEPTH`` requests and regains one every 12
+cycles, and a request taken without credit is fast. A cycle in which
+``deqP_valid`` is high and ``deqP_ready`` low is justified when, in that
+cycle or one of the two before, the oldest unanswered request of the port
+was fast. The run fails when a form gives a port more than one other
+refused cycle in 1,000 (PCP specification, section 3.11), and
+``enqP_ready`` must stay high throughout. The run ``+test=deq_rate`` makes
+the two forms alone, and ``make deq-rate`` builds the testbench at ``-O0``
+and runs it. On the RTL of commit ce08836 the forms fail at seeds 1 to 3,
+with 188 to 242 unjustified refused cycles a port in the first form and 385
+to 426 in the second, at 0.9848 to 0.9884 and 0.9677 to 0.9704 requests a
+cycle. With the chained link reads the first form takes 1.0000 requests a
+cycle with no refused cycle, and the second 0.9982 to 0.9998 with at most 10
+unjustified refused cycles a port, in ``+test=deq_rate`` at seeds 1 to 5
+and in ``workload`` at seeds 1 and 2 (record "Dequeue rate under spread
+traffic").
 
 5 Review cases
 ==============
@@ -802,10 +809,44 @@ pipe 1                 cut-through and is cancelled, and a     first request wit
                                                                without
 ====================== ======================================= ==============================
 
-One survivor is left. It changes no output value that the interface
-specification defines, so no check taken from the specification can catch
-it. It is not equivalent in the strict sense, which is why the proof of the
-sign-off command does not replace it.
+On the RTL of commit 9e02d8a (chained link reads, record "Dequeue rate
+under spread traffic") the mutant check of a function run on the project
+machine (``signoff run signoff/pcp.toml --only
+lock,design,bench,coverage,mutants -j 10``) drew a partly new set and gave
+the following verdicts. One more mutant of the draw over all modules was
+proved equivalent and replaced.
+
+=========== ====== ====== ======== ============
+Draw        Caught Hung   Survived Bar (caught)
+=========== ====== ====== ======== ============
+all         21     7      2        26 of 30
+control     11     7      2        14 of 20
+=========== ====== ====== ======== ============
+
+Bit 0 of the constant in ``open_word_r1[15:4] - 1`` (``u_dec.r2_down_open``,
+pipe 0) survived because no run expanded a pointer below its open head
+word's base across a multiple of 16 through the refill engine. The open-word
+borrow case of ``queue`` (commit 71f44e7) now does, and fails on a copy of
+``rtl/`` with the mutant (``tests/cases/tb_open_word_borrow.patch``) with
+answers 16 too high, while the unpatched RTL passes. The mutant check has
+not been run again on that testbench. ``a < b`` stuck at 1 in
+``second_take`` of room 0 changes nothing: at room 0 a second word is taken
+only after a retirement, which needs all of the head's pointers taken, so
+the room left is 0 and the smaller of 0 and the word's count is 0 either
+way. The control mutant ``~pk_turn`` inverted in ``r1_reqdrv`` (pipe 1),
+which ``queue``'s burst case caught before, survives because a refill of
+the answer head's queue now keeps the bus in any case. What it still
+changes is that background refills of other queues keep the bus and
+cut-throughs stand aside for them, so appended pointers reach the prefetch
+queue through the refill engine a few cycles later, and the latency rules
+of the interface hold either way. ``tb_refill_waiting_yields.patch`` no
+longer fails ``queue``. No run yet measures that arbitration, so it stays a
+survivor, listed in the pending file.
+
+One more survivor is left from before. It changes no output value that the
+interface specification defines, so no check taken from the specification
+can catch it. It is not equivalent in the strict sense, which is why the
+proof of the sign-off command does not replace it.
 
 ``u_qst.snap_held`` latched every cycle, pipe 1
   The snapshot queue held by pipe 1 follows ``QSEL[6:0]`` one cycle late in

@@ -189,6 +189,7 @@ F15   X11's, extracted          92,888   finish        -5.7      -0.01       +13
 V16   F15's, whole sign-off     92,888   sign-off      -5.7      -0.01       +3.27     --        5     18,567    2026-12-27-return-budget-route
 W14   F15's views               92,888   views         --        --          --        --        --    --        2026-12-27-return-budget-route
 Z1    X11's routed, size stage  92,888   size, stopped -5.7      --          +3.3      --        --    --        2026-12-27-size-stage
+S15   chained link reads        102,521  synthesis     -8.7      -0.14       --        --        --    --        2026-12-27-dequeue-rate
 ===== ========================= ======== ============= ========= =========== ========= ========= ===== ========= ==================
 
 F1 is ``make synth floorplan`` on the frozen RTL, commit 2ba4e44, on
