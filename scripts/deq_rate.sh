@@ -64,7 +64,7 @@ grep -E "dequeue rate|BENCH|deq[01]_ready refused" "$out/run.log"
 if [[ $status -eq 124 ]]; then
   fail "the run timed out after $limit s (log $out/run.log)"
 fi
-if [[ $(tail -1 "$out/run.log") != "BENCH PASS" ]] || grep -q "BENCH FAIL" "$out/run.log"; then
+if ! grep -qx "BENCH PASS" "$out/run.log" || grep -q "BENCH FAIL" "$out/run.log"; then
   fail "the dequeue ports refused requests that no fast request explains (log $out/run.log)"
 fi
 echo "deq_rate: PASS both forms, both ports, seed $seed"
