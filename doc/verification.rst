@@ -828,8 +828,9 @@ pipe 0) survived because no run expanded a pointer below its open head
 word's base across a multiple of 16 through the refill engine. The open-word
 borrow case of ``queue`` (commit 71f44e7) now does, and fails on a copy of
 ``rtl/`` with the mutant (``tests/cases/tb_open_word_borrow.patch``) with
-answers 16 too high, while the unpatched RTL passes. The mutant check has
-not been run again on that testbench. ``a < b`` stuck at 1 in
+answers 16 too high, while the unpatched RTL passes. The mutant check of
+``make test`` on a clean checkout of commit a0fa93b, with the same draw,
+catches it in ``queue``, for 29 of 30 and 18 of 20 control. ``a < b`` stuck at 1 in
 ``second_take`` of room 0 changes nothing: at room 0 a second word is taken
 only after a retirement, which needs all of the head's pointers taken, so
 the room left is 0 and the smaller of 0 and the word's count is 0 either
