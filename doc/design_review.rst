@@ -555,10 +555,12 @@ line's oldest entry waits. The following table gives the faults found.
        the 128 fetch-in-flight bits, where before only flops and one
        decode did.
      - medium
-     - None yet. The enables keep 150.7 ps at SS without wires. If the
-       layout misses on them, the claim moves into the commit stage with
-       its own forwarding to E1, R0 and R1.
-     - Synthesis S15; the layout of this RTL, which has not run.
+     - None yet. The enables keep 150.7 ps at SS without wires, but CI's
+       placement of commit a0fa93b puts them at -1,016.1 ps before repair,
+       so the severity is high. The claim must move into the commit stage
+       with its own forwarding to E1, R0 and R1.
+     - Synthesis S15; CI placement of a0fa93b (record "Dequeue rate under
+       spread traffic", section 6).
    * - C2
      - ``+test=deq_rate`` at seeds 2 and 3 refused 11 and 3 cycles that no
        fast request explained. The wait line issues only in a cycle in

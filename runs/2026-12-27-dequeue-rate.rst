@@ -147,5 +147,33 @@ chain's claim reaches the 128 clock gates of the next-closed and far-words
 bits with 150.7 ps to spare. The floorplan of the frozen outline reaches
 56.73%, against 53.72%, which is over the two points that the project
 allowed a later netlist, so the allowance is now five points
-(specification, 7.1). The new RTL has not been placed or routed; the layout
-figures of the README are those of ce08836.
+(specification, 7.1).
+
+6 Placement
+===========
+
+``make test`` on a clean checkout of commit a0fa93b (CI's run of the flow
+through placement, 4 threads) placed the new RTL, 63.72% after placement.
+Its timing is far from that of ce08836, and the RTL is not ready for
+layout:
+
+============================= =================== ==================
+Figure at SS, placement       ce08836 (run P27)   a0fa93b (CI)
+============================= =================== ==================
+worst slack before repair     -171.8 ps           -1,016.1 ps
+worst slack after repair      -77.7 ps            -801.4 ps
+violating endpoints           2,093               5,297
+worst endpoint before repair  ``u_dec.r2_hit``    ``u_qst`` link clock
+                                                  gate of queue 63
+============================= =================== ==================
+
+Two structures cause it. The chain's claim reaches the 128 clock gates of
+the next-closed and far-words bits and the fetch bits of all queues from
+a decision that includes the write queue's look-up (PCP design review,
+C1). And the tag line and the wait ring now take each queue's newest base
+from the refill's state read, so the placer pulls the registers of that
+read (``u_qst.r1_newest``, ``flight_slot_v``) toward the link pins, and the
+read of the 128 newest bases by ``driven_r`` ends in a chain of 14 wire
+buffers (-818.5 ps on ``r1_newest[8]``). The next step is to claim the
+chain through the commit stage and to keep the newest base beside the
+queue state, with the tag line carrying a single compare result.
